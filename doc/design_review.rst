@@ -1,0 +1,176 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan. They worked concrete cases through it
+and reported the faults that they could show. Every fault below was fixed in
+the plan, and no requirement was eased. The last column names the bench run,
+assertion, script or flow check that covers the case.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The next resource's load overwrites the working buffer while the
+       threshold pass still reads it. Taps sit at bit-reversed addresses, so
+       the first 25 load groups destroy 50 of the 128 signal taps, tap 0
+       among them.
+     - The noise sum is formed on the free multipliers of the last forward
+       stage, and the threshold pass reads the taps in the next load's write
+       order.
+     - Bench assertion on the working-buffer log (no word written twice
+       without a read between), run ``workload`` with back-to-back
+       uncancelled resources at D = 128. ``scripts/wb_map_check.py``.
+   * - R2
+     - high
+     - A cancelled resource needs a threshold pass, a full inverse and the
+       write-back drain, at least 551 cycles against the 512 allowed.
+     - Thresholding happens as the first inverse stage reads the taps, which
+       leaves that stage a copy, so it is fused with the second. The inverse
+       takes 448 cycles plus the drain. The reference register is doubled.
+     - ``FIGURE cancel_cycles`` of run ``workload`` against the goal of 512.
+       Run ``cancel``.
+   * - R3
+     - high
+     - A path at half a tap of delay leaks into taps 254 and 255, which sit
+       in the noise window, and the floor reads 13 dB high (15 dB at stride
+       12).
+     - The window ends a guard of G taps short of tap 255, and those taps
+       count as signal.
+     - Model case ``leak_half_tap`` at strides 4 and 12, run in the bench
+       run of the same name.
+   * - R4
+     - medium
+     - While an occasion arrives, every load group needs one bank that
+       ingress is writing, so a whole-engine stall stops the load for the
+       whole burst.
+     - The load reads through a reorder window of eight estimates and waits
+       only for the busy word. The write-back stalls by the cycle.
+     - Run ``workload`` with occasions arriving during loads and
+       cancellations, ``FIGURE ingress_stall_cycles``.
+   * - R5
+     - high
+     - Clock gates close on idle units, and every flop resets synchronously,
+       so a core reset in a ``tone_valid`` gap never clears the ingress
+       counters.
+     - Every gate is forced open while its domain's reset is asserted.
+     - Run ``core_reset`` (reset inside a ``tone_valid`` gap). Four-state
+       simulation from an unknown start.
+   * - R6
+     - medium
+     - A core reset between the core's acknowledge and ``reg_if`` sampling
+       it clears the held response, and the read completes with cleared
+       data.
+     - The core's half of the handshake is not on the core reset.
+     - Run ``core_reset`` (a reset in each phase of a register read, then an
+       access in the first cycle after the reset).
+   * - R7
+     - medium
+     - A ``ctrl_clk`` reset clears only ``reg_if``. The core still holds an
+       access and later acknowledges it, so the next access completes with
+       the old response.
+     - ``ctrl_rst_n`` is synchronized into ``clk`` and clears the core's half
+       of the handshake. The core copies address, data and direction when it
+       accepts a request.
+     - Run ``ctrl_reset`` (reset while an access waits, then an access in
+       the first cycle after it).
+   * - R8
+     - high
+     - A 10 um channel between tone columns leaves 6 um rows, under the
+       14 um rule, yet the registers of six macros can only sit there.
+     - Channel 1 is 18 um wide, with 14 um rows.
+     - ``make check-floorplan`` (row length beside macros, keep-outs) and a
+       legal placement.
+   * - R9
+     - high
+     - M6 and M8 are both horizontal and there were no M7 straps, so the M9
+       supply pins had no path down to the rails or the macros.
+     - M7 straps join M6 to M8 at the cut pitches of the sign-off notes.
+     - ``make check-floorplan`` (grid layers). Sign-off grid and ir checks
+       (not yet run).
+   * - R10
+     - medium
+     - The read and write-back buses cross tone columns 2 and 3, where M4 is
+       obstructed and M5 and M7 run vertically, so a bus record listing M4
+       could never match.
+     - The bus plan records M6 over the columns, with tracks reserved.
+     - Bus plan measured on the routed design (not yet routed).
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - ``reset_sync`` asserts asynchronously and drives synchronous resets
+       directly. Falling just before an edge, it can clear the address flops
+       of a held map write while the write flop stays set, so entry 0 is
+       written instead of entry 37.
+     - Each ``reset_sync`` output passes through two ordinary flops of its
+       clock, and only that signal resets logic, opens clock gates and
+       blocks ports.
+     - Runs ``core_reset`` and ``ctrl_reset`` (access dropped whole).
+       Crossing check of the sign-off command (reset scheme).
+   * - S2
+     - high
+     - The tone buffer holds two occasions and ingress has no back-pressure,
+       so a third occasion overwrites the half still being measured when
+       measurement is slow or reports are held.
+     - Each half is owned until its last resource ends. An occasion that
+       finds no free half is dropped whole and counted in
+       ``OVERRUN_COUNT``.
+     - Run ``overrun``.
+   * - S3
+     - high
+     - Zeroing every tap from the maximum delay up discards the 9.5% of a
+       half-tap path's energy that leaks before tap 0, so cancellation
+       leaves a residue only 10 dB down and RSRP reads 0.4 dB low.
+     - A guard of G taps before tap 0 is kept as signal, with D + G at most
+       128, so each pair t, t + 128 still has at most one non-zero tap.
+     - Model case ``cancel`` and run ``cancel``. Model case
+       ``leak_half_tap``.
+   * - S4
+     - high
+     - A rewritten map entry inherits the previous cell's filter history,
+       so the first report of the new cell can be 30 dB off. History in an
+       SRAM is also random after power-up.
+     - A valid bit per entry, cleared by a core reset and by any write to
+       the entry. With the bit clear the filter loads F = M.
+     - Model case ``filter``, run ``registers`` (map write to an entry in
+       use), run ``core_reset``.
+   * - S5
+     - high
+     - Nothing decides which resources on shared tones are the strongest
+       before they are estimated, so the weaker one can be measured first
+       under full interference.
+     - Before each occasion the sequencer picks, per group, the member with
+       the largest stored filtered RSRP as leader. Leaders are measured and
+       cancelled first.
+     - Model case ``cancel`` with the stronger resource at the higher map
+       index. Run ``cancel``.
+   * - S6
+     - medium
+     - Consecutive cancelled resources overwrite the tap store long before
+       software, at 16 ns per access, can read 128 taps.
+     - Software arms a capture for one resource. The store is written once
+       and held until software arms again.
+     - Run ``capture``.

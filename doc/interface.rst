@@ -1,0 +1,331 @@
+==============================
+Wildebeest-MEAS interface
+==============================
+
+Wildebeest-MEAS has three interfaces besides clocks, resets and scan: the tone
+input from the front-end FFT and the reports to the L1 controller on the
+north edge, and the register port on the south edge. This page gives what
+each neighbour sees, with the outcome wherever two requests meet on one
+address or resource. Formats of tags, map entries and reports are in
+*Wildebeest-MEAS specification*, section *Data formats*.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ctrl_clk``
+     - in
+     - 1
+     -
+     - register clock, 250 MHz, asynchronous to ``clk``
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``tone_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat is on ``tone_data`` and ``tone_tag``
+   * - ``tone_data``
+     - in
+     - 128
+     - ``clk``
+     - four tones, 16-bit I and Q each
+   * - ``tone_tag``
+     - in
+     - 16
+     - ``clk``
+     - start, layer, slot and symbol
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk``
+     - a report is on ``rpt_data``
+   * - ``rpt_data``
+     - out
+     - 64
+     - ``clk``
+     - report
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk``
+     - the L1 controller takes the report
+   * - ``reg_req``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - register access requested
+   * - ``reg_we``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - write when set, read when clear
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``ctrl_clk``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``ctrl_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - the access is complete
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``ctrl_clk``
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - scan chain inputs (chain 15 is the ``ctrl_clk`` chain)
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - scan chain outputs
+
+Tone input
+==========
+
+A beat is taken on every rising ``clk`` edge at which ``tone_valid`` is high.
+There is no back-pressure, and gaps between beats are allowed anywhere. An
+occasion is 512 beats, the first with ``tone_tag[15]`` set. Beats are ignored
+while the core is in reset and while ``CTRL.enable`` is clear (see
+*Occasions and the tone buffer* in the specification for overrun and framing).
+
+The beat sampled at edge 0 is written into its tone bank at edge 4.
+
+Reports
+=======
+
+``rpt_valid`` and ``rpt_data`` follow the usual valid/ready rule: a report
+moves on an edge at which both ``rpt_valid`` and ``rpt_ready`` are high, and
+``rpt_data`` holds still while ``rpt_valid`` is high and ``rpt_ready`` is low.
+Reports leave in measurement order. The report FIFO holds eight reports. While
+it has no room for the report of the next resource, counting reports still in
+flight, the sequencer starts no resource, so a report is never lost and
+holding ``rpt_ready`` low stops the engine. An occasion that arrives
+meanwhile fills a free half or, with none free, is dropped and counted as an
+overrun. ``rpt_valid`` is low during a core reset, and the FIFO is empty
+after it.
+
+Register port
+=============
+
+The port runs on ``ctrl_clk``. The master raises ``reg_req`` with
+``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four until
+``reg_ack`` is high. ``reg_ack`` is high for exactly one cycle, with the read
+data on ``reg_rdata`` in that cycle. The request is complete at that edge, so
+a ``reg_req`` still high in the next cycle starts a new access. ``reg_rdata``
+is 0 outside an acknowledge cycle.
+
+Accesses to the registers at addresses below ``0x010`` complete in
+``ctrl_clk`` with ``reg_ack`` one cycle after ``reg_req`` is first seen. All
+other accesses cross to the core through a four-phase handshake and take
+about 4 to 6 ``ctrl_clk`` cycles. The port accepts no access while
+``ctrl_rst_n`` is low (``reg_ack`` stays low).
+
+Register map
+------------
+
+Word addresses. Undefined addresses read 0 and ignore writes, and are still
+acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x4D454153``
+     - block identity
+   * - ``0x001``
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``enable``: occasions are accepted and measured
+   * - ``0x002``
+     - ``KCOEF``
+     - RW
+     - 0
+     - filter coefficient k of layer j in bits ``4j+3:4j``
+   * - ``0x010``
+     - ``STATUS``
+     - RO
+     - 0
+     - [1:0] half full, [3:2] half filling, [4] engine busy, [5] capture full
+   * - ``0x011``
+     - ``OCCASION_COUNT``
+     - RO
+     - 0
+     - occasions accepted, 16 bits, wraps
+   * - ``0x012``
+     - ``OVERRUN_COUNT``
+     - RO
+     - 0
+     - occasions dropped because no half was free, 16 bits, saturates
+   * - ``0x013``
+     - ``FRAME_ERRORS``
+     - RO
+     - 0
+     - occasions abandoned by an early start beat, 16 bits, saturates
+   * - ``0x014``
+     - ``CONFIG_ERRORS``
+     - RO
+     - 0
+     - enabled but invalid map entries skipped, 16 bits, saturates
+   * - ``0x015``
+     - ``STALL_CYCLES``
+     - RO
+     - 0
+     - cycles the load or write-back waited on an ingress write, 32 bits,
+       saturates
+   * - ``0x016``
+     - ``REPORT_COUNT``
+     - RO
+     - 0
+     - reports sent, 16 bits, wraps
+   * - ``0x017``
+     - ``CAPTURE``
+     - RW
+     - 0
+     - [6:0] resource, [8] ``arm`` (write 1 to arm, reads 1 while armed),
+       [9] ``full`` (RO)
+   * - ``0x100 + 2e``
+     - ``MAP_LO[e]``
+     - RW
+     - none
+     - bits 31:0 of map entry e (0 to 127)
+   * - ``0x101 + 2e``
+     - ``MAP_HI[e]``
+     - RW
+     - none
+     - bits 63:32 of map entry e
+   * - ``0x200 + 2e``
+     - ``HISTORY_RSRP[e]``
+     - RO
+     - none
+     - ``F_rsrp`` of entry e (0 to 95), Q8.16 sign-extended
+   * - ``0x201 + 2e``
+     - ``HISTORY_SINR[e]``
+     - RO
+     - none
+     - [31] valid, [23:0] ``F_sinr``, Q8.16
+   * - ``0x400 + 2t``
+     - ``TAP_I[t]``
+     - RO
+     - none
+     - real part of captured tap t (0 to 255), Q.4 sign-extended
+   * - ``0x401 + 2t``
+     - ``TAP_Q[t]``
+     - RO
+     - none
+     - imaginary part of captured tap t
+
+Counters are cleared by a core reset, and the registers below ``0x010`` by a
+``ctrl_clk`` reset. The SRAM contents (map, history, tap store) survive both
+resets and are unknown after power-up.
+
+Map entries are written in two halves. A write to ``MAP_LO[e]`` is held in
+the core and a write to ``MAP_HI[e]`` writes the whole 64-bit entry, with the
+held low half, into the SRAM. Software must therefore write the low half
+first. A read of either half reads the SRAM.
+
+A read of ``HISTORY_RSRP[e]`` or ``TAP_I[t]`` captures the whole 64-bit word.
+A read of ``HISTORY_SINR[e]`` or ``TAP_Q[t]`` that directly follows the read
+of its partner returns the captured half, so the two halves always belong to
+one update. Any other read of the high half reads the SRAM.
+
+Outcomes where requests meet
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - software writes a map entry that the sequencer is measuring
+     - The sequencer copied the entry when the resource started, so the
+       measurement runs with the old contents and reports with ``first``
+       set and ``F = M``. The history is left unwritten and its valid bit
+       clear, so the next measurement uses the new contents and starts the
+       filter afresh.
+   * - software writes a map entry of the occasion being scanned or measured,
+       not yet started
+     - The new contents are used when that resource starts. A change of
+       ``enable``, ``layer`` or ``group`` takes effect from the next occasion,
+       because the order is fixed by the scan.
+   * - software reads history while the filter updates that entry
+     - The order is free: the read returns the value before or after the
+       update, both halves from the same one when read as a pair.
+   * - register access to a map, history or tap-store SRAM meets an engine
+       access
+     - The engine goes first. The register access waits, at most one
+       resource's scan or filter update (about 100 cycles).
+   * - an occasion arrives while the older one is still measured
+     - It fills the free half. With no free half it is dropped whole and
+       ``OVERRUN_COUNT`` counts it. The occasion being measured is never
+       touched.
+   * - an engine tone-bank access meets an ingress write
+     - Ingress always wins. A load read waits for that word only, a
+       write-back stalls for that cycle, and ``STALL_CYCLES`` counts it.
+   * - the report FIFO is full
+     - No resource starts until there is room. No report is lost.
+   * - capture armed for a resource that is not measured
+     - The capture stays armed.
+   * - a core reset alone, mid-traffic
+     - The occasion being received and the ones buffered are lost, the FIFO
+       empties, ``rpt_valid`` falls, counters and history valid bits clear.
+       The register file and the map stay. A register access that the core
+       had accepted completes with valid data, and one not yet accepted
+       completes after the reset ends.
+   * - a ``ctrl_clk`` reset alone, mid-traffic
+     - The register file returns to its reset values, so ``CTRL.enable``
+       clears and no new occasion is accepted. The core finishes any
+       occasion in progress with the configuration it took at its start.
+       An access in flight is dropped on both sides and never acknowledged,
+       and a map write not yet carried out does not happen.
+   * - a register access in the first cycle after ``ctrl_rst_n`` rises
+     - It is taken normally. Registers read their reset values.
+   * - a beat, report or register access in the first cycle after
+       ``rst_n`` rises
+     - The core leaves reset four ``clk`` edges after ``rst_n`` rises. A
+       beat before then is ignored, a start beat after it opens an occasion.
+       A register access waits until the core is out of reset.
