@@ -187,8 +187,9 @@ measured.
 
 Estimate ``i`` sits at tone ``start + s*i`` with ``s`` the stride. An entry is
 *valid* when ``enable`` is set, ``D + G <= 128`` and the last tone
-``start + s*(N-1)`` is at most 2047. The sequencer skips an entry that is
-enabled but not valid and counts it in ``CONFIG_ERRORS``.
+``start + s*(N-1)`` is at most 2047. The sequencer skips an enabled entry
+of the occasion's layer that is not valid and counts it in ``CONFIG_ERRORS``,
+once per occasion.
 
 Reports
 -------
@@ -213,7 +214,7 @@ Reports
      - the filter started afresh (F = M)
    * - 51:48
      - ``occasion``
-     - occasion sequence number, modulo 16
+     - occasions accepted before this one since the core reset, modulo 16
    * - 47:32
      - ``sinr``
      - filtered SINR, signed Q8.8 dB
@@ -225,8 +226,9 @@ Reports
      - this occasion's RSRP before filtering, signed Q8.8 dB
 
 RSRP is given in dB relative to one unit of the internal tap format squared.
-Software adds its own calibration (front-end gain and FFT scaling) to express
-it in dBm.
+``rsrp_lin`` is 2N times the power per tone, so software subtracts
+``10 log10(2N)`` and adds its own calibration (front-end gain and FFT scaling)
+to express RSRP in dBm. SINR needs no correction.
 
 Occasions and the tone buffer
 =============================
@@ -313,7 +315,7 @@ as in TS 38.211, section 7.4.1.5.2. Estimate ``i`` uses the QPSK symbol
 ``m = floor(start / s) + i``, whose bits are ``c(2m)`` and ``c(2m+1)``. We
 take tone 0 of the occasion as subcarrier 0 of common resource block 0, so
 ``floor(start / s)`` is the index ``m'`` of TS 38.211 for the first estimate.
-The largest bit index used is ``2*(511 + 255) + 1 = 1533``.
+The valid rule bounds ``m`` at 511, so the largest bit index used is 1023.
 
 ``seq_gen`` holds two 512-bit reference registers, so the next resource's
 reference is generated while the one being cancelled is still read.
@@ -341,8 +343,10 @@ with four fractional bits. A 64-bit word holds one sample, I in bits 23:0 and
 Q in bits 55:32 (bits 31:24 and 63:56 carry the sign extension). A loaded
 estimate is ``e << 4``. Twiddles are 24-bit signed with 22 fractional bits:
 ``W_re(k) = round(2^22 cos(2 pi k / 256))`` and
-``W_im(k) = round(-2^22 sin(2 pi k / 256))``, rounding half away from zero,
-for the forward direction, and their conjugates for the inverse.
+``W_im(k) = round(2^22 sin(2 pi k / 256))``, rounding half away from zero,
+for the forward direction, and their conjugates for the inverse. The forward
+twiddles carry the positive sign because the front-end FFT uses the usual
+negative one, so a path delayed by d taps lands at tap d.
 
 ``rnd(x, n)`` below is ``(x + 2^(n-1)) >>> n`` (round half up), and ``sat``
 clips to the 24-bit range.
@@ -401,7 +405,35 @@ at a fractional delay leaks (delay is cyclic).
 - ``rsrp_lin``: the sum of ``P_t - n`` over the survivors (56 bits, never
   negative because ``P_t > tau >= n``).
 
-LEAKAGE_BOUND_PARAGRAPH
+A path between two taps leaks into the taps on both sides of it, and because
+the delay domain is cyclic, a path just after tap 0 leaks into the taps just
+below 256. The guard keeps the nearest of them out of the noise window, but
+the rest still raise the floor. A path whose power per tone is rho times the
+noise, and which puts a share L of its tap energy into the window, raises the
+floor by ``10 log10(1 + 2 rho L)`` dB. L is largest near half a tap of delay.
+
+.. list-table:: Floor error for one path 20 dB above the noise (model, worst delay)
+   :header-rows: 1
+
+   * - G
+     - stride 4, N = 256
+     - stride 12, N = 171
+   * - 0
+     - 13.1 dB
+     - 15.3 dB
+   * - 4
+     - 7.0 dB
+     - 6.6 dB
+   * - 8
+     - 5.1 dB
+     - 4.4 dB
+
+These are the bounds that ``model/selftest.py`` checks on the case
+``leak_half_tap``, with 1.0 dB added for the spread of a 128-tap floor
+estimate (three standard deviations). G = 4 is the least guard we recommend. L falls only as 1/G, so a longer guard buys
+little, and the bound holds for ``D <= 127 - 2G``. A taper of the estimates
+would bring the error under 0.1 dB but would have to be undone in the
+cancellation path, and is not built.
 
 For an uncancelled resource the threshold pass reads every tap after stage 7,
 in the order in which the next resource's load writes the working buffer, so
@@ -418,7 +450,7 @@ For an unsigned ``x > 0``, let ``e`` be the position of its leading one and
 ``L(x) = 256*e + lut[f]``, with ``lut[f] = round(256 * log2(1 + f/256))``
 
 is ``log2(x)`` in Q.8, and ``db(L) = (L*771 + 128) >>> 8`` converts a Q.8
-log2 value to Q8.8 dB (771/256 is 10 log10 2 to 0.02%). ``L(0)`` is taken as 0.
+log2 value to Q8.8 dB (771/256 is 10 log10 2 to 0.05%). ``L(0)`` is taken as 0.
 
 - ``rsrp_now = db(L(rsrp_lin))`` saturated to 16 bits, or -32768 when
   ``rsrp_lin = 0``.
@@ -439,6 +471,14 @@ For a measurement ``M`` (Q8.8) and ``Mx = M << 8``:
 
 - valid clear: ``F = Mx``, valid is set and the report has ``first`` set;
 - valid set: ``F = F + rnd((Mx - F) * c[k&3], 15 + (k>>2))``.
+
+A measurement with ``rsrp_lin = 0`` (no surviving tap) is reported with
+``rsrp_now`` and both filtered fields at -32768 (and ``first`` set) when valid
+is clear, and with
+the unchanged F when it is set. It never updates F or the valid bit, so a
+missed detection does not drag the filter down.
+
+The history SRAM word is ``{16'b0, F_sinr[23:0], F_rsrp[23:0]}``.
 
 The report carries ``rnd(F, 8)`` saturated to 16 bits. A core reset clears
 every valid bit. A register write to either half of a map entry clears that

@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+"""Write the testbench cases into tests/cases/ from the reference model."""
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import case_files
+import channel
+import leakage
+import wildebeest_model as model
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+NOISE_DB = 40.0
+
+
+@dataclass
+class Case:
+    name: str
+    entries: dict
+    occasions: list
+    kcoef: int = 0
+    capture: int = None
+    check_history: bool = False
+    engine: model.Engine = None
+    reports: list = field(default_factory=list)
+    cleaned: list = field(default_factory=list)
+
+    def setup(self):
+        writes = []
+        for index in sorted(set(range(model.MEASURED_ENTRIES)) | set(self.entries)):
+            word = self.entries.get(index, model.MapEntry()).encode()
+            writes.append((model.ADDRESS_MAP + 2 * index, word & 0xFFFFFFFF))
+            writes.append((model.ADDRESS_MAP + 2 * index + 1, word >> 32))
+        writes.append((model.ADDRESS_KCOEF, self.kcoef))
+        if self.capture is not None:
+            writes.append((model.ADDRESS_CAPTURE, 1 << 8 | self.capture))
+        writes.append((model.ADDRESS_CTRL, 1))
+        return writes
+
+    def run(self):
+        self.engine = model.Engine()
+        for address, data in self.setup():
+            self.engine.write(address, data)
+        self.reports = []
+        self.cleaned = []
+        for occasion in self.occasions:
+            tone_i, tone_q = occasion.tones()
+            self.reports.append(self.engine.occasion(tone_i, tone_q, occasion.layer,
+                                                     occasion.slot, occasion.symbol))
+            self.cleaned.append((tone_i, tone_q))
+        return self
+
+    def data(self):
+        occasions = [(*occasion.tones(), occasion.layer, occasion.slot, occasion.symbol)
+                     for occasion in self.occasions]
+        words = [report.word for reports in self.reports for report in reports]
+        taps = self.engine.tap_store if self.capture is not None else []
+        if taps and taps[0] is None:
+            raise RuntimeError(f"{self.name}: capture was armed but never taken")
+        history = []
+        if self.check_history:
+            history = [self.engine.history_word(index) for index in range(model.MEASURED_ENTRIES)]
+        return case_files.CaseData(self.setup(), occasions, words, taps, history)
+
+
+def entry(n_id, start, stride, count, delay, guard, threshold, layer, group=0, cancel=0, enable=1):
+    return model.MapEntry(enable=enable, cancel=cancel, n_id=n_id, start=start,
+                          stride12=int(stride == 12), count=count, delay=delay, guard=guard,
+                          threshold=threshold, layer=layer, group=group)
+
+
+def transmission(item, power_db, paths):
+    """A cell sending on the tones of a map entry, paths given in taps of that entry."""
+    return channel.Transmission(item.n_id, item.start, item.stride, item.count, power_db,
+                                [channel.Path(power, channel.tap_delay(taps, item.stride))
+                                 for power, taps in paths])
+
+
+# Cases
+
+def basic():
+    entries = {
+        0: entry(17, 0, 4, 256, 64, 4, 3, layer=0),
+        1: entry(301, 1, 4, 200, 32, 8, 2, layer=0),
+        2: entry(1000, 1026, 4, 64, 16, 2, 4, layer=0),
+        3: entry(55, 3, 4, 128, 32, 4, 3, layer=1),
+        5: entry(56, 3, 4, 128, 32, 4, 3, layer=0, enable=0),
+    }
+    cells = [(0, 60, [(0, 3), (-6, 10.3), (-12, 25.7)]),
+             (1, 50, [(0, 0), (-3, 5.5)]),
+             (2, 65, [(0, 1)])]
+    occasions = []
+    for number, (slot, symbol) in enumerate([(7, 4), (8, 4)]):
+        transmissions = [transmission(entries[index], power, paths) for index, power, paths in cells]
+        occasions.append(channel.Occasion(0, slot, symbol, transmissions, NOISE_DB,
+                                          seed=100 + number, data_db=55))
+    return Case("basic", entries, occasions, kcoef=4, check_history=True)
+
+
+CANCEL_STRONG = 9
+CANCEL_WEAK = 4
+CANCEL_STRONG_DB = 70.0
+CANCEL_WEAK_DB = 50.0
+
+
+def cancel_transmissions(entries):
+    strong = transmission(entries[CANCEL_STRONG], CANCEL_STRONG_DB, [(0, 2), (-4, 7.4), (-10, 15.5)])
+    weak = transmission(entries[CANCEL_WEAK], CANCEL_WEAK_DB, [(0, 4), (-3, 11)])
+    return [strong, weak]
+
+
+def cancel():
+    entries = {
+        CANCEL_WEAK: entry(731, 2, 4, 240, 48, 4, 3, layer=2, group=3, cancel=1),
+        CANCEL_STRONG: entry(200, 2, 4, 240, 48, 4, 3, layer=2, group=3, cancel=1),
+    }
+    occasions = [channel.Occasion(2, slot, 9, cancel_transmissions(entries), NOISE_DB,
+                                  seed=200 + number, data_db=60)
+                 for number, slot in enumerate([20, 21])]
+    return Case("cancel", entries, occasions, kcoef=4 << 8, check_history=True)
+
+
+def stride12():
+    entries = {
+        10: entry(402, 0, 12, 171, 96, 8, 3, layer=3),
+        11: entry(403, 5, 12, 100, 32, 4, 2, layer=3),
+        12: entry(404, 1400, 12, 54, 20, 2, 5, layer=3),
+        13: entry(405, 7, 12, 171, 64, 6, 3, layer=3),
+    }
+    cells = [(10, 55, [(0, 5), (-5, 40.5)]),
+             (11, 48, [(0, 0.25), (-2, 3)]),
+             (12, 62, [(0, 12)]),
+             (13, 52, [(-1, 1.5), (0, 20), (-6, 47.2)])]
+    occasions = []
+    for number, (slot, symbol) in enumerate([(40, 0), (41, 13)]):
+        transmissions = [transmission(entries[index], power, paths) for index, power, paths in cells]
+        occasions.append(channel.Occasion(3, slot, symbol, transmissions, NOISE_DB, seed=300 + number))
+    return Case("stride12", entries, occasions, kcoef=8 << 12)
+
+
+LEAK_GUARDS = (0, 4, 8)
+LEAK_SNR_DB = 20.0
+
+
+def leak_entries():
+    entries = {}
+    for number, guard in enumerate(LEAK_GUARDS):
+        entries[20 + number] = entry(77, 0, 4, 256, 32, guard, 3, layer=4)
+        entries[23 + number] = entry(78, 2, 12, 171, 32, guard, 3, layer=4)
+    return entries
+
+
+def leak_half_tap():
+    entries = leak_entries()
+    occasions = []
+    for number, slot in enumerate([60, 61]):
+        transmissions = [transmission(entries[20], NOISE_DB + LEAK_SNR_DB, [(0, 0.5)]),
+                         transmission(entries[23], NOISE_DB + LEAK_SNR_DB, [(0, 0.5)])]
+        occasions.append(channel.Occasion(4, slot, 2, transmissions, NOISE_DB, seed=400 + number))
+    return Case("leak_half_tap", entries, occasions)
+
+
+CAPTURED = 32
+
+
+def capture():
+    entries = {
+        30: entry(600, 3, 4, 256, 40, 6, 2, layer=5),
+        31: entry(601, 2, 12, 150, 64, 4, 3, layer=5),
+        CAPTURED: entry(602, 1, 4, 128, 40, 6, 2, layer=5),
+    }
+    cells = [(30, 58, [(0, 1.5), (-2, 6), (-8, 20.25)]),
+             (31, 52, [(0, 9)]),
+             (CAPTURED, 60, [(-2, -1.5), (0, 2), (-5, 9.5), (-9, 33)])]
+    occasions = []
+    for number, (slot, symbol) in enumerate([(90, 5), (91, 5)]):
+        transmissions = [transmission(entries[index], power, paths) for index, power, paths in cells]
+        occasions.append(channel.Occasion(5, slot, symbol, transmissions, NOISE_DB, seed=500 + number))
+    return Case("capture", entries, occasions, kcoef=8 << 20, capture=CAPTURED)
+
+
+def workload():
+    entries = {
+        40: entry(811, 0, 4, 256, 64, 4, 3, layer=6, group=1, cancel=1),
+        41: entry(812, 0, 4, 256, 64, 4, 3, layer=6, group=1, cancel=1),
+        42: entry(813, 2, 12, 170, 48, 8, 3, layer=6, group=2, cancel=1),
+        43: entry(814, 2, 12, 170, 48, 8, 3, layer=6, group=2, cancel=1),
+        44: entry(815, 1, 4, 256, 96, 8, 3, layer=6),
+        45: entry(816, 3, 4, 128, 32, 4, 2, layer=6),
+        46: entry(817, 6, 12, 160, 64, 4, 3, layer=6),
+        47: entry(818, 1, 4, 256, 96, 8, 3, layer=6),
+        48: entry(819, 10, 12, 150, 128, 0, 4, layer=6),
+        49: entry(1023, 515, 4, 64, 16, 4, 3, layer=6),
+    }
+    cells = [(40, 80, [(0, 1), (-3, 4.6), (-9, 30)]),
+             (41, 58, [(0, 6), (-2, 14.5)]),
+             (42, 48, [(0, 3.5)]),
+             (43, 68, [(0, 0.5), (-6, 22)]),
+             (44, 60, [(0, 2), (-4, 50), (-8, 81.3)]),
+             (45, 55, [(0, 7)]),
+             (46, 57, [(0, 1), (-3, 2.5)]),
+             (47, 54, [(0, 0), (-1, 8)]),
+             (48, 52, [(0, 60), (-2, 126.5)]),
+             (49, 93, [(0, 3), (-3, 9)])]
+    occasions = []
+    for number, (slot, symbol) in enumerate([(156, 12), (157, 12), (158, 13), (159, 13)]):
+        transmissions = [transmission(entries[index], power, paths) for index, power, paths in cells]
+        occasions.append(channel.Occasion(6, slot, symbol, transmissions, NOISE_DB,
+                                          seed=600 + number, data_db=62))
+    return Case("workload", entries, occasions, kcoef=4 << 24, check_history=True)
+
+
+def config_errors():
+    entries = {
+        50: entry(900, 0, 4, 256, 120, 8, 3, layer=7),
+        51: entry(901, 1, 4, 256, 121, 8, 3, layer=7),
+        52: entry(902, 1100, 4, 256, 32, 4, 3, layer=7),
+        53: entry(903, 1027, 4, 256, 32, 4, 3, layer=7),
+        54: entry(904, 100, 12, 171, 32, 4, 3, layer=7),
+        55: entry(905, 1100, 4, 256, 121, 8, 3, layer=7, enable=0),
+        56: entry(906, 1100, 4, 256, 32, 4, 3, layer=6),
+        57: entry(907, 2047, 4, 1, 1, 0, 7, layer=7),
+        100: entry(908, 2, 4, 256, 32, 4, 3, layer=7),
+    }
+    cells = [(50, 60, [(0, 0), (-10, 110.5)]),
+             (53, 55, [(0, 2)]),
+             (57, 55, [(0, 0)])]
+    transmissions = [transmission(entries[index], power, paths) for index, power, paths in cells]
+    occasions = [channel.Occasion(7, 130, 7, transmissions, NOISE_DB, seed=700)]
+    return Case("config_errors", entries, occasions, kcoef=4 << 28)
+
+
+FILTER_K = (0, 4, 8, 15)
+
+
+def filter_case():
+    entries = {
+        60: entry(120, 0, 4, 256, 32, 4, 3, layer=0),
+        61: entry(121, 1, 4, 192, 32, 4, 3, layer=1),
+        62: entry(122, 2, 4, 256, 32, 4, 3, layer=2),
+        63: entry(123, 3, 4, 256, 32, 4, 3, layer=3),
+        64: entry(124, 4, 12, 160, 32, 4, 2, layer=3),
+    }
+    kcoef = sum(k << (4 * layer) for layer, k in enumerate(FILTER_K))
+    fading = np.random.RandomState(800).uniform(-6, 6, size=(3, 4))
+    occasions = []
+    for round_number in range(3):
+        for layer in range(4):
+            members = [index for index, item in entries.items() if item.layer == layer]
+            transmissions = [transmission(entries[index], 55 + fading[round_number, layer] + 3 * (index - 60),
+                                          [(0, 1 + layer), (-5, 9.5)])
+                             for index in members]
+            occasions.append(channel.Occasion(layer, 10 * round_number + layer, 3, transmissions, NOISE_DB,
+                                              seed=810 + 4 * round_number + layer))
+    return Case("filter", entries, occasions, kcoef=kcoef, check_history=True)
+
+
+BUILDERS = [basic, cancel, stride12, leak_half_tap, capture, workload, config_errors, filter_case]
+
+
+def build(names=None):
+    cases = [builder() for builder in BUILDERS]
+    return [case.run() for case in cases if not names or case.name in names]
+
+
+# Numbers for the documents
+
+def db(value):
+    return 10 * np.log10(value)
+
+
+def q8(value):
+    return value / 256
+
+
+def expected_rsrp_db(count, power_db):
+    # e is y (a - jb), so |e << 4|^2 is 512 |y|^2, and the 1/256 of the forward
+    # leaves 2N times the tone power in the taps.
+    return db(2 * count) + power_db
+
+
+def cancel_numbers(case):
+    weak_entry = case.entries[CANCEL_WEAK]
+    strong_entry = case.entries[CANCEL_STRONG]
+    truth = expected_rsrp_db(weak_entry.count, CANCEL_WEAK_DB)
+    print("cancel: weak resource", CANCEL_WEAK, "20 dB under resource", CANCEL_STRONG,
+          "on shared tones")
+    print(f"  expected RSRP of the weak resource {truth:.2f} dB, SINR {CANCEL_WEAK_DB - NOISE_DB:.2f} dB")
+    for number, reports in enumerate(case.reports):
+        for report in reports:
+            print(f"  occasion {number} resource {report.index:2d} cancelled {int(report.cancelled)} "
+                  f"rsrp_now {q8(report.rsrp_now):8.2f} dB sinr_now {q8(report.sinr_now):7.2f} dB "
+                  f"survivors {int(report.measurement.survivors.sum()):3d}")
+
+    occasion = case.occasions[-1]
+    tone_i, tone_q = occasion.tones(parts=[1], noise=False, data=False)
+    alone = model.measure_resource(tone_i, tone_q, weak_entry, occasion.slot, occasion.symbol, False)
+    print(f"  weak resource alone without noise: rsrp {q8(model.rsrp_db(alone.rsrp_lin)):.2f} dB")
+
+    strong_tones = case.occasions[-1].transmissions[0].tones
+    strong_part = occasion.parts[0][strong_tones]
+    others_i, others_q = occasion.tones(parts=[1])
+    cleaned_i, cleaned_q = case.cleaned[-1]
+    residual = (cleaned_i - others_i + 1j * (cleaned_q - others_q))[strong_tones]
+    depth = db(np.sum(np.abs(strong_part) ** 2) / np.sum(np.abs(residual) ** 2))
+    print(f"  cancellation depth on the shared tones {depth:.1f} dB")
+
+
+def leak_numbers(case):
+    print(f"leak_half_tap: one path at half a tap, {LEAK_SNR_DB:.0f} dB above the noise per tone")
+    print("  resource stride guard   floor   noise-only floor  error  bound (worst delay)")
+    for number, occasion in enumerate(case.occasions):
+        tone_i, tone_q = occasion.tones(parts=[], data=False)
+        for report in case.reports[number]:
+            item = case.entries[report.index]
+            noise = model.measure_resource(tone_i.copy(), tone_q.copy(), item, occasion.slot,
+                                           occasion.symbol, False)
+            error = db(report.measurement.floor / noise.floor)
+            bound = leakage.floor_error_db(LEAK_SNR_DB, leakage.worst_leak(item.count, item.guard))
+            print(f"  {report.index:8d} {item.stride:6d} {item.guard:5d} {report.measurement.floor:7d} "
+                  f"{noise.floor:11d} {error:11.2f} dB {bound:6.2f} dB")
+
+
+def summary(case):
+    saturated = 0
+    for occasion in case.occasions:
+        tone_i, tone_q = occasion.tones()
+        saturated += int(np.sum(np.abs(tone_i) >= 32767) + np.sum(np.abs(tone_q) >= 32767))
+    reports = sum(len(item) for item in case.reports)
+    print(f"{case.name:14s} occasions {len(case.occasions):2d} reports {reports:3d} "
+          f"saturated parts {saturated:3d} CONFIG_ERRORS {case.engine.config_errors}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=CASES, help="folder of the case folders")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files on disk instead of writing them")
+    parser.add_argument("--only", nargs="*", help="case names")
+    args = parser.parse_args()
+
+    cases = build(args.only)
+    failures = 0
+    for case in cases:
+        texts = case_files.case_texts(case.data())
+        folder = args.out / case.name
+        if args.check:
+            on_disk = {path.name: path.read_text() for path in folder.glob("*.hex")}
+            if on_disk != texts:
+                print(f"{case.name}: differs from {folder}")
+                failures += 1
+            continue
+
+        case_files.write_case(folder, texts)
+        summary(case)
+        if case.name == "cancel":
+            cancel_numbers(case)
+        if case.name == "leak_half_tap":
+            leak_numbers(case)
+
+    if args.check:
+        print(f"make_cases: {len(cases) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
