@@ -1,0 +1,17 @@
+// Clock gate, held open while its reset is asserted
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic rst,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .ENA  (enable | rst),
+    .SE   (scan_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule
