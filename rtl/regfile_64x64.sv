@@ -1,0 +1,24 @@
+// Working-buffer bank: 64 x 64 two-port register file, one read and one write a cycle
+module regfile_64x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .rdata_out (rdata),
+    .wen_in    (wen),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
