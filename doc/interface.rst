@@ -4,10 +4,10 @@ Wildebeest-MEAS interface
 
 Wildebeest-MEAS has three interfaces besides clocks, resets and scan: the tone
 input from the front-end FFT and the reports to the L1 controller on the
-north edge, and the register port on the south edge. This page gives what
+north edge, and the register port on the south edge. This document gives what
 each neighbour sees, with the outcome wherever two requests meet on one
 address or resource. Formats of tags, map entries and reports are in
-*Wildebeest-MEAS specification*, section *Data formats*.
+*Wildebeest-MEAS specification*, section "Data formats".
 
 Ports
 =====
@@ -122,8 +122,10 @@ Tone input
 A beat is taken on every rising ``clk`` edge at which ``tone_valid`` is high.
 There is no back-pressure, and gaps between beats are allowed anywhere. An
 occasion is 512 beats, the first with ``tone_tag[15]`` set. Beats are ignored
-while the core is in reset and while ``CTRL.enable`` is clear (see
-*Occasions and the tone buffer* in the specification for overrun and framing).
+while the core is in reset. While ``CTRL.enable`` is clear a start beat has no
+effect, but an occasion already filling goes on filling. Overrun and framing
+are described in *Wildebeest-MEAS specification*, section "Occasions and the
+tone buffer".
 
 The beat sampled at edge 0 is written into its tone bank at edge 4.
 
@@ -138,8 +140,9 @@ it has no room for the report of the next resource, counting reports still in
 flight, the sequencer starts no resource, so a report is never lost and
 holding ``rpt_ready`` low stops the engine. An occasion that arrives
 meanwhile fills a free half or, with none free, is dropped and counted as an
-overrun. ``rpt_valid`` is low during a core reset, and the FIFO is empty
-after it.
+overrun. ``rpt_valid`` is low for at least one cycle after each transfer, so
+reports leave at most every other cycle. ``rpt_valid`` is low during a core
+reset, and the FIFO is empty after it.
 
 Register port
 =============
@@ -152,10 +155,15 @@ a ``reg_req`` still high in the next cycle starts a new access. ``reg_rdata``
 is 0 outside an acknowledge cycle.
 
 Accesses to the registers at addresses below ``0x010`` complete in
-``ctrl_clk`` with ``reg_ack`` one cycle after ``reg_req`` is first seen. All
-other accesses cross to the core through a four-phase handshake and take
-about 4 to 6 ``ctrl_clk`` cycles. The port accepts no access while
-``ctrl_rst_n`` is low (``reg_ack`` stays low).
+``ctrl_clk``. ``reg_ack`` rises at the edge after the one that first samples
+``reg_req`` high, so a local access takes two cycles. All other accesses cross
+to the core through a four-phase handshake and take 5 to 6 ``ctrl_clk``
+cycles from that edge, unless the engine holds the SRAM they address (section
+"Outcomes where requests meet").
+
+The port accepts no new access from the second ``ctrl_clk`` edge after
+``ctrl_rst_n`` falls until four edges after it rises. An access that
+completes within the first two edges may still be acknowledged.
 
 Register map
 ------------
@@ -259,14 +267,19 @@ acknowledged.
      - none
      - imaginary part of captured tap t
 
+Software changes ``KCOEF`` only while ``STATUS[4]`` is 0 and no half is
+full. The core samples the coefficient of the occasion's layer when it starts
+measuring that occasion.
+
 Counters are cleared by a core reset, and the registers below ``0x010`` by a
 ``ctrl_clk`` reset. The SRAM contents (map, history, tap store) survive both
 resets and are unknown after power-up.
 
 Map entries are written in two halves. A write to ``MAP_LO[e]`` is held in
 the core and a write to ``MAP_HI[e]`` writes the whole 64-bit entry, with the
-held low half, into the SRAM. Software must therefore write the low half
-first. A read of either half reads the SRAM.
+held low half, into the SRAM. The core holds one low half for all entries, so
+software must write the low half of an entry just before its high half. A
+read of either half reads the SRAM.
 
 A read of ``HISTORY_RSRP[e]`` or ``TAP_I[t]`` captures the whole 64-bit word.
 A read of ``HISTORY_SINR[e]`` or ``TAP_Q[t]`` that directly follows the read
@@ -281,31 +294,37 @@ Outcomes where requests meet
 
    * - case
      - outcome
-   * - software writes a map entry that the sequencer is measuring
-     - The sequencer copied the entry when the resource started, so the
+   * - software writes a map entry after the sequencer has copied it for a
+       measurement
+     - The sequencer copies an entry when it requests that resource's
+       reference, while the previous resource is still measured. The
        measurement runs with the old contents and reports with ``first``
        set and ``F = M``. The history is left unwritten and its valid bit
        clear, so the next measurement uses the new contents and starts the
        filter afresh.
    * - software writes a map entry of the occasion being scanned or measured,
-       not yet started
-     - The new contents are used when that resource starts. A change of
-       ``enable``, ``layer`` or ``group`` takes effect from the next occasion,
-       because the order is fixed by the scan.
+       not yet copied
+     - The new contents are used when that resource starts, and the filter
+       starts afresh. A change of ``enable``, ``layer``, ``group`` or
+       ``cancel`` takes effect from the next occasion, because the order is
+       fixed by the scan. If the new ``D + G`` or last tone does not fit,
+       the resource is skipped and counted in ``CONFIG_ERRORS``.
    * - software reads history while the filter updates that entry
      - The order is free: the read returns the value before or after the
        update, both halves from the same one when read as a pair.
    * - register access to a map, history or tap-store SRAM meets an engine
        access
-     - The engine goes first. The register access waits, at most one
-       resource's scan or filter update (about 100 cycles).
+     - The engine goes first. The register access waits, at most for the
+       scan of an occasion (about 100 cycles) or, in the tap store, for a
+       capture pass (256 cycles).
    * - an occasion arrives while the older one is still measured
      - It fills the free half. With no free half it is dropped whole and
        ``OVERRUN_COUNT`` counts it. The occasion being measured is never
        touched.
    * - an engine tone-bank access meets an ingress write
-     - Ingress always wins. A load read waits for that word only, a
-       write-back stalls for that cycle, and ``STALL_CYCLES`` counts it.
+     - Ingress always wins. A load read waits for that word only, and a
+       write-back write waits in its bank's access register, which takes no
+       new read meanwhile. ``STALL_CYCLES`` counts the cycles lost.
    * - the report FIFO is full
      - No resource starts until there is room. No report is lost.
    * - capture armed for a resource that is not measured
@@ -318,12 +337,15 @@ Outcomes where requests meet
        completes after the reset ends.
    * - a ``ctrl_clk`` reset alone, mid-traffic
      - The register file returns to its reset values, so ``CTRL.enable``
-       clears and no new occasion is accepted. The core finishes any
-       occasion in progress with the configuration it took at its start.
-       An access in flight is dropped on both sides and never acknowledged,
-       and a map write not yet carried out does not happen.
+       clears and no new occasion is accepted. The core finishes the
+       occasion it is measuring with the configuration it took at its
+       start. A half that is filling goes on filling, and a full half waits
+       until ``CTRL.enable`` is set again. An access in flight is dropped on both sides and not
+       acknowledged, except within the first two edges (section "Register
+       port"), and a map write not yet carried out does not happen.
    * - a register access in the first cycle after ``ctrl_rst_n`` rises
-     - It is taken normally. Registers read their reset values.
+     - It is taken once the port leaves reset (section "Register port").
+       Registers read their reset values.
    * - a beat, report or register access in the first cycle after
        ``rst_n`` rises
      - The core leaves reset four ``clk`` edges after ``rst_n`` rises. A
