@@ -1,0 +1,61 @@
+# Tool commands of the flow. The Makefile names no tool; it uses these variables.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1); $(shell $(LAYPNR) -version 2>&1 | head -1); \
+                $(shell $(EQCHECK) --version 2>&1 | head -1)
+
+# Synthesis: tools/synth.tcl takes its settings as key and value words.
+SYNTHESIZE = $(GATESYN) tools/synth.tcl top $(DESIGN_NAME) lanes $(LANES) threads $(THREADS) \
+             sdc $(SDC_FUNC) out $(SYNTH_DIR) libdir $(PLATFORM_DIR)/lib/NLDM files "$(SYNTH_RTL)"
+
+# Layout stages: flow/STAGE.tcl, each in a session of its own
+LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
+# Simulation (the simulation targets use these)
+SIMULATE = $(POPPY) sim
+VERILATE = $(POPPY) verilate
+
+# Equivalence of the last netlist of flow-ci against the RTL
+# The checker refuses paths through symbolic links and inputs in its working folder, so
+# it runs in the real folder with its inputs one folder below. Scan is held off
+# (scan_en = 0) and the scan outputs are taken off both sides. With two clocks the
+# control rule is off, so glitches and crossings are left to the CDC check.
+EQ_BUDGET_S ?= 1800
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+          $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+define EQUIVALENCE
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL)
+	EQ_NETLIST_IN=$(BUILD)/stitch/$(DESIGN_NAME).odb EQ_NETLIST_OUT=$(EQ_DIR)/in/net.v \
+	    $(LAYOUT) -log $(EQ_DIR)/netlist.log tools/eqcheck_netlist.tcl > /dev/null
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(DESIGN_NAME)'" \
+	    "verilog_design2_top: '$(DESIGN_NAME)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk', 'ctrl_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: $(EQ_BUDGET_S)" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml
+endef
+
+comma := ,
+space := $(empty) $(empty)
