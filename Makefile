@@ -1,0 +1,154 @@
+# Wildebeest-MEAS implementation flow
+
+DESIGN_NAME := wildebeest_meas
+LANES ?= 2
+THREADS ?= 4
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_DIR ?= rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+MACROS := fakeram_256x64 fakeregfile_64x64 fakeram7_128x64
+
+SDC_FUNC := constraints/$(DESIGN_NAME).func.sdc
+NORTH_PINS := flow/north_pins.csv
+
+# Floorplan and placement settings
+# DIE_AREA (width and height in um) freezes the outline; left empty, the outline
+# follows from the synthesized area.
+CORE_UTILIZATION := 52
+PLACE_DENSITY := 0.60
+DIE_AREA ?=
+
+# LANES = 2 builds in build/, other lane counts in build/lanesN/.
+BUILD := build$(if $(filter-out 2,$(LANES)),/lanes$(LANES))
+SYNTH_DIR := $(BUILD)/synth
+RESULTS_DIR := $(BUILD)
+LOG_DIR := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+EQ_DIR := $(BUILD)/eqcheck
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+stage_db = $(BUILD)/$(1)/$(DESIGN_NAME).odb
+
+export DESIGN_NAME PLATFORM_DIR RESULTS_DIR NETLIST CORE_UTILIZATION PLACE_DENSITY DIE_AREA NORTH_PINS
+export SDC_FILE := $(SDC_FUNC)
+export NUM_CORES := $(THREADS)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn scan_swap gplace stitch place picture
+.PHONY: flow-ci eqcheck early check-floorplan check-floorplan-bad north-pins clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+# Content stamps
+# Every stage depends on a stamp of the sums of its inputs and its settings. The stamp is
+# rewritten only when that text changes, so a new date alone restarts nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+FLOW_COMMON := flow/common.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
+
+# Synthesis
+$(STAMPS)/synth.sum: STAMP_SETTINGS = LANES=$(LANES) $(TOOL_VERSIONS)
+$(STAMPS)/synth.sum: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FUNC) FORCE
+	$(stamp)
+
+# Synthesis and the equivalence check read one copy of the RTL, taken when the stage
+# starts, so that edits made meanwhile cannot come between them.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+$(NETLIST): $(STAMPS)/synth.sum
+	@if [ -z "$(RTL_FILES)" ]; then echo "no RTL in $(RTL_DIR)"; exit 1; fi
+	@rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl $(LOG_DIR)
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|SLVT" $(LOG_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/unit_counts.rpt
+
+synth: $(NETLIST)
+
+# Layout stages, each from the database of the one before
+STAGES := floorplan pdn scan_swap gplace stitch place
+floorplan_INPUTS := $(NETLIST) $(NORTH_PINS)
+floorplan_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_AREA=$(DIE_AREA)
+pdn_INPUTS := $(call stage_db,floorplan)
+scan_swap_INPUTS := $(call stage_db,pdn)
+gplace_INPUTS := $(call stage_db,scan_swap)
+gplace_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY)
+stitch_INPUTS := $(call stage_db,gplace)
+place_INPUTS := $(call stage_db,stitch)
+
+define layout_stage
+$(STAMPS)/$(1).sum: STAMP_SETTINGS = $$($(1)_SETTINGS) THREADS=$(THREADS)
+$(STAMPS)/$(1).sum: flow/$(1).tcl $(FLOW_COMMON) $$($(1)_INPUTS) FORCE
+	$$(stamp)
+
+$(call stage_db,$(1)): $(STAMPS)/$(1).sum
+	@mkdir -p $(BUILD)/$(1) $(LOG_DIR)
+	@start=$$$$(date +%s); \
+	$$(LAYOUT) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s"
+
+$(1): $(call stage_db,$(1))
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# Later stages (cts, route, fill, eco) go here, each from the database before it.
+
+# Layout picture after placement, drawn by OpenROAD
+PICTURE := $(BUILD)/place/$(DESIGN_NAME).png
+$(PICTURE): $(call stage_db,place) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/$(DESIGN_NAME).def IMAGE_FILE=$@ \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/picture.log 2>&1
+	@test -s $@
+
+picture: $(PICTURE)
+
+# CI: synthesis through global placement and stitching, then the checks that must
+# stop it, in both modes: unconstrained endpoints, constraints that match nothing,
+# illegal macros and unconnected supplies.
+$(BUILD)/ci/flow_ci.%.rpt: $(call stage_db,stitch) flow/ci_checks.tcl $(FLOW_COMMON) constraints/$(DESIGN_NAME).%.sdc
+	@mkdir -p $(@D) $(LOG_DIR)
+	SDC_FILE=constraints/$(DESIGN_NAME).$*.sdc CI_MODE=$* \
+	    $(LAYOUT) -log $(LOG_DIR)/ci_checks.$*.log flow/ci_checks.tcl > /dev/null 2>&1; status=$$?; \
+	    if [ -s $@ ]; then cat $@; else tail -20 $(LOG_DIR)/ci_checks.$*.log; fi; exit $$status
+
+flow-ci: $(BUILD)/ci/flow_ci.func.rpt $(BUILD)/ci/flow_ci.shift.rpt
+
+eqcheck: $(call stage_db,stitch)
+	$(EQUIVALENCE)
+
+early: $(call stage_db,place)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/$(DESIGN_NAME).def
+
+# Floorplan and scan targets on the placed design
+CHECK_DEF ?= $(BUILD)/place/$(DESIGN_NAME).def
+check-floorplan: $(if $(filter $(BUILD)/place/%,$(CHECK_DEF)),$(call stage_db,place))
+	@mkdir -p $(LOG_DIR)
+	CHECK_DEF=$(CHECK_DEF) FLOW_DIR=flow \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(ok|MISS|      chain|check_floorplan)" $(LOG_DIR)/check_floorplan.log; exit $$status
+
+# The check must fail on a floorplan that breaks the targets.
+check-floorplan-bad:
+	@mkdir -p $(LOG_DIR)
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=tests/cases/floorplan_bad/bad.def > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan passed a bad floorplan"; exit 1; fi
+	@for miss in "north pin order" "under 14 um" "pins must face" "is on the west edge"; do \
+	    grep -q "$$miss" $(LOG_DIR)/check_floorplan_bad.log || { echo "check-floorplan missed: $$miss"; exit 1; }; done
+	@echo "check-floorplan fails on tests/cases/floorplan_bad as it should"
+
+north-pins:
+	python3 scripts/north_pins.py -o $(NORTH_PINS)
+
+# Simulation targets (RTL and netlist benches, scan shift) go here.
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci eqcheck logs stamps)
+
+FORCE:

@@ -1,0 +1,245 @@
+# Floorplan: outline, rows, macros, pins and taps
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+
+# Outline from the measured area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect 1.5
+# A margin of 2.16 um keeps the core corner on the row, site and M4 track grids, so
+# macros flush with a core edge have their pins on track.
+set margin 2.16
+set core_need [expr {($cell_area + $macro_area) / $utilization}]
+
+# Solve (1.5 h - 2 m)(h - 2 m) = core area for the die height h. The height snaps to
+# two rows, so that the width of 1.5 h stays on the site grid.
+set a $aspect
+set b [expr {-2.0 * $margin * (1 + $aspect)}]
+set c [expr {4.0 * $margin * $margin - $core_need}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+
+# The tone field sets a floor: three fakeram_256x64 on the 2.16 um stack pitch, the top
+# halo and a strip of at least 4 um of rows above it for the ingress station.
+set tone_master [[ord::get_db] findMaster fakeram_256x64]
+set tone_height [expr {2 * ceil([um [$tone_master getHeight]] / 2.16) * 2.16 + [um [$tone_master getHeight]]}]
+set field_floor [expr {$tone_height + 2.0 + 4.0 + 2 * $margin}]
+if {$die_height < $field_floor} {
+    puts [format "floorplan: the tone field needs a die height of %.2f um, above the %.2f um of the area" \
+        $field_floor $die_height]
+    set die_height $field_floor
+}
+set die_height [expr {ceil($die_height / 0.54 - 1e-9) * 0.54}]
+set die_width [expr {$aspect * $die_height}]
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+    lassign $::env(DIE_AREA) die_width die_height
+}
+set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, at %.0f%% a core of %.1f um2" \
+    $cell_area $macro_area [expr {100 * $utilization}] $core_need]
+puts [format "floorplan: die %.2f x %.2f um (width:height %.3f), core %.2f x %.2f um, %.1f%% used" \
+    $die_width $die_height [expr {$die_width / $die_height}] \
+    [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}] \
+    [expr {100 * ($cell_area + $macro_area) / (($die_width - 2 * $margin) * ($die_height - 2 * $margin))}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Macros
+# Each column of the tone field holds three fakeram_256x64 stacked on a 2.16 um pitch,
+# the least multiple of the row height that keeps their M4 pins on track.
+lassign $core core_x0 core_y0 core_x1 core_y1
+set halo 2.0
+set stack 2.16
+proc snap {value grid} {
+    expr {round($value / $grid) * $grid}
+}
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+proc place_fixed {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-14s %-3s at %7.2f %7.2f  %s" \
+        [[$inst getMaster] getName] $orient $x $y [$inst getName]]
+}
+
+set tone_rams [macro_insts fakeram_256x64]
+if {[llength $tone_rams] != 9} {
+    error "floorplan: expected 9 fakeram_256x64, found [llength $tone_rams]"
+}
+set ram_width [um [[[lindex $tone_rams 0] getMaster] getWidth]]
+set ram_height [um [[[lindex $tone_rams 0] getMaster] getHeight]]
+set ram_pitch [snap_up $ram_height $stack]
+
+# Column 1 on the west edge faces east, column 2 faces it across channel 1, and column 3
+# sits back to back with column 2, facing the main field.
+# Channel 1 rows start on the first site clear of the halo and keep at least 14 um,
+# which on the 0.054 um site grid makes the channel a little over 18 um.
+set site 0.054
+set channel_row_x0 [expr {$core_x0 + [snap_up [expr {$ram_width + $halo}] $site]}]
+set column2_x [expr {$channel_row_x0 + [snap_up 14.0 $site] + $halo}]
+set column_x [list $core_x0 $column2_x [expr {$column2_x + $ram_width}]]
+set column_orient {MY R0 MY}
+set field_x1 [expr {[lindex $column_x 2] + $ram_width + $halo}]
+set field_y1 [expr {$core_y0 + 2 * $ram_pitch + $ram_height + $halo}]
+if {$field_y1 > $core_y1 - 4.0} {
+    error "floorplan: the tone field needs [format %.2f [expr {$field_y1 - $core_y0}]] um of core height"
+}
+
+# Tone banks fill the columns in name order, the tap store last.
+set tap_store {}
+set banks {}
+foreach inst $tone_rams {
+    if {[string match *tap* [$inst getName]]} {
+        lappend tap_store $inst
+    } else {
+        lappend banks $inst
+    }
+}
+set slot 0
+foreach inst [concat $banks $tap_store] {
+    set column [expr {$slot / 3}]
+    set row [expr {$slot % 3}]
+    place_fixed $inst [lindex $column_x $column] [expr {$core_y0 + $row * $ram_pitch}] [lindex $column_orient $column]
+    incr slot
+}
+
+# Working buffer in the middle of the main field, two columns back to back with the
+# pins facing out to the butterfly lanes on either side.
+set buffers [macro_insts fakeregfile_64x64]
+if {[llength $buffers] != 4} {
+    error "floorplan: expected 4 fakeregfile_64x64, found [llength $buffers]"
+}
+set rf_width [um [[[lindex $buffers 0] getMaster] getWidth]]
+set rf_height [um [[[lindex $buffers 0] getMaster] getHeight]]
+set rf_pitch [snap_up $rf_height $stack]
+set middle_x [snap [expr {($field_x1 + $core_x1) / 2.0}] 0.054]
+set middle_y [snap [expr {($core_y0 + $core_y1 - $rf_pitch - $rf_height) / 2.0}] $stack]
+foreach inst $buffers slot {0 1 2 3} {
+    if {$slot < 2} {
+        set x [expr {$middle_x - $rf_width}]
+        set orient R0
+    } else {
+        set x $middle_x
+        set orient MY
+    }
+    place_fixed $inst $x [expr {$middle_y + ($slot % 2) * $rf_pitch}] $orient
+}
+
+# Resource map on the south edge just east of the middle, beside the sequencer, and
+# filter history on the east edge below the report pins. Both face west, towards the
+# logic that uses them.
+set small_rams [macro_insts fakeram7_128x64]
+if {[llength $small_rams] != 2} {
+    error "floorplan: expected 2 fakeram7_128x64, found [llength $small_rams]"
+}
+set map {}
+set history {}
+foreach inst $small_rams {
+    if {[string match *map* [$inst getName]] || [string match *sequencer* [$inst getName]]} {
+        set map $inst
+    } else {
+        set history $inst
+    }
+}
+if {$map eq "" || $history eq ""} {
+    set map [lindex $small_rams 0]
+    set history [lindex $small_rams 1]
+}
+set small_width [um [[$map getMaster] getWidth]]
+set small_height [um [[$map getMaster] getHeight]]
+place_fixed $map [snap [expr {$middle_x + 12.0}] 0.054] $core_y0 R0
+place_fixed $history [expr {$core_x1 - $small_width}] \
+    [snap [expr {$core_y0 + 0.55 * ($core_y1 - $core_y0)}] $stack] R0
+
+# Halos and rows
+# Rows end 2 um from every macro, and no piece under 14 um is kept beside one, because
+# such a piece gets no tap.
+foreach inst [macro_insts] {
+    odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
+}
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
+set dropped 0
+foreach row [[ord::get_db_block] getRows] {
+    if {[um [[$row getBBox] dx]] < 14.0 - 1e-6} {
+        odb::dbRow_destroy $row
+        incr dropped
+    }
+}
+puts "floorplan: $dropped row pieces under 14 um dropped"
+tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance 25 \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Pins
+# The north edge keeps the front end's order from flow/north_pins.csv, with the tone
+# group from the west edge and the report group ending at the east edge.
+set pin_pitch 0.576
+set table [open $::env(NORTH_PINS)]
+set tone {}
+set report {}
+while {[gets $table line] >= 0} {
+    if {[string match #* $line] || [string match position,* $line] || $line eq ""} {
+        continue
+    }
+    lassign [split $line ,] position group pin
+    if {$group eq "tone"} {
+        lappend tone $pin
+    } else {
+        lappend report $pin
+    }
+}
+close $table
+set x [snap [expr {$core_x0 + 1.0}] 0.048]
+foreach pin $tone {
+    place_pin -pin_name $pin -layer M5 -location [list $x $die_height] -force_to_die_boundary
+    set x [expr {$x + $pin_pitch}]
+}
+set tone_end $x
+set x [snap [expr {$core_x1 - 1.0 - ([llength $report] - 1) * $pin_pitch}] 0.048]
+if {$x < $tone_end + 10.0} {
+    error "floorplan: the north edge has no room for the gap between the pin groups"
+}
+foreach pin $report {
+    place_pin -pin_name $pin -layer M5 -location [list $x $die_height] -force_to_die_boundary
+    set x [expr {$x + $pin_pitch}]
+}
+
+# South edge: clocks and resets just east of the tone field, the register port from
+# there to the resource map, scan anywhere along the edge.
+set south_pins {}
+foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    if {$name ni $tone && $name ni $report} {
+        lappend south_pins $name
+    }
+}
+set reg_pins [lsearch -all -inline -glob $south_pins reg_*]
+set scan_pins [lsearch -all -inline -glob $south_pins scan_*]
+set clock_pins {clk rst_n ctrl_clk ctrl_rst_n}
+set_io_pin_constraint -pin_names $clock_pins -region bottom:[format %.2f-%.2f [expr {$field_x1 + 4.0}] [expr {$field_x1 + 14.0}]]
+set_io_pin_constraint -pin_names $clock_pins -group -order
+set_io_pin_constraint -pin_names $reg_pins -region bottom:[format %.2f-%.2f [expr {$field_x1 + 16.0}] [expr {$middle_x + 10.0}]]
+set_io_pin_constraint -pin_names $scan_pins -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
+    -exclude left:* -exclude right:* -exclude top:*
+
+connect_supplies
+
+report_design_area
+save_stage floorplan 1

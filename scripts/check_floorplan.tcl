@@ -1,0 +1,573 @@
+# Holds a placed DEF and the flow settings to the floorplan and scan targets.
+# openroad -no_init -exit scripts/check_floorplan.tcl  (CHECK_DEF, NORTH_PINS, PLATFORM_DIR, FLOW_DIR)
+
+set misses 0
+proc miss {text} {
+    global misses
+    puts "MISS: $text"
+    incr misses
+}
+proc note {text} {
+    puts "ok:   $text"
+}
+
+foreach name {CHECK_DEF NORTH_PINS PLATFORM_DIR FLOW_DIR} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "MISS: $name is not set or does not exist"
+        exit 2
+    }
+}
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64} {
+    read_lef $platform/lef/$macro.lef
+}
+if {[catch {read_def $::env(CHECK_DEF)} message]} {
+    puts "MISS: the DEF could not be read: $message"
+    exit 2
+}
+
+set block [ord::get_db_block]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} {
+    global unit
+    expr {double($value) / $unit}
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# Targets
+set aspect 1.5
+set utilization_start 52
+set utilization_placed_max 65.0
+set halo 2.0
+set row_min 14.0
+set channel {18.0 18.2}
+set chain_count 16
+set ctrl_chain 15
+set signal_top 7
+
+# Outline and utilization
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($die_ratio - $aspect) > 0.005} {
+    miss [format "outline width:height is %.3f, not %.1f" $die_ratio $aspect]
+} else {
+    note [format "outline %.2f x %.2f um, width:height %.3f" [um [$die dx]] [um [$die dy]] $die_ratio]
+}
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$used > $utilization_placed_max} {
+    miss [format "utilization %.1f%% is over %.0f%%" $used $utilization_placed_max]
+} else {
+    note [format "utilization %.1f%% of a %.0f um2 core (cells %.0f, macros %.0f um2)" $used $core_area $cell_area $macro_area]
+}
+set settings [open $::env(FLOW_DIR)/../Makefile]
+set text [read $settings]
+close $settings
+if {![regexp -line {^CORE_UTILIZATION\s*[:?]?=\s*(\S+)} $text -> value] || $value != $utilization_start} {
+    miss "the Makefile does not start the floorplan at $utilization_start% utilization"
+} else {
+    note "floorplan starts at $utilization_start% utilization"
+}
+
+# Macros: count, legality, halos and orientation
+set by_master [dict create]
+foreach inst $macros {
+    dict lappend by_master [[$inst getMaster] getName] $inst
+}
+foreach {master count} {fakeram_256x64 9 fakeregfile_64x64 4 fakeram7_128x64 2} {
+    set found [expr {[dict exists $by_master $master] ? [llength [dict get $by_master $master]] : 0}]
+    if {$found != $count} {
+        miss "$found $master, expected $count"
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        miss "[$inst getName] lies outside the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        miss "[$inst getName] is not fixed ([$inst getPlacementStatus])"
+    }
+    set keep [$inst getHalo]
+    if {$keep eq "NULL" || [um [$keep xMin]] < $halo - 1e-6 || [um [$keep yMin]] < $halo - 1e-6 || [um [$keep xMax]] < $halo - 1e-6 || [um [$keep yMax]] < $halo - 1e-6} {
+        miss "[$inst getName] has no $halo um halo"
+    }
+    foreach other $macros {
+        set obox [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+            [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+            miss "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# Tone field: three columns of three, column 1 flush west facing east, column 2 facing
+# it across channel 1, column 3 back to back with column 2.
+if {[dict exists $by_master fakeram_256x64]} {
+    set columns [dict create]
+    foreach inst [dict get $by_master fakeram_256x64] {
+        dict lappend columns [[$inst getBBox] xMin] $inst
+    }
+    set xs [lsort -integer [dict keys $columns]]
+    if {[llength $xs] != 3 || [lsort -unique [lmap x $xs { llength [dict get $columns $x] }]] ne "3"} {
+        miss "the tone field is not three columns of three fakeram_256x64"
+    } else {
+        lassign $xs x1 x2 x3
+        set width [[[lindex [dict get $columns $x1] 0] getMaster] getWidth]
+        if {abs([um $x1] - $core_x0) > 0.001} {
+            miss "tone column 1 is not flush with the west core edge"
+        }
+        set gap [um [expr {$x2 - $x1 - $width}]]
+        if {$gap < [lindex $channel 0] || $gap > [lindex $channel 1]} {
+            miss [format "channel 1 is %.3f um wide" $gap]
+        } else {
+            note [format "channel 1 is %.3f um wide" $gap]
+        }
+        if {$x3 - $x2 != $width} {
+            miss "tone column 3 is not back to back with column 2"
+        }
+        foreach x $xs orient {MY R0 MY} side {east west east} column {1 2 3} {
+            foreach inst [dict get $columns $x] {
+                if {[$inst getOrient] ne $orient} {
+                    miss "[$inst getName] in tone column $column is [$inst getOrient], its pins must face $side ($orient)"
+                }
+            }
+        }
+    }
+}
+if {[dict exists $by_master fakeregfile_64x64]} {
+    set left {}
+    set right {}
+    set insts [dict get $by_master fakeregfile_64x64]
+    set xs [lsort -integer -unique [lmap inst $insts { [$inst getBBox] xMin }]]
+    foreach inst $insts {
+        set expect [expr {[[$inst getBBox] xMin] == [lindex $xs 0] ? "R0" : "MY"}]
+        if {[$inst getOrient] ne $expect} {
+            miss "[$inst getName] in the working buffer is [$inst getOrient], expected $expect"
+        }
+    }
+    if {[llength $xs] != 2 || [lindex $xs 1] - [lindex $xs 0] != [[[lindex $insts 0] getMaster] getWidth]} {
+        miss "the working buffer is not two columns back to back"
+    }
+}
+if {[dict exists $by_master fakeram7_128x64]} {
+    set south 0
+    set east 0
+    foreach inst [dict get $by_master fakeram7_128x64] {
+        if {[$inst getOrient] ne "R0"} {
+            miss "[$inst getName] is [$inst getOrient], its pins must face west (R0)"
+        }
+        if {[[$inst getBBox] yMin] == [$core yMin]} {
+            incr south
+        }
+        if {[[$inst getBBox] xMax] == [$core xMax]} {
+            incr east
+        }
+    }
+    if {$south != 1 || $east != 1} {
+        miss "the resource map must sit on the south core edge and the filter history on the east one"
+    }
+}
+
+# Rows and keep-outs
+set short 0
+set in_halo 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box dx]] < $row_min - 0.02} {
+        incr short
+        if {$short <= 5} {
+            miss [format "row %s is %.3f um long, under %.0f um" [$row getName] [um [$box dx]] $row_min]
+        }
+    }
+    foreach inst $macros {
+        set mbox [$inst getBBox]
+        set margin [expr {round($halo * $unit) - 1}]
+        if {[$box xMax] > [$mbox xMin] - $margin && [$box xMin] < [$mbox xMax] + $margin &&
+            [$box yMax] > [$mbox yMin] - $margin && [$box yMin] < [$mbox yMax] + $margin} {
+            incr in_halo
+        }
+    }
+}
+if {$short > 5} {
+    miss "[expr {$short - 5}] more rows under $row_min um"
+}
+if {$in_halo} {
+    miss "$in_halo rows reach into a macro halo"
+}
+set crowded 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set mbox [$macro getBBox]
+        set margin [expr {round($halo * $unit) - 1}]
+        if {[$box xMax] > [$mbox xMin] - $margin && [$box xMin] < [$mbox xMax] + $margin &&
+            [$box yMax] > [$mbox yMin] - $margin && [$box yMin] < [$mbox yMax] + $margin} {
+            incr crowded
+        }
+    }
+}
+if {$crowded} {
+    miss "$crowded cells inside a macro halo"
+}
+if {!$short && !$in_halo && !$crowded} {
+    note "[llength [$block getRows]] rows of at least $row_min um, no row or cell within $halo um of a macro"
+}
+
+# Pins: sides and the north order
+set table [open $::env(NORTH_PINS)]
+set expected {}
+while {[gets $table line] >= 0} {
+    if {[string match #* $line] || [string match position,* $line] || $line eq ""} {
+        continue
+    }
+    lappend expected [lindex [split $line ,] 2]
+}
+close $table
+set north {}
+set wrong_side 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {VDD VSS}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    if {[$box yMax] == [$die yMax]} {
+        set side north
+    } elseif {[$box yMin] == [$die yMin]} {
+        set side south
+    } elseif {[$box xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+    } else {
+        set side none
+    }
+    set want [expr {[regexp {^(tone_|rpt_)} $name] ? "north" : "south"}]
+    if {$side ne $want} {
+        incr wrong_side
+        if {$wrong_side <= 5} {
+            miss "pin $name is on the $side edge, not $want"
+        }
+    }
+    if {$side eq "north"} {
+        lappend north [list [$box xMin] $name]
+    }
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set level [[$shape getTechLayer] getRoutingLevel]
+            if {$level > $signal_top} {
+                miss "pin $name is on [[$shape getTechLayer] getName], above M$signal_top"
+            }
+        }
+    }
+}
+set order [lmap item [lsort -integer -index 0 $north] { lindex $item 1 }]
+if {$order ne $expected} {
+    set first 0
+    while {[lindex $order $first] eq [lindex $expected $first]} {
+        incr first
+    }
+    miss "north pin order differs from the table from position $first: [lindex $order $first] where [lindex $expected $first] belongs"
+} else {
+    note "[llength $order] north pins in the order of the table"
+}
+if {!$wrong_side} {
+    note "every pin on its edge"
+}
+
+# Layers: signals on M1 to M7, supplies on M8 and M9 with M9 pins
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        miss "no $supply supply net"
+    }
+}
+set routing [open $::env(FLOW_DIR)/common.tcl]
+set text [read $routing]
+close $routing
+if {![regexp {set_routing_layers -signal M(\d)-M(\d)} $text -> low high] || $high > $signal_top} {
+    miss "the flow does not keep signals to M7"
+} else {
+    note "signals routed on M$low to M$high"
+}
+foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type in {POWER GROUND}} {
+        set layers {}
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} {
+                    dict set layers [[$shape getTechLayer] getName] 1
+                }
+            }
+        }
+        foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+            if {![dict exists $layers $layer]} {
+                miss "[$net getName] has no straps on $layer"
+            }
+        }
+        set pins 0
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                foreach shape [$pin getBoxes] {
+                    if {[[$shape getTechLayer] getName] eq "M9"} {
+                        incr pins
+                    }
+                }
+            }
+        }
+        if {!$pins} {
+            miss "[$net getName] has no supply pins on M9"
+        } else {
+            note "[$net getName]: straps on [lsort [dict keys $layers]], $pins pins on M9"
+        }
+        continue
+    }
+}
+set def [open $::env(CHECK_DEF)]
+set section ""
+set high_wires 0
+while {[gets $def line] >= 0} {
+    if {[regexp {^(NETS|SPECIALNETS|END NETS|END SPECIALNETS)\M} $line -> section]} {
+        continue
+    }
+    if {$section eq "NETS" && [regexp {(ROUTED|NEW) M(8|9)\M} $line]} {
+        incr high_wires
+    }
+}
+close $def
+if {$high_wires} {
+    miss "$high_wires signal wires on M8 or M9"
+}
+
+# Scan chains, traced from the pins
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set source [driver $net]
+        if {$source eq ""} {
+            return ""
+        }
+        set inst [$source getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+proc source_flop {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set source [driver $net]
+        if {$source eq ""} {
+            return ""
+        }
+        set inst [$source getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return $inst
+        }
+    }
+    return ""
+}
+proc next_scan_flops {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+        } elseif {[regexp {^(BUF|HB|INV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend found {*}[next_scan_flops [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+proc reaches_port {net port {depth 0}} {
+    if {$net eq "NULL" || $depth > 8} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            if {[reaches_port [[$inst findITerm Y] getNet] $port [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set scan_flops [dict create]
+set plain {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        dict set scan_flops $inst 0
+    } elseif {[regexp {^DFF|^DHL|^DLL} $master]} {
+        lappend plain $inst
+    }
+}
+# Only reset synchronizer stages, whose clear comes from a reset port, stay plain.
+proc from_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set source [driver $net]
+        if {$source eq "" || ![regexp {^(BUF|INV|HB)} [[[$source getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$source getInst] findITerm A] getNet]
+    }
+    return ""
+}
+foreach inst $plain {
+    set clear [$inst findITerm RESETN]
+    if {$clear eq "NULL" || [from_port $clear] ni {rst_n ctrl_rst_n}} {
+        miss "[$inst getName] is a flop outside the scan chains"
+    }
+}
+if {[llength $plain]} {
+    note "[llength $plain] reset synchronizer flops off the chains"
+}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        miss "scan_in\[$chain\] is missing or drives nothing"
+        lappend lengths 0
+        continue
+    }
+    set net [$bterm getNet]
+    set clocks {}
+    set length 0
+    set last ""
+    while {1} {
+        set next [next_scan_flops $net]
+        if {[llength $next] == 0} {
+            break
+        }
+        if {[llength $next] > 1} {
+            miss "chain $chain forks after $length flops"
+            break
+        }
+        set last [lindex $next 0]
+        if {[dict get $scan_flops $last]} {
+            miss "chain $chain runs into a flop already on a chain"
+            break
+        }
+        dict set scan_flops $last 1
+        dict set clocks [clock_root [$last findITerm CLK]] 1
+        incr length
+        set net [[$last findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    if {$last eq "" || ![reaches_port [[$last findITerm QN] getNet] "scan_out\[$chain\]"]} {
+        miss "chain $chain does not end at scan_out\[$chain\]"
+    }
+    if {[dict size $clocks] != 1} {
+        miss "chain $chain mixes clocks: [dict keys $clocks]"
+    }
+    set clock [lindex [dict keys $clocks] 0]
+    if {($chain == $ctrl_chain) != ($clock eq "ctrl_clk")} {
+        miss "chain $chain runs on '$clock'"
+    }
+    if {$last ne ""} {
+        set source [source_flop [[$last findITerm D] getNet]]
+        if {$source ne "" && [dict exists $scan_flops $source] &&
+            [clock_root [$source findITerm CLK]] ne [clock_root [$last findITerm CLK]]} {
+            miss "chain $chain ends on [$last getName], the first stage of a synchronizer"
+        }
+    }
+    lappend lengths $length
+    puts [format "      chain %2d on %-8s %5d flops" $chain $clock $length]
+}
+set unchained 0
+dict for {inst seen} $scan_flops {
+    if {!$seen} {
+        incr unchained
+    }
+}
+if {$unchained} {
+    miss "$unchained scan flops are on no chain"
+}
+set core_lengths [lreplace $lengths $ctrl_chain $ctrl_chain]
+if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    miss "the clk chains are not balanced: [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
+} elseif {[llength $core_lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
+    note "$chain_count chains, the clk chains [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops, ctrl_clk chain [lindex $lengths $ctrl_chain]"
+}
+
+# scan_en tree
+set enable [$block findBTerm scan_en]
+if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    set loads 0
+    foreach iterm [[$enable getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads != 1} {
+        miss "scan_en drives $loads pins, not one buffer at the root of a tree"
+    } else {
+        note "scan_en drives one buffer at the root of its tree"
+    }
+} else {
+    miss "scan_en is missing or drives nothing"
+}
+
+if {$misses} {
+    puts "check_floorplan: $misses misses"
+    exit 1
+}
+puts "check_floorplan: all targets met"
+exit 0
