@@ -150,11 +150,18 @@ module tone_ingress (
     end
   end
 
+  // Written per half, because Yosys's SystemVerilog reader put a part-select based
+  // on the one-bit half number at the wrong offset
   always_ff @(posedge clk) begin
-    if (take) begin
-      half_layer[3*take_half +: 3]  <= port_tag[14:12];
-      half_slot[8*take_half +: 8]   <= port_tag[11:4];
-      half_symbol[4*take_half +: 4] <= port_tag[3:0];
+    if (take && !take_half) begin
+      half_layer[2:0]  <= port_tag[14:12];
+      half_slot[7:0]   <= port_tag[11:4];
+      half_symbol[3:0] <= port_tag[3:0];
+    end
+    if (take && take_half) begin
+      half_layer[5:3]  <= port_tag[14:12];
+      half_slot[15:8]  <= port_tag[11:4];
+      half_symbol[7:4] <= port_tag[3:0];
     end
   end
 
