@@ -1,0 +1,98 @@
+{
+  "top": "wildebeest_meas",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/regfile_64x64.sv",
+    "rtl/tone_ingress.sv",
+    "rtl/tone_buffer.sv",
+    "rtl/seq_gen.sv",
+    "rtl/descrambler.sv",
+    "rtl/threshold_unit.sv",
+    "rtl/fft_engine.sv",
+    "rtl/canceller.sv",
+    "rtl/l3_filter.sv",
+    "rtl/report_if.sv",
+    "rtl/sequencer.sv",
+    "rtl/reg_if.sv",
+    "rtl/wildebeest_meas.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wildebeest_meas_tb",
+    "files": [
+      "tb/wildebeest_meas_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=cancel",
+      "+test=basic",
+      "+test=stride12",
+      "+test=leak_half_tap",
+      "+test=capture",
+      "+test=filter",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=backpressure",
+      "+test=overrun",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wildebeest_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/wildebeest_meas.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_resource_cycles",
+    "claimed": 576
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "TS 38.211"
+    ]
+  }
+}
