@@ -38,6 +38,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan pdn scan_swap gplace stitch place picture
 .PHONY: flow-ci eqcheck early check-floorplan check-floorplan-bad north-pins clean FORCE
+.PHONY: model-check map-check sim-poppy signoff-function ci
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -124,7 +125,7 @@ eqcheck: $(call stage_db,stitch)
 	$(EQUIVALENCE)
 
 early: $(call stage_db,place)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/$(DESIGN_NAME).def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/$(DESIGN_NAME).def --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets on the placed design
 CHECK_DEF ?= $(BUILD)/place/$(DESIGN_NAME).def
@@ -146,7 +147,38 @@ check-floorplan-bad:
 north-pins:
 	python3 scripts/north_pins.py -o $(NORTH_PINS)
 
-# Simulation targets (RTL and netlist benches, scan shift) go here.
+# Model, maps and bench
+# The bench's runs are the plusargs of design.json, so the sign-off command and these
+# targets always run the same list.
+BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+
+model-check:
+	python3 model/selftest.py
+	python3 model/make_cases.py --check
+	@if python3 model/selftest.py --break tone > /dev/null 2>&1; then echo "selftest passed a planted fault"; exit 1; fi
+
+map-check:
+	python3 scripts/bank_map_check.py
+	python3 scripts/wb_map_check.py
+	@if python3 scripts/bank_map_check.py --broken > /dev/null 2>&1; then echo "bank_map_check passed a broken map"; exit 1; fi
+	@if python3 scripts/wb_map_check.py --broken map > /dev/null 2>&1; then echo "wb_map_check passed a broken map"; exit 1; fi
+
+sim-poppy:
+	@mkdir -p $(LOG_DIR)
+	@for test in $(BENCH_TESTS); do \
+	    $(POPPY_BENCH) +test=$$test +period_ns=1.0 > $(LOG_DIR)/poppy.$$test.log 2>&1; \
+	    last=$$(tail -1 $(LOG_DIR)/poppy.$$test.log); \
+	    echo "$$test: $$last"; \
+	    case "$$last" in "BENCH PASS") ;; *) exit 1 ;; esac; \
+	done
+
+# Sign-off groups that CI runs on the sources alone
+SIGNOFF_JOBS ?= 8
+signoff-function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+
+# Everything CI runs, in order of cost
+ci: model-check map-check sim-poppy signoff-function flow-ci eqcheck check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci eqcheck logs stamps)
