@@ -1,0 +1,40 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is at SS with 5% OCV and the
+SDC's uncertainty. Each run has a record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - a8e4a53
+     - placement, ideal clocks
+     - +19.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 18,140
+     - ``r01_placement.rst``
+   * - r02
+     - 1477005
+     - sign-off mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r02_mutants.rst``
