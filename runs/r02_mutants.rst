@@ -30,12 +30,12 @@ passes ``basic`` and ``registers``.
    * - bench on the RTL as Yosys reads it
      - 11 of 12 runs fail
      - 12 of 12 pass
-   * - mutants caught, all modules
+   * - mutants caught, all modules (bar 85%)
      - not drawn
-     - passed the bar (26 of 30 required)
-   * - mutants caught, control logic
+     - 27 of 30 (90%), 2 more proved equivalent
+   * - mutants caught, control logic (bar 70%)
      - not drawn
-     - passed the bar (14 of 20 required)
+     - 14 of 20 (70%), 2 more proved equivalent
 
 Nine survivors remain and each needs a better test: an inverted clock at the
 reference clock gate, bit 49 of ``rsrp_sum``, a constant in the threshold
