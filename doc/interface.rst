@@ -135,7 +135,8 @@ Reports
 ``rpt_valid`` and ``rpt_data`` follow the usual valid/ready rule: a report
 moves on an edge at which both ``rpt_valid`` and ``rpt_ready`` are high, and
 ``rpt_data`` holds still while ``rpt_valid`` is high and ``rpt_ready`` is low.
-Reports leave in measurement order. The report FIFO holds eight reports. While
+Reports leave in measurement order. The report FIFO holds eight reports, and a
+ninth can wait in the port register. While
 it has no room for the report of the next resource, counting reports still in
 flight, the sequencer starts no resource, so a report is never lost and
 holding ``rpt_ready`` low stops the engine. An occasion that arrives
@@ -203,7 +204,8 @@ acknowledged.
      - ``OCCASION_COUNT``
      - RO
      - 0
-     - occasions accepted, 16 bits, wraps
+     - occasions accepted (start beats that took a half, an abandoned one
+       included), 16 bits, wraps
    * - ``0x012``
      - ``OVERRUN_COUNT``
      - RO

@@ -1825,3 +1825,7 @@ Known limitations
 - Under ingress bursts the write-back slows down to about half its rate (see
   the table in section "Bank conflicts"), so a cancelled resource can then
   take more than its 512 cycles.
+- ``STALL_CYCLES`` counts only the cycles defined in section "Bank
+  conflicts". A write-back under an ingress burst also loses cycles while its
+  reads refill, which are not counted. In the testbench's workload one
+  write-back of 64 groups took 120 cycles and the register read 8.
