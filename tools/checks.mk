@@ -1,0 +1,163 @@
+# Project checks on netlists, layouts and the bench, with their tool commands
+
+.PHONY: checks checks-bad scan-shift scan-shift-bad four-state four-state-rtl four-state-netlist four-state-bad
+.PHONY: layout-figures layout-figures-bad latency-check latency-check-bad bus-plan bus-plan-bad
+
+CHECKS := $(BUILD)/checks
+MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACROS)))
+
+# The checks read the databases and netlists as they stand and never start a flow
+# stage, so that they can run beside a layout run. A missing input fails.
+sub_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+need = @for file in $(1); do [ -f "$$file" ] || { echo "$@: $$file is missing"; exit 2; }; done
+
+checks: scan-shift four-state layout-figures latency-check bus-plan
+checks-bad: scan-shift-bad four-state-bad layout-figures-bad latency-check-bad bus-plan-bad
+
+# Scan shift through every chain
+# The netlist comes from the final database once there is one, else from the stitched
+# one. The chain report is always the stitch stage's.
+SCAN_STAGE ?= $(if $(wildcard $(call stage_db,final)),final,stitch)
+SCAN_DB = $(call stage_db,$(SCAN_STAGE))
+SCAN_CHAINS := $(BUILD)/stitch/scan_chains.rpt
+SCAN_WORK ?= $(CHECKS)/scan_shift
+SCAN_EDIT ?=
+
+scan-shift:
+	$(call need,$(SCAN_DB) $(SCAN_CHAINS))
+	@rm -rf $(SCAN_WORK) && mkdir -p $(SCAN_WORK)
+	@SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_WORK)/$(SCAN_STAGE).v \
+	    $(LAYOUT) -log $(SCAN_WORK)/netlist.log scripts/scan_shift.tcl > /dev/null 2>&1 || \
+	    { tail -5 $(SCAN_WORK)/netlist.log; echo "scan-shift: no netlist from $(SCAN_DB)"; exit 2; }
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_WORK)/$(SCAN_STAGE).v --chains $(SCAN_CHAINS) \
+	    --platform $(PLATFORM_DIR) $(addprefix --model ,$(MACRO_MODELS)) --work $(SCAN_WORK) \
+	    $(if $(SCAN_EDIT),--edit $(SCAN_EDIT))
+	$(SIMULATE) -f $(SCAN_WORK)/files.f --top scan_shift_tb -nospecify --seed 1 --cache $(CHECKS)/poppy \
+	    > $(SCAN_WORK)/sim.log 2>&1 || { tail -20 $(SCAN_WORK)/sim.log; exit 2; }
+	python3 scripts/scan_shift.py check --work $(SCAN_WORK) --log $(SCAN_WORK)/sim.log
+
+# One chain cut and one with two stages exchanged. The simulation alone must see both.
+scan-shift-bad:
+	@mkdir -p $(CHECKS)
+	@if $(sub_make) scan-shift SCAN_WORK=$(CHECKS)/scan_shift_bad \
+	    SCAN_EDIT=tests/cases/scan_shift_bad/edits.txt > $(CHECKS)/scan_shift_bad.log 2>&1; then \
+	    echo "scan-shift passed a netlist with broken chains"; exit 1; fi
+	@for miss in "MISS chain 3: .* unknown bits" "MISS chain 9: shifts through 525 stages"; do \
+	    grep -q "$$miss" $(CHECKS)/scan_shift_bad.log || { echo "scan-shift missed: $$miss"; exit 1; }; done
+	@echo "scan-shift fails on tests/cases/scan_shift_bad as it should"
+
+# Four-state reset from an all-X start, on the RTL and on the synthesized netlist
+FOUR_STATE_RTL_DIR ?= rtl
+FOUR_STATE_PLUSARGS ?=
+FOUR_STATE_RTL = $(patsubst rtl/%,$(FOUR_STATE_RTL_DIR)/%,$(filter-out tb/wildebeest_meas_tb.sv,$(shell cat tb/bench.f)))
+FOUR_STATE_WORK ?= $(CHECKS)/four_state
+
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl:
+	@mkdir -p $(FOUR_STATE_WORK)
+	$(SIMULATE) $(FOUR_STATE_RTL) $(ICG_MODEL) tb/four_state_tb.sv --top four_state_tb --seed 1 \
+	    --cache $(CHECKS)/poppy $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/rtl.log 2>&1 || \
+	    { tail -20 $(FOUR_STATE_WORK)/rtl.log; exit 2; }
+	python3 scripts/four_state.py check --log $(FOUR_STATE_WORK)/rtl.log --label rtl
+
+four-state-netlist:
+	$(call need,$(NETLIST))
+	@mkdir -p $(FOUR_STATE_WORK)
+	python3 scripts/four_state.py files --netlist $(NETLIST) --platform $(PLATFORM_DIR) \
+	    $(addprefix --model ,$(MACRO_MODELS)) --work $(FOUR_STATE_WORK)
+	$(SIMULATE) -f $(FOUR_STATE_WORK)/files.f --top four_state_tb -nospecify --seed 1 \
+	    --cache $(CHECKS)/poppy $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/netlist.log 2>&1 || \
+	    { tail -20 $(FOUR_STATE_WORK)/netlist.log; exit 2; }
+	python3 scripts/four_state.py check --log $(FOUR_STATE_WORK)/netlist.log --label netlist
+
+# An RTL copy whose report port keeps rpt_valid out of reset, and the netlist run with
+# both resets held off. The patch must apply, so that a failure is the check's own.
+four-state-bad:
+	@rm -rf $(CHECKS)/four_state_bad && mkdir -p $(CHECKS)/four_state_bad
+	@cp -r rtl $(CHECKS)/four_state_bad/rtl
+	@patch -s -d $(CHECKS)/four_state_bad -p1 < tests/cases/four_state_bad/report_if_unreset.patch
+	@if $(sub_make) four-state-rtl FOUR_STATE_RTL_DIR=$(CHECKS)/four_state_bad/rtl \
+	    FOUR_STATE_WORK=$(CHECKS)/four_state_bad > $(CHECKS)/four_state_bad/rtl.out 2>&1; then \
+	    echo "four-state passed an RTL without the rpt_valid reset"; exit 1; fi
+	@grep -q "MISS rtl: rpt_valid is unknown" $(CHECKS)/four_state_bad/rtl.out || \
+	    { cat $(CHECKS)/four_state_bad/rtl.out; echo "four-state failed the unreset RTL for another reason"; exit 1; }
+	@if $(sub_make) four-state-netlist FOUR_STATE_PLUSARGS=+skip_reset \
+	    FOUR_STATE_WORK=$(CHECKS)/four_state_bad > $(CHECKS)/four_state_bad/netlist.out 2>&1; then \
+	    echo "four-state passed a netlist run without reset"; exit 1; fi
+	@grep -q "MISS netlist: rpt_valid is unknown" $(CHECKS)/four_state_bad/netlist.out || \
+	    { cat $(CHECKS)/four_state_bad/netlist.out; echo "four-state failed the run without reset for another reason"; exit 1; }
+	@echo "four-state fails on tests/cases/four_state_bad and without reset as it should"
+
+# Utilization, threshold mix and clock trees of the newest database
+FIGURES_STAGES := place cts route_global route_detail fill final
+FIGURES_STAGE ?= $(lastword $(foreach stage,$(FIGURES_STAGES),$(if $(wildcard $(call stage_db,$(stage))),$(stage))))
+FIGURES_DB ?= $(if $(FIGURES_STAGE),$(call stage_db,$(FIGURES_STAGE)))
+FIGURES_LIMITS ?= scripts/layout_figures.limits
+FIGURES_REPORT ?= $(CHECKS)/layout_figures.rpt
+
+layout-figures:
+	@mkdir -p $(CHECKS) $(dir $(FIGURES_REPORT))
+	@rm -f $(FIGURES_REPORT)
+	@FIGURES_DB=$(FIGURES_DB) FIGURES_LIMITS=$(FIGURES_LIMITS) FIGURES_REPORT=$(FIGURES_REPORT) \
+	    FIGURES_TREE=$(if $(filter-out place,$(FIGURES_STAGE)),1,0) \
+	    $(LAYOUT) -log $(basename $(FIGURES_REPORT)).log scripts/layout_figures.tcl > /dev/null 2>&1; status=$$?; \
+	    if [ -s $(FIGURES_REPORT) ]; then cat $(FIGURES_REPORT); else tail -20 $(basename $(FIGURES_REPORT)).log; fi; \
+	    if [ $$status -eq 0 ] && ! grep -q "^layout figures: within limits" $(FIGURES_REPORT); then status=2; fi; \
+	    exit $$status
+
+layout-figures-bad:
+	@mkdir -p $(CHECKS)
+	@if $(sub_make) layout-figures FIGURES_LIMITS=tests/cases/layout_figures_bad/tight.limits \
+	    FIGURES_REPORT=$(CHECKS)/layout_figures_bad/tight.rpt > $(CHECKS)/layout_figures_bad.log 2>&1; then \
+	    echo "layout-figures passed limits that the layout breaks"; exit 1; fi
+	@grep -q "MISS: SLVT cells are" $(CHECKS)/layout_figures_bad.log || \
+	    { cat $(CHECKS)/layout_figures_bad.log; echo "layout-figures missed the SLVT share"; exit 1; }
+	@if $(sub_make) layout-figures FIGURES_DB=tests/cases/layout_figures_bad/absent.odb \
+	    FIGURES_REPORT=$(CHECKS)/layout_figures_bad/absent.rpt > $(CHECKS)/layout_figures_absent.log 2>&1; then \
+	    echo "layout-figures passed without a database"; exit 1; fi
+	@grep -q "MISS: FIGURES_DB is not set or names no file" $(CHECKS)/layout_figures_absent.log || \
+	    { cat $(CHECKS)/layout_figures_absent.log; echo "layout-figures failed without a database for another reason"; exit 1; }
+	@echo "layout-figures fails on tests/cases/layout_figures_bad and without a database as it should"
+
+# Fixed latencies from the bench's workload test, built from the bench's own file list
+LATENCY_WORK := $(CHECKS)/latency
+
+latency-check:
+	@rm -rf $(LATENCY_WORK) && mkdir -p $(LATENCY_WORK)
+	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f tb/bench.f $(ICG_MODEL) \
+	    -Mdir $(LATENCY_WORK)/obj -j $(THREADS) > $(LATENCY_WORK)/build.log 2>&1 || \
+	    { tail -20 $(LATENCY_WORK)/build.log; exit 2; }
+	$(LATENCY_WORK)/obj/Vwildebeest_meas_tb +test=workload +period_ns=1.0 > $(LATENCY_WORK)/workload.log 2>&1; \
+	    python3 scripts/latency_check.py --log $(LATENCY_WORK)/workload.log
+
+latency-check-bad:
+	@mkdir -p $(CHECKS)
+	@for case in wrong_ingress:"ingress latency is 5 edges" failed_run:"the run did not pass"; do \
+	    log=tests/cases/latency_bad/$${case%%:*}.log; \
+	    if python3 scripts/latency_check.py --log $$log > $(CHECKS)/latency_bad.out 2>&1; then \
+	        echo "latency-check passed $$log"; exit 1; fi; \
+	    grep -q "$${case#*:}" $(CHECKS)/latency_bad.out || { cat $(CHECKS)/latency_bad.out; exit 1; }; done
+	@echo "latency-check fails on tests/cases/latency_bad as it should"
+
+# Bus plan on the routed design
+BUS_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/route_detail/$(DESIGN_NAME).def))
+BUS_SPEF = $(wildcard $(basename $(BUS_DEF)).spef)
+
+bus-plan:
+	@if [ -z "$(BUS_DEF)" ] || [ ! -f "$(BUS_DEF)" ]; then \
+	    echo "bus-plan: no routed DEF in $(BUILD)/final or $(BUILD)/route_detail"; exit 2; fi
+	python3 scripts/bus_plan.py measure --def $(BUS_DEF) $(if $(BUS_SPEF),--spef $(BUS_SPEF)) --propagated \
+	    --work $(CHECKS)/busplan
+
+# An RC that no plan can meet (exit 1) and one that the plan must refuse (exit 2)
+bus-plan-bad:
+	@mkdir -p $(CHECKS)
+	@for case in resistive_rc:1:"^MISS" negative_rc:2:"must be positive"; do \
+	    rc=tests/cases/bus_plan_bad/$${case%%:*}.tcl; expected=$$(echo $$case | cut -d: -f2); \
+	    python3 scripts/bus_plan.py plan --rc $$rc > $(CHECKS)/bus_plan_bad.out 2>&1; status=$$?; \
+	    if [ $$status -ne $$expected ]; then \
+	        echo "bus_plan.py plan ended $$status on $$rc, not $$expected"; exit 1; fi; \
+	    grep -q "$$(echo $$case | cut -d: -f3)" $(CHECKS)/bus_plan_bad.out || \
+	        { cat $(CHECKS)/bus_plan_bad.out; exit 1; }; done
+	@echo "bus_plan.py plan fails on tests/cases/bus_plan_bad as it should"
