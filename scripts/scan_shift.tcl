@@ -1,0 +1,4 @@
+# Netlist of a layout database for the scan shift test
+
+read_db $::env(SCAN_DB)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(SCAN_NETLIST)
