@@ -462,14 +462,14 @@ BUSES = {
         (r"^u_tone_ingress\.ingress_bank_(data|addr|we)", BANKS),
     ],
     "tone-buffer read": [
-        (BANKS, r"^u_tone_buffer\.r1_data"),
-        (r"^u_tone_buffer\.r1_data", r"^u_tone_buffer\.slot_word"),
+        (BANKS, r"^u_tone_buffer\.read_data"),
+        (r"^u_tone_buffer\.read_data", r"^u_tone_buffer\.slot_word"),
         (r"^u_tone_buffer\.slot_word", r"^u_tone_buffer\.desc_tones"),
     ],
     "canceller write-back": [
-        (r"^u_canceller\.queue\b", r"^u_tone_buffer\.acc_(data|addr)"),
-        (r"^u_canceller\.queue\b", r"^u_canceller\.queue_(head|count)"),
-        (r"^u_tone_buffer\.acc_(data|addr|valid|write)", BANKS),
+        (r"^u_canceller\.queue\[", r"^u_tone_buffer\.access_(data|addr)"),
+        (r"^u_tone_buffer\.read_data", r"^u_tone_buffer\.access_data"),
+        (r"^u_tone_buffer\.access_(data|addr|valid|write)", BANKS),
     ],
     "reports": [
         (r"^u_report_if\.entries", r"^u_report_if\.rpt_data"),
