@@ -403,7 +403,10 @@ chunks that a shifter aligns to the even offset left over. ``ref_ready``
 rises ``80 + q`` cycles after ``ref_request``, at most 111. That is 1 cycle to
 latch the request, 11 to multiply (the division by 3 for stride 12 runs
 alongside), 1 to load the registers, ``50 + q`` steps of 32 positions and 17
-to generate.
+to generate. The sequencer raises ``ref_request`` 3 cycles after it reads
+the resource's map entry, so the first resource of an occasion has its first
+tone read exactly ``87 + q`` cycles after that map read, provided the report
+FIFO has room. The testbench checks this figure.
 
 ``seq_gen`` holds two 512-bit reference registers. The next resource's
 reference is generated while the one being cancelled is still read, and moves

@@ -121,7 +121,7 @@ def cancel():
     }
     occasions = [channel.Occasion(2, slot, 9, cancel_transmissions(entries), NOISE_DB,
                                   seed=200 + number, data_db=60)
-                 for number, slot in enumerate([20, 21])]
+                 for number, slot in enumerate([20, 21, 22])]
     return Case("cancel", entries, occasions, kcoef=4 << 8, check_history=True)
 
 
@@ -235,13 +235,13 @@ def config_errors():
     return Case("config_errors", entries, occasions, kcoef=4 << 28)
 
 
-FILTER_K = (0, 4, 8, 15)
+FILTER_K = (0, 5, 10, 15)
 
 
 def filter_case():
     entries = {
         60: entry(120, 0, 4, 256, 32, 4, 3, layer=0),
-        61: entry(121, 1, 4, 192, 32, 4, 3, layer=1),
+        61: entry(121, 1201, 4, 192, 32, 4, 3, layer=1),
         62: entry(122, 2, 4, 256, 32, 4, 3, layer=2),
         63: entry(123, 3, 4, 256, 32, 4, 3, layer=3),
         64: entry(124, 4, 12, 160, 32, 4, 2, layer=3),
