@@ -260,6 +260,8 @@ Occasions and the tone buffer
 The tone buffer has two halves, each holding one occasion. A half is *free*,
 *filling*, *full* (waiting or being measured), and becomes free again when the
 last resource of its occasion has finished, cancellation write-back included.
+The sequencer releases it two edges after the history write of that last
+resource.
 
 - A beat with ``start`` set opens an occasion. If a half is free, the
   occasion takes it (the lower half when both are free) and its beat counter

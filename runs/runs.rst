@@ -38,3 +38,13 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      -
      -
      - ``r02_mutants.rst``
+   * - r03
+     - 3c358ca
+     - sign-off mutants and coverage on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r03_mutants_coverage.rst``
