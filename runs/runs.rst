@@ -48,3 +48,13 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      -
      -
      - ``r03_mutants_coverage.rst``
+   * - r04a-d
+     - ea89722
+     - global route at the 52% outline
+     -
+     -
+     -
+     - 110,889 to 48,741
+     -
+     - 17,881
+     - ``r04_outline_52.rst``
