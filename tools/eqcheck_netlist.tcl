@@ -1,4 +1,4 @@
-# Netlist of the stitched layout for eqcheck, without the scan outputs and tap cells
+# Netlist of a layout for eqcheck, without the scan outputs, tap and filler cells
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -10,4 +10,4 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog -remove_cells {TAPCELL*} $::env(EQ_NETLIST_OUT)
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(EQ_NETLIST_OUT)

@@ -12,8 +12,9 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1); $(shell $(LAYPNR) 
 SYNTHESIZE = $(GATESYN) tools/synth.tcl top $(DESIGN_NAME) lanes $(LANES) threads $(THREADS) \
              sdc $(SDC_FUNC) out $(SYNTH_DIR) libdir $(PLATFORM_DIR)/lib/NLDM files "$(SYNTH_RTL)"
 
-# Layout stages: flow/STAGE.tcl, each in a session of its own
-LAYOUT = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+# Layout stages: flow/STAGE.tcl, each in a session of its own, on the threads given
+layout = NUM_CORES=$(1) $(LAYPNR) -exit -no_splash -threads $(1)
+LAYOUT = $(call layout,$(THREADS))
 
 # Simulation (the simulation targets use these)
 SIMULATE = $(POPPY) sim
