@@ -16,8 +16,8 @@ NORTH_PINS := flow/north_pins.csv
 # Floorplan and placement settings
 # DIE_AREA (width and height in um) freezes the outline; left empty, the outline
 # follows from the synthesized area.
-CORE_UTILIZATION := 52
-PLACE_DENSITY := 0.60
+CORE_UTILIZATION := 36
+PLACE_DENSITY := 0.45
 DIE_AREA ?=
 
 # LANES = 2 builds in build/, other lane counts in build/lanesN/.
@@ -35,13 +35,17 @@ export SDC_FILE := $(SDC_FUNC)
 export NUM_CORES := $(THREADS)
 
 include tools/tools.mk
+include tools/checks.mk
 
-.PHONY: all synth floorplan pdn scan_swap gplace stitch place picture
-.PHONY: flow-ci eqcheck early check-floorplan check-floorplan-bad north-pins clean FORCE
+.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route_global route_detail eco fill final
+.PHONY: gds picture routed-picture layout signoff signoff-timing project-checks power-sources power-sources-bad
+.PHONY: flow-ci eqcheck eqcheck-final early check-floorplan check-floorplan-bad north-pins clean FORCE
 .PHONY: model-check map-check sim-poppy signoff-function ci
 .DELETE_ON_ERROR:
 
-all: place picture
+all: layout
+
+layout: final gds picture routed-picture
 
 # Content stamps
 # Every stage depends on a stamp of the sums of its inputs and its settings. The stamp is
@@ -74,7 +78,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # Layout stages, each from the database of the one before
-STAGES := floorplan pdn scan_swap gplace stitch place
+STAGES := floorplan pdn scan_swap gplace stitch place cts route_global route_detail eco fill final
 floorplan_INPUTS := $(NETLIST) $(NORTH_PINS)
 floorplan_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_AREA=$(DIE_AREA)
 pdn_INPUTS := $(call stage_db,floorplan)
@@ -83,32 +87,62 @@ gplace_INPUTS := $(call stage_db,scan_swap)
 gplace_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY)
 stitch_INPUTS := $(call stage_db,gplace)
 place_INPUTS := $(call stage_db,stitch)
+cts_INPUTS := $(call stage_db,place)
+route_global_INPUTS := $(call stage_db,cts)
+route_detail_INPUTS := $(call stage_db,route_global)
+eco_INPUTS := $(call stage_db,route_detail)
+fill_INPUTS := $(call stage_db,eco)
+final_INPUTS := $(call stage_db,fill)
+
+# The routing stages, the ECO too, always run on 8 threads, so that their results repeat.
+route_global_THREADS := 8
+route_detail_THREADS := 8
+eco_THREADS := 8
+stage_threads = $(or $($(1)_THREADS),$(THREADS))
 
 define layout_stage
-$(STAMPS)/$(1).sum: STAMP_SETTINGS = $$($(1)_SETTINGS) THREADS=$(THREADS)
+$(STAMPS)/$(1).sum: STAMP_SETTINGS = $$($(1)_SETTINGS) THREADS=$(call stage_threads,$(1))
 $(STAMPS)/$(1).sum: flow/$(1).tcl $(FLOW_COMMON) $$($(1)_INPUTS) FORCE
 	$$(stamp)
 
 $(call stage_db,$(1)): $(STAMPS)/$(1).sum
 	@mkdir -p $(BUILD)/$(1) $(LOG_DIR)
 	@start=$$$$(date +%s); \
-	$$(LAYOUT) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
+	$$(call layout,$(call stage_threads,$(1))) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s"
 
 $(1): $(call stage_db,$(1))
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
-# Later stages (cts, route, fill, eco) go here, each from the database before it.
+# GDS: the final DEF streamed by KLayout with the cells' layouts. The SRAM views ship no
+# layout, so their cells stay empty and are judged as black boxes.
+FINAL := $(BUILD)/final
+GDS := $(FINAL)/$(DESIGN_NAME).gds
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# Layout picture after placement, drawn by OpenROAD
+$(GDS): $(call stage_db,final) $(CELL_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FINAL)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL)/$(DESIGN_NAME).def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -E "ERROR|WARNING" $(LOG_DIR)/gds.log || true
+
+gds: $(GDS)
+
+# Layout pictures after placement and after routing, drawn by OpenROAD
 PICTURE := $(BUILD)/place/$(DESIGN_NAME).png
-$(PICTURE): $(call stage_db,place) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/$(DESIGN_NAME).def IMAGE_FILE=$@ \
-	    openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/picture.log 2>&1
+ROUTED_PICTURE := $(BUILD)/eco/$(DESIGN_NAME).png
+$(BUILD)/%/$(DESIGN_NAME).png: $(BUILD)/%/$(DESIGN_NAME).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$*/$(DESIGN_NAME).def IMAGE_FILE=$@ \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/picture.$*.log 2>&1
 	@test -s $@
 
 picture: $(PICTURE)
+routed-picture: $(ROUTED_PICTURE)
 
 # CI: synthesis through global placement and stitching, then the checks that must
 # stop it, in both modes: unconstrained endpoints, constraints that match nothing,
@@ -123,6 +157,11 @@ flow-ci: $(BUILD)/ci/flow_ci.func.rpt $(BUILD)/ci/flow_ci.shift.rpt
 
 eqcheck: $(call stage_db,stitch)
 	$(EQUIVALENCE)
+
+# The same proof on the final netlist, which the routed repair has changed since
+eqcheck-final: EQ_DIR := $(BUILD)/eqcheck_final
+eqcheck-final: $(call stage_db,final)
+	$(subst $(BUILD)/stitch/,$(BUILD)/final/,$(EQUIVALENCE))
 
 early: $(call stage_db,place)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/$(DESIGN_NAME).def --out $(BUILD)/signoff/early
@@ -172,15 +211,48 @@ sim-poppy:
 	    case "$$last" in "BENCH PASS") ;; *) exit 1 ;; esac; \
 	done
 
+# Sign-off
+# The whole run judges the final layout in both modes at the slow and fast corners.
+# signoff-timing is the quick look between layouts.
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_NAME)
+
+# The project's checks run even when sign-off fails, and either failing fails the target.
+signoff: layout power-sources eqcheck-final
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
+	exit $$status
+
+# The IR-drop feed points in the configuration must be the final DEF's M9 pins, and the
+# check must refuse a configuration with one point moved.
+power-sources: final
+	python3 flow/power_sources.py $(FINAL)/$(DESIGN_NAME).def --check signoff/$(DESIGN_NAME).toml
+
+power-sources-bad: final
+	@mkdir -p $(LOG_DIR)
+	@sed '0,/\["M9", \([0-9.]*\),/s//["M9", 1.0,/' signoff/$(DESIGN_NAME).toml > $(LOG_DIR)/power_sources_bad.toml
+	@if python3 flow/power_sources.py $(FINAL)/$(DESIGN_NAME).def --check $(LOG_DIR)/power_sources_bad.toml; then \
+	    echo "power_sources.py passed a moved feed point"; exit 1; fi
+	@echo "power_sources.py refuses a moved feed point as it should"
+
+signoff-timing: final
+	signoff run signoff/$(DESIGN_NAME).toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
+
+# The project's own checks (tools/checks.mk) on the finished layout. They never start a
+# flow stage themselves, so they are run only once the layout stands.
+PROJECT_CHECKS := checks
+project-checks: layout
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
+
 # Sign-off groups that CI runs on the sources alone
 SIGNOFF_JOBS ?= 8
 signoff-function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # Everything CI runs, in order of cost
 ci: model-check map-check sim-poppy signoff-function flow-ci eqcheck check-floorplan check-floorplan-bad early
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci eqcheck logs stamps)
+	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci eqcheck eqcheck_final logs stamps)
 
 FORCE:

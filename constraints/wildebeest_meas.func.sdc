@@ -11,8 +11,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan held off in functional mode
-set_case_analysis 0 [get_ports scan_en]
+# The layout stages from the clock tree on set ::scan_free to leave scan_en open, so
+# that one session repairs hold on the shift paths as well as on the functional ones.
+if {[info exists ::scan_free] && $::scan_free} {
+    # Shift runs at 100 MHz, so the paths into the scan inputs get ten clk cycles for
+    # setup and keep the hold check of a single cycle.
+    set_multicycle_path -setup 10 -to [get_pins */SI]
+    set_multicycle_path -hold 9 -to [get_pins */SI]
+} else {
+    # Scan held off in functional mode
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -24,8 +24,13 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # own kind, and adds no clock gate.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*}
 
-proc read_views {} {
+# Before the clock tree a stage times the slow corner alone; from the tree on it loads
+# slow and fast, each with its own Liberty and the typical SRAM views.
+proc read_views {{corners slow}} {
     global platform macro_masters
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -33,20 +38,24 @@ proc read_views {} {
     foreach macro $macro_masters {
         read_lef $platform/lef/$macro.lef
     }
-    foreach vt {LVT RVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE} {
-            set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz
+    foreach corner $corners {
+        set tag [dict get {slow SS fast FF} $corner]
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach vt {LVT RVT SLVT} {
+            foreach group {AO INVBUF OA SIMPLE} {
+                set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+                read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
+            }
+            read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
         }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    }
-    foreach macro $macro_masters {
-        read_liberty $platform/lib/NLDM/$macro.lib
+        foreach macro $macro_masters {
+            read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+        }
     }
 }
 
-proc read_stage {stage} {
-    read_views
+proc read_stage {stage {corners slow}} {
+    read_views $corners
     read_db [stage_file $stage odb]
     read_constraints
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -67,13 +76,15 @@ proc connect_supplies {} {
     global_connect
 }
 
-proc report_stage {stage} {
+proc report_stage {stage {parasitics {estimate_parasitics -placement}}} {
     set reports [file dirname [stage_file $stage odb]]
-    estimate_parasitics -placement
+    {*}$parasitics
     report_tns
     report_wns
     report_worst_slack -max
+    report_worst_slack -min
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} > $reports/$stage.paths.rpt
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} > $reports/$stage.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.drv.rpt
     report_design_area
 }
@@ -114,6 +125,11 @@ proc macro_insts {{master ""}} {
         }
     }
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc um {dbu} {

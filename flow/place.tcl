@@ -7,7 +7,7 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 repair_tie_fanout -separation 1.0
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 121
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 repair_timing -setup -setup_margin 0
 detailed_placement

@@ -63,11 +63,6 @@ proc source_flop {net} {
     return ""
 }
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Scan flops by clock, and the first stages of synchronizers
 set flops {}
 set domain [dict create]

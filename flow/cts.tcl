@@ -1,0 +1,137 @@
+# Clock trees, SRAM clock leaves, and repair at the slow and fast corners
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::scan_free 1
+set ::clock_tree_built 0
+read_stage place {slow fast}
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAM clock pins off the tree
+# Left on, the tree builder gives the SRAMs a macro tree of their own with another
+# insertion, and the difference turns into hold buffers at every SRAM input.
+set sram_clocks {}
+foreach inst [macro_insts] {
+    foreach pin {clk wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend sram_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off"
+
+# Trees
+set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_cells \
+    -max_skew 30 -max_slew 60 -no_gate_clones
+
+# SRAM clock leaves
+# Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf buffer of
+# its clock and driven from the same net, so it sees the insertion of the flops there.
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+proc leaf_drivers {net} {
+    set leaves {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[is_repeater $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            set below [leaf_drivers [$output getNet]]
+            if {[llength $below]} {
+                lappend leaves {*}$below
+            } else {
+                lappend leaves $inst
+            }
+        } else {
+            incr sinks
+        }
+    }
+    if {$sinks && ![llength $leaves]} {
+        return {}
+    }
+    return $leaves
+}
+
+set leaf_count 0
+foreach {iterm net} $sram_clocks {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set nearest ""
+    set best 0
+    foreach leaf [lsort -unique [leaf_drivers $net]] {
+        lassign [centre $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        $iterm connect $net
+        puts "cts: [$inst getName]/[[$iterm getMTerm] getName] stays on [$net getName]"
+        continue
+    }
+    set name "sram_clock_leaf_$leaf_count"
+    set master [$nearest getMaster]
+    set leaf [odb::dbInst_create $block $master $name]
+    set leaf_net [odb::dbNet_create $block "${name}_net"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
+    [$leaf findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+
+    # Placed just outside the halo, on the side the pins face
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - [dbu 2.5] - [$master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + [dbu 2.5]}]
+    }
+    $leaf setLocation $x $pin_y
+    $leaf setPlacementStatus PLACED
+    incr leaf_count
+}
+puts "cts: $leaf_count SRAM clock leaf buffers"
+connect_supplies
+
+# Timing after the tree
+# Port budgets follow the mean arrival at the registers, so the constraints are read
+# again now that the tree stands.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+detailed_placement
+
+# Repair
+# The HB delay cells are barred with the other xp cells, but hold repair needs them.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 121
+repair_timing -setup -setup_margin 10
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 15
+set_dont_use $dont_use
+repair_timing -setup -setup_margin 0
+
+detailed_placement
+check_placement -verbose
+connect_supplies
+check_vt_mix
+
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_stage cts
+save_stage cts 1
