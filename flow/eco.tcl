@@ -59,6 +59,10 @@ puts "eco: $removed leftover scan-out cells removed"
 set_extraction_rules_file $platform/rcx_patterns.rules
 repair_clock_tree -max_slew 45 -rounds 2
 
+# The routed repair sizes and buffers only. Rebuilt logic around the multiplier outputs
+# left 148 registers that the sign-off check against the RTL could no longer pair.
+set_opt_config -keep_logic 1
+
 repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 \
     -route_args [list -output_drc $reports/eco_drc.rpt -verbose 0 -droute_time_limit 900]
 

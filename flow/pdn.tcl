@@ -30,8 +30,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: the core M5 straps cross their M4 supply stripes
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
+# Working-buffer register files: only one or two core M5 straps cross each 8.36 um macro,
+# and the drop at their supply pins came to 2.33%, so they get M5 straps of their own
+# every 1.08 um, tied up to the M6 straps.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+
+# Other SRAMs: the core M5 straps cross their M4 supply stripes
+set single_port [lsearch -all -inline -not -exact $macro_masters fakeregfile_64x64]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $single_port -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
