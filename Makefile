@@ -217,9 +217,10 @@ sim-poppy:
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_NAME)
 
 # The project's checks run even when sign-off fails, and either failing fails the target.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: layout power-sources eqcheck-final
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
