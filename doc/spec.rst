@@ -1131,7 +1131,16 @@ area.
    * - 9,000
      - 226.80 x 151.20
 
-The floorplan stage computes this from the netlist it reads, so the outline
+The synthesized netlist measures 8,410 um2 of cells, so the 52% outline is
+223.56 x 149.04 um (core 219.24 x 144.72 um). This outline does not route yet:
+only M6 crosses tone columns 2 and 3 from east to west, and at 56% placed
+utilization every horizontal layer overflows while the vertical ones keep a
+third of their tracks (run record r04). Until the floorplan or the tone
+buffer is reworked, the flow lays the design out at 36% starting utilization,
+267.30 x 178.20 um, and the 52% outline stays an open target. No RTL freeze
+is declared while it is open.
+
+The floorplan stage computes the outline from the netlist it reads, so it
 follows the measured area until RTL freeze and is fixed from then on. Note
 that the netlist is measured before the scan swap, which adds about 0.09 um2 a
 flop (``SDFHx1`` over ``DFFHQNx1``), about 700 um2 for 8,000 flops, and that

@@ -58,3 +58,13 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      -
      - 17,881
      - ``r04_outline_52.rst``
+   * - r05
+     - 9b340d6
+     - GDS, sign-off run
+     - +15.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 10,765
+     - ``r05_routed_signoff.rst``
