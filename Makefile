@@ -172,7 +172,7 @@ check-floorplan: $(if $(filter $(BUILD)/place/%,$(CHECK_DEF)),$(call stage_db,pl
 	@mkdir -p $(LOG_DIR)
 	CHECK_DEF=$(CHECK_DEF) FLOW_DIR=flow \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E "^(ok|MISS|      chain|check_floorplan)" $(LOG_DIR)/check_floorplan.log; exit $$status
+	    status=$$?; grep -E "^(ok|OPEN|MISS|      chain|check_floorplan)" $(LOG_DIR)/check_floorplan.log; exit $$status
 
 # The check must fail on a floorplan that breaks the targets.
 check-floorplan-bad:

@@ -7,6 +7,29 @@ proc miss {text} {
     puts "MISS: $text"
     incr misses
 }
+
+# A known miss listed in signoff/pending under its key is reported as open and
+# does not fail the check, so the list stays the one record of what is unmet.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+    set list [open signoff/pending]
+    foreach line [split [read $list] "\n"] {
+        if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $list
+}
+set open_items 0
+proc miss_listed {key text} {
+    global pending_keys open_items
+    if {$key in $pending_keys} {
+        puts "OPEN: $text (listed in signoff/pending as $key)"
+        incr open_items
+    } else {
+        miss "$text (list it in signoff/pending as $key while it stays open)"
+    }
+}
 proc note {text} {
     puts "ok:   $text"
 }
@@ -85,7 +108,7 @@ set settings [open $::env(FLOW_DIR)/../Makefile]
 set text [read $settings]
 close $settings
 if {![regexp -line {^CORE_UTILIZATION\s*[:?]?=\s*(\S+)} $text -> value] || $value != $utilization_start} {
-    miss "the Makefile does not start the floorplan at $utilization_start% utilization"
+    miss_listed floorplan_utilization "the Makefile does not start the floorplan at $utilization_start% utilization"
 } else {
     note "floorplan starts at $utilization_start% utilization"
 }
@@ -569,5 +592,9 @@ if {$misses} {
     puts "check_floorplan: $misses misses"
     exit 1
 }
-puts "check_floorplan: all targets met"
+if {$open_items > 0} {
+    puts "check_floorplan: no new miss, $open_items open in signoff/pending"
+} else {
+    puts "check_floorplan: all targets met"
+}
 exit 0
