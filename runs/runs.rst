@@ -68,3 +68,23 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 10,765
      - ``r05_routed_signoff.rst``
+   * - r06
+     - d8cfb9f
+     - GDS, sign-off run
+     - -160.9
+     - -160.9
+     - +5.9
+     - 0
+     - 0
+     - 10,802
+     - ``r06_signoff.rst``
+   * - r06b
+     - 3f7ca85
+     - sign-off slack and rtl on the r06 database
+     - +9.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 10,802
+     - ``r06_signoff.rst``

@@ -892,10 +892,3 @@ sources.VSS = [
     ["M9", 254.560, 167.400],
 ]
 
-# The synthesis keeps the operand and partial-product registers of the multipliers as
-# three-dimensional arrays, which the RTL reader flattens to two, so the comparison can't
-# pair 732 of them by name. eqcheck proves the final netlist equal to the RTL
-# (make eqcheck-final), and the random runs cover what these registers feed.
-[[retimed]]
-registers = ["u_fft_engine.operand_a*", "u_fft_engine.operand_b*", "u_fft_engine.partial_low*", "u_fft_engine.partial_high*"]
-reason = "multi-dimensional register names differ between synthesis and the RTL reader; proved equal by eqcheck"
