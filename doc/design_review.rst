@@ -90,22 +90,23 @@ First review
      - A 10 um channel between tone columns leaves 6 um rows, under the
        14 um rule, yet the registers of six macros can only sit there.
      - Channel 1 is 18 um wide, with 14 um rows.
-     - ``make check-floorplan`` (row length beside macros, keep-outs) and a
-       legal placement.
+     - ``make check-floorplan`` (row length beside macros, keep-outs) and the
+       sign-off placement check, which passes in run r06.
    * - R9
      - high
      - M6 and M8 are both horizontal and there were no M7 straps, so the M9
        supply pins had no path down to the rails or the macros.
      - M7 straps join M6 to M8 at the cut pitches of the sign-off notes.
-     - ``make check-floorplan`` (grid layers). Sign-off grid and ir checks
-       (not yet run).
+     - ``make check-floorplan`` (grid layers). Sign-off grid and ir checks,
+       which pass in run r06 (1.44% drop, estimate).
    * - R10
      - medium
      - The read and write-back buses cross tone columns 2 and 3, where M4 is
        obstructed and M5 and M7 run vertically, so a bus record listing M4
        could never match.
      - The bus plan records M6 over the columns, with tracks reserved.
-     - Bus plan measured on the routed design (not yet routed).
+     - ``make bus-plan`` on the routed design of run r06 (stage slack and
+       run lengths; the layers themselves are not measured yet).
 
 Second review
 =============
@@ -128,8 +129,8 @@ Second review
      - Each ``reset_sync`` output passes through two ordinary flops of its
        clock, and only that signal resets logic, opens clock gates and
        blocks ports.
-     - Runs ``core_reset`` and ``ctrl_reset`` (access dropped whole).
-       Crossing check of the sign-off command (reset scheme).
+     - Runs ``core_reset`` and ``ctrl_reset`` (access dropped whole). The
+       sign-off crossings check (reset scheme) passes in run r06.
    * - S2
      - high
      - The tone buffer holds two occasions and ingress has no back-pressure,
