@@ -2,8 +2,9 @@
 Wildebeest-MEAS integration notes
 =================================
 
-Wildebeest-MEAS is a flat hard block in ASAP7, about 216 x 144 um (the
-outline is fixed at RTL freeze), with a 1.0 GHz core clock and a 250 MHz
+Wildebeest-MEAS is a flat hard block in ASAP7, planned at 223.56 x 149.04 um
+and laid out today at 267.30 x 178.20 um until the planned outline routes
+(the outline is fixed at RTL freeze), with a 1.0 GHz core clock and a 250 MHz
 register clock. It abuts the front-end FFT on its north edge and takes the
 register port and test pins on its south edge. The block uses every layer up
 to M9 (signals on M1 to M7, power on M8 and M9), so nothing of the chip can be
