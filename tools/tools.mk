@@ -22,7 +22,7 @@ VERILATE = $(POPPY) verilate
 
 # The bench in the four-state simulator, with the kit's model of the clock-gate cell
 ICG_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-POPPY_BENCH = $(SIMULATE) -f tb/bench.f $(ICG_MODEL) --top wildebeest_meas_tb --seed 1 --cache $(BUILD)/poppy
+FOUR_STATE_BENCH = $(SIMULATE) -f tb/bench.f $(ICG_MODEL) --top wildebeest_meas_tb --seed 1 --cache $(BUILD)/poppy
 
 # Equivalence of the last netlist of flow-ci against the RTL
 # The checker refuses paths through symbolic links and inputs in its working folder, so
