@@ -26,7 +26,7 @@ SYNTH_DIR := $(BUILD)/synth
 RESULTS_DIR := $(BUILD)
 LOG_DIR := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 stage_db = $(BUILD)/$(1)/$(DESIGN_NAME).odb
 
@@ -39,8 +39,8 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route_global route_detail eco fill final
 .PHONY: gds picture routed-picture layout signoff signoff-timing project-checks power-sources power-sources-bad
-.PHONY: flow-ci eqcheck eqcheck-final early check-floorplan check-floorplan-bad north-pins clean FORCE
-.PHONY: model-check map-check sim-poppy signoff-function ci
+.PHONY: flow-ci equivalence equivalence-final early check-floorplan check-floorplan-bad north-pins clean FORCE
+.PHONY: model-check map-check sim-four-state signoff-function ci
 .DELETE_ON_ERROR:
 
 all: layout
@@ -155,12 +155,12 @@ $(BUILD)/ci/flow_ci.%.rpt: $(call stage_db,stitch) flow/ci_checks.tcl $(FLOW_COM
 
 flow-ci: $(BUILD)/ci/flow_ci.func.rpt $(BUILD)/ci/flow_ci.shift.rpt
 
-eqcheck: $(call stage_db,stitch)
+equivalence: $(call stage_db,stitch)
 	$(EQUIVALENCE)
 
 # The same proof on the final netlist, which the routed repair has changed since
-eqcheck-final: EQ_DIR := $(BUILD)/eqcheck_final
-eqcheck-final: $(call stage_db,final)
+equivalence-final: EQ_DIR := $(BUILD)/equivalence_final
+equivalence-final: $(call stage_db,final)
 	$(subst $(BUILD)/stitch/,$(BUILD)/final/,$(EQUIVALENCE))
 
 early: $(call stage_db,place)
@@ -202,11 +202,11 @@ map-check:
 	@if python3 scripts/bank_map_check.py --broken > /dev/null 2>&1; then echo "bank_map_check passed a broken map"; exit 1; fi
 	@if python3 scripts/wb_map_check.py --broken map > /dev/null 2>&1; then echo "wb_map_check passed a broken map"; exit 1; fi
 
-sim-poppy:
+sim-four-state:
 	@mkdir -p $(LOG_DIR)
 	@for test in $(BENCH_TESTS); do \
-	    $(POPPY_BENCH) +test=$$test +period_ns=1.0 > $(LOG_DIR)/poppy.$$test.log 2>&1; \
-	    last=$$(tail -1 $(LOG_DIR)/poppy.$$test.log); \
+	    $(FOUR_STATE_BENCH) +test=$$test +period_ns=1.0 > $(LOG_DIR)/four_state.$$test.log 2>&1; \
+	    last=$$(tail -1 $(LOG_DIR)/four_state.$$test.log); \
 	    echo "$$test: $$last"; \
 	    case "$$last" in "BENCH PASS") ;; *) exit 1 ;; esac; \
 	done
@@ -218,7 +218,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_NAME)
 
 # The project's checks run even when sign-off fails, and either failing fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-signoff: layout power-sources eqcheck-final
+signoff: layout power-sources equivalence-final
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
@@ -251,9 +251,9 @@ signoff-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # Everything CI runs, in order of cost
-ci: model-check map-check sim-poppy signoff-function flow-ci eqcheck check-floorplan check-floorplan-bad early
+ci: model-check map-check sim-four-state signoff-function flow-ci equivalence check-floorplan check-floorplan-bad early
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci eqcheck eqcheck_final logs stamps)
+	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci equivalence equivalence_final logs stamps)
 
 FORCE:

@@ -33,7 +33,7 @@ indices, and the RTL reader flattens them to two, so 732 registers have no
 partner and the 148 registers they feed differ. Listed under ``[[retimed]]``
 in r06b, they rest on random runs, which never start the transform because it
 waits for a whole occasion, and the check stopped with an error. The listing
-was taken out again. ``make eqcheck-final`` proves the final netlist equal to
+was taken out again. ``make equivalence-final`` proves the final netlist equal to
 the RTL.
 
 .. list-table::
