@@ -7,7 +7,6 @@ set ::clock_tree_built 0
 read_stage place {slow fast}
 set_dont_use $dont_use
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # SRAM clock pins off the tree
 # Left on, the tree builder gives the SRAMs a macro tree of their own with another
