@@ -15,7 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # that one session repairs hold on the shift paths as well as on the functional ones.
 if {[info exists ::scan_free] && $::scan_free} {
     # Shift runs at 100 MHz, so the paths into the scan inputs get ten clk cycles for
-    # setup and keep the hold check of a single cycle.
+    # setup and keep the hold check of a single cycle. A flop takes SI only while
+    # scan_en is high, and scan_en is high only in shift mode, whose SDC clocks both
+    # clocks at 10 ns. Sign-off never sets scan_free, so it times SI at one cycle in
+    # functional mode and at 10 ns in shift mode, without this exception.
     set_multicycle_path -setup 10 -to [get_pins */SI]
     set_multicycle_path -hold 9 -to [get_pins */SI]
 } else {
