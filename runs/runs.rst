@@ -88,3 +88,13 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 10,802
      - ``r06_signoff.rst``
+   * - ci
+     - 27c331b
+     - placement at 36%, ideal clocks (clean CI run, 9 minutes)
+     - +3.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 18,221
+     - this table
