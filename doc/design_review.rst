@@ -4,9 +4,11 @@ Design review
 
 The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan. They worked concrete cases through it
-and reported the faults that they could show. Every fault below was fixed in
-the plan, and no requirement was eased. The last column names the bench run,
-assertion, script or flow check that covers the case.
+and reported the faults that they could show. Every fault of those two
+reviews was fixed in the plan, and no requirement was eased. A third review
+covered the tone row that replaced the first floorplan. In every table the
+last column names the bench run, assertion, script or flow check that covers
+the case.
 
 First review
 ============
@@ -175,3 +177,149 @@ Second review
      - Software arms a capture for one resource. The store is written once
        and held until software arms again.
      - Run ``capture``.
+
+Review of the tone row
+======================
+
+The west tone field did not route at the 52% outline (run record r04). The
+floorplan, tone buffer and bus plan sections of the specification were
+rewritten for a row of tone banks along the north edge, with the bank logic in
+the channels between the banks of each pair. R11 to R13 come from the review
+of the revised plan. R14 to R25 come from a reviewer who had only the
+requirements and the revised sections, and are given in the reviewer's order.
+No requirement was eased. Where the fix is a correction, the section named is
+that of *Wildebeest-MEAS specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R11
+     - low
+     - Four pin-facing pairs with 14 um channels take 205.76 um plus halos.
+       The core at the r04 outline is 219.24 um and may shrink, which leaves
+       the report path 4 to 5 um at the east end.
+     - The row takes the full core width (channels of 17.12 um at the frozen
+       outline). The report pins sit over the east end of the row, and the
+       report path crosses bank 7 on M5 and M7. Sections "Tone row" and
+       "Pins".
+     - ``make check-floorplan`` in CI. The report port budgets at sign-off.
+   * - R12
+     - low
+     - A channel holds at least 581 flops plus selects and adders, up to 65%
+       of its rows, above the placement density.
+     - The channel estimate (653 flops) is stated, and the channels open on
+       the main field to the south. Section "Channel density".
+     - ``make channel-density`` on the placed and routed layouts of run r08.
+       The routed congestion of r08.
+   * - R13
+     - low
+     - The strip above the row has about 276 horizontal tracks on M4 and M6
+       for a tone bus that needs up to 217.
+     - The tone bus may also take M6 over the banks, and the bus plan
+       records the layers it uses. Section "Tracks in the strip".
+     - ``make bus-plan`` on the routed design, which reports each bus by
+       layer.
+   * - R14
+     - high
+     - Read as written, the half is released two edges after the last
+       resource's history write, while the last resource, a cancelled one,
+       still writes the half back. Without a history write the half is never
+       released.
+     - A half is released only when no resource of the occasion is in
+       flight and the canceller, the transform and the filter are idle, with
+       or without a history write. Section "Occasions and the tone buffer".
+     - Run ``lone_leader``.
+   * - R15
+     - medium
+     - The write-back takes a group only when both of its channels are free
+       in the same cycle. Under a full-rate occasion that is at most one group
+       in two cycles, up to about 64 lost cycles for a whole write-back.
+     - No change. The loss is counted in ``FIGURE ingress_stall_cycles``,
+       apart from ``cancel_cycles``, and bounded at about 64 cycles for a
+       full-rate burst. Section "Bank conflicts".
+     - Run ``workload`` (figures). Run ``wb_offset``.
+   * - R16
+     - medium
+     - Nothing says which wins a bank's access register when a returning
+       write-back word and a new read meet.
+     - The returning word wins. A bank takes a new write-back read only while
+       its read register holds no waiting word and fewer than two write-back
+       reads are outstanding. ``wb_idle`` is combinational, and no load
+       overlaps a write-back. Section "Bank conflicts".
+     - Runs ``wb_offset`` and ``cancel``.
+   * - R17
+     - high
+     - Read literally, a start beat in the four cycles after beat 511 finds
+       the half still filling and abandons a complete occasion.
+     - The occasion closes when beat 511 passes the port register, so a
+       start beat in the next cycle opens a new occasion. Section "Occasions
+       and the tone buffer".
+     - Run ``back_to_back``.
+   * - R18
+     - medium
+     - The repeater runs of 131 um on the two round trips and the queue head
+       stage exceed the 121 um limit, and the broadcasts to four channels
+       carry about 360 um of wire a bit.
+     - Three repeaters on each round trip (261 um, slack 358 ps), two on the
+       queue head stage (131 um, slack 429 ps), and a branch repeater at the
+       foot of each channel. Section "Stage budgets".
+     - ``make bus-plan`` on the routed design.
+   * - R19
+     - medium
+     - The report output budget leaves out the clock insertion at the report
+       port register.
+     - The reference of the port delays is stated, and the report port
+       register's offset from it and the clock derates are budgeted, with
+       the insertion of r06 (265 ps) until r08 measures it. Section "Pins".
+     - Sign-off setup at the ports.
+   * - R20
+     - medium
+     - The outline rested on the netlist before the channel split, with
+       109 um2 of headroom.
+     - The outline comes from the frozen netlist, 222.75 x 148.50 um, with
+       197 um2 of headroom under the die-area ceiling. Section "Outline".
+     - The floorplan stage's outline report. The die-area test of
+       ``make check-floorplan``.
+   * - R21
+     - low
+     - The reset table does not list the new stations.
+     - The valid bits that the core reset clears in the tone path are
+       listed. Section "Clocks and resets".
+     - Run ``core_reset``. Four-state simulation.
+   * - R22
+     - medium
+     - The busiest level of a channel carries about 675 nets on 713 vertical
+       tracks when the access and bank write registers sit at the channel
+       head.
+     - No change. Placement decides where the registers go. Section "Tracks
+       in the tone row".
+     - Global and detailed route of run r08.
+   * - R23
+     - low
+     - At the fast corner each SRAM input needs about five hold buffers, not
+       two to four.
+     - Five buffers an SRAM input, about 17 um2 more in each channel and
+       150 ps in the stage budgets. Section "Clock tree".
+     - Hold repair of the routed run. Sign-off hold at FF.
+   * - R24
+     - low
+     - "Banks on the 2.16 um grid" holds in y only, and the working-buffer
+       columns are 0.08 um apart, neither abutting nor 8 um apart.
+     - The bottom edges are on the grid, and a gap under two halos counts as
+       abutting. Sections "Tone row" and "Halos, channels and rows".
+     - ``make check-floorplan`` (tone banks and working-buffer columns back
+       to back). The 2.16 um grid of the bottom edges is not covered yet.
+   * - R25
+     - low
+     - The clock tree section put the ``clk`` pin east of the tone field and
+       gave about 8,000 sinks.
+     - The pin is at the middle of the south edge. The sinks are 10,948 of
+       the 11,070 registers, 19 SRAM clock pins and three gates.
+       Section "Clock tree".
+     - Clock tree report of run r08.

@@ -41,7 +41,7 @@ All signal pins are on M5, on the north and south edges only.
      - ``ctrl_clk``
    * - clocks and resets
      - ``clk``, ``rst_n``, ``ctrl_clk``, ``ctrl_rst_n``
-     - south, just east of the tone field
+     - south, middle, under the working buffer
      -
    * - scan
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``

@@ -92,6 +92,44 @@ the core has accepted before a core reset completes with valid data. A
 crossing access that arrives during a core reset waits until the reset ends.
 ``tone_valid`` is ignored and ``rpt_valid`` is low while the core is in reset.
 
+In the tone path the core reset clears only the valid and state bits listed
+below. Data, rows, slot words and ``part_sel`` have no reset, because nothing
+uses them while their valid bit is clear.
+
+.. list-table:: Tone path registers cleared by the core reset
+   :header-rows: 1
+
+   * - unit
+     - register
+     - flops on the reset
+   * - ``tone_ingress``
+     - port register, station A and the last-beat pipeline
+     - ``port_valid``, ``a_write``, ``a_last``, ``b_last``, ``bank_last``
+   * - ``tone_ingress``
+     - occasion state
+     - ``open``, ``open_half``, ``next_beat``, ``owned``, ``full``,
+       ``older`` and the three counter pulses
+   * - ``tone_channel``
+     - channel station, bank write register
+     - ``station_valid``, ``write_valid``
+   * - ``tone_channel``
+     - access, in-flight and read registers of each bank
+     - ``access_valid``, ``access_write``, ``access_load``,
+       ``flight_valid``, ``flight_load``, ``read_valid``, ``read_load``
+   * - ``tone_buffer``
+     - load issue window
+     - ``load_init``, ``w0_valid``, ``w1_valid``
+   * - ``tone_buffer``
+     - group slots and the descrambler output
+     - ``slot_full``, ``out_active``, ``desc_valid``, and ``stall_cycle``
+   * - ``canceller``
+     - input register and write-back queue
+     - ``in_valid``, ``inverse_ready``, ``queue_count``, ``queue_head``,
+       ``queue_tail``
+   * - ``canceller``
+     - end of the write-back
+     - ``groups_sent``, and ``cancel_idle``, which the reset sets
+
 Clock gates
 -----------
 
@@ -260,8 +298,6 @@ Occasions and the tone buffer
 The tone buffer has two halves, each holding one occasion. A half is *free*,
 *filling*, *full* (waiting or being measured), and becomes free again when the
 last resource of its occasion has finished, cancellation write-back included.
-The sequencer releases it two edges after the history write of that last
-resource.
 
 - A beat with ``start`` set opens an occasion. If a half is free, the
   occasion takes it (the lower half when both are free) and its beat counter
@@ -269,14 +305,33 @@ resource.
   free.
 - If neither half is free, the whole occasion is dropped, every beat up to
   the next ``start`` is ignored, and ``OVERRUN_COUNT`` is incremented.
-- A ``start`` beat that arrives while a half is still filling abandons that
-  occasion. The half becomes free again, ``FRAME_ERRORS`` is incremented, and
-  the new occasion is handled as above.
+- A ``start`` beat that arrives while an occasion is still open abandons
+  that occasion. The half becomes free again, ``FRAME_ERRORS`` is
+  incremented, and the new occasion is handled as above.
+- The occasion logic works on the beat in the port register and closes the
+  occasion at the edge after beat 511 has passed it. A ``start`` beat in the
+  next cycle therefore opens a new occasion, while the half of the complete
+  one is still filling and stays owned.
 - A valid beat without ``start`` when no occasion is open, or after beat 511,
   is ignored.
 - The half becomes full at the edge at which beat 511 is written into its
-  bank, and ``half_filling`` stays high until then. Full halves are measured
-  in the order in which they filled.
+  bank, four edges after it reached the port register, and ``half_filling``
+  stays high until then. Full halves are measured in the order in which they
+  filled.
+
+The sequencer releases the half. Once it has started every resource of the
+occasion, it waits for a cycle in which all of the following hold, and pulses
+``half_release`` at the next edge:
+
+- every resource it started has pushed its report (none is in flight),
+- ``cancel_idle`` is high, so the last write-back write has landed,
+- ``fft_load_ready`` is high, so the transform has finished,
+- the filter is idle (``filter_busy`` low).
+
+The release does not wait for a history write. A half is therefore released
+in the same way when the last result writes no history (a missed detection,
+or a map write during the measurement) and when the occasion has no resource
+at all.
 
 While ``CTRL.enable`` is clear, ``start`` beats have no effect and are counted
 nowhere, but an occasion already filling goes on filling. A full half waits
@@ -325,12 +380,106 @@ the writes one and three groups behind the reads (262,144 load groups and
 262,144 write-back groups), and fails on any repeated bank. With
 ``--broken`` it drops the ``4*b[7]`` term and reports 259,536 conflicts.
 
+Channels
+--------
+
+Banks ``p`` and ``p + 4`` form pair ``p`` (0 to 3), and the tone buffer is
+built as four channels, one a pair, and a central part. Channel ``p`` is a
+``tone_channel`` (instance ``u_tone_buffer.g_channel[p].u_channel``) that
+holds bank ``p`` as ``g_bank[0]`` and bank ``p + 4`` as ``g_bank[1]``,
+together with every register that handles their words:
+
+- the channel station, which loads every beat of the tone bus and sets its
+  valid bit only for the beats with ``b[1:0] = p``,
+- the bank write register, which also loads every cycle, puts word
+  ``b[2] ^ b[7]`` of the beat on bank ``p`` and the other word on bank
+  ``p + 4``, and writes the banks only when its valid bit is set,
+- for each bank an access register, an in-flight register and a read
+  register, with the read-modify-write adders of the write-back between the
+  macro output and the read register.
+
+The bank map makes a pair a closed unit. Ingress writes both banks of pair
+``b[1:0]`` in each beat, a load group reads one bank of each pair, and a
+write-back group takes both banks of two pairs, so no bank word has to leave
+its channel. The central part holds the load issue window, the group slots,
+the read select, the write-back acceptance and the stall count.
+
+For a load, the central part picks the reads from the window and sends each
+channel the row and group slot of the reads of its banks. The word read passes
+the adders unchanged, and the channel returns only the resource's tone of it
+with its slot number. Each channel keeps its own copy of ``res_first_tone[0]``
+(``part_sel``, loaded at ``res_start``), which selects the low or high 32 bits
+of every word read.
+
+For the write-back, every channel sees the whole group at the head of the
+canceller's queue and the acceptance, and picks the estimates whose tones lie
+in its pair. The word read for such an estimate passes through
+``y' = sat16(y - corr)`` on the resource's tone, so the read register already
+holds the new word, which moves back into the access register and is written
+(section "Bank conflicts").
+
+.. list-table:: Signals of one channel
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from
+     - meaning
+   * - ``tone_bus_write``, ``tone_bus_beat``, ``tone_bus_half``,
+       ``tone_bus_data``
+     - 1, 9, 1, 128
+     - station A
+     - the tone bus (section "Signals between units")
+   * - ``half``, ``word_sel``
+     - 1, 1
+     - central part
+     - the resource's half and word (``res_first_tone[1]``)
+   * - ``res_start``, ``res_odd_tone``
+     - 1, 1
+     - sequencer
+     - the resource start and ``res_first_tone[0]``, kept as ``part_sel``
+   * - ``load_issue``, ``load_row``, ``load_slot``
+     - 2, 2 x 6, 2 x 2
+     - central part
+     - a load read for each bank, with its row and group slot
+   * - ``wb_valid``, ``wb_tone``, ``wb_mask``, ``wb_corr``
+     - 1, 44, 4, 136
+     - canceller
+     - the write-back group at the head of the queue
+   * - ``wb_take``
+     - 1
+     - central part
+     - the group is accepted in this cycle
+   * - ``load_done``, ``load_done_slot``, ``load_done_tone``
+     - 2, 2 x 2, 2 x 32
+     - channel
+     - a load word of each bank, its group slot and the resource's tone in it
+   * - ``load_free``, ``rmw_free``
+     - 2, 2
+     - channel
+     - each bank can take a load read, or a write-back read, in this cycle
+   * - ``ingress_next``
+     - 1
+     - channel
+     - ingress writes the pair in the next cycle
+   * - ``write_blocked``
+     - 1
+     - channel
+     - a write-back write waits behind an ingress write
+   * - ``wb_idle``
+     - 1
+     - channel
+     - no write-back access is left in the pair
+
+That is 347 bits into a channel and 77 out of it. The channels sit in the tone
+row, and the central part under it (section "Floorplan").
+
 Bank conflicts
 --------------
 
-Ingress always wins a bank. The engine's access register of a bank takes a
-read only when ingress leaves that bank free in the next cycle, so no read is
-lost.
+Ingress always wins a bank. A channel takes a read into a bank's access
+register only when ingress leaves the pair free in the next cycle (the valid
+bit of its channel station is clear), so no read is lost.
 
 - A load read that meets an ingress write waits for that word only. The load
   reads out of order from a window of two groups (eight estimates) and
@@ -339,12 +488,36 @@ lost.
   register, and that bank takes no new read meanwhile. A group's reads start
   only when all its banks are free.
 
+A bank's access register takes one request a cycle. A write-back word waiting
+in the read register has the first claim on it, then a load read, then a
+write-back read. A bank accepts a new write-back read only while its read
+register holds no waiting word and fewer than two write-back reads sit in its
+access and in-flight registers, so a new read never meets a returning word.
+With a third read, a word could reach the read register while the one before
+it still waits there behind an ingress write. ``wb_idle`` is formed
+combinationally from the access, in-flight and read registers of every bank.
+A load never meets a write-back, because the next resource starts only when
+``cancel_idle`` is high, and the canceller raises it only after the 64th
+group has been accepted and ``wb_idle`` is high.
+
+Under an occasion that arrives at the full rate, the channel stations hold a
+valid beat in turn, each one cycle in four. A write-back group needs both
+banks of two neighbouring pairs, which are free together in two cycles of
+every four, and the next group needs the other two pairs. The acceptance
+therefore takes at most one group every two cycles, and a write-back of 64
+groups that runs under such a burst from start to end loses about 64 cycles.
+This bound holds for beats at the full rate only. Beats with gaps shift the
+busy cycles of the pairs against each other and can cost more.
+
 ``STALL_CYCLES`` counts each cycle in which the oldest load group cannot
 finish its reads because ingress writes one of its banks in the next cycle,
 a write-back write is blocked, or the next write-back group waits on a bank
-that ingress writes next.
+that ingress writes next. The workload run of the testbench reports the
+cycles lost per occasion that arrives during a load or a write-back in
+``FIGURE ingress_stall_cycles``, and leaves the resources that met ingress
+out of ``FIGURE cancel_cycles``.
 
-.. list-table:: Measured in the testbench (cycles)
+.. list-table:: Measured in the testbench before the channel split (cycles)
    :header-rows: 1
 
    * - transfer
@@ -780,7 +953,7 @@ Cancellation
 
 For a cancelled resource the inverse stream gives reconstructed estimates
 ``h`` (Q.4) for ``i < N``. The canceller remodulates them with the resource's
-reference and subtracts them from the tone in place:
+reference, and the channels subtract them from the tones in place:
 
 - ``z_re = a*h_re - b*h_im``, ``z_im = a*h_im + b*h_re``
 - ``y' = sat16(y - rnd(z, 5))`` per part
@@ -821,12 +994,14 @@ Fixed latencies
      - station A
      - data, and the occasion decision (write, beat, half, last beat)
    * - 2
-     - station B
-     - data, the banks of the beat (``ingress_busy_next``), word order and
-       row
+     - channel station (every channel)
+     - data, word order, half and row of every beat, with the valid bit set
+       in channel ``b[1:0]`` only. The valid bit keeps new reads out of both
+       banks of the pair (``ingress_next``).
    * - 3
-     - bank write registers
-     - write enable, address and word of each bank
+     - bank write register (every channel)
+     - address and word of both banks of the pair, and the write enable from
+       the station's valid bit
    * - 4
      - macro write
      - the half turns full if this was beat 511
@@ -859,47 +1034,108 @@ the working-buffer pipeline and of a resource under "Transform".
 Units
 =====
 
-One module per file in ``rtl/``.
+One module per file in ``rtl/``. The cell counts are the plan's estimates and
+those of the frozen netlist, a flat count without the macros.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - job
+     - cells, plan
+     - cells, synthesis
    * - ``tone_ingress``
-     - port register, stations A and B, bank write registers, occasion
-       ownership, overrun and framing counts
+     - port register, station A and the tone bus, occasion ownership, overrun
+       and framing counts
+     - 3,000
+     - 588
    * - ``tone_buffer``
-     - eight tone banks, load reads through the reorder window, the
-       write-back's bank accesses, stall count
+     - load issue window and group slots, read select, write-back acceptance,
+       stall count, and the four channels
+     - 3,500
+     - 13,680
+   * - ``tone_channel``
+     - one pair of tone banks with its channel station, bank write register,
+       and the access, in-flight and read registers and read-modify-write
+       adders of each bank, inside ``tone_buffer``
+     - in ``tone_buffer``
+     - about 2,490 each
    * - ``seq_gen``
      - ``c_init``, Gold sequence at 32 positions a cycle, two reference
        registers
+     - 3,500
+     - 3,139
    * - ``descrambler``
      - ``y * (a - jb)`` for four tones a cycle
+     - 1,500
+     - 1,304
    * - ``fft_engine``
      - working buffer and its bank map, butterflies and tap powers, twiddle
        ROM, load, forward, inverse, threshold pass and capture pass
+     - 20,000
+     - 23,581 with ``threshold_unit``
    * - ``threshold_unit``
      - noise sum, floor, threshold, survivors and ``rsrp_lin``, inside
        ``fft_engine``
+     - 3,000
+     - in ``fft_engine``
    * - ``canceller``
-     - remodulation of the inverse stream, the write-back's subtraction, tap
-       store
+     - remodulation of the inverse stream into corrections, the write-back
+       queue, tap store
+     - 4,000
+     - 3,913
    * - ``l3_filter``
      - dB conversion, filter, history SRAM and valid bits
+     - 3,500
+     - 3,633
    * - ``report_if``
      - report FIFO, valid/ready port register
+     - 1,000
+     - 1,980
    * - ``sequencer``
      - resource map SRAM, scan and order, resource starts, half release,
        core-side registers and counters, capture arming, clock gate enables
        and the core half of the register handshake
+     - 3,000
+     - 4,574
    * - ``reg_if``
      - register file in ``ctrl_clk``, the ``ctrl_clk`` half of the handshake
+     - 2,000
+     - 312
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - ICG, two-flop synchronizer, reset synchronizer followed by two flops
+     - 3,000 with the wrappers
+     - 15 (three gates and three reset synchronizers)
    * - ``sram_256x64``, ``sram_128x64``, ``regfile_64x64``
      - macro wrappers
+     - in the row above
+     -
+   * - top level
+     - cells that synthesis leaves outside the units
+     -
+     - 1,045
+   * - total
+     -
+     - 51,000
+     - 57,764
+
+The design has 57,764 cells and 11,070 registers against the planned size of
+about 50,000 cells, 16% over. Most of the excess is in the tone buffer,
+13,680 cells against 3,500, because each of its four channels keeps about 650
+flops (section "Channel density") and the central part holds the load window
+and the group slots. The transform engine follows with 23,581 cells, 3,581
+above the estimate for ``fft_engine`` alone, although the 3,000 planned for
+``threshold_unit`` are inside that figure. The split of ``tone_buffer`` into
+four channels of about 2,490 cells and a central part of about 4,500 comes
+from a synthesis of the same RTL at medium effort and is approximate. The
+cells are 19.1% LVT, 74.6% RVT and 6.3% SLVT.
+
+The locked limits allow at most 100,000 cells. That figure is a ceiling at
+twice the planned size and not the size target.
+
+Synthesis runs at high effort. For the same RTL it gives 16,119.5 um2
+(macros included) against 16,406 um2 at the default effort, and the outline
+needs the smaller figure (section "Outline").
 
 Signals between units
 ---------------------
@@ -967,10 +1203,12 @@ The sequencer raises ``res_start`` only when ``ref_ready``,
 ``fft_load_ready`` and ``cancel_idle`` are high and the report FIFO has
 room for one more report beyond those in flight.
 
-Ingress writes (``tone_ingress`` to ``tone_buffer``). ``ingress_bank_we``
-(8), ``ingress_bank_addr`` (8 x 8) and ``ingress_bank_data`` (8 x 64) drive
-the tone banks directly. ``ingress_busy_next`` (8) marks the banks that
-ingress writes in the next cycle.
+Tone bus (``tone_ingress`` to the four channels of ``tone_buffer``). Station
+A drives ``tone_bus_write`` (1, a beat to write), ``tone_bus_beat`` (9, the
+beat number ``b``), ``tone_bus_half`` (1) and ``tone_bus_data`` (128, the beat
+as it came in on ``tone_data``). Every channel station loads every beat and
+sets its valid bit for the beats with ``b[1:0]`` equal to its channel number,
+and each channel forms the bank addresses itself.
 
 Load read (``tone_buffer`` to ``descrambler``). ``desc_valid`` marks a group
 on ``desc_tones`` (4 x 32, tones in the format of ``tone_data``, estimate
@@ -1000,13 +1238,12 @@ the group, whose four estimates are ``k``, ``k+1``, ``k+128``, ``k+129``) and
 last tone-buffer write has landed.
 
 Write-back (``canceller`` and ``tone_buffer``). ``wb_valid`` and ``wb_ready``
-(valid/ready, ``wb_ready`` combinational) pass one group with ``wb_tone``
-(4 x 11, the tone of each estimate), ``wb_mask`` (4, the estimates below N)
-and ``wb_corr`` (4 x ``{im[16:0], re[16:0]}``, the correction
-``rnd(z, 5)``). The tone buffer shows each bank's read word on
-``wb_bank_word`` (8 x 64) with its correction on ``wb_bank_corr`` (8 x 34),
-and the canceller returns the word to write on ``wb_bank_new`` (8 x 64) in
-the same cycle. ``wb_idle`` is high when no write-back access is left in the
+(valid/ready, ``wb_ready`` combinational) pass one group from the head of the
+canceller's two-entry queue with ``wb_tone`` (4 x 11, the tone of each
+estimate), ``wb_mask`` (4, the estimates below N) and ``wb_corr``
+(4 x ``{im[16:0], re[16:0]}``, the correction ``rnd(z, 5)``). The same bits
+go to every channel, which subtracts the correction itself (section
+"Channels"). ``wb_idle`` is high when no write-back access is left in the
 banks.
 
 Capture stream (``fft_engine`` to ``canceller``). ``capture_valid``,
@@ -1052,17 +1289,26 @@ Floorplan
 =========
 
 The block is one rectangle, 1.5 times as wide as it is tall. The eight tone
-banks and the tap store stand in three columns along the west edge (the tone
-field), and everything else sits in the main field to the east. The tone input
-and the reports enter and leave on the north edge, the register port, clocks,
-resets and scan on the south edge. Signals route on M1 to M7, and M8 and M9
-carry only power.
+banks stand in a row along the north edge (the tone row), and everything else
+sits in the main field below it. The tone input and the reports enter and
+leave on the north edge, the register port, clocks, resets and scan on the
+south edge. Signals route on M1 to M7, and M8 and M9 carry only power.
 
-We keep the memories to one side for the same reason as the floorplan in
-*Buffering strategy and floorplan optimization for feedthroughs in a
+The banks of the row face each other in pairs across channels of rows, and
+each channel opens south into the main field. The traffic between the banks
+and the rest of the block therefore runs north and south, on M3, M5 and M7,
+and the bank words stay in the channels (section "Channels"). The first
+floorplan put the banks in three columns along the west edge. There only M6
+could cross them, and the 52% outline did not route (run record r04).
+
+We still keep the memories to one side, for the same reason as the floorplan
+in *Buffering strategy and floorplan optimization for feedthroughs in a
 partition*, section "Everything to the side". The placer gets one large
-rectangle of rows, and the bus stations are placed by rule instead of
-depending on where the memories fall.
+rectangle of rows in the main field, and the bus stations are placed by rule
+instead of depending on where the memories fall.
+
+The figures below come from the synthesis and floorplan of the frozen
+netlist (run r08).
 
 Outline
 -------
@@ -1103,155 +1349,397 @@ core corner on the row, site and M4 track grids.
      -
      - 7,978.8
 
-The unit estimates give about 50,000 cells, or about 7,000 um2 at an average
-of 0.14 um2 a cell. That makes a core of 28,800 um2 and a die of
-213.84 x 142.56 um. We take 216 x 144 um as the provisional outline, which is
-the 52% outline for 7,400 um2 of cells. Halos take about 1,650 um2 of the
-core, so at 7,000 um2 of cells the rows outside the macros start about 35%
-full.
+The tone row sets a least core width. Four pairs, each of two banks, two
+halos and 14 um of channel rows, need
 
-The tone field also sets a least height. Three banks on a 43.2 um stack pitch,
-the top halo and at least 4 um of rows above them need a core of 134.4 um, so
-the die is never lower than 138.78 um (208.17 x 138.78 um), whatever the cell
-area.
+``4 x (2 x 16.72 + 2 x 2 + 14) = 205.76 um``
+
+of core, so the die is at least 205.76 + 2 x 2.16 = 210.08 um wide, and
+210.60 x 140.40 um once its height is rounded. Up to about 6,600 um2 of cells
+the row, and not the area, sets the outline.
 
 .. list-table:: Outline against the cell area at 52%
    :header-rows: 1
 
    * - cells (um2)
      - die (um)
-   * - 6,000 or less
-     - 208.17 x 138.78 (tone field floor)
+     - die area (um2)
+   * - 6,600 or less
+     - 210.60 x 140.40 (tone row)
+     - 29,568
    * - 7,000
      - 213.84 x 142.56
-   * - 7,400
-     - 216.00 x 144.00
+     - 30,485
    * - 8,000
      - 220.32 x 146.88
+     - 32,361
+   * - 8,322.5 (frozen netlist)
+     - 222.75 x 148.50
+     - 33,078
+   * - 8,519.9 (largest under the ceiling)
+     - 223.56 x 149.04
+     - 33,319
    * - 9,000
      - 226.80 x 151.20
+     - 34,292
 
-The synthesized netlist measures 8,410 um2 of cells, so the 52% outline is
-223.56 x 149.04 um (core 219.24 x 144.72 um). This outline does not route yet:
-only M6 crosses tone columns 2 and 3 from east to west, and at 56% placed
-utilization every horizontal layer overflows while the vertical ones keep a
-third of their tracks (run record r04). Until the floorplan or the tone
-buffer is reworked, the flow lays the design out at 36% starting utilization,
-267.30 x 178.20 um, and the 52% outline stays an open target. No RTL freeze
-is declared while it is open.
+The die area must not exceed 33,320 um2. The frozen netlist has 8,322.5 um2
+of standard cells by the floorplan stage's count, before the scan swap, and
+with the macros it needs a core of
 
-The floorplan stage computes the outline from the netlist it reads, so it
-follows the measured area until RTL freeze and is fixed from then on. Note
-that the netlist is measured before the scan swap, which adds about 0.09 um2 a
-flop (``SDFHx1`` over ``DFFHQNx1``), about 700 um2 for 8,000 flops, and that
-repair and hold buffers add more. The 52% leaves room for both. A ratio of 1.5
-and an area overhead well above 20% are also where
-*Profiling FPGA floor-planning effects on timing closure*, section "Submodule
-Floor-planning Guidelines", found timing least sensitive to the region's
-shape.
+``(8,322.5 + 7,978.8) / 0.52 = 31,348.6 um2``
 
-Tone field
-----------
+The root is ``H = 148.17 um``, which rounds up to a die of
+222.75 x 148.50 um = 33,078 um2 (core 218.43 x 144.18 um, 51.8% used).
+Because the height moves in steps of 0.54 um, this outline holds for any
+netlist whose cells still fit its core at 52%:
 
-The tone field holds three columns of three ``fakeram_256x64``. Every pin of
-this macro is on one M4 edge, under an obstruction of M1 to M4 over the whole
-macro, so a column can only be reached from the side its pins face. From the
-bottom of each macro the edge carries the read data (0.05 to 18.2 um), the
-write data (19.1 to 37.3 um), the address, ``we_in``, ``ce_in`` and ``clk``
-(41.7 um).
+``A_cell <= u W_core H_core - A_macro``
 
-.. list-table:: Tone field at the provisional outline
+``= 0.52 x 218.43 x 144.18 - 7,978.8 = 16,376.5 - 7,978.8 = 8,397.6 um2``
+
+(rounded down), 75 um2 above the frozen netlist. The next step of the height
+gives 223.56 x 149.04 um = 33,319 um2 (core 219.24 x 144.72 um), the last
+outline under the ceiling. It holds cells up to
+
+``0.52 x 219.24 x 144.72 - 7,978.8 = 16,498.8 - 7,978.8 = 8,519.9 um2``
+
+(rounded down), so the frozen netlist keeps 8,519.9 - 8,322.5 = 197.4 um2 of
+headroom under the ceiling. A larger netlist moves the die to
+224.37 x 149.58 um (33,561 um2), over the limit. At the default effort,
+synthesis reports 286.5 um2 more for the same RTL (16,406 against
+16,119.5 um2 with the macros), which would take the cells past that point.
+
+The floorplan stage computes the outline from the netlist it reads unless the
+Makefile sets ``DIE_AREA``. At RTL freeze the outline is fixed from the frozen
+netlist, 222.75 x 148.50 um, and written into the Makefile as ``DIE_AREA``.
+It never grows after that.
+
+Note that the netlist is measured before the scan swap, which turns every flop
+into its ``SDFH`` twin. ``SDFHx1`` (1.35 x 0.27 um, 0.365 um2) over
+``DFFHQNx1`` (1.08 x 0.27 um, 0.292 um2) adds 0.073 um2 a flop, about
+808 um2 for the 11,070 flops of the frozen netlist, and repair and hold
+buffers add more. The 52% leaves room for both. At the frozen outline the
+rows outside the macros and their halos come to 21,413 um2 (1,468,687 sites
+of 0.054 x 0.27 um), so the cells start at (8,322.5 + 808) / 21,413 = 43% of
+them after the scan swap. A ratio of 1.5 and an area overhead well above 20%
+are also where *Profiling FPGA floor-planning effects on timing closure*,
+section "Submodule Floor-planning Guidelines", found timing least sensitive to
+the region's shape.
+
+Tone row
+--------
+
+Every pin of a ``fakeram_256x64`` is on one M4 edge, under an obstruction of
+M1 to M4 over the whole macro, so a bank can only be reached from the side its
+pins face. From the bottom of each macro the edge carries the read data (0.05
+to 18.2 um), the write data (19.1 to 37.3 um), and the address, ``we_in``,
+``ce_in`` and ``clk`` (41.7 um).
+
+The row holds the eight tone banks in four pairs across the full core width.
+Pair ``p`` has bank ``p`` on its west side, mirrored (MY) so that its pins
+face east, and bank ``p + 4`` on its east side (R0), with its pins facing
+west. The rows between them form channel ``p``, which holds ``tone_channel``
+``p`` (section "Channels"). Neighbouring pairs stand back to back, so banks
+``p + 4`` and ``p + 1`` touch and their halos overlap. The bottom edges of
+the banks sit on the 2.16 um grid from the core corner, which keeps their M4
+pins on track. In x the banks follow the pair pitch and are off that grid.
+
+.. list-table:: Tone row at the frozen outline (x in um, every bank from y = 95.04 to 137.04 um)
    :header-rows: 1
 
-   * - column
-     - x (um)
-     - orientation
-     - pins face
-     - macros, bottom to top
+   * - pair
+     - west bank, MY
+     - channel rows
+     - east bank, R0
+   * - 0
+     - bank 0 at 2.16
+     - 20.88 to 38.00
+     - bank 4 at 40.00
    * - 1
-     - 2.16
-     - MY
-     - east, into channel 1
-     - banks 0, 1, 2
+     - bank 1 at 56.72
+     - 75.44 to 92.56
+     - bank 5 at 94.56
    * - 2
-     - 36.94
-     - R0
-     - west, into channel 1
-     - banks 3, 4, 5
+     - bank 2 at 111.28
+     - 130.00 to 147.11
+     - bank 6 at 149.11
    * - 3
-     - 53.66
-     - MY
-     - east, into the main field
-     - banks 6, 7, tap store
+     - bank 3 at 165.83
+     - 184.55 to 201.67
+     - bank 7 at 203.67
 
-Column 1 is flush with the west core edge. Column 2 faces it across channel 1,
-which is 18.06 um wide and holds 14.04 um of rows between two 2 um halos.
-Column 3 sits back to back with column 2. The macros of each column start at
-y = 2.16, 45.36 and 88.56 um, on a pitch of 43.2 um (the least multiple of the
-2.16 um stack grid above 42 um, which keeps the M4 pins on track). Macros in a
-column are 1.2 um apart, so their halos overlap and no row is placed between
-them.
+Each pair takes a quarter of the core width, and its channel gets what the
+banks and halos leave, snapped down to the 0.054 um site:
 
-Channel 1 is the only way into columns 1 and 2, so it holds the bank
-registers, the read registers and the select for banks 0 to 5, and station B
-of the tone bus. The same registers for banks 6 and 7 sit in the main field
-beside column 3. The field ends at x = 72.38 um (with the halo) and at
-y = 132.56 um. The 9.28 um of rows above it hold the tone port register and
-station A.
+``w_channel = W_core / 4 - 2 x 16.72 - 2 x 2 = 218.43 / 4 - 37.44 = 17.17 um``
 
-By estimate, channel 1 takes about 2,000 flops (read, access, bank write and
-select registers of six banks, and station B), the read-modify-write adders of
-six banks and the hold buffers at six banks' inputs, about 1,150 um2 in
-1,830 um2 of rows, or 63%. That is well above the rest of the block. If
-placement finds the channel over 70%, the rows are widened to 18 um, which
-moves the field edge 4 um east and costs no outline.
+which snaps to 17.12 um (317 sites). The pair pitch is then
+2 x 16.72 + 2 x 2 + 17.12 = 54.56 um, and 0.20 um is left at the east core
+edge. At the least width above the channels have exactly 14 um.
+
+Above the row, a strip of at least 24 rows (6.48 um) runs along the north core
+edge. The row's bottom is the highest point on the 2.16 um grid that leaves
+room for the strip and the top halo:
+
+``y_row = 2.16 + 2.16 floor((H_core - 6.48 - 2 - 42) / 2.16)``
+
+``= 2.16 + 2.16 floor(93.70 / 2.16) = 2.16 + 92.88 = 95.04 um``
+
+The banks end at 137.04 um, their halo at 139.04 um and the core at
+146.34 um, so the strip is 7.30 um (27 rows). The row with its two halos and
+the strip takes 2 + 42 + 2 + 7.30 = 53.30 um, and the main field keeps
+144.18 - 53.30 = 90.88 um of the core height.
+
+The strip holds the tone port register and station A under the tone pins,
+with the occasion state of ``tone_ingress``. That is about 340 flops (145 in
+the port register, 140 in station A, 53 for the occasions and the last-beat
+pipeline), 123 um2 as ``SDFHx1``, and 145 input buffers (11 um2), in the
+83 x 7.30 = 606 um2 of strip under the tone pins, about 22%.
+
+Tracks in the strip
+~~~~~~~~~~~~~~~~~~~
+
+The tone bus runs along the strip from station A to the heads of the four
+channels, on the horizontal layers:
+
+- M4, at a pitch of 0.048 um: 7.30 / 0.048 = 152 tracks,
+- M6, at a pitch of 0.064 um: 7.30 / 0.064 = 114 tracks, less about 12 under
+  the one pair of M6 straps that falls in the strip (at y = 143.07 and
+  143.46 um), so 102.
+
+That makes 254 tracks. The busiest cut is just east of station A, where the
+tone bus to channels 1 to 3 (139 bits), at most 72 bits from the port register
+to station A and a few control bits pass, about 215 nets or 85% of the strip.
+That is too full for a strip whose cells also need M4, so the tone bus may
+leave the strip and run on M6 over the banks, which block only M1 to M4. The
+row's 42 um hold 656 M6 tracks, 571 after 13% for the straps, so strip and
+row together offer 825 horizontal tracks to about 250 nets (the tone bus and
+the jog of the report pins, section "Pins"). The bus plan measurement reports
+the layers that the routed tone bus takes (section "Holding the routed design
+to the plan").
+
+Tone bus timing
+~~~~~~~~~~~~~~~
+
+The tone path has four edges (section "Fixed latencies"), and each stage must
+fit one cycle. The longest stage is station A to the channel station of
+channel 3. With station A at the middle of the tone pins (x = 44.64 um, in the
+strip at y = 142.69 um) and the channel station at the head of channel 3
+(x = 193.11 um, y = 137.04 um), it is
+
+``L = (193.11 - 44.64) + (142.69 - 137.04) = 148.47 + 5.65 = 154 um``
+
+long. One BUFx6f would drive it on M6 in 81 ps, but the far end would see
+102 ps of slew, so a second repeater stands mid-way and the wire takes
+2 x 48.5 = 97 ps (section "Wire and repeaters"). Against the cycle, with the
+flop's clock to output of 84.6 ps and its setup of 26 ps:
+
+``required = 1000 - 30 (uncertainty) - 70 (skew and derates) - 26 = 874 ps``
+
+``arrival = 1.05 x (84.6 + 97.1) = 191 ps``
+
+which leaves 683 ps. Channels 0, 1 and 2 are 21, 45 and 100 um from station
+A. The width of the row therefore costs the tone path no edge.
+
+Channel density
+~~~~~~~~~~~~~~~
+
+Counted from the RTL, a channel holds 653 flops:
+
+.. list-table:: Flops of one channel
+   :header-rows: 1
+
+   * - register
+     - flops
+     - contents
+   * - channel station
+     - 137
+     - 128 data, 6 row, half, word order, valid
+   * - bank write register
+     - 137
+     - two words of 64, 6 row, half, word order, valid
+   * - ``part_sel``
+     - 1
+     - the resource's tone in the word
+   * - access, per bank
+     - 73
+     - 64 data, 6 row, valid, write, load
+   * - in-flight, per bank
+     - 42
+     - 34 correction or slot, 6 row, valid, load
+   * - read, per bank
+     - 74
+     - 64 data, 6 row, 2 slot, valid, load
+
+The three registers of a bank make 189 flops. The channel station and the
+bank write register load every cycle, and only their valid bits follow the
+pair's beats. A load enable on the station would cost about 76 um2 in the
+four channels, which the outline does not leave.
+
+The logic adds about 1,100 bits of select (the word order 128, the macro
+inputs 148, the tone halves 128, the access register's three sources 280, the
+write-back's lane pick 240, saturation and word merge 192) and 72 bits of
+subtraction, and each of the 148 SRAM inputs needs five hold buffers at the
+fast corner (section "Clock tree"). With ``SDFHx1`` for the flops, ``AO22x1``
+for a select bit, ``FAx1`` for an adder bit and ``HB1xp67`` for the hold
+buffers:
+
+``653 x 0.365 + 1,100 x 0.131 + 72 x 0.204 + 148 x 5 x 0.058``
+
+``= 238 + 144 + 15 + 43 = 440 um2``
+
+in ``17.12 x 42 = 719 um2`` of channel rows beside the banks, or 61%, where
+the block's rows as a whole start at 43%. These are estimates. Synthesis of
+the same RTL at medium effort gives about 2,490 cells a channel. At the least
+channel of 14 um (588 um2) the same cells would fill 75%.
+
+Above the placement's target density the placer moves the surplus out of the
+channel. At the flow's target density of 0.45 a channel keeps
+0.45 x 719 = 324 um2, so about 116 um2 of its cells, a quarter, are expected
+to leave it. The banks close the channel on both sides and the strip is
+narrow, so the surplus goes south into the main field under the channel,
+where the channel's group slots are. The channels open on the main field for
+that reason. A bank register that moves there lengthens only its stage at the
+bank pins, and those stages have 440 ps or more to spare (section "Stage
+budgets"). Each 20 um further away costs them about 13 ps on M4. The
+placement and routed runs report the cell density of each channel
+(``make channel-density``).
 
 Main field
 ----------
 
-The working buffer is a 2 x 2 group of ``fakeregfile_64x64`` in the middle of
-the main field, two columns back to back with the pins facing out (the west
-pair in R0, the east pair in MY). The butterfly lanes sit on either side, so no
-working-buffer wire is longer than about 30 um. The descrambler sits between
-the tone field and the transform, and the canceller beside it.
+The main field is the 218.43 x 90.88 um of core below the row's halo. The
+working buffer is a 2 x 2 group of ``fakeregfile_64x64`` in its middle, two
+columns back to back with the pins facing out (the west pair in R0, the east
+pair in MY). The butterfly lanes sit on either side, so no working-buffer wire
+is longer than about 30 um. The group's two rows are 28.08 um apart (28 um
+rounded up to the 2.16 um grid), and the group is centred in the field's
+height.
 
-The resource map (``fakeram7_128x64``) sits on the south edge below the east
-side of the working buffer, beside the sequencer and ``reg_if``. The filter
-history sits on the east edge with its bottom at 55% of the core height,
-beside the filter and the report FIFO, which drives the report pins in the
-north-east. Both face west, towards the logic that uses them.
+The tap store stands on the south edge west of the middle, facing east to the
+canceller and the register path. The resource map stands on the south edge
+east of the middle, facing west to the sequencer and ``reg_if`` by the
+register pins. The filter history stands on the east edge at 30% of the
+field's height, facing west to the filter. The tap store and the map stand
+24 um clear of the working buffer.
+
+.. list-table:: Main field at the frozen outline (lower left corner)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x, y (um)
+     - pins face
+   * - working buffer banks 0 and 1
+     - R0
+     - 103.04, 19.44 and 47.52
+     - west
+   * - working buffer banks 2 and 3
+     - MY
+     - 111.40, 19.44 and 47.52
+     - east
+   * - tap store
+     - MY
+     - 62.32, 2.16
+     - east
+   * - resource map
+     - R0
+     - 143.75, 2.16
+     - west
+   * - filter history
+     - R0
+     - 203.87, 30.24
+     - west
+
+The central part of the tone buffer sits along the top of the field, under the
+row. Each channel's group slots are under its own channel, and the read
+select, the load issue window and the write-back acceptance under the middle
+of the row (x = 111.40 um), above the descrambler and the canceller's queue
+head. The report FIFO and the report port register sit in the north-east
+corner, under bank 7.
 
 Pins
 ----
 
 The north edge carries two groups of pins on M5 at a pitch of 0.576 um. The
-tone group starts 1 um inside the west core edge and the report group ends
-1 um inside the east core edge, with a gap between them. The order within each
-group is the front end's and is held as a table. The south edge carries the
-clocks and resets just east of the tone field, the register port from there to
-the resource map, and the scan pins anywhere along it. Pin positions and their
-timing are given in *Wildebeest-MEAS integration notes*, sections "Ports" and
-"Timing at the ports".
+tone group (``tone_valid``, ``tone_tag``, then ``tone_data``) starts 1 um
+inside the west core edge, so its 145 pins span 144 x 0.576 = 82.9 um, from
+x = 3.17 to 86.11 um, over pairs 0 and 1. After a gap the report group
+(``rpt_valid``, ``rpt_ready``, ``rpt_data``) ends 1 um inside the east core
+edge, so its 66 pins span 37.4 um, from x = 182.16 to 219.60 um, from the
+east edge of bank 3 over channel 3 and bank 7. The order within each group is
+the front end's and is held as a table. Pin positions and their timing are
+given in *Wildebeest-MEAS integration notes*, sections "Ports" and "Timing at
+the ports".
 
 The front end interleaves ``tone_data`` by lane, so bit ``j`` and bit
-``j + 64`` are two pins apart. These two are exactly the inputs of the write
-select of bank bit ``j`` (the word of a bank is lanes 0 and 1 or lanes 2 and
-3), so the order holds no hazard for the banks. What remains of the crossing
-is spatial, because 128 bits spread over 83 um of edge must funnel into
-channel 1 and into the rows beside column 3. Stations A and B take that up
-(section "Bus plan").
+``j + 64`` are two pins apart. These two are exactly the inputs of the word
+select of bank bit ``j`` in the bank write register (the word of a bank is
+lanes 0 and 1 or lanes 2 and 3), so the order holds no hazard for the banks.
+What remains is spatial, because 128 bits spread over 83 um of edge must reach
+four channels spread over the full width. Station A and the channel stations
+take that up (section "Tone bus timing").
+
+The report port register sits at the top of the main field under bank 7
+(x = 212.03 um, y = 91 um). Its wires run up on M5 and M7 over bank 7, its
+halos and the strip (2 + 42 + 2 + 7.30 = 53.30 um), and those to the 38 pins
+west of bank 7 jog west in the strip. The farthest pin is
+
+``L = (148.50 - 91.0) + (212.03 - 182.16) = 57.5 + 29.9 = 87 um``
+
+away. On M5 that is one BUFx6f segment of 58.8 ps, and the port buffer driving
+10 fF adds 54.8 ps, so
+
+``arrival = 1.05 x (84.6 + 58.8 + 54.8) = 208 ps``
+
+The port delays of ``clk`` count from the clock at the register whose arrival
+is nearest the mean of the tree, with the tree propagated (*Wildebeest-MEAS
+integration notes*, section "Timing at the ports"). The insertion up to the
+report port register therefore counts against the 450 ps output delay only by
+its distance from that mean, at most 30 ps by the tree targets (section
+"Clock tree"), and by the 5% derates on the launch and reference clock paths.
+At the insertion measured in run record r06, 265 ps, that is
+30 + 0.1 x 265 = 57 ps, which the 70 ps clock allowance of the stage budgets
+covers. r08's insertion will replace the 265 ps once it is measured. The
+stage then has
+
+``required = 1000 - 30 - 70 - 450 = 450 ps``
+
+and 242 ps to spare. ``rpt_ready`` runs 87 um the other way and has 162 ps to
+spare (section "Stage budgets").
+
+The south edge carries the clocks and resets within 4 um of the middle of the
+core (x = 111.40 um), under the working buffer, and the register port just
+east of them, from x = 117.40 to 141.76 um, towards the resource map. The scan
+stitch cuts the ``clk`` flops by x into 15 groups of equal size, one a chain,
+and each chain runs north through the west half of its group and back south
+through the east half. The ``ctrl_clk`` flops form chain 15. Each chain's
+``scan_in`` and ``scan_out`` go on the free M5 track of the south edge nearest
+its first and last flop.
+
+In functional mode the scan pins keep 0.1 ns of input and output delay,
+because the tester holds them still. Since every chain starts beside its
+``scan_in``, the wire to the first flop's SI is short, unlike the chain of run
+record r06 that started far from its pin.
 
 Halos, channels and rows
 ------------------------
 
 - Every macro has a 2 um halo on all sides.
-- A channel between two macros is at least 8 um wide, or the macros abut
-  (as in a column, where their halos overlap).
+- A channel between two macros is at least 8 um wide, or the macros abut (the
+  back-to-back banks of neighbouring pairs, and the two columns of the working
+  buffer), so that their halos overlap. A gap narrower than two halos counts
+  as abutting, because it holds no row.
+- The bottom edge of every macro lies on the 2.16 um grid from the core
+  corner, which keeps the M4 pins on track. The x positions are not on that
+  grid.
+- A tone channel keeps at least 14 um of rows (section "Outline").
 - No row shorter than 14 um is kept beside a macro, because such a piece gets
   no tap cell.
-- Repeaters and bus registers stand only in rows (channel 1, the strip above
-  the tone field and the main field), never over a macro.
-- M4 runs only in channels and in the main field (the macros block M1 to M4).
+- Repeaters and bus registers stand only in rows (the channels, the strip and
+  the main field), never over a macro.
+- M1 to M4 run only outside the macros. M5 to M7 also cross them.
 
 Power grid
 ----------
@@ -1312,7 +1800,7 @@ come out of the signal budget before the buses are planned.
 Static IR drop must stay within 2% of the supply on each rail, which is
 14 mV at the typical corner of 0.7 V where it is judged. For the load we count
 3 mW for each single-port macro and 2 mW for each 1R1W, 41 mW in all and
-27 mW of it in the tone field. These figures rest on abstract SRAM models and
+24 mW of it in the tone row. These figures rest on abstract SRAM models and
 are estimates. The cells' power comes from the workload run's activity. A
 first-order sum along the path from the M9 pins down through the via arrays
 and straps to one bank gives about 3 mV on each rail, most of it in the V5 and
@@ -1322,11 +1810,12 @@ IR. This too is an estimate until the sign-off analysis runs.
 Clock tree
 ==========
 
-``clk`` has one tree from its pin on the south edge, just east of the tone
-field. Its sinks are about 8,000 flops (estimate), the three clock gates and
-the 19 SRAM clock pins (nine tone and tap banks, two for each working-buffer
-bank, the resource map and the history). ``ctrl_clk`` has a tree of its own
-over ``reg_if`` (about 150 flops) near the register pins. The two clocks are
+``clk`` has one tree from its pin at the middle of the south edge, under the
+working buffer. Its sinks are 10,948 of the 11,070 registers of the frozen
+netlist, the three clock gates and the 19 SRAM clock pins (nine tone and tap
+banks, two for each working-buffer bank, the resource map and the history).
+``ctrl_clk`` has a tree of its own over ``reg_if`` and its reset
+synchronizer (122 flops) near the register pins. The two clocks are
 asynchronous and every crossing path is bounded by a maximum delay that
 ignores clock latency, so the trees are never balanced against each other.
 
@@ -1369,10 +1858,14 @@ therefore come from flops near the gate.
 Hold at the SRAM inputs is the tightest hold check in the block. The SRAM
 views are typical only and ask for 50 ps of hold at every corner, while a
 scan flop at the fast corner gives about 36 ps from clock to output. With
-10 ps of hold uncertainty and the skew, each SRAM input needs two to four hold
-buffers, about 1,100 inputs in all. Those of banks 0 to 5 land in channel 1
-and are counted in its density above. These figures rest on the typical-only
-SRAM views and are estimates.
+10 ps of hold uncertainty and the skew, each SRAM input needs five hold
+buffers at the fast corner. That is about 5,500 ``HB1xp67`` on some 1,100
+inputs, or 320 um2. Those of the tone banks land in the channels, 43 um2 in
+each, which is 17 um2 more than three buffers an input would take, and they
+are counted in the channel density above. At the slow corner the five
+buffers add about 150 ps to every path into an SRAM, which the stage budgets
+allow for. These figures rest on the typical-only SRAM views and are
+estimates.
 
 In scan shift both clocks run at 100 MHz through the same trees, with
 ``scan_en`` at 1 opening every clock gate. ``scan_en`` gets a buffer tree of
@@ -1381,15 +1874,18 @@ its own, because it reaches every flop and gate.
 Bus plan
 ========
 
-Four buses cross the block: the tone input from the north pins to the eight
-tone banks, the tone-buffer read from the banks to the descrambler, the
-canceller write-back from the remodulator to the banks, and the reports from
-the report FIFO to the north-east pins. Each runs through fixed stations, each
-stage between stations fits one cycle at the slow corner, and the routed design
-is measured against this section.
+Four buses cross the block: the tone input from the north pins to the channel
+stations and the eight tone banks, the tone-buffer read from the channels to
+the descrambler, the canceller write-back from the canceller's queue head to
+the channels, and the reports from the report port register to the north-east
+pins. Each runs through fixed stations, each stage between stations fits one
+cycle at the slow corner, and the routed design is measured against this
+section.
 
-The tables in this section are printed by ``scripts/bus_plan.py plan --rst``
-from the kit's files. Rerun it when the outline or a cell choice changes.
+The wire and repeater tables in this section are printed by
+``scripts/bus_plan.py plan --rst`` from the kit's files. Rerun it when a cell
+choice changes. The stage budgets use the same figures with the stage lengths
+at the frozen outline, 222.75 x 148.50 um.
 
 Wire and repeaters
 ------------------
@@ -1497,14 +1993,15 @@ and floorplan optimization for feedthroughs in a partition*, section
      - 154, 0.48
      - 140
 
-For example, M7 carries the tone bus down the field with 12.5 ohm/um and
-0.238 fF/um, so a BUFx6f every 155 um costs 0.57 ps/um. The 144 um from the
-north edge to the south bank would take 83 ps from one BUFx6f, but its far end
-would see 104 ps of slew, so it needs one repeater mid-way (98 ps in all).
-Either way the wire costs a tenth of the cycle. The four-cycle tone latency
-(section "Fixed latencies") is therefore not set by wire delay. It comes from the front end's timing contract
-and the bank write select, and the stations keep every stage short enough to
-need no repeater between its two registers.
+For example, M6 carries the tone bus along the north edge with 11.9 ohm/um and
+0.217 fF/um, so a BUFx6f every 167 um costs 0.53 ps/um. The 154 um from
+station A to the head of channel 3 would take 81 ps from one BUFx6f, but its
+far end would see 102 ps of slew, so it needs one repeater mid-way (97 ps in
+all). Either way the wire costs a tenth of the cycle. The four-cycle tone
+latency (section "Fixed latencies") is therefore not set by wire delay. It
+comes from the front end's timing contract and the bank write select, and the
+stations keep every stage short enough to need at most two repeaters between
+its two registers.
 
 We plan with BUFx6f. It has about a fifth less delay per um than BUFx4 for
 43% more area, while BUFx12f gains only 15% more for twice the input load and
@@ -1524,36 +2021,60 @@ Buses, stations and layers
      - path
      - stations
      - layers
+     - longest stage
    * - tone input
-     - north pins to the 8 tone banks
-     - port register and station A in the rows above the tone field, station B
-       in channel 1, bank write registers beside each bank's write pins
-       (channel 1 for banks 0 to 5, beside column 3 for banks 6 and 7)
-     - M5 and M7 down the field, M6 across it once (over columns 2 and 3, to
-       banks 6 and 7)
+     - north pins to the channel stations and the eight tone banks
+     - port register and station A in the strip under the tone pins, a
+       channel station at the head of each channel, bank write registers
+       beside each bank's write pins
+     - M4 and M6 along the strip, M6 over the banks, M5 and M7 down into the
+       channels
+     - station A to the channel station of channel 3, 154 um
    * - tone-buffer read
-     - banks to the descrambler
-     - read registers beside each bank's read pins, selects in channel 1
-       (pairs 0 and 1) and beside column 3 (pairs 2 and 3), descrambler input
-       register
-     - M6 over columns 2 and 3, M4 only in channels and the main field
+     - channels to the descrambler
+     - read registers beside each bank's read pins, group slots under each
+       channel, read select and descrambler input register under the middle
+       of the row
+     - M3, M5 and M7 south out of the channels, M4 and M6 under the row
+     - load issue from the channels to the window and back, 261 um
    * - canceller write-back
-     - remodulator to the banks
-     - remodulator output register, bank access registers
-     - M6 over columns 2 and 3, M4 only in channels and the main field
+     - canceller's queue head to the channels
+     - queue head register, bank access registers with the read-modify-write
+       adders in the channels
+     - M4 and M6 along the top of the main field, M5 and M7 up the channels
+     - acceptance from the channels to the central part and back, 261 um
    * - reports
-     - report FIFO to the north-east pins
-     - FIFO entries with their read select, report port register
-     - M5 and M7
+     - report port register to the north-east pins
+     - FIFO entries and report port register in the north-east of the main
+       field
+     - M5 and M7 up over bank 7, M4 and M6 in the strip for the pins west of
+       it
+     - report port register to the farthest pin, 87 um
 
-Station B is a single register row in channel 1, where six of the eight banks
-it feeds are. A second copy beside column 3 would shorten the stage to banks 6
-and 7 by 47 um, but the budget below shows that it isn't needed, so the 128
-extra flops are not built.
+The tone bus is one broadcast from station A to the four channel stations, so
+each of its 139 bits is one net, with its repeaters, to four sinks. Every
+channel station loads every beat, and its valid bit marks the beats of its
+own pair. From the station on, the tone data stays in its channel.
 
-The write-back's read-modify-write adders have both ends in the bank
-registers, so they are placed in channel 1 (and beside column 3) with them.
-Only the correction and the tone index cross the field.
+The read-modify-write adders stand between the bank output and the read
+register of each bank, so the words of the write-back never leave their
+channel either. Only the write-back group (186 bits with its valid bit and
+the acceptance), the load issues (18 bits) and four resource bits go up a
+channel, and only the two estimates of the load (35 bits each) and seven
+status bits come down.
+
+The write-back group, the acceptance and the resource bits are broadcasts to
+all four channels. Each bit runs from the central part along the top of the
+main field to the foot of every channel and up it, about 345 um of wire. A
+branch repeater stands at the foot of each channel, so no run is longer than
+the 87 um from the central part to the foot of channel 0 or 3, and the rise
+to the access registers (44 um) is driven on its own.
+
+The load issue and the write-back acceptance are the two round trips of the
+plan. A channel's free bits come from its station and access registers at the
+head of the channel and run down to the central part under the middle of the
+row, and the decision goes back up to the access registers of every channel in
+the same cycle.
 
 Stage budgets
 -------------
@@ -1568,16 +2089,37 @@ derated by 5% (10% for the SRAM).
 - ``required = 1000 - 30 - 70 - setup``, less the port delay for a port
   stage (400 ps for the tone input, 450 ps for the reports)
 - ``arrival = 1.05 (clock to output + wire + logic)``, with ``1.10 x 218 ps``
-  in place of the first term for an SRAM launch
+  in place of the first term for an SRAM launch, and with the BUFx2 port
+  buffer at a pin added (31 ps at an input, 55 ps at an output driving 10 fF)
 
 The length is the worst Manhattan distance between the planned places of the
-stage's two ends at the provisional outline. The wire column includes its
-repeaters, the first of which stands beside the launching register. The logic
-column is a planning allowance: 40 ps for a 2:1 select, 60 ps for the read
-selects, 100 ps for the FIFO read select, 160 ps for the report port's load
-decision and its fan-out, 150 ps for the write-back's bank decode and 250 ps
-for its ready decision, and 100 ps of hold buffers at every SRAM input.
-Stages at an SRAM rest on the typical-only views and are estimates.
+stage's two ends at the frozen outline:
+
+- port register and station A in the strip (y = 142.69 um), station A at the
+  middle of the tone pins (x = 44.64 um),
+- channel stations and access registers at the head of each channel
+  (y = 137.04 um for the station, up to the control pins at 136.74 um for the
+  access registers), bank write registers and read registers beside their
+  pins, 2 um of halo and half the channel from the pin edge,
+- group slots under their channel (y = 92 um), and the read select, the
+  descrambler input register, the load issue window, the write-back
+  acceptance and the canceller's queue head under the middle of the row
+  (x = 111.40 um, y = 88 um),
+- report FIFO and report port register under bank 7 (x = 212.03 um,
+  y = 91 um).
+
+The wire column includes its repeaters, the first of which stands beside the
+launching register. No run is longer than 121 um on a bus that M4 can
+carry, so the two round trips (261 um) take three repeaters and the queue
+head stage (131 um) takes two, the second of them the branch repeater at the
+foot of the channel. The logic column is a planning allowance: 40 ps for a 2:1
+select, 60 ps for the read selects, 100 ps for the FIFO read select, 150 ps for
+the read-modify-write adder (tone select, 18-bit subtraction, saturation and
+word merge, on every read), 160 ps for the report port's load decision and its
+fan-out, 250 ps for the load issue decision and for the write-back acceptance
+with the channel's lane decode, and 150 ps for the five hold buffers at every
+SRAM input (section "Clock tree"). Stages at an SRAM rest on the typical-only
+views and are estimates.
 
 .. list-table:: Stage budgets (ps)
    :header-rows: 1
@@ -1595,143 +2137,163 @@ Stages at an SRAM rest on the typical-only views and are estimates.
    * - tone input
      - tone pin to port register
      - M5
-     - 7
+     - 6
      - 1
      - 29
      - 0
      - 62
      - 474
-     - 411
+     - 412
    * - tone input
      - port register to station A
+     - M4
+     - 41
+     - 1
+     - 39
+     - 0
+     - 130
+     - 874
+     - 744
+   * - tone input
+     - station A to channel station
      - M6
-     - 84
-     - 1
-     - 51
+     - 154
+     - 2
+     - 97
      - 0
-     - 142
+     - 191
      - 874
-     - 731
+     - 683
    * - tone input
-     - station A to station B
+     - channel station to bank write register
      - M5
-     - 115
+     - 31
      - 1
-     - 74
-     - 0
-     - 167
-     - 874
-     - 707
-   * - tone input
-     - station B to bank write register
-     - M5
-     - 93
-     - 1
-     - 61
+     - 36
      - 40
-     - 195
+     - 168
      - 874
-     - 678
+     - 705
    * - tone input
      - bank write register to bank
      - M4
-     - 18
+     - 20
      - 1
      - 32
-     - 140
-     - 269
+     - 190
+     - 322
      - 845
-     - 576
+     - 523
+   * - tone-buffer read
+     - load issue, there and back
+     - M6
+     - 261
+     - 3
+     - 156
+     - 250
+     - 516
+     - 874
+     - 358
    * - tone-buffer read
      - bank to read register
      - M4
-     - 18
+     - 20
      - 1
      - 32
-     - 40
-     - 315
-     - 874
-     - 559
-   * - tone-buffer read
-     - read register to select
-     - M6
-     - 112
-     - 1
-     - 62
-     - 60
-     - 217
-     - 874
-     - 657
-   * - tone-buffer read
-     - select to descrambler input register
-     - M6
-     - 52
-     - 1
-     - 40
-     - 60
-     - 194
-     - 874
-     - 679
-   * - canceller write-back
-     - remodulator output to bank access register
-     - M6
-     - 124
-     - 1
-     - 67
      - 150
-     - 317
+     - 431
      - 874
-     - 557
-   * - canceller write-back
-     - write-back ready, there and back
+     - 443
+   * - tone-buffer read
+     - read register to group slot
+     - M5
+     - 30
+     - 1
+     - 35
+     - 60
+     - 189
+     - 874
+     - 685
+   * - tone-buffer read
+     - group slot to descrambler input register
      - M6
-     - 248
-     - 2
-     - 134
-     - 250
-     - 492
+     - 86
+     - 1
+     - 52
+     - 60
+     - 206
      - 874
-     - 381
+     - 668
+   * - canceller write-back
+     - queue head to bank access register
+     - M6
+     - 131
+     - 2
+     - 89
+     - 250
+     - 445
+     - 874
+     - 429
+   * - canceller write-back
+     - write-back acceptance, there and back
+     - M6
+     - 261
+     - 3
+     - 156
+     - 250
+     - 516
+     - 874
+     - 358
+   * - canceller write-back
+     - read register to bank access register
+     - M5
+     - 28
+     - 1
+     - 34
+     - 40
+     - 167
+     - 874
+     - 707
    * - canceller write-back
      - bank access register to bank
      - M4
-     - 18
+     - 20
      - 1
      - 32
-     - 140
-     - 269
+     - 190
+     - 322
      - 845
-     - 576
+     - 523
    * - reports
      - FIFO to report port register
      - M5
-     - 71
+     - 20
      - 1
-     - 51
+     - 32
      - 100
-     - 247
+     - 228
      - 874
-     - 627
+     - 646
    * - reports
      - report port register to pin
      - M5
-     - 5
+     - 87
      - 1
-     - 28
+     - 59
      - 0
-     - 176
+     - 208
      - 450
-     - 274
+     - 242
    * - reports
      - rpt_ready to FIFO and port register
      - M5
-     - 70
+     - 87
      - 1
-     - 50
+     - 58
      - 160
-     - 253
+     - 261
      - 424
-     - 171
+     - 162
    * - working-buffer loop
      - working buffer read
      - M4
@@ -1748,24 +2310,29 @@ Stages at an SRAM rest on the typical-only views and are estimates.
      - 30
      - 1
      - 35
-     - 140
-     - 273
+     - 190
+     - 325
      - 845
-     - 572
+     - 520
 
-Every stage meets its cycle with at least 171 ps to spare. The tightest are the
-ones next to the ports, where the neighbours' 400 and 450 ps come off the
-cycle, and the write-back's ready decision, whose round trip from the canceller
-to the bank registers and back is the only stage that needs a repeater
-between its registers.
+Every stage meets its cycle with at least 162 ps to spare. The tightest are the
+ones at the report port, where the neighbour's 450 ps come off the cycle, and
+the two round trips between the channels and the central part. These two, the
+queue head stage and the tone bus to channel 3 are the only stages that need
+a repeater between their registers.
 
-Two effects are not in the table. Bus delay over long parallel runs is
+Three effects are not in the table. Bus delay over long parallel runs is
 dominated by crosstalk at the slow corners (*Buffering strategy and floorplan
 optimization for feedthroughs in a partition*, section "Scenario 3 - Low
 voltage and slew, cold temperature, Cmax corner"), and our timing counts the
 coupling as grounded. If both neighbours switch against a wire, its coupling
-doubles and its wire delay grows by up to half. That costs the ready round
-trip 65 ps and no other stage more than 38 ps, all well inside the slack. A
+doubles and its wire delay grows by up to half. That costs each round trip
+78 ps, the tone bus to channel 3 49 ps, the queue head stage 45 ps and no
+other stage more than 30 ps, all well inside the slack. The broadcasts load
+the repeater beside the central part with both halves of the trunk and four
+branch repeaters, where the table counts one run of 87 um. That adds about
+20 ps to the queue head stage and to the return leg of the write-back
+acceptance. A
 register that the placer pulls away from its planned place lengthens its
 stage, and this is what the measurement below catches.
 
@@ -1782,21 +2349,39 @@ to keep the wires between the working buffer and the lanes under 30 um, which
 the 2 x 2 group with its pins facing the lanes does. The seven cycles are then
 fixed by the pipeline, and the testbench confirms them to the cycle.
 
-Tracks over the tone field
---------------------------
+Tracks in the tone row
+----------------------
 
-Over the field's 130.4 um height M6 has 2,037 tracks, of which the straps
-leave about 1,770. The crossings of columns 2 and 3 need about 600: 140 for
-the tone bus to banks 6 and 7, 210 for the read (banks 2 and 3 to their
-selects, and the pair 0 and 1 selects to the descrambler), 185 for the
-write-back correction and tone index, and 60 for control. That is a third of
-the free tracks, so the M6 reserve over columns 2 and 3 needs no routing
-blockage.
+The halos keep out only cells, so a channel offers the routing width between
+the two bank edges, 17.12 + 2 x 2 = 21.12 um. Its vertical tracks are
 
-Down the field, M5 and M7 run over columns 1 and 2 as well as over channel 1,
-about 1,700 free tracks across the three. The busiest cut, just above
-station B, carries about 800 bits (the tone bus both ways from station B, the
-read data of the upper banks and the write-back), under half.
+- M3, at a pitch of 0.036 um: 21.12 / 0.036 = 586,
+- M5, at 0.048 um: 21.12 / 0.048 = 439, less 6% for the straps = 413,
+- M7, at 0.064 um: 21.12 / 0.064 = 329, less 11% for the straps = 293,
+
+1,292 in all, of which M3 also carries the cells' own wiring. The busiest
+level of a channel lies between the read pins and the write pins. Going up, it
+carries the write-back group with its valid bit and the acceptance (186), the
+load issues (18), the resource bits (4) and the words moving from the read
+registers to the access registers (2 x 70). Going down, it carries the
+in-flight registers' corrections and rows (2 x 42) and the status bits (7).
+That is about 440 nets, a third of the channel's tracks, or 62% of the 706 on
+M5 and M7 alone. At the channel's south end the two estimates and the status
+bits (77) leave and the 208 bits from the central part and the canceller come
+in, about 285 nets.
+
+These counts assume that the access and bank write registers stand beside
+their pins. If the placer puts them at the head of the channel instead, the
+words bound for the write pins pass this level too, and it carries about 675
+nets, 96% of M5 and M7, so part of the bus must take M3. Placement decides
+where the registers go, and the routed run's congestion and router violations
+show whether the channel routes.
+
+Over the banks M5 and M7 are free but for the straps: the 16.72 um of a bank
+hold 327 M5 and 232 M7 tracks, of which the report bus takes 66 over bank 7.
+M6 has 571 free tracks over the row (656, less 13% for the straps) for the
+tone bus where it leaves the strip (139) and the jog of the report pins west
+of bank 7 (38), about a third. The row therefore needs no routing blockage.
 
 Holding the routed design to the plan
 -------------------------------------
@@ -1806,10 +2391,13 @@ stage at the slow corner between the registers named for it, and follows every
 net from a stage's launching registers through buffers and logic to its
 capturing registers. For each bus it reports the worst slack and the longest
 distance from one driver to the next, and fails if a stage misses or a run is
-longer than 121 um (122 um on a bus that uses no M4). The final run's record
-keeps these two figures for every bus. So far it has run only on a placed
-layout of an earlier netlist, so its register patterns are unproven until the
-first routed run.
+longer than 121 um (122 um on a bus that uses no M4). A stage whose register
+pattern matches nothing fails too, so a pattern that no longer names the
+registers of section "Buses, stations and layers" cannot pass unseen. It also
+prints the routed wire of each bus by layer beside the layers of the plan,
+which fails nothing. The final run's record keeps the slack and the longest
+run for every bus. The measurement has not yet run on a layout of the tone
+row.
 
 Known limitations
 =================
@@ -1836,10 +2424,12 @@ Known limitations
   reference, which the resource before it hides.
 - ``report_if`` idles ``rpt_valid`` for a cycle after each transfer, so
   reports leave at most every other cycle.
-- Under ingress bursts the write-back slows down to about half its rate (see
-  the table in section "Bank conflicts"), so a cancelled resource can then
-  take more than its 512 cycles.
+- Under an ingress burst at the full rate the write-back runs at half its
+  rate and loses about 64 cycles, and beats with gaps can cost more (section
+  "Bank conflicts"), so a cancelled resource can then take more than its 512
+  cycles.
 - ``STALL_CYCLES`` counts only the cycles defined in section "Bank
   conflicts". A write-back under an ingress burst also loses cycles while its
-  reads refill, which are not counted. In the testbench's workload one
-  write-back of 64 groups took 120 cycles and the register read 8.
+  reads refill, which are not counted. In the testbench's workload, on the
+  tone buffer before the channel split, one write-back of 64 groups took 120
+  cycles and the register read 8.
