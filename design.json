@@ -8,6 +8,7 @@
     "rtl/sram_128x64.sv",
     "rtl/regfile_64x64.sv",
     "rtl/tone_ingress.sv",
+    "rtl/tone_channel.sv",
     "rtl/tone_buffer.sv",
     "rtl/seq_gen.sv",
     "rtl/descrambler.sv",

@@ -1,8 +1,8 @@
 // Cancellation of a resource from the tone buffer, and the tap store.
 // Each group of the inverse stream (estimates k, k+1, k+128, k+129) is remodulated with the
-// reference into the correction rnd(z, 5) and queued with its tone numbers for the tone buffer.
-// The tone buffer reads the words, and the subtraction below turns each bank's word into the
-// word it writes back. The tap store takes the capture stream and serves the sequencer's reads.
+// reference into the correction rnd(z, 5) and queued with its tone numbers for the tone buffer,
+// whose channels read the words, subtract the correction and write them back. The tap store
+// takes the capture stream and serves the sequencer's reads.
 module canceller (
   input  logic         clk,
   input  logic         rst,
@@ -25,9 +25,6 @@ module canceller (
   output logic [43:0]  wb_tone,
   output logic [3:0]   wb_mask,
   output logic [135:0] wb_corr,
-  input  logic [511:0] wb_bank_word,
-  input  logic [271:0] wb_bank_corr,
-  output logic [511:0] wb_bank_new,
   input  logic         wb_idle,
 
   input  logic         capture_valid,
@@ -184,27 +181,6 @@ module canceller (
   assign wb_tone  = queue[queue_head][43:0];
   assign wb_mask  = queue[queue_head][47:44];
   assign wb_corr  = queue[queue_head][183:48];
-
-  // New word of each bank, y' = sat16(y - rnd(z, 5)) on the resource's tone of the word
-  always_comb begin
-    for (int x = 0; x < 8; x++) begin
-      logic [63:0] word;
-      logic [31:0] tone;
-      logic [17:0] diff_i;
-      logic [17:0] diff_q;
-      logic [15:0] new_i;
-      logic [15:0] new_q;
-      word   = wb_bank_word[64*x +: 64];
-      tone   = first_tone[0] ? word[63:32] : word[31:0];
-      diff_i = {{2{tone[15]}}, tone[15:0]} - {wb_bank_corr[34*x+16], wb_bank_corr[34*x +: 17]};
-      diff_q = {{2{tone[31]}}, tone[31:16]} - {wb_bank_corr[34*x+33], wb_bank_corr[34*x+17 +: 17]};
-      new_i  = (diff_i[17:15] == 3'b000 || diff_i[17:15] == 3'b111) ? diff_i[15:0]
-             : (diff_i[17] ? 16'h8000 : 16'h7fff);
-      new_q  = (diff_q[17:15] == 3'b000 || diff_q[17:15] == 3'b111) ? diff_q[15:0]
-             : (diff_q[17] ? 16'h8000 : 16'h7fff);
-      wb_bank_new[64*x +: 64] = first_tone[0] ? {new_q, new_i, word[31:0]} : {word[63:32], new_q, new_i};
-    end
-  end
 
   // End of the write-back
   logic [6:0] groups_sent;

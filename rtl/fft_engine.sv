@@ -166,9 +166,9 @@ module fft_engine #(
     return value[23:0];
   endfunction
 
-  logic [6:0] valid;
-  slot_t      slot [0:6];
-  logic       stall;
+  logic [6:0]  valid;
+  slot_t [6:0] slot;
+  logic        stall;
 
   // Descriptors: one for the load in progress, one for the resource in the transform
 
@@ -378,7 +378,7 @@ module fft_engine #(
   sample_t [1:0]   twiddle;
   logic [5:2]      write_valid;
   logic [5:2]      write_load;
-  logic [5:0]      write_group [2:4];
+  logic [4:2][5:0] write_group;
   logic            write_valid_6;
   logic [3:0][1:0] write_bank;
   logic [3:0][5:0] write_row;
@@ -496,10 +496,13 @@ module fft_engine #(
   sample_t [1:0]      power_of;
   logic               butterfly_1;
 
-  logic signed [24:0] operand_a [0:1][0:PRODUCTS-1];
-  logic signed [23:0] operand_b [0:1][0:PRODUCTS-1];
-  sample_t [1:0]      pass_u_2;
-  sample_t [1:0]      pass_v_2;
+  // The multiplier registers are packed arrays, so that the RTL reader of sign-off names their bits with
+  // one index per dimension, as synthesis does. Their elements read as unsigned, so every product and
+  // extension casts them back with signed'().
+  logic [1:0][PRODUCTS-1:0][24:0] operand_a;
+  logic [1:0][PRODUCTS-1:0][23:0] operand_b;
+  sample_t [1:0]                  pass_u_2;
+  sample_t [1:0]                  pass_v_2;
 
   always_comb begin
     logic last_forward;
@@ -580,21 +583,22 @@ module fft_engine #(
 
   // Products, split over two cycles (edges 3 and 4)
 
-  logic signed [36:0] partial_high [0:1][0:PRODUCTS-1];
-  logic signed [36:0] partial_low [0:1][0:PRODUCTS-1];
-  sample_t [1:0]      pass_u_3;
-  sample_t [1:0]      pass_v_3;
-  logic signed [47:0] product_re [0:1];
-  logic signed [47:0] product_im [0:1];
-  sample_t [1:0]      pass_u_4;
-  sample_t [1:0]      pass_v_4;
+  logic [1:0][PRODUCTS-1:0][36:0] partial_high;
+  logic [1:0][PRODUCTS-1:0][36:0] partial_low;
+  sample_t [1:0]                  pass_u_3;
+  sample_t [1:0]                  pass_v_3;
+  logic [1:0][47:0]               product_re;
+  logic [1:0][47:0]               product_im;
+  sample_t [1:0]                  pass_u_4;
+  sample_t [1:0]                  pass_v_4;
 
   always_ff @(posedge clk) begin
     if (!stall) begin
       for (int lane = 0; lane < 2; lane++) begin
         for (int i = 0; i < PRODUCTS; i++) begin
-          partial_high[lane][i] <= 37'(operand_a[lane][i] * signed'(operand_b[lane][i][23:12]));
-          partial_low[lane][i] <= 37'(operand_a[lane][i] * signed'({1'b0, operand_b[lane][i][11:0]}));
+          partial_high[lane][i] <= 37'(signed'(operand_a[lane][i]) * signed'(operand_b[lane][i][23:12]));
+          partial_low[lane][i] <= 37'(signed'(operand_a[lane][i]) *
+                                      signed'({1'b0, operand_b[lane][i][11:0]}));
         end
       end
       pass_u_3 <= pass_u_2;
@@ -613,7 +617,7 @@ module fft_engine #(
         logic signed [47:0] product [0:PRODUCTS-1];
         logic signed [47:0] rounding;
         for (int i = 0; i < PRODUCTS; i++) begin
-          product[i] = (48'(partial_high[lane][i]) <<< 12) + 48'(partial_low[lane][i]);
+          product[i] = (48'(signed'(partial_high[lane][i])) <<< 12) + 48'(signed'(partial_low[lane][i]));
         end
         if (slot[3].phase == PHASE_INVERSE) begin
           rounding = 48'sd2097152;

@@ -1,8 +1,8 @@
-// Eight tone banks, the load read path and the read-modify-write port of the write-back.
-// Ingress always owns the macro pins, and the engine's access register of a bank only takes a
-// read for a bank that ingress leaves free in the next cycle, so a read is never lost. The load
-// reads out of order from a window of two groups and restores the order in three group slots,
-// and a write-back word waits in its access register for as long as ingress holds the bank.
+// Central control of the tone buffer, in front of four channels that each hold a pair of banks.
+// The load reads out of order from a window of two groups and restores the order in three group
+// slots, and the write-back takes a group only when every bank it needs can take a read. Each
+// channel sees the tone bus, the load issue of its banks and the whole write-back group, and picks
+// its own lanes, so that only the 32-bit tone of a load read comes back.
 module tone_buffer (
   input  logic         clk,
   input  logic         rst,
@@ -13,10 +13,10 @@ module tone_buffer (
   input  logic         res_stride12,
   input  logic [8:0]   res_count,
 
-  input  logic [7:0]   ingress_bank_we,
-  input  logic [63:0]  ingress_bank_addr,
-  input  logic [511:0] ingress_bank_data,
-  input  logic [7:0]   ingress_busy_next,
+  input  logic         tone_bus_write,
+  input  logic [8:0]   tone_bus_beat,
+  input  logic         tone_bus_half,
+  input  logic [127:0] tone_bus_data,
 
   output logic         desc_valid,
   output logic [127:0] desc_tones,
@@ -27,9 +27,6 @@ module tone_buffer (
   input  logic [43:0]  wb_tone,
   input  logic [3:0]   wb_mask,
   input  logic [135:0] wb_corr,
-  output logic [511:0] wb_bank_word,
-  output logic [271:0] wb_bank_corr,
-  input  logic [511:0] wb_bank_new,
   output logic         wb_idle,
 
   output logic         stall_cycle
@@ -38,7 +35,6 @@ module tone_buffer (
   // Resource descriptor
   logic       half;
   logic       word_sel;
-  logic       part_sel;
   logic       step3;
   logic [8:0] count;
   logic [8:0] first_beat;
@@ -48,7 +44,6 @@ module tone_buffer (
     if (res_start) begin
       half       <= res_half;
       word_sel   <= res_first_tone[1];
-      part_sel   <= res_first_tone[0];
       step3      <= res_stride12;
       count      <= res_count;
       first_beat <= res_first_tone[10:2];
@@ -101,36 +96,31 @@ module tone_buffer (
   group_t          init1;
   logic [8:0]      group_step;
 
-  // Bank access state
-  logic [7:0]       access_valid;
-  logic [7:0]       access_write;
-  logic [7:0]       access_load;
-  logic [7:0][7:0]  access_addr;
-  logic [7:0][63:0] access_data;
-  logic [7:0]       execute;
-  logic [7:0]       access_free;
-  logic [7:0]       flight_valid;
-  logic [7:0]       flight_load;
-  logic [7:0][7:0]  flight_addr;
-  logic [7:0][33:0] flight_info;
-  logic [7:0]       read_valid;
-  logic [7:0]       read_load;
-  logic [7:0][7:0]  read_addr;
-  logic [7:0][33:0] read_info;
-  logic [7:0][63:0] read_data;
-  logic [7:0]       read_waiting;
-  logic [7:0]       move;
-  logic [7:0][63:0] bank_rdata;
+  // Bank status from the channels. Bank x is entry x / 4 of channel x % 4.
+  logic [3:0][1:0]       channel_load_free;
+  logic [3:0][1:0]       channel_rmw_free;
+  logic [3:0]            channel_ingress_next;
+  logic [3:0]            channel_write_blocked;
+  logic [3:0]            channel_wb_idle;
+  logic [3:0][1:0]       channel_load_done;
+  logic [3:0][1:0][1:0]  channel_load_done_slot;
+  logic [3:0][1:0][31:0] channel_load_done_tone;
+  logic [7:0]            busy_next;
+  logic [7:0]            rmw_free;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      busy_next[x] = channel_ingress_next[x % 4];
+      load_free[x] = channel_load_free[x % 4][x / 4];
+      rmw_free[x]  = channel_rmw_free[x % 4][x / 4];
+    end
+  end
 
   always_comb begin
     group_step = step3 ? 9'd12 : 9'd4;
     init0      = decode_group(first_beat, 7'd0, step3, word_sel, count);
     init1      = decode_group(first_beat + group_step, 7'd1, step3, word_sel, count);
     refill     = decode_group(next_base, w1_group + 7'd1, step3, word_sel, count);
-
-    for (int x = 0; x < 8; x++) begin
-      load_free[x] = ~ingress_busy_next[x] & access_free[x];
-    end
 
     for (int j = 0; j < 4; j++) begin
       want0[j] = w0_valid & w0_todo[j] & load_free[w0.bank[j]];
@@ -187,36 +177,20 @@ module tone_buffer (
     end
   end
 
-  // Write-back requests
+  // Write-back acceptance
   logic [3:0][2:0] wb_lane_bank;
-  logic [3:0][7:0] wb_lane_addr;
-  logic [7:0]      rmw_free;
   logic            wb_take;
   logic            wb_blocked;
 
   always_comb begin
-    for (int x = 0; x < 8; x++) begin
-      execute[x]      = access_valid[x] & ~ingress_bank_we[x];
-      access_free[x]  = ~access_valid[x] | execute[x];
-      read_waiting[x] = read_valid[x] & ~read_load[x];
-      move[x]         = read_waiting[x] & access_free[x];
-      // A bank holds at most two write-back reads that have not yet become writes. With a
-      // third, a word could reach the read register while the one before it still waits there
-      // behind a write that ingress blocks.
-      rmw_free[x]     = ~ingress_busy_next[x] & access_free[x] & ~read_waiting[x]
-                      & ~(access_valid[x] & ~access_write[x] & ~access_load[x]
-                          & flight_valid[x] & ~flight_load[x]);
-    end
-
     wb_take    = wb_valid;
     wb_blocked = 1'b0;
     for (int e = 0; e < 4; e++) begin
       wb_lane_bank[e] = {wb_tone[11*e+4] ^ wb_tone[11*e+1] ^ wb_tone[11*e+9], wb_tone[11*e+3 -: 2]};
-      wb_lane_addr[e] = {half, wb_tone[11*e+1], wb_tone[11*e+10 -: 6]};
       if (wb_mask[e] && !rmw_free[wb_lane_bank[e]]) begin
         wb_take = 1'b0;
       end
-      if (wb_mask[e] && ingress_busy_next[wb_lane_bank[e]]) begin
+      if (wb_mask[e] && busy_next[wb_lane_bank[e]]) begin
         wb_blocked = 1'b1;
       end
     end
@@ -224,136 +198,70 @@ module tone_buffer (
 
   assign wb_ready = wb_take;
 
-  // Bank access registers
-  logic [7:0]       load_issue;
-  logic [7:0][5:0]  load_row;
-  logic [7:0][1:0]  load_slot;
-  logic [7:0]       rmw_issue;
-  logic [7:0][7:0]  rmw_addr;
-  logic [7:0][33:0] rmw_corr;
+  // Load issue of each bank
+  logic [3:0][1:0]      load_issue;
+  logic [3:0][1:0][5:0] load_row;
+  logic [3:0][1:0][1:0] load_slot;
 
   always_comb begin
-    for (int x = 0; x < 8; x++) begin
-      load_issue[x] = 1'b0;
-      load_row[x]   = '0;
-      load_slot[x]  = '0;
-      rmw_issue[x]  = 1'b0;
-      rmw_addr[x]   = '0;
-      rmw_corr[x]   = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (want0[j] && w0.bank[j] == 3'(x)) begin
-          load_issue[x] = 1'b1;
-          load_row[x]   = load_row[x] | w0.row[j];
-          load_slot[x]  = load_slot[x] | w0_slot;
-        end
-        if (want1[j] && w1.bank[j] == 3'(x)) begin
-          load_issue[x] = 1'b1;
-          load_row[x]   = load_row[x] | w1.row[j];
-          load_slot[x]  = load_slot[x] | w1_slot;
-        end
-        if (wb_take && wb_mask[j] && wb_lane_bank[j] == 3'(x)) begin
-          rmw_issue[x] = 1'b1;
-          rmw_addr[x]  = rmw_addr[x] | wb_lane_addr[j];
-          rmw_corr[x]  = rmw_corr[x] | wb_corr[34*j +: 34];
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        load_issue[p][b] = 1'b0;
+        load_row[p][b]   = '0;
+        load_slot[p][b]  = '0;
+        for (int j = 0; j < 4; j++) begin
+          if (want0[j] && w0.bank[j] == {1'(b), 2'(p)}) begin
+            load_issue[p][b] = 1'b1;
+            load_row[p][b]   = load_row[p][b] | w0.row[j];
+            load_slot[p][b]  = load_slot[p][b] | w0_slot;
+          end
+          if (want1[j] && w1.bank[j] == {1'(b), 2'(p)}) begin
+            load_issue[p][b] = 1'b1;
+            load_row[p][b]   = load_row[p][b] | w1.row[j];
+            load_slot[p][b]  = load_slot[p][b] | w1_slot;
+          end
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      access_valid <= 8'h00;
-      access_write <= 8'h00;
-      access_load  <= 8'h00;
-      flight_valid <= 8'h00;
-      flight_load  <= 8'h00;
-      read_valid   <= 8'h00;
-      read_load    <= 8'h00;
-    end else begin
-      for (int x = 0; x < 8; x++) begin
-        if (move[x]) begin
-          access_valid[x] <= 1'b1;
-          access_write[x] <= 1'b1;
-          access_load[x]  <= 1'b0;
-        end else if (load_issue[x]) begin
-          access_valid[x] <= 1'b1;
-          access_write[x] <= 1'b0;
-          access_load[x]  <= 1'b1;
-        end else if (rmw_issue[x]) begin
-          access_valid[x] <= 1'b1;
-          access_write[x] <= 1'b0;
-          access_load[x]  <= 1'b0;
-        end else if (execute[x]) begin
-          access_valid[x] <= 1'b0;
-        end
-
-        flight_valid[x] <= execute[x] & ~access_write[x];
-        flight_load[x]  <= access_load[x];
-
-        if (flight_valid[x]) begin
-          read_valid[x] <= 1'b1;
-          read_load[x]  <= flight_load[x];
-        end else if (move[x] || read_load[x]) begin
-          read_valid[x] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < 8; x++) begin
-      if (move[x]) begin
-        access_addr[x] <= read_addr[x];
-        access_data[x] <= wb_bank_new[64*x +: 64];
-      end else if (load_issue[x]) begin
-        access_addr[x] <= {half, word_sel, load_row[x]};
-        access_data[x] <= {62'd0, load_slot[x]};
-      end else if (rmw_issue[x]) begin
-        access_addr[x] <= rmw_addr[x];
-        access_data[x] <= {30'd0, rmw_corr[x]};
-      end
-
-      flight_addr[x] <= access_addr[x];
-      flight_info[x] <= access_data[x][33:0];
-
-      if (flight_valid[x]) begin
-        read_addr[x] <= flight_addr[x];
-        read_info[x] <= flight_info[x];
-        read_data[x] <= bank_rdata[x];
-      end
-    end
-  end
-
-  // Macros, ingress first
-  for (genvar x = 0; x < 8; x++) begin : g_bank
-    logic ingress;
-
-    assign ingress = ingress_bank_we[x];
-
-    sram_256x64 u_sram (
-      .rd_out  (bank_rdata[x]),
-      .addr_in (ingress ? ingress_bank_addr[8*x +: 8] : access_addr[x]),
-      .we_in   (ingress | access_write[x]),
-      .wd_in   (ingress ? ingress_bank_data[64*x +: 64] : access_data[x]),
-      .clk     (clk),
-      .ce_in   (ingress | access_valid[x])
+  // Channels. Channel p holds bank p as g_bank[0] and bank p + 4 as g_bank[1].
+  for (genvar p = 0; p < 4; p++) begin : g_channel
+    tone_channel #(
+      .CHANNEL (p)
+    ) u_channel (
+      .clk            (clk),
+      .rst            (rst),
+      .tone_bus_write (tone_bus_write),
+      .tone_bus_beat  (tone_bus_beat),
+      .tone_bus_half  (tone_bus_half),
+      .tone_bus_data  (tone_bus_data),
+      .half           (half),
+      .word_sel       (word_sel),
+      .res_start      (res_start),
+      .res_odd_tone   (res_first_tone[0]),
+      .load_issue     (load_issue[p]),
+      .load_row       (load_row[p]),
+      .load_slot      (load_slot[p]),
+      .load_free      (channel_load_free[p]),
+      .load_done      (channel_load_done[p]),
+      .load_done_slot (channel_load_done_slot[p]),
+      .load_done_tone (channel_load_done_tone[p]),
+      .wb_valid       (wb_valid),
+      .wb_take        (wb_take),
+      .wb_tone        (wb_tone),
+      .wb_mask        (wb_mask),
+      .wb_corr        (wb_corr),
+      .rmw_free       (channel_rmw_free[p]),
+      .ingress_next   (channel_ingress_next[p]),
+      .write_blocked  (channel_write_blocked[p]),
+      .wb_idle        (channel_wb_idle[p])
     );
-
-    assign wb_bank_word[64*x +: 64] = read_data[x];
-    assign wb_bank_corr[34*x +: 34] = read_info[x];
   end
 
-  always_comb begin
-    wb_idle = 1'b1;
-    for (int x = 0; x < 8; x++) begin
-      if ((access_valid[x] && !access_load[x]) || (flight_valid[x] && !flight_load[x])
-          || read_waiting[x]) begin
-        wb_idle = 1'b0;
-      end
-    end
-  end
+  assign wb_idle = &channel_wb_idle;
 
-  // Group slots. Within a slot, entry p holds the estimate that was read from bank p or p+4.
+  // Group slots. Within a slot, entry p holds the estimate that was read in channel p.
   logic [3:0][2:0][31:0] slot_word;
   logic [3:0][2:0]       slot_full;
   logic                  out_active;
@@ -401,10 +309,12 @@ module tone_buffer (
           slot_full[p][out_slot] <= 1'b0;
         end
       end
-      for (int x = 0; x < 8; x++) begin
-        for (int k = 0; k < 3; k++) begin
-          if (read_valid[x] && read_load[x] && read_info[x][1:0] == 2'(k)) begin
-            slot_full[x % 4][k] <= 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        for (int b = 0; b < 2; b++) begin
+          for (int k = 0; k < 3; k++) begin
+            if (channel_load_done[p][b] && channel_load_done_slot[p][b] == 2'(k)) begin
+              slot_full[p][k] <= 1'b1;
+            end
           end
         end
       end
@@ -420,10 +330,12 @@ module tone_buffer (
       out_slot  <= (out_slot == 2'd2) ? 2'd0 : out_slot + 2'd1;
     end
 
-    for (int x = 0; x < 8; x++) begin
-      for (int k = 0; k < 3; k++) begin
-        if (read_valid[x] && read_load[x] && read_info[x][1:0] == 2'(k)) begin
-          slot_word[x % 4][k] <= part_sel ? read_data[x][63:32] : read_data[x][31:0];
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (channel_load_done[p][b] && channel_load_done_slot[p][b] == 2'(k)) begin
+            slot_word[p][k] <= channel_load_done_tone[p][b];
+          end
         end
       end
     end
@@ -443,7 +355,7 @@ module tone_buffer (
       stall_cycle <= 1'b0;
     end else begin
       stall_cycle <= (w0_valid & ~w0_done)
-                   | (|(access_valid & access_write & ingress_bank_we))
+                   | (|channel_write_blocked)
                    | (wb_valid & ~wb_take & wb_blocked);
     end
   end

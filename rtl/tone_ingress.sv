@@ -1,8 +1,8 @@
 // Tone input from the front end, and ownership of the two tone-buffer halves.
-// A beat taken by the port register at edge 0 passes station A (edge 1), station B (edge 2)
-// and the bank write registers (edge 3), and its two words are written into their banks at
-// edge 4. The occasion logic looks at the port register and its decision travels beside the
-// stations, so a half turns full only once its last beat has landed.
+// A beat taken by the port register at edge 0 leaves station A at edge 1 on the tone bus, which
+// runs to the channel stations of the tone buffer, and its two words are written into their banks
+// at edge 4. The occasion logic looks at the port register, and its last-beat flag follows the
+// beat through a short pipeline here, so a half turns full only once its last beat has landed.
 module tone_ingress (
   input  logic         clk,
   input  logic         rst,
@@ -23,10 +23,10 @@ module tone_ingress (
   output logic         occasion_overrun,
   output logic         occasion_frame_error,
 
-  output logic [7:0]   ingress_bank_we,
-  output logic [63:0]  ingress_bank_addr,
-  output logic [511:0] ingress_bank_data,
-  output logic [7:0]   ingress_busy_next
+  output logic         tone_bus_write,
+  output logic [8:0]   tone_bus_beat,
+  output logic         tone_bus_half,
+  output logic [127:0] tone_bus_data
 );
 
   // Port register
@@ -84,15 +84,12 @@ module tone_ingress (
     write_last = data_beat & (next_beat == 9'd511);
   end
 
-  // Control beside the stations
+  // Station A control and last beat
   logic       a_write;
   logic [8:0] a_beat;
   logic       a_half;
   logic       a_last;
-  logic [7:0] b_mask;
-  logic       b_swap;
   logic       b_half;
-  logic [5:0] b_row;
   logic       b_last;
   logic       bank_last;
   logic       bank_half;
@@ -188,45 +185,25 @@ module tone_ingress (
     a_half    <= write_half;
   end
 
-  // Station B
-  logic [127:0] station_b;
+  assign tone_bus_write = a_write;
+  assign tone_bus_beat  = a_beat;
+  assign tone_bus_half  = a_half;
+  assign tone_bus_data  = station_a;
 
+  // Last beat, in step with the channel stations and the bank write registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      b_mask <= 8'h00;
-      b_last <= 1'b0;
+      b_last    <= 1'b0;
+      bank_last <= 1'b0;
     end else begin
-      b_mask <= a_write ? (8'h11 << a_beat[1:0]) : 8'h00;
-      b_last <= a_last;
+      b_last    <= a_last;
+      bank_last <= b_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    station_b <= station_a;
-    b_swap    <= a_beat[2] ^ a_beat[7];
     b_half    <= a_half;
-    b_row     <= a_beat[8:3];
-  end
-
-  assign ingress_busy_next = b_mask;
-
-  // Bank write registers. Bank X takes word X[2] ^ b[2] ^ b[7] of the beat.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ingress_bank_we <= 8'h00;
-      bank_last       <= 1'b0;
-    end else begin
-      ingress_bank_we <= b_mask;
-      bank_last       <= b_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     bank_half <= b_half;
-    for (int x = 0; x < 8; x++) begin
-      ingress_bank_addr[8*x +: 8]  <= {b_half, x[2] ^ b_swap, b_row};
-      ingress_bank_data[64*x +: 64] <= (x[2] ^ b_swap) ? station_b[127:64] : station_b[63:0];
-    end
   end
 
 endmodule

@@ -133,11 +133,11 @@ module wildebeest_meas #(
   logic        res_capture;
   logic [15:0] res_tag;
 
-  // Tone banks, load and write-back
-  logic [7:0]   ingress_bank_we;
-  logic [63:0]  ingress_bank_addr;
-  logic [511:0] ingress_bank_data;
-  logic [7:0]   ingress_busy_next;
+  // Tone bus, load and write-back
+  logic         tone_bus_write;
+  logic [8:0]   tone_bus_beat;
+  logic         tone_bus_half;
+  logic [127:0] tone_bus_data;
   logic         desc_valid;
   logic [127:0] desc_tones;
   logic [5:0]   desc_group;
@@ -146,9 +146,6 @@ module wildebeest_meas #(
   logic [43:0]  wb_tone;
   logic [3:0]   wb_mask;
   logic [135:0] wb_corr;
-  logic [511:0] wb_bank_word;
-  logic [271:0] wb_bank_corr;
-  logic [511:0] wb_bank_new;
   logic         wb_idle;
 
   // Transform
@@ -213,10 +210,10 @@ module wildebeest_meas #(
     .occasion_accepted    (occasion_accepted),
     .occasion_overrun     (occasion_overrun),
     .occasion_frame_error (occasion_frame_error),
-    .ingress_bank_we      (ingress_bank_we),
-    .ingress_bank_addr    (ingress_bank_addr),
-    .ingress_bank_data    (ingress_bank_data),
-    .ingress_busy_next    (ingress_busy_next)
+    .tone_bus_write       (tone_bus_write),
+    .tone_bus_beat        (tone_bus_beat),
+    .tone_bus_half        (tone_bus_half),
+    .tone_bus_data        (tone_bus_data)
   );
 
   tone_buffer u_tone_buffer (
@@ -227,10 +224,10 @@ module wildebeest_meas #(
     .res_first_tone    (res_first_tone),
     .res_stride12      (res_stride12),
     .res_count         (res_count),
-    .ingress_bank_we   (ingress_bank_we),
-    .ingress_bank_addr (ingress_bank_addr),
-    .ingress_bank_data (ingress_bank_data),
-    .ingress_busy_next (ingress_busy_next),
+    .tone_bus_write    (tone_bus_write),
+    .tone_bus_beat     (tone_bus_beat),
+    .tone_bus_half     (tone_bus_half),
+    .tone_bus_data     (tone_bus_data),
     .desc_valid        (desc_valid),
     .desc_tones        (desc_tones),
     .desc_group        (desc_group),
@@ -239,9 +236,6 @@ module wildebeest_meas #(
     .wb_tone           (wb_tone),
     .wb_mask           (wb_mask),
     .wb_corr           (wb_corr),
-    .wb_bank_word      (wb_bank_word),
-    .wb_bank_corr      (wb_bank_corr),
-    .wb_bank_new       (wb_bank_new),
     .wb_idle           (wb_idle),
     .stall_cycle       (stall_cycle)
   );
@@ -319,9 +313,6 @@ module wildebeest_meas #(
     .wb_tone        (wb_tone),
     .wb_mask        (wb_mask),
     .wb_corr        (wb_corr),
-    .wb_bank_word   (wb_bank_word),
-    .wb_bank_corr   (wb_bank_corr),
-    .wb_bank_new    (wb_bank_new),
     .wb_idle        (wb_idle),
     .capture_valid  (capture_valid),
     .capture_tap    (capture_tap),
