@@ -52,7 +52,7 @@ if {[llength $gates] > 0} {
 }
 puts "synth: [llength $gates] instantiated clock gates kept"
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results
 report_results > $out/results.rpt
 report_cell_usage > $out/cell_usage.rpt
