@@ -14,11 +14,11 @@ SDC_FUNC := constraints/$(DESIGN_NAME).func.sdc
 NORTH_PINS := flow/north_pins.csv
 
 # Floorplan and placement settings
-# DIE_AREA (width and height in um) freezes the outline; left empty, the outline
-# follows from the synthesized area.
-CORE_UTILIZATION := 36
+# The outline was fixed at RTL freeze from the 52% utilization of the frozen netlist
+# and never grows. An empty DIE_AREA derives it from the synthesized area again.
+CORE_UTILIZATION := 52
 PLACE_DENSITY := 0.45
-DIE_AREA ?=
+DIE_AREA ?= 222.75 148.50
 
 # LANES = 2 builds in build/, other lane counts in build/lanesN/.
 BUILD := build$(if $(filter-out 2,$(LANES)),/lanes$(LANES))
@@ -40,12 +40,12 @@ include tools/checks.mk
 .PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route_global route_detail eco fill final
 .PHONY: gds picture routed-picture layout signoff signoff-timing project-checks power-sources power-sources-bad
 .PHONY: flow-ci equivalence equivalence-final early check-floorplan check-floorplan-bad north-pins clean FORCE
-.PHONY: model-check map-check sim-four-state signoff-function ci
+.PHONY: model-check map-check sim-four-state signoff-function ci channel-density
 .DELETE_ON_ERROR:
 
 all: layout
 
-layout: final gds picture routed-picture
+layout: final gds picture routed-picture channel-density
 
 # Content stamps
 # Every stage depends on a stamp of the sums of its inputs and its settings. The stamp is
@@ -179,9 +179,20 @@ check-floorplan-bad:
 	@mkdir -p $(LOG_DIR)
 	@if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=tests/cases/floorplan_bad/bad.def > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "check-floorplan passed a bad floorplan"; exit 1; fi
-	@for miss in "north pin order" "under 14 um" "pins must face" "is on the west edge"; do \
+	@for miss in "north pin order" "under 14 um" "pins must face" "is on the west edge" \
+	    "is R0, not MY" "off the row" "from its first flop" "um2 of die_area_um2"; do \
 	    grep -q "$$miss" $(LOG_DIR)/check_floorplan_bad.log || { echo "check-floorplan missed: $$miss"; exit 1; }; done
 	@echo "check-floorplan fails on tests/cases/floorplan_bad as it should"
+
+# Cell density in the tone row's channels after placement and after routing
+channel-density: $(call stage_db,place) $(call stage_db,route_detail)
+	@mkdir -p $(BUILD)/checks
+	@for stage in place route_detail; do \
+	    echo "$$stage:"; \
+	    DENSITY_DEF=$(BUILD)/$$stage/$(DESIGN_NAME).def openroad -no_init -no_splash -exit scripts/channel_density.tcl \
+	        > $(BUILD)/checks/channel_density.$$stage.log 2>&1 || { tail -3 $(BUILD)/checks/channel_density.$$stage.log; exit 1; }; \
+	    sed -n '/^channel /,$$p' $(BUILD)/checks/channel_density.$$stage.log; \
+	done
 
 north-pins:
 	python3 scripts/north_pins.py -o $(NORTH_PINS)

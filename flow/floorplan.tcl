@@ -33,15 +33,14 @@ set b [expr {-2.0 * $margin * (1 + $aspect)}]
 set c [expr {4.0 * $margin * $margin - $core_need}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 
-# The tone field sets a floor: three fakeram_256x64 on the 2.16 um stack pitch, the top
-# halo and a strip of at least 4 um of rows above it for the ingress station.
+# The tone row sets a floor on the width: eight fakeram_256x64 in four pin-facing pairs
+# with 14 um of channel rows between the banks of a pair.
 set tone_master [[ord::get_db] findMaster fakeram_256x64]
-set tone_height [expr {2 * ceil([um [$tone_master getHeight]] / 2.16) * 2.16 + [um [$tone_master getHeight]]}]
-set field_floor [expr {$tone_height + 2.0 + 4.0 + 2 * $margin}]
-if {$die_height < $field_floor} {
-    puts [format "floorplan: the tone field needs a die height of %.2f um, above the %.2f um of the area" \
-        $field_floor $die_height]
-    set die_height $field_floor
+set row_floor [expr {4 * (2 * [um [$tone_master getWidth]] + 2 * 2.0 + 14.0) + 2 * $margin}]
+if {$aspect * $die_height < $row_floor} {
+    puts [format "floorplan: the tone row needs a die width of %.2f um, above the %.2f um of the area" \
+        $row_floor [expr {$aspect * $die_height}]]
+    set die_height [expr {$row_floor / $aspect}]
 }
 set die_height [expr {ceil($die_height / 0.54 - 1e-9) * 0.54}]
 set die_width [expr {$aspect * $die_height}]
@@ -61,16 +60,20 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Macros
-# Each column of the tone field holds three fakeram_256x64 stacked on a 2.16 um pitch,
-# the least multiple of the row height that keeps their M4 pins on track.
 lassign $core core_x0 core_y0 core_x1 core_y1
 set halo 2.0
+set site 0.054
+# Macro bottoms sit on a 2.16 um grid from the core corner, the least multiple of the
+# row height that keeps their M4 pins on track.
 set stack 2.16
 proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }
 proc snap_up {value grid} {
     expr {ceil($value / $grid - 1e-9) * $grid}
+}
+proc snap_down {value grid} {
+    expr {floor($value / $grid + 1e-9) * $grid}
 }
 proc place_fixed {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -79,46 +82,46 @@ proc place_fixed {inst x y orient} {
         [[$inst getMaster] getName] $orient $x $y [$inst getName]]
 }
 
+# Tone banks by number: channel p holds banks p and p+4
 set tone_rams [macro_insts fakeram_256x64]
 if {[llength $tone_rams] != 9} {
     error "floorplan: expected 9 fakeram_256x64, found [llength $tone_rams]"
 }
-set ram_width [um [[[lindex $tone_rams 0] getMaster] getWidth]]
-set ram_height [um [[[lindex $tone_rams 0] getMaster] getHeight]]
-set ram_pitch [snap_up $ram_height $stack]
-
-# Column 1 on the west edge faces east, column 2 faces it across channel 1, and column 3
-# sits back to back with column 2, facing the main field.
-# Channel 1 rows start on the first site clear of the halo and keep at least 14 um,
-# which on the 0.054 um site grid makes the channel a little over 18 um.
-set site 0.054
-set channel_row_x0 [expr {$core_x0 + [snap_up [expr {$ram_width + $halo}] $site]}]
-set column2_x [expr {$channel_row_x0 + [snap_up 14.0 $site] + $halo}]
-set column_x [list $core_x0 $column2_x [expr {$column2_x + $ram_width}]]
-set column_orient {MY R0 MY}
-set field_x1 [expr {[lindex $column_x 2] + $ram_width + $halo}]
-set field_y1 [expr {$core_y0 + 2 * $ram_pitch + $ram_height + $halo}]
-if {$field_y1 > $core_y1 - 4.0} {
-    error "floorplan: the tone field needs [format %.2f [expr {$field_y1 - $core_y0}]] um of core height"
-}
-
-# Tone banks fill the columns in name order, the tap store last.
+set banks [dict create]
 set tap_store {}
-set banks {}
 foreach inst $tone_rams {
-    if {[string match *tap* [$inst getName]]} {
-        lappend tap_store $inst
+    set name [$inst getName]
+    if {[regexp {g_channel\\?\[(\d)\\?\]\..*g_bank\\?\[(\d)\\?\]} $name -> channel half]} {
+        dict set banks [expr {$channel + 4 * $half}] $inst
+    } elseif {[string match *tap_store* $name]} {
+        set tap_store $inst
     } else {
-        lappend banks $inst
+        error "floorplan: $name is neither a tone bank nor the tap store"
     }
 }
-set slot 0
-foreach inst [concat $banks $tap_store] {
-    set column [expr {$slot / 3}]
-    set row [expr {$slot % 3}]
-    place_fixed $inst [lindex $column_x $column] [expr {$core_y0 + $row * $ram_pitch}] [lindex $column_orient $column]
-    incr slot
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7} || $tap_store eq ""} {
+    error "floorplan: tone banks 0 to 7 and the tap store not found"
 }
+set ram_width [um [$tone_master getWidth]]
+set ram_height [um [$tone_master getHeight]]
+
+# Tone row along the north edge. Pair p has bank p on the west facing east (MY) and bank
+# p+4 on the east facing west (R0), with channel rows between them. The pairs stand back
+# to back across the full core width, so the channels share what the banks leave.
+# A strip of rows above the row takes the tone port register and station A.
+set channel_width [snap_down [expr {($core_x1 - $core_x0) / 4.0 - 2 * $ram_width - 2 * $halo}] $site]
+set pair_width [expr {2 * $ram_width + 2 * $halo + $channel_width}]
+set strip [expr {24 * 0.27}]
+set row_y [expr {$core_y0 + [snap_down [expr {$core_y1 - $strip - $halo - $ram_height - $core_y0}] $stack]}]
+set strip [expr {$core_y1 - $row_y - $ram_height - $halo}]
+puts [format "floorplan: tone row of four pairs %.2f um wide, channels of %.2f um, a strip of %.2f um" \
+    $pair_width $channel_width $strip]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {$core_x0 + $pair * $pair_width}]
+    place_fixed [dict get $banks $pair] $x $row_y MY
+    place_fixed [dict get $banks [expr {$pair + 4}]] [expr {$x + $pair_width - $ram_width}] $row_y R0
+}
+set field_y1 [expr {$row_y - $halo}]
 
 # Working buffer in the middle of the main field, two columns back to back with the
 # pins facing out to the butterfly lanes on either side.
@@ -129,8 +132,8 @@ if {[llength $buffers] != 4} {
 set rf_width [um [[[lindex $buffers 0] getMaster] getWidth]]
 set rf_height [um [[[lindex $buffers 0] getMaster] getHeight]]
 set rf_pitch [snap_up $rf_height $stack]
-set middle_x [snap [expr {($field_x1 + $core_x1) / 2.0}] 0.054]
-set middle_y [snap [expr {($core_y0 + $core_y1 - $rf_pitch - $rf_height) / 2.0}] $stack]
+set middle_x [snap [expr {($core_x0 + $core_x1) / 2.0}] $site]
+set middle_y [expr {$core_y0 + [snap [expr {($field_y1 - $core_y0 - $rf_pitch - $rf_height) / 2.0}] $stack]}]
 foreach inst $buffers slot {0 1 2 3} {
     if {$slot < 2} {
         set x [expr {$middle_x - $rf_width}]
@@ -142,9 +145,9 @@ foreach inst $buffers slot {0 1 2 3} {
     place_fixed $inst $x [expr {$middle_y + ($slot % 2) * $rf_pitch}] $orient
 }
 
-# Resource map on the south edge just east of the middle, beside the sequencer, and
-# filter history on the east edge below the report pins. Both face west, towards the
-# logic that uses them.
+# Tap store on the south edge west of the middle, facing east to the canceller and the
+# register path. Resource map on the south edge east of the middle, facing west to the
+# sequencer. Filter history on the east edge below the report corner, facing west.
 set small_rams [macro_insts fakeram7_128x64]
 if {[llength $small_rams] != 2} {
     error "floorplan: expected 2 fakeram7_128x64, found [llength $small_rams]"
@@ -152,21 +155,20 @@ if {[llength $small_rams] != 2} {
 set map {}
 set history {}
 foreach inst $small_rams {
-    if {[string match *map* [$inst getName]] || [string match *sequencer* [$inst getName]]} {
+    if {[string match *sequencer* [$inst getName]]} {
         set map $inst
-    } else {
+    } elseif {[string match *l3_filter* [$inst getName]]} {
         set history $inst
     }
 }
 if {$map eq "" || $history eq ""} {
-    set map [lindex $small_rams 0]
-    set history [lindex $small_rams 1]
+    error "floorplan: resource map and filter history not found"
 }
 set small_width [um [[$map getMaster] getWidth]]
-set small_height [um [[$map getMaster] getHeight]]
-place_fixed $map [snap [expr {$middle_x + 12.0}] 0.054] $core_y0 R0
+place_fixed $tap_store [snap [expr {$middle_x - $rf_width - 24.0 - $ram_width}] $site] $core_y0 MY
+place_fixed $map [snap [expr {$middle_x + $rf_width + 24.0}] $site] $core_y0 R0
 place_fixed $history [expr {$core_x1 - $small_width}] \
-    [snap [expr {$core_y0 + 0.55 * ($core_y1 - $core_y0)}] $stack] R0
+    [expr {$core_y0 + [snap [expr {0.3 * ($field_y1 - $core_y0)}] $stack]}] R0
 
 # Halos and rows
 # Rows end 2 um from every macro, and no piece under 14 um is kept beside one, because
@@ -220,8 +222,9 @@ foreach pin $report {
     set x [expr {$x + $pin_pitch}]
 }
 
-# South edge: clocks and resets just east of the tone field, the register port from
-# there to the resource map, scan anywhere along the edge.
+# South edge: clocks and resets at the middle under the working buffer, the register
+# port beside them towards the resource map and the sequencer. The scan pins move to
+# their chains' ends when the chains are stitched.
 set south_pins {}
 foreach port [[ord::get_db_block] getBTerms] {
     set name [$port getName]
@@ -232,9 +235,9 @@ foreach port [[ord::get_db_block] getBTerms] {
 set reg_pins [lsearch -all -inline -glob $south_pins reg_*]
 set scan_pins [lsearch -all -inline -glob $south_pins scan_*]
 set clock_pins {clk rst_n ctrl_clk ctrl_rst_n}
-set_io_pin_constraint -pin_names $clock_pins -region bottom:[format %.2f-%.2f [expr {$field_x1 + 4.0}] [expr {$field_x1 + 14.0}]]
+set_io_pin_constraint -pin_names $clock_pins -region bottom:[format %.2f-%.2f [expr {$middle_x - 4.0}] [expr {$middle_x + 4.0}]]
 set_io_pin_constraint -pin_names $clock_pins -group -order
-set_io_pin_constraint -pin_names $reg_pins -region bottom:[format %.2f-%.2f [expr {$field_x1 + 16.0}] [expr {$middle_x + 10.0}]]
+set_io_pin_constraint -pin_names $reg_pins -region bottom:[format %.2f-%.2f [expr {$middle_x + 6.0}] [expr {$middle_x + $rf_width + 22.0}]]
 set_io_pin_constraint -pin_names $scan_pins -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
     -exclude left:* -exclude right:* -exclude top:*

@@ -90,21 +90,22 @@ foreach inst $flops {
 puts "stitch: [llength $flops] scan flops, [dict size $first_stage] first synchronizer stages"
 
 # Order by location
-# A serpentine over vertical stripes keeps each cut of the order compact. Cutting it
-# into equal parts balances the clk chains to one flop.
-set die [$block getDieArea]
-set stripes 15
-set stripe_width [expr {double([$die dx]) / $stripes}]
-proc serpentine {insts} {
-    global stripe_width stripes
-    set keyed {}
-    foreach inst $insts {
-        lassign [centre $inst] x y
-        set stripe [expr {min($stripes - 1, int($x / $stripe_width))}]
-        set key [expr {$stripe % 2 ? -$y : $y}]
-        lappend keyed [list $stripe $key $inst]
-    }
-    lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }
+# The clk flops are cut by x into 15 groups of equal size, one a chain. Each chain runs
+# north through the west half of its group and back south through the east half, so that
+# it starts and ends at the south edge, where its scan pins are put.
+proc by_x {insts} {
+    set keyed [lmap inst $insts { list [lindex [centre $inst] 0] $inst }]
+    lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }
+}
+proc by_y {insts descending} {
+    set keyed [lmap inst $insts { list [lindex [centre $inst] 1] $inst }]
+    set order [expr {$descending ? "-decreasing" : "-increasing"}]
+    lmap item [lsort -integer $order -index 0 $keyed] { lindex $item 1 }
+}
+proc loop_order {insts} {
+    set sorted [by_x $insts]
+    set half [expr {[llength $sorted] / 2}]
+    concat [by_y [lrange $sorted 0 [expr {$half - 1}]] 0] [by_y [lrange $sorted $half end] 1]
 }
 set core_flops {}
 set ctrl_flops {}
@@ -115,16 +116,16 @@ foreach inst $flops {
         lappend ctrl_flops $inst
     }
 }
-set core_order [serpentine $core_flops]
+set core_order [by_x $core_flops]
 set chains {}
 set clk_chains [expr {$chain_count - 1}]
 set start 0
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
     set length [expr {[llength $core_order] / $clk_chains + ($chain < [llength $core_order] % $clk_chains)}]
-    lappend chains [lrange $core_order $start [expr {$start + $length - 1}]]
+    lappend chains [loop_order [lrange $core_order $start [expr {$start + $length - 1}]]]
     incr start $length
 }
-lappend chains [serpentine $ctrl_flops]
+lappend chains [loop_order $ctrl_flops]
 
 # A chain must not end on a synchronizer's first stage, whose output would reach a
 # scan pin. Such a flop moves one place up the chain.
@@ -173,6 +174,54 @@ proc release_port {name} {
     } elseif {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
     }
+}
+
+# Scan pins below the ends of their chains
+# Each pin goes on the free M5 track of the south edge nearest to the x of its chain's
+# first or last flop, clear of the pins already there.
+set pin_pitch 0.576
+set taken {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]]} {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            if {[$box yMin] == [[$block getDieArea] yMin]} {
+                lappend taken [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            }
+        }
+    }
+}
+lassign [lmap value [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]] { um $value }] pin_x0 pin_x1
+proc free_track {x} {
+    global taken pin_pitch pin_x0 pin_x1
+    set x [expr {round($x / 0.048) * 0.048}]
+    for {set step 0} {$step < 2000} {incr step} {
+        foreach candidate [list [expr {$x + $step * 0.048}] [expr {$x - $step * 0.048}]] {
+            if {$candidate < $pin_x0 || $candidate > $pin_x1} {
+                continue
+            }
+            set clear 1
+            foreach other $taken {
+                if {abs($other - $candidate) < $pin_pitch - 1e-6} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                lappend taken $candidate
+                return $candidate
+            }
+        }
+    }
+    error "stitch: no free track on the south edge near $x"
+}
+set index 0
+foreach members $chains {
+    foreach {port inst} [list "scan_in\[$index\]" [lindex $members 0] "scan_out\[$index\]" [lindex $members end]] {
+        set x [free_track [um [lindex [centre $inst] 0]]]
+        place_pin -pin_name $port -layer M5 -location [list $x 0] -force_to_die_boundary
+    }
+    incr index
 }
 
 set report [open [file dirname [stage_file stitch odb]]/scan_chains.rpt w]

@@ -72,9 +72,13 @@ set utilization_start 52
 set utilization_placed_max 65.0
 set halo 2.0
 set row_min 14.0
-set channel {18.0 18.2}
+set channel_min 14.0
+set strip_min 6.48
+set stack 2.16
+set abut 0.2
 set chain_count 16
 set ctrl_chain 15
+set scan_reach 60.0
 set signal_top 7
 
 # Outline and utilization
@@ -83,6 +87,44 @@ if {abs($die_ratio - $aspect) > 0.005} {
     miss [format "outline width:height is %.3f, not %.1f" $die_ratio $aspect]
 } else {
     note [format "outline %.2f x %.2f um, width:height %.3f" [um [$die dx]] [um [$die dy]] $die_ratio]
+}
+
+# Die area ceiling from the sign-off limits
+set limits_file signoff/wildebeest_meas.limits.toml
+set ceiling ""
+if {[file exists $limits_file]} {
+    set limits [open $limits_file]
+    set lines [split [read $limits] "\n"]
+    close $limits
+    lappend lines {[end]}
+    set in_goal 0
+    set figure ""
+    set bound ""
+    foreach line $lines {
+        set line [string trim [regsub {#.*$} $line ""]]
+        if {[string match {\[*} $line]} {
+            if {$in_goal && $figure eq "die_area_um2" && [string is double -strict $bound]} {
+                set ceiling $bound
+            }
+            set in_goal [expr {$line eq {[[goal]]}}]
+            set figure ""
+            set bound ""
+        } elseif {$in_goal && [regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
+            if {$key eq "figure"} {
+                set figure [string trim $value {"'}]
+            } elseif {$key eq "max"} {
+                set bound [string map {_ ""} $value]
+            }
+        }
+    }
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$ceiling eq ""} {
+    miss "no die_area_um2 goal with a max in $limits_file, so the die area of [format %.1f $die_area] um2 is unchecked"
+} elseif {$die_area > $ceiling} {
+    miss [format "die area %.1f um2 is over the %s um2 of die_area_um2 in %s" $die_area $ceiling $limits_file]
+} else {
+    note [format "die area %.1f um2, within the %s um2 of die_area_um2" $die_area $ceiling]
 }
 set macros {}
 set cell_area 0.0
@@ -145,43 +187,156 @@ foreach inst $macros {
     }
 }
 
-# Tone field: three columns of three, column 1 flush west facing east, column 2 facing
-# it across channel 1, column 3 back to back with column 2.
+# Tone row: banks by number, channel p holds banks p and p+4
+set row_misses $misses
+set banks [dict create]
+set tap_store ""
 if {[dict exists $by_master fakeram_256x64]} {
-    set columns [dict create]
     foreach inst [dict get $by_master fakeram_256x64] {
-        dict lappend columns [[$inst getBBox] xMin] $inst
-    }
-    set xs [lsort -integer [dict keys $columns]]
-    if {[llength $xs] != 3 || [lsort -unique [lmap x $xs { llength [dict get $columns $x] }]] ne "3"} {
-        miss "the tone field is not three columns of three fakeram_256x64"
-    } else {
-        lassign $xs x1 x2 x3
-        set width [[[lindex [dict get $columns $x1] 0] getMaster] getWidth]
-        if {abs([um $x1] - $core_x0) > 0.001} {
-            miss "tone column 1 is not flush with the west core edge"
-        }
-        set gap [um [expr {$x2 - $x1 - $width}]]
-        if {$gap < [lindex $channel 0] || $gap > [lindex $channel 1]} {
-            miss [format "channel 1 is %.3f um wide" $gap]
+        set name [$inst getName]
+        if {[regexp {g_channel\\?\[(\d)\\?\]\..*g_bank\\?\[(\d)\\?\]} $name -> pair half]} {
+            dict set banks [expr {$pair + 4 * $half}] $inst
+        } elseif {[string match *tap_store* $name]} {
+            set tap_store $inst
         } else {
-            note [format "channel 1 is %.3f um wide" $gap]
-        }
-        if {$x3 - $x2 != $width} {
-            miss "tone column 3 is not back to back with column 2"
-        }
-        foreach x $xs orient {MY R0 MY} side {east west east} column {1 2 3} {
-            foreach inst [dict get $columns $x] {
-                if {[$inst getOrient] ne $orient} {
-                    miss "[$inst getName] in tone column $column is [$inst getOrient], its pins must face $side ($orient)"
-                }
-            }
+            miss "$name is a fakeram_256x64 but neither a tone bank nor the tap store"
         }
     }
 }
+set absent {}
+foreach bank {0 1 2 3 4 5 6 7} {
+    if {![dict exists $banks $bank]} {
+        lappend absent $bank
+    }
+}
+if {[llength $absent]} {
+    miss "no tone bank [join $absent {, }] (bank p is g_channel\[p\] g_bank\[0\], bank p+4 is g_channel\[p\] g_bank\[1\])"
+}
+
+# Orientation: the west bank of a pair faces east, the east bank west
+dict for {bank inst} $banks {
+    set want [expr {$bank < 4 ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $want} {
+        set side [expr {$bank < 4 ? "east" : "west"}]
+        miss "tone bank $bank [$inst getName] is [$inst getOrient], not $want facing $side into its channel"
+    }
+}
+
+# One bottom y for all eight, taken as the most common one
+set bottoms [dict create]
+foreach bank [lsort -integer [dict keys $banks]] {
+    dict incr bottoms [[[dict get $banks $bank] getBBox] yMin]
+}
+set row_y ""
+dict for {y count} $bottoms {
+    if {$row_y eq "" || $count > [dict get $bottoms $row_y]} {
+        set row_y $y
+    }
+}
+dict for {bank inst} $banks {
+    set y [[$inst getBBox] yMin]
+    if {$y != $row_y} {
+        miss [format "tone bank %d %s stands at y %.3f um, off the row at %.3f um" $bank [$inst getName] [um $y] [um $row_y]]
+    }
+}
+
+# Pairs: channel rows inside a pair, back to back between pairs
+set channels {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    set east_bank [expr {$pair + 4}]
+    if {![dict exists $banks $pair] || ![dict exists $banks $east_bank]} {
+        continue
+    }
+    set west_box [[dict get $banks $pair] getBBox]
+    set east_box [[dict get $banks $east_bank] getBBox]
+    set rows [expr {[um [expr {[$east_box xMin] - [$west_box xMax]}]] - 2 * $halo}]
+    lappend channels $rows
+    if {$rows < $channel_min - 1e-6} {
+        miss [format "channel %d between tone banks %d and %d has %.3f um for rows, less than %.1f um" \
+            $pair $pair $east_bank $rows $channel_min]
+    }
+    set next [expr {$pair + 1}]
+    if {$pair < 3 && [dict exists $banks $next]} {
+        set gap [um [expr {[[[dict get $banks $next] getBBox] xMin] - [$east_box xMax]}]]
+        if {abs($gap) > $abut + 1e-6} {
+            miss [format "tone banks %d and %d are not back to back: %s starts %.3f um from the east edge of %s" \
+                $east_bank $next [[dict get $banks $next] getName] $gap [[dict get $banks $east_bank] getName]]
+        }
+    }
+}
+
+# Ends of the row and the strip above it
+if {[dict exists $banks 0]} {
+    set west_gap [expr {[um [[[dict get $banks 0] getBBox] xMin]] - $core_x0}]
+    if {abs($west_gap) > 0.001} {
+        miss [format "tone bank 0 %s is %.3f um from the west core edge, not flush" [[dict get $banks 0] getName] $west_gap]
+    }
+}
+if {[dict exists $banks 7]} {
+    set east_gap [expr {$core_x1 - [um [[[dict get $banks 7] getBBox] xMax]]}]
+    if {$east_gap > $abut + 1e-6} {
+        miss [format "tone bank 7 %s ends %.3f um from the east core edge, more than %.1f um" \
+            [[dict get $banks 7] getName] $east_gap $abut]
+    }
+}
+if {$row_y ne ""} {
+    set bank_height [um [[[lindex [dict values $banks] 0] getMaster] getHeight]]
+    set strip [expr {$core_y1 - [um $row_y] - $bank_height - $halo}]
+    # The flow puts the row on the highest 2.16 um macro step below the strip. A strip of
+    # a whole step more means the row has moved off the north edge.
+    if {$strip < $strip_min - 1e-6} {
+        miss [format "the strip of rows above the tone row is %.3f um, less than %.2f um" $strip $strip_min]
+    } elseif {$strip >= $strip_min + $stack - 1e-6} {
+        miss [format "the tone row stands %.3f um below the north core edge with its halo, not along it" $strip]
+    }
+}
+if {$misses == $row_misses} {
+    note [format "tone row of eight banks in four pairs, channel rows %.3f to %.3f um, a strip of %.3f um" \
+        [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels] $strip]
+}
+
+# Tap store, resource map and filter history
+set edge_misses $misses
+if {$tap_store eq ""} {
+    miss "no tap store (a fakeram_256x64 named *tap_store*)"
+} else {
+    if {[$tap_store getOrient] ne "MY"} {
+        miss "tap store [$tap_store getName] is [$tap_store getOrient], its pins must face east (MY)"
+    }
+    if {[[$tap_store getBBox] yMin] != [$core yMin]} {
+        miss "tap store [$tap_store getName] is not on the south core edge"
+    }
+}
+set map ""
+set history ""
+if {[dict exists $by_master fakeram7_128x64]} {
+    foreach inst [dict get $by_master fakeram7_128x64] {
+        if {[string match *sequencer* [$inst getName]]} {
+            set map $inst
+        } elseif {[string match *l3_filter* [$inst getName]]} {
+            set history $inst
+        }
+    }
+}
+foreach inst [list $map $history] role {"resource map" "filter history"} pattern {*sequencer* *l3_filter*} {
+    if {$inst eq ""} {
+        miss "no $role (a fakeram7_128x64 named $pattern)"
+    } elseif {[$inst getOrient] ne "R0"} {
+        miss "$role [$inst getName] is [$inst getOrient], its pins must face west (R0)"
+    }
+}
+if {$map ne "" && [[$map getBBox] yMin] != [$core yMin]} {
+    miss "resource map [$map getName] is not on the south core edge"
+}
+if {$history ne "" && [[$history getBBox] xMax] != [$core xMax]} {
+    miss "filter history [$history getName] is not flush with the east core edge"
+}
+if {$misses == $edge_misses} {
+    note "tap store and resource map on the south core edge, filter history on the east one, each facing its logic"
+}
+
+# Working buffer
 if {[dict exists $by_master fakeregfile_64x64]} {
-    set left {}
-    set right {}
     set insts [dict get $by_master fakeregfile_64x64]
     set xs [lsort -integer -unique [lmap inst $insts { [$inst getBBox] xMin }]]
     foreach inst $insts {
@@ -192,24 +347,6 @@ if {[dict exists $by_master fakeregfile_64x64]} {
     }
     if {[llength $xs] != 2 || [lindex $xs 1] - [lindex $xs 0] != [[[lindex $insts 0] getMaster] getWidth]} {
         miss "the working buffer is not two columns back to back"
-    }
-}
-if {[dict exists $by_master fakeram7_128x64]} {
-    set south 0
-    set east 0
-    foreach inst [dict get $by_master fakeram7_128x64] {
-        if {[$inst getOrient] ne "R0"} {
-            miss "[$inst getName] is [$inst getOrient], its pins must face west (R0)"
-        }
-        if {[[$inst getBBox] yMin] == [$core yMin]} {
-            incr south
-        }
-        if {[[$inst getBBox] xMax] == [$core xMax]} {
-            incr east
-        }
-    }
-    if {$south != 1 || $east != 1} {
-        miss "the resource map must sit on the south core edge and the filter history on the east one"
     }
 }
 
@@ -500,7 +637,15 @@ foreach inst $plain {
 if {[llength $plain]} {
     note "[llength $plain] reset synchronizer flops off the chains"
 }
+proc reach {bterm inst} {
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    expr {abs([um [expr {[$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]}]]) / 2.0 +
+          abs([um [expr {[$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]}]]) / 2.0}
+}
 set lengths {}
+set far_pins 0
+set reaches {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -511,6 +656,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [$bterm getNet]
     set clocks {}
     set length 0
+    set first ""
     set last ""
     while {1} {
         set next [next_scan_flops $net]
@@ -527,6 +673,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             break
         }
         dict set scan_flops $last 1
+        if {$first eq ""} {
+            set first $last
+        }
         dict set clocks [clock_root [$last findITerm CLK]] 1
         incr length
         set net [[$last findITerm QN] getNet]
@@ -551,6 +700,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             miss "chain $chain ends on [$last getName], the first stage of a synchronizer"
         }
     }
+    # Scan pins near the chain ends
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    foreach port [list $bterm $scan_out] end [list $first $last] role {first last} {
+        if {$port eq "NULL" || $end eq ""} {
+            continue
+        }
+        set distance [reach $port $end]
+        lappend reaches $distance
+        if {$distance > $scan_reach} {
+            incr far_pins
+            miss [format "chain %d: %s is %.1f um from its %s flop %s, over %.0f um" \
+                $chain [$port getName] $distance $role [$end getName] $scan_reach]
+        }
+    }
+
     lappend lengths $length
     puts [format "      chain %2d on %-8s %5d flops" $chain $clock $length]
 }
@@ -568,6 +732,10 @@ if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mat
     miss "the clk chains are not balanced: [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
 } elseif {[llength $core_lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
     note "$chain_count chains, the clk chains [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops, ctrl_clk chain [lindex $lengths $ctrl_chain]"
+}
+if {!$far_pins && [llength $reaches] == 2 * $chain_count} {
+    note [format "every scan pin within %.1f um of its chain's end (at most %.0f um)" \
+        [tcl::mathfunc::max {*}$reaches] $scan_reach]
 }
 
 # scan_en tree
