@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bus plan of Wildebeest-MEAS: repeater spacing and stage budgets, and a layout measured against them."""
+"""Bus plan of Wildebeest-MEAS: repeater spacing and stage budgets, and a routed layout measured against them."""
 
 import argparse
 import gzip
@@ -13,28 +13,28 @@ from pathlib import Path
 
 EPILOG = """\
 plan (the default) reads the kit's wire RC (setRC.tcl, rcx_patterns.rules and
-the technology LEF) and the slow Liberty of the repeaters, the scan flop and the
-tone bank, and prints the tables of the bus plan. --rst prints them as the
-list-tables of the specification.
+the technology LEF), the slow Liberty of the repeaters, the scan flop and the
+tone bank, and the north pin order. It lays out the tone row for the given die
+as the floorplan stage does and prints the tables of the bus plan. --rst prints
+them as the list-tables of the specification.
 
-measure reads a layout DEF, times every bus stage at the slow corner in openroad
-(with the SPEF when one is given, else with placement estimates), and follows
-each stage's nets from driver to driver. It prints each bus's worst slack and
-longest run, and fails when a stage misses or a run is longer than allowed.
-measure has been run only on a placed layout of an earlier netlist whose
-registers had other names (given with --buses). It has not yet run on a routed
-layout of this design, so its register patterns are unproven until then. A
-pattern that matches nothing fails the run.
+measure reads a routed DEF, times every bus stage at the slow corner in
+openroad (with the SPEF when one is given, else with placement estimates) and
+follows each stage's nets from driver to driver. For each bus it prints the
+worst slack and the longest run of every stage, and the routed wire of the
+bus's nets by layer next to the layers of the plan. It fails when a stage
+misses, a run is longer than allowed or a pattern matches no register. The
+layer shares are printed for comparison and fail nothing.
 
 Exit status: 0 plan met, 1 a stage or run misses, 2 a missing or bad input."""
 
 LAYERS = ("M4", "M5", "M6", "M7")
+ROUTING_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 REPEATERS = ("BUFx4_ASAP7_75t_L", "BUFx6f_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L")
 PLAN_REPEATER = "BUFx6f_ASAP7_75t_L"
 PORT_BUFFER = "BUFx2_ASAP7_75t_L"
 FLOP = "SDFHx2_ASAP7_75t_L"
 BANK = "fakeram_256x64"
-HISTORY = "fakeram7_128x64"
 BUFFER_LIBRARY = "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"
 FLOP_LIBRARY = "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
 
@@ -50,19 +50,29 @@ REPORT_DELAY = 450.0
 PORT_LOAD = 10.0
 REPEATER_INPUT_SLEW = 40.0
 SLEW_LIMIT = 100.0
-HOLD_BUFFERS = 100.0
+HOLD_BUFFERS = 150.0
 
 # Floorplan (um)
 CORE_MARGIN = 2.16
 HALO = 2.0
 STACK_PITCH = 2.16
 SITE = 0.054
+ROW_HEIGHT = 0.27
+STRIP_ROWS = 24
 CHANNEL_ROWS = 14.0
 PIN_PITCH = 0.576
-TONE_PINS = 145
-REPORT_PINS = 66
+PIN_GRID = 0.048
 READ_PINS = (0.05, 18.2)
 WRITE_PINS = (19.1, 37.3)
+CONTROL_PINS = 41.7
+FROZEN_DIE = (222.75, 148.50)
+
+# Planned places under the row, below the top of the main field
+SLOT_DEPTH = 1.0
+REPORT_DEPTH = 2.0
+CENTRAL_DEPTH = 5.0
+FIFO_REACH = 20.0
+WORKING_BUFFER_REACH = 30.0
 
 
 class InputError(Exception):
@@ -264,83 +274,125 @@ def repeated(model, wire, length, limit):
 
 # Stage lengths at the planned places
 
-def snap_up(value, grid):
-    return math.ceil(value / grid - 1e-9) * grid
+def snap(value, grid):
+    return round(value / grid) * grid
 
 
-def stage_lengths(platform, die_width, die_height):
-    sizes = {}
-    for macro in (BANK, HISTORY):
-        size = field(r"SIZE ([\d.]+ BY [\d.]+)", read_text(platform / "lef" / f"{macro}.lef"), f"{macro} size")
-        sizes[macro] = tuple(float(x) for x in size.split(" BY "))
-    bank_width, bank_height = sizes[BANK]
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def north_pins(path):
+    groups = {}
+    for line in read_text(path).splitlines():
+        if not line or line.startswith("#") or line.startswith("position,"):
+            continue
+        fields = line.split(",")
+        if len(fields) != 3:
+            raise InputError(f"{path}: cannot read '{line}'")
+        groups.setdefault(fields[1], []).append(fields[2])
+    if sorted(groups) != ["rpt", "tone"] or "rpt_ready" not in groups["rpt"]:
+        raise InputError(f"{path}: expected a tone group and an rpt group with rpt_ready")
+    return groups["tone"], groups["rpt"]
+
+
+def tone_row(platform, pins, die_width, die_height):
+    """Places of the bus stations, laid out from the die size as the floorplan stage does."""
+    size = field(r"SIZE ([\d.]+ BY [\d.]+)", read_text(platform / "lef" / f"{BANK}.lef"), f"{BANK} size")
+    bank_width, bank_height = (float(x) for x in size.split(" BY "))
     x0 = y0 = CORE_MARGIN
     x1, y1 = die_width - CORE_MARGIN, die_height - CORE_MARGIN
 
-    # Tone field: column 1 on the west core edge, channel 1, columns 2 and 3 back to back
-    rows_x0 = x0 + snap_up(bank_width + HALO, SITE)
-    rows_x1 = rows_x0 + snap_up(CHANNEL_ROWS, SITE)
-    field_x1 = rows_x1 + HALO + 2 * bank_width + HALO
-    pitch = snap_up(bank_height, STACK_PITCH)
-    rows = [y0 + k * pitch for k in range(3)]
-    field_y1 = rows[2] + bank_height + HALO
-    if field_y1 > y1 - 4.0:
-        raise InputError(f"the tone field needs a die height of {field_y1 + 4.0 + CORE_MARGIN:.2f} um")
+    # Four pin-facing pairs across the core, each a quarter of its width
+    channel = snap_down((x1 - x0) / 4 - 2 * bank_width - 2 * HALO, SITE)
+    if channel < CHANNEL_ROWS - 1e-6:
+        least = 4 * (2 * bank_width + 2 * HALO + CHANNEL_ROWS) + 2 * CORE_MARGIN
+        raise InputError(f"the tone row needs a die width of {least:.2f} um")
+    pair = 2 * bank_width + 2 * HALO + channel
+    row_y = y0 + snap_down(y1 - STRIP_ROWS * ROW_HEIGHT - HALO - bank_height - y0, STACK_PITCH)
+    if row_y - HALO - y0 < bank_height:
+        raise InputError(f"a die height of {die_height:.2f} um leaves no main field under the tone row")
+    row_top = row_y + bank_height
 
-    channel = (rows_x0 + rows_x1) / 2
-    strip = (field_y1 + y1) / 2
-    middle = (y0 + field_y1 - HALO) / 2
-    crossing = field_x1 + 3.0 - channel
-    tone_x0 = x0 + 1.0
-    tone_x1 = tone_x0 + (TONE_PINS - 1) * PIN_PITCH
-    report_x1 = x1 - 1.0
-    report_x0 = report_x1 - (REPORT_PINS - 1) * PIN_PITCH
+    # North pins, the tone group from the west end and the report group to the east end
+    tone, report = pins
+    tone_x0 = snap(x0 + 1.0, PIN_GRID)
+    tone_x1 = tone_x0 + (len(tone) - 1) * PIN_PITCH
+    report_x0 = snap(x1 - 1.0 - (len(report) - 1) * PIN_PITCH, PIN_GRID)
     if report_x0 < tone_x1 + 10.0:
         raise InputError("the north edge has no room for both pin groups")
-    history_width, history_height = sizes[HISTORY]
-    fifo_x = x1 - history_width - 6.0
-    fifo_y = y0 + 0.55 * (y1 - y0) + history_height / 2
-    report_y = y1 - 3.0
-
-    def reach(pins, bank_rows):
-        return max(max(abs(rows[k] + pins[1] - middle), abs(middle - rows[k] - pins[0])) for k in bank_rows)
-
-    # Banks 0 to 5 face channel 1, banks 6 and 7 (rows 0 and 1 of column 3) face the main field.
-    # Select pairs 2 and 3 sit beside column 3 and take banks 2 and 3 (rows 2 and 0) from channel 1.
-    beside_pins = HALO + CHANNEL_ROWS / 2 + (READ_PINS[1] - READ_PINS[0]) / 2
-    canceller = field_x1 + 20.0 - channel + reach(WRITE_PINS, (0, 1, 2))
+    field_top = row_y - HALO
     return {
-        "tone pin to port register": die_height - strip,
-        "port register to station A": max(tone_x1 - x0, field_x1 - tone_x0),
-        "station A to station B": max(channel - x0, field_x1 - channel) + strip - middle,
-        "station B to bank write register": max(reach(WRITE_PINS, (0, 1, 2)), crossing + reach(WRITE_PINS, (0, 1))),
-        "bank write register to bank": beside_pins,
-        "bank to read register": beside_pins,
-        "read register to select": max(reach(READ_PINS, (0, 1, 2)), crossing + reach(READ_PINS, (0, 2))),
-        "select to descrambler input register": field_x1 + 8.0 - channel,
-        "remodulator output to bank access register": canceller,
-        "write-back ready, there and back": 2 * canceller,
-        "bank access register to bank": beside_pins,
-        "FIFO to report port register": report_y - fifo_y + max(fifo_x - report_x0, report_x1 - fifo_x),
-        "report port register to pin": die_height - report_y,
-        "rpt_ready to FIFO and port register": die_height - fifo_y + abs(fifo_x - report_x0),
-        "working buffer read": 30.0,
-        "working buffer write": 30.0,
+        "channel": channel,
+        "pair": pair,
+        "row_y": row_y,
+        "row_top": row_top,
+        "strip": y1 - row_top - HALO,
+        "strip_y": (row_top + HALO + y1) / 2,
+        "middles": [x0 + k * pair + bank_width + HALO + channel / 2 for k in range(4)],
+        "station_a_x": (tone_x0 + tone_x1) / 2,
+        "tone_pins": (tone_x0, tone_x1),
+        "report_pins": (report_x0, report_x0 + (len(report) - 1) * PIN_PITCH),
+        "ready_x": report_x0 + report.index("rpt_ready") * PIN_PITCH,
+        "central": (snap((x0 + x1) / 2, SITE), field_top - CENTRAL_DEPTH),
+        "slot_y": field_top - SLOT_DEPTH,
+        "report": (x0 + 4 * pair - bank_width / 2, field_top - REPORT_DEPTH),
+    }
+
+
+def stage_lengths(row, die_height):
+    channel, row_y, row_top = row["channel"], row["row_y"], row["row_top"]
+    central_x, central_y = row["central"]
+    report_x, report_y = row["report"]
+
+    # A bank register stands in its bank's half of the channel and spreads along its pins.
+    # A wire to it from the channel's middle runs up to half the channel across and to the
+    # far end of the pins, and one to its own pins a halo, half the channel and half the span.
+    beside = HALO + channel / 2
+    write_span = WRITE_PINS[1] - WRITE_PINS[0]
+    read_span = READ_PINS[1] - READ_PINS[0]
+    control_y = row_y + CONTROL_PINS
+    widest = max(abs(x - central_x) for x in row["middles"])
+    head_to_centre = widest + control_y - central_y
+
+    return {
+        "tone pin to port register": die_height - row["strip_y"],
+        "port register to station A": (row["tone_pins"][1] - row["tone_pins"][0]) / 2,
+        "station A to channel station": max(abs(x - row["station_a_x"]) for x in row["middles"])
+                                        + row["strip_y"] - row_top,
+        "channel station to bank write register": channel / 2 + row_top - (row_y + WRITE_PINS[0]),
+        "bank write register to bank": beside + write_span / 2,
+        "load issue, there and back": 2 * head_to_centre,
+        "bank to read register": beside + read_span / 2,
+        "read register to group slot": channel / 2 + row_y + READ_PINS[1] - row["slot_y"],
+        "group slot to descrambler input register": widest + row["slot_y"] - central_y,
+        "queue head to bank access register": head_to_centre,
+        "write-back acceptance, there and back": 2 * head_to_centre,
+        "read register to bank access register": channel / 2 + WRITE_PINS[0] - READ_PINS[0],
+        "bank access register to bank": beside + write_span / 2,
+        "FIFO to report port register": FIFO_REACH,
+        "report port register to pin": die_height - report_y
+                                       + max(report_x - row["report_pins"][0], row["report_pins"][1] - report_x),
+        "rpt_ready to FIFO and port register": die_height - report_y + abs(report_x - row["ready_x"]),
+        "working buffer read": WORKING_BUFFER_REACH,
+        "working buffer write": WORKING_BUFFER_REACH,
     }
 
 
 # Stages: bus, stage, launch, capture, layer, logic allowance (ps)
 STAGES = (
     ("tone input", "tone pin to port register", "port", "flop", "M5", 0.0),
-    ("tone input", "port register to station A", "flop", "flop", "M6", 0.0),
-    ("tone input", "station A to station B", "flop", "flop", "M5", 0.0),
-    ("tone input", "station B to bank write register", "flop", "flop", "M5", 40.0),
+    ("tone input", "port register to station A", "flop", "flop", "M4", 0.0),
+    ("tone input", "station A to channel station", "flop", "flop", "M6", 0.0),
+    ("tone input", "channel station to bank write register", "flop", "flop", "M5", 40.0),
     ("tone input", "bank write register to bank", "flop", "sram", "M4", 40.0 + HOLD_BUFFERS),
-    ("tone-buffer read", "bank to read register", "sram", "flop", "M4", 40.0),
-    ("tone-buffer read", "read register to select", "flop", "flop", "M6", 60.0),
-    ("tone-buffer read", "select to descrambler input register", "flop", "flop", "M6", 60.0),
-    ("canceller write-back", "remodulator output to bank access register", "flop", "flop", "M6", 150.0),
-    ("canceller write-back", "write-back ready, there and back", "flop", "flop", "M6", 250.0),
+    ("tone-buffer read", "load issue, there and back", "flop", "flop", "M6", 250.0),
+    ("tone-buffer read", "bank to read register", "sram", "flop", "M4", 150.0),
+    ("tone-buffer read", "read register to group slot", "flop", "flop", "M5", 60.0),
+    ("tone-buffer read", "group slot to descrambler input register", "flop", "flop", "M6", 60.0),
+    ("canceller write-back", "queue head to bank access register", "flop", "flop", "M6", 250.0),
+    ("canceller write-back", "write-back acceptance, there and back", "flop", "flop", "M6", 250.0),
+    ("canceller write-back", "read register to bank access register", "flop", "flop", "M5", 40.0),
     ("canceller write-back", "bank access register to bank", "flop", "sram", "M4", 40.0 + HOLD_BUFFERS),
     ("reports", "FIFO to report port register", "flop", "flop", "M5", 100.0),
     ("reports", "report port register to pin", "flop", "port", "M5", 0.0),
@@ -350,7 +402,14 @@ STAGES = (
 )
 
 
-def derive(platform, rc_file, die):
+def bus_layers():
+    layers = {}
+    for bus, _, _, _, layer, _ in STAGES:
+        layers.setdefault(bus, set()).add(layer)
+    return layers
+
+
+def derive(platform, rc_file, pins, die):
     wires = wire_rc(platform, rc_file)
     buffers = Library(platform / "lib" / "NLDM" / BUFFER_LIBRARY)
     models = {name: repeater(buffers, name) for name in REPEATERS + (PORT_BUFFER,)}
@@ -372,11 +431,14 @@ def derive(platform, rc_file, die):
     cycle = PERIOD - SETUP_UNCERTAINTY - figures["clock_allowance"]
     figures["logic"] = (cycle - figures["setup"]) / (1 + DERATE) - figures["clock_to_q"]
 
+    # A run may be no longer than the shortest allowed on any layer of its bus
+    allowed = {bus: min(runs[layer] for layer in layers) for bus, layers in bus_layers().items()}
     port = models[PORT_BUFFER]
-    lengths = stage_lengths(platform, *die)
+    row = tone_row(platform, pins, *die)
+    lengths = stage_lengths(row, die[1])
     stages = []
     for bus, stage, launch, capture, layer, logic in STAGES:
-        wire, count = repeated(plan, wires[layer], lengths[stage], runs[layer])
+        wire, count = repeated(plan, wires[layer], lengths[stage], allowed[bus])
         required = cycle
         arrival = (1 + DERATE) * (wire + logic)
         if launch == "flop":
@@ -396,7 +458,7 @@ def derive(platform, rc_file, die):
         stages.append({"bus": bus, "stage": stage, "layer": layer, "length": lengths[stage], "repeaters": count,
                        "wire": wire, "logic": logic, "arrival": arrival, "required": required,
                        "slack": required - arrival})
-    return wires, models, runs, stages, figures
+    return wires, models, runs, stages, figures, row
 
 
 def print_table(title, header, rows, rst):
@@ -415,7 +477,8 @@ def print_table(title, header, rows, rst):
 
 def plan(args):
     platform = Path(args.platform)
-    wires, models, runs, stages, figures = derive(platform, args.rc or platform / "setRC.tcl", args.die)
+    pins = north_pins(args.pins)
+    wires, models, runs, stages, figures, row = derive(platform, args.rc or platform / "setRC.tcl", pins, args.die)
 
     print_table("Wire RC, the kit's one set taken at the slow corner (per um)",
                 ["layer", "direction", "pitch (um)", "r (ohm)", "c (fF)"],
@@ -438,48 +501,73 @@ def plan(args):
                  for s in stages], args.rst)
 
     print()
+    print(f"die {args.die[0]:.2f} x {args.die[1]:.2f} um, tone row at y = {row['row_y']:.2f} um with channels of "
+          f"{row['channel']:.2f} um at a pair pitch of {row['pair']:.2f} um and a strip of {row['strip']:.2f} um above")
+    print(f"station A at x = {row['station_a_x']:.2f} um, channel middles at x = "
+          + ", ".join(f"{x:.2f}" for x in row["middles"]) + " um")
     print("flop clock to output {clock_to_q:.0f} ps, setup {setup:.0f} ps; SRAM clock to output {sram_clock_to_q:.0f} ps, "
           "setup {sram_setup:.0f} ps (typical view); clock allowance {clock_allowance:.0f} ps; "
           "logic between two flops with no long wire {logic:.0f} ps".format(**figures))
-    print(f"longest runs at {SLEW_LIMIT:.0f} ps far-end slew with {models[PLAN_REPEATER]['name']}")
+    print(f"longest runs at {SLEW_LIMIT:.0f} ps far-end slew with {models[PLAN_REPEATER]['name']}, "
+          "each stage repeated at the shortest on its bus's layers")
     missed = [s for s in stages if s["slack"] < 0]
     for s in missed:
         print(f"MISS {s['bus']}: {s['stage']} short by {-s['slack']:.0f} ps")
     return 1 if missed else 0
 
 
-# Measuring a layout: each stage runs from the instances (or port:NAMES) that match its first
+# Measuring a layout: each stage runs from the registers (or port:NAMES) that match its first
 # pattern to those that match its second, by name with the DEF's escapes taken out.
 
-BANKS = r"^u_tone_buffer\.g_bank\[\d+\]\..*u_macro$"
-WORKING_BUFFER = r"^u_fft_engine\..*u_macro$"
+CHANNEL = r"^u_tone_buffer\.g_channel\[\d\]\.u_channel\."
+BANKS = CHANNEL + r"g_bank\[\d\]\.u_sram\.u_macro$"
+WORKING_BUFFER = r"^u_fft_engine\.g_bank\[\d\]\.u_bank\.u_macro$"
 BUSES = {
     "tone input": [
-        ("port:tone_*", r"^u_tone_ingress\.port_(data|tag|valid)"),
-        (r"^u_tone_ingress\.port_data", r"^u_tone_ingress\.station_a"),
-        (r"^u_tone_ingress\.station_a", r"^u_tone_ingress\.station_b"),
-        (r"^u_tone_ingress\.station_b", r"^u_tone_ingress\.ingress_bank_data"),
-        (r"^u_tone_ingress\.ingress_bank_(data|addr|we)", BANKS),
+        ("tone pin to port register", "port:tone_*", r"^u_tone_ingress\.port_(data|tag|valid)"),
+        ("port register to station A", r"^u_tone_ingress\.port_",
+         r"^u_tone_ingress\.(station_a|a_(write|beat|half|last))"),
+        ("station A to channel station", r"^u_tone_ingress\.(station_a|a_(write|beat|half))", CHANNEL + "station_"),
+        ("channel station to bank write register", CHANNEL + "station_", CHANNEL + "write_"),
+        ("bank write register to bank", CHANNEL + "write_", BANKS),
     ],
     "tone-buffer read": [
-        (BANKS, r"^u_tone_buffer\.read_data"),
-        (r"^u_tone_buffer\.read_data", r"^u_tone_buffer\.slot_word"),
-        (r"^u_tone_buffer\.slot_word", r"^u_tone_buffer\.desc_tones"),
+        ("load issue, there and back", CHANNEL + "(station|write|access)_valid", CHANNEL + "access_(row|data)"),
+        ("bank to read register", BANKS, CHANNEL + "read_data"),
+        ("read register to group slot", CHANNEL + "read_(data|slot|valid|load)", r"^u_tone_buffer\.slot_(word|full)"),
+        ("group slot to descrambler input register", r"^u_tone_buffer\.slot_(word|full)",
+         r"^u_tone_buffer\.desc_(tones|valid)"),
     ],
     "canceller write-back": [
-        (r"^u_canceller\.queue\[", r"^u_tone_buffer\.access_(data|addr)"),
-        (r"^u_tone_buffer\.read_data", r"^u_tone_buffer\.access_data"),
-        (r"^u_tone_buffer\.access_(data|addr|valid|write)", BANKS),
+        ("queue head to bank access register", r"^u_canceller\.queue(\[|_head|_count)", CHANNEL + "access_"),
+        ("write-back acceptance, there and back",
+         CHANNEL + "(station_valid|access_(valid|write|load)|flight_(valid|load)|read_(valid|load))",
+         r"^u_canceller\.queue_(head|count)|" + CHANNEL + "access_(valid|write|load)"),
+        ("read register to bank access register", CHANNEL + "read_(data|row)", CHANNEL + "access_(data|row)"),
+        ("bank access register to bank", CHANNEL + "access_", BANKS),
     ],
     "reports": [
-        (r"^u_report_if\.entries", r"^u_report_if\.rpt_data"),
-        (r"^u_report_if\.rpt_(data|valid)", "port:rpt_data* rpt_valid"),
-        ("port:rpt_ready", r"^u_report_if\."),
+        ("FIFO to report port register", r"^u_report_if\.(entries|count|read_pointer)",
+         r"^u_report_if\.rpt_(data|valid)"),
+        ("report port register to pin", r"^u_report_if\.rpt_(data|valid)", "port:rpt_data* rpt_valid"),
+        ("rpt_ready to FIFO and port register", "port:rpt_ready", r"^u_report_if\."),
     ],
     "working-buffer loop": [
-        (WORKING_BUFFER, r"^u_fft_engine\."),
-        (r"^u_fft_engine\.", WORKING_BUFFER),
+        ("working buffer read", WORKING_BUFFER, r"^u_fft_engine\."),
+        ("working buffer write", r"^u_fft_engine\.", WORKING_BUFFER),
     ],
+}
+
+# Stations and layers of each bus in the plan
+BUS_PLAN = {
+    "tone input": ("port register and station A in the strip, a channel station at the head of each channel, "
+                   "bank write registers beside the write pins", ("M4", "M5", "M6", "M7")),
+    "tone-buffer read": ("read registers beside the read pins, group slots under each channel, read select and "
+                         "descrambler input register under the middle of the row", ("M3", "M4", "M5", "M6", "M7")),
+    "canceller write-back": ("queue head register, bank access registers with the read-modify-write adders in the "
+                             "channels", ("M4", "M5", "M6", "M7")),
+    "reports": ("FIFO entries and report port register in the north-east of the main field", ("M4", "M5", "M6", "M7")),
+    "working-buffer loop": ("working buffer banks and the lane registers beside them", ()),
 }
 
 MEASURE_TCL = r"""
@@ -512,13 +600,26 @@ if {$::env(BUS_SPEF) ne ""} {
 }
 
 set block [ord::get_db_block]
+set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
 proc is_port {object} {
     string match *dbBTerm $object
 }
 
+proc is_register {master} {
+    expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}
+}
+
+# Registers and macros by name, without the DEF's escapes
+set registers {}
+foreach inst [$block getInsts] {
+    if {[is_register [$inst getMaster]]} {
+        lappend registers [string map {\\ {}} [$inst getName]] $inst
+    }
+}
+
 proc matching {pattern} {
-    global block
+    global block registers
     set found {}
     if {[string match port:* $pattern]} {
         foreach bterm [$block getBTerms] {
@@ -531,8 +632,8 @@ proc matching {pattern} {
         }
         return $found
     }
-    foreach inst [$block getInsts] {
-        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+    foreach {name inst} $registers {
+        if {[regexp $pattern $name]} {
             lappend found $inst
         }
     }
@@ -569,7 +670,9 @@ proc location {object} {
 
 # Longest distance from a driver to one of its sinks, forward through every cell that holds no
 # state, from the launching registers up to the capturing ones. Scan inputs are no sinks.
-proc longest_run {starts ends} {
+# The nets walked go to the layer count.
+proc longest_run {starts ends nets_file bus index} {
+    global units
     set stop [dict create]
     foreach end $ends {
         dict set stop $end 1
@@ -597,6 +700,7 @@ proc longest_run {starts ends} {
                 continue
             }
             dict set seen $net 1
+            puts $nets_file "$bus\t$index\t[$net getName]"
             lassign [location $driver] driver_x driver_y
             set sinks [$net getITerms]
             foreach bterm [$net getBTerms] {
@@ -621,8 +725,7 @@ proc longest_run {starts ends} {
                     continue
                 }
                 set inst [$sink getInst]
-                set master [$inst getMaster]
-                if {[dict exists $stop $inst] || [$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+                if {[dict exists $stop $inst] || [is_register [$inst getMaster]]} {
                     continue
                 }
                 foreach out [$inst getITerms] {
@@ -634,31 +737,91 @@ proc longest_run {starts ends} {
         }
         set drivers $next
     }
-    list [expr {$worst / double([[ord::get_db_tech] getDbUnitsPerMicron])}] $where
+    list [expr {$worst / $units}] $where
 }
 
+proc point_name {point} {
+    string map {\\ {}} [get_full_name $point]
+}
+
+set nets_file [open $::env(BUS_NETS) w]
 set stages [open $::env(BUS_STAGES)]
 while {[gets $stages line] >= 0} {
     lassign [split $line \t] bus index from to
     set starts [matching $from]
     set ends [matching $to]
     if {![llength $starts] || ![llength $ends]} {
-        puts "STAGE\t$bus\t$index\tunmatched\t[llength $starts]\t[llength $ends]\t0\t"
+        puts "STAGE\t$bus\t$index\tunmatched\t[llength $starts]\t[llength $ends]\t0\t\t\t"
         continue
     }
-    sta::redirect_string_begin
-    report_checks -path_delay max -from [timing_points $starts from] -to [timing_points $ends to] -format slack_only
     set slack none
-    foreach {line value} [regexp -all -inline -line {^\S+\s+(-?[\d.]+)\s*$} [sta::redirect_string_end]] {
+    set start_point ""
+    set end_point ""
+    foreach path_end [find_timing_paths -path_delay max -from [timing_points $starts from] \
+                          -to [timing_points $ends to] -group_path_count 1 -endpoint_path_count 1] {
+        set value [get_property $path_end slack]
         if {$slack eq "none" || $value < $slack} {
             set slack $value
+            set start_point [point_name [get_property $path_end startpoint]]
+            set end_point [point_name [get_property $path_end endpoint]]
         }
     }
-    lassign [longest_run $starts $ends] run net
-    puts "STAGE\t$bus\t$index\t$slack\t[llength $starts]\t[llength $ends]\t$run\t$net"
+    if {$slack ne "none"} {
+        set slack [format %.1f $slack]
+    }
+    lassign [longest_run $starts $ends $nets_file $bus $index] run net
+    puts "STAGE\t$bus\t$index\t$slack\t[llength $starts]\t[llength $ends]\t$run\t$net\t$start_point\t$end_point"
 }
 close $stages
+close $nets_file
 """
+
+
+def routed_wire(def_file, wanted):
+    """Routed length (um) of each wanted net by layer, from the DEF's NETS section."""
+    if not wanted:
+        return {}
+    text = read_text(def_file)
+    units = float(field(r"^UNITS DISTANCE MICRONS (\d+)", text, f"{def_file}: units"))
+    begin = re.search(r"^NETS \d+ ;", text, re.M)
+    end = text.find("\nEND NETS", begin.end() if begin else 0)
+    if not begin or end < 0:
+        raise InputError(f"{def_file}: no NETS section")
+    lengths = {}
+    for statement in text[begin.end():end].split(";"):
+        tokens = statement.split()
+        if len(tokens) < 2 or tokens[0] != "-" or tokens[1] not in wanted:
+            continue
+        layers = lengths.setdefault(tokens[1], {})
+        layer = previous = None
+        k = 2
+        while k < len(tokens):
+            token = tokens[k]
+            if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+                layer, previous = tokens[k + 1], None
+                k += 2
+            elif token == "+":
+                layer = None
+                k += 1
+            elif token in ("TAPER", "TAPERRULE", "STYLE"):
+                k += 1 if token == "TAPER" else 2
+            elif token in ("RECT", "VIRTUAL", "MASK") or token == "(" and layer is None:
+                # Patches, virtual points, masks and the pin list carry no wire
+                k = tokens.index(")", k) + 1 if token != "MASK" else k + 2
+            elif token == "(":
+                x, y = tokens[k + 1:k + 3]
+                point = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y))
+                if previous:
+                    step = abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+                    layers[layer] = layers.get(layer, 0.0) + step / units
+                previous = point
+                k = tokens.index(")", k) + 1
+            else:
+                # A via. The DEF writer starts a new segment after every via, so nothing
+                # further is counted until the next NEW.
+                layer = None
+                k += 1
+    return lengths
 
 
 def measure(args):
@@ -669,57 +832,113 @@ def measure(args):
     buses = BUSES
     if args.buses:
         try:
-            buses = {bus: [tuple(pair) for pair in pairs] for bus, pairs in json.loads(read_text(args.buses)).items()}
-            if not all(len(pair) == 2 and all(isinstance(p, str) for p in pair) for pairs in buses.values() for pair in pairs):
-                raise ValueError
+            buses = {}
+            for bus, stages in json.loads(read_text(args.buses)).items():
+                buses[bus] = []
+                for index, stage in enumerate(stages):
+                    if not isinstance(stage, list) or len(stage) not in (2, 3) \
+                            or not all(isinstance(pattern, str) for pattern in stage):
+                        raise ValueError
+                    buses[bus].append(tuple(stage) if len(stage) == 3 else (f"stage {index}", *stage))
         except (ValueError, TypeError, AttributeError):
-            raise InputError(f"{args.buses}: give a JSON object of bus names, each a list of [from, to] patterns")
+            raise InputError(f"{args.buses}: give a JSON object of bus names, each a list of [name, from, to] patterns")
     wires = wire_rc(platform, platform / "setRC.tcl")
     model = repeater(Library(platform / "lib" / "NLDM" / BUFFER_LIBRARY), PLAN_REPEATER)
-    bus_layers = {}
-    for bus, _, _, _, layer, _ in STAGES:
-        bus_layers.setdefault(bus, set()).add(layer)
+    stage_layers = bus_layers()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     (work / "bus_measure.tcl").write_text(MEASURE_TCL)
     with (work / "bus_stages.tsv").open("w") as handle:
-        for bus, pairs in buses.items():
-            for index, (source, sink) in enumerate(pairs):
+        for bus, stages in buses.items():
+            for index, (_, source, sink) in enumerate(stages):
                 handle.write(f"{bus}\t{index}\t{source}\t{sink}\n")
+    nets_file = work / "bus_nets.tsv"
     environment = dict(os.environ, BUS_PLATFORM=str(platform), BUS_DEF=str(args.def_file), BUS_SDC=str(args.sdc),
                        BUS_SPEF=str(args.spef or ""), BUS_STAGES=str(work / "bus_stages.tsv"),
-                       BUS_PROPAGATED="1" if args.propagated else "0")
+                       BUS_NETS=str(nets_file), BUS_PROPAGATED="1" if args.propagated else "0")
     log = work / "bus_measure.log"
     with log.open("w") as handle:
-        result = subprocess.run([args.openroad, "-no_init", "-no_splash", "-exit", str(work / "bus_measure.tcl")],
-                                env=environment, stdout=handle, stderr=subprocess.STDOUT)
+        command = [args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+                   str(work / "bus_measure.tcl")]
+        result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
     lines = [line.split("\t") for line in log.read_text().splitlines() if line.startswith("STAGE\t")]
-    if result.returncode != 0 or len(lines) != sum(len(pairs) for pairs in buses.values()):
+    if result.returncode != 0 or len(lines) != sum(len(stages) for stages in buses.values()):
         raise InputError(f"openroad stopped (exit {result.returncode}), see {log}")
 
-    misses = 0
-    print(f"{'bus':22} {'worst slack (ps)':>16} {'longest run (um)':>16} {'allowed (um)':>12}")
-    for bus in buses:
-        allowed = min(longest_run(model, wires[layer]) for layer in bus_layers.get(bus, LAYERS))
+    bus_nets = {}
+    for line in nets_file.read_text().splitlines():
+        bus, _, net = line.split("\t")
+        bus_nets.setdefault(bus, set()).add(net)
+    wire = routed_wire(args.def_file, set().union(*bus_nets.values()) if bus_nets else set())
+
+    print(f"Bus plan measured on {args.def_file}")
+    print(f"parasitics: {args.spef or 'placement estimate'}, clocks {'propagated' if args.propagated else 'ideal'}, "
+          f"slow corner")
+    misses = []
+    flags = []
+    summary = []
+    for bus, stages in buses.items():
+        stations, planned = BUS_PLAN.get(bus, ("not in the plan", ()))
+        allowed = min(longest_run(model, wires[layer]) for layer in stage_layers.get(bus, LAYERS))
         rows = [line for line in lines if line[1] == bus]
-        faults = []
-        for _, _, index, slack, starts, ends, run, net in rows:
+        table = []
+        for (name, _, _), (_, _, _, slack, starts, ends, run, net, start, end) in zip(stages, rows):
+            net = net.replace("\\", "")
             if slack == "unmatched":
-                faults.append(f"stage {index} matches {starts} drivers and {ends} receivers")
+                misses.append(f"{bus}: {name} matches {starts} drivers and {ends} receivers")
             elif slack == "none":
-                faults.append(f"stage {index} has no timed path")
+                misses.append(f"{bus}: {name} has no timed path")
             elif float(slack) < 0:
-                faults.append(f"stage {index} misses by {-float(slack):.0f} ps")
+                misses.append(f"{bus}: {name} misses by {-float(slack):.0f} ps, from {start} to {end}")
             if float(run) > allowed:
-                faults.append(f"stage {index} has a run of {float(run):.1f} um on net {net}")
+                misses.append(f"{bus}: {name} has a run of {float(run):.1f} um on net {net}")
+            table.append([name, starts, ends, slack if slack in ("unmatched", "none") else f"{float(slack):.0f}",
+                          f"{float(run):.1f}", net or "-", end or "-"])
+
+        print()
+        print(bus)
+        print("=" * len(bus))
+        print(f"stations: {stations}")
+        print_table("Stages at the slow corner", ["stage", "drivers", "receivers", "slack (ps)", "longest run (um)",
+                                                  "net of the run", "worst endpoint"], table, False)
         timed = [float(row[3]) for row in rows if row[3] not in ("unmatched", "none")]
         worst = f"{min(timed):.0f}" if timed else "-"
-        print(f"{bus:22} {worst:>16} {max(float(row[6]) for row in rows):16.1f} {allowed:12d}")
-        for fault in faults:
-            print(f"MISS {bus}: {fault}")
-        misses += len(faults)
-    print(f"parasitics: {args.spef or 'placement estimate'}")
+        worst_text = f"{worst} ps" if timed else "none timed"
+        longest = max(float(row[6]) for row in rows)
+
+        lengths = {}
+        for net in bus_nets.get(bus, ()):
+            for layer, length in wire.get(net, {}).items():
+                lengths[layer] = lengths.get(layer, 0.0) + length
+        total = sum(lengths.values())
+        layer_rows = []
+        for layer in ROUTING_LAYERS + tuple(sorted(set(lengths) - set(ROUTING_LAYERS))):
+            share = 100 * lengths.get(layer, 0.0) / total if total else 0.0
+            layer_rows.append([layer, f"{lengths.get(layer, 0.0):.0f}", f"{share:.1f}",
+                               "yes" if layer in planned else "-"])
+        print_table(f"Routed wire of {len(bus_nets.get(bus, ()))} nets by layer", ["layer", "wire (um)", "share (%)",
+                                                                                   "planned"], layer_rows, False)
+        off_plan = 100 * sum(v for k, v in lengths.items() if k not in planned) / total if total else 0.0
+        if not planned:
+            verdict = "the plan gives no layers for this bus"
+        elif not total:
+            verdict = "no routed wire found for these nets"
+        else:
+            verdict = f"{100 - off_plan:.0f}% of the wire on the planned layers ({', '.join(planned)})"
+            if off_plan > 50:
+                flags.append(f"{bus}: {off_plan:.0f}% of the wire is on layers that the plan does not give")
+        print(f"worst slack {worst_text}, longest run {longest:.1f} um against {allowed} um allowed, {verdict}")
+        summary.append([bus, worst, f"{longest:.1f}", allowed, f"{100 - off_plan:.0f}" if planned and total else "-"])
+
+    print_table("Summary", ["bus", "worst slack (ps)", "longest run (um)", "allowed (um)", "on planned layers (%)"],
+                summary, False)
+    print()
+    print("The layer shares compare the routing with the plan's layers and fail nothing.")
+    for flag in flags:
+        print(f"FLAG {flag}")
+    for miss in misses:
+        print(f"MISS {miss}")
     return 1 if misses else 0
 
 
@@ -739,10 +958,13 @@ def main():
 
     plan_parser = commands.add_parser("plan", help="derive the spacing and the stage budgets")
     plan_parser.add_argument("--rc", help="a set_layer_rc file in place of the platform's setRC.tcl")
-    plan_parser.add_argument("--die", type=die_size, default=(216.0, 144.0), help="WIDTHxHEIGHT in um (216x144)")
+    plan_parser.add_argument("--die", type=die_size, default=FROZEN_DIE,
+                             help="WIDTHxHEIGHT in um (the frozen outline, {:.2f}x{:.2f})".format(*FROZEN_DIE))
+    plan_parser.add_argument("--pins", default=Path(__file__).resolve().parent.parent / "flow" / "north_pins.csv",
+                             help="the north pin order (flow/north_pins.csv)")
     plan_parser.add_argument("--rst", action="store_true", help="print list-tables")
 
-    measure_parser = commands.add_parser("measure", help="hold a layout to the plan")
+    measure_parser = commands.add_parser("measure", help="hold a routed layout to the plan")
     measure_parser.add_argument("--def", dest="def_file", required=True)
     measure_parser.add_argument("--spef")
     measure_parser.add_argument("--sdc", default="constraints/wildebeest_meas.func.sdc")
@@ -750,6 +972,7 @@ def main():
     measure_parser.add_argument("--buses", help="a JSON object of bus stages, in place of the built-in patterns")
     measure_parser.add_argument("--work", default="build/busplan")
     measure_parser.add_argument("--openroad", default="openroad")
+    measure_parser.add_argument("--threads", type=int, default=2)
 
     args = parser.parse_args()
     if args.command is None:
