@@ -141,16 +141,22 @@ latency-check-bad:
 	@echo "latency-check fails on tests/cases/latency_bad as it should"
 
 # Bus plan on the routed design
+# The sign-off run's slow-corner extraction is used only when it is newer than the DEF,
+# because an older one belongs to another layout.
 BUS_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/route_detail/$(DESIGN_NAME).def))
-BUS_SPEF = $(wildcard $(basename $(BUS_DEF)).spef)
+BUS_SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN_NAME)/parasitics/SS.spef
+BUS_SPEF = $(firstword $(wildcard $(basename $(BUS_DEF)).spef) \
+    $(shell [ -n "$(BUS_DEF)" ] && [ $(BUS_SIGNOFF_SPEF) -nt "$(BUS_DEF)" ] && echo $(BUS_SIGNOFF_SPEF)))
+bus_def_needed = @if [ -z "$(BUS_DEF)" ] || [ ! -f "$(BUS_DEF)" ]; then \
+    echo "$@: no routed DEF in $(BUILD)/final or $(BUILD)/route_detail"; exit 2; fi
 
 bus-plan:
-	@if [ -z "$(BUS_DEF)" ] || [ ! -f "$(BUS_DEF)" ]; then \
-	    echo "bus-plan: no routed DEF in $(BUILD)/final or $(BUILD)/route_detail"; exit 2; fi
+	$(bus_def_needed)
 	python3 scripts/bus_plan.py measure --def $(BUS_DEF) $(if $(BUS_SPEF),--spef $(BUS_SPEF)) --propagated \
 	    --work $(CHECKS)/busplan
 
-# An RC that no plan can meet (exit 1) and one that the plan must refuse (exit 2)
+# An RC that no plan can meet (exit 1), one that the plan must refuse (exit 2), and a
+# stage named after the retired station B, which the routed design must fail as unmatched
 bus-plan-bad:
 	@mkdir -p $(CHECKS)
 	@for case in resistive_rc:1:"^MISS" negative_rc:2:"must be positive"; do \
@@ -160,4 +166,11 @@ bus-plan-bad:
 	        echo "bus_plan.py plan ended $$status on $$rc, not $$expected"; exit 1; fi; \
 	    grep -q "$$(echo $$case | cut -d: -f3)" $(CHECKS)/bus_plan_bad.out || \
 	        { cat $(CHECKS)/bus_plan_bad.out; exit 1; }; done
-	@echo "bus_plan.py plan fails on tests/cases/bus_plan_bad as it should"
+	$(bus_def_needed)
+	@python3 scripts/bus_plan.py measure --def $(BUS_DEF) --buses tests/cases/bus_plan_bad/retired_station.json \
+	    --work $(CHECKS)/busplan_bad > $(CHECKS)/bus_plan_bad_measure.out 2>&1; status=$$?; \
+	    if [ $$status -ne 1 ]; then cat $(CHECKS)/bus_plan_bad_measure.out; \
+	        echo "bus_plan.py measure ended $$status on a retired register, not 1"; exit 1; fi
+	@grep -q "^MISS tone input: station A to station B matches [0-9]* drivers and 0 receivers" \
+	    $(CHECKS)/bus_plan_bad_measure.out || { cat $(CHECKS)/bus_plan_bad_measure.out; exit 1; }
+	@echo "bus_plan.py fails on tests/cases/bus_plan_bad as it should"
