@@ -133,9 +133,6 @@ sources.VDD = [
     ["M9", 11.560, 113.400],
     ["M9", 11.560, 124.200],
     ["M9", 11.560, 135.000],
-    ["M9", 11.560, 145.800],
-    ["M9", 11.560, 156.600],
-    ["M9", 11.560, 167.400],
     ["M9", 22.360, 5.400],
     ["M9", 22.360, 16.200],
     ["M9", 22.360, 27.000],
@@ -149,9 +146,6 @@ sources.VDD = [
     ["M9", 22.360, 113.400],
     ["M9", 22.360, 124.200],
     ["M9", 22.360, 135.000],
-    ["M9", 22.360, 145.800],
-    ["M9", 22.360, 156.600],
-    ["M9", 22.360, 167.400],
     ["M9", 33.160, 5.400],
     ["M9", 33.160, 16.200],
     ["M9", 33.160, 27.000],
@@ -165,9 +159,6 @@ sources.VDD = [
     ["M9", 33.160, 113.400],
     ["M9", 33.160, 124.200],
     ["M9", 33.160, 135.000],
-    ["M9", 33.160, 145.800],
-    ["M9", 33.160, 156.600],
-    ["M9", 33.160, 167.400],
     ["M9", 43.960, 5.400],
     ["M9", 43.960, 16.200],
     ["M9", 43.960, 27.000],
@@ -181,9 +172,6 @@ sources.VDD = [
     ["M9", 43.960, 113.400],
     ["M9", 43.960, 124.200],
     ["M9", 43.960, 135.000],
-    ["M9", 43.960, 145.800],
-    ["M9", 43.960, 156.600],
-    ["M9", 43.960, 167.400],
     ["M9", 54.760, 5.400],
     ["M9", 54.760, 16.200],
     ["M9", 54.760, 27.000],
@@ -197,9 +185,6 @@ sources.VDD = [
     ["M9", 54.760, 113.400],
     ["M9", 54.760, 124.200],
     ["M9", 54.760, 135.000],
-    ["M9", 54.760, 145.800],
-    ["M9", 54.760, 156.600],
-    ["M9", 54.760, 167.400],
     ["M9", 65.560, 5.400],
     ["M9", 65.560, 16.200],
     ["M9", 65.560, 27.000],
@@ -213,9 +198,6 @@ sources.VDD = [
     ["M9", 65.560, 113.400],
     ["M9", 65.560, 124.200],
     ["M9", 65.560, 135.000],
-    ["M9", 65.560, 145.800],
-    ["M9", 65.560, 156.600],
-    ["M9", 65.560, 167.400],
     ["M9", 76.360, 5.400],
     ["M9", 76.360, 16.200],
     ["M9", 76.360, 27.000],
@@ -229,9 +211,6 @@ sources.VDD = [
     ["M9", 76.360, 113.400],
     ["M9", 76.360, 124.200],
     ["M9", 76.360, 135.000],
-    ["M9", 76.360, 145.800],
-    ["M9", 76.360, 156.600],
-    ["M9", 76.360, 167.400],
     ["M9", 87.160, 5.400],
     ["M9", 87.160, 16.200],
     ["M9", 87.160, 27.000],
@@ -245,9 +224,6 @@ sources.VDD = [
     ["M9", 87.160, 113.400],
     ["M9", 87.160, 124.200],
     ["M9", 87.160, 135.000],
-    ["M9", 87.160, 145.800],
-    ["M9", 87.160, 156.600],
-    ["M9", 87.160, 167.400],
     ["M9", 97.960, 5.400],
     ["M9", 97.960, 16.200],
     ["M9", 97.960, 27.000],
@@ -261,9 +237,6 @@ sources.VDD = [
     ["M9", 97.960, 113.400],
     ["M9", 97.960, 124.200],
     ["M9", 97.960, 135.000],
-    ["M9", 97.960, 145.800],
-    ["M9", 97.960, 156.600],
-    ["M9", 97.960, 167.400],
     ["M9", 108.760, 5.400],
     ["M9", 108.760, 16.200],
     ["M9", 108.760, 27.000],
@@ -277,9 +250,6 @@ sources.VDD = [
     ["M9", 108.760, 113.400],
     ["M9", 108.760, 124.200],
     ["M9", 108.760, 135.000],
-    ["M9", 108.760, 145.800],
-    ["M9", 108.760, 156.600],
-    ["M9", 108.760, 167.400],
     ["M9", 119.560, 5.400],
     ["M9", 119.560, 16.200],
     ["M9", 119.560, 27.000],
@@ -293,9 +263,6 @@ sources.VDD = [
     ["M9", 119.560, 113.400],
     ["M9", 119.560, 124.200],
     ["M9", 119.560, 135.000],
-    ["M9", 119.560, 145.800],
-    ["M9", 119.560, 156.600],
-    ["M9", 119.560, 167.400],
     ["M9", 130.360, 5.400],
     ["M9", 130.360, 16.200],
     ["M9", 130.360, 27.000],
@@ -309,9 +276,6 @@ sources.VDD = [
     ["M9", 130.360, 113.400],
     ["M9", 130.360, 124.200],
     ["M9", 130.360, 135.000],
-    ["M9", 130.360, 145.800],
-    ["M9", 130.360, 156.600],
-    ["M9", 130.360, 167.400],
     ["M9", 141.160, 5.400],
     ["M9", 141.160, 16.200],
     ["M9", 141.160, 27.000],
@@ -325,9 +289,6 @@ sources.VDD = [
     ["M9", 141.160, 113.400],
     ["M9", 141.160, 124.200],
     ["M9", 141.160, 135.000],
-    ["M9", 141.160, 145.800],
-    ["M9", 141.160, 156.600],
-    ["M9", 141.160, 167.400],
     ["M9", 151.960, 5.400],
     ["M9", 151.960, 16.200],
     ["M9", 151.960, 27.000],
@@ -341,9 +302,6 @@ sources.VDD = [
     ["M9", 151.960, 113.400],
     ["M9", 151.960, 124.200],
     ["M9", 151.960, 135.000],
-    ["M9", 151.960, 145.800],
-    ["M9", 151.960, 156.600],
-    ["M9", 151.960, 167.400],
     ["M9", 162.760, 5.400],
     ["M9", 162.760, 16.200],
     ["M9", 162.760, 27.000],
@@ -357,9 +315,6 @@ sources.VDD = [
     ["M9", 162.760, 113.400],
     ["M9", 162.760, 124.200],
     ["M9", 162.760, 135.000],
-    ["M9", 162.760, 145.800],
-    ["M9", 162.760, 156.600],
-    ["M9", 162.760, 167.400],
     ["M9", 173.560, 5.400],
     ["M9", 173.560, 16.200],
     ["M9", 173.560, 27.000],
@@ -373,9 +328,6 @@ sources.VDD = [
     ["M9", 173.560, 113.400],
     ["M9", 173.560, 124.200],
     ["M9", 173.560, 135.000],
-    ["M9", 173.560, 145.800],
-    ["M9", 173.560, 156.600],
-    ["M9", 173.560, 167.400],
     ["M9", 184.360, 5.400],
     ["M9", 184.360, 16.200],
     ["M9", 184.360, 27.000],
@@ -389,9 +341,6 @@ sources.VDD = [
     ["M9", 184.360, 113.400],
     ["M9", 184.360, 124.200],
     ["M9", 184.360, 135.000],
-    ["M9", 184.360, 145.800],
-    ["M9", 184.360, 156.600],
-    ["M9", 184.360, 167.400],
     ["M9", 195.160, 5.400],
     ["M9", 195.160, 16.200],
     ["M9", 195.160, 27.000],
@@ -405,9 +354,6 @@ sources.VDD = [
     ["M9", 195.160, 113.400],
     ["M9", 195.160, 124.200],
     ["M9", 195.160, 135.000],
-    ["M9", 195.160, 145.800],
-    ["M9", 195.160, 156.600],
-    ["M9", 195.160, 167.400],
     ["M9", 205.960, 5.400],
     ["M9", 205.960, 16.200],
     ["M9", 205.960, 27.000],
@@ -421,9 +367,6 @@ sources.VDD = [
     ["M9", 205.960, 113.400],
     ["M9", 205.960, 124.200],
     ["M9", 205.960, 135.000],
-    ["M9", 205.960, 145.800],
-    ["M9", 205.960, 156.600],
-    ["M9", 205.960, 167.400],
     ["M9", 216.760, 5.400],
     ["M9", 216.760, 16.200],
     ["M9", 216.760, 27.000],
@@ -437,73 +380,6 @@ sources.VDD = [
     ["M9", 216.760, 113.400],
     ["M9", 216.760, 124.200],
     ["M9", 216.760, 135.000],
-    ["M9", 216.760, 145.800],
-    ["M9", 216.760, 156.600],
-    ["M9", 216.760, 167.400],
-    ["M9", 227.560, 5.400],
-    ["M9", 227.560, 16.200],
-    ["M9", 227.560, 27.000],
-    ["M9", 227.560, 37.800],
-    ["M9", 227.560, 48.600],
-    ["M9", 227.560, 59.400],
-    ["M9", 227.560, 70.200],
-    ["M9", 227.560, 81.000],
-    ["M9", 227.560, 91.800],
-    ["M9", 227.560, 102.600],
-    ["M9", 227.560, 113.400],
-    ["M9", 227.560, 124.200],
-    ["M9", 227.560, 135.000],
-    ["M9", 227.560, 145.800],
-    ["M9", 227.560, 156.600],
-    ["M9", 227.560, 167.400],
-    ["M9", 238.360, 5.400],
-    ["M9", 238.360, 16.200],
-    ["M9", 238.360, 27.000],
-    ["M9", 238.360, 37.800],
-    ["M9", 238.360, 48.600],
-    ["M9", 238.360, 59.400],
-    ["M9", 238.360, 70.200],
-    ["M9", 238.360, 81.000],
-    ["M9", 238.360, 91.800],
-    ["M9", 238.360, 102.600],
-    ["M9", 238.360, 113.400],
-    ["M9", 238.360, 124.200],
-    ["M9", 238.360, 135.000],
-    ["M9", 238.360, 145.800],
-    ["M9", 238.360, 156.600],
-    ["M9", 238.360, 167.400],
-    ["M9", 249.160, 5.400],
-    ["M9", 249.160, 16.200],
-    ["M9", 249.160, 27.000],
-    ["M9", 249.160, 37.800],
-    ["M9", 249.160, 48.600],
-    ["M9", 249.160, 59.400],
-    ["M9", 249.160, 70.200],
-    ["M9", 249.160, 81.000],
-    ["M9", 249.160, 91.800],
-    ["M9", 249.160, 102.600],
-    ["M9", 249.160, 113.400],
-    ["M9", 249.160, 124.200],
-    ["M9", 249.160, 135.000],
-    ["M9", 249.160, 145.800],
-    ["M9", 249.160, 156.600],
-    ["M9", 249.160, 167.400],
-    ["M9", 259.960, 5.400],
-    ["M9", 259.960, 16.200],
-    ["M9", 259.960, 27.000],
-    ["M9", 259.960, 37.800],
-    ["M9", 259.960, 48.600],
-    ["M9", 259.960, 59.400],
-    ["M9", 259.960, 70.200],
-    ["M9", 259.960, 81.000],
-    ["M9", 259.960, 91.800],
-    ["M9", 259.960, 102.600],
-    ["M9", 259.960, 113.400],
-    ["M9", 259.960, 124.200],
-    ["M9", 259.960, 135.000],
-    ["M9", 259.960, 145.800],
-    ["M9", 259.960, 156.600],
-    ["M9", 259.960, 167.400],
 ]
 sources.VSS = [
     ["M9", 6.160, 5.400],
@@ -519,9 +395,6 @@ sources.VSS = [
     ["M9", 6.160, 113.400],
     ["M9", 6.160, 124.200],
     ["M9", 6.160, 135.000],
-    ["M9", 6.160, 145.800],
-    ["M9", 6.160, 156.600],
-    ["M9", 6.160, 167.400],
     ["M9", 16.960, 5.400],
     ["M9", 16.960, 16.200],
     ["M9", 16.960, 27.000],
@@ -535,9 +408,6 @@ sources.VSS = [
     ["M9", 16.960, 113.400],
     ["M9", 16.960, 124.200],
     ["M9", 16.960, 135.000],
-    ["M9", 16.960, 145.800],
-    ["M9", 16.960, 156.600],
-    ["M9", 16.960, 167.400],
     ["M9", 27.760, 5.400],
     ["M9", 27.760, 16.200],
     ["M9", 27.760, 27.000],
@@ -551,9 +421,6 @@ sources.VSS = [
     ["M9", 27.760, 113.400],
     ["M9", 27.760, 124.200],
     ["M9", 27.760, 135.000],
-    ["M9", 27.760, 145.800],
-    ["M9", 27.760, 156.600],
-    ["M9", 27.760, 167.400],
     ["M9", 38.560, 5.400],
     ["M9", 38.560, 16.200],
     ["M9", 38.560, 27.000],
@@ -567,9 +434,6 @@ sources.VSS = [
     ["M9", 38.560, 113.400],
     ["M9", 38.560, 124.200],
     ["M9", 38.560, 135.000],
-    ["M9", 38.560, 145.800],
-    ["M9", 38.560, 156.600],
-    ["M9", 38.560, 167.400],
     ["M9", 49.360, 5.400],
     ["M9", 49.360, 16.200],
     ["M9", 49.360, 27.000],
@@ -583,9 +447,6 @@ sources.VSS = [
     ["M9", 49.360, 113.400],
     ["M9", 49.360, 124.200],
     ["M9", 49.360, 135.000],
-    ["M9", 49.360, 145.800],
-    ["M9", 49.360, 156.600],
-    ["M9", 49.360, 167.400],
     ["M9", 60.160, 5.400],
     ["M9", 60.160, 16.200],
     ["M9", 60.160, 27.000],
@@ -599,9 +460,6 @@ sources.VSS = [
     ["M9", 60.160, 113.400],
     ["M9", 60.160, 124.200],
     ["M9", 60.160, 135.000],
-    ["M9", 60.160, 145.800],
-    ["M9", 60.160, 156.600],
-    ["M9", 60.160, 167.400],
     ["M9", 70.960, 5.400],
     ["M9", 70.960, 16.200],
     ["M9", 70.960, 27.000],
@@ -615,9 +473,6 @@ sources.VSS = [
     ["M9", 70.960, 113.400],
     ["M9", 70.960, 124.200],
     ["M9", 70.960, 135.000],
-    ["M9", 70.960, 145.800],
-    ["M9", 70.960, 156.600],
-    ["M9", 70.960, 167.400],
     ["M9", 81.760, 5.400],
     ["M9", 81.760, 16.200],
     ["M9", 81.760, 27.000],
@@ -631,9 +486,6 @@ sources.VSS = [
     ["M9", 81.760, 113.400],
     ["M9", 81.760, 124.200],
     ["M9", 81.760, 135.000],
-    ["M9", 81.760, 145.800],
-    ["M9", 81.760, 156.600],
-    ["M9", 81.760, 167.400],
     ["M9", 92.560, 5.400],
     ["M9", 92.560, 16.200],
     ["M9", 92.560, 27.000],
@@ -647,9 +499,6 @@ sources.VSS = [
     ["M9", 92.560, 113.400],
     ["M9", 92.560, 124.200],
     ["M9", 92.560, 135.000],
-    ["M9", 92.560, 145.800],
-    ["M9", 92.560, 156.600],
-    ["M9", 92.560, 167.400],
     ["M9", 103.360, 5.400],
     ["M9", 103.360, 16.200],
     ["M9", 103.360, 27.000],
@@ -663,9 +512,6 @@ sources.VSS = [
     ["M9", 103.360, 113.400],
     ["M9", 103.360, 124.200],
     ["M9", 103.360, 135.000],
-    ["M9", 103.360, 145.800],
-    ["M9", 103.360, 156.600],
-    ["M9", 103.360, 167.400],
     ["M9", 114.160, 5.400],
     ["M9", 114.160, 16.200],
     ["M9", 114.160, 27.000],
@@ -679,9 +525,6 @@ sources.VSS = [
     ["M9", 114.160, 113.400],
     ["M9", 114.160, 124.200],
     ["M9", 114.160, 135.000],
-    ["M9", 114.160, 145.800],
-    ["M9", 114.160, 156.600],
-    ["M9", 114.160, 167.400],
     ["M9", 124.960, 5.400],
     ["M9", 124.960, 16.200],
     ["M9", 124.960, 27.000],
@@ -695,9 +538,6 @@ sources.VSS = [
     ["M9", 124.960, 113.400],
     ["M9", 124.960, 124.200],
     ["M9", 124.960, 135.000],
-    ["M9", 124.960, 145.800],
-    ["M9", 124.960, 156.600],
-    ["M9", 124.960, 167.400],
     ["M9", 135.760, 5.400],
     ["M9", 135.760, 16.200],
     ["M9", 135.760, 27.000],
@@ -711,9 +551,6 @@ sources.VSS = [
     ["M9", 135.760, 113.400],
     ["M9", 135.760, 124.200],
     ["M9", 135.760, 135.000],
-    ["M9", 135.760, 145.800],
-    ["M9", 135.760, 156.600],
-    ["M9", 135.760, 167.400],
     ["M9", 146.560, 5.400],
     ["M9", 146.560, 16.200],
     ["M9", 146.560, 27.000],
@@ -727,9 +564,6 @@ sources.VSS = [
     ["M9", 146.560, 113.400],
     ["M9", 146.560, 124.200],
     ["M9", 146.560, 135.000],
-    ["M9", 146.560, 145.800],
-    ["M9", 146.560, 156.600],
-    ["M9", 146.560, 167.400],
     ["M9", 157.360, 5.400],
     ["M9", 157.360, 16.200],
     ["M9", 157.360, 27.000],
@@ -743,9 +577,6 @@ sources.VSS = [
     ["M9", 157.360, 113.400],
     ["M9", 157.360, 124.200],
     ["M9", 157.360, 135.000],
-    ["M9", 157.360, 145.800],
-    ["M9", 157.360, 156.600],
-    ["M9", 157.360, 167.400],
     ["M9", 168.160, 5.400],
     ["M9", 168.160, 16.200],
     ["M9", 168.160, 27.000],
@@ -759,9 +590,6 @@ sources.VSS = [
     ["M9", 168.160, 113.400],
     ["M9", 168.160, 124.200],
     ["M9", 168.160, 135.000],
-    ["M9", 168.160, 145.800],
-    ["M9", 168.160, 156.600],
-    ["M9", 168.160, 167.400],
     ["M9", 178.960, 5.400],
     ["M9", 178.960, 16.200],
     ["M9", 178.960, 27.000],
@@ -775,9 +603,6 @@ sources.VSS = [
     ["M9", 178.960, 113.400],
     ["M9", 178.960, 124.200],
     ["M9", 178.960, 135.000],
-    ["M9", 178.960, 145.800],
-    ["M9", 178.960, 156.600],
-    ["M9", 178.960, 167.400],
     ["M9", 189.760, 5.400],
     ["M9", 189.760, 16.200],
     ["M9", 189.760, 27.000],
@@ -791,9 +616,6 @@ sources.VSS = [
     ["M9", 189.760, 113.400],
     ["M9", 189.760, 124.200],
     ["M9", 189.760, 135.000],
-    ["M9", 189.760, 145.800],
-    ["M9", 189.760, 156.600],
-    ["M9", 189.760, 167.400],
     ["M9", 200.560, 5.400],
     ["M9", 200.560, 16.200],
     ["M9", 200.560, 27.000],
@@ -807,9 +629,6 @@ sources.VSS = [
     ["M9", 200.560, 113.400],
     ["M9", 200.560, 124.200],
     ["M9", 200.560, 135.000],
-    ["M9", 200.560, 145.800],
-    ["M9", 200.560, 156.600],
-    ["M9", 200.560, 167.400],
     ["M9", 211.360, 5.400],
     ["M9", 211.360, 16.200],
     ["M9", 211.360, 27.000],
@@ -823,72 +642,4 @@ sources.VSS = [
     ["M9", 211.360, 113.400],
     ["M9", 211.360, 124.200],
     ["M9", 211.360, 135.000],
-    ["M9", 211.360, 145.800],
-    ["M9", 211.360, 156.600],
-    ["M9", 211.360, 167.400],
-    ["M9", 222.160, 5.400],
-    ["M9", 222.160, 16.200],
-    ["M9", 222.160, 27.000],
-    ["M9", 222.160, 37.800],
-    ["M9", 222.160, 48.600],
-    ["M9", 222.160, 59.400],
-    ["M9", 222.160, 70.200],
-    ["M9", 222.160, 81.000],
-    ["M9", 222.160, 91.800],
-    ["M9", 222.160, 102.600],
-    ["M9", 222.160, 113.400],
-    ["M9", 222.160, 124.200],
-    ["M9", 222.160, 135.000],
-    ["M9", 222.160, 145.800],
-    ["M9", 222.160, 156.600],
-    ["M9", 222.160, 167.400],
-    ["M9", 232.960, 5.400],
-    ["M9", 232.960, 16.200],
-    ["M9", 232.960, 27.000],
-    ["M9", 232.960, 37.800],
-    ["M9", 232.960, 48.600],
-    ["M9", 232.960, 59.400],
-    ["M9", 232.960, 70.200],
-    ["M9", 232.960, 81.000],
-    ["M9", 232.960, 91.800],
-    ["M9", 232.960, 102.600],
-    ["M9", 232.960, 113.400],
-    ["M9", 232.960, 124.200],
-    ["M9", 232.960, 135.000],
-    ["M9", 232.960, 145.800],
-    ["M9", 232.960, 156.600],
-    ["M9", 232.960, 167.400],
-    ["M9", 243.760, 5.400],
-    ["M9", 243.760, 16.200],
-    ["M9", 243.760, 27.000],
-    ["M9", 243.760, 37.800],
-    ["M9", 243.760, 48.600],
-    ["M9", 243.760, 59.400],
-    ["M9", 243.760, 70.200],
-    ["M9", 243.760, 81.000],
-    ["M9", 243.760, 91.800],
-    ["M9", 243.760, 102.600],
-    ["M9", 243.760, 113.400],
-    ["M9", 243.760, 124.200],
-    ["M9", 243.760, 135.000],
-    ["M9", 243.760, 145.800],
-    ["M9", 243.760, 156.600],
-    ["M9", 243.760, 167.400],
-    ["M9", 254.560, 5.400],
-    ["M9", 254.560, 16.200],
-    ["M9", 254.560, 27.000],
-    ["M9", 254.560, 37.800],
-    ["M9", 254.560, 48.600],
-    ["M9", 254.560, 59.400],
-    ["M9", 254.560, 70.200],
-    ["M9", 254.560, 81.000],
-    ["M9", 254.560, 91.800],
-    ["M9", 254.560, 102.600],
-    ["M9", 254.560, 113.400],
-    ["M9", 254.560, 124.200],
-    ["M9", 254.560, 135.000],
-    ["M9", 254.560, 145.800],
-    ["M9", 254.560, 156.600],
-    ["M9", 254.560, 167.400],
 ]
-
