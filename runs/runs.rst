@@ -88,6 +88,26 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 10,802
      - ``r06_signoff.rst``
+   * - r07
+     - 83c3dde
+     - detailed route of the north row on the r06 netlist, 52%
+     - +32.5
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - not measured
+     - ``r07_tone_row.rst``
+   * - r08
+     - 220960d
+     - GDS, sign-off run at the fixed 52% outline
+     - +35.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,729
+     - ``r08_signoff.rst``
    * - ci
      - 27c331b
      - placement at 36%, ideal clocks (clean CI run, 9 minutes)
