@@ -68,6 +68,21 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# Hand-off views
+# The LEF and the two timing models in views/ are copies of the ones that make views
+# writes from the final database (make views-commit), so each must equal a fresh build.
+[[rebuilt]]
+committed = "views/wildebeest_meas.lef"
+built = "build/views/wildebeest_meas.lef"
+
+[[rebuilt]]
+committed = "views/wildebeest_meas_SS.lib"
+built = "build/views/wildebeest_meas_SS.lib"
+
+[[rebuilt]]
+committed = "views/wildebeest_meas_FF.lib"
+built = "build/views/wildebeest_meas_FF.lib"
+
 # Scan is swapped in after the floorplan and stitched by place after global placement.
 # The RTL has the scan ports but ties scan_out low.
 [[inserted]]
