@@ -11,8 +11,8 @@ MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACRO
 sub_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 need = @for file in $(1); do [ -f "$$file" ] || { echo "$@: $$file is missing"; exit 2; }; done
 
-checks: scan-shift four-state layout-figures latency-check bus-plan
-checks-bad: scan-shift-bad four-state-bad layout-figures-bad latency-check-bad bus-plan-bad
+checks: scan-shift four-state layout-figures latency-check bus-plan lef-check
+checks-bad: scan-shift-bad four-state-bad layout-figures-bad latency-check-bad bus-plan-bad lef-check-bad
 
 # Scan shift through every chain
 # The netlist comes from the final database once there is one, else from the stitched
