@@ -2,127 +2,301 @@
 Wildebeest-MEAS integration notes
 =================================
 
-Wildebeest-MEAS is a flat hard block in ASAP7, planned at 223.56 x 149.04 um
-and laid out today at 267.30 x 178.20 um until the planned outline routes
-(the outline is fixed at RTL freeze), with a 1.0 GHz core clock and a 250 MHz
-register clock. It abuts the front-end FFT on its north edge and takes the
-register port and test pins on its south edge. The block uses every layer up
-to M9 (signals on M1 to M7, power on M8 and M9), so nothing of the chip can be
-routed over it.
+Wildebeest-MEAS is the NR CSI-RS layer-3 measurement engine, a flat hard block
+in ASAP7 with a 1.0 GHz core clock (``clk``), a 250 MHz register clock
+(``ctrl_clk``) and 15 SRAM macros. Its outline is 222.75 x 148.50 um
+(33,078 um2), fixed at RTL freeze. The eight tone banks stand in a row along
+the north edge. The block abuts the front-end FFT on its north edge, where the
+tone input and the reports are, and takes the register port, clocks, resets
+and scan on its south edge.
+
+Signals are routed on M1 to M7 and power on M8 and M9. The LEF obstructs M1 to
+M9 and the threshold-voltage implant layers (LVT, RVT and SLVT, N and P) over
+the whole outline, so nothing of the chip may be routed or placed over the
+block.
 
 What the ports do and how the registers behave is in *Wildebeest-MEAS
-interface*. The floorplan, clock trees and bus plan are in *Wildebeest-MEAS
-specification*, sections "Floorplan", "Clock tree" and "Bus plan".
+interface*. The floorplan, clock trees, bus plan and power grid are in
+*Wildebeest-MEAS specification*, sections "Floorplan", "Clock tree", "Bus
+plan" and "Power grid". Every measured figure below comes from the sign-off run
+r08 at this outline (run record r08). That run passed every check except two
+entries of the pending list that no longer had anything under them, and those
+entries have been removed.
 
 Ports
 =====
 
-All signal pins are on M5, on the north and south edges only.
+All 327 signal pins are on M5, on the north and south edges only. Each pin is
+0.024 um wide and reaches 0.084 um in from the die edge. Positions are pin
+centres in um from the west edge. The LEF gives every pin, and its pins agree
+with the final DEF of r08.
+
+The delays in the tables are the maximum input and output delays of the
+functional constraints. Every minimum delay is 0. Every input is timed as
+driven by a ``BUFx2_ASAP7_75t_L`` and every output as loading 10 fF, in both
+modes. Section "Timing at the ports" says what the delays count from.
+
+North edge
+----------
+
+The north pins sit on a pitch of 0.576 um in the front end's order, from west
+to east ``tone_valid``, ``tone_tag[0]`` to ``tone_tag[15]`` and ``tone_data``,
+then after a gap ``rpt_valid``, ``rpt_ready`` and ``rpt_data[0]`` to
+``rpt_data[63]``. The front end interleaves ``tone_data`` by lane, so bit ``b``
+of lanes 0 to 3 (``tone_data[b]``, ``[32 + b]``, ``[64 + b]`` and
+``[96 + b]``) are neighbours. For example, ``tone_data[0]`` is at 12.972 um and
+``tone_data[32]`` at 13.548 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - ports
-     - edge
+   * - port
+     - x (um)
+     - layer
+     - direction
      - clock
-   * - tone input
-     - ``tone_valid``, ``tone_data[127:0]``, ``tone_tag[15:0]``
-     - north, from the west end
+     - delay (ns)
+   * - ``tone_valid``
+     - 3.180
+     - M5
+     - in
      - ``clk``
-   * - reports
-     - ``rpt_valid``, ``rpt_data[63:0]`` out, ``rpt_ready`` in
-     - north, ending at the east end
+     - 0.40
+   * - ``tone_tag[k]``
+     - 3.756 + 0.576 k (3.756 to 12.396)
+     - M5
+     - in
      - ``clk``
-   * - register port
-     - ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]`` in,
-       ``reg_ack``, ``reg_rdata[31:0]`` out
-     - south, middle
-     - ``ctrl_clk``
-   * - clocks and resets
-     - ``clk``, ``rst_n``, ``ctrl_clk``, ``ctrl_rst_n``
-     - south, middle, under the working buffer
-     -
-   * - scan
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - south
+     - 0.40
+   * - ``tone_data[32 L + b]``, lane ``L`` and bit ``b``
+     - 12.972 + 0.576 (4 b + L) (12.972 to 86.124)
+     - M5
+     - in
+     - ``clk``
+     - 0.40
+   * - ``rpt_valid``
+     - 182.172
+     - M5
+     - out
+     - ``clk``
+     - 0.45
+   * - ``rpt_ready``
+     - 182.748
+     - M5
+     - in
+     - ``clk``
+     - 0.45
+   * - ``rpt_data[k]``
+     - 183.324 + 0.576 k (183.324 to 219.612)
+     - M5
+     - out
+     - ``clk``
+     - 0.45
+
+The order is the front end's and is recorded once, in ``flow/north_pins.csv``
+(position, group and pin), which ``scripts/north_pins.py`` writes. The
+floorplan places the pins from it, the floorplan check fails a layout whose
+north pins depart from it, and ``make lef-check`` holds the LEF's north pins to
+the same table and to the final DEF. A change of order must come from the
+front end and is made in the script.
+
+South edge
+----------
+
+The clocks and resets form a fixed group near the middle of the edge, under
+the working buffer, and the register port lies just east of them. The pin
+placer interleaved the register port's bits, so the table gives the span of
+each bus and the LEF gives every bit. Each scan pin sits under one end of its
+chain, and section "Scan" gives them chain by chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - x (um)
+     - layer
+     - direction
+     - clock
+     - delay (ns)
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 14.556 to 212.364
+     - M5
+     - in, out
      - ``clk`` (chains 0 to 14), ``ctrl_clk`` (chain 15)
-
-North pin order
----------------
-
-The north pins follow the front end's bit order, which we hold fixed. From
-west to east they are ``tone_valid``, ``tone_tag[0]`` to ``tone_tag[15]``,
-then ``tone_data`` interleaved by lane (``tone_data[32*lane + b]`` for lanes 0
-to 3, then the next bit ``b``, for ``b`` = 0 to 31), then a gap, then
-``rpt_valid``, ``rpt_ready`` and ``rpt_data[0]`` to ``rpt_data[63]``.
-
-The order is kept as a table, ``flow/north_pins.csv`` (position, group and
-pin), written by ``scripts/north_pins.py``. The floorplan reads it, and the
-floorplan check fails on a layout whose north pins depart from it. A change of order
-must come from the front end and is made in the script.
-
-The pins sit on a pitch of 0.576 um. At the provisional outline the tone group
-runs from x = 3.168 um to 86.112 um and the report group from 175.392 um to
-212.832 um. The LEF gives the final positions.
+     - 0.10 (chains 0 to 14), 2.0 (chain 15)
+   * - ``clk``
+     - 114.780
+     - M5
+     - in
+     -
+     -
+   * - ``rst_n``
+     - 114.972
+     - M5
+     - in
+     - asynchronous
+     - 1.0 (bound)
+   * - ``ctrl_clk``
+     - 115.164
+     - M5
+     - in
+     -
+     -
+   * - ``ctrl_rst_n``
+     - 115.356
+     - M5
+     - in
+     - asynchronous
+     - 1.0 (bound)
+   * - ``reg_we``
+     - 126.684
+     - M5
+     - in
+     - ``ctrl_clk``
+     - 2.0
+   * - ``reg_wdata[31:0]``
+     - 126.876 to 141.660
+     - M5
+     - in
+     - ``ctrl_clk``
+     - 2.0
+   * - ``reg_req``
+     - 131.292
+     - M5
+     - in
+     - ``ctrl_clk``
+     - 2.0
+   * - ``reg_rdata[31:0]``
+     - 131.484 to 138.780
+     - M5
+     - out
+     - ``ctrl_clk``
+     - 2.0
+   * - ``reg_ack``
+     - 132.636
+     - M5
+     - out
+     - ``ctrl_clk``
+     - 2.0
+   * - ``reg_addr[11:0]``
+     - 137.052 to 141.468
+     - M5
+     - in
+     - ``ctrl_clk``
+     - 2.0
+   * - ``scan_en``
+     - 160.092
+     - M5
+     - in
+     -
+     - constant, 0 in functional mode
 
 Timing at the ports
 ===================
 
-Every output is driven by a register beside its pin, through one buffer. The
-tone inputs go straight into the port register, while ``rpt_ready`` and the
-register port's inputs pass a few gates of control and address decode before
-their first registers. No port path passes through an SRAM. The budgets
-count from the mean clock arrival at the block's registers, not from the clock
-pin, and the block's Liberty model carries the insertion delay from the clock
-pins to those registers. The port registers are held within 30 ps of that
-mean.
+The tone inputs go straight into the port register, while ``rpt_ready`` and
+the register port's inputs pass a few gates of control and address decode
+before their first registers. Every output comes from a register through
+buffers. No port path passes through an SRAM.
+
+The port delays do not count from the clock pin. The constraints refer every
+input and output delay of a clock to that clock's arrival at one register,
+the one whose arrival is nearest the mean over all the clock's registers at
+every corner (``at_mean_arrival``, which gives the delays a reference pin).
+Macros and clock gates are left out of the mean. Before the clock tree is
+built the delays count from the ideal clock. The mean arrivals in r08 were:
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - clock
-     - input delay, max and min (ns)
-     - output delay, max and min (ns)
-   * - ``tone_*``
-     - ``clk``
-     - 0.40, 0
-     -
-   * - ``rpt_ready``
-     - ``clk``
-     - 0.45, 0
-     -
-   * - ``rpt_valid``, ``rpt_data``
-     - ``clk``
-     -
-     - 0.45, 0
-   * - ``reg_*``
-     - ``ctrl_clk``
-     - 2.0, 0
-     - 2.0, 0
-   * - ``scan_in[14:0]``, ``scan_out[14:0]`` in functional mode
-     - ``clk``
-     - 0.50, 0
-     - 0.50, 0
-   * - ``scan_in[15]``, ``scan_out[15]`` in functional mode
-     - ``ctrl_clk``
-     - 2.0, 0
-     - 2.0, 0
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 203.4
+     - 152.6
+     - 125.2
+   * - ``ctrl_clk``
+     - 57.9
+     - 43.1
+     - 35.0
 
-Every input is timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output
-into 10 fF. The neighbours' delays above are theirs to meet. The bus plan
-leaves the block at least 171 ps of slack in every port stage at the slow
-corner (planning figure), and the signed-off slacks come with the hand-off.
+A neighbour's budget therefore holds when the chip's clock reaches the
+block's registers at the same time as the neighbour's own, that is when the
+chip's tree treats the ``clk`` pin as a sink with this insertion behind it.
+The Liberty models carry the insertion in their arcs, so a chip-level timer
+sees the whole path. The port registers stay close to the mean. In r08 the
+241 port registers of ``clk`` were within 8.6 ps of it at SS and the 80 of
+``ctrl_clk`` within 0.4 ps.
+
+The reset inputs have an input delay of 0 only to anchor them for the timer.
+Their paths to the reset synchronizers are bounded at 1.0 ns, ignoring clock
+latency, with no hold check.
+
+In scan shift both clocks run at 10 ns and ``scan_en`` is held at 1. The tone,
+report and register ports keep their functional delays. The scan pins'
+budgets of both modes are given in section "Scan".
+
+Every endpoint met setup and hold in both modes at SS, TT and FF in r08. The
+figures at the ports were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (r08)
+     - worst slack
+     - path
+   * - output setup, functional, SS
+     - +171.0 ps
+     - ``rpt_data[43]``
+   * - output hold, FF
+     - +53.9 ps
+     - ``scan_out[2]``
+   * - reset recovery, functional, SS
+     - +778.4 ps
+     - ``rst_n`` to ``u_rst_core``
+   * - output setup, shift, SS
+     - +7.18 ns
+     - ``scan_out[1]``
 
 Clocks and resets
 =================
 
-``clk`` runs at 1.0 GHz and ``ctrl_clk`` at 250 MHz, with no phase relation
-between them. Both are used on their rising edge only. The block is closed
-with 30 ps of setup and 10 ps of hold uncertainty on both clocks, so jitter
-beyond that must be covered at chip level. Clock insertion is at most 300 ps
-for ``clk`` and 200 ps for ``ctrl_clk`` at the slow corner.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional
+     - period, shift
+     - sinks
+     - insertion (ps)
+     - skew (ps)
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 10,967
+     - 222.4 (target 300)
+     - 22.3 (target 40)
+   * - ``ctrl_clk``
+     - 4.0 ns
+     - 10 ns
+     - 122
+     - 61.6 (target 200)
+     - 1.1 (target 30)
+
+Insertion and skew are the project's own check of r08's final database, from
+the late arrivals at the slow corner without the OCV derates. The ``clk``
+sinks include the 19 SRAM clock pins. No clock pin saw a slew above 42.3 ps
+at the typical corner (limit 60 ps).
+
+``clk`` and ``ctrl_clk`` have no phase or frequency relation and may come from
+unrelated sources. Both are used on their rising edge only. Every path between
+them passes a four-phase handshake with two-flop synchronizers, or carries the
+filter coefficient that software changes only while the engine is idle. The
+constraints bound each such path at 1.0 ns and do not check its hold. The
+block is closed with 30 ps of setup and 10 ps of hold uncertainty on both
+clocks, so jitter beyond that must be covered at chip level.
 
 ``rst_n`` and ``ctrl_rst_n`` are active low and may be asserted at any time.
 Each is released inside the block through a synchronizer in its own clock
@@ -134,85 +308,277 @@ of the register handshake through a synchronizer in ``clk``, so ``clk`` must
 run during a register reset too. The core leaves reset four ``clk`` edges
 after ``rst_n`` rises.
 
-While the core is in reset, ``tone_valid`` is ignored and ``rpt_valid`` is
-low. While ``ctrl_rst_n`` is low the register port takes no new access, with
-the edges at either end given in *Wildebeest-MEAS interface*, section
-"Register port".
+Either reset can be used alone. What a core reset or a register reset does to
+traffic in flight is given in *Wildebeest-MEAS interface*, sections "Register
+port" and "Outcomes where requests meet".
 
 Scan
 ====
 
-The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains
-0 to 14 run on ``clk`` and are balanced to one flop. Chain 15 holds the
-``ctrl_clk`` flops of the register file. Shift runs at 100 MHz on both clocks
-with ``scan_en`` at 1, which also opens every clock gate. ``scan_en`` must be
-0 in functional mode, where it is timed as a constant.
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The
+stitch cuts the ``clk`` flops by x into 15 groups of equal size, and each
+chain runs north through the west half of its group and back south through
+the east half. Chain 15 holds the 120 scan flops of ``ctrl_clk``. Each scan
+pin was put on the free M5 track of the south edge nearest the x of its
+chain's first or last flop. The stitch stage writes each chain's clock,
+length and end flops into ``build/stitch/scan_chains.rpt``, which the pattern
+generator needs.
 
-The ASAP7 scan flop has only an inverted output, so the data inverts at every
-stage of a chain. The stitch stage writes each chain's clock, length and end
-flops into its report (``scan_chains.rpt``), which the pattern generator
-needs. The reset synchronizers are the only flops off the chains.
+Shift runs at 100 MHz on both clocks with ``scan_en`` at 1, which selects the
+scan input of every flop and opens every clock gate. Every scan pin then gets
+2.5 ns of input or output delay, a quarter of the period for the tester's
+skew and the pad and board delays. ``scan_en`` must be 0 in functional mode,
+where it is timed as a constant. The tester holds the scan pins still in that
+mode, so chains 0 to 14 keep only 0.10 ns each way, enough to stay
+constrained, and chain 15 is timed like the register port at 2.0 ns.
+
+The ASAP7 scan flop (``SDFH``) stores the complement of its scan input, so
+the data inverts at every flop. The project's scan-shift check traced every
+chain of the r08 netlist, counting the flops and the inverters between them,
+and shifted patterns through all 16 chains (11,064 flops in 954 cycles). With
+an even count ``scan_out`` gives the bit that went in, and with an odd count
+its complement.
+
+.. list-table:: Scan chains (r08)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+     - inversions
+   * - 0
+     - ``clk``
+     - 730
+     - 14.556
+     - 17.676
+     - 746
+   * - 1
+     - ``clk``
+     - 730
+     - 26.028
+     - 37.212
+     - 750
+   * - 2
+     - ``clk``
+     - 730
+     - 39.036
+     - 51.852
+     - 752
+   * - 3
+     - ``clk``
+     - 730
+     - 59.340
+     - 67.068
+     - 730
+   * - 4
+     - ``clk``
+     - 730
+     - 82.188
+     - 83.340
+     - 732
+   * - 5
+     - ``clk``
+     - 730
+     - 87.516
+     - 101.100
+     - 732
+   * - 6
+     - ``clk``
+     - 730
+     - 106.428
+     - 126.108
+     - 752
+   * - 7
+     - ``clk``
+     - 730
+     - 125.532
+     - 142.284
+     - 736
+   * - 8
+     - ``clk``
+     - 730
+     - 142.860
+     - 145.116
+     - 736
+   * - 9
+     - ``clk``
+     - 729
+     - 155.004
+     - 163.452
+     - 745
+   * - 10
+     - ``clk``
+     - 729
+     - 170.220
+     - 171.516
+     - 743
+   * - 11
+     - ``clk``
+     - 729
+     - 180.828
+     - 185.340
+     - 735
+   * - 12
+     - ``clk``
+     - 729
+     - 191.724
+     - 193.164
+     - 731
+   * - 13
+     - ``clk``
+     - 729
+     - 197.052
+     - 202.284
+     - 741
+   * - 14
+     - ``clk``
+     - 729
+     - 208.716
+     - 212.364
+     - 735
+   * - 15
+     - ``ctrl_clk``
+     - 120
+     - 143.436
+     - 144.012
+     - 120
+
+Chains 0 to 8 and chain 15 have an even number of inversions and chains 9 to
+14 an odd number. The first two flops of each of the three reset
+synchronizers (six flops with asynchronous clear) are the only flops off the
+chains.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, always on. The supply
-pins are the M9 straps themselves, 1.6 um wide with a ``VDD`` and ``VSS``
-pair every 10.8 um, over the full height of the block. The chip must feed
-every strap, because the block's analysis takes each one as fed along its whole
-length.
+pins are the M9 straps, 20 of each net, 1.6 um wide and running the full
+height of the block. The ``VSS`` straps are centred at x = 6.16 + 10.8 k um
+and the ``VDD`` straps at x = 11.56 + 10.8 k um, for k = 0 to 19, so a pair
+repeats every 10.8 um. The LEF gives them. It also lists the ends of the M8
+mesh at the east and west edges, 0.04 um long, as part of the supply pins.
+The chip should connect on M9, where the block's analysis feeds the grid.
 
-Static IR drop is held to 2% of the supply on each rail inside the block,
-measured from its M9 pins. Drops add from level to level, so this 2% is the
-block's share of the chip's budget, and the chip's own drop down to these
-pins must fit in what its budget leaves.
+Below M9 the grid has an M8 mesh at the same pitch, M7 straps that join it to
+the M6 straps (M6 and M8 both run horizontally), M5 and M6 straps every
+5.4 um, and M1 and M2 rails on every row. The working-buffer register files
+get extra M5 straps of their own.
 
-For power we count 3 mW for each of the 11 single-port SRAMs and 2 mW for
-each of the 4 working-buffer register files, 41 mW in all. These rest on
-abstract SRAM models and are estimates. The cells' power is measured on the
-workload run and comes with the hand-off.
+Static IR drop is held to 2% of the supply on each rail, judged at the typical
+corner of 0.7 V from the M9 pins. The analysis takes the supply as ideal at
+feed points one every 10.8 um along every M9 strap (13 a strap, from y = 5.4
+to 135.0 um, 260 a net), so the chip must feed every strap along its length.
+The 2% is the block's own limit. In a hierarchy the IR limit is shared between
+the levels, so the chip's drop down to these pins adds to the block's and
+must fit in what the chip's budget leaves.
+
+.. list-table:: Static IR drop (r08, estimate)
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst place
+   * - ``VDD``
+     - 1.52% (10.6 mV)
+     - working buffer, bank 2
+   * - ``VSS``
+     - 1.72% (12.1 mV)
+     - working buffer, bank 0
+
+The load is the cells' power on the workload test's activity at the typical
+corner, and the SRAMs' power. The activity comes from the simulator run
+without cell delays, so glitch power is left out. For the SRAMs the analysis takes
+what their Liberty views state and adds 3 mW for each of the 11 single-port
+macros and 2 mW for each of the four 1R1W register files of the working
+buffer, 41 mW in all. These macro figures are estimates. In r08 the block
+came to 109.5 mW on the workload, 86.2 mW of it in the macros.
 
 Hand-off views
 ==============
+
+``make views`` builds the hand-off views from the final database, one kind of
+view a session, and each part can be built alone. The LEF and the two Liberty
+models are committed in ``views/`` (``make views-commit`` copies new ones
+there), while the others are built and not committed. The sign-off run compares the committed files with a fresh build and
+fails if they differ. The views were added after r08, and run record r08
+lists them as not judged.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - target
+     - file
      - contents
-   * - GDS
-     - the routed block, with the SRAMs left as empty cells because the kit
-       has no layout for them
    * - LEF
-     - outline, pins with the north pin order, supply straps on M9, and
-       obstructions on M1 to M9
+     - ``make views-lef``
+     - ``views/wildebeest_meas.lef``, committed
+     - the abstract, with the outline, the signal pins on M5 in their routed
+       shapes, the supply pins on M9 and the obstructions over the whole
+       outline. ``make lef-check`` holds its north pins to
+       ``flow/north_pins.csv`` and to the final DEF.
    * - Liberty
-     - timing model of the block at the slow and fast corners, with the clock
-       insertion in its arcs
-   * - netlist
-     - the routed Verilog, with the SRAMs as instances of the kit's macros
+     - ``make views-lib``
+     - ``views/wildebeest_meas_SS.lib`` and ``_FF.lib``, committed
+     - timing models of functional mode at the slow and fast corners, timed
+       on the routed parasitics, with the clock insertion in their arcs
    * - SPEF
-     - parasitics of the routed block (the kit has one RC set)
+     - ``make views-spef``
+     - ``build/views/wildebeest_meas_SS.spef`` and ``_FF.spef``
+     - parasitics of the routed block, from the flow's own extraction with
+       the kit's rules
+   * - netlist
+     - ``make views-netlist``
+     - ``build/views/wildebeest_meas.v`` and ``wildebeest_meas.physical.v``
+     - the routed netlist without taps and fillers, and a second one with
+       them and the supply connections. The SRAMs are instances of the
+       kit's macros.
    * - SDC
-     - the block's constraints by mode (functional and scan shift), in ps and fF
-   * - bus plan
-     - the specification's bus plan and the final run's figures for each bus
-       (worst slack at the slow corner, longest run between repeaters)
+     - ``make views-sdc``
+     - ``build/views/wildebeest_meas.func.sdc`` and ``.shift.sdc``
+     - the constraints of both modes as signed off, in ps and fF. They source
+       the sign-off command's Tcl file that defines ``at_mean_arrival``,
+       which must be at hand where they are read.
+   * - GDS
+     - ``make gds``
+     - ``build/final/wildebeest_meas.gds``
+     - the final DEF merged with the kit's cell layouts. The kit ships no
+       layout for the SRAMs, so their cells stay empty and DRC and LVS took
+       them as black boxes with their LEF pins.
+
+Note these limits of the Liberty models:
+
+- ``write_timing_model`` leaves out path exceptions given with ``-to`` or
+  ``-through``. Here that drops the 1.0 ns bounds between ``clk`` and
+  ``ctrl_clk`` and the hold cuts between them, so a model may be tighter than
+  the block.
+- The platform has one set of RC rules, which serves both corners. The SS and
+  FF SPEF therefore hold the same parasitics, and the two models differ only
+  in their cells.
+- The models are timed without the inputs' driving cell, because the one on
+  each clock port would count into every arc. No model of shift mode is
+  built.
 
 Estimates from the SRAM views
 =============================
 
 The kit's SRAMs (``fakeram_256x64``, ``fakeregfile_64x64``,
-``fakeram7_128x64``) come as abstract models, a LEF and a Liberty view at the
+``fakeram7_128x64``) come as abstract views, a LEF and a Liberty at the
 typical corner only, with no layout. The real memories must fit the same
-footprints and pin positions. The following rest on these views and are
+footprints and pin positions. These figures rest on the abstract views and are
 estimates:
 
-- the SRAM timing at every corner (218 ps from clock to output, 50 ps of setup
-  and of hold), used with a 10% derate in place of slow and fast views
-- the slack of every stage that starts or ends at an SRAM, and the hold buffers
-  at the SRAM inputs
-- the SRAM power (3 mW and 2 mW a macro) and the IR drop that follows from it.
+- every timing figure at an SRAM pin. The constraints derate the SRAM arcs by
+  10% each way at every corner, twice the 5% of the cells. This covers the
+  slack of every stage that starts or ends at an SRAM and the hold buffers at
+  the SRAM inputs. In r08 the worst setup path at SS runs between two flops
+  of the transform (+35.7 ps), but at TT and FF it starts at a working-buffer
+  output.
+- the SRAM power, and with it the block's power (109.5 mW) and the IR drop
+  (1.72%) of r08.
+- DRC and LVS at the SRAMs, which were taken as black boxes.
 
-No port path touches an SRAM, so the block's Liberty arcs do not rest on these
-views.
+No port path touches an SRAM, so the arcs of the block's Liberty models do not
+rest on these views.
