@@ -59,17 +59,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=cancel",
+      "+test=cancel,saturate",
       "+test=basic",
       "+test=stride12",
       "+test=leak_half_tap",
       "+test=capture",
       "+test=filter",
-      "+test=core_reset",
-      "+test=ctrl_reset",
+      "+test=core_reset,ctrl_reset",
       "+test=backpressure",
       "+test=overrun",
-      "+test=registers"
+      "+test=registers",
+      "+test=back_to_back,lone_leader,wb_offset"
     ]
   },
   "spec": "doc/spec.rst",

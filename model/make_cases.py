@@ -26,6 +26,7 @@ class Case:
     kcoef: int = 0
     capture: int = None
     check_history: bool = False
+    verify: object = None
     engine: model.Engine = None
     reports: list = field(default_factory=list)
     cleaned: list = field(default_factory=list)
@@ -53,6 +54,8 @@ class Case:
             self.reports.append(self.engine.occasion(tone_i, tone_q, occasion.layer,
                                                      occasion.slot, occasion.symbol))
             self.cleaned.append((tone_i, tone_q))
+        if self.verify:
+            self.verify(self)
         return self
 
     def data(self):
@@ -260,7 +263,98 @@ def filter_case():
     return Case("filter", entries, occasions, kcoef=kcoef, check_history=True)
 
 
-BUILDERS = [basic, cancel, stride12, leak_half_tap, capture, workload, config_errors, filter_case]
+LONE_LEADER = 70
+LONE_OCCASIONS = 12
+LONE_SILENT = 10
+
+
+def lone_leader_verify(case):
+    for number, reports in enumerate(case.reports):
+        if len(reports) != 1 or reports[0].index != LONE_LEADER or reports[0].cancelled != (number > 0):
+            raise RuntimeError(f"lone_leader: occasion {number} must measure entry {LONE_LEADER} alone, "
+                               "cancelled from the second occasion on")
+        if (reports[0].measurement.rsrp_lin == 0) != (number == LONE_SILENT):
+            raise RuntimeError(f"lone_leader: occasion {number} must keep taps, except occasion {LONE_SILENT}, "
+                               "which must keep none")
+
+
+def lone_leader():
+    # k = 0 on layer 1 keeps F = M, so that a restarted filter reports the same fields
+    entries = {LONE_LEADER: entry(333, 1, 4, 256, 64, 4, 5, layer=1, group=5, cancel=1)}
+    fading = np.random.RandomState(900).uniform(-4, 4, size=LONE_OCCASIONS)
+    occasions = []
+    for number in range(LONE_OCCASIONS):
+        transmissions = []
+        if number != LONE_SILENT:
+            transmissions = [transmission(entries[LONE_LEADER], 66 + fading[number],
+                                          [(0, 2), (-5, 9.5), (-11, 31)])]
+        occasions.append(channel.Occasion(1, 30 + number, 5, transmissions, NOISE_DB,
+                                          seed=900 + number, data_db=58))
+    return Case("lone_leader", entries, occasions, verify=lone_leader_verify)
+
+
+SATURATE_WEAK = 80
+SATURATE_STRONG = 81
+
+
+def cancel_saturations(case):
+    """Parts of y - rnd(z, 5) beyond 16 bits in all cancellations: I high, I low, Q high, Q low."""
+    arms = [0, 0, 0, 0]
+    for number, occasion in enumerate(case.occasions):
+        tone_i, tone_q = occasion.tones()
+        for report in case.reports[number]:
+            if not report.cancelled:
+                continue
+            item = case.engine.entry(report.index)
+            kept = report.measurement
+            h_re, h_im = model.inverse(kept.kept_re[model.BITREV], kept.kept_im[model.BITREV])
+            tones, a, b, _, _ = model.estimates(tone_i, tone_q, item, occasion.slot, occasion.symbol)
+            h_re = h_re[:item.count]
+            h_im = h_im[:item.count]
+            raw_i = tone_i[tones] - model.rnd(a * h_re - b * h_im, 5)
+            raw_q = tone_q[tones] - model.rnd(a * h_im + b * h_re, 5)
+            for arm, raw in enumerate((raw_i, raw_q)):
+                arms[2 * arm] += int(np.sum(raw > 32767))
+                arms[2 * arm + 1] += int(np.sum(raw < -32768))
+            tone_i[tones] = model.saturate(raw_i, 16)
+            tone_q[tones] = model.saturate(raw_q, 16)
+
+        # The replay must clean the tones exactly as the model did
+        cleaned_i, cleaned_q = case.cleaned[number]
+        if not (np.array_equal(tone_i, cleaned_i) and np.array_equal(tone_q, cleaned_q)):
+            raise RuntimeError(f"{case.name}: occasion {number} replays its cancellations differently")
+    return arms
+
+
+def saturate_verify(case):
+    arms = cancel_saturations(case)
+    if min(arms) == 0:
+        raise RuntimeError(f"saturate: the cancellations saturate I high, I low, Q high, Q low {arms} times, "
+                           "and every arm needs at least one")
+
+
+def saturate():
+    # The weak cell leads group 1 and is cancelled first. What remains of the strong one exceeds
+    # the 16-bit range on some tones, so the subtraction saturates there.
+    entries = {
+        SATURATE_WEAK: entry(501, 2, 4, 256, 48, 4, 2, layer=2, group=1, cancel=1),
+        SATURATE_STRONG: entry(502, 2, 4, 256, 48, 4, 3, layer=2, group=2, cancel=1),
+        82: entry(503, 2, 4, 256, 32, 4, 3, layer=2),
+        83: entry(504, 6, 12, 170, 32, 4, 3, layer=2),
+    }
+    cells = [(SATURATE_WEAK, 84, [(0, 1), (-4, 6.5)]),
+             (SATURATE_STRONG, 92, [(0, 3), (-3, 12.5), (-9, 27)]),
+             (82, 80, [(0, 2)]),
+             (83, 78, [(0, 1.5), (-2, 4)])]
+    occasions = []
+    for number, (slot, symbol) in enumerate([(50, 1), (51, 1), (52, 8)]):
+        transmissions = [transmission(entries[index], power, paths) for index, power, paths in cells]
+        occasions.append(channel.Occasion(2, slot, symbol, transmissions, NOISE_DB, seed=1000 + number))
+    return Case("saturate", entries, occasions, kcoef=6 << 8, check_history=True, verify=saturate_verify)
+
+
+BUILDERS = [basic, cancel, stride12, leak_half_tap, capture, workload, config_errors, filter_case,
+            lone_leader, saturate]
 
 
 def build(names=None):
@@ -332,8 +426,12 @@ def summary(case):
         tone_i, tone_q = occasion.tones()
         saturated += int(np.sum(np.abs(tone_i) >= 32767) + np.sum(np.abs(tone_q) >= 32767))
     reports = sum(len(item) for item in case.reports)
+    arms = cancel_saturations(case)
     print(f"{case.name:14s} occasions {len(case.occasions):2d} reports {reports:3d} "
           f"saturated parts {saturated:3d} CONFIG_ERRORS {case.engine.config_errors}")
+    if sum(arms):
+        print(f"  cancellation saturated {sum(arms)} parts (I high {arms[0]}, I low {arms[1]}, "
+              f"Q high {arms[2]}, Q low {arms[3]})")
 
 
 def main():
