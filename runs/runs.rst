@@ -108,6 +108,16 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 9,729
      - ``r08_signoff.rst``
+   * - r09
+     - 0d0dd4b
+     - clean checkout, GDS and views, SIGNOFF PASS
+     - +35.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,729
+     - ``r09_signoff.rst``
    * - ci
      - 27c331b
      - placement at 36%, ideal clocks (clean CI run, 9 minutes)
