@@ -1699,10 +1699,9 @@ integration notes*, section "Timing at the ports"). The insertion up to the
 report port register therefore counts against the 450 ps output delay only by
 its distance from that mean, at most 30 ps by the tree targets (section
 "Clock tree"), and by the 5% derates on the launch and reference clock paths.
-At the insertion measured in run record r06, 265 ps, that is
-30 + 0.1 x 265 = 57 ps, which the 70 ps clock allowance of the stage budgets
-covers. r08's insertion will replace the 265 ps once it is measured. The
-stage then has
+At the insertion measured in run record r09, 203 ps with the port
+registers 8.6 ps from the mean, that is 8.6 + 0.1 x 203 = 29 ps, which the
+70 ps clock allowance of the stage budgets covers. The stage then has
 
 ``required = 1000 - 30 - 70 - 450 = 450 ps``
 
@@ -2396,8 +2395,8 @@ pattern matches nothing fails too, so a pattern that no longer names the
 registers of section "Buses, stations and layers" cannot pass unseen. It also
 prints the routed wire of each bus by layer beside the layers of the plan,
 which fails nothing. The final run's record keeps the slack and the longest
-run for every bus. The measurement has not yet run on a layout of the tone
-row.
+run for every bus. On the routed tone row of run record r09, with the run's
+slow-corner SPEF, every stage met and the longest run was 111.6 um.
 
 Known limitations
 =================
