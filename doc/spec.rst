@@ -2398,6 +2398,24 @@ which fails nothing. The final run's record keeps the slack and the longest
 run for every bus. On the routed tone row of run record r09, with the run's
 slow-corner SPEF, every stage met and the longest run was 111.6 um.
 
+The placer put four groups of registers away from the places that section
+"Buses, stations and layers" gives them, and the plan takes the placed
+positions as they are, because each stage still meets its budget with
+margin:
+
+- The port registers of ``tone_tag`` sit near the sequencer in the main
+  field, their only reader, instead of in the strip. Their stage from the
+  pins is 111.6 um long and keeps 235 ps.
+- Channel 3's station is pulled west to about x = 146 um, towards station A.
+  Station A to the channel stations keeps 400 ps.
+- Most bank write registers sit in the strip above their banks rather than
+  beside the write pins. The bank write register to bank stage keeps 161 ps.
+- The report port register sits about 25 um south-west of the east end of
+  the row. The port register to pin stage keeps 172 ps.
+
+The record of the bus plan is kept with each sign-off run in ``runs/``, as
+the measuring script printed it.
+
 Known limitations
 =================
 
