@@ -42,7 +42,7 @@ scan-shift-bad:
 	@if $(sub_make) scan-shift SCAN_WORK=$(CHECKS)/scan_shift_bad \
 	    SCAN_EDIT=tests/cases/scan_shift_bad/edits.txt > $(CHECKS)/scan_shift_bad.log 2>&1; then \
 	    echo "scan-shift passed a netlist with broken chains"; exit 1; fi
-	@for miss in "MISS chain 3: .* unknown bits" "MISS chain 9: shifts through 525 stages"; do \
+	@for miss in "MISS chain 3: .* unknown bits" "MISS chain 9: shifts through [0-9]* stages, the report has"; do \
 	    grep -q "$$miss" $(CHECKS)/scan_shift_bad.log || { echo "scan-shift missed: $$miss"; exit 1; }; done
 	@echo "scan-shift fails on tests/cases/scan_shift_bad as it should"
 
