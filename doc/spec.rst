@@ -2419,6 +2419,11 @@ the measuring script printed it.
 Known limitations
 =================
 
+These behaviours are part of the frozen RTL and stay as described here.
+Software sees two of them at the registers (the ``STALL_CYCLES`` count and
+the ``CAPTURE`` re-arm cases) and must allow for them. The testbench does not
+drive the ``CAPTURE`` re-arm cases.
+
 - The noise window is kept clear of a path's leakage by the guard alone. No
   taper is built, so a strong path still raises the floor by several dB
   (section "Noise floor, threshold and sums").
