@@ -61,5 +61,12 @@ the run's slow-corner SPEF (worst stage +49 ps on the working-buffer read,
 longest run 111.6 um against 121 um) and the LEF's north pins against the
 front end's order.
 
+On the same build, ``make checks-bad`` showed every one of these checks
+failing on its bad input. The scan-shift case first missed its expected
+line, which named the 525 stages of a 725-flop chain. The chains now have
+729 and 730 flops, so commit 56300fd matches the miss at any length, and the
+case then failed as it should (chain 3 shifting unknown bits, chain 9
+shifting 529 stages where the report has 729).
+
 Still open after r09: five mutants survive (13, 22, 91, 98 and 105 of this
 numbering), and the release bars were not run in this record.
