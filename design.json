@@ -69,7 +69,7 @@
       "+test=backpressure",
       "+test=overrun",
       "+test=registers",
-      "+test=back_to_back,lone_leader,wb_offset"
+      "+test=back_to_back,lone_leader,wb_offset,wb_tail"
     ]
   },
   "spec": "doc/spec.rst",

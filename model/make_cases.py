@@ -353,8 +353,38 @@ def saturate():
     return Case("saturate", entries, occasions, kcoef=6 << 8, check_history=True, verify=saturate_verify)
 
 
+WB_TAIL_LEADER = 90
+WB_TAIL_FOLLOWER = 91
+WB_TAIL_OCCASIONS = 3
+
+
+def wb_tail_verify(case):
+    for number, reports in enumerate(case.reports):
+        order = [(report.index, report.cancelled) for report in reports]
+        if order != [(WB_TAIL_LEADER, number > 0), (WB_TAIL_FOLLOWER, False)]:
+            raise RuntimeError(f"wb_tail: occasion {number} must measure entry {WB_TAIL_LEADER}, cancelled "
+                               f"from the second occasion on, and then entry {WB_TAIL_FOLLOWER}, not {order}")
+
+
+def wb_tail():
+    # With 200 tones from tone 8, the last write-back group keeps estimates 126 and 127 only, on beats
+    # 128 and 129, so its last words land in bank 4 (pair 0) and bank 5 (pair 1). The follower starts in
+    # the other word of the beats.
+    entries = {
+        WB_TAIL_LEADER: entry(611, 8, 4, 200, 48, 4, 3, layer=3, group=2, cancel=1),
+        WB_TAIL_FOLLOWER: entry(612, 10, 4, 128, 32, 4, 3, layer=3),
+    }
+    cells = [(WB_TAIL_LEADER, 62, [(0, 2), (-5, 9.5)]),
+             (WB_TAIL_FOLLOWER, 54, [(0, 1)])]
+    occasions = []
+    for number in range(WB_TAIL_OCCASIONS):
+        transmissions = [transmission(entries[index], power, paths) for index, power, paths in cells]
+        occasions.append(channel.Occasion(3, 70 + number, 6, transmissions, NOISE_DB, seed=1100 + number))
+    return Case("wb_tail", entries, occasions, verify=wb_tail_verify)
+
+
 BUILDERS = [basic, cancel, stride12, leak_half_tap, capture, workload, config_errors, filter_case,
-            lone_leader, saturate]
+            lone_leader, saturate, wb_tail]
 
 
 def build(names=None):
