@@ -118,6 +118,26 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 9,729
      - ``r09_signoff.rst``
+   * - r10
+     - d1b39fc (v1.0)
+     - clean checkout, GDS and views, SIGNOFF PASS
+     - +35.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,729
+     - ``r10_release.rst``
+   * - r11
+     - d1b39fc (v1.0)
+     - release bars on r10's build, SIGNOFF PASS
+     - +35.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,729
+     - ``r10_release.rst``
    * - ci
      - 27c331b
      - placement at 36%, ideal clocks (clean CI run, 9 minutes)
