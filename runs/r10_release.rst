@@ -36,6 +36,9 @@ The project's checks passed as in r09::
     working-buffer loop   49                103.9             121           -
     ok: 211 north pins of 222.75 x 148.5 um on M5, in the table's order and the DEF's x positions
 
+The bus plan that r10 measured is line for line the one kept in
+``runs/r09_bus_plan.txt``, so that record is also release 1.0's.
+
 r11: release bars
 =================
 
