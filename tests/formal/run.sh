@@ -14,7 +14,7 @@ sed -i '/load_meets_free_slot: assert property/d' "$work/rtl/fft_engine.sv"
 
 cd "$work"
 status=0
-for proof in filter_operand load_in_reset hold_registers start_rules next_guard load_count rsrp_sum rsrp_timing; do
-  sby -f "$proof.sby" || status=1
+for proof in filter_operand load_in_reset hold_registers start_rules guard_and_count rsrp_sum rsrp_timing; do
+  sby -j 2 -f "$proof.sby" || status=1
 done
 exit $status

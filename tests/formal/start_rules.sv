@@ -1,4 +1,4 @@
-// What the sequencer promises about res_start and res_guard, for the proof in next_guard.sv
+// What the sequencer promises about res_start and res_guard, for the proof in guard_and_count.sv
 module start_rules_check (
   input logic       clk,
   input logic       rst,
