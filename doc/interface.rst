@@ -162,9 +162,34 @@ to the core through a four-phase handshake and take 5 to 6 ``ctrl_clk``
 cycles from that edge, unless the engine holds the SRAM they address (section
 "Outcomes where requests meet").
 
-The port accepts no new access from the second ``ctrl_clk`` edge after
-``ctrl_rst_n`` falls until four edges after it rises. An access that
-completes within the first two edges may still be acknowledged.
+The register port is blocked during a register reset. Counting the rising
+``ctrl_clk`` edges after ``ctrl_rst_n`` falls as F1, F2 and so on, and those
+after it rises as R1, R2 and so on, the port does the following. When
+``ctrl_rst_n`` changes just before an edge, that edge may or may not count
+as F1 (or R1), so a master must allow for either.
+
+.. list-table:: Register port around a register reset
+   :header-rows: 1
+
+   * - edge
+     - register port
+   * - F1
+     - Works as before the fall. An acknowledge raised here is high until F2
+       and completes its access, with valid read data.
+   * - F2 and later, while ``ctrl_rst_n`` is low
+     - No acknowledge is raised, and ``reg_ack`` and ``reg_rdata`` are 0
+       from F2 on. An access that would have been acknowledged is dropped.
+       From F3 the register file and the port's half of the handshake are
+       in reset.
+   * - R1 to R4
+     - Still in reset.
+   * - R5
+     - The first edge that samples ``reg_req``. A request held from before
+       is taken here as a new access.
+
+A master therefore sees ``reg_ack`` at F2 at the latest, for an access that
+the port finished before it saw the reset. An access still waiting at F2 is
+never acknowledged and must be issued again after the reset.
 
 Register map
 ------------
@@ -225,8 +250,8 @@ acknowledged.
      - ``STALL_CYCLES``
      - RO
      - 0
-     - cycles the load or write-back waited on an ingress write, 32 bits,
-       saturates
+     - cycles the load or write-back lost to ingress, 32 bits, saturates
+       (*Wildebeest-MEAS specification*, section "Bank conflicts")
    * - ``0x016``
      - ``REPORT_COUNT``
      - RO
@@ -236,8 +261,8 @@ acknowledged.
      - ``CAPTURE``
      - RW
      - 0
-     - [6:0] resource, [8] ``arm`` (write 1 to arm, reads 1 while armed),
-       [9] ``full`` (RO)
+     - [6:0] resource, [8] ``arm`` (write 1 to arm, write 0 to keep the
+       arming as it is, reads 1 while armed), [9] ``full`` (RO)
    * - ``0x100 + 2e``
      - ``MAP_LO[e]``
      - RW
@@ -326,11 +351,41 @@ Outcomes where requests meet
    * - an engine tone-bank access meets an ingress write
      - Ingress always wins. A load read waits for that word only, and a
        write-back write waits in its bank's access register, which takes no
-       new read meanwhile. ``STALL_CYCLES`` counts the cycles lost.
+       new read meanwhile. ``STALL_CYCLES`` counts the cycles lost, for a
+       write-back every cycle by which its span from the first tone-bank
+       read to the last tone-bank write exceeds its span without ingress
+       (*Wildebeest-MEAS specification*, section "Bank conflicts").
+   * - a start beat abandons an occasion (a frame error) at any distance
+       from the last beat of the occasion before, down to two cycles after
+       it, which abandons an occasion that started in the cycle between
+     - Every report carries the ``occasion`` field of the occasion whose
+       tones it measured. The abandoned occasion gets a number, and the new
+       one the next.
    * - the report FIFO is full
      - No resource starts until there is room. No report is lost.
    * - capture armed for a resource that is not measured
      - The capture stays armed.
+   * - ``CAPTURE`` write while a capture pass runs, that is after the edge
+       at which the armed resource started and before the edge at which its
+       result sets ``full``, with ``arm`` set or clear
+     - The write wins. The pass writes no tap into the store from the edge
+       of the write on and never sets ``full``. Taps it wrote before stay.
+       The capture is armed for the resource written (``arm`` set) or keeps
+       its arming, which is set during a pass (``arm`` clear), so a later
+       measurement of that resource is captured whole.
+   * - ``CAPTURE`` write at the edge at which the armed resource starts
+     - The write wins. The resource is measured with a capture pass, which
+       writes nothing and does not set ``full``. The capture is then armed
+       as for a write during a pass.
+   * - ``CAPTURE`` write at the edge at which the result of the captured
+       resource arrives
+     - The write wins. All 256 taps of the pass are in the store, but
+       ``full`` stays clear, and the capture is armed as for a write during
+       a pass.
+   * - ``CAPTURE`` write with ``arm`` set in the cycle after a pass has set
+       ``full``, or later
+     - An ordinary arm. ``full`` clears, and the store keeps the old taps
+       until the next capture overwrites them.
    * - a core reset alone, mid-traffic
      - The occasion being received and the ones buffered are lost, the FIFO
        empties, ``rpt_valid`` falls, counters and history valid bits clear.
@@ -342,12 +397,15 @@ Outcomes where requests meet
        clears and no new occasion is accepted. The core finishes the
        occasion it is measuring with the configuration it took at its
        start. A half that is filling goes on filling, and a full half waits
-       until ``CTRL.enable`` is set again. An access in flight is dropped on both sides and not
-       acknowledged, except within the first two edges (section "Register
-       port"), and a map write not yet carried out does not happen.
+       until ``CTRL.enable`` is set again. An access in flight is dropped on
+       both sides and not acknowledged, unless its acknowledge rises at the
+       first ``ctrl_clk`` edge after ``ctrl_rst_n`` falls (section "Register
+       port"). A map write that the core has carried out stays written even
+       when its acknowledge is dropped, and one not yet carried out does not
+       happen.
    * - a register access in the first cycle after ``ctrl_rst_n`` rises
-     - It is taken once the port leaves reset (section "Register port").
-       Registers read their reset values.
+     - It is taken at the fifth ``ctrl_clk`` edge after the rise (section
+       "Register port"). Registers read their reset values.
    * - a beat, report or register access in the first cycle after
        ``rst_n`` rises
      - The core leaves reset four ``clk`` edges after ``rst_n`` rises. A

@@ -44,13 +44,23 @@ Clocks and resets
 
 Each reset passes through a ``reset_sync`` in the clock domain that uses it.
 A ``reset_sync`` is two flops with asynchronous clear, released
-synchronously, followed by two ordinary flops of the same clock. Only the
-output of those two flops is used, as a synchronous active-high reset, as the
-force-open of the clock gates and as the port blocking. The asynchronous
-assertion therefore never reaches the D input of a functional flop, and an
-access in flight is dropped whole rather than in part. A reset takes effect
-two edges after its input falls, and the logic leaves reset four edges after
-the input rises.
+synchronously, followed by two ordinary flops of the same clock (the release
+flops). The output of the second release flop is used as a synchronous
+active-high reset (``rst``), as the force-open of the clock gates and as the
+port blocking. The asynchronous assertion therefore never reaches the D input
+of a functional flop, and an access in flight is dropped whole rather than in
+part. A reset takes effect two edges after its input falls, and the logic
+leaves reset four edges after the input rises.
+
+``reset_sync`` also brings out its first release flop as ``rst_early``, one
+edge ahead of ``rst`` both when the reset is asserted and when it is
+released. Only ``reg_if`` uses it, to stop acknowledging from the second
+``ctrl_clk`` edge after ``ctrl_rst_n`` falls (*Wildebeest-MEAS interface*,
+section "Register port"). The first release flop samples the cleared
+synchronizer, so it can go metastable when ``ctrl_rst_n`` falls close to an
+edge. It has a full 4 ns cycle to settle before ``reg_if`` samples it, as
+much as the second release flop has, and the reset port still reaches only
+the synchronizer flops, as the crossing check requires.
 
 .. list-table:: Reset chains
    :header-rows: 1
@@ -108,7 +118,8 @@ uses them while their valid bit is clear.
    * - ``tone_ingress``
      - occasion state
      - ``open``, ``open_half``, ``next_beat``, ``owned``, ``full``,
-       ``older`` and the three counter pulses
+       ``older`` and the three counter pulses (``accepted_half``, the half
+       beside ``occasion_accepted``, has no reset)
    * - ``tone_channel``
      - channel station, bank write register
      - ``station_valid``, ``write_valid``
@@ -121,7 +132,10 @@ uses them while their valid bit is clear.
      - ``load_init``, ``w0_valid``, ``w1_valid``
    * - ``tone_buffer``
      - group slots and the descrambler output
-     - ``slot_full``, ``out_active``, ``desc_valid``, and ``stall_cycle``
+     - ``slot_full``, ``out_active``, ``desc_valid``
+   * - ``tone_buffer``
+     - stall count
+     - ``stall_cycle``, ``tail_cycles``
    * - ``canceller``
      - input register and write-back queue
      - ``in_valid``, ``inverse_ready``, ``queue_count``, ``queue_head``,
@@ -319,6 +333,21 @@ last resource of its occasion has finished, cancellation write-back included.
   stays high until then. Full halves are measured in the order in which they
   filled.
 
+Every accepted occasion gets a number, ``OCCASION_COUNT`` modulo 16 just
+before it was accepted, and each report carries the number of the occasion
+whose tones it measured. Ingress pulses ``occasion_accepted`` one edge after
+the start beat took its half, with that half on ``accepted_half``, and the
+sequencer writes the number into its entry for that half. The half of an
+abandoned occasion is free again in the cycle of the start beat that abandons
+it, so the new occasion can take the same half, and its number then replaces
+the abandoned one. Because the half is passed on and not rebuilt from
+``half_full`` and ``half_filling``, the number is right however close a frame
+error comes to the end of another occasion. For example, an occasion ends in
+the lower half, its beat 511 passes the port register at edge ``t``, a start
+beat at ``t + 1`` takes the upper half and a second start beat at ``t + 2``
+abandons it and takes the upper half again. The lower half is still filling
+until ``t + 4``, and both occasions keep their own numbers.
+
 The sequencer releases the half. Once it has started every resource of the
 occasion, it waits for a cycle in which all of the following hold, and pulses
 ``half_release`` at the next edge:
@@ -458,20 +487,12 @@ holds the new word, which moves back into the access register and is written
      - 2, 2
      - channel
      - each bank can take a load read, or a write-back read, in this cycle
-   * - ``ingress_next``
-     - 1
-     - channel
-     - ingress writes the pair in the next cycle
-   * - ``write_blocked``
-     - 1
-     - channel
-     - a write-back write waits behind an ingress write
    * - ``wb_idle``
      - 1
      - channel
      - no write-back access is left in the pair
 
-That is 347 bits into a channel and 77 out of it. The channels sit in the tone
+That is 347 bits into a channel and 75 out of it. The channels sit in the tone
 row, and the central part under it (section "Floorplan").
 
 Bank conflicts
@@ -509,13 +530,90 @@ groups that runs under such a burst from start to end loses about 64 cycles.
 This bound holds for beats at the full rate only. Beats with gaps shift the
 busy cycles of the pairs against each other and can cost more.
 
-``STALL_CYCLES`` counts each cycle in which the oldest load group cannot
-finish its reads because ingress writes one of its banks in the next cycle,
-a write-back write is blocked, or the next write-back group waits on a bank
-that ingress writes next. The workload run of the testbench reports the
-cycles lost per occasion that arrives during a load or a write-back in
-``FIGURE ingress_stall_cycles``, and leaves the resources that met ingress
-out of ``FIGURE cancel_cycles``.
+The banks themselves would allow much less. Each group reads and writes one
+word in each bank of its two pairs, and the groups alternate between the two
+halves of the row, so each bank sees 32 reads and 32 writes in a write-back
+of 64 groups. Under an occasion at the full rate, ingress takes each bank in
+one cycle of four, so a bank has ``3T/4`` free cycles in ``T``, and
+
+``3T/4 >= 64``, that is ``T >= 86``
+
+cycles for the bank accesses against 64 without ingress. The bank-cycle bound
+of the loss is therefore 22 cycles. With the workload's 470 cycles for a
+cancelled resource, that would be 492, inside the 512 budgeted for a
+cancellation. Reaching it, however, needs the two pairs of a group to be
+taken in different cycles, each when it is free, with a window of more than
+one group as the load has. The channels cannot do that on their own, because
+a channel only sees the group that the central part accepts, and the
+acceptance takes a group whole. Two changes are needed, neither of them in
+the channels:
+
+- the central part must accept the half of a group that lies in one pair
+  and keep what is left of it, as the load issue window does with its
+  ``w0_todo`` and ``w1_todo``;
+- the canceller's queue must release a group only when both halves have
+  been taken, and offer the second group while the first is still partly
+  waiting.
+
+With whole groups, two neighbouring pairs are free together in two cycles of
+four, and each group needs the other two pairs than the one before it. The
+takes then fall every second cycle, which gives the 64 lost cycles and about
+534 cycles for a cancelled resource (section "Known limitations"). The
+channels' own arbitration changes little. We simulated a channel that takes
+a write-back read even when ingress writes its pair in the next cycle and
+holds it in the access register meanwhile. On the testbench's runs under
+ingress (``workload``, ``cancel``, ``back_to_back``, ``lone_leader``,
+``wb_offset`` and ``wb_tail``) the longest write-back went from 131 to 129
+cycles from its first read to its last write, so that variant was not built.
+
+``STALL_CYCLES`` counts the cycles that the load and the write-back lose to
+ingress, from ``stall_cycle``, which the central part registers.
+
+- The load loses each cycle in which the oldest group of its window cannot
+  finish its reads because ingress writes one of its banks in the next
+  cycle.
+- The write-back loses each cycle in which a group that carries an estimate
+  (a bit of ``wb_mask`` set) waits at the head of the canceller's queue and
+  is not taken. Once every such group has been taken, it also loses each
+  cycle from the fifth after the last of these takes in which a write-back
+  access is still left in the banks (``wb_idle`` low). ``tail_cycles``
+  counts the cycles since that take, up to four.
+
+A group that carries no estimate needs no bank and is taken as soon as it is
+offered. These groups come last, because estimate ``k`` of a group lies
+below N whenever any of its estimates does. A write-back therefore has
+``G = min(64, ceil(N/2))`` groups with estimates.
+
+Without ingress the canceller offers one group a cycle, the channels take
+one a cycle, and the words of a group are read in the cycle after its take
+and written three cycles after that. A write-back then runs for ``D0 = G + 3``
+cycles from its first tone-bank read to its last tone-bank write, both
+counted (67 for N > 128). Under ingress the queue never runs dry between
+two takes, because the inverse stream is only held back while the queue is
+full. The cycles that a write-back adds to ``STALL_CYCLES`` are therefore
+
+``D - D0 + W``
+
+with ``D`` the same span under ingress and ``W`` the cycles for which
+ingress holds back its first group before any read. For example, a
+write-back of 64 groups whose first read is not held back and whose last
+write lands 130 cycles after its first read (``D = 131``) adds 64. The first
+group waits only while ingress writes one of its two pairs in the next cycle,
+at most two cycles under an occasion at the full rate. Such a wait shows as a
+first write-back read that comes ``W`` cycles later than in the same run
+without ingress. We compared the count of every write-back with this formula
+in simulation, on the testbench's runs ``workload``, ``cancel``,
+``back_to_back``, ``lone_leader``, ``wb_offset`` and ``wb_tail``, and found
+no difference in 43 write-backs. All of them had N > 128, so the case of
+fewer groups with estimates rests on the reasoning above.
+
+The load's count is the same as in release 1.0. The load and the write-back
+never overlap, because a load starts only when ``cancel_idle`` is high, so a
+cycle is never counted twice.
+
+The workload run of the testbench reports the cycles lost per occasion that
+arrives during a load or a write-back in ``FIGURE ingress_stall_cycles``, and
+leaves the resources that met ingress out of ``FIGURE cancel_cycles``.
 
 .. list-table:: Measured in the testbench before the channel split (cycles)
    :header-rows: 1
@@ -978,6 +1076,39 @@ threshold pass at one tap a cycle (the capture pass) and the next load waits
 for it. A register read of the tap store waits for a capture pass in
 progress.
 
+The sequencer keeps the capture state in three bits. ``capture_armed`` is set
+by a ``CAPTURE`` write with ``arm`` set, ``capture_started`` is set at the
+edge at which the armed resource starts (``res_start`` with ``res_capture``)
+and ``capture_full`` is set, with the other two cleared, at the edge at
+which that resource's result arrives. A capture pass, for the purpose of the
+rules below, runs from that start to that result.
+
+A ``CAPTURE`` write is carried out at one ``clk`` edge, and it always wins
+over a pass that is running or starting at that edge:
+
+- The write clears ``capture_started``. If a pass was running, no tap that
+  reaches the tap store from that edge on is written, and its result does
+  not set ``full``. Taps written before the edge stay in the store.
+- If the armed resource starts at the same edge, it is measured with its
+  capture pass, but the pass writes nothing.
+- The capture is then armed for the resource written if ``arm`` was set, or
+  keeps its arming if ``arm`` was clear, and a later measurement of that
+  resource is captured whole.
+
+The transform still runs a pass that no longer writes, so the resource takes
+as long as a captured one. ``full`` is therefore only set by a pass that has
+written all 256 taps since its start.
+
+The canceller writes a tap only while ``capture_live`` is high, which the
+sequencer forms as ``capture_started`` without a ``CAPTURE`` write in the
+same cycle. The last taps of a pass reach the tap store up to six cycles
+after ``fft_load_ready`` rises, when the next resource can already have
+started. If a write has just stopped the pass and re-armed the capture for
+that next resource, ``capture_live`` is high again for those taps. The
+canceller therefore also keeps ``capture_open``, which is set by tap 0 of a
+pass while ``capture_live`` is high and cleared while it is low, and writes
+tap 1 to 255 only while both are high.
+
 Fixed latencies
 ===============
 
@@ -997,7 +1128,7 @@ Fixed latencies
      - channel station (every channel)
      - data, word order, half and row of every beat, with the valid bit set
        in channel ``b[1:0]`` only. The valid bit keeps new reads out of both
-       banks of the pair (``ingress_next``).
+       banks of the pair (``load_free`` and ``rmw_free`` low).
    * - 3
      - bank write register (every channel)
      - address and word of both banks of the pair, and the write enable from
@@ -1248,14 +1379,17 @@ banks.
 
 Capture stream (``fft_engine`` to ``canceller``). ``capture_valid``,
 ``capture_tap`` (8) and ``capture_data`` (``{im[23:0], re[23:0]}``), one tap a
-cycle during the capture pass, after which ``fft_load_ready`` rises.
+cycle during the capture pass. ``fft_load_ready`` rises when the last tap is
+issued, six cycles before it leaves. ``capture_live`` (``sequencer`` to
+``canceller``) allows the tap store writes (section "Capture").
 
 Occasions (``tone_ingress`` to ``sequencer``). ``half_full`` (2),
 ``half_filling`` (2), ``half_older`` (1, the half that filled first when both
 are full), ``half_layer`` (2 x 3), ``half_slot`` (2 x 8), ``half_symbol``
 (2 x 4). The sequencer answers with ``half_release`` (2, one-cycle pulses)
-and ``ingress_enable``. ``occasion_accepted``, ``occasion_overrun`` and ``occasion_frame_error``
-are one-cycle pulses for the counters.
+and ``ingress_enable``. ``occasion_accepted``, ``occasion_overrun`` and
+``occasion_frame_error`` are one-cycle pulses for the counters, and
+``accepted_half`` (1) is the half taken, valid with ``occasion_accepted``.
 
 Tap-store reads (``sequencer`` to ``canceller``). ``tap_read`` is held with
 ``tap_address`` (8) until ``tap_read_done`` pulses with ``tap_data`` (64).
@@ -1276,14 +1410,16 @@ from the FIFO to the port register and ``report_sent`` when one leaves
 through the port.
 
 Stall count (``tone_buffer`` to ``sequencer``). ``stall_cycle`` is high in
-each cycle that ``STALL_CYCLES`` counts (section "Bank conflicts").
+the cycle after each cycle that ``STALL_CYCLES`` counts (section "Bank
+conflicts").
 
 Register crossing (``reg_if`` and ``sequencer``). ``cross_req``,
 ``cross_we``, ``cross_addr`` (12) and ``cross_wdata`` (32) come from
 ``ctrl_clk``, and ``cross_ack`` and ``cross_rdata`` (32) go back from
 ``clk``, as a four-phase handshake. ``cfg_enable`` passes a ``sync_2ff`` in
 the sequencer. ``cfg_kcoef`` (32) is sampled directly (section "Known
-limitations").
+limitations"). ``reg_if`` also takes ``rst_early`` from ``u_rst_ctrl``
+(section "Clocks and resets").
 
 Floorplan
 =========
@@ -2059,7 +2195,7 @@ The read-modify-write adders stand between the bank output and the read
 register of each bank, so the words of the write-back never leave their
 channel either. Only the write-back group (186 bits with its valid bit and
 the acceptance), the load issues (18 bits) and four resource bits go up a
-channel, and only the two estimates of the load (35 bits each) and seven
+channel, and only the two estimates of the load (35 bits each) and five
 status bits come down.
 
 The write-back group, the acceptance and the resource bits are broadcasts to
@@ -2363,10 +2499,10 @@ level of a channel lies between the read pins and the write pins. Going up, it
 carries the write-back group with its valid bit and the acceptance (186), the
 load issues (18), the resource bits (4) and the words moving from the read
 registers to the access registers (2 x 70). Going down, it carries the
-in-flight registers' corrections and rows (2 x 42) and the status bits (7).
+in-flight registers' corrections and rows (2 x 42) and the status bits (5).
 That is about 440 nets, a third of the channel's tracks, or 62% of the 706 on
 M5 and M7 alone. At the channel's south end the two estimates and the status
-bits (77) leave and the 208 bits from the central part and the canceller come
+bits (75) leave and the 208 bits from the central part and the canceller come
 in, about 285 nets.
 
 These counts assume that the access and bank write registers stand beside
@@ -2419,39 +2555,79 @@ the measuring script printed it.
 Known limitations
 =================
 
-These behaviours are part of the frozen RTL and stay as described here.
-Software sees two of them at the registers (the ``STALL_CYCLES`` count and
-the ``CAPTURE`` re-arm cases) and must allow for them. The testbench does not
-drive the ``CAPTURE`` re-arm cases.
+These behaviours are part of release 1.1 and stay as described here.
+Software sees one of them at the register port (the acknowledge at the first
+``ctrl_clk`` edge of a register reset) and must allow for it.
 
 - The noise window is kept clear of a path's leakage by the guard alone. No
   taper is built, so a strong path still raises the floor by several dB
   (section "Noise floor, threshold and sums").
-- The sequencer is not told which half ingress took for an occasion. It
-  rebuilds it from ``half_full`` and ``half_filling``, and a frame error
-  within three cycles of the end of another occasion can mislead it, so
-  that reports carry the wrong ``occasion`` field.
 - ``KCOEF`` is sampled in ``clk`` without a synchronizer. It is safe only
   under the software rule in *Wildebeest-MEAS interface*, section "Register
   map", and the maximum delay on the crossing.
 - ``u_gate_transform`` is open during the 96-cycle scan, when the transform
   has nothing to do.
-- Re-arming ``CAPTURE`` while a capture pass runs still lets that pass write
-  the tap store. A ``CAPTURE`` write in the same cycle as a capture start
-  drops the start, so the pass writes the store but the capture stays armed.
-- ``reg_if`` can still acknowledge an access within the first two
-  ``ctrl_clk`` edges after ``ctrl_rst_n`` falls, before the reset reaches it.
+- ``reg_if`` can still acknowledge an access at the first ``ctrl_clk`` edge
+  after ``ctrl_rst_n`` falls. No synchronous flop has seen the reset before
+  that edge, and only the asynchronous assertion itself could stop it.
 - ``seq_gen`` steps over the 1600-position offset 32 positions a cycle
   instead of jumping with a fixed matrix. This costs 50 cycles of every
   reference, which the resource before it hides.
 - ``report_if`` idles ``rpt_valid`` for a cycle after each transfer, so
   reports leave at most every other cycle.
-- Under an ingress burst at the full rate the write-back runs at half its
-  rate and loses about 64 cycles, and beats with gaps can cost more (section
-  "Bank conflicts"), so a cancelled resource can then take more than its 512
-  cycles.
-- ``STALL_CYCLES`` counts only the cycles defined in section "Bank
-  conflicts". A write-back under an ingress burst also loses cycles while its
-  reads refill, which are not counted. In the testbench's workload, on the
-  tone buffer before the channel split, one write-back of 64 groups took 120
-  cycles and the register read 8.
+- A cancelled resource misses its 512-cycle budget under ingress. Under an
+  occasion at the full rate the write-back takes a group every second cycle
+  and loses about 64 cycles, so a cancelled resource that meets such an
+  occasion over its whole write-back takes about 534 cycles against the
+  workload's 470 without ingress. Beats with gaps can cost more. The banks
+  would allow a loss of 22 cycles, but only with an acceptance that takes the
+  two pairs of a group apart, which is a change to the central part and the
+  canceller's queue (section "Bank conflicts").
+- A ``CAPTURE`` write that stops a capture pass leaves the taps that the pass
+  wrote before it in the tap store, and the transform still runs the pass.
+
+Changes from release 1.0
+========================
+
+Release 1.1 is a functional change of release 1.0 that leaves the datapaths
+as they were. Each item below names the 1.0 behaviour and what replaced it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``occasion`` field of the reports
+     - The sequencer rebuilt the half that ingress took from ``half_full``
+       and ``half_filling``. A frame error within three cycles of the end of
+       another occasion could mislead it, and reports then carried the wrong
+       ``occasion`` field.
+     - Ingress passes the half with ``occasion_accepted`` (section
+       "Occasions and the tone buffer").
+   * - ``CAPTURE`` write during a capture pass
+     - A re-arm while a pass ran let that pass go on writing the tap store.
+       A write in the same cycle as a capture start dropped the start, but
+       the pass still wrote the store and the capture stayed armed.
+     - The write always wins. The pass writes nothing from the edge of the
+       write on and never sets ``full`` (section "Capture").
+   * - ``STALL_CYCLES``
+     - Counted the load's waits, the cycles in which a write-back write was
+       blocked and those in which the next write-back group waited on a bank
+       that ingress wrote next. The cycles in which the write-back's reads
+       refilled after such a wait were not counted, so one write-back of 64
+       groups that took 120 cycles read 8.
+     - Counts every cycle that the write-back loses, so that the count of a
+       write-back is its span less its span without ingress (section "Bank
+       conflicts"). The load is counted as before. In the testbench's
+       workload run the register now reads 58 where release 1.0 read 8.
+   * - register port in a register reset
+     - ``reg_if`` could acknowledge at the first two ``ctrl_clk`` edges after
+       ``ctrl_rst_n`` fell, because ``reset_sync`` takes two edges to assert
+       its output.
+     - ``reg_if`` gives no acknowledge from the second edge on, using the
+       first release flop of ``u_rst_ctrl`` (section "Clocks and resets").
+   * - cancelled resource under ingress
+     - About 534 cycles under an occasion at the full rate.
+     - Unchanged, and listed in section "Known limitations" with the bound
+       that limits it.
