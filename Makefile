@@ -36,6 +36,7 @@ export NUM_CORES := $(THREADS)
 
 include tools/tools.mk
 include tools/checks.mk
+include eco/eco1.mk
 
 .PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route_global route_detail eco fill final
 .PHONY: gds picture routed-picture layout signoff signoff-timing project-checks power-sources power-sources-bad
