@@ -121,11 +121,13 @@ layout-figures-bad:
 	@echo "layout-figures fails on tests/cases/layout_figures_bad and without a database as it should"
 
 # Fixed latencies from the bench's workload test, built from the bench's own file list
+# (the ECO's patched copy passes its own list)
 LATENCY_WORK := $(CHECKS)/latency
+BENCH_LIST ?= tb/bench.f
 
 latency-check:
 	@rm -rf $(LATENCY_WORK) && mkdir -p $(LATENCY_WORK)
-	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f tb/bench.f $(ICG_MODEL) \
+	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(BENCH_LIST) $(ICG_MODEL) \
 	    -Mdir $(LATENCY_WORK)/obj -j $(THREADS) > $(LATENCY_WORK)/build.log 2>&1 || \
 	    { tail -20 $(LATENCY_WORK)/build.log; exit 2; }
 	$(LATENCY_WORK)/obj/Vwildebeest_meas_tb +test=workload +period_ns=1.0 > $(LATENCY_WORK)/workload.log 2>&1; \
