@@ -330,7 +330,9 @@ scan input of every flop and opens every clock gate. Every scan pin then gets
 skew and the pad and board delays. ``scan_en`` must be 0 in functional mode,
 where it is timed as a constant. The tester holds the scan pins still in that
 mode, so chains 0 to 14 keep only 0.10 ns each way, enough to stay
-constrained, and chain 15 is timed like the register port at 2.0 ns.
+constrained. Chain 15 runs on ``ctrl_clk``, whose 4 ns period leaves room for
+the register port's 2.0 ns, and is timed with it. Sign-off holds every scan
+pin to the budget of its chain in both modes.
 
 The ASAP7 scan flop (``SDFH``) stores the complement of its scan input, so
 the data inverts at every flop. The project's scan-shift check traced every
@@ -538,15 +540,36 @@ lists them as not judged.
    * - SDC
      - ``make views-sdc``
      - ``build/views/wildebeest_meas.func.sdc`` and ``.shift.sdc``
-     - the constraints of both modes as signed off, in ps and fF. They source
-       the sign-off command's Tcl file that defines ``at_mean_arrival``,
-       which must be at hand where they are read.
+     - the constraints of both modes as signed off, in plain SDC with times
+       in ps and capacitances in fF. Every port delay names its reference
+       pin. ``make sdc-check`` reads them with the kit's files and the
+       netlist alone.
    * - GDS
      - ``make gds``
      - ``build/final/wildebeest_meas.gds``
      - the final DEF merged with the kit's cell layouts. The kit ships no
        layout for the SRAMs, so their cells stay empty and DRC and LVS took
        them as black boxes with their LEF pins.
+
+The SDC views are written by the timer from the project's constraints, read
+on the final database with the clock tree propagated, so they need none of
+the sign-off command's procedures. The reference pin of each clock is the
+register whose arrival is nearest the mean at both the slow and the fast
+corner, and every delay of that clock counts from it. The driving cells name
+no library, so one file serves every corner, and ``set_units`` at the top
+makes a reader that works in other units warn. ``make views-sdc`` times
+the slow corner once with the project's constraints and once with the written
+ones. It fails if the worst slack of any path group, over the whole block or
+on the paths from the inputs or to the outputs, moves by more than 1 ps, or if
+the written file does not read back into itself. On the final database of
+release 1.0 no group moved by more than 0.4 ps.
+
+``make sdc-check`` reads each SDC view in a session of its own with only the
+kit's LEF and Liberty and ``wildebeest_meas.v``. It fails on any warning or
+error of the reader (a name that matches nothing, an unknown command), on a
+line that is not plain SDC (a ``source``, a procedure, a Tcl variable) and on
+any finding of ``check_setup``, such as an unconstrained endpoint or a port
+without a delay.
 
 Note these limits of the Liberty models:
 

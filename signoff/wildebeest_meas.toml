@@ -28,7 +28,20 @@ sdc = ["constraints/wildebeest_meas.shift.sdc"]
 
 # Port budgets that the locked limits leave open: scan pins in both modes and every
 # interface in shift mode. The shift-mode tester gets a quarter of the 10 ns period
-# each way; in functional mode the scan pins are held still and keep 100 ps.
+# each way. In functional mode the tester holds the scan pins still, and those of
+# chains 0 to 14 (clk) keep 100 ps.
+
+# Chain 15 runs on ctrl_clk, and the functional SDC gives its two pins the register
+# port's 2.0 ns, half the 4 ns period. This entry comes first so that it binds them,
+# which holds the SDC to that budget instead of the 100 ps of the clk chains.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
