@@ -2,6 +2,7 @@
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad four-state four-state-rtl four-state-netlist four-state-bad
 .PHONY: layout-figures layout-figures-bad latency-check latency-check-bad bus-plan bus-plan-bad
+.PHONY: sdc-check sdc-check-bad
 
 CHECKS := $(BUILD)/checks
 MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACROS)))
@@ -11,8 +12,8 @@ MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACRO
 sub_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 need = @for file in $(1); do [ -f "$$file" ] || { echo "$@: $$file is missing"; exit 2; }; done
 
-checks: scan-shift four-state layout-figures latency-check bus-plan lef-check
-checks-bad: scan-shift-bad four-state-bad layout-figures-bad latency-check-bad bus-plan-bad lef-check-bad
+checks: scan-shift four-state layout-figures latency-check bus-plan lef-check sdc-check
+checks-bad: scan-shift-bad four-state-bad layout-figures-bad latency-check-bad bus-plan-bad lef-check-bad sdc-check-bad
 
 # Scan shift through every chain
 # The netlist comes from the final database once there is one, else from the stitched
@@ -176,3 +177,43 @@ bus-plan-bad:
 	@grep -q "^MISS tone input: station A to station B matches [0-9]* drivers and 0 receivers" \
 	    $(CHECKS)/bus_plan_bad_measure.out || { cat $(CHECKS)/bus_plan_bad_measure.out; exit 1; }
 	@echo "bus_plan.py fails on tests/cases/bus_plan_bad as it should"
+
+# Hand-off SDC as an integrator reads it
+# Each SDC of the views is read in a session of its own with the kit's LEF and Liberty and
+# the hand-off netlist, and nothing else. A warning or error of the reader, a line that is
+# not plain SDC (a source line among them) and an unconstrained endpoint each fail.
+SDC_CHECK_NETLIST ?= $(VIEWS)/$(DESIGN_NAME).v
+SDC_CHECK_FILES ?= $(VIEWS_SDCS)
+SDC_CHECK_WORK ?= $(CHECKS)/sdc_check
+
+sdc-check:
+	$(call need,$(SDC_CHECK_NETLIST) $(SDC_CHECK_FILES))
+	@mkdir -p $(SDC_CHECK_WORK)
+	@status=0; for sdc in $(SDC_CHECK_FILES); do \
+	    name=$$(basename $$sdc .sdc); rm -f $(SDC_CHECK_WORK)/$$name.rpt; \
+	    SDC_CHECK_FILE=$$sdc SDC_CHECK_NETLIST=$(SDC_CHECK_NETLIST) SDC_CHECK_REPORT=$(SDC_CHECK_WORK)/$$name.rpt \
+	        $(LAYOUT) -log $(SDC_CHECK_WORK)/$$name.log scripts/sdc_check.tcl > /dev/null 2>&1; result=$$?; \
+	    if [ -s $(SDC_CHECK_WORK)/$$name.rpt ]; then cat $(SDC_CHECK_WORK)/$$name.rpt; else tail -20 $(SDC_CHECK_WORK)/$$name.log; fi; \
+	    if [ $$result -eq 0 ] && ! grep -q "^ok $$name.sdc:" $(SDC_CHECK_WORK)/$$name.rpt 2>/dev/null; then result=2; fi; \
+	    if [ $$result -ne 0 ]; then status=$$result; fi; \
+	done; exit $$status
+
+# Copies of the functional SDC, one naming a port that the block lacks and one that
+# sources the sign-off command's procedures. Each copy must differ from the original, so
+# that a failure is the check's own.
+SDC_CHECK_BAD := $(CHECKS)/sdc_check_bad
+
+sdc-check-bad:
+	$(call need,$(VIEWS)/$(DESIGN_NAME).func.sdc)
+	@rm -rf $(SDC_CHECK_BAD) && mkdir -p $(SDC_CHECK_BAD)
+	@for case in absent_port:"MISS $(DESIGN_NAME).absent_port.sdc: reader: .*port 'rpt_ready_n' not found" \
+	    sources:"MISS $(DESIGN_NAME).sources.sdc: line [0-9]* sources a file"; do \
+	    name=$${case%%:*}; copy=$(SDC_CHECK_BAD)/$(DESIGN_NAME).$$name.sdc; \
+	    sed -f tests/cases/sdc_check_bad/$$name.sed $(VIEWS)/$(DESIGN_NAME).func.sdc > $$copy; \
+	    if cmp -s $(VIEWS)/$(DESIGN_NAME).func.sdc $$copy; then echo "tests/cases/sdc_check_bad/$$name.sed left the SDC unchanged"; exit 1; fi; \
+	    $(sub_make) sdc-check SDC_CHECK_FILES=$$copy SDC_CHECK_WORK=$(SDC_CHECK_BAD) > $(SDC_CHECK_BAD)/$$name.out 2>&1; \
+	    status=$$?; cat $(SDC_CHECK_BAD)/$$name.out; \
+	    if [ $$status -eq 0 ]; then echo "sdc-check passed $$copy"; exit 1; fi; \
+	    grep -q "$${case#*:}" $(SDC_CHECK_BAD)/$$name.out || { echo "sdc-check failed $$copy for another reason"; exit 1; }; \
+	done
+	@echo "sdc-check fails on tests/cases/sdc_check_bad as it should"
