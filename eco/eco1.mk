@@ -22,7 +22,7 @@ ECO1_SIGNOFF := $(ECO1)/signoff/$(DESIGN_NAME)_eco1
 ifneq ($(BUILD),$(ECO1))
 
 .PHONY: eco1-src eco1-synth eco1 eco1-layout eco1-views eco1-checks eco1-checks-bad eco1-equivalence
-.PHONY: eco1-power-sources signoff-eco1 eco1-bench-released
+.PHONY: eco1-power-sources signoff-eco1 eco1-bench-released eco1-function eco1-views-commit
 
 # Tests of release 1.1 that must fail on the released RTL
 ECO1_NEW_TESTS := occasion_half capture_rearm stall_count ctrl_reset_edges
@@ -97,6 +97,13 @@ eco1: eco1-layout eco1-views
 eco1-views: eco1-layout
 	@$(eco_make) views
 
+# views/eco1/ holds the timing models of release 1.1, as built. Its LEF equals release
+# 1.0's, which views/ keeps.
+eco1-views-commit: eco1-views
+	@mkdir -p views/eco1
+	cp $(ECO1)/views/$(DESIGN_NAME)_SS.lib $(ECO1)/views/$(DESIGN_NAME)_FF.lib views/eco1/
+	cmp $(ECO1)/views/$(DESIGN_NAME).lef views/$(DESIGN_NAME).lef
+
 # The project's checks on the ECO layout, with the patched copy's RTL and bench, the ECO's
 # chain report and the ECO sign-off run's extraction
 ECO1_CHECK_VARS = SCAN_CHAINS=$(ECO1)/eco/scan_chains.rpt FOUR_STATE_RTL_DIR=$(ECO1_SRC)/rtl \
@@ -113,6 +120,10 @@ eco1-equivalence: eco1-layout
 
 eco1-power-sources: eco1-layout
 	python3 flow/power_sources.py $(ECO1)/final/$(DESIGN_NAME).def --check signoff/$(DESIGN_NAME)_eco1.toml
+
+# The sign-off groups that CI runs on the patched sources
+eco1-function: $(ECO1_SRC)/applied
+	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO1)/signoff/function
 
 # Release 1.0, then the ECO: sign-off of the ECO layout and the project's checks on it
 signoff-eco1: eco1 eco1-power-sources eco1-equivalence

@@ -2,7 +2,8 @@
 r10 and r11: release 1.0
 ==========================================
 
-Release 1.0 is commit d1b39fc, tagged ``v1.0``. Its design, flow and
+Release 1.0 is commit d1b39fc. Releases are named by their commit, and the
+repository carries no release tag. Its design, flow and
 constraints are those of r09 (0d0dd4b). The commits between them change
 documents, run records and the expected line of one bad-input case.
 
@@ -53,7 +54,7 @@ with ``runs/signoff.csv``::
     SIGNOFF PASS wildebeest_meas: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Not part of the release: the tests and proofs for the surviving mutants,
-which came after the tag (commit 79c89ac), and the DRC deck's other windows,
+which came after the release (commit 79c89ac), and the DRC deck's other windows,
 since it ran on 69 of the die's 345 as on every run.
 
 Worst paths

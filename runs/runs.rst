@@ -119,7 +119,7 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 9,729
      - ``r09_signoff.rst``
    * - r10
-     - d1b39fc (v1.0)
+     - d1b39fc (release 1.0)
      - clean checkout, GDS and views, SIGNOFF PASS
      - +35.7
      - 0
@@ -129,7 +129,7 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 9,729
      - ``r10_release.rst``
    * - r11
-     - d1b39fc (v1.0)
+     - d1b39fc (release 1.0)
      - release bars on r10's build, SIGNOFF PASS
      - +35.7
      - 0
