@@ -122,10 +122,14 @@ Tone input
 A beat is taken on every rising ``clk`` edge at which ``tone_valid`` is high.
 There is no back-pressure, and gaps between beats are allowed anywhere. An
 occasion is 512 beats, the first with ``tone_tag[15]`` set. Beats are ignored
-while the core is in reset. While ``CTRL.enable`` is clear a start beat has no
-effect, but an occasion already filling goes on filling. Overrun and framing
-are described in *Wildebeest-MEAS specification*, section "Occasions and the
-tone buffer".
+while the core is in reset. A start beat that arrives while an occasion is
+open abandons that occasion and counts in ``FRAME_ERRORS``, whether
+``CTRL.enable`` is set or not. Only opening an occasion needs
+``CTRL.enable``. While it is clear a start beat opens nothing, and the beats
+after it are ignored until a start beat arrives with ``CTRL.enable`` set. An
+occasion that is filling when ``CTRL.enable`` clears goes on filling up to
+its beat 511 if no start beat comes first. Overrun and framing are described
+in *Wildebeest-MEAS specification*, section "Occasions and the tone buffer".
 
 The beat sampled at edge 0 is written into its tone bank at edge 4.
 
@@ -175,7 +179,10 @@ as F1 (or R1), so a master must allow for either.
      - register port
    * - F1
      - Works as before the fall. An acknowledge raised here is high until F2
-       and completes its access, with valid read data.
+       and completes its access with that access's read data. For a
+       crossing read this holds although F1 can come after the core has
+       cleared its half of the handshake, because the core keeps its
+       response word off the register reset.
    * - F2 and later, while ``ctrl_rst_n`` is low
      - No acknowledge is raised, and ``reg_ack`` and ``reg_rdata`` are 0
        from F2 on. An access that would have been acknowledged is dropped.
@@ -240,7 +247,8 @@ acknowledged.
      - ``FRAME_ERRORS``
      - RO
      - 0
-     - occasions abandoned by an early start beat, 16 bits, saturates
+     - occasions abandoned by an early start beat, with ``CTRL.enable`` set
+       or clear, 16 bits, saturates
    * - ``0x014``
      - ``CONFIG_ERRORS``
      - RO
@@ -261,8 +269,9 @@ acknowledged.
      - ``CAPTURE``
      - RW
      - 0
-     - [6:0] resource, [8] ``arm`` (write 1 to arm, write 0 to keep the
-       arming as it is, reads 1 while armed), [9] ``full`` (RO)
+     - [6:0] resource, set by every write, [8] ``arm`` (write 1 to arm and
+       clear ``full``, write 0 to keep the arming and ``full`` as they are,
+       reads 1 while armed), [9] ``full`` (RO)
    * - ``0x100 + 2e``
      - ``MAP_LO[e]``
      - RW
@@ -294,9 +303,21 @@ acknowledged.
      - none
      - imaginary part of captured tap t
 
-Software changes ``KCOEF`` only while ``STATUS[4]`` is 0 and no half is
-full. The core samples the coefficient of the occasion's layer when it starts
-measuring that occasion.
+Software changes ``KCOEF`` only while ``CTRL.enable`` is 0, or while
+``STATUS[4]`` is 0 and no half is full. The core samples the coefficient of
+the occasion's layer when it starts measuring that occasion, and it starts
+none while ``CTRL.enable`` is 0. A ``ctrl_clk`` reset clears both registers,
+so after it software writes ``KCOEF`` before it sets ``CTRL.enable`` again,
+whatever ``STATUS`` shows. Before a deliberate ``ctrl_clk`` reset software
+clears ``CTRL.enable``, because the reset alone can change ``KCOEF`` under
+an occasion that is just starting (*Wildebeest-MEAS specification*, section
+"Known limitations").
+
+Outside a capture pass, a write to ``CAPTURE`` with ``arm`` clear changes
+only the resource field. For example, with the capture armed for resource
+120 (``CAPTURE`` reads ``0x178``), a write of ``0x005`` leaves it armed for
+resource 5, and ``CAPTURE`` reads ``0x105``. A write during a pass also stops
+the pass (section "Outcomes where requests meet").
 
 Counters are cleared by a core reset, and the registers below ``0x010`` by a
 ``ctrl_clk`` reset. The SRAM contents (map, history, tap store) survive both
@@ -312,6 +333,14 @@ A read of ``HISTORY_RSRP[e]`` or ``TAP_I[t]`` captures the whole 64-bit word.
 A read of ``HISTORY_SINR[e]`` or ``TAP_Q[t]`` that directly follows the read
 of its partner returns the captured half, so the two halves always belong to
 one update. Any other read of the high half reads the SRAM.
+
+A ``ctrl_clk`` reset ends a pair read, also when the first read was
+acknowledged at F1. The captured word stays in the core, but the reset clears
+the mark that lets the next read return it, so a high-half read after the
+reset reads the SRAM and can belong to another update than the low half.
+Software that had not finished a pair when the reset came starts it again
+from ``HISTORY_RSRP[e]`` or ``TAP_I[t]``. A core reset alone does not end a
+pair read.
 
 Outcomes where requests meet
 ============================
@@ -361,6 +390,15 @@ Outcomes where requests meet
      - Every report carries the ``occasion`` field of the occasion whose
        tones it measured. The abandoned occasion gets a number, and the new
        one the next.
+   * - a start beat before beat 511 of an open occasion while
+       ``CTRL.enable`` is clear
+     - The start beat abandons the occasion, whose half is free again, and
+       ``FRAME_ERRORS`` counts it. No occasion opens, so ``OCCASION_COUNT``
+       stays as it was, and the beats after the start beat are ignored until
+       a start beat arrives with ``CTRL.enable`` set. The core sees a change
+       of ``CTRL.enable`` three ``clk`` edges late, so a start beat in
+       between is handled with the old value (*Wildebeest-MEAS
+       specification*, section "Occasions and the tone buffer").
    * - the report FIFO is full
      - No resource starts until there is room. No report is lost.
    * - capture armed for a resource that is not measured
@@ -370,18 +408,34 @@ Outcomes where requests meet
        result sets ``full``, with ``arm`` set or clear
      - The write wins. The pass writes no tap into the store from the edge
        of the write on and never sets ``full``. Taps it wrote before stay.
-       The capture is armed for the resource written (``arm`` set) or keeps
-       its arming, which is set during a pass (``arm`` clear), so a later
-       measurement of that resource is captured whole.
+       The resource field takes bits 6:0 of the write, and the capture is
+       armed for that resource, by the write itself (``arm`` set) or because
+       the arming, which is set during a pass, is kept (``arm`` clear). A
+       later measurement of that resource is captured whole.
    * - ``CAPTURE`` write at the edge at which the armed resource starts
      - The write wins. The resource is measured with a capture pass, which
        writes nothing and does not set ``full``. The capture is then armed
        as for a write during a pass.
    * - ``CAPTURE`` write at the edge at which the result of the captured
        resource arrives
-     - The write wins. All 256 taps of the pass are in the store, but
-       ``full`` stays clear, and the capture is armed as for a write during
-       a pass.
+     - The write wins. Tap 255 reaches the store at the same edge and is
+       not written, so the store holds taps 0 to 254 of the pass. ``full``
+       stays clear, and the capture is armed as for a write during a pass.
+   * - ``CAPTURE`` write with ``arm`` set for the next resource while the
+       pass of the captured one runs, the next resource starting before the
+       last taps of that pass are through
+     - The write stops the pass as above and arms the next resource, whose
+       start sets the capture going again. The late taps of the stopped pass
+       are not written, and its result leaves the capture state as it is,
+       because only the result of the resource that started the capture
+       sets ``full``. The next resource's pass writes all 256 taps and sets
+       ``full`` (*Wildebeest-MEAS specification*, section "Capture").
+   * - ``CAPTURE`` write with ``arm`` clear outside a capture pass
+     - The resource field takes bits 6:0 of the write, and the arming and
+       ``full`` stay as they are. An armed capture then waits for the
+       resource written. After a pass has set ``full``, ``CAPTURE`` reads
+       ``full`` with the resource written, although the store holds the taps
+       of the resource captured before.
    * - ``CAPTURE`` write with ``arm`` set in the cycle after a pass has set
        ``full``, or later
      - An ordinary arm. ``full`` clears, and the store keeps the old taps
@@ -396,18 +450,28 @@ Outcomes where requests meet
      - The register file returns to its reset values, so ``CTRL.enable``
        clears and no new occasion is accepted. The core finishes the
        occasion it is measuring with the configuration it took at its
-       start. A half that is filling goes on filling, and a full half waits
-       until ``CTRL.enable`` is set again. An access in flight is dropped on
-       both sides and not acknowledged, unless its acknowledge rises at the
-       first ``ctrl_clk`` edge after ``ctrl_rst_n`` falls (section "Register
-       port"). A map write that the core has carried out stays written even
-       when its acknowledge is dropped, and one not yet carried out does not
-       happen.
+       start. A half that is filling goes on filling, unless a start beat
+       arrives before its beat 511, which abandons it and counts in
+       ``FRAME_ERRORS`` without opening an occasion. A full half waits
+       until ``CTRL.enable`` is set again. An occasion that starts at one of
+       the two ``clk`` edges after ``KCOEF`` clears, before the core sees
+       ``CTRL.enable`` clear, can take a wrong coefficient (section
+       "Register map"). An access in flight is dropped on both sides and not
+       acknowledged, unless its acknowledge rises at the first ``ctrl_clk``
+       edge after ``ctrl_rst_n`` falls, in which case it completes with its
+       data (section "Register port"). A map write that the core has carried
+       out stays written even when its acknowledge is dropped, and one not
+       yet carried out does not happen. A pair read of history or taps ends
+       and must be started again.
    * - a register access in the first cycle after ``ctrl_rst_n`` rises
      - It is taken at the fifth ``ctrl_clk`` edge after the rise (section
        "Register port"). Registers read their reset values.
    * - a beat, report or register access in the first cycle after
        ``rst_n`` rises
-     - The core leaves reset four ``clk`` edges after ``rst_n`` rises. A
-       beat before then is ignored, a start beat after it opens an occasion.
-       A register access waits until the core is out of reset.
+     - Counting the ``clk`` edges after ``rst_n`` rises as R1, R2 and so
+       on, the core is in reset up to R4 and works from R5. The port
+       register samples ``tone_valid`` first at R5, so a beat before R5 is
+       ignored, and a start beat sampled at R5 opens an occasion at R6 if
+       ``CTRL.enable`` is set. The core takes a crossing request at R5 at
+       the earliest, so a register access waits until then. When ``rst_n``
+       rises just before an edge, that edge may or may not count as R1.

@@ -94,13 +94,36 @@ the synchronizer flops, as the crossing check requires.
      - register file, resource map and history SRAM contents, the core's half
        of the handshake
    * - ``ctrl_rst_n``
-     - register file, ``reg_if``'s half of the handshake, and the core's half
-     - everything else
+     - register file, ``reg_if``'s half of the handshake, and the control
+       bits of the core's half (``access_state``, ``cross_ack``,
+       ``request_low_seen``, the access pulses and ``snapshot_valid``)
+     - the core's response word ``cross_rdata``, the captured word
+       ``snapshot_high`` and the rest of the core's data registers of the
+       handshake, and everything else
 
 The core's half of the handshake is not on the core reset, so an access that
 the core has accepted before a core reset completes with valid data. A
 crossing access that arrives during a core reset waits until the reset ends.
 ``tone_valid`` is ignored and ``rpt_valid`` is low while the core is in reset.
+
+A register reset clears the control bits of the core's half at the third
+``clk`` edge after ``ctrl_rst_n`` falls, 2 to 3 ns after the fall. The first
+``ctrl_clk`` edge F1 can come up to 4 ns after the fall, and ``reg_if`` can
+still acknowledge a crossing read there (*Wildebeest-MEAS interface*, section
+"Register port"). ``cross_rdata`` has no reset for that reason. It is written
+only while the core carries out an access and is read by ``reg_if`` only at
+the edge at which it raises ``reg_ack``, so an acknowledge at F1 completes an
+access that the core carried out before the reset, with that access's data.
+``snapshot_high`` has no reset either, but the reset clears
+``snapshot_valid``, so a register reset ends a pair read
+(*Wildebeest-MEAS interface*, section "Register map").
+
+The testbench's ``ctrl_reset_edges`` run lets ``ctrl_rst_n`` fall 2 ns before
+F1, before the core's half has cleared. We also ran it with the fall 3.8 ns
+before F1, 0.9 ns after the core had cleared ``cross_ack``. The crossing read
+was acknowledged at F1 with its data, while a copy of the RTL that cleared
+``cross_rdata`` on the handshake reset returned 0 there. That variant of the
+run is not part of the testbench.
 
 In the tone path the core reset clears only the valid and state bits listed
 below. Data, rows, slot words and ``part_sel`` have no reset, because nothing
@@ -320,8 +343,9 @@ last resource of its occasion has finished, cancellation write-back included.
 - If neither half is free, the whole occasion is dropped, every beat up to
   the next ``start`` is ignored, and ``OVERRUN_COUNT`` is incremented.
 - A ``start`` beat that arrives while an occasion is still open abandons
-  that occasion. The half becomes free again, ``FRAME_ERRORS`` is
-  incremented, and the new occasion is handled as above.
+  that occasion, whether ``CTRL.enable`` is set or not. The half becomes
+  free again, ``FRAME_ERRORS`` is incremented, and the new occasion is
+  handled as above if ``CTRL.enable`` is set (see below).
 - The occasion logic works on the beat in the port register and closes the
   occasion at the edge after beat 511 has passed it. A ``start`` beat in the
   next cycle therefore opens a new occasion, while the half of the complete
@@ -362,11 +386,52 @@ in the same way when the last result writes no history (a missed detection,
 or a map write during the measurement) and when the occasion has no resource
 at all.
 
-While ``CTRL.enable`` is clear, ``start`` beats have no effect and are counted
-nowhere, but an occasion already filling goes on filling. A full half waits
-until ``CTRL.enable`` is set before it is measured, while an occasion already
-being measured is finished. An occasion that is being measured is never
-overwritten, because ingress only writes into a free half.
+``tone_ingress`` sees ``CTRL.enable`` as ``ingress_enable``, three ``clk``
+edges after ``reg_if`` (the ``sync_2ff`` and one register). Only opening an
+occasion needs ``ingress_enable``. While it is low, a ``start`` beat opens
+nothing and is written nowhere, but it still abandons an open occasion and
+counts in ``FRAME_ERRORS``, and the beats after it are ignored until a
+``start`` beat arrives with ``ingress_enable`` high. An occasion that is
+filling when ``CTRL.enable`` clears goes on filling up to its beat 511 if no
+``start`` beat comes first. A full half waits until ``CTRL.enable`` is set
+before it is measured, while an occasion already being measured is finished.
+An occasion that is being measured is never overwritten, because ingress only
+writes into a free half.
+
+In ``tone_ingress`` the abandon term is ``port_valid & port_tag[15] & open``,
+without ``ingress_enable``. An abandon clears ``open`` and the ``owned`` bit
+of the open half, and ``occasion_frame_error`` pulses at the next edge. With
+``ingress_enable`` high the take in the same cycle sets ``open`` again for
+the new occasion, as in release 1.0. Without a take nothing else changes.
+``next_beat`` keeps its value, which nothing reads while ``open`` is clear,
+station A gets no write, and no last-beat flag can be in flight for the
+abandoned half, because beat 511 clears ``open`` itself. Up to three beats
+of the abandoned occasion are still on their way to the banks and land in
+the freed half. That is harmless, because the next occasion that takes the
+half writes all 512 rows before it turns full. The sequencer uses
+``occasion_frame_error`` only for ``FRAME_ERRORS``, and ``STATUS`` shows the
+half neither filling nor full from the edge of the abandon.
+
+For example, ``CTRL.enable`` is cleared while the lower half is at beat 300,
+and the front end sends the start beat of the next occasion there. The start
+beat abandons the open occasion, so the lower half is free again and
+``FRAME_ERRORS`` goes up by one. ``OCCASION_COUNT`` stays as it was, because
+no occasion opens, and the rest of the next occasion's beats are ignored. The
+first ``start`` beat after ``CTRL.enable`` is set again opens an occasion in
+the lower half as usual. Release 1.0 dropped that early start beat instead,
+wrote the next occasion's beats 1 to 212 as beats 300 to 511 of the open one
+and measured the half under the first occasion's number (section "Changes
+from release 1.0").
+
+The testbench has no run yet that sends an early start beat while
+``CTRL.enable`` is clear, and that run, once added, is the coverage of this
+case. We ran the example above in a separate simulation with the enable set
+again at beat 100 of the second occasion and a third occasion after it. The
+release 1.1 RTL counted one frame error, wrote no beat of the second
+occasion and filled the lower half with the 512 beats of the third. The
+release 1.0 RTL turned the lower half full with 300 beats of the first
+occasion and 212 of the second, measured it as occasion 0 and left
+``FRAME_ERRORS`` at 0. That simulation is not part of the testbench.
 
 Tone bank map
 -------------
@@ -527,8 +592,9 @@ banks of two neighbouring pairs, which are free together in two cycles of
 every four, and the next group needs the other two pairs. The acceptance
 therefore takes at most one group every two cycles, and a write-back of 64
 groups that runs under such a burst from start to end loses about 64 cycles.
-This bound holds for beats at the full rate only. Beats with gaps shift the
-busy cycles of the pairs against each other and can cost more.
+Beats with gaps shift the busy cycles of the pairs against each other, and
+the worst pattern, two beats and a one-cycle gap, costs about twice as much
+(section "Known limitations").
 
 The banks themselves would allow much less. Each group reads and writes one
 word in each bank of its two pairs, and the groups alternate between the two
@@ -1076,12 +1142,17 @@ threshold pass at one tap a cycle (the capture pass) and the next load waits
 for it. A register read of the tap store waits for a capture pass in
 progress.
 
-The sequencer keeps the capture state in three bits. ``capture_armed`` is set
-by a ``CAPTURE`` write with ``arm`` set, ``capture_started`` is set at the
-edge at which the armed resource starts (``res_start`` with ``res_capture``)
-and ``capture_full`` is set, with the other two cleared, at the edge at
-which that resource's result arrives. A capture pass, for the purpose of the
-rules below, runs from that start to that result.
+The sequencer keeps the capture state in three bits beside
+``capture_resource``. ``capture_armed`` is set by a ``CAPTURE`` write with
+``arm`` set, and ``capture_started`` is set at the edge at which the armed
+resource starts (``res_start`` with ``res_capture``). ``capture_full`` is set,
+with the other two cleared, at the edge at which a result arrives while
+``capture_started`` is set and its index (``result_tag[15:9]``) equals
+``capture_resource``. Only the result of the resource that started the
+capture does that, and any other result leaves the state as it is. A capture
+pass, for the purpose of the rules below, runs from that start to that
+result. In a capture pass the result arrives at the edge at which tap 255
+reaches the tap store.
 
 A ``CAPTURE`` write is carried out at one ``clk`` edge, and it always wins
 over a pass that is running or starting at that edge:
@@ -1091,9 +1162,18 @@ over a pass that is running or starting at that edge:
   not set ``full``. Taps written before the edge stay in the store.
 - If the armed resource starts at the same edge, it is measured with its
   capture pass, but the pass writes nothing.
-- The capture is then armed for the resource written if ``arm`` was set, or
-  keeps its arming if ``arm`` was clear, and a later measurement of that
-  resource is captured whole.
+- If the result arrives at the same edge, the write also stops tap 255,
+  which reaches the store at that edge. The store then holds taps 0 to 254 of
+  the pass, and ``full`` stays clear.
+
+Every ``CAPTURE`` write sets ``capture_resource`` to bits 6:0 of the write.
+With ``arm`` set it also sets ``capture_armed`` and clears ``capture_full``.
+With ``arm`` clear it leaves both as they are. A write with ``arm`` clear
+during a pass therefore keeps the capture armed, now for the resource
+written, and a later measurement of that resource is captured whole. After a
+pass has set ``full``, the same write changes only the resource field that
+``CAPTURE`` reads back, although the store still holds the taps of the
+resource captured before.
 
 The transform still runs a pass that no longer writes, so the resource takes
 as long as a captured one. ``full`` is therefore only set by a pass that has
@@ -1108,6 +1188,17 @@ that next resource, ``capture_live`` is high again for those taps. The
 canceller therefore also keeps ``capture_open``, which is set by tap 0 of a
 pass while ``capture_live`` is high and cleared while it is low, and writes
 tap 1 to 255 only while both are high.
+
+For example, resource 3 is captured and its pass runs when software writes
+``CAPTURE`` with ``arm`` set for resource 4, the next resource. The write
+stops the pass of resource 3 at its edge and arms resource 4. Resource 4
+starts while the last taps of resource 3 are still on their way and sets
+``capture_started`` again, but ``capture_open`` stays clear until tap 0 of
+resource 4, so those taps are not written. The result of resource 3 carries
+index 3 and leaves the state alone. The pass of resource 4 then writes all
+256 taps, and its result sets ``full``. Until that pass overwrites them, the
+store holds the taps of resource 3 written before the edge of the write, and
+after it the 256 taps of resource 4.
 
 Fixed latencies
 ===============
@@ -2556,35 +2647,84 @@ Known limitations
 =================
 
 These behaviours are part of release 1.1 and stay as described here.
-Software sees one of them at the register port (the acknowledge at the first
-``ctrl_clk`` edge of a register reset) and must allow for it.
+Software must allow for three of them: the acknowledge at the first
+``ctrl_clk`` edge of a register reset, the coefficient of an occasion that
+starts during a register reset, and the end of a pair read at a register
+reset.
 
 - The noise window is kept clear of a path's leakage by the guard alone. No
   taper is built, so a strong path still raises the floor by several dB
   (section "Noise floor, threshold and sums").
 - ``KCOEF`` is sampled in ``clk`` without a synchronizer. It is safe only
   under the software rule in *Wildebeest-MEAS interface*, section "Register
-  map", and the maximum delay on the crossing.
+  map", and the maximum delay on the crossing. A register reset breaks that
+  rule by itself, as in release 1.0. It clears ``CTRL`` and ``KCOEF`` at F3,
+  while the core still sees ``CTRL.enable`` high at the next two ``clk``
+  edges behind its ``sync_2ff``. An occasion that starts at one of those
+  edges samples its layer's coefficient while it changes or after it has
+  cleared to 0, and its filter updates use that value. Software avoids this
+  by clearing ``CTRL.enable`` before a deliberate ``ctrl_clk`` reset, and
+  after every register reset it writes ``KCOEF`` again before it sets
+  ``CTRL.enable``. After a register reset that came without warning while
+  occasions were measured, the filtered values of one occasion can be off.
+  Software that must rule this out writes its enabled map entries again,
+  which restarts their filters.
 - ``u_gate_transform`` is open during the 96-cycle scan, when the transform
   has nothing to do.
 - ``reg_if`` can still acknowledge an access at the first ``ctrl_clk`` edge
   after ``ctrl_rst_n`` falls. No synchronous flop has seen the reset before
-  that edge, and only the asynchronous assertion itself could stop it.
+  that edge, and only the asynchronous assertion itself could stop it. The
+  acknowledge completes the access with its data (section "Clocks and
+  resets").
+- A register reset ends a pair read of ``HISTORY_RSRP`` and
+  ``HISTORY_SINR`` or of ``TAP_I`` and ``TAP_Q``, also when the first read
+  of the pair was acknowledged at F1, so software starts the pair again
+  (*Wildebeest-MEAS interface*, section "Register map").
 - ``seq_gen`` steps over the 1600-position offset 32 positions a cycle
   instead of jumping with a fixed matrix. This costs 50 cycles of every
   reference, which the resource before it hides.
 - ``report_if`` idles ``rpt_valid`` for a cycle after each transfer, so
   reports leave at most every other cycle.
-- A cancelled resource misses its 512-cycle budget under ingress. Under an
-  occasion at the full rate the write-back takes a group every second cycle
-  and loses about 64 cycles, so a cancelled resource that meets such an
-  occasion over its whole write-back takes about 534 cycles against the
-  workload's 470 without ingress. Beats with gaps can cost more. The banks
-  would allow a loss of 22 cycles, but only with an acceptance that takes the
-  two pairs of a group apart, which is a change to the central part and the
-  canceller's queue (section "Bank conflicts").
+- A cancelled resource misses its 512-cycle budget under ingress. The
+  write-back takes a group only when both banks of the two neighbouring
+  pairs that it needs are free in the same cycle, and the next group needs
+  the other two pairs (section "Bank conflicts"). The cost depends on the
+  pattern of the beats, and is about 598 cycles in the worst case.
+
+  At the full rate each pair holds a beat one cycle in four, so the two
+  pairs of a group are free together in two cycles of four and the takes
+  fall every second cycle. A write-back that meets such an occasion over its
+  whole length loses about 64 cycles, and the cancelled resource takes about
+  534 cycles against the workload's 470 without ingress.
+
+  The worst pattern is two beats and a one-cycle gap, lined up so that the
+  two beats of each burst fall on the two pairs of one group. As an example,
+  take groups that need pairs 0 and 1 or pairs 2 and 3, with beats ``4k``
+  and ``4k+1`` in cycles ``6k`` and ``6k+1`` and beats ``4k+2`` and
+  ``4k+3`` in cycles ``6k+3`` and ``6k+4``. Pairs 0 and 1 then hold beats in
+  cycles 0 and 1 of every six, and pairs 2 and 3 in cycles 3 and 4. After a
+  take in cycle 2 the next group can be taken in cycle 5 at the earliest and
+  the one after it in cycle 8, so a group is taken every third cycle. The 63
+  intervals between the 64 takes lose 2 x 63 = 126 cycles, the first group
+  waits ``W`` cycles, at most 2, before its first read, and the cancelled
+  resource takes about 470 + 126 + 2 = 598 cycles.
+
+  No pattern loses more than two cycles a take. Beats arrive in order, two on
+  the pairs of one group and then two on the other two pairs, so after a
+  take the pairs of the next group can hold beats in at most the next two
+  cycles. This count covers the takes only, not a write-back write that
+  waits in its access register. The testbench's ``cancel_worst`` run
+  measures cancelled resources under full-rate and gapped patterns and
+  prints ``FIGURE cancel_worst_cycles``, and the measured figure is given in
+  *Wildebeest-MEAS*, section "Targets and results".
+
+  The banks would allow a loss of 22 cycles at the full rate, but only with
+  an acceptance that takes the two pairs of a group apart. That is a change
+  to the central part and the canceller's queue, not to the channels
+  (section "Bank conflicts"), and release 1.1 does not make it.
 - A ``CAPTURE`` write that stops a capture pass leaves the taps that the pass
-  wrote before it in the tap store, and the transform still runs the pass.
+  wrote before the edge of the write in the tap store (taps 0 to 254 for a
+  write at the edge of the result), and the transform still runs the pass.
 
 Changes from release 1.0
 ========================
@@ -2627,7 +2767,19 @@ as they were. Each item below names the 1.0 behaviour and what replaced it.
        its output.
      - ``reg_if`` gives no acknowledge from the second edge on, using the
        first release flop of ``u_rst_ctrl`` (section "Clocks and resets").
+   * - start beat while ``CTRL.enable`` is clear
+     - The start beat was dropped, and an open occasion took the beats after
+       it as its own. Its half turned full with tones of two occasions and
+       was measured under the first one's number, and ``FRAME_ERRORS`` did
+       not count it.
+     - The start beat abandons the open occasion and counts in
+       ``FRAME_ERRORS`` whether ``CTRL.enable`` is set or not. Only opening
+       an occasion needs the enable, so with it clear the beats after the
+       start beat are ignored until a start beat arrives with the enable set
+       (section "Occasions and the tone buffer").
    * - cancelled resource under ingress
-     - About 534 cycles under an occasion at the full rate.
-     - Unchanged, and listed in section "Known limitations" with the bound
-       that limits it.
+     - About 534 cycles under an occasion at the full rate. Beats with gaps
+       were said to cost more, with no figure.
+     - Unchanged in the RTL. Section "Known limitations" gives the worst
+       case over beat patterns, about 598 cycles with two beats and a gap,
+       and the bound that limits it.

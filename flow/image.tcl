@@ -11,7 +11,9 @@ foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64} {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1600 \
+# Run records keep a smaller copy (IMAGE_WIDTH=600).
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
     $::env(IMAGE_FILE)

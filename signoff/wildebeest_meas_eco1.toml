@@ -17,6 +17,7 @@ start = "build/final/wildebeest_meas.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_canceller._4034_",
+    "u_reg_if._218_",
     "u_reg_if._262_",
     "u_sequencer._5987_",
     "u_sequencer._5993_",
@@ -52,18 +53,20 @@ except = [
     "u_tone_buffer._7215_",
     "u_tone_buffer._7216_",
     "u_tone_buffer._7866_",
+    "u_tone_ingress._0661_",
     "u_sequencer.low_filling_last$_DFF_P_",
     "u_canceller.capture_open$_DFF_P_",
-    "u_tone_buffer.tail_cycles\\[0\\]$_DFFE_PP_",
-    "u_tone_buffer.tail_cycles\\[1\\]$_DFFE_PP_",
-    "u_tone_buffer.tail_cycles\\[2\\]$_DFFE_PP_",
+    "u_tone_buffer.tail_cycles\[0\]$_DFFE_PP_",
+    "u_tone_buffer.tail_cycles\[1\]$_DFFE_PP_",
+    "u_tone_buffer.tail_cycles\[2\]$_DFFE_PP_",
     "u_tone_ingress.accepted_half$_DFF_P_",
 ]
 reason = "gates of the changed cones go with the patched netlist; new flops join the clock tree"
 
 # Size of the ECO
-# Set from the patched netlist before layout: the netlist update replaces 37 gates by
-# 43 and changes the pins of 180 nets. The ceilings leave room for the new flops' scan
+# Set from the patched netlist before layout: the netlist update takes out 39 gates and
+# flops, brings in 53 (five of them ties on the new flops' scan inputs, which the stitch
+# removes again) and changes the pins of 185 nets. The ceilings leave room for the scan
 # links and a few hold buffers, and no released cell may move.
 [[goal]]
 figure = "cells_added"
