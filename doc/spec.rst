@@ -118,12 +118,10 @@ access that the core carried out before the reset, with that access's data.
 ``snapshot_valid``, so a register reset ends a pair read
 (*Wildebeest-MEAS interface*, section "Register map").
 
-The testbench's ``ctrl_reset_edges`` run lets ``ctrl_rst_n`` fall 2 ns before
-F1, before the core's half has cleared. We also ran it with the fall 3.8 ns
-before F1, 0.9 ns after the core had cleared ``cross_ack``. The crossing read
-was acknowledged at F1 with its data, while a copy of the RTL that cleared
-``cross_rdata`` on the handshake reset returned 0 there. That variant of the
-run is not part of the testbench.
+The testbench's ``ctrl_reset_edges`` run lets ``ctrl_rst_n`` fall 3.65 ns
+before F1, after the core's half has cleared ``cross_ack``, and checks that
+the acknowledge at F1 carries the read's data. A copy of the RTL that cleared
+``cross_rdata`` on the handshake reset returned 0 there and failed the run.
 
 In the tone path the core reset clears only the valid and state bits listed
 below. Data, rows, slot words and ``part_sel`` have no reset, because nothing
@@ -2695,7 +2693,8 @@ reset.
   pairs of a group are free together in two cycles of four and the takes
   fall every second cycle. A write-back that meets such an occasion over its
   whole length loses about 64 cycles, and the cancelled resource takes about
-  534 cycles against the workload's 470 without ingress.
+  534 cycles against the workload's 470 without ingress. The testbench
+  measured 537, because the next load meets the occasion too.
 
   The worst pattern is two beats and a one-cycle gap, lined up so that the
   two beats of each burst fall on the two pairs of one group. As an example,
@@ -2715,8 +2714,12 @@ reset.
   cycles. This count covers the takes only, not a write-back write that
   waits in its access register. The testbench's ``cancel_worst`` run
   measures cancelled resources under full-rate and gapped patterns and
-  prints ``FIGURE cancel_worst_cycles``, and the measured figure is given in
-  *Wildebeest-MEAS*, section "Targets and results".
+  prints ``FIGURE cancel_worst_cycles``. It measured 537 cycles at the full
+  rate, 598 with two beats and a gap, 559 with one beat and a gap and 578
+  with three beats and a gap, as the worst of ten alignments each. These
+  figures come from the patterns that the run drives and are no proof of a
+  bound. *Wildebeest-MEAS*, section "Targets and results", gives the figure
+  of the sign-off run.
 
   The banks would allow a loss of 22 cycles at the full rate, but only with
   an acceptance that takes the two pairs of a group apart. That is a change
