@@ -6,7 +6,8 @@ The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan. They worked concrete cases through it
 and reported the faults that they could show. Every fault of those two
 reviews was fixed in the plan, and no requirement was eased. A third review
-covered the tone row that replaced the first floorplan. In every table the
+covered the tone row that replaced the first floorplan, and a fourth the
+changes of release 1.1. In every table the
 last column names the bench run, assertion, script or flow check that covers
 the case.
 
@@ -323,3 +324,107 @@ that of *Wildebeest-MEAS specification*.
        the 11,070 registers, 19 SRAM clock pins and three gates.
        Section "Clock tree".
      - Clock tree report of run r08.
+
+Review of release 1.1
+=====================
+
+Release 1.1 changes the behaviour that software and the L1 controller see in
+five places (section "Changes from release 1.0" of *Wildebeest-MEAS
+specification*). One reviewer, who had only the requirements and the changed
+sections of the specification and of *Wildebeest-MEAS interface*, worked
+cases through them and reported R27 to R34. The fix column says what the
+release does. Where it is a correction of the documents alone, the RTL
+already behaved as the corrected text says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R27
+     - high
+     - A crossing read is carried out and acknowledged by the core when
+       ``ctrl_rst_n`` falls. The core's half of the handshake clears its
+       response word two to three ``clk`` edges later, before the first
+       ``ctrl_clk`` edge, and ``reg_if`` then completes the read with the
+       cleared word.
+     - The documents were wrong. The response word has no reset in the RTL,
+       so an acknowledge at the first edge completes the access with its
+       data, and from the second edge there is no acknowledge. Sections
+       "Clocks and resets" and interface "Register port".
+     - Run ``core_reset,ctrl_reset,ctrl_reset_edges``
+       (``ctrl_reset_edges`` checks the data of an acknowledge at the first
+       edge).
+   * - R28
+     - high
+     - Beats that come two at a time with a gap of one cycle block each
+       write-back group at the head of the queue until the gap, so the
+       write-back takes a group every third cycle and a cancelled resource
+       takes about 598 cycles, against the 512 of the target and the 534
+       that the limitations listed.
+     - No fix in this release, because the split acceptance that would hold
+       the loss to the bank-cycle bound is not local to the tone channels.
+       The miss is listed with the worst case over beat patterns. Section
+       "Known limitations".
+     - Run ``cancel,saturate,cancel_worst`` (``FIGURE
+       cancel_worst_cycles``, full rate and gapped patterns). Listed miss
+       in the README.
+   * - R29
+     - medium
+     - A re-arm for the next resource lands while the last taps of the
+       running pass still arrive. The text let the running pass's result
+       set ``full`` for the newly armed resource.
+     - Only the result whose index matches the started capture sets
+       ``full``. Section "Capture".
+     - Run ``capture,capture_rearm`` (re-arm for the next resource).
+   * - R30
+     - medium
+     - A ``ctrl_clk`` reset clears ``KCOEF`` while the core still sees
+       ``CTRL.enable`` for two ``clk`` edges, so an occasion can start and
+       sample the coefficient as it changes.
+     - No RTL change, because the case is release 1.0's and outside the
+       ECO. The software rule that avoids it is listed. Section "Known
+       limitations".
+     - Not driven by the testbench. Listed.
+   * - R31
+     - medium
+     - With ``CTRL.enable`` clear, the text could be read as letting an early
+       start beat have no effect, so that the beats of the next occasion
+       fill the open half.
+     - The RTL dropped such a start beat, so the half did fill with two
+       occasions. Patch 05 lets a start beat abandon an open occasion and
+       count in ``FRAME_ERRORS`` whether or not ``CTRL.enable`` is set. Only
+       opening an occasion needs the enable. Section "Occasions and the
+       tone buffer".
+     - Run ``overrun,occasion_half,abandon_enable``.
+   * - R32
+     - medium
+     - A register reset drops the second read of a pair, and its repeat no
+       longer follows its partner, so it reads the SRAM and can mix two
+       filter updates.
+     - A register reset ends a pair read, and software starts the pair
+       again from ``HISTORY_RSRP`` or ``TAP_I``. Interface section
+       "Register map".
+     - Software rule, not driven by the testbench.
+   * - R33
+     - low
+     - A ``CAPTURE`` write with ``arm`` clear could be read as moving the
+       arming to the resource written or as leaving the field alone.
+     - Every ``CAPTURE`` write writes bits 6:0, and one with ``arm`` clear
+       keeps the arming. Interface section "Register map".
+     - Run ``registers`` (write 0x5, read 0x105) and run
+       ``capture,capture_rearm``.
+   * - R34
+     - low
+     - The ``rst_n`` row said only that the core leaves reset four edges
+       after the rise, so a start beat at the fourth edge could be read
+       either way.
+     - The row gives the edges after the rise, with the first edge that
+       samples ``tone_valid``. Interface section "Outcomes where requests
+       meet".
+     - Run ``core_reset,ctrl_reset,ctrl_reset_edges`` (a beat and an access
+       in the first cycle after the reset).
