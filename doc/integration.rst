@@ -584,6 +584,27 @@ Note these limits of the Liberty models:
   each clock port would count into every arc. No model of shift mode is
   built.
 
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO of release 1.0 on its routed database. It
+keeps the ports, the pin shapes and positions, the north pin order and the
+outline, which its sign-off configuration holds against release 1.0's final
+DEF, so the LEF of release 1.1 is the one in ``views/``. What changes at the
+ports and registers is in *Wildebeest-MEAS interface* and in section "Changes
+from release 1.0" of *Wildebeest-MEAS specification*. Software sees it in the
+reports' ``occasion`` field, ``CAPTURE``, ``STALL_CYCLES``, ``FRAME_ERRORS``
+and the register port during a register reset.
+
+``make eco1-views`` builds the views of release 1.1 in ``build/eco1/views``
+by the same rules as above. Its two Liberty models are committed in
+``views/eco1/`` (``make eco1-views-commit``), and the ECO's sign-off run
+compares them with a fresh build. Its scan chains are those of release 1.0
+with five new flops, each after its nearest flop of release 1.0, and one flop
+less. Chains 7 and 8 grow to 731 and 733 flops and the others keep their
+lengths, so a shift through every chain takes 957 cycles instead of 954
+(``build/eco1/eco/scan_chains.rpt`` gives each chain's ends).
+
 Estimates from the SRAM views
 =============================
 

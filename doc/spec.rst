@@ -421,15 +421,13 @@ wrote the next occasion's beats 1 to 212 as beats 300 to 511 of the open one
 and measured the half under the first occasion's number (section "Changes
 from release 1.0").
 
-The testbench has no run yet that sends an early start beat while
-``CTRL.enable`` is clear, and that run, once added, is the coverage of this
-case. We ran the example above in a separate simulation with the enable set
-again at beat 100 of the second occasion and a third occasion after it. The
-release 1.1 RTL counted one frame error, wrote no beat of the second
-occasion and filled the lower half with the 512 beats of the third. The
-release 1.0 RTL turned the lower half full with 300 beats of the first
-occasion and 212 of the second, measured it as occasion 0 and left
-``FRAME_ERRORS`` at 0. That simulation is not part of the testbench.
+The testbench's ``abandon_enable`` test runs the example above, with the
+enable set again after beat 100 of the second occasion and a third occasion
+after it. The release 1.1 RTL counts one frame error, writes no beat of the
+second occasion and fills the lower half with the 512 beats of the third,
+whose reports carry occasion number 1. On the release 1.0 RTL the test fails,
+because the lower half turns full with 300 beats of the first occasion and
+212 of the second and ``FRAME_ERRORS`` stays at 0.
 
 Tone bank map
 -------------

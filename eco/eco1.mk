@@ -25,7 +25,7 @@ ifneq ($(BUILD),$(ECO1))
 .PHONY: eco1-power-sources signoff-eco1 eco1-bench-released eco1-function eco1-views-commit
 
 # Tests of release 1.1 that must fail on the released RTL
-ECO1_NEW_TESTS := occasion_half capture_rearm stall_count ctrl_reset_edges
+ECO1_NEW_TESTS := occasion_half capture_rearm stall_count ctrl_reset_edges abandon_enable
 
 # Patched sources
 # The copy is made again only when a patch or a source changes its content.

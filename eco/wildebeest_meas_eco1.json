@@ -67,7 +67,7 @@
       "+test=filter",
       "+test=core_reset,ctrl_reset,ctrl_reset_edges",
       "+test=backpressure,stall_count",
-      "+test=overrun,occasion_half",
+      "+test=overrun,occasion_half,abandon_enable",
       "+test=registers",
       "+test=back_to_back,lone_leader,wb_offset,wb_tail"
     ]

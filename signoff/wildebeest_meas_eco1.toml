@@ -56,9 +56,9 @@ except = [
     "u_tone_ingress._0661_",
     "u_sequencer.low_filling_last$_DFF_P_",
     "u_canceller.capture_open$_DFF_P_",
-    "u_tone_buffer.tail_cycles\[0\]$_DFFE_PP_",
-    "u_tone_buffer.tail_cycles\[1\]$_DFFE_PP_",
-    "u_tone_buffer.tail_cycles\[2\]$_DFFE_PP_",
+    "u_tone_buffer.tail_cycles\\[0\\]$_DFFE_PP_",
+    "u_tone_buffer.tail_cycles\\[1\\]$_DFFE_PP_",
+    "u_tone_buffer.tail_cycles\\[2\\]$_DFFE_PP_",
     "u_tone_ingress.accepted_half$_DFF_P_",
 ]
 reason = "gates of the changed cones go with the patched netlist; new flops join the clock tree"
