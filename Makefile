@@ -187,9 +187,11 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(STAMPS)/views.su
 # Constraints of both modes as plain SDC
 # flow/views_sdc.tcl reads each mode's SDC on the final database and writes what the
 # timer holds, so that each port delay names its reference pin and no line needs the
-# sign-off command's procedures. Two more sessions time the slow corner with the project's
-# SDC and with the written one, which must give every path group the same worst slack
-# within 1 ps and read back into itself.
+# sign-off command's procedures. The writing session loads the slow corner alone, as the
+# sign-off run does when it fixes the port budgets, so both pick the same reference pin.
+# Two more sessions time the slow corner with the project's SDC and with the written one,
+# which must give every path group the same worst slack within 1 ps and read back into
+# itself.
 sdc_session = $(4) SDC_FILE=$(2) SDC_CORNERS="$(3)" $(LAYOUT) -log $(LOG_DIR)/views.sdc.$(1).log flow/views_sdc.tcl \
     > /dev/null 2>&1 || { tail -20 $(LOG_DIR)/views.sdc.$(1).log; exit 1; }
 
@@ -206,7 +208,7 @@ endef
 
 $(VIEWS)/$(DESIGN_NAME).%.sdc: $(STAMPS)/views.sum flow/views_sdc.tcl $(dir $(SDC_FUNC))$(DESIGN_NAME).%.sdc
 	@mkdir -p $(@D) $(LOG_DIR)
-	$(call sdc_session,$*,$(lastword $^),slow fast,SDC_OUT=$@)
+	$(call sdc_session,$*,$(lastword $^),slow,SDC_OUT=$@)
 	$(call plain_sdc,$@,$(lastword $^))
 	$(call sdc_session,$*.source,$(lastword $^),slow,SDC_SLACKS_WRITE=$(LOG_DIR)/views.sdc.$*.slacks)
 	$(call sdc_session,$*.written,$@,slow,SDC_SLACKS_AGAINST=$(LOG_DIR)/views.sdc.$*.slacks \

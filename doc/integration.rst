@@ -554,8 +554,8 @@ lists them as not judged.
 The SDC views are written by the timer from the project's constraints, read
 on the final database with the clock tree propagated, so they need none of
 the sign-off command's procedures. The reference pin of each clock is the
-register whose arrival is nearest the mean at both the slow and the fast
-corner, and every delay of that clock counts from it. The driving cells name
+register whose arrival is nearest the mean at the slow corner, the one that
+the sign-off run takes, and every delay of that clock counts from it. The driving cells name
 no library, so one file serves every corner, and ``set_units`` at the top
 makes a reader that works in other units warn. ``make views-sdc`` times
 the slow corner once with the project's constraints and once with the written

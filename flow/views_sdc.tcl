@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Writing loads both corners, so that at_mean_arrival takes the register nearest the mean
-# at each of them, as in the final stage. The comparison runs load the slow corner alone.
+# Every session loads the slow corner alone, as the sign-off run does when it fixes the
+# port budgets. Loaded with the fast corner too, the writer took another reference pin on
+# the ECO's database, and port slacks moved by up to 3 ps.
 set corners [expr {[info exists ::env(SDC_CORNERS)] ? $::env(SDC_CORNERS) : "slow"}]
 read_views $corners
 read_db [stage_file final odb]
