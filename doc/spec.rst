@@ -1940,8 +1940,10 @@ through the east half. The ``ctrl_clk`` flops form chain 15. Each chain's
 ``scan_in`` and ``scan_out`` go on the free M5 track of the south edge nearest
 its first and last flop.
 
-In functional mode the scan pins keep 0.1 ns of input and output delay,
-because the tester holds them still. Since every chain starts beside its
+In functional mode the scan pins of the ``clk`` chains keep 0.1 ns of input
+and output delay, because the tester holds them still. Those of chain 15
+(``scan_in[15]`` and ``scan_out[15]``) run on ``ctrl_clk`` and get the register
+port's 2.0 ns, which the sign-off configuration holds them to. Since every chain starts beside its
 ``scan_in``, the wire to the first flop's SI is short, unlike the chain of run
 record r06 that started far from its pin.
 

@@ -22,7 +22,7 @@ ECO1_SIGNOFF := $(ECO1)/signoff/$(DESIGN_NAME)_eco1
 ifneq ($(BUILD),$(ECO1))
 
 .PHONY: eco1-src eco1-synth eco1 eco1-layout eco1-views eco1-checks eco1-checks-bad eco1-equivalence
-.PHONY: eco1-power-sources signoff-eco1 eco1-bench-released eco1-function eco1-views-commit
+.PHONY: eco1-power-sources signoff-eco1 eco1-bench-released eco1-function eco1-views-commit eco1-formal
 
 # Tests of release 1.1 that must fail on the released RTL
 ECO1_NEW_TESTS := occasion_half capture_rearm stall_count ctrl_reset_edges abandon_enable
@@ -120,6 +120,11 @@ eco1-equivalence: eco1-layout
 
 eco1-power-sources: eco1-layout
 	python3 flow/power_sources.py $(ECO1)/final/$(DESIGN_NAME).def --check signoff/$(DESIGN_NAME)_eco1.toml
+
+# The mutant proofs of tests/formal on the patched RTL
+eco1-formal: $(ECO1_SRC)/applied
+	rm -rf $(ECO1)/formal
+	FORMAL_RTL=$(ECO1_SRC)/rtl sh tests/formal/run.sh $$(realpath -m $(ECO1)/formal)
 
 # The sign-off groups that CI runs on the patched sources
 eco1-function: $(ECO1_SRC)/applied

@@ -70,3 +70,10 @@ shifting 529 stages where the report has 729).
 
 Still open after r09: five mutants survive (13, 22, 91, 98 and 105 of this
 numbering), and the release bars were not run in this record.
+
+Worst paths
+===========
+
+r10 rebuilt this database from a clean checkout with the same figures to the
+last digit, so the worst paths of each mode and corner are those of run
+record r10, section "Worst paths".

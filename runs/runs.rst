@@ -148,3 +148,56 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - not routed
      - 18,221
      - this table
+   * - r12
+     - 45c689d
+     - ECO of release 1.1 on release 1.0's database, sign-off, gate
+       simulation failed
+     - +35.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,730
+     - ``r12_eco1.rst``
+   * - r13a
+     - 94fe176
+     - clean checkout, release 1.0 SIGNOFF PASS, ECO views stopped at the
+       SDC comparison
+     - +35.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,729
+     - ``r13_eco1_signoff.rst``
+   * - r13b
+     - fca8803
+     - clean checkout, release 1.0 SIGNOFF PASS, ECO failed ``rebuilt``
+       only
+     - +35.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,730
+     - ``r13_eco1_signoff.rst``
+   * - r13c
+     - 3277f7a (release 1.1)
+     - clean checkout, release 1.0 layout and the ECO, SIGNOFF PASS
+     - +35.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,730
+     - ``r13_eco1_signoff.rst``
+   * - r14
+     - 3277f7a (release 1.1)
+     - release bars on r13c's build, SIGNOFF PASS
+     - +35.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,730
+     - ``r13_eco1_signoff.rst``

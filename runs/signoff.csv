@@ -15,3 +15,20 @@ wildebeest_meas,setup_slack_ns,0.035711
 wildebeest_meas,synth_cells,57764
 wildebeest_meas,timed_endpoints,46724
 wildebeest_meas,wire_length_um,492279
+wildebeest_meas_eco1,bench_cancel_cycles,470
+wildebeest_meas_eco1,bench_cancel_worst_cycles,598
+wildebeest_meas_eco1,bench_ingress_stall_cycles,19
+wildebeest_meas_eco1,bench_resource_cycles,576
+wildebeest_meas_eco1,cell_area_um2,9730.07
+wildebeest_meas_eco1,core_area_um2,31493.2
+wildebeest_meas_eco1,die_area_um2,33078.4
+wildebeest_meas_eco1,excepted_endpoints,368
+wildebeest_meas_eco1,exceptions,14
+wildebeest_meas_eco1,hold_slack_ns,0.012205
+wildebeest_meas_eco1,max_delays_ns,1
+wildebeest_meas_eco1,period_ns,1
+wildebeest_meas_eco1,power_mw,109.532
+wildebeest_meas_eco1,setup_slack_ns,0.035711
+wildebeest_meas_eco1,synth_cells,57984
+wildebeest_meas_eco1,timed_endpoints,46740
+wildebeest_meas_eco1,wire_length_um,492834

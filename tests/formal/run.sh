@@ -6,7 +6,9 @@ root=$(cd "$here/../.." && pwd)
 work=${1:-$root/build/formal}
 
 mkdir -p "$work/rtl"
-cp "$root"/rtl/*.sv "$work/rtl/"
+# FORMAL_RTL names another copy of the RTL, such as the patched one of release 1.1
+rtl=${FORMAL_RTL:-$root/rtl}
+cp "$rtl"/*.sv "$work/rtl/"
 cp "$here"/*.sv "$here"/*.sby "$work/"
 
 # read_slang cannot parse the concurrent assertion in fft_engine, which no proof here depends on
