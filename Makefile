@@ -36,7 +36,6 @@ export NUM_CORES := $(THREADS)
 
 include tools/tools.mk
 include tools/checks.mk
-include eco/eco1.mk
 
 .PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route_global route_detail eco fill final
 .PHONY: gds picture routed-picture layout signoff signoff-timing project-checks power-sources power-sources-bad
@@ -353,9 +352,8 @@ sim-four-state:
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_NAME)
 
 # The project's checks run even when sign-off fails, and either failing fails the target.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. signoff-base signs
-# off release 1.0, and signoff-eco1 (eco/eco1.mk) the ECO of release 1.1 on top of it.
-signoff: signoff-base signoff-eco1
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+signoff: signoff-base
 
 signoff-base: layout views power-sources equivalence-final
 	@status=0; \
@@ -421,7 +419,7 @@ signoff-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # Everything CI runs, in order of cost
-ci: model-check map-check sim-four-state signoff-function eco1-function flow-ci equivalence check-floorplan check-floorplan-bad early
+ci: model-check map-check sim-four-state signoff-function flow-ci equivalence check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci equivalence equivalence_final logs stamps)

@@ -59,15 +59,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=cancel,saturate",
+      "+test=cancel,saturate,cancel_worst",
       "+test=basic",
       "+test=stride12",
       "+test=leak_half_tap",
-      "+test=capture",
+      "+test=capture,capture_rearm",
       "+test=filter",
-      "+test=core_reset,ctrl_reset",
-      "+test=backpressure",
-      "+test=overrun",
+      "+test=core_reset,ctrl_reset,ctrl_reset_edges",
+      "+test=backpressure,stall_count",
+      "+test=overrun,occasion_half,abandon_enable",
       "+test=registers",
       "+test=back_to_back,lone_leader,wb_offset,wb_tail"
     ]

@@ -30,6 +30,7 @@ module canceller (
   input  logic         capture_valid,
   input  logic [7:0]   capture_tap,
   input  logic [47:0]  capture_data,
+  input  logic         capture_live,
   input  logic         tap_read,
   input  logic [7:0]   tap_address,
   output logic         tap_read_done,
@@ -215,6 +216,22 @@ module canceller (
 
   assign read_start = tap_read & ~read_pending & ~tap_read_done & ~capture_valid;
 
+  // Taps of a live pass. The last taps of a pass arrive after the next resource
+  // has started, so a pass stopped by a CAPTURE write stays closed even when a
+  // capture of that next resource starts before they are through.
+  logic capture_open;
+  logic capture_store;
+
+  assign capture_store = capture_valid & capture_live & (capture_open | (capture_tap == 8'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_open <= 1'b0;
+    end else begin
+      capture_open <= capture_live & (capture_open | (capture_valid & (capture_tap == 8'd0)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tap_ce         <= 1'b0;
@@ -224,8 +241,8 @@ module canceller (
       read_returning <= 1'b0;
       tap_read_done  <= 1'b0;
     end else begin
-      tap_ce         <= capture_valid | read_start;
-      tap_we         <= capture_valid;
+      tap_ce         <= capture_store | read_start;
+      tap_we         <= capture_store;
       read_issued    <= read_start;
       read_returning <= read_issued;
       tap_read_done  <= read_returning;

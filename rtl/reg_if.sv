@@ -6,6 +6,7 @@
 module reg_if (
   input  logic        ctrl_clk,
   input  logic        rst,
+  input  logic        rst_early,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -128,6 +129,13 @@ module reg_if (
           state <= IDLE;
         end
       endcase
+
+      // No acknowledge once the first release flop has seen the reset, one
+      // edge before rst clears the port.
+      if (rst_early) begin
+        reg_ack   <= 1'b0;
+        reg_rdata <= 32'b0;
+      end
     end
   end
 

@@ -1,8 +1,9 @@
-// Reset synchronizer followed by two release flops, active-high output
+// Reset synchronizer followed by two release flops, active-high outputs
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst
+  output logic rst,
+  output logic rst_early
 );
 
   logic [1:0] sync_stage;
@@ -18,10 +19,12 @@ module reset_sync (
   end
 
   // Two ordinary flops keep the asynchronous assertion away from every
-  // functional D input.
+  // functional D input. The first one also stops the register port's
+  // acknowledge, an edge ahead of rst.
   always_ff @(posedge clk)
     release_stage <= {release_stage[0], sync_stage[1]};
 
-  assign rst = ~release_stage[1];
+  assign rst       = ~release_stage[1];
+  assign rst_early = ~release_stage[0];
 
 endmodule

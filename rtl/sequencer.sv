@@ -28,6 +28,7 @@ module sequencer (
   output logic [1:0]  half_release,
   output logic        ingress_enable,
   input  logic        occasion_accepted,
+  input  logic        accepted_half,
   input  logic        occasion_overrun,
   input  logic        occasion_frame_error,
   input  logic        stall_cycle,
@@ -56,6 +57,7 @@ module sequencer (
   input  logic        cancel_idle,
   input  logic        result_valid,
   input  logic [15:0] result_tag,
+  output logic        capture_live,
 
   output logic        tap_read,
   output logic [7:0]  tap_address,
@@ -152,8 +154,6 @@ module sequencer (
   logic [7:0]  occasion_slot;
   logic [3:0]  occasion_symbol;
   logic [3:0]  occasion_number;
-  logic        low_filling_last;
-  logic        taken_half;
   logic [3:0]  half_number [2];
   logic        occasion_start;
   logic        start_half;
@@ -508,9 +508,9 @@ module sequencer (
       capture_full     <= 1'b0;
     end else if (capture_write) begin
       capture_resource <= capture_wdata[6:0];
+      capture_started  <= 1'b0;
       if (capture_wdata[8]) begin
         capture_armed   <= 1'b1;
-        capture_started <= 1'b0;
         capture_full    <= 1'b0;
       end
     end else begin
@@ -524,22 +524,14 @@ module sequencer (
     end
   end
 
-  // Occasion number of each half. Ingress takes the lower free half, so the
-  // half taken is the lower one that was neither filling nor full in the
-  // cycle of the take. The acceptance pulse comes one cycle later, with the
-  // abandoned half of a frame error already free.
-  assign taken_half = half_full[0] || (low_filling_last && !occasion_frame_error);
+  // A CAPTURE write stops the pass that runs or starts in its cycle, so the
+  // canceller drops the taps already in that cycle.
+  assign capture_live = capture_started && !capture_write;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      low_filling_last <= 1'b0;
-    else
-      low_filling_last <= half_filling[0];
-  end
-
+  // Occasion number of each half, written into the half that ingress took
   always_ff @(posedge clk) begin
     if (occasion_accepted)
-      half_number[taken_half] <= occasion_count[3:0];
+      half_number[accepted_half] <= occasion_count[3:0];
   end
 
   // Status counters

@@ -33,8 +33,6 @@ module tone_channel #(
   input  logic [3:0]       wb_mask,
   input  logic [135:0]     wb_corr,
   output logic [1:0]       rmw_free,
-  output logic             ingress_next,
-  output logic             write_blocked,
   output logic             wb_idle
 );
 
@@ -73,8 +71,6 @@ module tone_channel #(
     station_half <= tone_bus_half;
     station_row  <= tone_bus_beat[8:3];
   end
-
-  assign ingress_next = station_valid;
 
   // Bank write register. Bank CHANNEL takes word b[2] ^ b[7] of the beat, its partner the other.
   logic             write_valid;
@@ -287,7 +283,5 @@ module tone_channel #(
       end
     end
   end
-
-  assign write_blocked = write_valid & (|(access_valid & access_write));
 
 endmodule

@@ -20,6 +20,7 @@ module tone_ingress (
   output logic [15:0]  half_slot,
   output logic [7:0]   half_symbol,
   output logic         occasion_accepted,
+  output logic         accepted_half,
   output logic         occasion_overrun,
   output logic         occasion_frame_error,
 
@@ -70,7 +71,7 @@ module tone_ingress (
   always_comb begin
     start_beat = port_valid & port_tag[15] & ingress_enable;
     data_beat  = port_valid & ~port_tag[15] & open;
-    abandon    = start_beat & open;
+    abandon    = port_valid & port_tag[15] & open;
     free_half  = ~owned | half_release;
     if (abandon) begin
       free_half[open_half] = 1'b1;
@@ -117,8 +118,11 @@ module tone_ingress (
         end
       end
 
+      // A start beat abandons the open occasion also while the enable is clear. It then
+      // opens nothing, so the beats after it are ignored.
       if (abandon) begin
         owned[open_half] <= 1'b0;
+        open             <= 1'b0;
       end
 
       if (take) begin
@@ -145,6 +149,11 @@ module tone_ingress (
         older <= !older;
       end
     end
+  end
+
+  // Half taken, beside occasion_accepted
+  always_ff @(posedge clk) begin
+    accepted_half <= take_half;
   end
 
   // Written per half, because Yosys's SystemVerilog reader put a part-select based

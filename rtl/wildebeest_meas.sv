@@ -33,24 +33,28 @@ module wildebeest_meas #(
   // Resets
   logic rst;
   logic ctrl_rst;
+  logic ctrl_rst_early;
   logic handshake_rst;
 
   reset_sync u_rst_core (
-    .clk      (clk),
-    .rst_n_in (rst_n),
-    .rst      (rst)
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst       (rst),
+    .rst_early ()
   );
 
   reset_sync u_rst_ctrl (
-    .clk      (ctrl_clk),
-    .rst_n_in (ctrl_rst_n),
-    .rst      (ctrl_rst)
+    .clk       (ctrl_clk),
+    .rst_n_in  (ctrl_rst_n),
+    .rst       (ctrl_rst),
+    .rst_early (ctrl_rst_early)
   );
 
   reset_sync u_rst_handshake (
-    .clk      (clk),
-    .rst_n_in (ctrl_rst_n),
-    .rst      (handshake_rst)
+    .clk       (clk),
+    .rst_n_in  (ctrl_rst_n),
+    .rst       (handshake_rst),
+    .rst_early ()
   );
 
   // Clock gates
@@ -105,6 +109,7 @@ module wildebeest_meas #(
   logic [7:0]  half_symbol;
   logic [1:0]  half_release;
   logic        occasion_accepted;
+  logic        accepted_half;
   logic        occasion_overrun;
   logic        occasion_frame_error;
   logic        stall_cycle;
@@ -163,6 +168,7 @@ module wildebeest_meas #(
   logic         capture_valid;
   logic [7:0]   capture_tap;
   logic [47:0]  capture_data;
+  logic         capture_live;
   logic         cancel_idle;
 
   // Tap store reads
@@ -208,6 +214,7 @@ module wildebeest_meas #(
     .half_symbol          (half_symbol),
     .half_release         (half_release),
     .occasion_accepted    (occasion_accepted),
+    .accepted_half        (accepted_half),
     .occasion_overrun     (occasion_overrun),
     .occasion_frame_error (occasion_frame_error),
     .tone_bus_write       (tone_bus_write),
@@ -317,6 +324,7 @@ module wildebeest_meas #(
     .capture_valid  (capture_valid),
     .capture_tap    (capture_tap),
     .capture_data   (capture_data),
+    .capture_live   (capture_live),
     .tap_read       (tap_read),
     .tap_address    (tap_address),
     .tap_read_done  (tap_read_done),
@@ -383,6 +391,7 @@ module wildebeest_meas #(
     .half_release          (half_release),
     .ingress_enable        (ingress_enable),
     .occasion_accepted     (occasion_accepted),
+    .accepted_half         (accepted_half),
     .occasion_overrun      (occasion_overrun),
     .occasion_frame_error  (occasion_frame_error),
     .stall_cycle           (stall_cycle),
@@ -409,6 +418,7 @@ module wildebeest_meas #(
     .cancel_idle           (cancel_idle),
     .result_valid          (result_valid),
     .result_tag            (result_tag),
+    .capture_live          (capture_live),
     .tap_read              (tap_read),
     .tap_address           (tap_address),
     .tap_read_done         (tap_read_done),
@@ -439,6 +449,7 @@ module wildebeest_meas #(
   reg_if u_reg_if (
     .ctrl_clk    (ctrl_clk),
     .rst         (ctrl_rst),
+    .rst_early   (ctrl_rst_early),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
     .reg_addr    (reg_addr),
