@@ -16,8 +16,6 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl top $(DESIGN_NAME) lanes $(LANES) thread
 layout = NUM_CORES=$(1) $(LAYPNR) -exit -no_splash -threads $(1)
 LAYOUT = $(call layout,$(THREADS))
 
-# Tool commands of the ECO stage, sourced by flow/eco1.tcl
-ECO_HOOKS := tools/eco1_hooks.tcl
 
 # Simulation (the simulation targets use these)
 SIMULATE = $(POPPY) sim
