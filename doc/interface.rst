@@ -169,34 +169,39 @@ cycles from that edge, unless the engine holds the SRAM they address (section
 The register port is blocked during a register reset. Counting the rising
 ``ctrl_clk`` edges after ``ctrl_rst_n`` falls as F1, F2 and so on, and those
 after it rises as R1, R2 and so on, the port does the following. When
-``ctrl_rst_n`` changes just before an edge, that edge may or may not count
-as F1 (or R1), so a master must allow for either.
+``ctrl_rst_n`` rises just before an edge, that edge may or may not count as
+R1, so a master must allow for either.
 
 .. list-table:: Register port around a register reset
    :header-rows: 1
 
-   * - edge
+   * - time
      - register port
-   * - F1
-     - Works as before the fall. An acknowledge raised here is high until F2
-       and completes its access with that access's read data. For a
-       crossing read this holds although F1 can come after the core has
-       cleared its half of the handshake, because the core keeps its
-       response word off the register reset.
-   * - F2 and later, while ``ctrl_rst_n`` is low
-     - No acknowledge is raised, and ``reg_ack`` and ``reg_rdata`` are 0
-       from F2 on. An access that would have been acknowledged is dropped.
-       From F3 the register file and the port's half of the handshake are
-       in reset.
+   * - the fall of ``ctrl_rst_n``
+     - ``reg_ack`` and ``reg_rdata`` go to 0 and stay there until the reset
+       has ended. An acknowledge raised at the edge before the fall is taken
+       away, so the master sees none at F1 or later, and no access is
+       completed.
+   * - F3
+     - The register file and the port's half of the handshake are in reset.
    * - R1 to R4
      - Still in reset.
    * - R5
      - The first edge that samples ``reg_req``. A request held from before
        is taken here as a new access.
 
-A master therefore sees ``reg_ack`` at F2 at the latest, for an access that
-the port finished before it saw the reset. An access still waiting at F2 is
-never acknowledged and must be issued again after the reset.
+The block takes ``reg_ack`` and ``reg_rdata`` to 0 within 2.0 ns of the fall,
+the same budget as any output of the port. An acknowledge raised at the edge
+before the fall can therefore still be seen at F1 when the fall comes less
+than the block's delay and the master's input time before F1. The access
+then completes with its data, because the port finished it before the
+reset.
+
+An access that is not acknowledged before the reset must be issued again
+after it. It may already have taken effect, because the port or the core can
+have carried it out before the fall. Every write of the register map leaves
+the same state when it is repeated, except that a second ``CAPTURE`` write
+with ``arm`` set clears a ``full`` that a capture pass set in between.
 
 Register map
 ------------
@@ -306,12 +311,14 @@ acknowledged.
 Software changes ``KCOEF`` only while ``CTRL.enable`` is 0, or while
 ``STATUS[4]`` is 0 and no half is full. The core samples the coefficient of
 the occasion's layer when it starts measuring that occasion, and it starts
-none while ``CTRL.enable`` is 0. A ``ctrl_clk`` reset clears both registers,
-so after it software writes ``KCOEF`` before it sets ``CTRL.enable`` again,
-whatever ``STATUS`` shows. Before a deliberate ``ctrl_clk`` reset software
-clears ``CTRL.enable``, because the reset alone can change ``KCOEF`` under
-an occasion that is just starting (*Wildebeest-MEAS specification*, section
-"Known limitations").
+none while ``CTRL.enable`` is 0. A ``ctrl_clk`` reset clears both registers.
+From the fall of ``ctrl_rst_n`` the core opens and starts no occasion until
+it has seen ``CTRL.enable`` cleared by the reset and software has set it
+again, so the reset never changes ``KCOEF`` under an occasion that is just
+starting. After the reset software writes ``KCOEF`` before it sets
+``CTRL.enable`` again, whatever ``STATUS`` shows. An occasion whose
+measurement started before the fall finishes with the coefficient that it
+sampled then.
 
 Outside a capture pass, a write to ``CAPTURE`` with ``arm`` clear changes
 only the resource field. For example, with the capture armed for resource
@@ -334,13 +341,12 @@ A read of ``HISTORY_SINR[e]`` or ``TAP_Q[t]`` that directly follows the read
 of its partner returns the captured half, so the two halves always belong to
 one update. Any other read of the high half reads the SRAM.
 
-A ``ctrl_clk`` reset ends a pair read, also when the first read was
-acknowledged at F1. The captured word stays in the core, but the reset clears
-the mark that lets the next read return it, so a high-half read after the
-reset reads the SRAM and can belong to another update than the low half.
-Software that had not finished a pair when the reset came starts it again
-from ``HISTORY_RSRP[e]`` or ``TAP_I[t]``. A core reset alone does not end a
-pair read.
+A ``ctrl_clk`` reset ends a pair read. The captured word stays in the core,
+but the reset clears the mark that lets the next read return it, so a
+high-half read after the reset reads the SRAM and can belong to another update
+than the low half. Software that had not finished a pair when the reset came
+starts it again from ``HISTORY_RSRP[e]`` or ``TAP_I[t]``. A core reset alone
+does not end a pair read.
 
 Outcomes where requests meet
 ============================

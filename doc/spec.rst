@@ -46,21 +46,32 @@ Each reset passes through a ``reset_sync`` in the clock domain that uses it.
 A ``reset_sync`` is two flops with asynchronous clear, released
 synchronously, followed by two ordinary flops of the same clock (the release
 flops). The output of the second release flop is used as a synchronous
-active-high reset (``rst``), as the force-open of the clock gates and as the
-port blocking. The asynchronous assertion therefore never reaches the D input
-of a functional flop, and an access in flight is dropped whole rather than in
-part. A reset takes effect two edges after its input falls, and the logic
-leaves reset four edges after the input rises.
+active-high reset (``rst``) and as the force-open of the clock gates. The
+asynchronous assertion therefore never reaches the D input of a functional
+flop, and an access in flight is dropped whole rather than in part. A reset
+takes effect two edges after its input falls, and the logic leaves reset four
+edges after the input rises.
 
-``reset_sync`` also brings out its first release flop as ``rst_early``, one
-edge ahead of ``rst`` both when the reset is asserted and when it is
-released. Only ``reg_if`` uses it, to stop acknowledging from the second
-``ctrl_clk`` edge after ``ctrl_rst_n`` falls (*Wildebeest-MEAS interface*,
-section "Register port"). The first release flop samples the cleared
-synchronizer, so it can go metastable when ``ctrl_rst_n`` falls close to an
-edge. It has a full 4 ns cycle to settle before ``reg_if`` samples it, as
-much as the second release flop has, and the reset port still reaches only
-the synchronizer flops, as the crossing check requires.
+``reset_sync`` brings out two more signals. ``rst_async`` is the inverted
+output of the second synchronizer flop, which the input clears at once, so it
+rises with the fall of the input and falls two edges after the input rises.
+It is used only to gate outputs. ``reg_if`` ANDs ``reg_ack`` and
+``reg_rdata`` with its inverse, so the register port shows no acknowledge
+from the fall of ``ctrl_rst_n`` until the reset has ended (*Wildebeest-MEAS
+interface*, section "Register port"). ``rst_early`` is the first release
+flop, one edge ahead of ``rst`` both when the reset is asserted and when it is
+released. The sequencer uses it from ``u_rst_handshake`` to hold the enable
+(below). The first release flop samples the cleared synchronizer, so it can
+go metastable when the input falls close to an edge. It has a full cycle to
+settle before anything samples it, as much as the second release flop has,
+and the reset port still reaches only the synchronizer flops, as the
+crossing check requires.
+
+The path from ``ctrl_rst_n`` through the clear of the synchronizer flop to
+``reg_ack`` and ``reg_rdata`` is the only one on which an asynchronous
+assertion reaches a port. The functional and shift constraints give it the
+``ctrl_clk`` cycle less the master's 2.0 ns, as for any path from a register
+port input to a register port output.
 
 .. list-table:: Reset chains
    :header-rows: 1
@@ -107,21 +118,38 @@ crossing access that arrives during a core reset waits until the reset ends.
 ``tone_valid`` is ignored and ``rpt_valid`` is low while the core is in reset.
 
 A register reset clears the control bits of the core's half at the third
-``clk`` edge after ``ctrl_rst_n`` falls, 2 to 3 ns after the fall. The first
-``ctrl_clk`` edge F1 can come up to 4 ns after the fall, and ``reg_if`` can
-still acknowledge a crossing read there (*Wildebeest-MEAS interface*, section
-"Register port"). ``cross_rdata`` has no reset for that reason. It is written
-only while the core carries out an access and is read by ``reg_if`` only at
-the edge at which it raises ``reg_ack``, so an acknowledge at F1 completes an
-access that the core carried out before the reset, with that access's data.
-``snapshot_high`` has no reset either, but the reset clears
+``clk`` edge after ``ctrl_rst_n`` falls, 2 to 3 ns after the fall, and
+``reg_if`` itself at the third ``ctrl_clk`` edge. Before either, the port
+already shows no acknowledge, so an access in flight is never completed.
+The master issues it again after the reset, and it may already have taken
+effect, because ``reg_if`` or the core can have carried it out before the
+fall. ``cross_rdata`` has no reset. It is written only while the core carries
+out an access and is read by ``reg_if`` only at the edge at which it raises
+``reg_ack``. ``snapshot_high`` has no reset either, but the reset clears
 ``snapshot_valid``, so a register reset ends a pair read
 (*Wildebeest-MEAS interface*, section "Register map").
 
-The testbench's ``ctrl_reset_edges`` run lets ``ctrl_rst_n`` fall 3.65 ns
-before F1, after the core's half has cleared ``cross_ack``, and checks that
-the acknowledge at F1 carries the read's data. A copy of the RTL that cleared
-``cross_rdata`` on the handshake reset returned 0 there and failed the run.
+A register reset clears ``CTRL`` and ``KCOEF`` at its third ``ctrl_clk``
+edge, and the cleared enable reaches ``clk`` through a ``sync_2ff`` two or
+three ``clk`` edges after that. The sequencer therefore holds the enable
+itself from the first ``clk`` edge after ``ctrl_rst_n`` falls. A flop
+``enable_hold`` is set while ``rst_early`` of ``u_rst_handshake`` is high
+and cleared once the synchronized enable reads 0. While either is high,
+ingress opens no occasion and the sequencer starts measuring none, so no
+occasion samples ``KCOEF`` while the reset clears it. A short reset pulse,
+which ``u_rst_handshake`` releases before ``reg_if`` has cleared ``CTRL``,
+is covered by ``enable_hold``. For example, ``ctrl_rst_n`` falls 1 ns before
+a ``ctrl_clk`` edge with both halves of the tone buffer full and
+``CTRL.enable`` set. From the next ``clk`` edge the sequencer starts no
+measurement, ``CTRL`` and ``KCOEF`` clear 8 ns later, and the full halves
+wait until software has written ``KCOEF`` and set ``CTRL.enable`` again.
+An occasion whose measurement started before the fall finishes with the
+coefficient that it sampled then.
+
+The testbench's ``ctrl_reset_edges`` run puts local and crossing accesses in
+flight at each of the first edges of a register reset and checks that none
+is acknowledged during the reset and that an access in the first cycle after
+it completes.
 
 In the tone path the core reset clears only the valid and state bits listed
 below. Data, rows, slot words and ``part_sel`` have no reset, because nothing
@@ -1504,9 +1532,10 @@ Register crossing (``reg_if`` and ``sequencer``). ``cross_req``,
 ``cross_we``, ``cross_addr`` (12) and ``cross_wdata`` (32) come from
 ``ctrl_clk``, and ``cross_ack`` and ``cross_rdata`` (32) go back from
 ``clk``, as a four-phase handshake. ``cfg_enable`` passes a ``sync_2ff`` in
-the sequencer. ``cfg_kcoef`` (32) is sampled directly (section "Known
-limitations"). ``reg_if`` also takes ``rst_early`` from ``u_rst_ctrl``
-(section "Clocks and resets").
+the sequencer. ``cfg_kcoef`` (32) is sampled directly, under the software
+rule of *Wildebeest-MEAS interface*, section "Register map". ``reg_if`` also
+takes ``rst_async`` from ``u_rst_ctrl``, and the sequencer ``rst_early``
+from ``u_rst_handshake`` (section "Clocks and resets").
 
 Floorplan
 =========
@@ -2644,40 +2673,25 @@ the measuring script printed it.
 Known limitations
 =================
 
-These behaviours are part of release 1.1 and stay as described here.
-Software must allow for three of them: the acknowledge at the first
-``ctrl_clk`` edge of a register reset, the coefficient of an occasion that
-starts during a register reset, and the end of a pair read at a register
+These behaviours are part of release 2.0 and stay as described here.
+Software must allow for one of them, the end of a pair read at a register
 reset.
 
 - The noise window is kept clear of a path's leakage by the guard alone. No
   taper is built, so a strong path still raises the floor by several dB
   (section "Noise floor, threshold and sums").
-- ``KCOEF`` is sampled in ``clk`` without a synchronizer. It is safe only
-  under the software rule in *Wildebeest-MEAS interface*, section "Register
-  map", and the maximum delay on the crossing. A register reset breaks that
-  rule by itself, as in release 1.0. It clears ``CTRL`` and ``KCOEF`` at F3,
-  while the core still sees ``CTRL.enable`` high at the next two ``clk``
-  edges behind its ``sync_2ff``. An occasion that starts at one of those
-  edges samples its layer's coefficient while it changes or after it has
-  cleared to 0, and its filter updates use that value. Software avoids this
-  by clearing ``CTRL.enable`` before a deliberate ``ctrl_clk`` reset, and
-  after every register reset it writes ``KCOEF`` again before it sets
-  ``CTRL.enable``. After a register reset that came without warning while
-  occasions were measured, the filtered values of one occasion can be off.
-  Software that must rule this out writes its enabled map entries again,
-  which restarts their filters.
 - ``u_gate_transform`` is open during the 96-cycle scan, when the transform
   has nothing to do.
-- ``reg_if`` can still acknowledge an access at the first ``ctrl_clk`` edge
-  after ``ctrl_rst_n`` falls. No synchronous flop has seen the reset before
-  that edge, and only the asynchronous assertion itself could stop it. The
-  acknowledge completes the access with its data (section "Clocks and
-  resets").
 - A register reset ends a pair read of ``HISTORY_RSRP`` and
-  ``HISTORY_SINR`` or of ``TAP_I`` and ``TAP_Q``, also when the first read
-  of the pair was acknowledged at F1, so software starts the pair again
-  (*Wildebeest-MEAS interface*, section "Register map").
+  ``HISTORY_SINR`` or of ``TAP_I`` and ``TAP_Q``, so software starts the
+  pair again (*Wildebeest-MEAS interface*, section "Register map"). Keeping
+  the mark across the reset would be as cheap as clearing it, but it would
+  be wrong. The reset drops any access in flight unacknowledged, and
+  software cannot tell whether the first read of a pair was carried out
+  before the fall. A held half that outlived the reset could then be
+  returned for a pair whose first half software never received, or for a
+  first read that software issues again after the reset. Only clearing the
+  mark keeps every pair that completes consistent.
 - ``seq_gen`` steps over the 1600-position offset 32 positions a cycle
   instead of jumping with a fixed matrix. This costs 50 cycles of every
   reference, which the resource before it hides.
