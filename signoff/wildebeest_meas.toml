@@ -81,6 +81,17 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# Throughput as worst cases
+# The locked goals read the workload run, whose figures are its largest spans. These two
+# hold the largest of every run to the same limits, ingress patterns included.
+[[goal]]
+figure = "bench_max_resource_cycles"
+max = 576
+
+[[goal]]
+figure = "bench_max_cancel_cycles"
+max = 512
+
 # Hand-off views
 # The LEF and the two timing models in views/ are copies of the ones that make views
 # writes from the final database (make views-commit), so each must equal a fresh build.
