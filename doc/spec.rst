@@ -517,10 +517,10 @@ together with every register that handles their words:
   macro output and the read register.
 
 The bank map makes a pair a closed unit. Ingress writes both banks of pair
-``b[1:0]`` in each beat, a load group reads one bank of each pair, and a
-write-back group takes both banks of two pairs, so no bank word has to leave
-its channel. The central part holds the load issue window, the group slots,
-the read select, the write-back acceptance and the stall count.
+``b[1:0]`` in each beat, a load group reads one bank of each pair, and each
+half of a write-back group takes both banks of one pair, so no bank word has
+to leave its channel. The central part holds the load issue window, the group
+slots, the read select, the write-back pair queues and the stall count.
 
 For a load, the central part picks the reads from the window and sends each
 channel the row and group slot of the reads of its banks. The word read passes
@@ -529,12 +529,17 @@ with its slot number. Each channel keeps its own copy of ``res_first_tone[0]``
 (``part_sel``, loaded at ``res_start``), which selects the low or high 32 bits
 of every word read.
 
-For the write-back, every channel sees the whole group at the head of the
-canceller's queue and the acceptance, and picks the estimates whose tones lie
-in its pair. The word read for such an estimate passes through
-``y' = sat16(y - corr)`` on the resource's tone, so the read register already
-holds the new word, which moves back into the access register and is written
-(section "Bank conflicts").
+For the write-back, the central part splits each group at the head of the
+canceller's queue into two halves, one for each of its pairs. Half 0 holds
+estimates ``k`` and ``k+128``, half 1 holds ``k+1`` and ``k+129``, and the
+two estimates of a half lie in the two banks of one pair. The central part
+sorts each half by bank, so a channel gets the row, correction and mask bit of
+each of its banks and no lane decode. A group enters when both its pairs'
+queues have room, and each channel takes its own half on its own, when the
+banks that the half needs are free. The word read for an estimate passes
+through ``y' = sat16(y - corr)`` on the resource's tone, so the read register
+already holds the new word, which moves back into the access register and is
+written (section "Bank conflicts").
 
 .. list-table:: Signals of one channel
    :header-rows: 1
@@ -560,28 +565,29 @@ holds the new word, which moves back into the access register and is written
      - 2, 2 x 6, 2 x 2
      - central part
      - a load read for each bank, with its row and group slot
-   * - ``wb_valid``, ``wb_tone``, ``wb_mask``, ``wb_corr``
-     - 1, 44, 4, 136
-     - canceller
-     - the write-back group at the head of the queue
-   * - ``wb_take``
-     - 1
+   * - ``wb_valid``, ``wb_mask``, ``wb_row``, ``wb_corr``
+     - 1, 2, 2 x 6, 2 x 34
      - central part
-     - the group is accepted in this cycle
+     - the write-back half on offer to the pair, by bank (``g_bank[0]``
+       first)
    * - ``load_done``, ``load_done_slot``, ``load_done_tone``
      - 2, 2 x 2, 2 x 32
      - channel
      - a load word of each bank, its group slot and the resource's tone in it
-   * - ``load_free``, ``rmw_free``
-     - 2, 2
+   * - ``load_free``
+     - 2
      - channel
-     - each bank can take a load read, or a write-back read, in this cycle
+     - each bank can take a load read in this cycle
+   * - ``wb_take``
+     - 1
+     - channel
+     - the channel takes the half on offer in this cycle
    * - ``wb_idle``
      - 1
      - channel
      - no write-back access is left in the pair
 
-That is 347 bits into a channel and 75 out of it. The channels sit in the tone
+That is 244 bits into a channel and 74 out of it. The channels sit in the tone
 row, and the central part under it (section "Floorplan").
 
 Bank conflicts
@@ -595,66 +601,169 @@ bit of its channel station is clear), so no read is lost.
   reads out of order from a window of two groups (eight estimates) and
   restores the order in three group slots before the descrambler.
 - A write-back write that meets an ingress write waits in its bank's access
-  register, and that bank takes no new read meanwhile. A group's reads start
-  only when all its banks are free.
+  register, and that bank takes no new read meanwhile. A half's reads start
+  only when every bank that it needs is free.
 
-A bank's access register takes one request a cycle. A write-back word waiting
-in the read register has the first claim on it, then a load read, then a
-write-back read. A bank accepts a new write-back read only while its read
-register holds no waiting word and fewer than two write-back reads sit in its
-access and in-flight registers, so a new read never meets a returning word.
-With a third read, a word could reach the read register while the one before
-it still waits there behind an ingress write. ``wb_idle`` is formed
-combinationally from the access, in-flight and read registers of every bank.
-A load never meets a write-back, because the next resource starts only when
-``cancel_idle`` is high, and the canceller raises it only after the 64th
-group has been accepted and ``wb_idle`` is high.
+A bank's access register takes one request a cycle, a write-back word waiting
+in the read register, a load read or a write-back read. A returning word must
+never reach the read register while the word before it still waits there
+behind an ingress write. Ingress is known one cycle ahead from the channel
+station and two cycles ahead from the tone bus (the beat that the station
+takes next), and a bank takes a new write-back read only when
 
-Under an occasion that arrives at the full rate, the channel stations hold a
-valid beat in turn, each one cycle in four. A write-back group needs both
-banks of two neighbouring pairs, which are free together in two cycles of
-every four, and the next group needs the other two pairs. The acceptance
-therefore takes at most one group every two cycles, and a write-back of 64
-groups that runs under such a burst from start to end loses about 64 cycles.
-Beats with gaps shift the busy cycles of the pairs against each other, and
-the worst pattern, two beats and a one-cycle gap, costs about twice as much
-(section "Known limitations").
+- ingress leaves the pair free in the next cycle and the access register is
+  free,
+- with no word waiting in the read register, the bank does not already hold
+  two write-back reads in its access and in-flight registers, or ingress
+  leaves the pair free two cycles on,
+- with a word waiting in the read register, nothing is in flight and, if the
+  access register holds a write-back read, ingress leaves the pair free two
+  cycles on.
 
-The banks themselves would allow much less. Each group reads and writes one
-word in each bank of its two pairs, and the groups alternate between the two
-halves of the row, so each bank sees 32 reads and 32 writes in a write-back
-of 64 groups. Under an occasion at the full rate, ingress takes each bank in
-one cycle of four, so a bank has ``3T/4`` free cycles in ``T``, and
+A new read goes ahead of a waiting word, which then moves into the access
+register in the next cycle, while the new read executes. Otherwise the waiting
+word has the first claim, then a load read. Without the lookahead a bank that
+had just met an ingress write would read twice and then idle a cycle, and
+beats with gaps would cost about twice the bank cycles. ``wb_idle`` is formed
+combinationally from the access, in-flight and read registers of every bank
+and the pair queues. A load never meets a write-back, because the next
+resource starts only when ``cancel_idle`` is high, and the canceller raises
+it only after the 64th group has entered and ``wb_idle`` is high. The
+``wb_read_register`` proof in ``tests/formal`` shows for one channel, with
+free tone bus and offers, that a write-back read is never held in its access
+register and that no word reaches a read register that still holds one.
 
-``3T/4 >= 64``, that is ``T >= 86``
+Write-back acceptance
+~~~~~~~~~~~~~~~~~~~~~
 
-cycles for the bank accesses against 64 without ingress. The bank-cycle bound
-of the loss is therefore 22 cycles. With the workload's 470 cycles for a
-cancelled resource, that would be 492, inside the 512 budgeted for a
-cancellation. Reaching it, however, needs the two pairs of a group to be
-taken in different cycles, each when it is free, with a window of more than
-one group as the load has. The channels cannot do that on their own, because
-a channel only sees the group that the central part accepts, and the
-acceptance takes a group whole. Two changes are needed, neither of them in
-the channels:
+Each pair has a queue of two halves in the central part. A group at the head
+of the canceller's queue enters when the queue of each pair that it needs has
+room by the registered counts, so the canceller's queue never waits on a take
+of the same cycle. A half without estimates needs no bank and is dropped as
+the group enters, and a group without estimates enters at once. A channel is
+offered the head of its queue, or the entering half while its queue is empty,
+so that a half can be taken in the cycle in which its group enters. That
+keeps the write-back as fast as in release 1.1 without ingress: its first
+read comes in the cycle after the first group enters. The canceller's queue
+releases a group when it has entered, and later groups go on entering while a
+pair still holds an earlier half.
 
-- the central part must accept the half of a group that lies in one pair
-  and keep what is left of it, as the load issue window does with its
-  ``w0_todo`` and ``w1_todo``;
-- the canceller's queue must release a group only when both halves have
-  been taken, and offer the second group while the first is still partly
-  waiting.
+The half bus of a channel is 83 bits with its valid bit, and the take comes
+back down. Where release 1.1 sent one group bus of 186 bits to all four
+channels, two half buses (166 bits) now pass the middle of the row on each
+side.
 
-With whole groups, two neighbouring pairs are free together in two cycles of
-four, and each group needs the other two pairs than the one before it. The
-takes then fall every second cycle, which gives the 64 lost cycles and about
-534 cycles for a cancelled resource (section "Known limitations"). The
-channels' own arbitration changes little. We simulated a channel that takes
-a write-back read even when ingress writes its pair in the next cycle and
-holds it in the access register meanwhile. On the testbench's runs under
-ingress (``workload``, ``cancel``, ``back_to_back``, ``lone_leader``,
-``wb_offset`` and ``wb_tail``) the longest write-back went from 131 to 129
-cycles from its first read to its last write, so that variant was not built.
+.. list-table:: Write-back state in the central part
+   :header-rows: 1
+
+   * - register
+     - bits
+     - contents
+   * - pair queue entries
+     - 4 x 2 x 82
+     - mask, row and correction of each bank of a half
+   * - ``pair_count``, ``pair_head``, ``pair_tail``
+     - 4 x (2 + 1 + 1)
+     - fill and pointers of each pair queue
+   * - ``tail_cycles``, ``stall_cycle``
+     - 3, 1
+     - stall count (see below)
+
+Cycles lost to ingress
+~~~~~~~~~~~~~~~~~~~~~~
+
+A write-back of ``G`` groups with estimates takes ``G + 3`` cycles without
+ingress, from its first tone-bank read to its last write (``D0``, 67 for
+N > 128). The canceller offers a group every cycle, each pair takes a half
+every second cycle, and every bank reads and writes in turn, so the banks are
+busy in every cycle after the first. The banks are therefore the limit with
+or without ingress. Each cycle in which ingress writes a pair that still has
+write-back work costs at least one cycle, and the acceptance is built so that
+it costs little more.
+
+Beats come in order and at most one a cycle, so they take the pairs in turn
+and a pair is written at most once in any four cycles. Over a write-back that
+loses ``L`` cycles a pair then sees at most ``ceil((67 + L) / 4)`` ingress
+writes, and ``L = ceil((67 + L) / 4)`` gives the bank-cycle bound of 22
+cycles at the full rate. The classes of pattern behave as follows:
+
+- Full rate. Every pair is written once in four cycles. The loss is the bank
+  bound, 22 cycles.
+- Back-to-back occasions. Beat 511 and beat 0 fall on pairs 3 and 0, as any
+  two beats in a row, so an occasion that follows another at once is the full
+  rate, and a gap between them only removes writes. 22 cycles.
+- Beats with gaps, periodic or random. A pattern with ``m`` beats in ``P``
+  cycles writes each pair ``m/4P`` of the time, less than the full rate, so
+  its bank count is smaller. The channel cannot always use the cycle next to
+  an ingress write, because a write must wait three cycles for its read, and
+  some patterns line the writes of a pair up with that wait. They lose up to
+  three cycles more than the full rate.
+- An occasion that starts during the write-back. The loss grows with the part
+  of the write-back that meets ingress and is largest when the first beat
+  comes just before the first read.
+- An early start beat. A start beat that abandons an occasion after a beat of
+  pair 0 writes pair 0 in two cycles in a row, one write more than the turn
+  allows, which costs that pair at most one more cycle. A run of ``n`` start
+  beats in consecutive cycles writes pair 0 in each of them, and each one is
+  a cycle lost to that pair (section "Known limitations").
+- Fewer estimates. With ``N <= 128`` only ``G = ceil(N/2)`` groups carry
+  estimates, and each half needs one bank of its pair, so every bank is busy
+  in half the cycles at most and absorbs most ingress writes. Between 129
+  and 255 estimates the halves of the upper groups need one bank. Neither
+  loses more than ``N = 256``.
+
+We drove every class through the tone buffer and the canceller alone, each
+write-back against the same one without ingress, with both strides and every
+pair of the first group. Every run also compared the banks with those of the
+run without ingress and checked the stall count of the write-back.
+
+.. list-table:: Worst write-back loss by pattern class (cycles)
+   :header-rows: 1
+
+   * - class
+     - runs
+     - worst
+     - pattern of the worst
+   * - full rate
+     - in the periodic runs
+     - 22
+     - a beat every cycle
+   * - periodic, every pattern of period 2 to 8, every phase
+     - 26,776
+     - 25
+     - six beats and a gap (period 7)
+   * - occasion whose first beat falls 8 cycles before to 99 after the first
+       group
+     - 3,456
+     - 23
+     - three beats and a gap, first beat 8 cycles before the first group
+   * - back-to-back occasions, 0 to 4 idle cycles between them, at 110
+       offsets
+     - 1,100
+     - 22
+     - no gap
+   * - random gaps, 50% to 99% of the cycles
+     - 3,000
+     - 18
+     - beats in half the cycles
+   * - early start beat after each beat phase, at 100 offsets
+     - 800
+     - 23
+     - after a beat of pair 0, five cycles after the first group
+   * - ``N`` of 1 to 4, 63, 64, 127 to 129
+     - 864
+     - 3
+     - ``N = 127`` to 129 under six beats in eight cycles
+
+The worst-case loss of a write-back is therefore 25 cycles, 3 above the bank
+bound, and a cancelled resource takes at most 470 + 25 = 495 cycles beyond an
+uncancelled one, 17 inside the 512 budgeted. These figures rest on the runs
+above, not on a proof of the bound. The testbench's ``cancel_worst`` run
+measured 494 cycles as the worst of its patterns, where the next load also
+meets the occasion.
+
+Stall count
+~~~~~~~~~~~
 
 ``STALL_CYCLES`` counts the cycles that the load and the write-back lose to
 ingress, from ``stall_cycle``, which the central part registers.
@@ -664,38 +773,42 @@ ingress, from ``stall_cycle``, which the central part registers.
   cycle.
 - The write-back loses each cycle in which a group that carries an estimate
   (a bit of ``wb_mask`` set) waits at the head of the canceller's queue and
-  is not taken. Once every such group has been taken, it also loses each
-  cycle from the fifth after the last of these takes in which a write-back
-  access is still left in the banks (``wb_idle`` low). ``tail_cycles``
-  counts the cycles since that take, up to four.
+  does not enter the pair queues. Once every such group has entered, it also
+  loses each cycle from the fifth after the last of these entries in which a
+  half is still queued or a write-back access is still left in the banks
+  (``wb_idle`` low). ``tail_cycles`` counts the cycles since that entry, up
+  to four.
 
-A group that carries no estimate needs no bank and is taken as soon as it is
+A group that carries no estimate needs no bank and enters as soon as it is
 offered. These groups come last, because estimate ``k`` of a group lies
 below N whenever any of its estimates does. A write-back therefore has
 ``G = min(64, ceil(N/2))`` groups with estimates.
 
-Without ingress the canceller offers one group a cycle, the channels take
-one a cycle, and the words of a group are read in the cycle after its take
-and written three cycles after that. A write-back then runs for ``D0 = G + 3``
-cycles from its first tone-bank read to its last tone-bank write, both
-counted (67 for N > 128). Under ingress the queue never runs dry between
-two takes, because the inverse stream is only held back while the queue is
-full. The cycles that a write-back adds to ``STALL_CYCLES`` are therefore
+Without ingress the canceller offers one group a cycle, a group enters in
+every cycle and its halves are taken at once, and the words of a group are
+read in the cycle after it enters and written three cycles after that. A
+write-back then runs for ``D0 = G + 3`` cycles from its first tone-bank read
+to its last tone-bank write, both counted (67 for N > 128), and its last
+write lands four cycles after its last entry. The first group with estimates
+reaches the head of the canceller's queue in the same cycle ``s`` with or
+without ingress, because the transform's stream does not see the tone
+buffer before it. Under ingress the queue never runs dry between two entries,
+because the inverse stream is only held back while the queue is full. The
+count of a write-back is then its last write less ``s + G + 3``, which is
+the same as
 
 ``D - D0 + W``
 
 with ``D`` the same span under ingress and ``W`` the cycles for which
 ingress holds back its first group before any read. For example, a
 write-back of 64 groups whose first read is not held back and whose last
-write lands 130 cycles after its first read (``D = 131``) adds 64. The first
-group waits only while ingress writes one of its two pairs in the next cycle,
-at most two cycles under an occasion at the full rate. Such a wait shows as a
-first write-back read that comes ``W`` cycles later than in the same run
-without ingress. We compared the count of every write-back with this formula
-in simulation, on the testbench's runs ``workload``, ``cancel``,
-``back_to_back``, ``lone_leader``, ``wb_offset`` and ``wb_tail``, and found
-no difference in 43 write-backs. All of them had N > 128, so the case of
-fewer groups with estimates rests on the reasoning above.
+write lands 88 cycles after its first read (``D = 89``) adds 22. The first
+half of a pair is taken as soon as ingress leaves the pair free in the next
+cycle. A wait shows as a first write-back read that comes ``W`` cycles later
+than in the same run without ingress. The testbench's ``stall_count`` run
+checks the count of each write-back against this formula. The unit runs of
+section "Write-back acceptance" checked it on about 38,000 write-backs,
+among them ``N`` from 1 to 129, and found no difference.
 
 The load's count is the same as in release 1.0. The load and the write-back
 never overlap, because a load starts only when ``cancel_idle`` is high, so a
@@ -1484,13 +1597,14 @@ the group, whose four estimates are ``k``, ``k+1``, ``k+128``, ``k+129``) and
 last tone-buffer write has landed.
 
 Write-back (``canceller`` and ``tone_buffer``). ``wb_valid`` and ``wb_ready``
-(valid/ready, ``wb_ready`` combinational) pass one group from the head of the
+(valid/ready, ``wb_ready`` combinational) pass one group into the pair queues
+of the tone buffer from the head of the
 canceller's two-entry queue with ``wb_tone`` (4 x 11, the tone of each
 estimate), ``wb_mask`` (4, the estimates below N) and ``wb_corr``
-(4 x ``{im[16:0], re[16:0]}``, the correction ``rnd(z, 5)``). The same bits
-go to every channel, which subtracts the correction itself (section
-"Channels"). ``wb_idle`` is high when no write-back access is left in the
-banks.
+(4 x ``{im[16:0], re[16:0]}``, the correction ``rnd(z, 5)``). The tone
+buffer sends each channel the half of its pair, and the channel subtracts the
+correction itself (section "Channels"). ``wb_idle`` is high when no half is
+queued and no write-back access is left in the banks.
 
 Capture stream (``fft_engine`` to ``canceller``). ``capture_valid``,
 ``capture_tap`` (8) and ``capture_data`` (``{im[23:0], re[23:0]}``), one tap a
@@ -2697,48 +2811,12 @@ reset.
   reference, which the resource before it hides.
 - ``report_if`` idles ``rpt_valid`` for a cycle after each transfer, so
   reports leave at most every other cycle.
-- A cancelled resource misses its 512-cycle budget under ingress. The
-  write-back takes a group only when both banks of the two neighbouring
-  pairs that it needs are free in the same cycle, and the next group needs
-  the other two pairs (section "Bank conflicts"). The cost depends on the
-  pattern of the beats, and is about 598 cycles in the worst case.
-
-  At the full rate each pair holds a beat one cycle in four, so the two
-  pairs of a group are free together in two cycles of four and the takes
-  fall every second cycle. A write-back that meets such an occasion over its
-  whole length loses about 64 cycles, and the cancelled resource takes about
-  534 cycles against the workload's 470 without ingress. The testbench
-  measured 537, because the next load meets the occasion too.
-
-  The worst pattern is two beats and a one-cycle gap, lined up so that the
-  two beats of each burst fall on the two pairs of one group. As an example,
-  take groups that need pairs 0 and 1 or pairs 2 and 3, with beats ``4k``
-  and ``4k+1`` in cycles ``6k`` and ``6k+1`` and beats ``4k+2`` and
-  ``4k+3`` in cycles ``6k+3`` and ``6k+4``. Pairs 0 and 1 then hold beats in
-  cycles 0 and 1 of every six, and pairs 2 and 3 in cycles 3 and 4. After a
-  take in cycle 2 the next group can be taken in cycle 5 at the earliest and
-  the one after it in cycle 8, so a group is taken every third cycle. The 63
-  intervals between the 64 takes lose 2 x 63 = 126 cycles, the first group
-  waits ``W`` cycles, at most 2, before its first read, and the cancelled
-  resource takes about 470 + 126 + 2 = 598 cycles.
-
-  No pattern loses more than two cycles a take. Beats arrive in order, two on
-  the pairs of one group and then two on the other two pairs, so after a
-  take the pairs of the next group can hold beats in at most the next two
-  cycles. This count covers the takes only, not a write-back write that
-  waits in its access register. The testbench's ``cancel_worst`` run
-  measures cancelled resources under full-rate and gapped patterns and
-  prints ``FIGURE cancel_worst_cycles``. It measured 537 cycles at the full
-  rate, 598 with two beats and a gap, 559 with one beat and a gap and 578
-  with three beats and a gap, as the worst of ten alignments each. These
-  figures come from the patterns that the run drives and are no proof of a
-  bound. *Wildebeest-MEAS*, section "Targets and results", gives the figure
-  of the sign-off run.
-
-  The banks would allow a loss of 22 cycles at the full rate, but only with
-  an acceptance that takes the two pairs of a group apart. That is a change
-  to the central part and the canceller's queue, not to the channels
-  (section "Bank conflicts"), and release 1.1 does not make it.
+- A run of start beats in consecutive cycles, each abandoning the occasion
+  that the one before opened, writes pair 0 in every one of those cycles.
+  A write-back that meets such a run loses one cycle for each start beat
+  after the first, on top of the losses in section "Bank conflicts", so a
+  cancelled resource can exceed its 512-cycle budget when more than about 15
+  start beats come in a row. Each of them counts in ``FRAME_ERRORS``.
 - A ``CAPTURE`` write that stops a capture pass leaves the taps that the pass
   wrote before the edge of the write in the tap store (taps 0 to 254 for a
   write at the edge of the result), and the transform still runs the pass.
