@@ -1,8 +1,8 @@
 // Central control of the tone buffer, in front of four channels that each hold a pair of banks.
 // The load reads out of order from a window of two groups and restores the order in three group
-// slots, and the write-back takes a group only when every bank it needs can take a read. Each
-// channel sees the tone bus, the load issue of its banks and the whole write-back group, and picks
-// its own lanes, so that only the 32-bit tone of a load read comes back.
+// slots. The write-back splits each group into the halves of its two pairs, and each channel takes
+// its own half when its banks are free, from a two-entry queue per pair or straight from the
+// canceller's queue head while that queue is empty. Only the 32-bit tone of a load read comes back.
 module tone_buffer (
   input  logic         clk,
   input  logic         rst,
@@ -98,17 +98,14 @@ module tone_buffer (
 
   // Bank status from the channels. Bank x is entry x / 4 of channel x % 4.
   logic [3:0][1:0]       channel_load_free;
-  logic [3:0][1:0]       channel_rmw_free;
   logic [3:0]            channel_wb_idle;
   logic [3:0][1:0]       channel_load_done;
   logic [3:0][1:0][1:0]  channel_load_done_slot;
   logic [3:0][1:0][31:0] channel_load_done_tone;
-  logic [7:0]            rmw_free;
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
       load_free[x] = channel_load_free[x % 4][x / 4];
-      rmw_free[x]  = channel_rmw_free[x % 4][x / 4];
     end
   end
 
@@ -173,21 +170,101 @@ module tone_buffer (
     end
   end
 
-  // Write-back acceptance
-  logic [3:0][2:0] wb_lane_bank;
-  logic            wb_take;
+  // Write-back halves. Half h of a group holds estimates h and h + 2 (k and k + 128, or k + 1 and
+  // k + 129), which lie in the two banks of one pair, and is sorted by bank on its way in.
+  typedef struct packed {
+    logic [1:0]       mask;
+    logic [1:0][5:0]  row;
+    logic [1:0][33:0] corr;
+  } wb_half_t;
+
+  wb_half_t [1:0]  group_half;
+  logic [1:0][1:0] group_pair;
+  logic [1:0]      group_need;
 
   always_comb begin
-    wb_take = wb_valid;
-    for (int e = 0; e < 4; e++) begin
-      wb_lane_bank[e] = {wb_tone[11*e+4] ^ wb_tone[11*e+1] ^ wb_tone[11*e+9], wb_tone[11*e+3 -: 2]};
-      if (wb_mask[e] && !rmw_free[wb_lane_bank[e]]) begin
-        wb_take = 1'b0;
+    for (int h = 0; h < 2; h++) begin
+      logic swap;
+      swap          = wb_tone[11*h+4] ^ wb_tone[11*h+1] ^ wb_tone[11*h+9];
+      group_pair[h] = wb_tone[11*h+3 -: 2];
+      group_need[h] = wb_mask[h] | wb_mask[h+2];
+      for (int b = 0; b < 2; b++) begin
+        if (1'(b) ^ swap) begin
+          group_half[h].mask[b] = wb_mask[h+2];
+          group_half[h].row[b]  = wb_tone[11*(h+2)+10 -: 6];
+          group_half[h].corr[b] = wb_corr[34*(h+2) +: 34];
+        end else begin
+          group_half[h].mask[b] = wb_mask[h];
+          group_half[h].row[b]  = wb_tone[11*h+10 -: 6];
+          group_half[h].corr[b] = wb_corr[34*h +: 34];
+        end
       end
     end
   end
 
-  assign wb_ready = wb_take;
+  // Pair queues
+  wb_half_t [3:0][1:0] pair_queue;
+  logic [3:0][1:0]     pair_count;
+  logic [3:0]          pair_head;
+  logic [3:0]          pair_tail;
+  logic [3:0]          pair_room;
+  logic                wb_enter;
+  logic [3:0]          pair_arrive;
+  wb_half_t [3:0]      pair_new;
+  logic [3:0]          offer_valid;
+  wb_half_t [3:0]      offer;
+  logic [3:0]          channel_take;
+  logic [3:0]          pair_push;
+  logic [3:0]          pair_pop;
+
+  // A group enters when both its pairs have room by the registered counts, so that the
+  // canceller's queue never waits on a take in the same cycle. A half without estimates
+  // needs no bank and is dropped here.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pair_room[p] = pair_count[p] != 2'd2;
+    end
+    wb_enter = wb_valid & (~group_need[0] | pair_room[group_pair[0]])
+                        & (~group_need[1] | pair_room[group_pair[1]]);
+
+    for (int p = 0; p < 4; p++) begin
+      pair_arrive[p] = wb_enter & ((group_need[0] & group_pair[0] == 2'(p))
+                                 | (group_need[1] & group_pair[1] == 2'(p)));
+      pair_new[p]    = (group_pair[0] == 2'(p)) ? group_half[0] : group_half[1];
+      offer_valid[p] = (pair_count[p] != 2'd0) | pair_arrive[p];
+      offer[p]       = (pair_count[p] != 2'd0) ? pair_queue[p][pair_head[p]] : pair_new[p];
+      pair_push[p]   = pair_arrive[p] & ~((pair_count[p] == 2'd0) & channel_take[p]);
+      pair_pop[p]    = channel_take[p] & (pair_count[p] != 2'd0);
+    end
+  end
+
+  assign wb_ready = wb_enter;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_count <= '0;
+      pair_head  <= '0;
+      pair_tail  <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        pair_count[p] <= pair_count[p] + 2'(pair_push[p]) - 2'(pair_pop[p]);
+        if (pair_push[p]) begin
+          pair_tail[p] <= ~pair_tail[p];
+        end
+        if (pair_pop[p]) begin
+          pair_head[p] <= ~pair_head[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (pair_push[p]) begin
+        pair_queue[p][pair_tail[p]] <= pair_new[p];
+      end
+    end
+  end
 
   // Load issue of each bank
   logic [3:0][1:0]      load_issue;
@@ -238,17 +315,23 @@ module tone_buffer (
       .load_done      (channel_load_done[p]),
       .load_done_slot (channel_load_done_slot[p]),
       .load_done_tone (channel_load_done_tone[p]),
-      .wb_valid       (wb_valid),
-      .wb_take        (wb_take),
-      .wb_tone        (wb_tone),
-      .wb_mask        (wb_mask),
-      .wb_corr        (wb_corr),
-      .rmw_free       (channel_rmw_free[p]),
+      .wb_valid       (offer_valid[p]),
+      .wb_mask        (offer[p].mask),
+      .wb_row         (offer[p].row),
+      .wb_corr        (offer[p].corr),
+      .wb_take        (channel_take[p]),
       .wb_idle        (channel_wb_idle[p])
     );
   end
 
-  assign wb_idle = &channel_wb_idle;
+  always_comb begin
+    wb_idle = &channel_wb_idle;
+    for (int p = 0; p < 4; p++) begin
+      if (pair_count[p] != 2'd0) begin
+        wb_idle = 1'b0;
+      end
+    end
+  end
 
   // Group slots. Within a slot, entry p holds the estimate that was read in channel p.
   logic [3:0][2:0][31:0] slot_word;
@@ -338,12 +421,15 @@ module tone_buffer (
   // desc_tones, so it is given the group that leaves next.
   assign desc_group = out_group;
 
-  // Stall count. After its last group with words is taken, a write-back without ingress still
-  // needs four cycles to write it, so only the cycles after those count.
+  // Stall count. The first group with estimates reaches the canceller's queue head at the same
+  // cycle with or without ingress, and without ingress a group enters every cycle and the last
+  // write lands four cycles after the last entry. So we count the cycles in which such a group
+  // waits at the head, and after the last entry every cycle from the fifth on that still has a
+  // half queued or an access in a bank.
   logic       wb_words;
   logic [2:0] tail_cycles;
 
-  assign wb_words = wb_valid & (|wb_mask);
+  assign wb_words = wb_valid & (group_need != 2'b00);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -351,9 +437,9 @@ module tone_buffer (
       tail_cycles <= 3'd0;
     end else begin
       stall_cycle <= (w0_valid & ~w0_done)
-                   | (wb_words & ~wb_take)
+                   | (wb_words & ~wb_enter)
                    | (~wb_words & ~wb_idle & (tail_cycles == 3'd4));
-      if (wb_words & wb_take) begin
+      if (wb_words & wb_enter) begin
         tail_cycles <= 3'd0;
       end else if (tail_cycles != 3'd4) begin
         tail_cycles <= tail_cycles + 3'd1;

@@ -1,7 +1,8 @@
 // One pair of tone banks, CHANNEL and CHANNEL + 4, with the registers that sit in the row channel
 // between them, so that no bank word leaves the channel. The channel station samples the tone bus
 // on every beat and marks the beats of its pair valid, and the bank write register puts both words
-// on the macro pins, which ingress always owns. The access registers take the reads that the central control issues, and a
+// on the macro pins, which ingress always owns. The access registers take the load reads that the
+// central control issues and the write-back halves that this channel takes on its own, and a
 // write-back word is corrected on its way from the macro into the read register.
 module tone_channel #(
   parameter int CHANNEL = 0
@@ -28,11 +29,10 @@ module tone_channel #(
   output logic [1:0][31:0] load_done_tone,
 
   input  logic             wb_valid,
-  input  logic             wb_take,
-  input  logic [43:0]      wb_tone,
-  input  logic [3:0]       wb_mask,
-  input  logic [135:0]     wb_corr,
-  output logic [1:0]       rmw_free,
+  input  logic [1:0]       wb_mask,
+  input  logic [1:0][5:0]  wb_row,
+  input  logic [1:0][33:0] wb_corr,
+  output logic             wb_take,
   output logic             wb_idle
 );
 
@@ -95,27 +95,6 @@ module tone_channel #(
     write_word[1] <= station_swap ? station_data[63:0] : station_data[127:64];
   end
 
-  // Write-back lanes of this pair
-  logic [1:0]       rmw_lane;
-  logic [1:0][5:0]  rmw_row;
-  logic [1:0][33:0] rmw_corr;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      rmw_lane[b] = 1'b0;
-      rmw_row[b]  = '0;
-      rmw_corr[b] = '0;
-      for (int e = 0; e < 4; e++) begin
-        if (wb_valid && wb_mask[e] && wb_tone[11*e+3 -: 2] == 2'(CHANNEL)
-            && (wb_tone[11*e+4] ^ wb_tone[11*e+1] ^ wb_tone[11*e+9]) == 1'(b)) begin
-          rmw_lane[b] = 1'b1;
-          rmw_row[b]  = rmw_row[b] | wb_tone[11*e+10 -: 6];
-          rmw_corr[b] = rmw_corr[b] | wb_corr[34*e +: 34];
-        end
-      end
-    end
-  end
-
   // Bank access state
   logic [1:0]       access_valid;
   logic [1:0]       access_write;
@@ -131,9 +110,14 @@ module tone_channel #(
   logic [1:0][5:0]  read_row;
   logic [1:0][1:0]  read_slot;
   logic [1:0][63:0] read_data;
+  logic [1:0]       rmw_lane;
+  logic [1:0]       rmw_free;
+  logic [1:0]       access_read;
+  logic [1:0]       flight_read;
   logic [1:0]       execute;
   logic [1:0]       access_free;
   logic [1:0]       read_waiting;
+  logic [1:0]       move_ready;
   logic [1:0]       move;
   logic [1:0]       rmw_issue;
   logic [1:0]       rmw_load;
@@ -145,19 +129,33 @@ module tone_channel #(
       execute[b]      = access_valid[b] & ~write_valid;
       access_free[b]  = ~access_valid[b] | execute[b];
       read_waiting[b] = read_valid[b] & ~read_load[b];
-      move[b]         = read_waiting[b] & access_free[b];
-      rmw_issue[b]    = wb_take & rmw_lane[b];
-      // A free bank takes the row and correction of its lane before the group is accepted, so
-      // that wb_take drives the valid bits alone and not the wide enables. Without the
-      // acceptance the access register stays invalid.
-      rmw_load[b]     = rmw_lane[b] & access_free[b];
+      access_read[b]  = access_valid[b] & ~access_write[b] & ~access_load[b];
+      flight_read[b]  = flight_valid[b] & ~flight_load[b];
+      rmw_lane[b]     = wb_valid & wb_mask[b];
       load_free[b]    = ~station_valid & access_free[b];
-      // A bank holds at most two write-back reads that have not yet become writes. With a
-      // third, a word could reach the read register while the one before it still waits there
-      // behind a write that ingress blocks.
-      rmw_free[b]     = ~station_valid & access_free[b] & ~read_waiting[b]
-                      & ~(access_valid[b] & ~access_write[b] & ~access_load[b]
-                          & flight_valid[b] & ~flight_load[b]);
+
+      // A new read must never reach the read register while the word before it still waits
+      // there behind a write that ingress blocks. Ingress is seen one cycle ahead on the station
+      // and two cycles ahead on the tone bus (station_take), so a second read in flight is
+      // taken only when the pair has no ingress write two cycles on. A read may also go ahead
+      // of a waiting word when nothing is in flight, because the word then moves in the next
+      // cycle, while the new read executes.
+      if (read_waiting[b]) begin
+        rmw_free[b] = ~station_valid & access_free[b] & ~flight_valid[b]
+                    & ~(access_read[b] & station_take);
+      end else begin
+        rmw_free[b] = ~station_valid & access_free[b]
+                    & ~(access_read[b] & flight_read[b] & station_take);
+      end
+    end
+
+    wb_take = wb_valid & (~wb_mask[0] | rmw_free[0]) & (~wb_mask[1] | rmw_free[1]);
+
+    for (int b = 0; b < 2; b++) begin
+      rmw_issue[b]  = wb_take & wb_mask[b];
+      move_ready[b] = read_waiting[b] & access_free[b];
+      move[b]       = move_ready[b] & ~rmw_issue[b];
+      rmw_load[b]   = rmw_lane[b] & access_free[b];
     end
   end
 
@@ -236,14 +234,19 @@ module tone_channel #(
         access_row[b]       <= load_row[b];
         access_data[b][1:0] <= load_slot[b];
       end else if (rmw_load[b]) begin
-        access_row[b]       <= rmw_row[b];
-        access_data[b][1:0] <= rmw_corr[b][1:0];
+        access_row[b]       <= wb_row[b];
+        access_data[b][1:0] <= wb_corr[b][1:0];
       end
 
+      // The upper word bits follow the waiting word even when a read goes ahead of it, which
+      // keeps the take off their enable. A read never writes them.
       if (move[b]) begin
-        access_data[b][63:2] <= read_data[b][63:2];
+        access_data[b][33:2] <= read_data[b][33:2];
       end else if (rmw_load[b]) begin
-        access_data[b][33:2] <= rmw_corr[b][33:2];
+        access_data[b][33:2] <= wb_corr[b][33:2];
+      end
+      if (move_ready[b]) begin
+        access_data[b][63:34] <= read_data[b][63:34];
       end
 
       flight_row[b]  <= access_row[b];
