@@ -312,10 +312,12 @@ Software changes ``KCOEF`` only while ``CTRL.enable`` is 0, or while
 ``STATUS[4]`` is 0 and no half is full. The core samples the coefficient of
 the occasion's layer when it starts measuring that occasion, and it starts
 none while ``CTRL.enable`` is 0. A ``ctrl_clk`` reset clears both registers.
-From the fall of ``ctrl_rst_n`` the core opens and starts no occasion until
-it has seen ``CTRL.enable`` cleared by the reset and software has set it
-again, so the reset never changes ``KCOEF`` under an occasion that is just
-starting. After the reset software writes ``KCOEF`` before it sets
+From the second ``clk`` edge after ``ctrl_rst_n`` falls, the core opens and
+starts no occasion until it has seen ``CTRL.enable`` cleared by the reset and
+software has set it again. One that opens or starts at the first edge still
+finds the coefficient of before the reset, because ``KCOEF`` clears only at
+the third ``ctrl_clk`` edge, so the reset never changes ``KCOEF`` under an
+occasion that is just starting. After the reset software writes ``KCOEF`` before it sets
 ``CTRL.enable`` again, whatever ``STATUS`` shows. An occasion whose
 measurement started before the fall finishes with the coefficient that it
 sampled then.

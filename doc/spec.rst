@@ -132,11 +132,14 @@ out an access and is read by ``reg_if`` only at the edge at which it raises
 A register reset clears ``CTRL`` and ``KCOEF`` at its third ``ctrl_clk``
 edge, and the cleared enable reaches ``clk`` through a ``sync_2ff`` two or
 three ``clk`` edges after that. The sequencer therefore holds the enable
-itself from the first ``clk`` edge after ``ctrl_rst_n`` falls. A flop
-``enable_hold`` is set while ``rst_early`` of ``u_rst_handshake`` is high
-and cleared once the synchronized enable reads 0. While either is high,
-ingress opens no occasion and the sequencer starts measuring none, so no
-occasion samples ``KCOEF`` while the reset clears it. A short reset pulse,
+itself. ``rst_early`` of ``u_rst_handshake`` rises at the first ``clk`` edge
+after ``ctrl_rst_n`` falls (edge f), and a flop ``enable_hold`` is set while
+it is high and cleared once the synchronized enable reads 0. While either is
+high, ingress opens no occasion and the sequencer starts measuring none, so
+from edge f + 1 on no occasion opens or starts. One that opens or starts at
+edge f does so as before the fall, with ``KCOEF`` still unchanged, because
+``KCOEF`` clears only at F3, at least 8 ns later. No occasion therefore
+samples ``KCOEF`` while the reset clears it. A short reset pulse,
 which ``u_rst_handshake`` releases before ``reg_if`` has cleared ``CTRL``,
 is covered by ``enable_hold``. For example, ``ctrl_rst_n`` falls 1 ns before
 a ``ctrl_clk`` edge with both halves of the tone buffer full and
@@ -633,6 +636,79 @@ it only after the 64th group has entered and ``wb_idle`` is high. The
 free tone bus and offers, that a write-back read is never held in its access
 register and that no word reaches a read register that still holds one.
 
+Load under ingress
+~~~~~~~~~~~~~~~~~~
+
+The *lag* of load group ``g`` is the number of cycles by which it leaves the
+tone buffer later than in the same load without ingress, where it leaves
+``g`` cycles after the first. A load group reads one bank of each pair, and
+ingress holds a pair for the cycle after each beat on it. Beats in order visit
+the pairs in turn, so without a start beat no pair is held in two cycles
+running and at most one of the four reads of a group waits in any cycle. The
+window reads group ``g + 1`` while it finishes group ``g``, mostly on the
+partner banks, and catches up such a wait in the next cycle. A cycle is lost
+only where the window cannot read ahead: at the first two groups, which start
+together, and where group ``g + 1`` needs the same banks as group ``g``
+because ``b[7]`` changes between them (a load crosses beat 128, 256 or 384).
+The group slots pass at most one group a cycle, so a lost cycle is never made
+up and the lags only grow along a load.
+
+A start beat on pair 0 right after a beat on pair 0 holds that pair in two
+cycles running, so each early start beat can cost one more cycle. A start beat
+in every cycle holds pair 0 for as long as it lasts, and no bound holds for
+such a stream. The bound below therefore allows one early start beat during a
+load.
+
+We swept the load of ``tone_buffer`` and its channels alone in the simulator,
+with the write-back idle, random start tones and both strides, against a
+load without ingress. Every periodic pattern was run at every offset to
+``res_start`` and with each of the four pairs first.
+
+.. list-table:: Largest lag found
+   :header-rows: 1
+
+   * - ingress
+     - loads
+     - lag
+   * - none
+     - 56
+     - 0
+   * - full rate
+     - 4
+     - 2
+   * - periodic, period 2 to 8, every beat pattern and offset
+     - 32,624
+     - 2
+   * - random gaps (0 to 60 %), no start beat
+     - 400,000
+     - 1
+   * - periodic with one early start beat at any cycle of the load
+     - 20,400
+     - 2
+   * - random gaps with a start beat every 2 to 33 beats
+     - 4,000
+     - 43
+
+The lag bound for the allowed patterns is therefore taken as ``L = 2``. It
+rests on the sweep and not on a proof. The transform absorbs it as follows.
+
+- ``fft_load_ready`` rises ``L`` cycles before the slot that release 1.1
+  used (section "Resource cycles"), so each group arrives ``L`` cycles ahead
+  of its threshold slot while the previous resource is in forward stage 7.
+  The tone buffer is idle then, because that resource is not cancelled.
+- The groups wait in a queue of ``L + 1`` entries at the load input, and the
+  head is written only in a threshold slot whose number is at least its own
+  group number. A group with a lag of ``L`` or less still meets its own slot,
+  and forward stage 0 starts at ``F0 + 576`` as without ingress.
+- When the engine is idle (after a cancelled or captured resource, or the
+  first resource of an occasion), the first group waits ``L`` cycles in the
+  queue before it is written, and later groups follow without a gap. Such a
+  resource ends its load ``L`` cycles later than in release 1.1, which is
+  charged to the resource before it.
+
+A lag above ``L`` still gives correct results. The writes then trail the
+threshold reads by more slots, and the forward pass starts later.
+
 Write-back acceptance
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1033,10 +1109,14 @@ eight of the next. No word of the last eight slots is therefore read in the
 first eight of the next phase, and every word is read at least nine edges
 after the slot that wrote it. The load counts as a phase with ``n`` equal to
 the group number. Gaps in the load only move its writes earlier relative to
-forward stage 0, which starts in the slot after the last group.
+forward stage 0, which starts in the slot after the last group. Forward stage
+0 may be issued one cycle before the last group leaves the load queue, because
+that group joins the slot issued in the cycle before.
 
 The threshold pass reads group ``n`` in the same slot in which the next load
 writes it, and the load's write lands six edges after that read is sampled.
+A group that ingress delayed is written in a later threshold slot, never an
+earlier one, so its write still follows the read of its rows.
 
 ``scripts/wb_map_check.py`` replays an uncancelled, a captured and a cancelled
 resource, with and without load gaps, and finds at least 15 edges between a
@@ -1122,26 +1202,30 @@ Resource cycles
      - load, one group a slot
    * - ``F0 + 64s``
      - forward stage ``s``
-   * - ``F0 + 503``
-     - ``fft_load_ready`` rises (forward stage 7, slot 55)
-   * - ``F0 + 504``
+   * - ``F0 + 501``
+     - ``fft_load_ready`` rises (forward stage 7, slot 53)
+   * - ``F0 + 502``
      - ``res_start`` of the next resource
+   * - ``F0 + 510`` to ``F0 + 573``
+     - the next load's groups arrive and wait in the load queue
    * - ``F0 + 512`` to ``F0 + 575``
-     - threshold pass, with the next load's groups in the same slots
+     - threshold pass, with the next load's groups written in the same slots
    * - ``F0 + 576``
      - forward stage 0 of the next resource
    * - ``F0 + 581``
      - ``result_valid``
 
 An uncancelled resource takes 64 + 512 = 576 cycles from the start of its load
-to the start of the next.
+to the start of the next, also when ingress delays the next load's groups by
+up to two cycles (section "Load under ingress").
 
 A cancelled resource runs the fused stage from ``F0 + 512`` and inverse stage
 ``s`` from ``F0 + 512 + 64(s - 1)``. Its beats leave six cycles after their
 slots, and ``fft_load_ready`` rises when the last beat is taken. The first
 group of the next resource arrives 9 cycles later, or later still if
-``cancel_idle`` is not yet high. The transform adds 448 + 6 + 9 = 463 cycles
-to the uncancelled figure, which leaves 49 for the canceller's
+``cancel_idle`` is not yet high, and waits two cycles in the load queue. The
+transform adds 448 + 6 + 9 + 2 = 465 cycles to the uncancelled figure, which
+leaves 47 for the canceller's
 read-modify-write within the 512 cycles budgeted for a cancellation. Each
 refused inverse beat adds one cycle.
 
@@ -1579,7 +1663,8 @@ Load stream (``descrambler`` to ``fft_engine``). ``load_valid`` marks a
 group, and ``load_data`` holds estimates ``4g`` to ``4g+3`` of group ``g`` in
 order, each ``{im[17:0], re[17:0]}`` with estimate ``4g`` in the low bits.
 Groups arrive in order 0 to 63, with gaps while the tone buffer waits on
-ingress, and estimates ``i >= N`` are zero.
+ingress, and estimates ``i >= N`` are zero. The transform holds up to three
+groups in its load queue (section "Load under ingress").
 
 ``fft_load_ready`` is registered and is high when the transform can take a
 ``res_start`` in the next cycle or later, so the first group can arrive
@@ -2811,12 +2896,24 @@ reset.
   reference, which the resource before it hides.
 - ``report_if`` idles ``rpt_valid`` for a cycle after each transfer, so
   reports leave at most every other cycle.
-- A run of start beats in consecutive cycles, each abandoning the occasion
-  that the one before opened, writes pair 0 in every one of those cycles.
-  A write-back that meets such a run loses one cycle for each start beat
-  after the first, on top of the losses in section "Bank conflicts", so a
-  cancelled resource can exceed its 512-cycle budget when more than about 15
-  start beats come in a row. Each of them counts in ``FRAME_ERRORS``.
+- The cycle budgets of a resource (576, and 512 more when it is cancelled)
+  hold for ingress that sends whole occasions, with any gaps between beats,
+  back to back or not, and at most one early start beat during a load or a
+  write-back. Every start beat that abandons an occasion writes pair 0 out of
+  turn, and the beats of an occasion abandoned after a few of them write the
+  first pairs again. A front end that abandons occasions in quick succession
+  can therefore hold pairs 0 and 1 far more often than once in four cycles.
+  A load then lags by more than the two cycles that its queue absorbs (43
+  cycles with a start beat every 2 to 33 beats), and a write-back loses a
+  cycle for each start beat after the first in a run (41 cycles for the run
+  of 40 in the testbench's ``wb_tail``). The results stay correct, and
+  ``FRAME_ERRORS`` counts every abandon. Holding the budgets against such a
+  stream would need the tone buffer to know, when it writes a beat, that a
+  later start beat will make it useless. The tone interface gives no such
+  warning and has no back-pressure, and ingress always wins a bank. The
+  testbench holds spans
+  that meet more than one abandoning start beat to their results, not to the
+  budgets.
 - A ``CAPTURE`` write that stops a capture pass leaves the taps that the pass
   wrote before the edge of the write in the tap store (taps 0 to 254 for a
   write at the edge of the result), and the transform still runs the pass.
