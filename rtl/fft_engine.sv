@@ -194,9 +194,15 @@ module fft_engine #(
     end
   end
 
-  // Load input
+  // Load input. The next load starts LOAD_LEAD cycles before the threshold pass, so that a group that
+  // ingress holds back by up to that many cycles still meets its own threshold slot. Groups wait in a
+  // queue of LOAD_LEAD + 1 entries and are written one a slot, never before the slot that reads their rows.
+  localparam int LOAD_LEAD = 2;
+  localparam int QUEUE_DEPTH = LOAD_LEAD + 1;
 
   logic [5:0]    load_count;
+  logic          load_pending;
+  logic          load_last;
   logic          loaded;
   logic          load_done;
   logic          hold_valid;
@@ -204,13 +210,23 @@ module fft_engine #(
   logic [143:0]  hold_data;
   sample_t [3:0] hold_sample;
   logic          slot_free;
+  logic          threshold_slot;
+
+  logic [QUEUE_DEPTH-1:0][143:0] queue_data;
+  logic [1:0]    queue_head;
+  logic [1:0]    queue_tail;
+  logic [1:0]    queue_count;
+  logic [1:0]    lead_count;
+  logic          lead_done;
 
   always_ff @(posedge clk) begin
     if (load_valid) begin
-      hold_data <= load_data;
-      hold_group <= load_count;
+      queue_data[queue_tail] <= load_data;
     end
   end
+
+  assign hold_data = queue_data[queue_head];
+  assign hold_group = load_count;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -219,12 +235,21 @@ module fft_engine #(
     end
   end
 
-  // A group joins the slot issued in its arrival cycle. res_start is registered at the sequencer, so the
-  // first group comes 9 cycles after fft_load_ready rises at the earliest and meets a threshold slot.
-  assign slot_free = !valid[1] || slot[1].phase == PHASE_THRESHOLD;
-  assign load_done = loaded || (load_valid && load_count == 6'd63);
+  // A group written in this cycle joins the slot in slot[1]. Behind a threshold pass it takes threshold
+  // slots only. On an idle engine the first group waits LOAD_LEAD cycles, so that the later groups reach
+  // the head in time and the 64 writes run without a gap.
+  assign threshold_slot = valid[1] && slot[1].phase == PHASE_THRESHOLD;
+  assign slot_free = !valid[1] || threshold_slot;
+  assign lead_done = lead_count == 2'(LOAD_LEAD);
+  assign hold_valid = queue_count != 2'd0 && slot_free && (threshold_slot || load_count != 6'd0 || lead_done);
 
-  load_meets_free_slot: assert property (@(posedge clk) disable iff (rst) hold_valid |-> slot_free && !stall);
+  // The forward pass may start one slot before the last group is written, because that group joins the
+  // slot before the first forward slot. load_pending keeps that last write from counting twice.
+  assign load_last = hold_valid && (load_count == 6'd63 || load_count == 6'd62 && queue_count == 2'd2);
+  assign load_done = load_pending && (loaded || load_last);
+
+  load_meets_free_slot: assert property (@(posedge clk) disable iff (rst) hold_valid |-> !stall && (!valid[1] || threshold_slot && slot[1].count[5:0] >= load_count));
+  load_queue_room: assert property (@(posedge clk) disable iff (rst) load_valid |-> queue_count != 2'(QUEUE_DEPTH) || hold_valid);
 
   // Issue
 
@@ -351,18 +376,39 @@ module fft_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       load_count <= 6'd0;
+      load_pending <= 1'b0;
       loaded <= 1'b0;
-      hold_valid <= 1'b0;
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 2'd0;
+      lead_count <= 2'd0;
     end else begin
-      hold_valid <= load_valid;
       if (res_start) begin
         load_count <= 6'd0;
-      end else if (load_valid) begin
-        load_count <= load_count + 6'd1;
+        lead_count <= 2'd0;
+      end else begin
+        if (hold_valid) begin
+          load_count <= load_count + 6'd1;
+        end
+        if (queue_count != 2'd0 && !lead_done) begin
+          lead_count <= lead_count + 2'd1;
+        end
+      end
+      if (load_valid) begin
+        queue_tail <= queue_tail == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_tail + 2'd1;
+      end
+      if (hold_valid) begin
+        queue_head <= queue_head == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 2'(load_valid) - 2'(hold_valid);
+      if (res_start) begin
+        load_pending <= 1'b1;
+      end else if (start_forward && !stall) begin
+        load_pending <= 1'b0;
       end
       if (start_forward && !stall) begin
         loaded <= 1'b0;
-      end else if (load_valid && load_count == 6'd63) begin
+      end else if (load_pending && load_last) begin
         loaded <= 1'b1;
       end
     end
@@ -797,15 +843,15 @@ module fft_engine #(
   assign capture_tap = slot[6].count;
   assign capture_data = out_6[0];
 
-  // Ready for the next load: nine cycles before the threshold pass, or once the capture pass or the
-  // inverse stream is done
+  // Ready for the next load: LOAD_LEAD + 9 cycles before the threshold pass, or once the capture pass or
+  // the inverse stream is done
   always_ff @(posedge clk) begin
     if (rst) begin
       fft_load_ready <= 1'b1;
     end else if (res_start) begin
       fft_load_ready <= 1'b0;
     end else if (!stall && issue_valid && issue.phase == PHASE_FORWARD && issue.stage == 3'd7 &&
-                 issue.count == 8'd55 && !cancel && !capture) begin
+                 issue.count == 8'(55 - LOAD_LEAD) && !cancel && !capture) begin
       fft_load_ready <= 1'b1;
     end else if (!stall && issue_valid && issue.phase == PHASE_CAPTURE && issue_last) begin
       fft_load_ready <= 1'b1;

@@ -11,8 +11,8 @@ rtl=${FORMAL_RTL:-$root/rtl}
 cp "$rtl"/*.sv "$work/rtl/"
 cp "$here"/*.sv "$here"/*.sby "$work/"
 
-# read_slang cannot parse the concurrent assertion in fft_engine, which no proof here depends on
-sed -i '/load_meets_free_slot: assert property/d' "$work/rtl/fft_engine.sv"
+# read_slang cannot parse the concurrent assertions in fft_engine, which no proof here depends on
+sed -i '/: assert property/d' "$work/rtl/fft_engine.sv"
 
 cd "$work"
 status=0
