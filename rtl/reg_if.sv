@@ -6,7 +6,7 @@
 module reg_if (
   input  logic        ctrl_clk,
   input  logic        rst,
-  input  logic        rst_early,
+  input  logic        rst_async,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -37,6 +37,8 @@ module reg_if (
   } state_t;
 
   state_t      state;
+  logic        ack_hold;
+  logic [31:0] rdata_hold;
   logic        ack_sync;
   logic        ack_low_seen;
   logic [31:0] local_rdata;
@@ -69,15 +71,15 @@ module reg_if (
   always_ff @(posedge ctrl_clk) begin
     if (rst) begin
       state        <= IDLE;
-      reg_ack      <= 1'b0;
-      reg_rdata    <= 32'b0;
+      ack_hold     <= 1'b0;
+      rdata_hold   <= 32'b0;
       cross_req    <= 1'b0;
       ack_low_seen <= 1'b0;
       cfg_enable   <= 1'b0;
       cfg_kcoef    <= 32'b0;
     end else begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= 32'b0;
+      ack_hold   <= 1'b0;
+      rdata_hold <= 32'b0;
 
       if (!ack_sync)
         ack_low_seen <= 1'b1;
@@ -93,8 +95,8 @@ module reg_if (
         end
 
         LOCAL: begin
-          reg_ack   <= 1'b1;
-          reg_rdata <= local_rdata;
+          ack_hold   <= 1'b1;
+          rdata_hold <= local_rdata;
           if (cross_we && cross_addr == 12'h001)
             cfg_enable <= cross_wdata[0];
           if (cross_we && cross_addr == 12'h002)
@@ -113,8 +115,8 @@ module reg_if (
 
         CROSS: begin
           if (ack_sync) begin
-            reg_ack      <= 1'b1;
-            reg_rdata    <= cross_rdata;
+            ack_hold     <= 1'b1;
+            rdata_hold   <= cross_rdata;
             cross_req    <= 1'b0;
             ack_low_seen <= 1'b0;
             state        <= DONE;
@@ -129,14 +131,13 @@ module reg_if (
           state <= IDLE;
         end
       endcase
-
-      // No acknowledge once the first release flop has seen the reset, one
-      // edge before rst clears the port.
-      if (rst_early) begin
-        reg_ack   <= 1'b0;
-        reg_rdata <= 32'b0;
-      end
     end
   end
+
+  // Port blocking
+  // The reset's own assertion takes the acknowledge away, so that no edge from
+  // the fall of ctrl_rst_n on can complete an access, the first one included.
+  assign reg_ack   = ack_hold & ~rst_async;
+  assign reg_rdata = rdata_hold & {32{~rst_async}};
 
 endmodule

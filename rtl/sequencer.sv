@@ -9,6 +9,7 @@ module sequencer (
   input  logic        clk,
   input  logic        rst,
   input  logic        handshake_rst,
+  input  logic        handshake_rst_early,
 
   input  logic        cross_req,
   input  logic        cross_we,
@@ -124,12 +125,34 @@ module sequencer (
     .q   (enable_sync)
   );
 
+  // A register reset clears CTRL.enable and KCOEF only at its third ctrl_clk
+  // edge, and the cleared enable reaches clk later still. The enable is
+  // therefore held from the first clk edge of the reset until the core has
+  // seen it cleared, so that no occasion samples KCOEF while it changes.
+  logic enable_hold;
+  logic enable_open;
+
+  always_ff @(posedge clk) begin
+    if (handshake_rst_early)
+      enable_hold <= 1'b1;
+    else if (!enable_sync)
+      enable_hold <= 1'b0;
+  end
+
+  assign enable_open = enable_sync & ~enable_hold & ~handshake_rst_early;
+
+  logic enable_ingress;
+
   always_ff @(posedge clk) begin
     if (rst)
-      ingress_enable <= 1'b0;
+      enable_ingress <= 1'b0;
     else
-      ingress_enable <= enable_sync;
+      enable_ingress <= enable_open;
   end
+
+  // The hold reaches ingress in the cycle after the first clk edge of the reset,
+  // as it reaches the occasion start, not a cycle later.
+  assign ingress_enable = enable_ingress & ~handshake_rst_early;
 
   // Resource map
   logic        map_ce;
@@ -257,7 +280,7 @@ module sequencer (
   assign selected_padded = {32'd0, selected};
 
   // Occasion choice, the older half first when both are full
-  assign occasion_start = (state == ST_IDLE) && enable_sync && (half_full != 2'b00);
+  assign occasion_start = (state == ST_IDLE) && enable_open && (half_full != 2'b00);
   assign start_half  = (half_full == 2'b11) ? half_older : half_full[1];
   assign start_layer = start_half ? half_layer[5:3] : half_layer[2:0];
 
@@ -409,7 +432,8 @@ module sequencer (
   end
 
   // Occasion, scan and search data. KCOEF comes from ctrl_clk without a
-  // synchronizer, because software changes it only while the engine is idle.
+  // synchronizer, because software changes it only while the engine is idle,
+  // and a register reset holds the enable before it clears KCOEF.
   always_ff @(posedge clk) begin
     if (occasion_start) begin
       occasion_half   <= start_half;

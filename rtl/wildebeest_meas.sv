@@ -33,28 +33,32 @@ module wildebeest_meas #(
   // Resets
   logic rst;
   logic ctrl_rst;
-  logic ctrl_rst_early;
+  logic ctrl_rst_async;
   logic handshake_rst;
+  logic handshake_rst_early;
 
   reset_sync u_rst_core (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst       (rst),
-    .rst_early ()
+    .rst_early (),
+    .rst_async ()
   );
 
   reset_sync u_rst_ctrl (
     .clk       (ctrl_clk),
     .rst_n_in  (ctrl_rst_n),
     .rst       (ctrl_rst),
-    .rst_early (ctrl_rst_early)
+    .rst_early (),
+    .rst_async (ctrl_rst_async)
   );
 
   reset_sync u_rst_handshake (
     .clk       (clk),
     .rst_n_in  (ctrl_rst_n),
     .rst       (handshake_rst),
-    .rst_early ()
+    .rst_early (handshake_rst_early),
+    .rst_async ()
   );
 
   // Clock gates
@@ -374,6 +378,7 @@ module wildebeest_meas #(
     .clk                   (clk),
     .rst                   (rst),
     .handshake_rst         (handshake_rst),
+    .handshake_rst_early   (handshake_rst_early),
     .cross_req             (cross_req),
     .cross_we              (cross_we),
     .cross_addr            (cross_addr),
@@ -449,7 +454,7 @@ module wildebeest_meas #(
   reg_if u_reg_if (
     .ctrl_clk    (ctrl_clk),
     .rst         (ctrl_rst),
-    .rst_early   (ctrl_rst_early),
+    .rst_async   (ctrl_rst_async),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
     .reg_addr    (reg_addr),
