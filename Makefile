@@ -37,11 +37,12 @@ export NUM_CORES := $(THREADS)
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route_global route_detail eco fill final
+.PHONY: all synth floorplan pdn scan_swap gplace spares stitch place cts route_global route_detail eco fill final
 .PHONY: gds picture routed-picture layout signoff signoff-timing project-checks power-sources power-sources-bad
 .PHONY: flow-ci equivalence equivalence-final early check-floorplan check-floorplan-bad north-pins clean FORCE
 .PHONY: model-check map-check sim-four-state signoff-function ci channel-density signoff-base
 .PHONY: views views-lef views-lib views-spef views-netlist views-sdc views-commit lef-check lef-check-bad
+.PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad
 .PHONY: worst-paths worst-paths-bad
 .DELETE_ON_ERROR:
 
@@ -58,7 +59,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-FLOW_COMMON := flow/common.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
+FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) /opt/signoff/sdc.tcl
 
 # Synthesis
 $(STAMPS)/synth.sum: STAMP_SETTINGS = LANES=$(LANES) $(TOOL_VERSIONS)
@@ -80,14 +81,15 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # Layout stages, each from the database of the one before
-STAGES := floorplan pdn scan_swap gplace stitch place cts route_global route_detail eco fill final
+STAGES := floorplan pdn scan_swap gplace spares stitch place cts route_global route_detail eco fill final
 floorplan_INPUTS := $(NETLIST) $(NORTH_PINS)
 floorplan_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_AREA=$(DIE_AREA)
 pdn_INPUTS := $(call stage_db,floorplan)
 scan_swap_INPUTS := $(call stage_db,pdn)
 gplace_INPUTS := $(call stage_db,scan_swap)
 gplace_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY)
-stitch_INPUTS := $(call stage_db,gplace)
+spares_INPUTS := $(call stage_db,gplace)
+stitch_INPUTS := $(call stage_db,spares)
 place_INPUTS := $(call stage_db,stitch)
 cts_INPUTS := $(call stage_db,place)
 route_global_INPUTS := $(call stage_db,cts)
@@ -256,6 +258,67 @@ lef-check-bad:
 	    status=$$?; cat $(LEF_CHECK_BAD)/absent.out; \
 	    if [ $$status -ne 2 ]; then echo "lef_pins.py ended $$status without a LEF, not 2"; exit 1; fi
 	@echo "lef_pins.py fails on two swapped north pins and on a missing LEF as it should"
+
+# Pins and outline of the LEF against release 1.0's, which release 2.0 replaces in place
+LEF_REFERENCE := views/$(DESIGN_NAME)_1.0.lef
+LEF_MATCH_LEF ?= $(VIEWS_LEF)
+lef-match:
+	python3 scripts/lef_pins.py $(LEF_MATCH_LEF) --match $(LEF_REFERENCE)
+
+# A copy of the reference with tone_data[0] one M5 track (48 nm) east must fail (exit 1),
+# and a missing LEF too (exit 2). The copy must differ, so that a failure is the check's own.
+LEF_MATCH_BAD = $(CHECKS)/lef_match_bad
+lef-match-bad:
+	$(call need,$(LEF_REFERENCE))
+	@rm -rf $(LEF_MATCH_BAD) && mkdir -p $(LEF_MATCH_BAD)
+	@awk '$$1 == "PIN" && $$2 == "tone_data[0]" { moving = 1 } \
+	    moving && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048) } \
+	    $$1 == "END" && $$2 == "tone_data[0]" { moving = 0 } { print }' $(LEF_REFERENCE) > $(LEF_MATCH_BAD)/moved.lef
+	@if cmp -s $(LEF_REFERENCE) $(LEF_MATCH_BAD)/moved.lef; then echo "the move left the LEF unchanged"; exit 1; fi
+	@python3 scripts/lef_pins.py $(LEF_MATCH_BAD)/moved.lef --match $(LEF_REFERENCE) > $(LEF_MATCH_BAD)/moved.out 2>&1; \
+	    status=$$?; cat $(LEF_MATCH_BAD)/moved.out; \
+	    if [ $$status -ne 1 ]; then echo "lef_pins.py --match ended $$status on a moved pin, not 1"; exit 1; fi
+	@grep -q "^MISS pin tone_data\[0\]: M5 ([0-9.]* 148.416 .*) where the reference has M5" $(LEF_MATCH_BAD)/moved.out && \
+	    [ $$(grep -c "^MISS" $(LEF_MATCH_BAD)/moved.out) -eq 1 ] || \
+	    { echo "lef_pins.py --match failed the moved pin for another reason"; exit 1; }
+	@python3 scripts/lef_pins.py $(LEF_MATCH_BAD)/absent.lef --match $(LEF_REFERENCE) > $(LEF_MATCH_BAD)/absent.out 2>&1; \
+	    status=$$?; cat $(LEF_MATCH_BAD)/absent.out; \
+	    if [ $$status -ne 2 ]; then echo "lef_pins.py --match ended $$status without a LEF, not 2"; exit 1; fi
+	@grep -q "cannot read the LEF .*absent.lef" $(LEF_MATCH_BAD)/absent.out || \
+	    { echo "lef_pins.py --match failed without a LEF for another reason"; exit 1; }
+	@echo "lef_pins.py --match fails on a pin moved by one track and on a missing LEF as it should"
+
+# Spare cells
+# The spares stage lists the cells it placed. The final DEF and both netlists must hold
+# each of them in its place, and make spare-cells writes the list of the final layout
+# into views/ for the ECOs of the base layer.
+SPARE_LIST := $(BUILD)/spares/spare_cells.rpt
+SPARE_DEF ?= $(FINAL)/$(DESIGN_NAME).def
+SPARE_NETLISTS := $(FINAL)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).v
+spare_check = python3 scripts/spare_cells.py --placed $(SPARE_LIST) --def $(1) $(addprefix --netlist ,$(SPARE_NETLISTS))
+
+spare-check:
+	$(call spare_check,$(SPARE_DEF))
+
+spare-cells:
+	$(call spare_check,$(SPARE_DEF)) --out views/spare_cells.csv
+
+# A copy of the final DEF without the spare flop of group 1_4 must fail (exit 1), and a
+# missing DEF too (exit 2).
+SPARE_BAD = $(CHECKS)/spare_check_bad
+spare-check-bad:
+	$(call need,$(SPARE_DEF) $(SPARE_LIST))
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@sed '/^ *- spare_1_4_16_flop /d' $(SPARE_DEF) > $(SPARE_BAD)/removed.def
+	@if cmp -s $(SPARE_DEF) $(SPARE_BAD)/removed.def; then echo "the removal left the DEF unchanged"; exit 1; fi
+	@$(call spare_check,$(SPARE_BAD)/removed.def) > $(SPARE_BAD)/removed.out 2>&1; status=$$?; cat $(SPARE_BAD)/removed.out; \
+	    if [ $$status -ne 1 ]; then echo "spare_cells.py ended $$status on a removed spare flop, not 1"; exit 1; fi
+	@grep -q "^MISS spare_1_4_16_flop: the spares stage placed it, the DEF has no such component" $(SPARE_BAD)/removed.out && \
+	    [ $$(grep -c "^MISS" $(SPARE_BAD)/removed.out) -eq 1 ] || \
+	    { echo "spare_cells.py failed the DEF without the flop for another reason"; exit 1; }
+	@$(call spare_check,$(SPARE_BAD)/absent.def) > $(SPARE_BAD)/absent.out 2>&1; status=$$?; cat $(SPARE_BAD)/absent.out; \
+	    if [ $$status -ne 2 ]; then echo "spare_cells.py ended $$status without a DEF, not 2"; exit 1; fi
+	@echo "spare_cells.py fails on a DEF without a spare flop and on a missing DEF as it should"
 
 # Layout pictures after placement and after routing, drawn by OpenROAD
 PICTURE := $(BUILD)/place/$(DESIGN_NAME).png

@@ -452,6 +452,109 @@ Chains 0 to 8 and chain 15 have an even number of inversions and chains 9 to
 synchronizers (six flops with asynchronous clear) are the only flops off the
 chains.
 
+Spare cells
+===========
+
+The standard-cell field carries 24 groups of spare cells, so that a later fix
+can be made in the metal layers alone. Release 1.1 had none and had to be an
+ECO of the base layer. The groups stand on a grid of eight columns and three
+rows over the field between the south core edge and the halo under the tone
+row, which keeps them out of the tone row's channels and the strip above it.
+Each group takes the free row span nearest its grid point. Where the point
+falls on a macro the group moves aside, for example 14 um west for the one
+beside the tap store. With a pitch of about 27 um by 30 um, every point of
+the field lies within about 20 um of a group.
+
+Each group is one row piece of about 8 um, in RVT like most of the design:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - typical use in a metal fix
+   * - ``SDFHx1``
+     - 1
+     - a new register
+   * - ``INVx2``
+     - 2
+     - inversion, and the select of a mux
+   * - ``BUFx2``
+     - 1
+     - a long new net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - general logic
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - AND and OR of three or four inputs
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - AND-OR logic
+   * - ``AO22x1``
+     - 1
+     - a two-input mux with an ``INVx2`` on the select, because the kit has
+       no mux cell
+   * - ``XOR2x1``
+     - 1
+     - compares and parity
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group
+
+The mix and count follow the ECO of release 1.1, which added 48 cells: five
+scan flops and 43 gates, most of them AND and OR of two to five inputs, AO and
+OA compounds and six inverters. A metal fix can only use the spares near the
+change and has to build wide AND and OR gates from NAND, NOR and compound
+gates, so it takes more gates than a synthesized patch. The 24 groups hold
+360 gates and 24 flops, about eight times the gates and five times the flops
+of that ECO, and a patch that stays within one unit still finds two to four
+groups within 30 um.
+
+.. list-table:: Cost of the spare cells (release 1.1 netlist, final layout)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells
+     - 408 (360 gates, 24 flops, 24 ties)
+   * - area
+     - 50.4 um2
+   * - share of the standard-cell area
+     - 0.52% of 9,762.5 um2 (taps and fillers aside)
+   * - clk scan chains
+     - 731 or 732 flops, 730 or 731 without spares
+
+The spare cells are placed by their own stage (``flow/spares.tcl``) after the
+first global placement and before the scan stitch. Every cell is LOCKED there,
+so the detailed placement of the place stage legalizes the logic around the
+groups and no later placement moves them. Every input is tied to the group's
+``TIELOx1`` and the outputs are left open. The gates, the ties and the tie
+nets are dont_touch, so no repair step removes, resizes or buffers them.
+
+The spare flops cannot be dont_touch, because the tree builder refuses to
+connect the clock pin of a dont_touch flop. They are scan flops on ``clk``
+with ``D`` tied low and ``SE`` on ``scan_en``, and the stitch puts them on the
+chains like any other flop. We chose this for three reasons. A flop on a chain
+drives the next stage, so it is never dead logic to a cleanup step. An ECO
+that uses a spare flop only moves its ``D`` and adds loads to its ``QN``, and
+the flop is already on a chain and tested. And every scan flop of the layout
+stays on a chain, as the floorplan check requires.
+
+The clock pins are on the ``clk`` tree rather than tied. All five new flops of
+release 1.1 were on ``clk``. A flop with a tied clock would need a new clock
+branch in the ECO, which a metal fix can only make as an unbalanced tap off a
+leaf net, with hold to be closed again around it. On the tree, each spare flop
+has the insertion delay of its leaf, for the cost of 24 more clock pins. There
+are no spare flops on ``ctrl_clk``, whose logic is the small register port.
+
+The spares stage writes what it placed into ``build/spares/spare_cells.rpt``.
+``make spare-check`` holds the final DEF, the final netlist and the hand-off
+netlist to that list (same cell, same place, FIXED), which are the netlists
+that the equivalence check, LVS and the gate-level bench read. ``make
+spare-cells`` runs the same check and writes ``views/spare_cells.csv`` with
+each instance, cell and location of the final layout.
+
 Power
 =====
 

@@ -1,7 +1,7 @@
 # Shared set-up of every layout stage
 
 # Each stage keeps its database, DEF and reports in RESULTS_DIR/STAGE.
-foreach name {DESIGN_NAME PLATFORM_DIR RESULTS_DIR SDC_FILE NUM_CORES} {
+foreach name {DESIGN_NAME PLATFORM_DIR RESULTS_DIR SDC_FILE NUM_CORES LAYOUT_HOOKS} {
     if {![info exists ::env($name)]} {
         error "$name is not set"
     }
@@ -10,6 +10,7 @@ set design $::env(DESIGN_NAME)
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set_thread_count $::env(NUM_CORES)
+source $::env(LAYOUT_HOOKS)
 
 proc stage_file {stage suffix} {
     global results design

@@ -28,8 +28,7 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off"
 # The tree is built of SLVT buffers. In LVT the routed insertion of clk came out at
 # 304 ps, over the 300 ps of the tree targets.
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_cells \
-    -max_skew 30 -max_slew 60 -no_gate_clones
+build_clock_trees BUFx12f_ASAP7_75t_SL $clock_cells 30 60
 
 # SRAM clock leaves
 # Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf buffer of

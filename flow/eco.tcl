@@ -56,26 +56,16 @@ puts "eco: $removed leftover scan-out cells removed"
 # Clock slew
 # Clock pins may see 60 ps at the typical corner. Leaves that routing slowed past that
 # are mended here, aiming at 45 ps at the slow corner.
-set_extraction_rules_file $platform/rcx_patterns.rules
-repair_clock_tree -max_slew 45 -rounds 2
+set rules $platform/rcx_patterns.rules
+repair_routed_clock_slew $rules 45
 
-# The routed repair sizes and buffers only. Rebuilt logic around the multiplier outputs
-# left 148 registers that the sign-off check against the RTL could no longer pair.
-set_opt_config -keep_logic 1
-
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 \
-    -route_args [list -output_drc $reports/eco_drc.rpt -verbose 0 -droute_time_limit 900]
-
-# The first pass leaves a few long scan links over the slew limit and little setup in
-# hand, so a second one asks for margin on both.
-repair_routed_timing -rounds 2 -setup_margin 3 -hold_margin 5 \
-    -design_args {-slew_margin 15 -cap_margin 10} \
-    -route_args [list -output_drc $reports/eco_drc.rpt -verbose 0 -droute_time_limit 600]
-detailed_route -check_only -output_drc $reports/eco_check.rpt
-check_wiring
+# Timing, in two passes of repair, extraction and rerouting
+repair_routed $rules $reports
+check_route_rules $reports/eco_check.rpt
+check_routed_wires
 
 save_stage eco 1
 
-extract_parasitics -for_timing
+extract_routed $rules
 report_clock_skew
 report_stage eco {}

@@ -14,7 +14,6 @@ foreach vt {R L SL} {
 }
 write_verilog -remove_cells $fillers [stage_file final v]
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform/rcx_patterns.rules
 report_clock_skew
 report_stage final {}

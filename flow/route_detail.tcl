@@ -9,12 +9,11 @@ set_dont_use $dont_use
 set reports [file dirname [stage_file route_detail odb]]
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-check_wiring
+check_routed_wires
 
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage route_detail 1
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform/rcx_patterns.rules
 report_clock_skew
 report_stage route_detail {}

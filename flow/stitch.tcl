@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage gplace
+read_stage spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]

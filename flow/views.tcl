@@ -32,8 +32,7 @@ read_db [stage_file final odb]
 
 # The flow's own extraction with the kit's rules, as in the final stage. The kit has one
 # RC set, so both corners get the same parasitics.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform/rcx_patterns.rules
 write_spef $views/${design}_$view.spef
 
 # SDC_FILE is the Makefile's copy of the functional SDC without its driving cell. It is

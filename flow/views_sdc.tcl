@@ -11,8 +11,7 @@ read_db [stage_file final odb]
 
 # The reference pins follow the clock arrivals, so the SDC is read on the extracted wires
 # with the tree built, as at sign-off.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

@@ -163,7 +163,7 @@ if {[file isfile $spef]} {
     read_spef $spef
     set parasitics "SPEF [file tail $spef]"
 } elseif {$has_wires} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    extract_routed $platform/rcx_patterns.rules
     set parasitics "extracted from the routed wires"
 } else {
     estimate_parasitics -placement

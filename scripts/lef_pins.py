@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check the north pins of the block's LEF against flow/north_pins.csv and the final DEF."""
+"""Check the north pins of the block's LEF against flow/north_pins.csv and the final DEF,
+or every pin and the outline against a reference LEF (--match)."""
 
 import argparse
 import csv
@@ -55,6 +56,71 @@ def read_lef(path):
     if size is None:
         raise InputError(f"{path} has no SIZE, so it is no LEF of a block")
     return size[0], size[1], pins
+
+
+def read_all_pins(path):
+    """Return ((width, height), {pin: (direction, use, {(layer, x1, y1, x2, y2)})}) in um."""
+    size = None
+    pins = {}
+    pin = None
+    for line in read_lines(path, "LEF"):
+        words = line.replace(";", " ; ").split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "SIZE" and pin is None:
+            size = (float(words[1]), float(words[3]))
+        elif keyword == "PIN":
+            pin, direction, use, layer, shapes = words[1], None, "SIGNAL", None, set()
+        elif pin is None:
+            continue
+        elif keyword == "DIRECTION":
+            direction = words[1]
+        elif keyword == "USE":
+            use = words[1]
+        elif keyword == "LAYER":
+            layer = words[1]
+        elif keyword == "RECT":
+            shapes.add((layer,) + tuple(round(float(word), 3) for word in words[1:5]))
+        elif keyword == "END" and len(words) > 1 and words[1] == pin:
+            pins[pin] = (direction, use, shapes)
+            pin = None
+    if size is None:
+        raise InputError(f"{path} has no SIZE, so it is no LEF of a block")
+    return size, pins
+
+
+def describe(shapes):
+    return ", ".join(f"{layer} ({x1:g} {y1:g} {x2:g} {y2:g})" for layer, x1, y1, x2, y2 in sorted(shapes))
+
+
+def match(args):
+    size, pins = read_all_pins(args.lef)
+    reference_size, reference = read_all_pins(args.match)
+    misses = []
+    if size != reference_size:
+        misses.append(f"outline: {size[0]:g} x {size[1]:g} um, the reference has {reference_size[0]:g} x {reference_size[1]:g} um")
+    for name in sorted(set(reference) - set(pins)):
+        misses.append(f"pin {name}: missing, the reference has it at {describe(reference[name][2])}")
+    for name in sorted(set(pins) - set(reference)):
+        misses.append(f"pin {name}: not in the reference")
+    for name in sorted(set(pins) & set(reference)):
+        direction, use, shapes = pins[name]
+        want_direction, want_use, want_shapes = reference[name]
+        if (direction, use) != (want_direction, want_use):
+            misses.append(f"pin {name}: {direction} {use}, the reference has {want_direction} {want_use}")
+        if shapes != want_shapes:
+            misses.append(f"pin {name}: {describe(shapes - want_shapes)} where the reference has "
+                          f"{describe(want_shapes - shapes)}")
+    for miss in misses[:args.limit]:
+        print(f"MISS {miss}")
+    if len(misses) > args.limit:
+        print(f"MISS and {len(misses) - args.limit} more")
+    if misses:
+        print(f"lef_pins.py: {args.lef} differs from {args.match} in {len(misses)} pins or the outline")
+        return 1
+    print(f"ok: {len(pins)} pins and the outline of {size[0]:g} x {size[1]:g} um match {args.match} pin for pin")
+    return 0
 
 
 def north_pins(height, pins):
@@ -157,9 +223,11 @@ def main():
     parser.add_argument("lef", help="abstract of the block")
     parser.add_argument("--table", default="flow/north_pins.csv", help="north pin order, west to east")
     parser.add_argument("--def", dest="def_file", help="final DEF, whose pin positions the LEF must keep")
+    parser.add_argument("--match", metavar="REFERENCE", help="LEF whose outline and pins the LEF must equal")
+    parser.add_argument("--limit", type=int, default=20, help="differences to list with --match")
     args = parser.parse_args()
     try:
-        return check(args)
+        return match(args) if args.match else check(args)
     except InputError as error:
         print(f"lef_pins.py: {error}")
         return 2
