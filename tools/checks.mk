@@ -12,8 +12,8 @@ MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACRO
 sub_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 need = @for file in $(1); do [ -f "$$file" ] || { echo "$@: $$file is missing"; exit 2; }; done
 
-checks: scan-shift four-state layout-figures latency-check bus-plan lef-check sdc-check
-checks-bad: scan-shift-bad four-state-bad layout-figures-bad latency-check-bad bus-plan-bad lef-check-bad sdc-check-bad
+checks: scan-shift four-state layout-figures latency-check bus-plan lef-check lef-match sdc-check spare-check
+checks-bad: scan-shift-bad four-state-bad layout-figures-bad latency-check-bad bus-plan-bad lef-check-bad lef-match-bad sdc-check-bad spare-check-bad
 
 # Scan shift through every chain
 # The netlist comes from the final database once there is one, else from the stitched
@@ -217,3 +217,16 @@ sdc-check-bad:
 	    grep -q "$${case#*:}" $(SDC_CHECK_BAD)/$$name.out || { echo "sdc-check failed $$copy for another reason"; exit 1; }; \
 	done
 	@echo "sdc-check fails on tests/cases/sdc_check_bad as it should"
+
+# Every probe of cancel_worst, of which the sign-off run drives a named subset (about two minutes)
+CANCEL_WORST_WORK := $(CHECKS)/cancel_worst
+
+cancel-worst-all:
+	@rm -rf $(CANCEL_WORST_WORK) && mkdir -p $(CANCEL_WORST_WORK)
+	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f tb/bench.f $(ICG_MODEL) \
+	    -Mdir $(CANCEL_WORST_WORK)/obj -j $(THREADS) > $(CANCEL_WORST_WORK)/build.log 2>&1 || \
+	    { tail -20 $(CANCEL_WORST_WORK)/build.log; exit 2; }
+	$(CANCEL_WORST_WORK)/obj/Vwildebeest_meas_tb +test=cancel_worst +cancel_worst=all +period_ns=1.0 \
+	    > $(CANCEL_WORST_WORK)/cancel_worst.log 2>&1; \
+	    grep -E "^cancel_worst|FIGURE|ERROR" $(CANCEL_WORST_WORK)/cancel_worst.log; \
+	    grep -q "^BENCH PASS" $(CANCEL_WORST_WORK)/cancel_worst.log

@@ -16,6 +16,8 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl top $(DESIGN_NAME) lanes $(LANES) thread
 layout = NUM_CORES=$(1) $(LAYPNR) -exit -no_splash -threads $(1)
 LAYOUT = $(call layout,$(THREADS))
 
+# Commands of laypnr's own, which flow/common.tcl sources for every layout session
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Simulation (the simulation targets use these)
 SIMULATE = $(POPPY) sim

@@ -1,0 +1,47 @@
+# Commands of the router's own that the layout stages call through these procedures
+
+# Extraction with the kit's rules, handed to the timer without a coupling list
+proc extract_routed {rules} {
+    set_extraction_rules_file $rules
+    extract_parasitics -for_timing
+}
+
+# Clock trees with bounded skew and sink slew. The router would otherwise copy clock
+# gates, which the equivalence check then has to pair.
+proc build_clock_trees {root_buffer buffers max_skew max_slew} {
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers \
+        -max_skew $max_skew -max_slew $max_slew -no_gate_clones
+}
+
+# Opens, dead ends and rings in the routed metal
+proc check_routed_wires {} {
+    check_wiring
+}
+
+# Routed leaves of the clock tree over the slew aim, rerouted and extracted each round
+proc repair_routed_clock_slew {rules max_slew} {
+    set_extraction_rules_file $rules
+    repair_clock_tree -max_slew $max_slew -rounds 2
+}
+
+# Routed repair of setup, hold and limits, with extraction and rerouting in each round.
+# The repair sizes and buffers only: rebuilt logic around the multiplier outputs left 148
+# registers that the sign-off check against the RTL could no longer pair.
+proc repair_routed {rules reports} {
+    set_extraction_rules_file $rules
+    set_opt_config -keep_logic 1
+
+    repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 \
+        -route_args [list -output_drc $reports/eco_drc.rpt -verbose 0 -droute_time_limit 900]
+
+    # The first pass leaves a few long scan links over the slew limit and little setup in
+    # hand, so a second one asks for margin on both.
+    repair_routed_timing -rounds 2 -setup_margin 3 -hold_margin 5 \
+        -design_args {-slew_margin 15 -cap_margin 10} \
+        -route_args [list -output_drc $reports/eco_drc.rpt -verbose 0 -droute_time_limit 600]
+}
+
+# Violations left in the routed design, counted without routing
+proc check_route_rules {report} {
+    detailed_route -check_only -output_drc $report
+}
