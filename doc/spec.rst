@@ -465,41 +465,63 @@ Tone bank map
 
 The tone buffer consists of eight banks of 256 x 64 bits. A word holds two
 adjacent tones, the even one in bits 31:0 (I in 15:0) and the odd one in bits
-63:32. Beat ``b`` of the occasion in half ``h`` writes word ``w`` (0 for lanes
-0 and 1, 1 for lanes 2 and 3) into
+63:32. Banks ``p`` and ``p + 4`` form pair ``p`` (0 to 3). Beat ``b`` of the
+occasion in half ``h`` writes word ``w`` (0 for lanes 0 and 1, 1 for lanes 2
+and 3) into
 
-- bank ``(b + 4w + 4*b[7]) mod 8``,
-- address ``128h + 64w + b[8:3]``.
+- bank ``((b + r_h) mod 4) + 4 * (b[2] ^ w ^ b[7])``,
+- address ``128h + 64w + b[8:3]``,
 
-Ingress therefore writes two banks per beat, ``k`` and ``k+4`` for some ``k``.
-The map is a bijection between (beat, word) and (bank, address) within a
-half, because ``b[2:0]`` is recovered from the bank once ``w`` and ``b[7]``
-are known.
+where ``r_h`` is the rotation of the half. Ingress keeps a 2-bit count of the
+beats that it writes, ``write_phase``, which every written beat advances by
+one and the core reset clears. A beat is written into pair ``write_phase``,
+and the start beat that opens an occasion latches the count into ``r_h`` of
+the half it takes. Every beat of an open occasion is written, so beat ``b``
+of the occasion finds the count at ``(b + r_h) mod 4``, and the formula
+above holds.
+
+The rotation makes ingress visit the pairs in turn whatever the front end
+does. Consecutive written beats go to consecutive pairs, also across an
+abandoned occasion, whose beats up to the abandon are written, and across
+back-to-back occasions. A pair is therefore written at most once in any four
+cycles, which is what the bounds of section "Bank conflicts" rest on. With
+the pair taken from ``b[1:0]`` alone, as in release 1.1, every start beat
+wrote pair 0, and a front end that abandoned occasions in quick succession
+could hold pair 0 in every cycle.
+
+Ingress writes two banks per beat, both of one pair. The map is a bijection
+between (beat, word) and (bank, address) within a half, because ``b[1:0]`` is
+recovered from the pair once ``r_h`` is known and ``b[2]`` from bank bit 2
+once ``w`` and ``b[7]`` are known.
 
 Since a stride is a multiple of four, every estimate of a resource lies in the
 same lane, so ``w`` is fixed and consecutive estimates are ``d = s/4`` beats
-apart (1 or 3). Bank bits 1:0 are ``b[1:0]`` and bank bit 2 is
-``b[2] ^ w ^ b[7]``.
+apart (1 or 3). The rotation adds the same ``r_h`` to the pair of every
+estimate of a resource, which changes neither the distinctness nor the
+differences that the accesses below rely on.
 
 - The load reads estimates ``4g`` to ``4g+3`` as group ``g``. They lie on
   beats ``b``, ``b+d``, ``b+2d`` and ``b+3d``, whose ``b[1:0]`` take four
   different values for ``d = 1`` and for ``d = 3``, so the four reads fall
-  in four banks.
+  in four pairs.
 - The cancellation write-back handles estimates ``k``, ``k+1``, ``k+128`` and
   ``k+129`` as one group, on beats ``b``, ``b+d``, ``b+128d`` and ``b+129d``.
   Adding ``128d`` keeps ``b[2:0]`` and flips ``b[7]``, so estimates ``k+128``
   and ``k+129`` lie in the partners (bank + 4) of the banks of ``k`` and
-  ``k+1``. The group takes two whole pairs, ``P = b mod 4`` and ``P ± 1``.
-  The next group is ``2d`` beats on, which moves both pairs by 2 mod 4, so
-  groups an odd number apart use disjoint banks. The write-back reads group
-  ``n`` while it writes group ``n-3``, and each cycle's four reads and four
-  writes fall in eight distinct banks.
+  ``k+1``. The group takes two whole pairs, ``P = (b + r_h) mod 4`` and
+  ``P ± 1``. The next group is ``2d`` beats on, which moves both pairs by 2
+  mod 4, so groups an odd number apart use disjoint banks. The write-back
+  reads group ``n`` while it writes group ``n-3``, and each cycle's four
+  reads and four writes fall in eight distinct banks.
 
-Without the ``4*b[7]`` term, ``k`` and ``k+128`` would share a bank.
-``scripts/bank_map_check.py`` checks every start tone and both strides, with
-the writes one and three groups behind the reads (262,144 load groups and
-262,144 write-back groups), and fails on any repeated bank. With
-``--broken`` it drops the ``4*b[7]`` term and reports 259,536 conflicts.
+Without the ``b[7]`` term, ``k`` and ``k+128`` would share a bank.
+``scripts/bank_map_check.py`` checks every start tone, both strides and every
+rotation, with the writes one and three groups behind the reads, and fails on
+any repeated bank. It also runs ingress through sequences of whole, gapped,
+back-to-back and abandoned occasions and fails if a pair is written twice
+within four cycles. With ``--broken`` it drops the ``b[7]`` term, and with
+``--broken rotation`` it takes the pair from ``b[1:0]`` alone, and each must
+report conflicts.
 
 Channels
 --------
@@ -653,11 +675,12 @@ because ``b[7]`` changes between them (a load crosses beat 128, 256 or 384).
 The group slots pass at most one group a cycle, so a lost cycle is never made
 up and the lags only grow along a load.
 
-A start beat on pair 0 right after a beat on pair 0 holds that pair in two
-cycles running, so each early start beat can cost one more cycle. A start beat
-in every cycle holds pair 0 for as long as it lasts, and no bound holds for
-such a stream. The bound below therefore allows one early start beat during a
-load.
+Because ingress writes the pairs in turn (section "Tone bank map"), an early
+start beat takes the next pair like any other beat, and a stream of start
+beats is no different from beats at the full rate. Before the rotation, a
+start beat right after a beat on pair 0 held that pair in two cycles running
+and cost the load one more cycle, and the testbench measured a lag of three
+with one such beat under the full rate.
 
 We swept the load of ``tone_buffer`` and its channels alone in the simulator,
 with the write-back idle, random start tones and both strides, against a
@@ -777,11 +800,11 @@ cycles at the full rate. The classes of pattern behave as follows:
 - An occasion that starts during the write-back. The loss grows with the part
   of the write-back that meets ingress and is largest when the first beat
   comes just before the first read.
-- An early start beat. A start beat that abandons an occasion after a beat of
-  pair 0 writes pair 0 in two cycles in a row, one write more than the turn
-  allows, which costs that pair at most one more cycle. A run of ``n`` start
-  beats in consecutive cycles writes pair 0 in each of them, and each one is
-  a cycle lost to that pair (section "Known limitations").
+- Early start beats. A start beat takes the next pair in turn, like any
+  written beat (section "Tone bank map"), so start beats in any number and
+  any spacing are the full rate at most. Before the rotation, every start
+  beat wrote pair 0, and a run of ``n`` of them in consecutive cycles cost a
+  cycle each.
 - Fewer estimates. With ``N <= 128`` only ``G = ceil(N/2)`` groups carry
   estimates, and each half needs one bank of its pair, so every bank is busy
   in half the cycles at most and absorbs most ingress writes. Between 129
@@ -2896,24 +2919,6 @@ reset.
   reference, which the resource before it hides.
 - ``report_if`` idles ``rpt_valid`` for a cycle after each transfer, so
   reports leave at most every other cycle.
-- The cycle budgets of a resource (576, and 512 more when it is cancelled)
-  hold for ingress that sends whole occasions, with any gaps between beats,
-  back to back or not, and at most one early start beat during a load or a
-  write-back. Every start beat that abandons an occasion writes pair 0 out of
-  turn, and the beats of an occasion abandoned after a few of them write the
-  first pairs again. A front end that abandons occasions in quick succession
-  can therefore hold pairs 0 and 1 far more often than once in four cycles.
-  A load then lags by more than the two cycles that its queue absorbs (43
-  cycles with a start beat every 2 to 33 beats), and a write-back loses a
-  cycle for each start beat after the first in a run (41 cycles for the run
-  of 40 in the testbench's ``wb_tail``). The results stay correct, and
-  ``FRAME_ERRORS`` counts every abandon. Holding the budgets against such a
-  stream would need the tone buffer to know, when it writes a beat, that a
-  later start beat will make it useless. The tone interface gives no such
-  warning and has no back-pressure, and ingress always wins a bank. The
-  testbench holds spans
-  that meet more than one abandoning start beat to their results, not to the
-  budgets.
 - A ``CAPTURE`` write that stops a capture pass leaves the taps that the pass
   wrote before the edge of the write in the tap store (taps 0 to 254 for a
   write at the edge of the result), and the transform still runs the pass.
