@@ -712,8 +712,9 @@ load without ingress. Every periodic pattern was run at every offset to
      - 4,000
      - 43
 
-The lag bound for the allowed patterns is therefore taken as ``L = 2``. It
-rests on the sweep and not on a proof. The transform absorbs it as follows.
+The transform absorbs a lag of ``L = 3``, one cycle more than the largest lag
+that the sweep found, so that the bound does not rest on the sweep alone
+being complete. The transform absorbs it as follows.
 
 - ``fft_load_ready`` rises ``L`` cycles before the slot that release 1.1
   used (section "Resource cycles"), so each group arrives ``L`` cycles ahead
@@ -1225,11 +1226,11 @@ Resource cycles
      - load, one group a slot
    * - ``F0 + 64s``
      - forward stage ``s``
+   * - ``F0 + 500``
+     - ``fft_load_ready`` rises (forward stage 7, slot 52)
    * - ``F0 + 501``
-     - ``fft_load_ready`` rises (forward stage 7, slot 53)
-   * - ``F0 + 502``
      - ``res_start`` of the next resource
-   * - ``F0 + 510`` to ``F0 + 573``
+   * - ``F0 + 509`` to ``F0 + 572``
      - the next load's groups arrive and wait in the load queue
    * - ``F0 + 512`` to ``F0 + 575``
      - threshold pass, with the next load's groups written in the same slots
@@ -1240,15 +1241,15 @@ Resource cycles
 
 An uncancelled resource takes 64 + 512 = 576 cycles from the start of its load
 to the start of the next, also when ingress delays the next load's groups by
-up to two cycles (section "Load under ingress").
+up to three cycles (section "Load under ingress").
 
 A cancelled resource runs the fused stage from ``F0 + 512`` and inverse stage
 ``s`` from ``F0 + 512 + 64(s - 1)``. Its beats leave six cycles after their
 slots, and ``fft_load_ready`` rises when the last beat is taken. The first
 group of the next resource arrives 9 cycles later, or later still if
-``cancel_idle`` is not yet high, and waits two cycles in the load queue. The
-transform adds 448 + 6 + 9 + 2 = 465 cycles to the uncancelled figure, which
-leaves 47 for the canceller's
+``cancel_idle`` is not yet high, and waits three cycles in the load queue.
+The transform adds 448 + 6 + 9 + 3 = 466 cycles to the uncancelled figure,
+which leaves 46 for the canceller's
 read-modify-write within the 512 cycles budgeted for a cancellation. Each
 refused inverse beat adds one cycle.
 
@@ -1686,7 +1687,7 @@ Load stream (``descrambler`` to ``fft_engine``). ``load_valid`` marks a
 group, and ``load_data`` holds estimates ``4g`` to ``4g+3`` of group ``g`` in
 order, each ``{im[17:0], re[17:0]}`` with estimate ``4g`` in the low bits.
 Groups arrive in order 0 to 63, with gaps while the tone buffer waits on
-ingress, and estimates ``i >= N`` are zero. The transform holds up to three
+ingress, and estimates ``i >= N`` are zero. The transform holds up to four
 groups in its load queue (section "Load under ingress").
 
 ``fft_load_ready`` is registered and is high when the transform can take a
