@@ -197,7 +197,7 @@ module fft_engine #(
   // Load input. The next load starts LOAD_LEAD cycles before the threshold pass, so that a group that
   // ingress holds back by up to that many cycles still meets its own threshold slot. Groups wait in a
   // queue of LOAD_LEAD + 1 entries and are written one a slot, never before the slot that reads their rows.
-  localparam int LOAD_LEAD = 2;
+  localparam int LOAD_LEAD = 3;
   localparam int QUEUE_DEPTH = LOAD_LEAD + 1;
 
   logic [5:0]    load_count;
@@ -215,7 +215,7 @@ module fft_engine #(
   logic [QUEUE_DEPTH-1:0][143:0] queue_data;
   logic [1:0]    queue_head;
   logic [1:0]    queue_tail;
-  logic [1:0]    queue_count;
+  logic [2:0]    queue_count;
   logic [1:0]    lead_count;
   logic          lead_done;
 
@@ -241,15 +241,15 @@ module fft_engine #(
   assign threshold_slot = valid[1] && slot[1].phase == PHASE_THRESHOLD;
   assign slot_free = !valid[1] || threshold_slot;
   assign lead_done = lead_count == 2'(LOAD_LEAD);
-  assign hold_valid = queue_count != 2'd0 && slot_free && (threshold_slot || load_count != 6'd0 || lead_done);
+  assign hold_valid = queue_count != 3'd0 && slot_free && (threshold_slot || load_count != 6'd0 || lead_done);
 
   // The forward pass may start one slot before the last group is written, because that group joins the
   // slot before the first forward slot. load_pending keeps that last write from counting twice.
-  assign load_last = hold_valid && (load_count == 6'd63 || load_count == 6'd62 && queue_count == 2'd2);
+  assign load_last = hold_valid && (load_count == 6'd63 || load_count == 6'd62 && queue_count == 3'd2);
   assign load_done = load_pending && (loaded || load_last);
 
   load_meets_free_slot: assert property (@(posedge clk) disable iff (rst) hold_valid |-> !stall && (!valid[1] || threshold_slot && slot[1].count[5:0] >= load_count));
-  load_queue_room: assert property (@(posedge clk) disable iff (rst) load_valid |-> queue_count != 2'(QUEUE_DEPTH) || hold_valid);
+  load_queue_room: assert property (@(posedge clk) disable iff (rst) load_valid |-> queue_count != 3'(QUEUE_DEPTH) || hold_valid);
 
   // Issue
 
@@ -380,7 +380,7 @@ module fft_engine #(
       loaded <= 1'b0;
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
-      queue_count <= 2'd0;
+      queue_count <= 3'd0;
       lead_count <= 2'd0;
     end else begin
       if (res_start) begin
@@ -390,7 +390,7 @@ module fft_engine #(
         if (hold_valid) begin
           load_count <= load_count + 6'd1;
         end
-        if (queue_count != 2'd0 && !lead_done) begin
+        if (queue_count != 3'd0 && !lead_done) begin
           lead_count <= lead_count + 2'd1;
         end
       end
@@ -400,7 +400,7 @@ module fft_engine #(
       if (hold_valid) begin
         queue_head <= queue_head == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_head + 2'd1;
       end
-      queue_count <= queue_count + 2'(load_valid) - 2'(hold_valid);
+      queue_count <= queue_count + 3'(load_valid) - 3'(hold_valid);
       if (res_start) begin
         load_pending <= 1'b1;
       end else if (start_forward && !stall) begin
