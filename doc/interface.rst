@@ -169,19 +169,19 @@ cycles from that edge, unless the engine holds the SRAM they address (section
 The register port is blocked during a register reset. Counting the rising
 ``ctrl_clk`` edges after ``ctrl_rst_n`` falls as F1, F2 and so on, and those
 after it rises as R1, R2 and so on, the port does the following. When
-``ctrl_rst_n`` rises just before an edge, that edge may or may not count as
-R1, so a master must allow for either.
+``ctrl_rst_n`` changes just before an edge, that edge may or may not count
+as F1 (or R1), so a master must allow for either.
 
 .. list-table:: Register port around a register reset
    :header-rows: 1
 
-   * - time
+   * - edge
      - register port
-   * - the fall of ``ctrl_rst_n``
-     - ``reg_ack`` and ``reg_rdata`` go to 0 and stay there until the reset
-       has ended. An acknowledge raised at the edge before the fall is taken
-       away, so the master sees none at F1 or later, and no access is
-       completed.
+   * - F1
+     - An acknowledge raised at the edge before the fall is still seen here
+       and completes its access with its data. No acknowledge is raised from
+       here on: ``reg_ack`` and ``reg_rdata`` are 0 from F1 until the reset
+       has ended.
    * - F3
      - The register file and the port's half of the handshake are in reset.
    * - R1 to R4
@@ -190,18 +190,16 @@ R1, so a master must allow for either.
      - The first edge that samples ``reg_req``. A request held from before
        is taken here as a new access.
 
-The block takes ``reg_ack`` and ``reg_rdata`` to 0 within 2.0 ns of the fall,
-the same budget as any output of the port. An acknowledge raised at the edge
-before the fall can therefore still be seen at F1 when the fall comes less
-than the block's delay and the master's input time before F1. The access
-then completes with its data, because the port finished it before the
-reset.
+A pulse on ``ctrl_rst_n`` shorter than a ``ctrl_clk`` cycle is a full
+register reset too. The edge after it counts as F1 and R1, so the port is in
+reset at F3 and F4 and samples ``reg_req`` again at R5, which is F5.
 
-An access that is not acknowledged before the reset must be issued again
-after it. It may already have taken effect, because the port or the core can
-have carried it out before the fall. Every write of the register map leaves
-the same state when it is repeated, except that a second ``CAPTURE`` write
-with ``arm`` set clears a ``full`` that a capture pass set in between.
+An access that is not acknowledged by F1 must be issued again after the
+reset. It may already have taken effect, because the port or the core can
+have carried it out before the reset reached them. Every write of the
+register map leaves the same state when it is repeated, except that a second
+``CAPTURE`` write with ``arm`` set clears a ``full`` that a capture pass set
+in between.
 
 Register map
 ------------
@@ -263,7 +261,9 @@ acknowledged.
      - ``STALL_CYCLES``
      - RO
      - 0
-     - cycles the load or write-back lost to ingress, 32 bits, saturates
+     - cycles by which ingress held back the load's groups or lengthened a
+       write-back, also where the load queue absorbs them, 32 bits,
+       saturates
        (*Wildebeest-MEAS specification*, section "Bank conflicts")
    * - ``0x016``
      - ``REPORT_COUNT``
@@ -308,8 +308,9 @@ acknowledged.
      - none
      - imaginary part of captured tap t
 
-Software changes ``KCOEF`` only while ``CTRL.enable`` is 0, or while
-``STATUS[4]`` is 0 and no half is full. The core samples the coefficient of
+Software changes ``KCOEF`` only while ``CTRL.enable`` is 0. A half can turn
+full at any time, so ``STATUS`` cannot show a moment at which the core will
+not sample the coefficient. The core samples the coefficient of
 the occasion's layer when it starts measuring that occasion, and it starts
 none while ``CTRL.enable`` is 0. A ``ctrl_clk`` reset clears both registers.
 From the second ``clk`` edge after ``ctrl_rst_n`` falls, the core opens and
@@ -461,16 +462,16 @@ Outcomes where requests meet
        start. A half that is filling goes on filling, unless a start beat
        arrives before its beat 511, which abandons it and counts in
        ``FRAME_ERRORS`` without opening an occasion. A full half waits
-       until ``CTRL.enable`` is set again. An occasion that starts at one of
-       the two ``clk`` edges after ``KCOEF`` clears, before the core sees
-       ``CTRL.enable`` clear, can take a wrong coefficient (section
-       "Register map"). An access in flight is dropped on both sides and not
-       acknowledged, unless its acknowledge rises at the first ``ctrl_clk``
-       edge after ``ctrl_rst_n`` falls, in which case it completes with its
-       data (section "Register port"). A map write that the core has carried
-       out stays written even when its acknowledge is dropped, and one not
-       yet carried out does not happen. A pair read of history or taps ends
-       and must be started again.
+       until ``CTRL.enable`` is set again. From the second ``clk`` edge
+       after the fall no occasion opens or starts until ``CTRL.enable`` is
+       set again after the reset, so none takes a coefficient that the reset
+       is clearing (section "Register map"). An access in flight is dropped
+       on both sides and not acknowledged, unless its acknowledge rose at
+       the ``ctrl_clk`` edge before the fall, in which case it completes at
+       F1 with its data (section "Register port"). A map write that the core
+       has carried out stays written even when its acknowledge is dropped, and
+       one not yet carried out does not happen. A pair read of history or taps
+       ends and must be started again.
    * - a register access in the first cycle after ``ctrl_rst_n`` rises
      - It is taken at the fifth ``ctrl_clk`` edge after the rise (section
        "Register port"). Registers read their reset values.

@@ -52,69 +52,30 @@ flop, and an access in flight is dropped whole rather than in part. A reset
 takes effect two edges after its input falls, and the logic leaves reset four
 edges after the input rises.
 
-``reset_sync`` brings out two more signals. ``rst_async`` is the inverted
-output of the second synchronizer flop, which the input clears at once, so it
-rises with the fall of the input and falls two edges after the input rises.
-It is used only to gate outputs. ``reg_if`` ANDs ``reg_ack`` and
-``reg_rdata`` with its inverse, so the register port shows no acknowledge
-from the fall of ``ctrl_rst_n`` until the reset has ended (*Wildebeest-MEAS
-interface*, section "Register port"). ``rst_early`` is the first release
-flop, one edge ahead of ``rst`` both when the reset is asserted and when it is
-released. The sequencer uses it from ``u_rst_handshake`` to hold the enable
-(below). The first release flop samples the cleared synchronizer, so it can
+``reset_sync`` also brings out its first release flop as ``rst_early``, one
+edge ahead of ``rst`` both when the reset is asserted and when it is
+released. The first release flop samples the synchronizer, which the input
+clears at once, so ``rst_early`` rises at the first edge after the input
+falls. ``reg_if`` ANDs ``reg_ack`` and ``reg_rdata`` with its inverse, so no
+acknowledge raised at the first ``ctrl_clk`` edge after ``ctrl_rst_n`` falls
+or later reaches the port until the reset has ended (*Wildebeest-MEAS
+interface*, section "Register port"). The mask is a flop of ``ctrl_clk``, so
+the port changes only after ``ctrl_clk`` edges, and no path runs from the
+reset port to a signal port. The sequencer uses ``rst_early`` of
+``u_rst_handshake`` to hold the enable (below). The first release flop can
 go metastable when the input falls close to an edge. It has a full cycle to
 settle before anything samples it, as much as the second release flop has,
 and the reset port still reaches only the synchronizer flops, as the
 crossing check requires.
 
-The path from ``ctrl_rst_n`` through the clear of the synchronizer flop to
-``reg_ack`` and ``reg_rdata`` is the only one on which an asynchronous
-assertion reaches a port. The functional and shift constraints give it the
-``ctrl_clk`` cycle less the master's 2.0 ns, as for any path from a register
-port input to a register port output.
+A short pulse on ``ctrl_rst_n`` that ends before the next ``ctrl_clk`` edge
+still runs the whole chain. The synchronizer holds 0 for one more edge, so
+``rst_early`` is high from F1 to F3 and ``rst`` from F2 to F4. ``reg_if`` can
+take a request at F1, while ``rst`` is still low, and raise its acknowledge
+at F2. The mask hides it, and ``rst`` clears the port at F3. Such an access is
+never acknowledged, and a write that it made is cleared with the rest of the
+register file.
 
-.. list-table:: Reset chains
-   :header-rows: 1
-
-   * - instance
-     - input
-     - clock
-     - resets
-   * - ``u_rst_core``
-     - ``rst_n``
-     - ``clk``
-     - the core, and opens the clock gates
-   * - ``u_rst_ctrl``
-     - ``ctrl_rst_n``
-     - ``ctrl_clk``
-     - ``reg_if``
-   * - ``u_rst_handshake``
-     - ``ctrl_rst_n``
-     - ``clk``
-     - the core's half of the register handshake
-
-.. list-table:: What each reset clears
-   :header-rows: 1
-
-   * - reset
-     - clears
-     - keeps
-   * - ``rst_n`` (core)
-     - engine, sequencer, ingress counters and tone-buffer ownership, report
-       FIFO, history valid bits, capture state, status counters
-     - register file, resource map and history SRAM contents, the core's half
-       of the handshake
-   * - ``ctrl_rst_n``
-     - register file, ``reg_if``'s half of the handshake, and the control
-       bits of the core's half (``access_state``, ``cross_ack``,
-       ``request_low_seen``, the access pulses and ``snapshot_valid``)
-     - the core's response word ``cross_rdata``, the captured word
-       ``snapshot_high`` and the rest of the core's data registers of the
-       handshake, and everything else
-
-The core's half of the handshake is not on the core reset, so an access that
-the core has accepted before a core reset completes with valid data. A
-crossing access that arrives during a core reset waits until the reset ends.
 ``tone_valid`` is ignored and ``rpt_valid`` is low while the core is in reset.
 
 A register reset clears the control bits of the core's half at the third
@@ -133,21 +94,27 @@ A register reset clears ``CTRL`` and ``KCOEF`` at its third ``ctrl_clk``
 edge, and the cleared enable reaches ``clk`` through a ``sync_2ff`` two or
 three ``clk`` edges after that. The sequencer therefore holds the enable
 itself. ``rst_early`` of ``u_rst_handshake`` rises at the first ``clk`` edge
-after ``ctrl_rst_n`` falls (edge f), and a flop ``enable_hold`` is set while
-it is high and cleared once the synchronized enable reads 0. While either is
-high, ingress opens no occasion and the sequencer starts measuring none, so
-from edge f + 1 on no occasion opens or starts. One that opens or starts at
-edge f does so as before the fall, with ``KCOEF`` still unchanged, because
-``KCOEF`` clears only at F3, at least 8 ns later. No occasion therefore
-samples ``KCOEF`` while the reset clears it. A short reset pulse,
-which ``u_rst_handshake`` releases before ``reg_if`` has cleared ``CTRL``,
-is covered by ``enable_hold``. For example, ``ctrl_rst_n`` falls 1 ns before
-a ``ctrl_clk`` edge with both halves of the tone buffer full and
-``CTRL.enable`` set. From the next ``clk`` edge the sequencer starts no
-measurement, ``CTRL`` and ``KCOEF`` clear 8 ns later, and the full halves
-wait until software has written ``KCOEF`` and set ``CTRL.enable`` again.
-An occasion whose measurement started before the fall finishes with the
-coefficient that it sampled then.
+after ``ctrl_rst_n`` falls (edge f). ``reg_if``'s own ``rst`` also enters
+``clk`` through a ``sync_2ff``. A flop ``enable_hold`` is set while either
+of the two is high, and cleared, once both are low, when the synchronized
+enable reads 0. Setting wins over clearing. While ``rst_early`` or
+``enable_hold`` is high, ingress opens no occasion and the sequencer starts
+measuring none, so from edge f + 1 on no occasion opens or starts. One that
+opens or starts at edge f does so as before the fall, with ``KCOEF`` still
+unchanged, because ``KCOEF`` clears only at F3, more than 7 ns after edge f.
+The hold lasts until ``reg_if`` has left reset, after ``CTRL`` has cleared,
+so a short pulse that ``u_rst_handshake`` releases early is covered too, as
+is a ``CTRL`` write that ``reg_if`` carried out at F1 or F2 and that the
+reset then cleared. No occasion therefore samples ``KCOEF`` while the reset
+clears it.
+
+For example, ``ctrl_rst_n`` falls 1 ns before a ``ctrl_clk`` edge with both
+halves of the tone buffer full and ``CTRL.enable`` set. From the second
+``clk`` edge after the fall the sequencer starts no measurement, ``CTRL``
+and ``KCOEF`` clear 8 ns later, and the full halves wait until software has
+written ``KCOEF`` and set ``CTRL.enable`` again. An occasion whose
+measurement started before the fall, or at the first edge after it, finishes
+with the coefficient that it sampled then.
 
 The testbench's ``ctrl_reset_edges`` run puts local and crossing accesses in
 flight at each of the first edges of a register reset and checks that none
@@ -781,11 +748,15 @@ or without ingress. Each cycle in which ingress writes a pair that still has
 write-back work costs at least one cycle, and the acceptance is built so that
 it costs little more.
 
-Beats come in order and at most one a cycle, so they take the pairs in turn
-and a pair is written at most once in any four cycles. Over a write-back that
-loses ``L`` cycles a pair then sees at most ``ceil((67 + L) / 4)`` ingress
-writes, and ``L = ceil((67 + L) / 4)`` gives the bank-cycle bound of 22
-cycles at the full rate. The classes of pattern behave as follows:
+Ingress takes the pairs in turn (section "Tone bank map"), so a pair is
+written at most once in any four cycles. Each pair has 64 accesses to make
+in a write-back of 64 groups with estimates, from the first read of its
+first half to the last write of its last one, 66 cycles without ingress (the
+even groups' pair from cycle 1 to 66, the odd groups' pair from cycle 2 to
+67). Over a span that grows by ``E`` cycles a pair then sees at most
+``ceil((66 + E) / 4)`` ingress writes, and the smallest ``E`` with
+``E >= ceil((66 + E) / 4)`` is the bank-cycle bound of 22 cycles at the full
+rate. The classes of pattern behave as follows:
 
 - Full rate. Every pair is written once in four cycles. The loss is the bank
   bound, 22 cycles.
@@ -1757,8 +1728,9 @@ Register crossing (``reg_if`` and ``sequencer``). ``cross_req``,
 ``clk``, as a four-phase handshake. ``cfg_enable`` passes a ``sync_2ff`` in
 the sequencer. ``cfg_kcoef`` (32) is sampled directly, under the software
 rule of *Wildebeest-MEAS interface*, section "Register map". ``reg_if`` also
-takes ``rst_async`` from ``u_rst_ctrl``, and the sequencer ``rst_early``
-from ``u_rst_handshake`` (section "Clocks and resets").
+takes ``rst_early`` from ``u_rst_ctrl``, and the sequencer ``rst_early``
+from ``u_rst_handshake`` and ``reg_if``'s ``rst`` through a ``sync_2ff``
+(section "Clocks and resets").
 
 Floorplan
 =========
