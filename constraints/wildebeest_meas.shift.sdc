@@ -80,10 +80,3 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ctrl 0 [get_ports ctrl_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
-
-# The register reset also takes the register port's acknowledge and read data away
-# through the clear of its last synchronizer flop, so that no ctrl_clk edge after the
-# fall completes an access. That path from ctrl_rst_n to reg_ack and reg_rdata gets
-# the ctrl_clk cycle of any port-to-port path, the master's 2.0 ns in and out leaving
-# the block nothing to spend beyond it.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports ctrl_rst_n] -to [get_ports {reg_ack reg_rdata[*]}]

@@ -6,7 +6,7 @@
 module reg_if (
   input  logic        ctrl_clk,
   input  logic        rst,
-  input  logic        rst_async,
+  input  logic        rst_early,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -135,9 +135,10 @@ module reg_if (
   end
 
   // Port blocking
-  // The reset's own assertion takes the acknowledge away, so that no edge from
-  // the fall of ctrl_rst_n on can complete an access, the first one included.
-  assign reg_ack   = ack_hold & ~rst_async;
-  assign reg_rdata = rdata_hold & {32{~rst_async}};
+  // The first release flop takes the cleared synchronizer at the first edge
+  // after ctrl_rst_n falls, so the mask hides an acknowledge raised at that
+  // edge or later. It stays on until rst has cleared the port after the rise.
+  assign reg_ack   = ack_hold & ~rst_early;
+  assign reg_rdata = rdata_hold & {32{~rst_early}};
 
 endmodule

@@ -3,8 +3,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   output logic rst,
-  output logic rst_early,
-  output logic rst_async
+  output logic rst_early
 );
 
   logic [1:0] sync_stage;
@@ -20,16 +19,12 @@ module reset_sync (
   end
 
   // Two ordinary flops keep the asynchronous assertion away from every
-  // functional D input. The first one also holds the core's enable, an edge
-  // ahead of rst.
+  // functional D input. The first one also masks the register port's
+  // acknowledge and holds the core's enable, an edge ahead of rst.
   always_ff @(posedge clk)
     release_stage <= {release_stage[0], sync_stage[1]};
 
   assign rst       = ~release_stage[1];
   assign rst_early = ~release_stage[0];
-
-  // Asserted with the input itself, through the clear of the last synchronizer
-  // flop. Only output gating may use it, never a D input.
-  assign rst_async = ~sync_stage[1];
 
 endmodule

@@ -10,6 +10,7 @@ module sequencer (
   input  logic        rst,
   input  logic        handshake_rst,
   input  logic        handshake_rst_early,
+  input  logic        ctrl_reset,
 
   input  logic        cross_req,
   input  logic        cross_we,
@@ -127,13 +128,22 @@ module sequencer (
 
   // A register reset clears CTRL.enable and KCOEF only at its third ctrl_clk
   // edge, and the cleared enable reaches clk later still. The enable is
-  // therefore held from the first clk edge of the reset until the core has
-  // seen it cleared, so that no occasion samples KCOEF while it changes.
+  // therefore held from the first clk edge of the reset until reg_if's own
+  // reset has ended and the core has seen the enable cleared, so that no
+  // occasion samples KCOEF while it changes. A short pulse on ctrl_rst_n can
+  // end before reg_if's reset begins, which is why both resets set the hold.
+  logic ctrl_reset_sync;
   logic enable_hold;
   logic enable_open;
 
+  sync_2ff u_sync_ctrl_reset (
+    .clk (clk),
+    .d   (ctrl_reset),
+    .q   (ctrl_reset_sync)
+  );
+
   always_ff @(posedge clk) begin
-    if (handshake_rst_early)
+    if (handshake_rst_early || ctrl_reset_sync)
       enable_hold <= 1'b1;
     else if (!enable_sync)
       enable_hold <= 1'b0;

@@ -33,7 +33,7 @@ module wildebeest_meas #(
   // Resets
   logic rst;
   logic ctrl_rst;
-  logic ctrl_rst_async;
+  logic ctrl_rst_early;
   logic handshake_rst;
   logic handshake_rst_early;
 
@@ -41,24 +41,21 @@ module wildebeest_meas #(
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst       (rst),
-    .rst_early (),
-    .rst_async ()
+    .rst_early ()
   );
 
   reset_sync u_rst_ctrl (
     .clk       (ctrl_clk),
     .rst_n_in  (ctrl_rst_n),
     .rst       (ctrl_rst),
-    .rst_early (),
-    .rst_async (ctrl_rst_async)
+    .rst_early (ctrl_rst_early)
   );
 
   reset_sync u_rst_handshake (
     .clk       (clk),
     .rst_n_in  (ctrl_rst_n),
     .rst       (handshake_rst),
-    .rst_early (handshake_rst_early),
-    .rst_async ()
+    .rst_early (handshake_rst_early)
   );
 
   // Clock gates
@@ -379,6 +376,7 @@ module wildebeest_meas #(
     .rst                   (rst),
     .handshake_rst         (handshake_rst),
     .handshake_rst_early   (handshake_rst_early),
+    .ctrl_reset            (ctrl_rst),
     .cross_req             (cross_req),
     .cross_we              (cross_we),
     .cross_addr            (cross_addr),
@@ -454,7 +452,7 @@ module wildebeest_meas #(
   reg_if u_reg_if (
     .ctrl_clk    (ctrl_clk),
     .rst         (ctrl_rst),
-    .rst_async   (ctrl_rst_async),
+    .rst_early   (ctrl_rst_early),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
     .reg_addr    (reg_addr),

@@ -132,6 +132,14 @@ from = ["u_reg_if.cross_req", "u_reg_if.cfg_enable"]
 to = ["u_sequencer.u_sync_request.sync_first", "u_sequencer.u_sync_enable.sync_first"]
 reason = "four-phase request and the enable into clk"
 
+# The register reset of reg_if into clk, which holds the core's enable until that reset
+# has ended.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_ctrl.release_stage[1]"]
+to = ["u_sequencer.u_sync_ctrl_reset.sync_first"]
+reason = "reg_if's synchronous reset, a level that lasts at least two ctrl_clk cycles"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sequencer.cross_ack"]
