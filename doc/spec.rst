@@ -2896,6 +2896,60 @@ reset.
   wrote before the edge of the write in the tap store (taps 0 to 254 for a
   write at the edge of the result), and the transform still runs the pass.
 
+Changes from release 1.1
+========================
+
+Release 2.0 is a new layout at the same outline and pins, with new RTL in
+the tone path, the transform's load input and the register reset. Each item
+names the 1.1 behaviour and what replaced it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - write-back acceptance
+     - A group was taken only when the banks of both its pairs were free in
+       the same cycle. A cancelled resource took up to 598 extra cycles under
+       beats with gaps.
+     - Each pair takes its half of a group from a queue of its own (section
+       "Write-back acceptance"). The worst loss of a write-back is 25 cycles
+       in unit runs, against the bank-cycle bound of 22.
+   * - pair of a beat
+     - Bank bits 1:0 were ``b[1:0]``, so every start beat wrote pair 0.
+     - Ingress writes its beats into the pairs in turn and each half keeps
+       its rotation (section "Tone bank map"), so no beat pattern writes a
+       pair twice in four cycles.
+   * - load
+     - A load that met ingress could end a cycle or two late, and the
+       resource took 577 or 578 cycles.
+     - The transform starts the next load three cycles early and queues its
+       groups (section "Load under ingress"). A cancelled resource pays the
+       three cycles.
+   * - register port in a register reset
+     - An acknowledge could still be raised at the first ``ctrl_clk`` edge
+       after ``ctrl_rst_n`` fell and complete its access.
+     - No acknowledge raised at that edge or later reaches the port until the
+       reset has ended (section "Clocks and resets").
+   * - ``KCOEF`` in a register reset
+     - An occasion that started in the two ``clk`` edges after the reset
+       cleared ``KCOEF`` could take a wrong coefficient, and software had to
+       clear ``CTRL.enable`` before a deliberate reset.
+     - The sequencer holds the enable from the second ``clk`` edge of the
+       reset until ``reg_if`` has left reset and the enable reads 0, so no
+       occasion takes a coefficient that is changing. ``KCOEF`` may change
+       only while ``CTRL.enable`` is 0.
+   * - throughput figures
+     - ``resource_cycles`` and ``cancel_cycles`` were means, and resources
+       that met ingress were left out.
+     - Both are the largest span of any resource of a run, ingress included,
+       and every run fails a resource above its budget.
+   * - spare cells
+     - None, so release 1.1 was a base-layer ECO.
+     - 24 groups of 17 cells on the base layer (*Wildebeest-MEAS integration
+       notes*, section "Spare cells").
+
 Changes from release 1.0
 ========================
 
