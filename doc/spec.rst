@@ -139,6 +139,10 @@ uses them while their valid bit is clear.
      - ``open``, ``open_half``, ``next_beat``, ``owned``, ``full``,
        ``older`` and the three counter pulses (``accepted_half``, the half
        beside ``occasion_accepted``, has no reset)
+   * - ``tone_ingress``
+     - pair rotation
+     - ``write_phase`` (``half_rotation`` has no reset, because it is loaded
+       with the half and read only for a full half)
    * - ``tone_channel``
      - channel station, bank write register
      - ``station_valid``, ``write_valid``
@@ -500,7 +504,8 @@ holds bank ``p`` as ``g_bank[0]`` and bank ``p + 4`` as ``g_bank[1]``,
 together with every register that handles their words:
 
 - the channel station, which loads every beat of the tone bus and sets its
-  valid bit only for the beats with ``b[1:0] = p``,
+  valid bit only for the beats whose pair on the bus (``tone_bus_pair``) is
+  ``p``,
 - the bank write register, which also loads every cycle, puts word
   ``b[2] ^ b[7]`` of the beat on bank ``p`` and the other word on bank
   ``p + 4``, and writes the banks only when its valid bit is set,
@@ -509,10 +514,18 @@ together with every register that handles their words:
   macro output and the read register.
 
 The bank map makes a pair a closed unit. Ingress writes both banks of pair
-``b[1:0]`` in each beat, a load group reads one bank of each pair, and each
-half of a write-back group takes both banks of one pair, so no bank word has
-to leave its channel. The central part holds the load issue window, the group
+``(b + r_h) mod 4`` in each beat, a load group reads one bank of each pair,
+and each half of a write-back group takes both banks of one pair, so no bank
+word has to leave its channel. The central part holds the load issue window, the group
 slots, the read select, the write-back pair queues and the stall count.
+
+The central part also keeps the rotation of the resource's half. It takes
+``r_h`` of both halves from ``tone_ingress`` (``half_rotation``), loads the
+one of ``res_half`` into ``rotation`` at ``res_start`` with the rest of the
+descriptor, and adds it to ``b[1:0]`` of every estimate that a load reads or
+a write-back writes. Which bank of the pair an estimate lies in does not
+depend on the rotation, so the sort of a write-back half by bank is
+unchanged.
 
 For a load, the central part picks the reads from the window and sends each
 channel the row and group slot of the reads of its banks. The word read passes
@@ -540,9 +553,9 @@ written (section "Bank conflicts").
      - width
      - from
      - meaning
-   * - ``tone_bus_write``, ``tone_bus_beat``, ``tone_bus_half``,
-       ``tone_bus_data``
-     - 1, 9, 1, 128
+   * - ``tone_bus_write``, ``tone_bus_beat``, ``tone_bus_pair``,
+       ``tone_bus_half``, ``tone_bus_data``
+     - 1, 9, 2, 1, 128
      - station A
      - the tone bus (section "Signals between units")
    * - ``half``, ``word_sel``
@@ -579,7 +592,7 @@ written (section "Bank conflicts").
      - channel
      - no write-back access is left in the pair
 
-That is 244 bits into a channel and 74 out of it. The channels sit in the tone
+That is 246 bits into a channel and 74 out of it. The channels sit in the tone
 row, and the central part under it (section "Floorplan").
 
 Bank conflicts
@@ -652,7 +665,10 @@ with one such beat under the full rate.
 We swept the load of ``tone_buffer`` and its channels alone in the simulator,
 with the write-back idle, random start tones and both strides, against a
 load without ingress. Every periodic pattern was run at every offset to
-``res_start`` and with each of the four pairs first.
+``res_start`` and with each of the four pairs first. The rows with start beats
+were run with ``tone_ingress`` in front of the buffer, so that
+``write_phase`` picks the pairs, at random offsets and rotations of the
+loaded half.
 
 .. list-table:: Largest lag found
    :header-rows: 1
@@ -674,10 +690,13 @@ load without ingress. Every periodic pattern was run at every offset to
      - 1
    * - periodic with one early start beat at any cycle of the load
      - 20,400
-     - 2
+     - 1
    * - random gaps with a start beat every 2 to 33 beats
      - 4,000
-     - 43
+     - 1
+   * - a start beat in every cycle
+     - 400
+     - 1
 
 The transform absorbs a lag of ``L = 3``, one cycle more than the largest lag
 that the sweep found, so that the bound does not rest on the sweep alone
@@ -1430,11 +1449,11 @@ Fixed latencies
      - ``tone_valid``, ``tone_data``, ``tone_tag``
    * - 1
      - station A
-     - data, and the occasion decision (write, beat, half, last beat)
+     - data, and the occasion decision (write, beat, pair, half, last beat)
    * - 2
      - channel station (every channel)
      - data, word order, half and row of every beat, with the valid bit set
-       in channel ``b[1:0]`` only. The valid bit keeps new reads out of both
+       only in the channel of the beat's pair. The valid bit keeps new reads out of both
        banks of the pair (``load_free`` and ``rmw_free`` low).
    * - 3
      - bank write register (every channel)
@@ -1643,10 +1662,16 @@ room for one more report beyond those in flight.
 
 Tone bus (``tone_ingress`` to the four channels of ``tone_buffer``). Station
 A drives ``tone_bus_write`` (1, a beat to write), ``tone_bus_beat`` (9, the
-beat number ``b``), ``tone_bus_half`` (1) and ``tone_bus_data`` (128, the beat
-as it came in on ``tone_data``). Every channel station loads every beat and
-sets its valid bit for the beats with ``b[1:0]`` equal to its channel number,
-and each channel forms the bank addresses itself.
+beat number ``b``), ``tone_bus_pair`` (2, the pair of the beat, which is
+``write_phase``), ``tone_bus_half`` (1) and ``tone_bus_data`` (128, the beat
+as it came in on ``tone_data``), 141 bits in all. Every channel station loads
+every beat and sets its valid bit for the beats whose pair is its channel
+number, and each channel forms the bank addresses itself.
+
+Rotation (``tone_ingress`` to ``tone_buffer``). ``half_rotation`` (2 x 2,
+half 0 in the low bits) holds ``r_h`` of each half, loaded at the edge at
+which a start beat takes the half. It is stable while the half is filling or
+full, so the central part reads it at ``res_start``.
 
 Load read (``tone_buffer`` to ``descrambler``). ``desc_valid`` marks a group
 on ``desc_tones`` (4 x 32, tones in the format of ``tone_data``, estimate
@@ -1956,8 +1981,8 @@ channels, on the horizontal layers:
   143.46 um), so 102.
 
 That makes 254 tracks. The busiest cut is just east of station A, where the
-tone bus to channels 1 to 3 (139 bits), at most 72 bits from the port register
-to station A and a few control bits pass, about 215 nets or 85% of the strip.
+tone bus to channels 1 to 3 (141 bits), at most 72 bits from the port register
+to station A and a few control bits pass, about 217 nets or 85% of the strip.
 That is too full for a strip whose cells also need M4, so the tone bus may
 leave the strip and run on M6 over the banks, which block only M1 to M4. The
 row's 42 um hold 656 M6 tracks, 571 after 13% for the straps, so strip and
@@ -2500,7 +2525,7 @@ Buses, stations and layers
      - report port register to the farthest pin, 87 um
 
 The tone bus is one broadcast from station A to the four channel stations, so
-each of its 139 bits is one net, with its repeaters, to four sinks. Every
+each of its 141 bits is one net, with its repeaters, to four sinks. Every
 channel station loads every beat, and its valid bit marks the beats of its
 own pair. From the station on, the tone data stays in its channel.
 
@@ -2828,7 +2853,7 @@ show whether the channel routes.
 Over the banks M5 and M7 are free but for the straps: the 16.72 um of a bank
 hold 327 M5 and 232 M7 tracks, of which the report bus takes 66 over bank 7.
 M6 has 571 free tracks over the row (656, less 13% for the straps) for the
-tone bus where it leaves the strip (139) and the jog of the report pins west
+tone bus where it leaves the strip (141) and the jog of the report pins west
 of bank 7 (38), about a third. The row therefore needs no routing blockage.
 
 Holding the routed design to the plan
