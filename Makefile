@@ -42,7 +42,7 @@ include tools/checks.mk
 .PHONY: flow-ci equivalence equivalence-final early check-floorplan check-floorplan-bad north-pins clean FORCE
 .PHONY: model-check map-check sim-four-state signoff-function ci channel-density signoff-base
 .PHONY: views views-lef views-lib views-spef views-netlist views-sdc views-commit lef-check lef-check-bad
-.PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad
+.PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad cancel-worst-all
 .PHONY: worst-paths worst-paths-bad
 .DELETE_ON_ERROR:
 
@@ -398,6 +398,7 @@ map-check:
 	python3 scripts/bank_map_check.py
 	python3 scripts/wb_map_check.py
 	@if python3 scripts/bank_map_check.py --broken > /dev/null 2>&1; then echo "bank_map_check passed a broken map"; exit 1; fi
+	@if python3 scripts/bank_map_check.py --broken rotation > /dev/null 2>&1; then echo "bank_map_check passed a broken rotation"; exit 1; fi
 	@if python3 scripts/wb_map_check.py --broken map > /dev/null 2>&1; then echo "wb_map_check passed a broken map"; exit 1; fi
 
 sim-four-state:

@@ -13,8 +13,11 @@ module tone_buffer (
   input  logic         res_stride12,
   input  logic [8:0]   res_count,
 
+  input  logic [3:0]   half_rotation,
+
   input  logic         tone_bus_write,
   input  logic [8:0]   tone_bus_beat,
+  input  logic [1:0]   tone_bus_pair,
   input  logic         tone_bus_half,
   input  logic [127:0] tone_bus_data,
 
@@ -38,22 +41,29 @@ module tone_buffer (
   logic       step3;
   logic [8:0] count;
   logic [8:0] first_beat;
+  logic [1:0] rotation;
+  logic [1:0] start_rotation;
   logic [3:0][1:0] pair_of;
+
+  assign start_rotation = res_half ? half_rotation[3:2] : half_rotation[1:0];
 
   always_ff @(posedge clk) begin
     if (res_start) begin
       half       <= res_half;
+      rotation   <= start_rotation;
       word_sel   <= res_first_tone[1];
       step3      <= res_stride12;
       count      <= res_count;
       first_beat <= res_first_tone[10:2];
       for (int j = 0; j < 4; j++) begin
-        pair_of[j] <= res_first_tone[3:2] + (res_stride12 ? 2'(3 * j) : 2'(j));
+        pair_of[j] <= res_first_tone[3:2] + start_rotation
+                    + (res_stride12 ? 2'(3 * j) : 2'(j));
       end
     end
   end
 
-  // Group decode: bank, row and need of the four estimates of a group
+  // Group decode: bank, row and need of the four estimates of a group. The pair of a beat is
+  // its b[1:0] moved on by the rotation of the half.
   typedef struct packed {
     logic [3:0][2:0] bank;
     logic [3:0][5:0] row;
@@ -62,12 +72,12 @@ module tone_buffer (
 
   function automatic group_t decode_group(input logic [8:0] base, input logic [6:0] group,
                                           input logic triple, input logic word,
-                                          input logic [8:0] limit);
+                                          input logic [1:0] turn, input logic [8:0] limit);
     group_t     d;
     logic [8:0] beat;
     for (int j = 0; j < 4; j++) begin
       beat       = base + (triple ? 9'(3 * j) : 9'(j));
-      d.bank[j]  = {beat[2] ^ word ^ beat[7], beat[1:0]};
+      d.bank[j]  = {beat[2] ^ word ^ beat[7], beat[1:0] + turn};
       d.row[j]   = beat[8:3];
       d.need[j]  = {1'b0, group, 2'(j)} < {1'b0, limit};
     end
@@ -111,9 +121,9 @@ module tone_buffer (
 
   always_comb begin
     group_step = step3 ? 9'd12 : 9'd4;
-    init0      = decode_group(first_beat, 7'd0, step3, word_sel, count);
-    init1      = decode_group(first_beat + group_step, 7'd1, step3, word_sel, count);
-    refill     = decode_group(next_base, w1_group + 7'd1, step3, word_sel, count);
+    init0      = decode_group(first_beat, 7'd0, step3, word_sel, rotation, count);
+    init1      = decode_group(first_beat + group_step, 7'd1, step3, word_sel, rotation, count);
+    refill     = decode_group(next_base, w1_group + 7'd1, step3, word_sel, rotation, count);
 
     for (int j = 0; j < 4; j++) begin
       want0[j] = w0_valid & w0_todo[j] & load_free[w0.bank[j]];
@@ -186,7 +196,7 @@ module tone_buffer (
     for (int h = 0; h < 2; h++) begin
       logic swap;
       swap          = wb_tone[11*h+4] ^ wb_tone[11*h+1] ^ wb_tone[11*h+9];
-      group_pair[h] = wb_tone[11*h+3 -: 2];
+      group_pair[h] = wb_tone[11*h+3 -: 2] + rotation;
       group_need[h] = wb_mask[h] | wb_mask[h+2];
       for (int b = 0; b < 2; b++) begin
         if (1'(b) ^ swap) begin
@@ -302,6 +312,7 @@ module tone_buffer (
       .rst            (rst),
       .tone_bus_write (tone_bus_write),
       .tone_bus_beat  (tone_bus_beat),
+      .tone_bus_pair  (tone_bus_pair),
       .tone_bus_half  (tone_bus_half),
       .tone_bus_data  (tone_bus_data),
       .half           (half),

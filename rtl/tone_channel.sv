@@ -12,6 +12,7 @@ module tone_channel #(
 
   input  logic             tone_bus_write,
   input  logic [8:0]       tone_bus_beat,
+  input  logic [1:0]       tone_bus_pair,
   input  logic             tone_bus_half,
   input  logic [127:0]     tone_bus_data,
 
@@ -53,7 +54,7 @@ module tone_channel #(
   logic         station_half;
   logic [5:0]   station_row;
 
-  assign station_take = tone_bus_write & (tone_bus_beat[1:0] == 2'(CHANNEL));
+  assign station_take = tone_bus_write & (tone_bus_pair == 2'(CHANNEL));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -3,6 +3,8 @@
 // runs to the channel stations of the tone buffer, and its two words are written into their banks
 // at edge 4. The occasion logic looks at the port register, and its last-beat flag follows the
 // beat through a short pipeline here, so a half turns full only once its last beat has landed.
+// Written beats go to the bank pairs in turn from a free-running count, and each half keeps the
+// count at its start beat as its rotation, so a pair never sees two writes within four cycles.
 module tone_ingress (
   input  logic         clk,
   input  logic         rst,
@@ -23,9 +25,11 @@ module tone_ingress (
   output logic         accepted_half,
   output logic         occasion_overrun,
   output logic         occasion_frame_error,
+  output logic [3:0]   half_rotation,
 
   output logic         tone_bus_write,
   output logic [8:0]   tone_bus_beat,
+  output logic [1:0]   tone_bus_pair,
   output logic         tone_bus_half,
   output logic [127:0] tone_bus_data
 );
@@ -88,6 +92,7 @@ module tone_ingress (
   // Station A control and last beat
   logic       a_write;
   logic [8:0] a_beat;
+  logic [1:0] a_pair;
   logic       a_half;
   logic       a_last;
   logic       b_half;
@@ -151,6 +156,18 @@ module tone_ingress (
     end
   end
 
+  // Pair rotation. The count also steps on the written beats of an occasion that is later
+  // abandoned, because those beats still reach the banks.
+  logic [1:0] write_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_phase <= 2'd0;
+    end else if (write_beat) begin
+      write_phase <= write_phase + 2'd1;
+    end
+  end
+
   // Half taken, beside occasion_accepted
   always_ff @(posedge clk) begin
     accepted_half <= take_half;
@@ -160,14 +177,16 @@ module tone_ingress (
   // on the one-bit half number at the wrong offset
   always_ff @(posedge clk) begin
     if (take && !take_half) begin
-      half_layer[2:0]  <= port_tag[14:12];
-      half_slot[7:0]   <= port_tag[11:4];
-      half_symbol[3:0] <= port_tag[3:0];
+      half_layer[2:0]    <= port_tag[14:12];
+      half_slot[7:0]     <= port_tag[11:4];
+      half_symbol[3:0]   <= port_tag[3:0];
+      half_rotation[1:0] <= write_phase;
     end
     if (take && take_half) begin
-      half_layer[5:3]  <= port_tag[14:12];
-      half_slot[15:8]  <= port_tag[11:4];
-      half_symbol[7:4] <= port_tag[3:0];
+      half_layer[5:3]    <= port_tag[14:12];
+      half_slot[15:8]    <= port_tag[11:4];
+      half_symbol[7:4]   <= port_tag[3:0];
+      half_rotation[3:2] <= write_phase;
     end
   end
 
@@ -191,11 +210,13 @@ module tone_ingress (
   always_ff @(posedge clk) begin
     station_a <= port_data;
     a_beat    <= write_row;
+    a_pair    <= write_phase;
     a_half    <= write_half;
   end
 
   assign tone_bus_write = a_write;
   assign tone_bus_beat  = a_beat;
+  assign tone_bus_pair  = a_pair;
   assign tone_bus_half  = a_half;
   assign tone_bus_data  = station_a;
 

@@ -142,7 +142,9 @@ module wildebeest_meas #(
   // Tone bus, load and write-back
   logic         tone_bus_write;
   logic [8:0]   tone_bus_beat;
+  logic [1:0]   tone_bus_pair;
   logic         tone_bus_half;
+  logic [3:0]   half_rotation;
   logic [127:0] tone_bus_data;
   logic         desc_valid;
   logic [127:0] desc_tones;
@@ -218,8 +220,10 @@ module wildebeest_meas #(
     .accepted_half        (accepted_half),
     .occasion_overrun     (occasion_overrun),
     .occasion_frame_error (occasion_frame_error),
+    .half_rotation        (half_rotation),
     .tone_bus_write       (tone_bus_write),
     .tone_bus_beat        (tone_bus_beat),
+    .tone_bus_pair        (tone_bus_pair),
     .tone_bus_half        (tone_bus_half),
     .tone_bus_data        (tone_bus_data)
   );
@@ -232,8 +236,10 @@ module wildebeest_meas #(
     .res_first_tone    (res_first_tone),
     .res_stride12      (res_stride12),
     .res_count         (res_count),
+    .half_rotation     (half_rotation),
     .tone_bus_write    (tone_bus_write),
     .tone_bus_beat     (tone_bus_beat),
+    .tone_bus_pair     (tone_bus_pair),
     .tone_bus_half     (tone_bus_half),
     .tone_bus_data     (tone_bus_data),
     .desc_valid        (desc_valid),

@@ -526,8 +526,8 @@ BUSES = {
     "tone input": [
         ("tone pin to port register", "port:tone_*", r"^u_tone_ingress\.port_(data|tag|valid)"),
         ("port register to station A", r"^u_tone_ingress\.port_",
-         r"^u_tone_ingress\.(station_a|a_(write|beat|half|last))"),
-        ("station A to channel station", r"^u_tone_ingress\.(station_a|a_(write|beat|half))", CHANNEL + "station_"),
+         r"^u_tone_ingress\.(station_a|a_(write|beat|pair|half|last))"),
+        ("station A to channel station", r"^u_tone_ingress\.(station_a|a_(write|beat|pair|half))", CHANNEL + "station_"),
         ("channel station to bank write register", CHANNEL + "station_", CHANNEL + "write_"),
         ("bank write register to bank", CHANNEL + "write_", BANKS),
     ],
