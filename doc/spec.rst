@@ -836,7 +836,8 @@ run without ingress and checked the stall count of the write-back.
      - 3,000
      - 18
      - beats in half the cycles
-   * - early start beat after each beat phase, at 100 offsets
+   * - early start beat after each beat phase, at 100 offsets, with the
+       pair taken from ``b[1:0]`` as in release 1.1
      - 800
      - 23
      - after a beat of pair 0, five cycles after the first group
@@ -845,12 +846,16 @@ run without ingress and checked the stall count of the write-back.
      - 3
      - ``N = 127`` to 129 under six beats in eight cycles
 
-The worst-case loss of a write-back is therefore 25 cycles, 3 above the bank
-bound, and a cancelled resource takes at most 470 + 25 = 495 cycles beyond an
-uncancelled one, 17 inside the 512 budgeted. These figures rest on the runs
-above, not on a proof of the bound. The testbench's ``cancel_worst`` run
-measured 494 cycles as the worst of its patterns, where the next load also
-meets the occasion.
+The worst-case loss of a write-back in these runs is 25 cycles, 3 above the
+bank bound. The runs above drove the write-back alone. The testbench's
+``cancel_worst`` run measures whole cancelled resources, so its figures also
+hold the three-cycle lead of the next load and the lag of that load's first
+group (section "Load under ingress"). Its whole set (``make
+cancel-worst-all``: 2,370 write-back and 2,211 load probes, with the rotation
+of section "Tone bank map", start beats in every cycle for up to 60 cycles and
+start beats every 2 to 33 beats among them) gave 499 extra cycles at worst,
+under six beats and a gap, 13 inside the 512 budgeted, and no load above 576.
+These figures rest on the patterns driven, not on a proof of the bound.
 
 Stall count
 ~~~~~~~~~~~
