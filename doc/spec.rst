@@ -96,8 +96,13 @@ three ``clk`` edges after that. The sequencer therefore holds the enable
 itself. ``rst_early`` of ``u_rst_handshake`` rises at the first ``clk`` edge
 after ``ctrl_rst_n`` falls (edge f). ``reg_if``'s own ``rst`` also enters
 ``clk`` through a ``sync_2ff``. A flop ``enable_hold`` is set while either
-of the two is high, and cleared, once both are low, when the synchronized
-enable reads 0. Setting wins over clearing. While ``rst_early`` or
+of the two is high and cleared in the cycle after the synchronized ``rst``
+of ``reg_if`` falls. Setting wins over clearing. Every fall of
+``ctrl_rst_n``, however short, runs ``reg_if``'s reset chain for at least two
+``ctrl_clk`` cycles, and that reset ends at least 12 ns after ``ctrl_rst_n``
+rises, well after ``u_rst_handshake`` lets go, so the hold has no gap. By
+then ``CTRL`` has been 0 since F3, so the enable stays closed until software
+sets it. While ``rst_early`` or
 ``enable_hold`` is high, ingress opens no occasion and the sequencer starts
 measuring none, so from edge f + 1 on no occasion opens or starts. One that
 opens or starts at edge f does so as before the fall, with ``KCOEF`` still
@@ -105,7 +110,10 @@ unchanged, because ``KCOEF`` clears only at F3, more than 7 ns after edge f.
 The hold lasts until ``reg_if`` has left reset, after ``CTRL`` has cleared,
 so a short pulse that ``u_rst_handshake`` releases early is covered too, as
 is a ``CTRL`` write that ``reg_if`` carried out at F1 or F2 and that the
-reset then cleared. No occasion therefore samples ``KCOEF`` while the reset
+reset then cleared. The testbench's ``ctrl_reset_short`` test drives such a
+write in pulses of 2 ns and 0.5 ns, and a hold that cleared as soon as the
+synchronized enable read 0 let a waiting half start 10 ``clk`` edges after
+edge f. No occasion therefore samples ``KCOEF`` while the reset
 clears it.
 
 For example, ``ctrl_rst_n`` falls 1 ns before a ``ctrl_clk`` edge with both
