@@ -65,7 +65,7 @@
       "+test=leak_half_tap",
       "+test=capture,capture_rearm",
       "+test=filter",
-      "+test=core_reset,ctrl_reset,ctrl_reset_edges,ctrl_reset_kcoef",
+      "+test=core_reset,ctrl_reset,ctrl_reset_edges,ctrl_reset_kcoef,ctrl_reset_short",
       "+test=backpressure,stall_count",
       "+test=overrun,occasion_half,abandon_enable",
       "+test=registers",
