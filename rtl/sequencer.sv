@@ -127,12 +127,13 @@ module sequencer (
   );
 
   // A register reset clears CTRL.enable and KCOEF only at its third ctrl_clk
-  // edge, and the cleared enable reaches clk later still. The enable is
+  // edge, and reg_if can still write CTRL at the first two. The enable is
   // therefore held from the first clk edge of the reset until reg_if's own
-  // reset has ended and the core has seen the enable cleared, so that no
-  // occasion samples KCOEF while it changes. A short pulse on ctrl_rst_n can
-  // end before reg_if's reset begins, which is why both resets set the hold.
+  // reset, seen through a synchronizer, has ended, so that no occasion
+  // samples KCOEF while it changes. reg_if's reset always ends well after
+  // u_rst_handshake lets go, even after a short pulse on ctrl_rst_n.
   logic ctrl_reset_sync;
+  logic ctrl_reset_seen;
   logic enable_hold;
   logic enable_open;
 
@@ -143,9 +144,10 @@ module sequencer (
   );
 
   always_ff @(posedge clk) begin
+    ctrl_reset_seen <= ctrl_reset_sync;
     if (handshake_rst_early || ctrl_reset_sync)
       enable_hold <= 1'b1;
-    else if (!enable_sync)
+    else if (ctrl_reset_seen)
       enable_hold <= 1'b0;
   end
 
