@@ -428,3 +428,121 @@ already behaved as the corrected text says.
        meet".
      - Run ``core_reset,ctrl_reset,ctrl_reset_edges`` (a beat and an access
        in the first cycle after the reset).
+
+Review of release 2.0
+=====================
+
+Release 2.0 changes the tone path, the transform's load input and the
+register reset (section "Changes from release 1.1" of *Wildebeest-MEAS
+specification*). One reviewer, who had only the requirements and the changed
+sections of the specification and of *Wildebeest-MEAS interface*, worked
+cases through them and reported R35 to R44. The fix column says what the
+release does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R35
+     - high
+     - A pulse on ``ctrl_rst_n`` from 1 to 3 ns, between ``ctrl_clk`` edges
+       at 0 and 4 ns. ``reg_if`` is still out of reset at 4 ns, takes a
+       ``CTRL`` write there and acknowledges it at 8 ns, where the
+       asynchronous mask has already opened again. The master retires the
+       write, and the reset clears ``CTRL`` at 12 ns.
+     - The port is masked by ``rst_early``, a flop of ``ctrl_clk`` that is
+       high from F1 until the reset has cleared the port, so an
+       acknowledge raised in a short reset never reaches the port. Sections
+       "Clocks and resets" and interface "Register port".
+     - Run ``core_reset,ctrl_reset,ctrl_reset_edges,ctrl_reset_kcoef,ctrl_reset_short``
+       (accesses in flight at F1 to F4, and local and crossing accesses
+       taken at F1 of pulses of 2 ns and 0.5 ns).
+   * - R36
+     - high
+     - The asynchronous mask cut ``reg_ack`` and ``reg_rdata`` at different
+       times inside the master's input window, so an acknowledge raised
+       before the fall could complete with wrong data or leave the master
+       metastable. The path from ``ctrl_rst_n`` to the port also had no
+       time left in the cycle.
+     - The mask is a flop, so the port changes only after ``ctrl_clk``
+       edges, and the path from the reset port to a signal port and its
+       exception are gone. An acknowledge raised before the fall completes
+       cleanly at F1.
+     - Sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks. Run
+       ``ctrl_reset_edges``.
+   * - R37
+     - medium
+     - In a short register reset ``u_rst_handshake`` released the enable
+       hold before ``reg_if`` had cleared ``CTRL``, so a ``CTRL`` write
+       carried out at F2 could reach the core and start an occasion while
+       ``KCOEF`` cleared.
+     - ``reg_if``'s own reset, through a ``sync_2ff``, also sets the hold,
+       and the hold clears only when that reset ends, after ``CTRL`` has
+       cleared. Setting wins over clearing. Section "Clocks and resets".
+     - Runs ``ctrl_reset_kcoef`` (start beats and full halves around edge
+       f) and ``ctrl_reset_short`` (a ``CTRL`` write at F1 of a short
+       pulse, which failed with a hold that cleared on the enable alone).
+   * - R38
+     - high
+     - Start beats in quick succession wrote pair 0 in every cycle. A load
+       then lagged by up to 43 cycles and a run of 40 start beats cost a
+       write-back 41 cycles, so both budgets broke under a pattern that the
+       tone interface allows.
+     - Ingress writes its beats into the pairs in turn, from a count of
+       written beats, and each half keeps the rotation of its start beat.
+       No pattern then writes a pair twice in four cycles. Section "Tone
+       bank map".
+     - ``make map-check`` (ingress sequences and ``--broken rotation``).
+       Runs ``cancel,saturate,cancel_worst`` (start beats in quick
+       succession) and ``back_to_back,lone_leader,wb_offset,wb_tail`` (40
+       start beats, held to the budget).
+   * - R39
+     - medium
+     - The rule that allowed ``KCOEF`` to change while ``STATUS[4]`` was 0
+       and no half was full could not be kept, because a half can turn
+       full a few nanoseconds after ``STATUS`` is read.
+     - ``KCOEF`` may change only while ``CTRL.enable`` is 0. Interface
+       section "Register map".
+     - Software rule. The testbench writes ``KCOEF`` only with the enable
+       clear.
+   * - R40
+     - medium
+     - "Outcomes where requests meet" and "Changes from release 1.0" still
+       described release 1.1's register reset.
+     - Both rewritten, and a table of changes from release 1.1 added.
+     - The documents.
+   * - R41
+     - low
+     - The bank-cycle bound solved ``L = ceil((67 + L) / 4)``, which gives
+       23, not 22, and reused the symbol of the load's lag.
+     - Derived from each pair's span of 66 cycles, with a symbol of its
+       own. Section "Cycles lost to ingress".
+     - Unit runs of the write-back at the full rate (22 cycles).
+   * - R42
+     - low
+     - The cancelled figure left out the first group's own lag after the
+       idle wait, and its base of 470 cycles was not derived.
+     - The figure is taken from the testbench's worst cases, which include
+       both, and the schedule gives the transform's part. Section "Resource
+       cycles" and *Wildebeest-MEAS*, section "Targets and results".
+     - Runs ``workload`` and ``cancel,saturate,cancel_worst``
+       (``FIGURE cancel_cycles``).
+   * - R43
+     - low
+     - ``STALL_CYCLES`` counts load lag that the load queue absorbs, yet it
+       was described as cycles lost.
+     - The register is described as the cycles by which ingress held back
+       the load or lengthened a write-back. Interface section "Register
+       map".
+     - Run ``backpressure,stall_count``.
+   * - R44
+     - low
+     - ``KCOEF`` clears more than 7 ns after edge f, not at least 8 ns, when
+       F1 comes before f.
+     - Corrected. Section "Clocks and resets".
+     - The document.
