@@ -105,9 +105,16 @@ South edge
 
 The clocks and resets form a fixed group near the middle of the edge, under
 the working buffer, and the register port lies just east of them. The pin
-placer interleaved the register port's bits, so the table gives the span of
-each bus and the LEF gives every bit. Each scan pin sits under one end of its
-chain, and section "Scan" gives them chain by chain.
+placer of release 1.0 interleaved the register port's bits, so the table gives
+the span of each bus and the LEF gives every bit. Each scan pin sits under one
+end of its chain, and section "Scan" gives them chain by chain.
+
+Every later release keeps these places. ``scripts/south_pins.py`` copies each
+south pin of release 1.0's LEF (``views/wildebeest_meas_1.0.lef``) into
+``flow/south_pins.csv`` (pin, layer, x, y and edge), the floorplan places the
+pins from it, and ``make south-pins-check`` fails when the table differs from
+a fresh copy. The scan stitch then starts each chain at the flop nearest its
+``scan_in`` and ends it at the flop nearest its ``scan_out``.
 
 .. list-table::
    :header-rows: 1

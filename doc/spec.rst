@@ -2198,9 +2198,12 @@ core (x = 111.40 um), under the working buffer, and the register port just
 east of them, from x = 117.40 to 141.76 um, towards the resource map. The scan
 stitch cuts the ``clk`` flops by x into 15 groups of equal size, one a chain,
 and each chain runs north through the west half of its group and back south
-through the east half. The ``ctrl_clk`` flops form chain 15. Each chain's
-``scan_in`` and ``scan_out`` go on the free M5 track of the south edge nearest
-its first and last flop.
+through the east half. The ``ctrl_clk`` flops form chain 15. Every south pin
+stands where release 1.0 put it, from the table ``flow/south_pins.csv`` that
+``scripts/south_pins.py`` writes from release 1.0's LEF, so each chain starts
+at the flop of its group nearest its ``scan_in`` and ends at the one nearest
+its ``scan_out``. In release 2.0 the chain ends lie 2.4 to 18.6 um from their
+pins (run record r16).
 
 In functional mode the scan pins of the ``clk`` chains keep 0.1 ns of input
 and output delay, because the tester holds them still. Those of chain 15

@@ -222,25 +222,31 @@ foreach pin $report {
     set x [expr {$x + $pin_pitch}]
 }
 
-# South edge: clocks and resets at the middle under the working buffer, the register
-# port beside them towards the resource map and the sequencer. The scan pins move to
-# their chains' ends when the chains are stitched.
-set south_pins {}
+# South edge
+# Release 2.0 replaces release 1.0 in place, so every south pin keeps the place that
+# release 1.0's LEF gives it, from flow/south_pins.csv. The scan stitch builds each
+# chain from the flops nearest its pins and leaves the pins where they are.
+set table [open $::env(SOUTH_PINS)]
+set placed {}
+while {[gets $table line] >= 0} {
+    if {[string match #* $line] || [string match pin,* $line] || $line eq ""} {
+        continue
+    }
+    lassign [split $line ,] pin layer x y edge
+    if {$edge ne "south"} {
+        error "floorplan: $pin is on the $edge edge in $::env(SOUTH_PINS)"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+    lappend placed $pin
+}
+close $table
 foreach port [[ord::get_db_block] getBTerms] {
     set name [$port getName]
-    if {$name ni $tone && $name ni $report} {
-        lappend south_pins $name
+    if {$name ni $tone && $name ni $report && $name ni $placed} {
+        error "floorplan: $name is in neither pin table"
     }
 }
-set reg_pins [lsearch -all -inline -glob $south_pins reg_*]
-set scan_pins [lsearch -all -inline -glob $south_pins scan_*]
-set clock_pins {clk rst_n ctrl_clk ctrl_rst_n}
-set_io_pin_constraint -pin_names $clock_pins -region bottom:[format %.2f-%.2f [expr {$middle_x - 4.0}] [expr {$middle_x + 4.0}]]
-set_io_pin_constraint -pin_names $clock_pins -group -order
-set_io_pin_constraint -pin_names $reg_pins -region bottom:[format %.2f-%.2f [expr {$middle_x + 6.0}] [expr {$middle_x + $rf_width + 22.0}]]
-set_io_pin_constraint -pin_names $scan_pins -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
-    -exclude left:* -exclude right:* -exclude top:*
+puts "floorplan: [llength $placed] south pins from $::env(SOUTH_PINS)"
 
 connect_supplies
 

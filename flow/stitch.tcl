@@ -90,9 +90,10 @@ foreach inst $flops {
 puts "stitch: [llength $flops] scan flops, [dict size $first_stage] first synchronizer stages"
 
 # Order by location
-# The clk flops are cut by x into 15 groups of equal size, one a chain. Each chain runs
-# north through the west half of its group and back south through the east half, so that
-# it starts and ends at the south edge, where its scan pins are put.
+# The clk flops are cut by x into 15 groups of equal size, one a chain. The scan pins
+# are fixed by the floorplan, so each chain starts at the flop of its group nearest its
+# scan_in and ends at the one nearest its scan_out. The flops between run north through
+# the west half of the group and back south through the east half.
 proc by_x {insts} {
     set keyed [lmap inst $insts { list [lindex [centre $inst] 0] $inst }]
     lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }
@@ -107,6 +108,41 @@ proc loop_order {insts} {
     set half [expr {[llength $sorted] / 2}]
     concat [by_y [lrange $sorted 0 [expr {$half - 1}]] 0] [by_y [lrange $sorted $half end] 1]
 }
+proc pin_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A chain must not end on a synchronizer's first stage, whose output would reach a
+# scan pin, so no such flop is taken as the last one.
+proc nearest {insts pin {first ""}} {
+    global first_stage
+    lassign [pin_centre $pin] pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach inst $insts {
+        if {$first ne "" && ($inst eq $first || [dict exists $first_stage $inst])} {
+            continue
+        }
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "stitch: no flop can end the chain of $pin"
+    }
+    return $best
+}
+proc pinned_order {insts index} {
+    set first [nearest $insts "scan_in\[$index\]"]
+    set last [nearest $insts "scan_out\[$index\]" $first]
+    set inner [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $insts $first] $last]
+    concat [list $first] [loop_order $inner] [list $last]
+}
+
 set core_flops {}
 set ctrl_flops {}
 foreach inst $flops {
@@ -122,27 +158,10 @@ set clk_chains [expr {$chain_count - 1}]
 set start 0
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
     set length [expr {[llength $core_order] / $clk_chains + ($chain < [llength $core_order] % $clk_chains)}]
-    lappend chains [loop_order [lrange $core_order $start [expr {$start + $length - 1}]]]
+    lappend chains [pinned_order [lrange $core_order $start [expr {$start + $length - 1}]] $chain]
     incr start $length
 }
-lappend chains [loop_order $ctrl_flops]
-
-# A chain must not end on a synchronizer's first stage, whose output would reach a
-# scan pin. Such a flop moves one place up the chain.
-set ordered {}
-foreach members $chains {
-    set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index > 0 && [dict exists $first_stage [lindex $members $index]]} {incr index -1} {
-        set previous [lindex $members [expr {$index - 1}]]
-        lset members [expr {$index - 1}] [lindex $members $index]
-        lset members $index $previous
-    }
-    if {[dict exists $first_stage [lindex $members end]]} {
-        error "stitch: every flop of a chain is a first synchronizer stage"
-    }
-    lappend ordered $members
-}
-set chains $ordered
+lappend chains [pinned_order $ctrl_flops $ctrl_chain]
 
 # Wiring
 # SDFH stores the complement of SI, so every stage inverts. The shift data is still
@@ -176,56 +195,10 @@ proc release_port {name} {
     }
 }
 
-# Scan pins below the ends of their chains
-# Each pin goes on the free M5 track of the south edge nearest to the x of its chain's
-# first or last flop, clear of the pins already there.
-set pin_pitch 0.576
-set taken {}
-foreach bterm [$block getBTerms] {
-    if {![string match scan_* [$bterm getName]]} {
-        foreach pin [$bterm getBPins] {
-            set box [$pin getBBox]
-            if {[$box yMin] == [[$block getDieArea] yMin]} {
-                lappend taken [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-            }
-        }
-    }
-}
-lassign [lmap value [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]] { um $value }] pin_x0 pin_x1
-proc free_track {x} {
-    global taken pin_pitch pin_x0 pin_x1
-    set x [expr {round($x / 0.048) * 0.048}]
-    for {set step 0} {$step < 2000} {incr step} {
-        foreach candidate [list [expr {$x + $step * 0.048}] [expr {$x - $step * 0.048}]] {
-            if {$candidate < $pin_x0 || $candidate > $pin_x1} {
-                continue
-            }
-            set clear 1
-            foreach other $taken {
-                if {abs($other - $candidate) < $pin_pitch - 1e-6} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear} {
-                lappend taken $candidate
-                return $candidate
-            }
-        }
-    }
-    error "stitch: no free track on the south edge near $x"
-}
-set index 0
-foreach members $chains {
-    foreach {port inst} [list "scan_in\[$index\]" [lindex $members 0] "scan_out\[$index\]" [lindex $members end]] {
-        set x [free_track [um [lindex [centre $inst] 0]]]
-        place_pin -pin_name $port -layer M5 -location [list $x 0] -force_to_die_boundary
-    }
-    incr index
-}
-
 set report [open [file dirname [stage_file stitch odb]]/scan_chains.rpt w]
 puts $report "chain clock length first last"
+set ends [open [file dirname [stage_file stitch odb]]/scan_ends.rpt w]
+puts $ends "chain pin flop distance_um"
 set index 0
 foreach members $chains {
     set previous [port_net "scan_in\[$index\]"]
@@ -247,9 +220,15 @@ foreach members $chains {
     set clock [dict get $domain [lindex $members 0]]
     puts $report "$index $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
     puts "stitch: chain $index on $clock, [llength $members] flops"
+    foreach pin [list "scan_in\[$index\]" "scan_out\[$index\]"] inst [list [lindex $members 0] [lindex $members end]] {
+        lassign [pin_centre $pin] pin_x pin_y
+        lassign [centre $inst] x y
+        puts $ends [format "%d %s %s %.1f" $index $pin [$inst getName] [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
+    }
     incr index
 }
 close $report
+close $ends
 
 # scan_en tree
 # Loads are split by location into groups of at most 24 behind one buffer, and the
