@@ -1505,7 +1505,8 @@ Units
 =====
 
 One module per file in ``rtl/``. The cell counts are the plan's estimates and
-those of the frozen netlist, a flat count without the macros.
+those of the synthesized netlists of release 1.1 and release 2.0, flat counts
+without the macros or the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -1513,99 +1514,124 @@ those of the frozen netlist, a flat count without the macros.
    * - unit
      - job
      - cells, plan
-     - cells, synthesis
+     - release 1.1
+     - release 2.0
    * - ``tone_ingress``
-     - port register, station A and the tone bus, occasion ownership, overrun
-       and framing counts
+     - port register, station A and the tone bus, occasion ownership, the
+       count of written beats and the rotation of each half, overrun and
+       framing counts
      - 3,000
-     - 588
+     - 590
+     - 606
    * - ``tone_buffer``
-     - load issue window and group slots, read select, write-back acceptance,
-       stall count, and the four channels
+     - load issue window and group slots, read select, write-back pair queues
+       and half sort, stall count, and the four channels
      - 3,500
-     - 13,680
+     - 13,583
+     - 15,721
    * - ``tone_channel``
      - one pair of tone banks with its channel station, bank write register,
        and the access, in-flight and read registers and read-modify-write
        adders of each bank, inside ``tone_buffer``
      - in ``tone_buffer``
-     - about 2,490 each
+     - about 2,320 each
+     - about 2,340 each
    * - ``seq_gen``
      - ``c_init``, Gold sequence at 32 positions a cycle, two reference
        registers
      - 3,500
-     - 3,139
+     - 3,226
+     - 3,083
    * - ``descrambler``
      - ``y * (a - jb)`` for four tones a cycle
      - 1,500
+     - 1,284
      - 1,304
    * - ``fft_engine``
-     - working buffer and its bank map, butterflies and tap powers, twiddle
-       ROM, load, forward, inverse, threshold pass and capture pass
+     - working buffer and its bank map, load queue, butterflies and tap
+       powers, twiddle ROM, load, forward, inverse, threshold pass and
+       capture pass
      - 20,000
-     - 23,581 with ``threshold_unit``
+     - 23,642 with ``threshold_unit``
+     - 24,985 with ``threshold_unit``
    * - ``threshold_unit``
      - noise sum, floor, threshold, survivors and ``rsrp_lin``, inside
        ``fft_engine``
      - 3,000
      - in ``fft_engine``
+     - in ``fft_engine``
    * - ``canceller``
      - remodulation of the inverse stream into corrections, the write-back
        queue, tap store
      - 4,000
-     - 3,913
+     - 3,843
+     - 3,800
    * - ``l3_filter``
      - dB conversion, filter, history SRAM and valid bits
      - 3,500
-     - 3,633
+     - 3,670
+     - 3,640
    * - ``report_if``
      - report FIFO, valid/ready port register
      - 1,000
-     - 1,980
+     - 1,926
+     - 1,989
    * - ``sequencer``
      - resource map SRAM, scan and order, resource starts, half release,
-       core-side registers and counters, capture arming, clock gate enables
-       and the core half of the register handshake
+       core-side registers and counters, capture arming, clock gate enables,
+       the enable hold and the core half of the register handshake
      - 3,000
-     - 4,574
+     - 4,834
+     - 4,627
    * - ``reg_if``
      - register file in ``ctrl_clk``, the ``ctrl_clk`` half of the handshake
      - 2,000
-     - 312
+     - 310
+     - 309
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - ICG, two-flop synchronizer, reset synchronizer followed by two flops
      - 3,000 with the wrappers
-     - 15 (three gates and three reset synchronizers)
+     - 15
+     - 15
    * - ``sram_256x64``, ``sram_128x64``, ``regfile_64x64``
      - macro wrappers
      - in the row above
      -
+     -
    * - top level
      - cells that synthesis leaves outside the units
      -
-     - 1,045
+     - 1,061
+     - 979
    * - total
      -
      - 51,000
-     - 57,764
+     - 57,984
+     - 61,058
 
-The design has 57,764 cells and 11,070 registers against the planned size of
-about 50,000 cells, 16% over. Most of the excess is in the tone buffer,
-13,680 cells against 3,500, because each of its four channels keeps about 650
-flops (section "Channel density") and the central part holds the load window
-and the group slots. The transform engine follows with 23,581 cells, 3,581
-above the estimate for ``fft_engine`` alone, although the 3,000 planned for
-``threshold_unit`` are inside that figure. The split of ``tone_buffer`` into
-four channels of about 2,490 cells and a central part of about 4,500 comes
-from a synthesis of the same RTL at medium effort and is approximate. The
-cells are 19.1% LVT, 74.6% RVT and 6.3% SLVT.
+Release 2.0 synthesizes to 61,058 cells and 12,177 registers, 3,074 cells
+or 5.3% more than release 1.1. The write-back's pair queues and half sort add
+2,138 cells to the tone buffer (eight queue entries of 82 flops, the bank
+sort of each group and the offer select of each pair), and the load queue
+adds 1,343 to the transform (four entries of 144 flops and the slot logic).
+The other units moved by a few hundred cells either way, mostly synthesis
+noise. A queue of three load groups would save about 300 cells but leave no
+cycle above the largest lag found (section "Load under ingress"). Against
+the planned size of about 50,000 cells the design is 22% over. Most of the
+excess is in the tone buffer, 15,721 cells against 3,500, because each of its
+four channels keeps about 650 flops (section "Channel density") and the
+central part holds the load window, the group slots and the pair queues. The
+split of ``tone_buffer`` into channels comes from a synthesis of an earlier
+2.0 snapshot and is approximate. The cells are 16.6% LVT, 76.9% RVT and 6.5%
+SLVT.
 
 The locked limits allow at most 100,000 cells. That figure is a ceiling at
 twice the planned size and not the size target.
 
 Synthesis runs at high effort. For the same RTL it gives 16,119.5 um2
 (macros included) against 16,406 um2 at the default effort, and the outline
-needs the smaller figure (section "Outline").
+needs the smaller figure (section "Outline"). Release 2.0 gives 16,712.0 um2
+on the same outline, which it keeps.
 
 Signals between units
 ---------------------
