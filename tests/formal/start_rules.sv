@@ -1,9 +1,10 @@
-// What the sequencer promises about res_start and res_guard, for the proof in guard_and_count.sv
+// What the sequencer promises about res_start, res_count and res_guard, for the proof in guard_and_count.sv
 module start_rules_check (
   input logic       clk,
   input logic       rst,
   input logic       res_start,
   input logic [5:0] res_guard,
+  input logic [8:0] res_count,
   input logic       fft_load_ready
 );
   logic       started = 1'b0;
@@ -23,6 +24,7 @@ module start_rules_check (
   always_comb begin
     if (!started) assume (rst);
     if (started && res_start) assert (past_ready && !past_start && !past_rst);
+    if (started && res_start) assert (res_count != 9'd0);
     if (started && res_guard != past_guard) assert (res_start || past_rst);
   end
 endmodule
