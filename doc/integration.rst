@@ -18,18 +18,21 @@ block.
 What the ports do and how the registers behave is in *Wildebeest-MEAS
 interface*. The floorplan, clock trees, bus plan and power grid are in
 *Wildebeest-MEAS specification*, sections "Floorplan", "Clock tree", "Bus
-plan" and "Power grid". Every measured figure below comes from the sign-off run
-r08 at this outline (run record r08). That run passed every check except two
-entries of the pending list that no longer had anything under them, and those
-entries have been removed.
+plan" and "Power grid". These notes describe release 2.0. Every measured
+figure below comes from its sign-off run r16 (run record r16), unless it is
+marked otherwise. That run passed every check of the sign-off command except
+``record``, which compares a run's figures with those entered in
+``runs/signoff.csv`` and failed because r16's own figures had not been entered
+yet.
 
 Ports
 =====
 
 All 327 signal pins are on M5, on the north and south edges only. Each pin is
 0.024 um wide and reaches 0.084 um in from the die edge. Positions are pin
-centres in um from the west edge. The LEF gives every pin, and its pins agree
-with the final DEF of r08.
+centres in um from the west edge. The LEF gives every pin. Its north pins
+agree with the final DEF of r16, and every pin and the outline are those of
+release 1.0 (section "Changes from release 1.1").
 
 The delays in the tables are the maximum input and output delays of the
 functional constraints. Every minimum delay is 0. Every input is timed as
@@ -111,10 +114,10 @@ end of its chain, and section "Scan" gives them chain by chain.
 
 Every later release keeps these places. ``scripts/south_pins.py`` copies each
 south pin of release 1.0's LEF (``views/wildebeest_meas_1.0.lef``) into
-``flow/south_pins.csv`` (pin, layer, x, y and edge), the floorplan places the
-pins from it, and ``make south-pins-check`` fails when the table differs from
-a fresh copy. The scan stitch then starts each chain at the flop nearest its
-``scan_in`` and ends it at the flop nearest its ``scan_out``.
+``flow/south_pins.csv`` (pin, layer, x, y and edge), and the floorplan places
+the pins from it. ``make south-pins-check`` fails when the table differs from
+a fresh copy. The pins are fixed before the scan stitch, which builds each
+chain to its own pair (section "Scan").
 
 .. list-table::
    :header-rows: 1
@@ -204,14 +207,17 @@ Timing at the ports
 The tone inputs go straight into the port register, while ``rpt_ready`` and
 the register port's inputs pass a few gates of control and address decode
 before their first registers. Every output comes from a register through
-buffers. No port path passes through an SRAM.
+buffers, except that ``reg_ack`` and ``reg_rdata`` also pass the AND gate that
+masks them during a register reset. The mask is the first release flop of
+``u_rst_ctrl``, a ``ctrl_clk`` flop, so no path runs from ``ctrl_rst_n`` to a
+signal port. No port path passes through an SRAM.
 
 The port delays do not count from the clock pin. The constraints refer every
 input and output delay of a clock to that clock's arrival at one register,
 the one whose arrival is nearest the mean over all the clock's registers at
 every corner (``at_mean_arrival``, which gives the delays a reference pin).
 Macros and clock gates are left out of the mean. Before the clock tree is
-built the delays count from the ideal clock. The mean arrivals in r08 were:
+built the delays count from the ideal clock. The mean arrivals in r16 were:
 
 .. list-table::
    :header-rows: 1
@@ -221,21 +227,21 @@ built the delays count from the ideal clock. The mean arrivals in r08 were:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 203.4
-     - 152.6
-     - 125.2
+     - 196.2
+     - 148.9
+     - 123.3
    * - ``ctrl_clk``
-     - 57.9
-     - 43.1
-     - 35.0
+     - 57.7
+     - 43.5
+     - 35.6
 
 A neighbour's budget therefore holds when the chip's clock reaches the
 block's registers at the same time as the neighbour's own, that is when the
 chip's tree treats the ``clk`` pin as a sink with this insertion behind it.
 The Liberty models carry the insertion in their arcs, so a chip-level timer
-sees the whole path. The port registers stay close to the mean. In r08 the
-241 port registers of ``clk`` were within 8.6 ps of it at SS and the 80 of
-``ctrl_clk`` within 0.4 ps.
+sees the whole path. The port registers stay close to the mean. In r16 the
+241 port registers of ``clk`` were within 12.1 ps of it at SS (limit 50 ps)
+and the 81 of ``ctrl_clk`` within 0.4 ps.
 
 The reset inputs have an input delay of 0 only to anchor them for the timer.
 Their paths to the reset synchronizers are bounded at 1.0 ns, ignoring clock
@@ -245,27 +251,33 @@ In scan shift both clocks run at 10 ns and ``scan_en`` is held at 1. The tone,
 report and register ports keep their functional delays. The scan pins'
 budgets of both modes are given in section "Scan".
 
-Every endpoint met setup and hold in both modes at SS, TT and FF in r08. The
+Every endpoint met setup and hold in both modes at SS, TT and FF in r16. The
 figures at the ports were these:
 
 .. list-table::
    :header-rows: 1
 
-   * - check (r08)
+   * - check (r16)
      - worst slack
      - path
+   * - input setup, functional, SS
+     - +238.3 ps
+     - ``tone_tag[5]``
+   * - input hold, FF
+     - +17.4 ps
+     - ``reg_wdata[9]``
    * - output setup, functional, SS
-     - +171.0 ps
-     - ``rpt_data[43]``
+     - +191.2 ps
+     - ``rpt_data[15]``
    * - output hold, FF
-     - +53.9 ps
-     - ``scan_out[2]``
+     - +53.3 ps
+     - ``scan_out[1]``
    * - reset recovery, functional, SS
-     - +778.4 ps
+     - +789.8 ps
      - ``rst_n`` to ``u_rst_core``
    * - output setup, shift, SS
-     - +7.18 ns
-     - ``scan_out[1]``
+     - +7.20 ns
+     - ``scan_out[2]``
 
 Clocks and resets
 =================
@@ -282,38 +294,43 @@ Clocks and resets
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 10,967
-     - 222.4 (target 300)
-     - 22.3 (target 40)
+     - 12,098
+     - 221.7 (target 300)
+     - 29.6 (target 40)
    * - ``ctrl_clk``
      - 4.0 ns
      - 10 ns
      - 122
-     - 61.6 (target 200)
-     - 1.1 (target 30)
+     - 60.1 (target 200)
+     - 0.7 (target 30)
 
-Insertion and skew are the project's own check of r08's final database, from
-the late arrivals at the slow corner without the OCV derates. The ``clk``
-sinks include the 19 SRAM clock pins. No clock pin saw a slew above 42.3 ps
-at the typical corner (limit 60 ps).
+Insertion and skew are the project's own check of r16's final database
+(``build/checks/layout_figures.rpt``), from the late arrivals at the slow
+corner without the OCV derates. The ``clk`` sinks include the 19 SRAM clock
+pins and the 24 spare flops. No clock pin saw a slew above 42.8 ps at the
+typical corner (limit 60 ps).
 
 ``clk`` and ``ctrl_clk`` have no phase or frequency relation and may come from
 unrelated sources. Both are used on their rising edge only. Every path between
 them passes a four-phase handshake with two-flop synchronizers, or carries the
-filter coefficient that software changes only while the engine is idle. The
-constraints bound each such path at 1.0 ns and do not check its hold. The
-block is closed with 30 ps of setup and 10 ps of hold uncertainty on both
-clocks, so jitter beyond that must be covered at chip level.
+filter coefficient (``KCOEF``), which software changes only while
+``CTRL.enable`` is 0. The constraints bound each such path at 1.0 ns and do
+not check its hold. The block is closed with 30 ps of setup and 10 ps of hold
+uncertainty on both clocks, so jitter beyond that must be covered at chip
+level.
 
 ``rst_n`` and ``ctrl_rst_n`` are active low and may be asserted at any time.
-Each is released inside the block through a synchronizer in its own clock
-domain, so the chip needs no release timing. Every flop behind the
-synchronizers resets synchronously, so the clock must run while its reset is
-low. Hold each reset low for at least three edges of its clock, two to pass
-the synchronizer and one to clear. ``ctrl_rst_n`` also clears the core's half
-of the register handshake through a synchronizer in ``clk``, so ``clk`` must
-run during a register reset too. The core leaves reset four ``clk`` edges
-after ``rst_n`` rises.
+Each passes a synchronizer in its own clock domain (two flops with
+asynchronous clear and two release flops), so the chip needs no release
+timing. A reset clears the logic at the third edge of its clock after the
+fall, and the logic leaves reset four edges after the rise. Every flop behind
+the synchronizers resets synchronously, so the clock must run while its reset
+is low and for four edges after it. A pulse that ends before the next edge is
+still a full reset, because the synchronizer holds it for one more edge.
+``ctrl_rst_n`` also reaches the core through a synchronizer in ``clk``
+(``u_rst_handshake``), which clears the core's half of the register handshake
+and holds the core's enable, so ``clk`` must run during a register reset
+too.
 
 Either reset can be used alone. What a core reset or a register reset does to
 traffic in flight is given in *Wildebeest-MEAS interface*, sections "Register
@@ -323,11 +340,14 @@ Scan
 ====
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. The
-stitch cuts the ``clk`` flops by x into 15 groups of equal size, and each
-chain runs north through the west half of its group and back south through
-the east half. Chain 15 holds the 120 scan flops of ``ctrl_clk``. Each scan
-pin was put on the free M5 track of the south edge nearest the x of its
-chain's first or last flop. The stitch stage writes each chain's clock,
+scan pins stand where release 1.0 put them (section "South edge"), and the
+stitch builds each chain to its own pair. It cuts the ``clk`` flops by x into
+15 groups of equal size, one a chain, starts each chain at the flop of its
+group nearest its ``scan_in`` and ends it at the one nearest its
+``scan_out``. The flops between run north through the west half of the group
+and back south through the east half. Chain 15 holds the 120 scan flops of
+``ctrl_clk``. In r16 the chain ends lay 2.5 to 13.5 um from their pins
+(``build/stitch/scan_ends.rpt``). The stitch stage writes each chain's clock,
 length and end flops into ``build/stitch/scan_chains.rpt``, which the pattern
 generator needs.
 
@@ -343,119 +363,136 @@ pin to the budget of its chain in both modes.
 
 The ASAP7 scan flop (``SDFH``) stores the complement of its scan input, so
 the data inverts at every flop. The project's scan-shift check traced every
-chain of the r08 netlist, counting the flops and the inverters between them,
-and shifted patterns through all 16 chains (11,064 flops in 954 cycles). With
-an even count ``scan_out`` gives the bit that went in, and with an odd count
-its complement.
+chain of the r16 netlist, counting the flops and the inverters between them,
+and shifted patterns through all 16 chains (12,195 flops in 1,029 cycles).
+With an even count ``scan_out`` gives the bit that went in, and with an odd
+count its complement.
 
-.. list-table:: Scan chains (r08)
+.. list-table:: Scan chains (r16)
    :header-rows: 1
 
    * - chain
      - clock
      - flops
+     - spare flops
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
      - inversions
    * - 0
      - ``clk``
-     - 730
+     - 805
+     - 3
      - 14.556
      - 17.676
-     - 746
+     - 827
    * - 1
      - ``clk``
-     - 730
+     - 805
+     - 0
      - 26.028
      - 37.212
-     - 750
+     - 821
    * - 2
      - ``clk``
-     - 730
+     - 805
+     - 3
      - 39.036
      - 51.852
-     - 752
+     - 809
    * - 3
      - ``clk``
-     - 730
+     - 805
+     - 3
      - 59.340
      - 67.068
-     - 730
+     - 807
    * - 4
      - ``clk``
-     - 730
+     - 805
+     - 0
      - 82.188
      - 83.340
-     - 732
+     - 807
    * - 5
      - ``clk``
-     - 730
+     - 805
+     - 0
      - 87.516
      - 101.100
-     - 732
+     - 811
    * - 6
      - ``clk``
-     - 730
+     - 805
+     - 3
      - 106.428
      - 126.108
-     - 752
+     - 823
    * - 7
      - ``clk``
-     - 730
+     - 805
+     - 3
      - 125.532
      - 142.284
-     - 736
+     - 807
    * - 8
      - ``clk``
-     - 730
+     - 805
+     - 0
      - 142.860
      - 145.116
-     - 736
+     - 815
    * - 9
      - ``clk``
-     - 729
+     - 805
+     - 3
      - 155.004
      - 163.452
-     - 745
+     - 817
    * - 10
      - ``clk``
-     - 729
+     - 805
+     - 0
      - 170.220
      - 171.516
-     - 743
+     - 811
    * - 11
      - ``clk``
-     - 729
+     - 805
+     - 3
      - 180.828
      - 185.340
-     - 735
+     - 809
    * - 12
      - ``clk``
-     - 729
+     - 805
+     - 0
      - 191.724
      - 193.164
-     - 731
+     - 805
    * - 13
      - ``clk``
-     - 729
+     - 805
+     - 0
      - 197.052
      - 202.284
-     - 741
+     - 807
    * - 14
      - ``clk``
-     - 729
+     - 805
+     - 3
      - 208.716
      - 212.364
-     - 735
+     - 805
    * - 15
      - ``ctrl_clk``
      - 120
+     - 0
      - 143.436
      - 144.012
      - 120
 
-Chains 0 to 8 and chain 15 have an even number of inversions and chains 9 to
-14 an odd number. The first two flops of each of the three reset
+Chains 0 to 14 have an odd number of inversions and chain 15 an even number.
+The first two flops of each of the three reset
 synchronizers (six flops with asynchronous clear) are the only flops off the
 chains.
 
@@ -469,8 +506,9 @@ rows over the field between the south core edge and the halo under the tone
 row, which keeps them out of the tone row's channels and the strip above it.
 Each group takes the free row span nearest its grid point. Where the point
 falls on a macro the group moves aside, for example 14 um west for the one
-beside the tap store. With a pitch of about 27 um by 30 um, every point of
-the field lies within about 20 um of a group.
+beside the tap store. The pitch is about 27 um by 30 um. Taking each group at
+the place that the spares stage logged in r16, no point of the field lies
+more than 25 um from a group.
 
 Each group is one row piece of about 8 um, in RVT like most of the design:
 
@@ -515,10 +553,9 @@ OA compounds and six inverters. A metal fix can only use the spares near the
 change and has to build wide AND and OR gates from NAND, NOR and compound
 gates, so it takes more gates than a synthesized patch. The 24 groups hold
 360 gates and 24 flops, about eight times the gates and five times the flops
-of that ECO, and a patch that stays within one unit still finds two to four
-groups within 30 um.
+of that ECO.
 
-.. list-table:: Cost of the spare cells (release 1.1 netlist, final layout)
+.. list-table:: Cost of the spare cells (r16, final layout)
    :header-rows: 1
 
    * - figure
@@ -528,9 +565,10 @@ groups within 30 um.
    * - area
      - 50.4 um2
    * - share of the standard-cell area
-     - 0.52% of 9,762.5 um2 (taps and fillers aside)
-   * - clk scan chains
-     - 731 or 732 flops, 730 or 731 without spares
+     - 0.48% of 10,551.2 um2 (taps and fillers aside)
+   * - ``clk`` scan chains
+     - 805 flops each, of which 3 are spare on chains 0, 2, 3, 6, 7, 9, 11
+       and 14 and none on the others
 
 The spare cells are placed by their own stage (``flow/spares.tcl``) after the
 first global placement and before the scan stitch. Every cell is LOCKED there,
@@ -560,7 +598,8 @@ The spares stage writes what it placed into ``build/spares/spare_cells.rpt``.
 netlist to that list (same cell, same place, FIXED), which are the netlists
 that the equivalence check, LVS and the gate-level bench read. ``make
 spare-cells`` runs the same check and writes ``views/spare_cells.csv`` with
-each instance, cell and location of the final layout.
+each instance, cell and location of the final layout. In r16 the check found
+all 408 cells in place in the DEF and in both netlists.
 
 Power
 =====
@@ -586,14 +625,14 @@ The 2% is the block's own limit. In a hierarchy the IR limit is shared between
 the levels, so the chip's drop down to these pins adds to the block's and
 must fit in what the chip's budget leaves.
 
-.. list-table:: Static IR drop (r08, estimate)
+.. list-table:: Static IR drop (r16, estimate)
    :header-rows: 1
 
    * - rail
      - drop
      - worst place
    * - ``VDD``
-     - 1.52% (10.6 mV)
+     - 1.51% (10.6 mV)
      - working buffer, bank 2
    * - ``VSS``
      - 1.72% (12.1 mV)
@@ -604,8 +643,8 @@ corner, and the SRAMs' power. The activity comes from the simulator run
 without cell delays, so glitch power is left out. For the SRAMs the analysis takes
 what their Liberty views state and adds 3 mW for each of the 11 single-port
 macros and 2 mW for each of the four 1R1W register files of the working
-buffer, 41 mW in all. These macro figures are estimates. In r08 the block
-came to 109.5 mW on the workload, 86.2 mW of it in the macros.
+buffer, 41 mW in all. These macro figures are estimates. In r16 the block
+came to 111.1 mW on the workload, 86.2 mW of it in the macros.
 
 Hand-off views
 ==============
@@ -613,9 +652,10 @@ Hand-off views
 ``make views`` builds the hand-off views from the final database, one kind of
 view a session, and each part can be built alone. The LEF and the two Liberty
 models are committed in ``views/`` (``make views-commit`` copies new ones
-there), while the others are built and not committed. The sign-off run compares the committed files with a fresh build and
-fails if they differ. The views were added after r08, and run record r08
-lists them as not judged.
+there), while the others are built and not committed. The sign-off run
+compares the committed files with a fresh build and fails if they differ. In
+r16 the committed LEF equalled the fresh one and no entry of either Liberty
+model differed.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +670,8 @@ lists them as not judged.
      - the abstract, with the outline, the signal pins on M5 in their routed
        shapes, the supply pins on M9 and the obstructions over the whole
        outline. ``make lef-check`` holds its north pins to
-       ``flow/north_pins.csv`` and to the final DEF.
+       ``flow/north_pins.csv`` and to the final DEF, and ``make lef-match``
+       holds every pin and the outline to release 1.0's LEF.
    * - Liberty
      - ``make views-lib``
      - ``views/wildebeest_meas_SS.lib`` and ``_FF.lib``, committed
@@ -654,6 +695,11 @@ lists them as not judged.
        in ps and capacitances in fF. Every port delay names its reference
        pin. ``make sdc-check`` reads them with the kit's files and the
        netlist alone.
+   * - spare cells
+     - ``make spare-cells``
+     - ``views/spare_cells.csv``, committed
+     - each spare cell's instance, cell, location and orientation in the
+       final layout (section "Spare cells")
    * - GDS
      - ``make gds``
      - ``build/final/wildebeest_meas.gds``
@@ -671,15 +717,16 @@ makes a reader that works in other units warn. ``make views-sdc`` times
 the slow corner once with the project's constraints and once with the written
 ones. It fails if the worst slack of any path group, over the whole block or
 on the paths from the inputs or to the outputs, moves by more than 1 ps, or if
-the written file does not read back into itself. On the final database of
-release 1.0 no group moved by more than 0.4 ps.
+the written file does not read back into itself. On r16's final database no
+group moved in either mode, to the 0.001 ps that the comparison prints.
 
 ``make sdc-check`` reads each SDC view in a session of its own with only the
 kit's LEF and Liberty and ``wildebeest_meas.v``. It fails on any warning or
 error of the reader (a name that matches nothing, an unknown command), on a
 line that is not plain SDC (a ``source``, a procedure, a Tcl variable) and on
 any finding of ``check_setup``, such as an unconstrained endpoint or a port
-without a delay.
+without a delay. In r16 both files read without a warning and left no
+endpoint unconstrained.
 
 Note these limits of the Liberty models:
 
@@ -694,26 +741,153 @@ Note these limits of the Liberty models:
   each clock port would count into every arc. No model of shift mode is
   built.
 
-Release 1.1
-===========
+Changes from release 1.1
+========================
 
-Release 1.1 is a functional ECO of release 1.0 on its routed database. It
-keeps the ports, the pin shapes and positions, the north pin order and the
-outline, which its sign-off configuration holds against release 1.0's final
-DEF, so the LEF of release 1.1 is the one in ``views/``. What changes at the
-ports and registers is in *Wildebeest-MEAS interface* and in section "Changes
-from release 1.0" of *Wildebeest-MEAS specification*. Software sees it in the
-reports' ``occasion`` field, ``CAPTURE``, ``STALL_CYCLES``, ``FRAME_ERRORS``
-and the register port during a register reset.
+Release 2.0 replaces release 1.1 in place. It is a new layout of new RTL at
+the same outline and pins, so the chip's floorplan, routing and supply
+connections stay as they are. The timing models, the scan patterns and the
+software's handling of a register reset change. What changes inside the
+engine is in *Wildebeest-MEAS specification*, section "Changes from release
+1.1". Release 1.1 builds from commit 3277f7a, which holds its Liberty models
+as ``views/eco1/wildebeest_meas_SS.lib`` and ``_FF.lib``.
 
-``make eco1-views`` builds the views of release 1.1 in ``build/eco1/views``
-by the same rules as above. Its two Liberty models are committed in
-``views/eco1/`` (``make eco1-views-commit``), and the ECO's sign-off run
-compares them with a fresh build. Its scan chains are those of release 1.0
-with five new flops, each after its nearest flop of release 1.0, and one flop
-less. Chains 7 and 8 grow to 731 and 733 flops and the others keep their
-lengths, so a shift through every chain takes 957 cycles instead of 954
-(``build/eco1/eco/scan_chains.rpt`` gives each chain's ends).
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - LEF
+     - release 1.0's
+     - Unchanged. ``views/wildebeest_meas.lef`` is the same file as
+       ``views/wildebeest_meas_1.0.lef``, and ``make lef-match`` finds its
+       329 pins (327 signal pins and the two supply nets), their layers and
+       shapes, and the outline equal to release 1.0's.
+   * - Liberty models
+     - as built from release 1.1's layout
+     - The same pins and arcs with new values (table below).
+   * - ``clk`` scan chains
+     - 729 to 733 flops, 957 shift cycles (run record r13)
+     - 805 flops each, 1,029 shift cycles, new end flops and an odd number
+       of inversions on every chain (section "Scan"). Patterns must be
+       generated again from ``build/stitch/scan_chains.rpt``.
+   * - ``ctrl_clk`` scan chain
+     - 120 flops
+     - 120 flops with new end flops
+   * - spare cells
+     - none
+     - 24 groups of 17 cells (section "Spare cells"), listed in
+       ``views/spare_cells.csv``
+   * - register port in a register reset
+     - An acknowledge raised at the first ``ctrl_clk`` edge after
+       ``ctrl_rst_n`` fell (F1) could still complete its access.
+     - No acknowledge raised at F1 or later reaches the port until the reset
+       has ended. ``reg_ack`` and ``reg_rdata`` are 0 from F1, and R5 is the
+       first edge that samples ``reg_req`` again.
+   * - ``KCOEF`` in a register reset
+     - Software had to clear ``CTRL.enable`` before a deliberate reset,
+       because an occasion that started just after ``KCOEF`` cleared could
+       take a wrong coefficient.
+     - From the second ``clk`` edge after the fall the core opens and starts
+       no occasion until it has seen ``CTRL.enable`` cleared by the reset and
+       software has set it again. Software writes ``KCOEF`` before it sets the
+       enable, and changes ``KCOEF`` only while the enable is 0.
+
+The register port's edges F1 to R5 and the rule for an access caught by the
+reset are in *Wildebeest-MEAS interface*, section "Register port". An access
+that is not acknowledged by F1 must be issued again after the reset.
+
+The table below gives the port arcs that moved most, from the committed
+models of both releases. Each value is read at 20 ps of transition on the
+clock and data pins and a 10 fF load, for the worst bit of a bus. Setup and
+hold are the requirements at the block's pins, and the clock-to-output times
+include the clock insertion.
+
+.. list-table:: Port arcs of the Liberty models (ps)
+   :header-rows: 1
+
+   * - port
+     - arc
+     - 1.1 SS
+     - 2.0 SS
+     - 1.1 FF
+     - 2.0 FF
+   * - ``reg_ack``
+     - clock to output, late
+     - 219.0
+     - 359.6
+     - 108.5
+     - 176.7
+   * - ``reg_rdata``
+     - clock to output, late
+     - 228.7
+     - 366.5
+     - 113.4
+     - 182.3
+   * - ``reg_we``
+     - setup
+     - 69.0
+     - 130.2
+     - 29.1
+     - 56.3
+   * - ``reg_req``
+     - setup
+     - 299.6
+     - 328.4
+     - 143.3
+     - 158.3
+   * - ``reg_wdata``
+     - setup
+     - 114.7
+     - 138.0
+     - 50.1
+     - 60.7
+   * - ``rpt_ready``
+     - setup
+     - 5.8
+     - 36.8
+     - -24.1
+     - -7.0
+   * - ``tone_valid``
+     - hold
+     - 51.0
+     - 104.9
+     - 45.6
+     - 69.0
+   * - ``tone_tag``
+     - hold
+     - 90.5
+     - 122.5
+     - 67.5
+     - 79.7
+   * - ``tone_data``
+     - hold
+     - 52.3
+     - 86.3
+     - 59.4
+     - 75.0
+   * - ``rpt_data``
+     - clock to output, late
+     - 520.1
+     - 505.7
+     - 268.0
+     - 263.0
+   * - ``clk``
+     - clock insertion, late
+     - 201.6
+     - 206.1
+     - 132.8
+     - 134.4
+
+The register port's outputs come about 140 ps later at SS because of the
+reset mask (section "Timing at the ports"). Their fastest bits move by less
+than 10 ps, and the port's 2.0 ns budget still holds, with +1.64 ns of setup
+slack at SS on ``reg_rdata[5]`` in r16. The tone inputs need 32 to 54 ps more
+hold at SS than before, which the front end's launch must cover. The port
+registers of ``tone_tag`` sit near the sequencer in the main field, and the
+input capacitance of its pins rises to at most 20.0 fF (16.8 fF in release
+1.1).
 
 Estimates from the SRAM views
 =============================
@@ -727,11 +901,11 @@ estimates:
 - every timing figure at an SRAM pin. The constraints derate the SRAM arcs by
   10% each way at every corner, twice the 5% of the cells. This covers the
   slack of every stage that starts or ends at an SRAM and the hold buffers at
-  the SRAM inputs. In r08 the worst setup path at SS runs between two flops
-  of the transform (+35.7 ps), but at TT and FF it starts at a working-buffer
+  the SRAM inputs. In r16 the worst setup path at SS runs between two flops
+  of the transform (+39.6 ps), but at TT and FF it starts at a working-buffer
   output.
-- the SRAM power, and with it the block's power (109.5 mW) and the IR drop
-  (1.72%) of r08.
+- the SRAM power, and with it the block's power (111.1 mW) and the IR drop
+  (1.72%) of r16.
 - DRC and LVS at the SRAMs, which were taken as black boxes.
 
 No port path touches an SRAM, so the arcs of the block's Liberty models do not

@@ -2228,7 +2228,7 @@ through the east half. The ``ctrl_clk`` flops form chain 15. Every south pin
 stands where release 1.0 put it, from the table ``flow/south_pins.csv`` that
 ``scripts/south_pins.py`` writes from release 1.0's LEF, so each chain starts
 at the flop of its group nearest its ``scan_in`` and ends at the one nearest
-its ``scan_out``. In release 2.0 the chain ends lie 2.4 to 18.6 um from their
+its ``scan_out``. In release 2.0 the chain ends lie 2.5 to 13.5 um from their
 pins (run record r16).
 
 In functional mode the scan pins of the ``clk`` chains keep 0.1 ns of input

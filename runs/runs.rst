@@ -201,3 +201,24 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 9,730
      - ``r13_eco1_signoff.rst``
+   * - r15
+     - 3fd3030
+     - release 2.0's bench on release 1.1's RTL, failing as intended
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r15_bench_on_1.1.rst``
+   * - r16
+     - 0224cc4
+     - release 2.0, GDS and sign-off in the working tree, all passed but
+       ``record``
+     - +39.6
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 10,551
+     - ``r16_release20_signoff.rst``
