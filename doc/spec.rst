@@ -2911,13 +2911,15 @@ pattern matches nothing fails too, so a pattern that no longer names the
 registers of section "Buses, stations and layers" cannot pass unseen. It also
 prints the routed wire of each bus by layer beside the layers of the plan,
 which fails nothing. The final run's record keeps the slack and the longest
-run for every bus. On the routed tone row of run record r09, with the run's
-slow-corner SPEF, every stage met and the longest run was 111.6 um.
+run for every bus. On the routed tone row of release 2.0 (run record r17,
+``runs/r17_bus_plan.txt``), with the run's slow-corner SPEF, every stage met,
+the worst bus kept 49 ps (the working-buffer loop) and the longest run was
+118.7 um. Release 1.0's record was run r09, with a longest run of 111.6 um.
 
-The placer put four groups of registers away from the places that section
-"Buses, stations and layers" gives them, and the plan takes the placed
-positions as they are, because each stage still meets its budget with
-margin:
+In release 1.0 (run r09) the placer put four groups of registers away from
+the places that section "Buses, stations and layers" gives them, and the plan
+takes the placed positions as they are, because each stage still meets its
+budget with margin:
 
 - The port registers of ``tone_tag`` sit near the sequencer in the main
   field, their only reader, instead of in the strip. Their stage from the
