@@ -428,13 +428,16 @@ map-check:
 	@if python3 scripts/bank_map_check.py --broken > /dev/null 2>&1; then echo "bank_map_check passed a broken map"; exit 1; fi
 	@if python3 scripts/wb_map_check.py --broken map > /dev/null 2>&1; then echo "wb_map_check passed a broken map"; exit 1; fi
 
+# The simulator prints its own warnings after the bench's last line, so the verdict is the
+# last BENCH line of the log, and the simulator must also end with status 0.
 sim-four-state:
 	@mkdir -p $(LOG_DIR)
 	@for test in $(BENCH_TESTS); do \
 	    $(FOUR_STATE_BENCH) +test=$$test +period_ns=1.0 > $(LOG_DIR)/four_state.$$test.log 2>&1; \
-	    last=$$(tail -1 $(LOG_DIR)/four_state.$$test.log); \
-	    echo "$$test: $$last"; \
-	    case "$$last" in "BENCH PASS") ;; *) exit 1 ;; esac; \
+	    status=$$?; \
+	    verdict=$$(grep '^BENCH ' $(LOG_DIR)/four_state.$$test.log | tail -1); \
+	    echo "$$test: $${verdict:-no BENCH line}, status $$status"; \
+	    if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then exit 1; fi; \
 	done
 
 # Sign-off
