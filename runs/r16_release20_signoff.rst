@@ -1,6 +1,6 @@
-==========================================
+===========================================
 r16: release 2.0, first layout and sign-off
-==========================================
+===========================================
 
 r16 is the first layout of release 2.0's RTL (commit 0224cc4 and its RTL
 unchanged since), built in the working tree with ``make layout views

@@ -222,3 +222,23 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 10,551
      - ``r16_release20_signoff.rst``
+   * - r17
+     - 8994c64 (release 2.0)
+     - clean checkout, GDS, SIGNOFF PASS and every project check
+     - +39.6
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 10,551
+     - ``r17_release20.rst``
+   * - r18
+     - 8994c64 (release 2.0)
+     - release bars on r17's build
+     - +39.6
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 10,551
+     - ``r17_release20.rst``
