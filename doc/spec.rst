@@ -2573,23 +2573,27 @@ own pair. From the station on, the tone data stays in its channel.
 
 The read-modify-write adders stand between the bank output and the read
 register of each bank, so the words of the write-back never leave their
-channel either. Only the write-back group (186 bits with its valid bit and
-the acceptance), the load issues (18 bits) and four resource bits go up a
-channel, and only the two estimates of the load (35 bits each) and five
-status bits come down.
+channel either. Only the channel's write-back half (83 bits with its valid
+bit), the load issues (18 bits) and four resource bits go up a channel, and
+only the two estimates of the load (35 bits each), the take of the half and
+the status bits come down.
 
-The write-back group, the acceptance and the resource bits are broadcasts to
-all four channels. Each bit runs from the central part along the top of the
-main field to the foot of every channel and up it, about 345 um of wire. A
-branch repeater stands at the foot of each channel, so no run is longer than
-the 87 um from the central part to the foot of channel 0 or 3, and the rise
-to the access registers (44 um) is driven on its own.
+The resource bits are broadcasts to all four channels, and each half bus runs
+from the central part along the top of the main field to the foot of its own
+channel and up it. Two half buses pass the middle of the row on each side,
+166 bits where release 1.1's broadcast group bus had 186. A repeater stands
+at the foot of each channel, so no run is longer than the 87 um from the
+central part to the foot of channel 0 or 3, and the rise to the access
+registers (44 um) is driven on its own.
 
-The load issue and the write-back acceptance are the two round trips of the
-plan. A channel's free bits come from its station and access registers at the
-head of the channel and run down to the central part under the middle of the
-row, and the decision goes back up to the access registers of every channel in
-the same cycle.
+The load issue and the write-back take are the two round trips of the plan.
+For the load, a channel's free bits come from its station and access
+registers at the head of the channel and run down to the central part under
+the middle of the row, and the issue goes back up to the access registers of
+every channel in the same cycle. For the write-back, the half on offer goes
+up and the channel's take comes back down to its pair queue in the same
+cycle. In run r17 the worst path of this loop keeps 124 ps (canceller
+write-back bus, ``runs/r17_bus_plan.txt``).
 
 Stage budgets
 -------------
