@@ -237,9 +237,9 @@ branches. Seven mutants survived:
        (commit 3e98301)
    * - 28
      - ``threshold_slot`` with ``valid[1]`` stuck at 1
-     - no run reaches a cycle in which it differs: an idle engine issues
-       forward slots, so a stale threshold slot lasts two cycles, and every
-       first load follows a 96-cycle scan. Not proved, listed
+     - proof ``threshold_slot`` (commit 98619a4): a stale threshold slot
+       comes only with an empty load queue, so ``slot_free`` and
+       ``hold_valid`` never differ
    * - 91
      - ``mul_operand`` loaded in every state
      - proof ``filter_operand``
