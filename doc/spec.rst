@@ -763,6 +763,39 @@ side.
      - 3, 1
      - stall count (see below)
 
+The take is exact to the cycle. A channel takes the half on offer in the
+first cycle in which every bank that the half needs can take a new
+write-back read by the rules of section "Bank conflicts"
+(``wb_take = wb_valid & (~wb_mask[0] | rmw_free[0]) & (~wb_mask[1] |
+rmw_free[1])``). A bank that the half does not need has no say, however busy
+it is with the half before.
+
+The testbench checks this rule from the tone-bank pins alone, so it holds the
+RTL and both netlists to it. During each write-back it rebuilds the access,
+in-flight and read registers of every bank from the pins: an ingress write of
+a pair at edge ``c`` is that pair's bank write register in cycle ``c``, its
+channel station in cycle ``c - 1`` and the tone bus in cycle ``c - 2``, and
+a write-back read at edge ``c`` was taken in cycle ``c - 1``, because a
+write-back read never waits in its access register (proof
+``wb_read_register``). It then checks three things:
+
+- the rebuilt registers give every write-back read and write at the edge at
+  which the pins show it, and no access at any other;
+- every take finds each bank that it reads free by the three rules of
+  section "Bank conflicts";
+- no half waits while it is on offer and every bank that it needs is free.
+
+A half is on offer once the half before it in its pair has been taken and its
+group has entered. Groups enter in order, at most one a cycle, and a half is
+taken no earlier than its group enters, so a half taken in another pair in
+cycle ``t`` whose lower estimate lies ``d`` estimates above this half's shows
+that this half's group had entered by cycle ``t - floor(d/2)``. The check
+judges only the cycles that this bound proves, so it never fails the RTL, and
+it leaves out the cycles in which a half waits behind a group that has not
+been seen to enter. A copy of the RTL in which a half also waits for the bank
+that it does not need fails the ``cancel_worst`` and ``stall_count`` runs of
+the testbench on this check (``make take-rule-bad``).
+
 Cycles lost to ingress
 ~~~~~~~~~~~~~~~~~~~~~~
 
