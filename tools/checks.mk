@@ -2,7 +2,7 @@
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad four-state four-state-rtl four-state-netlist four-state-bad
 .PHONY: layout-figures layout-figures-bad latency-check latency-check-bad bus-plan bus-plan-bad
-.PHONY: sdc-check sdc-check-bad
+.PHONY: sdc-check sdc-check-bad take-rule-bad
 
 CHECKS := $(BUILD)/checks
 MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACROS)))
@@ -230,3 +230,26 @@ cancel-worst-all:
 	    > $(CANCEL_WORST_WORK)/cancel_worst.log 2>&1; \
 	    grep -E "^cancel_worst|FIGURE|ERROR" $(CANCEL_WORST_WORK)/cancel_worst.log; \
 	    grep -q "^BENCH PASS" $(CANCEL_WORST_WORK)/cancel_worst.log
+
+# The bench against a copy of the RTL in which a write-back half also waits for the bank that it
+# does not need (mutant 97 of the sign-off run, in every channel). The take-rule check of the bench
+# must fail the stall_count run on it (about five minutes, most of it the build).
+TAKE_RULE_BAD := $(CHECKS)/take_rule_bad
+
+take-rule-bad:
+	@rm -rf $(TAKE_RULE_BAD) && mkdir -p $(TAKE_RULE_BAD)/rtl
+	@cp rtl/*.sv $(TAKE_RULE_BAD)/rtl/
+	@sed -i 's/(~wb_mask\[0\] | rmw_free\[0\])/(wb_mask[0] \& ~wb_mask[0] | rmw_free[0])/' $(TAKE_RULE_BAD)/rtl/tone_channel.sv
+	@grep -q 'wb_mask\[0\] & ~wb_mask\[0\] | rmw_free\[0\]' $(TAKE_RULE_BAD)/rtl/tone_channel.sv || \
+	    { echo "take-rule-bad: the fault could not be planted in tone_channel.sv"; exit 2; }
+	@sed 's|^rtl/|$(TAKE_RULE_BAD)/rtl/|' tb/bench.f > $(TAKE_RULE_BAD)/bench.f
+	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(TAKE_RULE_BAD)/bench.f $(ICG_MODEL) \
+	    -Mdir $(TAKE_RULE_BAD)/obj -j $(THREADS) > $(TAKE_RULE_BAD)/build.log 2>&1 || \
+	    { tail -20 $(TAKE_RULE_BAD)/build.log; exit 2; }
+	@$(TAKE_RULE_BAD)/obj/Vwildebeest_meas_tb +test=backpressure,stall_count +period_ns=1.0 \
+	    > $(TAKE_RULE_BAD)/stall_count.log 2>&1; \
+	    grep -E "^ERROR|^BENCH" $(TAKE_RULE_BAD)/stall_count.log | head -4; \
+	    grep -q "^BENCH PASS" $(TAKE_RULE_BAD)/stall_count.log && { echo "take-rule-bad: the bench passed the faulty copy"; exit 1; }; \
+	    grep -q "took its half with beat" $(TAKE_RULE_BAD)/stall_count.log || \
+	    { echo "take-rule-bad: the bench failed the faulty copy for another reason"; exit 1; }; \
+	    echo "take-rule-bad: the take-rule check fails the faulty copy as it should"
