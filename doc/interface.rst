@@ -162,9 +162,12 @@ is 0 outside an acknowledge cycle.
 Accesses to the registers at addresses below ``0x010`` complete in
 ``ctrl_clk``. ``reg_ack`` rises at the edge after the one that first samples
 ``reg_req`` high, so a local access takes two cycles. All other accesses cross
-to the core through a four-phase handshake and take 5 to 6 ``ctrl_clk``
+to the core through a four-phase handshake and take 4 to 6 ``ctrl_clk``
 cycles from that edge, unless the engine holds the SRAM they address (section
-"Outcomes where requests meet").
+"Outcomes where requests meet"). A read of a map entry takes 5 to 6, because
+the core reads it from a macro. The testbench's ``ctrl_reset_edges`` run
+holds crossing writes to 4 to 6 cycles and map reads to 5 to 6, and measured
+4 for a write of ``CAPTURE`` and 5 for a read of a map entry (run r19).
 
 The register port is blocked during a register reset. Counting the rising
 ``ctrl_clk`` edges after ``ctrl_rst_n`` falls as F1, F2 and so on, and those
