@@ -242,3 +242,24 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 10,551
      - ``r17_release20.rst``
+   * - r19
+     - eea6eae (release 2.0)
+     - clean checkout with the take-rule check, GDS, SIGNOFF PASS and every
+       project check
+     - +39.6
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 10,551
+     - ``r19_release20_take_rule.rst``
+   * - r20
+     - eea6eae (release 2.0)
+     - release bars on r19's build
+     - +39.6
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 10,551
+     - ``r19_release20_take_rule.rst``
