@@ -45,6 +45,7 @@ include tools/checks.mk
 .PHONY: views views-lef views-lib views-spef views-netlist views-sdc views-commit lef-check lef-check-bad
 .PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad cancel-worst-all
 .PHONY: worst-paths worst-paths-bad south-pins south-pins-check south-pins-check-bad
+.PHONY: power-breakdown power-breakdown-bad
 .DELETE_ON_ERROR:
 
 all: layout
@@ -500,6 +501,43 @@ worst-paths-bad:
 	    grep -q "$${case#*:}" $(WORST_PATHS_BAD)/$$name.out || { echo "worst_paths.py failed the $$name copy for another reason"; exit 1; }; \
 	done
 	@echo "worst_paths.py fails on a cut and on a missing path report as it should"
+
+# Workload power of a sign-off run by unit and by kind of cell, with the fixed macro
+# power of the limits added. POWER_FLAGS=--rst prints tables for a run record.
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_LIMITS ?= signoff/$(DESIGN_NAME).limits.toml
+power_breakdown = python3 scripts/power_breakdown.py $(1) --limits $(POWER_LIMITS)
+
+power-breakdown:
+	$(call power_breakdown,$(POWER_RUN)) $(POWER_FLAGS)
+
+# Copies of the run's power table, one with a power field that is not a number and one
+# without the first tone bank, which puts the sum 5.2% under power_mw, and a folder that
+# does not exist. Each must fail with its own status and reason.
+POWER_BAD := $(CHECKS)/power_breakdown_bad
+
+power-breakdown-bad:
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	@for case in corrupt:1:"instances.tsv:1000: a power is not a number" \
+	    dropped:1:"more than 0.5% apart" absent:2:"absent/report.json is missing"; do \
+	    name=$${case%%:*}; status=$$(echo $$case | cut -d: -f2); copy=$(POWER_BAD)/$$name; \
+	    if [ $$name != absent ]; then \
+	        mkdir -p $$copy/power && cp $(POWER_RUN)/report.json $$copy/ || exit 2; \
+	        case $$name in \
+	            corrupt) sed '1000s/\t[^\t]*$$/\tn\/a/' $(POWER_RUN)/power/instances.tsv > $$copy/power/instances.tsv ;; \
+	            dropped) grep -v '^u_tone_buffer\.g_channel\[0\]\.u_channel\.g_bank\[0\]\.u_sram\.u_macro\s' \
+	                $(POWER_RUN)/power/instances.tsv > $$copy/power/instances.tsv ;; \
+	        esac; \
+	        if cmp -s $(POWER_RUN)/power/instances.tsv $$copy/power/instances.tsv; then \
+	            echo "power-breakdown-bad: the $$name copy equals the run's table"; exit 2; fi; \
+	    fi; \
+	    $(call power_breakdown,$$copy) > $(POWER_BAD)/$$name.out 2>&1; result=$$?; \
+	    cat $(POWER_BAD)/$$name.out; \
+	    if [ $$result -ne $$status ]; then echo "power_breakdown.py ended $$result on the $$name copy, not $$status"; exit 1; fi; \
+	    grep -q "$$(echo $$case | cut -d: -f3-)" $(POWER_BAD)/$$name.out || \
+	        { echo "power_breakdown.py failed the $$name copy for another reason"; exit 1; }; \
+	done
+	@echo "power_breakdown.py fails on a corrupt line, a missing line and a missing run as it should"
 
 # The project's own checks (tools/checks.mk) on the finished layout. They never start a
 # flow stage themselves, so they are run only once the layout stands.
