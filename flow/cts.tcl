@@ -8,21 +8,40 @@ read_stage place {slow fast}
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
-# Left on, the tree builder gives the SRAMs a macro tree of their own with another
-# insertion, and the difference turns into hold buffers at every SRAM input.
-set sram_clocks {}
+# SRAM clock gates off the tree
+# Every SRAM clock pin is driven by a clock gate of its own. Left on, the tree builder
+# gives each gate a branch of its own with another insertion, and the difference turns
+# into hold buffers at every SRAM input, so the gates are connected after the tree.
+proc sram_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+set sram_gates {}
 foreach inst [macro_insts] {
     foreach pin {clk wclk rclk} {
         set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        if {$iterm eq "NULL"} {
             continue
         }
-        lappend sram_clocks $iterm [$iterm getNet]
-        $iterm disconnect
+        set gate [sram_gate $iterm]
+        if {$gate eq ""} {
+            error "cts: [$inst getName]/$pin has no clock gate of its own"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_gates $gate $iterm [$gate_clock getNet]
+        $gate_clock disconnect
     }
 }
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off"
+puts "cts: [expr {[llength $sram_gates] / 3}] SRAM clock gates taken off"
 
 # Trees
 # The tree is built of SLVT buffers. In LVT the routed insertion of clk came out at
@@ -30,9 +49,12 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off"
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 build_clock_trees BUFx12f_ASAP7_75t_SL $clock_cells 30 60
 
-# SRAM clock leaves
-# Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf buffer of
-# its clock and driven from the same net, so it sees the insertion of the flops there.
+# SRAM clock gates at the leaves
+# Each gate stands in for a leaf buffer of the nearest flops. A gate is slower than a
+# buffer by about a buffer's delay, so it is driven from the net one buffer above the
+# leaf buffer's input, and the SRAM clock pin sees about the insertion of the flops
+# there. It is sized up to drive the 25 fF of the pin, in SLVT like the tree.
+set sram_gate_cell ICGx2_ASAP7_75t_SL
 proc is_repeater {inst} {
     regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
@@ -64,7 +86,7 @@ proc leaf_drivers {net} {
 }
 
 set leaf_count 0
-foreach {iterm net} $sram_clocks {
+foreach {gate iterm net} $sram_gates {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set box [$inst getBBox]
@@ -78,31 +100,33 @@ foreach {iterm net} $sram_clocks {
             set best $distance
         }
     }
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
     if {$nearest eq ""} {
-        $iterm connect $net
-        puts "cts: [$inst getName]/[[$iterm getMTerm] getName] stays on [$net getName]"
+        [$gate findITerm CLK] connect $net
+        puts "cts: [$gate getName] stays on [$net getName]"
         continue
     }
-    set name "sram_clock_leaf_$leaf_count"
-    set master [$nearest getMaster]
-    set leaf [odb::dbInst_create $block $master $name]
-    set leaf_net [odb::dbNet_create $block "${name}_net"]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
-    [$leaf findITerm Y] connect $leaf_net
-    $iterm connect $leaf_net
+    set source [[$nearest findITerm A] getNet]
+    foreach driver [$source getITerms] {
+        set above [$driver getInst]
+        if {[$driver isOutputSignal] && [is_repeater $above]} {
+            set source [[$above findITerm A] getNet]
+        }
+    }
+    [$gate findITerm CLK] connect $source
 
     # Placed just outside the halo, on the side the pins face
+    set master [$gate getMaster]
     if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
         set x [expr {[$box xMin] - [dbu 2.5] - [$master getWidth]}]
     } else {
         set x [expr {[$box xMax] + [dbu 2.5]}]
     }
-    $leaf setLocation $x $pin_y
-    $leaf setPlacementStatus PLACED
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
     incr leaf_count
 }
-puts "cts: $leaf_count SRAM clock leaf buffers"
+puts "cts: $leaf_count SRAM clock gates at the leaves"
 connect_supplies
 
 # Timing after the tree

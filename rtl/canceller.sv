@@ -6,6 +6,7 @@
 module canceller (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         res_start,
   input  logic         res_cancel,
@@ -268,6 +269,8 @@ module canceller (
     .we_in   (tap_we),
     .wd_in   (tap_wdata),
     .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
     .ce_in   (tap_ce)
   );
 

@@ -9,6 +9,7 @@ module fft_engine #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         res_start,
   input  logic [7:0]   res_delay,
@@ -521,13 +522,15 @@ module fft_engine #(
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     regfile_64x64 u_bank (
-      .clk   (clk),
-      .ren   (read_enable[b] && !stall),
-      .raddr (read_row[b]),
-      .rdata (read_data[b]),
-      .wen   (write_valid_6 && !stall),
-      .waddr (bank_waddr[b]),
-      .wdata (memory_word(out_6[b]))
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .ren     (read_enable[b] && !stall),
+      .raddr   (read_row[b]),
+      .rdata   (read_data[b]),
+      .wen     (write_valid_6 && !stall),
+      .waddr   (bank_waddr[b]),
+      .wdata   (memory_word(out_6[b]))
     );
   end
 

@@ -6,6 +6,7 @@
 module l3_filter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        result_valid,
   input  logic [55:0] result_rsrp,
@@ -424,6 +425,8 @@ module l3_filter (
     .we_in   (sram_we),
     .wd_in   (sram_wdata),
     .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
     .ce_in   (sram_ce)
   );
 

@@ -8,6 +8,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        handshake_rst,
   input  logic        handshake_rst_early,
   input  logic        ctrl_reset,
@@ -179,6 +180,8 @@ module sequencer (
     .we_in   (map_we),
     .wd_in   (map_wdata),
     .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
     .ce_in   (map_ce)
   );
 

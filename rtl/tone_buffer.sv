@@ -6,6 +6,7 @@
 module tone_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         res_start,
   input  logic         res_half,
@@ -310,6 +311,7 @@ module tone_buffer (
     ) u_channel (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .tone_bus_write (tone_bus_write),
       .tone_bus_beat  (tone_bus_beat),
       .tone_bus_pair  (tone_bus_pair),

@@ -9,6 +9,7 @@ module tone_channel #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             tone_bus_write,
   input  logic [8:0]       tone_bus_beat,
@@ -270,6 +271,8 @@ module tone_channel #(
       .we_in   (write_valid | access_write[b]),
       .wd_in   (write_valid ? write_word[b] : access_data[b]),
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
       .ce_in   (write_valid | access_valid[b])
     );
   end

@@ -231,6 +231,7 @@ module wildebeest_meas #(
   tone_buffer u_tone_buffer (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .res_start         (res_start),
     .res_half          (res_half),
     .res_first_tone    (res_first_tone),
@@ -285,6 +286,7 @@ module wildebeest_meas #(
   ) u_fft_engine (
     .clk            (transform_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .res_start      (res_start),
     .res_delay      (res_delay),
     .res_guard      (res_guard),
@@ -311,6 +313,7 @@ module wildebeest_meas #(
   canceller u_canceller (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .res_start      (res_start),
     .res_cancel     (res_cancel),
     .res_first_tone (res_first_tone),
@@ -342,6 +345,7 @@ module wildebeest_meas #(
   l3_filter u_l3_filter (
     .clk                (filter_clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .result_valid       (result_valid),
     .result_rsrp        (result_rsrp),
     .result_floor       (result_floor),
@@ -380,6 +384,7 @@ module wildebeest_meas #(
   sequencer u_sequencer (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (scan_en),
     .handshake_rst         (handshake_rst),
     .handshake_rst_early   (handshake_rst_early),
     .ctrl_reset            (ctrl_rst),

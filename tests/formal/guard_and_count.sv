@@ -39,6 +39,7 @@ module guard_and_count_top (
   tone_buffer u_tone_buffer (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (1'b0),
     .res_start      (res_start),
     .res_half       (res_half),
     .res_first_tone (res_first_tone),
@@ -76,6 +77,7 @@ module guard_and_count_top (
   fft_engine u_fft_engine (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (1'b0),
     .res_start      (res_start),
     .res_delay      (res_delay),
     .res_guard      (res_guard),

@@ -26,6 +26,7 @@ module guard_timing_top (
   fft_engine u_fft_engine (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (1'b0),
     .res_start      (res_start),
     .res_delay      (res_delay),
     .res_guard      (res_guard),

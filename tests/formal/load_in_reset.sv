@@ -40,6 +40,7 @@ module load_in_reset_top (
   tone_buffer u_tone_buffer (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (1'b0),
     .res_start      (res_start),
     .res_half       (res_half),
     .res_first_tone (res_first_tone),

@@ -38,3 +38,13 @@ module fakeregfile_64x64 (
   logic [63:0] data;
   assign rdata_out = data;
 endmodule
+
+// The memories above ignore their clocks, so their clock gates pass the clock through.
+module ICGx1_ASAP7_75t_R (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+  assign GCLK = CLK;
+endmodule
