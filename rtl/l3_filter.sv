@@ -407,7 +407,7 @@ module l3_filter (
   assign hist_access = hist_read && !hist_issued && !hist_read_done && !fsm_access && !scan_read;
 
   assign sram_ce    = fsm_access || scan_access || hist_access;
-  assign sram_we    = (state == F_WRITE);
+  assign sram_we    = (state == F_WRITE) && commit;
   assign sram_wdata = {16'b0, out_sinr, out_rsrp};
 
   always_comb begin
