@@ -52,7 +52,13 @@ if {[llength $gates] > 0} {
 }
 puts "synth: [llength $gates] instantiated clock gates kept"
 
+# Clock gating of enable registers
+# The inferred gates come out with their test enable tied low, and the scan swap puts
+# it on scan_en. write_hints adds them to the stages for the equivalence check.
+set_clock_gating -cells ICGx4_ASAP7_75t_SL
+
 synthesize -effort high -stages $out/stages
+write_hints $out/stages
 report_results
 report_results > $out/results.rpt
 report_cell_usage > $out/cell_usage.rpt

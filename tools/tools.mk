@@ -31,7 +31,9 @@ FOUR_STATE_BENCH = $(SIMULATE) -f tb/bench.f $(ICG_MODEL) --top wildebeest_meas_
 # The checker refuses paths through symbolic links and inputs in its working folder, so
 # it runs in the real folder with its inputs one folder below. Scan is held off
 # (scan_en = 0) and the scan outputs are taken off both sides. With two clocks the
-# control rule is off, so glitches and crossings are left to the CDC check.
+# control rule is off, so glitches and crossings are left to the CDC check. The hints
+# ask for clock_gates: as_enables, but the proof closes with the inferred gates read as
+# the library's cells, which claims more, so the key stays out.
 EQ_BUDGET_S ?= 1800
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
