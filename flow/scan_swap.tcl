@@ -85,5 +85,34 @@ if {[llength $refused]} {
     error "scan_swap: flops without a scan twin: [join [lrange $refused 0 19] {, }]"
 }
 
+# Clock gate test enables
+# Synthesis ties the test enable of the gates that it infers low. Left so, a gate whose
+# enable is off in shift would stop its flops and break the chain, so every gate is put
+# on scan_en. A tie that loses its last load goes with its net.
+set rewired 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    incr rewired
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+    }
+}
+puts "scan_swap: $rewired clock gate test enables moved to scan_en"
+
 connect_supplies
 save_stage scan_swap
