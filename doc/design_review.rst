@@ -546,3 +546,78 @@ release does.
        F1 comes before f.
      - Corrected. Section "Clocks and resets".
      - The document.
+
+Review of release 2.1
+=====================
+
+Release 2.1 puts a clock gate in front of every SRAM clock pin and fixes the
+history's write enable (sections "Power", "Clock gates" and "Clock tree" of
+*Wildebeest-MEAS specification*). One reviewer, who had only the
+requirements, those sections and the changed RTL, worked cases through them
+and reported R45 to R50.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R45
+     - high
+     - ``l3_filter`` wrote the history while in ``F_WRITE`` even when the
+       result was not committed (a missed detection or a stale entry). A
+       register read of entry 5 that took the port in that cycle became a
+       write of the uncommitted result into entry 5, and returned the
+       filter's own last word. The fault dates from release 1.0. The bench
+       never drives a register read into that cycle.
+     - The write enable is ``F_WRITE`` and the commit, the condition under
+       which the filter takes the port.
+     - Proof ``history_write`` in ``tests/formal``, which fails on release
+       2.0's ``l3_filter`` at step 46.
+   * - R46
+     - medium
+     - The SRAM gates were sized to ``ICGx2_ASAP7_75t_SL``, which gives the
+       25 fF SRAM clock pin 86 ps of slew at the typical corner against
+       the 60 ps aim of section "Clock tree". Repair never resizes a clock
+       gate.
+     - ``ICGx4_ASAP7_75t_SL``, driven from the net of the nearest leaf
+       buffer, since it takes about a leaf buffer's delay.
+     - The sign-off ``clocks`` and ``electrical`` checks, and the clock slew
+       of the final run's record.
+   * - R47
+     - medium
+     - The whole saving of the SRAM gates comes from the abstract views'
+       clock-pin energy, yet the section stated it as a plain saving.
+     - Every power figure of section "Power" is marked as an estimate, with
+       a note that an SRAM that stops its own clock would show little of it.
+     - The document.
+   * - R48
+     - low
+     - 95 mW is 14.5% below 111.1 mW, so a result of 94.8 mW met one goal
+       of the release and missed the other.
+     - The goal is 94.4 mW, which meets both.
+     - Goal ``power_mw`` in ``signoff/wildebeest_meas.toml``.
+   * - R49
+     - low
+     - The threshold and fused passes read all four working-buffer words of
+       a slot, though each lane uses one word at most. At the workload's
+       rate this is about 0.4 mW of reads whose data nobody uses.
+     - Not changed. The locked bench checks that every working-buffer word
+       is read before the next load overwrites it, and that every write-back
+       of a pass follows a read of its word seven edges earlier, so leaving
+       these reads out would fail it. Section "Power".
+     - Runs ``workload`` and ``cancel,saturate,cancel_worst`` (the bench's
+       working-buffer checks).
+   * - R50
+     - low
+     - The section said the gates' clocks came one buffer ahead, and the
+       table about 150 ps. It said every enable started at a flop near its
+       macro, that a reset or a shift clocked the macros without an access,
+       and that the wrappers' ports were unchanged. None of these held for
+       every gate.
+     - Rewritten, with the enable budget stated once and the working
+       buffer's stall and the history's scan compare named.
+     - The document, and the worst enable paths in the final run's record.

@@ -181,7 +181,10 @@ Clock gates
 Units are clocked through ``clock_gate`` (an ICG with its test enable on
 ``scan_en``). Each gate is forced open while the core reset is asserted,
 because every flop resets synchronously and needs edges to clear. The
-sequencer drives the three enables.
+sequencer drives the three unit enables. Every SRAM clock pin has a gate of
+its own in the SRAM's wrapper, enabled by the access (section "Power"). The
+SRAM gates sit behind the unit gates where the unit has one, so the working
+buffer's clocks pass two gates.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +203,21 @@ sequencer drives the three enables.
      - ``l3_filter``
      - an occasion is in progress, a result is filtered, history is read, or
        a map write or entry copy is recorded
+   * - ``u_gate`` of each ``sram_256x64`` and ``sram_128x64``
+     - one tone bank, the tap store, the resource map or the history
+     - the macro is accessed (``ce_in``)
+   * - ``u_gate_read``, ``u_gate_write`` of each ``regfile_64x64``
+     - the read or the write clock of one working-buffer bank
+     - the port is used (``ren`` or ``wen``)
+
+Below these, synthesis gates the enable registers themselves. Every enable
+that three or more register bits share gets a clock gate of its own in place
+of the feedback multiplexers, with at most 16 bits behind one gate. The gate
+opens exactly when the register loads, a synchronous reset included, so every
+flop still sees edges while its reset is asserted. About three quarters of the
+register bits sit behind such a gate, and they draw clock power only in the
+cycles in which they load. Like the unit gates, each one is transparent while
+``scan_en`` is 1.
 
 Data formats
 ============
@@ -2360,8 +2378,9 @@ Clock tree
 
 ``clk`` has one tree from its pin at the middle of the south edge, under the
 working buffer. Its sinks are 10,948 of the 11,070 registers of the frozen
-netlist, the three clock gates and the 19 SRAM clock pins (nine tone and tap
-banks, two for each working-buffer bank, the resource map and the history).
+netlist, the three unit clock gates and the 19 SRAM clock gates (nine tone
+and tap banks, two for each working-buffer bank, the resource map and the
+history).
 ``ctrl_clk`` has a tree of its own over ``reg_if`` and its reset
 synchronizer (122 flops) near the register pins. The two clocks are
 asynchronous and every crossing path is bounded by a maximum delay that
@@ -2387,21 +2406,31 @@ Clock pins must see a slew of 60 ps at most at the typical corner. Clock nets
 route on M4 to M7 and are estimated on M5 before routing, because the
 platform's default clock wire resistance is more than twice that of M5.
 
-The SRAM clock pins are leaves of the register tree, balanced to the same
-insertion as the flops around them. Note that the tree builder, left alone,
-puts them on a macro tree of their own with a different insertion, and the
-difference turns into hold buffers at every SRAM input. The clock tree stage
-therefore takes the SRAM clock pins off before it builds the tree and connects
-each to a leaf buffer of its own afterwards. An SRAM clock pin loads 25 fF,
-fifty flops' worth, which is why it gets its own buffer.
+The SRAM clock pins sit behind their clock gates, and the gates end up as
+leaves of the register tree. The tree builder, left alone, gives each gate a
+branch of its own with a different insertion, and the difference turns into
+hold buffers at every SRAM input. The clock tree stage therefore takes the
+gates' clock pins off before it builds the tree. Afterwards it drives each
+gate from the net that drives the leaf buffer of the flops nearest the SRAM
+clock pin, so that the gate stands in for a leaf buffer there. It sizes the
+gate to ``ICGx4_ASAP7_75t_SL``, which drives the 25 fF of the pin within the
+60 ps slew aim and takes about a leaf buffer's delay (26 ps against 24 ps at
+the fast corner), and places it just outside the halo on the side the pins
+face. The ``x2`` gate of a first trial gave the pin 86 ps of slew at the
+typical corner.
 
-The three clock gates (``u_gate_transform``, ``u_gate_reference``,
+The three unit gates (``u_gate_transform``, ``u_gate_reference``,
 ``u_gate_filter``) are placed at the centre of the registers they drive, and
 the tree is built through them. The working-buffer banks sit behind
 ``u_gate_transform`` and the history behind ``u_gate_filter``. Because a gate
 is clocked earlier than its flops by the depth of the tree below it (about
 150 ps), its enable has that much less than a cycle. The enables must
 therefore come from flops near the gate.
+
+The gates that synthesis adds sit among their own registers and drive them
+directly or through one or two buffers, so each is clocked only its own
+delay (about 30 ps) ahead of its flops. The tree builder never copies a
+gate, because the equivalence check would then have to pair the copies.
 
 Hold at the SRAM inputs is the tightest hold check in the block. The SRAM
 views are typical only and ask for 50 ps of hold at every corner, while a
@@ -2970,6 +2999,159 @@ budget with margin:
 
 The record of the bus plan is kept with each sign-off run in ``runs/``, as
 the measuring script printed it.
+
+Power
+=====
+
+The workload power is the sign-off command's figure: the bench's ``workload``
+run on the final netlist with extracted parasitics, at the typical corner
+with ``clk`` at 1.0 ns, over the whole run. Each macro also counts a fixed
+power that the specification sets for IR analysis (3 mW for each
+single-port macro, 2 mW for each working-buffer bank, 41 mW for the 15), on
+top of what its Liberty view gives. The fixed part does not depend on the
+design, so every saving below comes out of the other part. Release 2.1 must
+come in at 95 mW or less and at least 15% below release 2.0's 111.1 mW, so
+at 94.4 mW or less, with no more than release 2.0's 10,551 um2 of cells.
+Every power figure here rests on the abstract, typical-only SRAM views and is
+an estimate.
+
+Where release 2.0's power goes
+------------------------------
+
+Run record r21 breaks release 2.0's 111.1 mW down by unit and by kind of
+cell (``make power-breakdown``). Without the fixed 41.0 mW, 70.1 mW is left.
+
+.. list-table:: Release 2.0 on the workload (r21), without the fixed macro power
+   :header-rows: 1
+
+   * - kind
+     - power (mW)
+     - what draws it
+   * - SRAM views
+     - 45.2
+     - 43.0 mW of clock-pin energy, 1.9 mW of leakage, about 0.1 mW of
+       reads and writes
+   * - scan flops
+     - 14.0
+     - 12,195 flops at about 1.15 uW each, nearly all of it clock-pin
+       energy, whether the flop loads or holds
+   * - clock tree
+     - 4.7
+     - 370 buffers
+   * - logic, buffers and inverters
+     - 5.9
+     - the transform's datapath holds about 3 mW of it
+   * - hold buffers
+     - 0.3
+     - about 5,000 cells
+   * - leakage of the standard cells
+     - 0.1
+     - in the rows above
+
+The SRAM views charge 1.345 pJ on every edge of every clock pin, whether or
+not the macro is enabled, so each clock pin draws 2.69 mW at 1 GHz. A tone
+bank, which is accessed in 4.3% of the cycles of the workload, drew 2.82 mW,
+and the tap store, which the workload never accesses, drew the same. Note
+that this is a property of the abstract views. An SRAM that stops its own
+clock when it is not enabled would show little of this power, and little of
+the saving that the SRAM clock gates give here.
+
+Levers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - acts on
+     - saving expected
+     - cost
+     - release 2.1
+   * - clock gate in front of every SRAM clock pin, enabled by the access
+     - 43.0 mW of SRAM clock pins
+     - 29 mW: 20.6 in the tone banks (4.3% access), 2.7 in the tap store,
+       2.6 in the map and 1.9 in the history (1.3% and 1.4%), about 1 in the
+       working buffer (ports used in 62% of the cycles, against 67% for the
+       open transform gate)
+     - 19 clock gates and their enable paths, which get a cycle less one
+       leaf buffer and the gate's setup; the clock tree stage places the
+       gates (section "Clock tree")
+     - taken
+   * - clock gates for register enables, inferred in synthesis
+     - 14.0 mW of flops and part of the 4.7 mW tree
+     - about 7 mW: on release 2.0's RTL, gates in front of 9,186 of the
+       12,177 register bits took the flops from 14.0 to 7.7 mW and the
+       whole block from 111.1 to 104.0 mW
+     - 630 clock gates, a deeper clock tree (wire up by 60%), about 3,400
+       more hold buffers, and the test enables, which synthesis ties low
+       and the scan swap puts on ``scan_en``; the multiplexers that the
+       gates replace take the synthesized cells down by 17%
+     - taken
+   * - held operands in idle datapaths, ``u_gate_transform`` closed during
+       the scan
+     - about 3 mW of transform logic, and the transform's flops for 96
+       cycles an occasion
+     - a part of the transform's 3.2 mW of logic; the scan is under 1% of
+       the workload's cycles
+     - changes to the transform's control, which the bench and the proofs
+       cover closely
+     - not taken
+   * - hold margin from the fast corner's need, scan chains along the clock
+       tree
+     - 0.3 mW and about 440 um2 of hold buffers
+     - little power, and cell area
+     - a scan order that follows the clock tree, and the hold margin set
+       from the fast corner's need
+     - under trial
+   * - SLVT only where setup needs it
+     - 0.1 mW of standard-cell leakage
+     - none that shows: leakage is 0.09 mW, and SLVT is 7.6% of the cells
+     - none
+     - not taken
+
+Every lever is judged on the routed layout with the sign-off power check.
+The layout flow reaches the routed database in about two minutes, so no
+estimate at placement is needed. OpenROAD's report_power on a placed
+database, with the activity of the same workload, did not agree with the
+sign-off figure because the timer priced every clock pin behind a gate by
+its clock.
+
+SRAM clock gates
+----------------
+
+Every SRAM wrapper drives its macro's clock through a ``clock_gate`` of its
+own. The gate of a single-port macro is enabled by ``ce_in``, and each port
+of a working-buffer bank has a gate enabled by its own ``ren`` or ``wen``.
+Like every other gate, it is open while the core reset is asserted and while
+``scan_en`` is high. The macro still sees its enable, so in a reset or a scan
+shift it does what it did with a free-running clock: it accesses only where
+its enable is high. Note that in scan shift the enables come from scan flops
+(``write_valid``, ``access_valid``), so shift data can write the tone banks,
+as in release 2.0.
+
+An access at edge n asserts the enable in the cycle before edge n. The gate
+latches it while the clock is low and passes edge n. This is the cycle in
+which the macro sampled the enable before, so every access lands at the same
+edge, and the read data appear after the same edge. The wrappers gained the
+ports ``rst`` and ``scan_en`` for their gates. The macros' behaviour at
+their pins is unchanged, and the bench's memory models log the same accesses
+at the same times.
+
+The tone banks take ``write_valid`` and ``access_valid`` of their channel
+and the tap store a registered enable of the canceller, all from flops near
+the macro. The map and the history take their unit's access decode. The
+history's decode includes ``scan_read``, a compare in the sequencer, whose
+path crosses the main field to the history on the east edge. The
+working-buffer banks take the read and write enables of the transform with
+its stall, which starts at the canceller's input register. Each enable must
+meet the gate's setup (about 40 ps at the slow corner) before the gate's
+clock, which comes one leaf buffer earlier than the flops' (section "Clock
+tree"), so it has a cycle less about 70 ps at the slow corner.
+
+Results
+-------
+
+To be measured on the release layout.
 
 Known limitations
 =================

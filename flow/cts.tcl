@@ -50,11 +50,12 @@ set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx1
 build_clock_trees BUFx12f_ASAP7_75t_SL $clock_cells 30 60
 
 # SRAM clock gates at the leaves
-# Each gate stands in for a leaf buffer of the nearest flops. A gate is slower than a
-# buffer by about a buffer's delay, so it is driven from the net one buffer above the
-# leaf buffer's input, and the SRAM clock pin sees about the insertion of the flops
-# there. It is sized up to drive the 25 fF of the pin, in SLVT like the tree.
-set sram_gate_cell ICGx2_ASAP7_75t_SL
+# Each gate stands in for a leaf buffer of the nearest flops: it is driven from the net
+# that drives that leaf buffer, so the SRAM clock pin sees about the insertion of the
+# flops there. The x4 gate in SLVT drives the 25 fF of the pin within the 60 ps clock
+# slew aim and takes about a leaf buffer's delay. The x2 gave 86 ps of slew at the
+# typical corner.
+set sram_gate_cell ICGx4_ASAP7_75t_SL
 proc is_repeater {inst} {
     regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
@@ -106,14 +107,7 @@ foreach {gate iterm net} $sram_gates {
         puts "cts: [$gate getName] stays on [$net getName]"
         continue
     }
-    set source [[$nearest findITerm A] getNet]
-    foreach driver [$source getITerms] {
-        set above [$driver getInst]
-        if {[$driver isOutputSignal] && [is_repeater $above]} {
-            set source [[$above findITerm A] getNet]
-        }
-    }
-    [$gate findITerm CLK] connect $source
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
 
     # Placed just outside the halo, on the side the pins face
     set master [$gate getMaster]

@@ -92,6 +92,18 @@ max = 576
 figure = "bench_max_cancel_cycles"
 max = 512
 
+# Power and area of release 2.1
+# The workload power of release 2.0 was 111.1 mW over 10,551 um2 of cells (run r19).
+# Release 2.1 must come in at 95 mW or less and at least 15% lower, which 94.4 mW
+# bounds, without growing the cells.
+[[goal]]
+figure = "power_mw"
+max = 94.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10551
+
 # Hand-off views
 # The LEF and the two timing models in views/ are copies of the ones that make views
 # writes from the final database (make views-commit), so each must equal a fresh build.
