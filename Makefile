@@ -93,7 +93,7 @@ gplace_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY)
 spares_INPUTS := $(call stage_db,gplace)
 stitch_INPUTS := $(call stage_db,spares)
 place_INPUTS := $(call stage_db,stitch)
-cts_INPUTS := $(call stage_db,place)
+cts_INPUTS := $(call stage_db,place) flow/scan_order.tcl
 route_global_INPUTS := $(call stage_db,cts)
 route_detail_INPUTS := $(call stage_db,route_global)
 eco_INPUTS := $(call stage_db,route_detail)

@@ -36,10 +36,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their arcs get twice the standard derate.
+# The SRAM views are typical only, so their arcs get twice the standard derate, and
+# their setup and hold figures (50 ps) are raised by the same 10%. The timer takes the
+# early factor of a check derate for hold and the late one for setup.
 foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # clk: tone input from the front end

@@ -345,11 +345,13 @@ stitch builds each chain to its own pair. It cuts the ``clk`` flops by x into
 15 groups of equal size, one a chain, starts each chain at the flop of its
 group nearest its ``scan_in`` and ends it at the one nearest its
 ``scan_out``. The flops between run north through the west half of the group
-and back south through the east half. Chain 15 holds the 120 scan flops of
-``ctrl_clk``. In r16 the chain ends lay 2.5 to 13.5 um from their pins
-(``build/stitch/scan_ends.rpt``). The stitch stage writes each chain's clock,
-length and end flops into ``build/stitch/scan_chains.rpt``, which the pattern
-generator needs.
+and back south through the east half. Once the clock tree stands, they are
+put in order of the leaf buffer that clocks them, which spares the hold
+buffers that a link between two leaves needs. Chain 15 holds the 120 scan
+flops of ``ctrl_clk``. In r16 the chain ends lay 2.5 to 13.5 um from their
+pins (``build/stitch/scan_ends.rpt``). The stitch stage writes each chain's
+clock, length and end flops into ``build/stitch/scan_chains.rpt``, which the
+pattern generator needs, and the new order keeps all three.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` at 1, which selects the
 scan input of every flop and opens every clock gate. Every scan pin then gets

@@ -2280,7 +2280,10 @@ stands where release 1.0 put it, from the table ``flow/south_pins.csv`` that
 ``scripts/south_pins.py`` writes from release 1.0's LEF, so each chain starts
 at the flop of its group nearest its ``scan_in`` and ends at the one nearest
 its ``scan_out``. In release 2.0 the chain ends lie 2.5 to 13.5 um from their
-pins (run record r16).
+pins (run record r16). Once the clock tree stands, the flops between the two
+ends of each chain are put in a new order, leaf buffer by leaf buffer, so that
+a link joins two flops of the same leaf wherever it can (section "Clock
+tree"). Each chain keeps its flops and its ends.
 
 In functional mode the scan pins of the ``clk`` chains keep 0.1 ns of input
 and output delay, because the tester holds them still. Those of chain 15
@@ -2433,7 +2436,8 @@ delay (about 30 ps) ahead of its flops. The tree builder never copies a
 gate, because the equivalence check would then have to pair the copies.
 
 Hold at the SRAM inputs is the tightest hold check in the block. The SRAM
-views are typical only and ask for 50 ps of hold at every corner, while a
+views are typical only and ask for 50 ps of hold at every corner, which the
+constraints raise by the 10% derate of a typical-only view to 55 ps, while a
 scan flop at the fast corner gives about 36 ps from clock to output. With
 10 ps of hold uncertainty and the skew, each SRAM input needs five hold
 buffers at the fast corner. That is about 5,500 ``HB1xp67`` on some 1,100
@@ -2443,6 +2447,27 @@ are counted in the channel density above. At the slow corner the five
 buffers add about 150 ps to every path into an SRAM, which the stage budgets
 allow for. These figures rest on the typical-only SRAM views and are
 estimates.
+
+A scan link has no logic between its two flops, so it meets hold only while
+the capturing flop is clocked after the launching one by less than the
+clock-to-output delay, less the hold time and the 10 ps of uncertainty. Two
+flops on the same leaf buffer are clocked within a few picoseconds of each
+other, and two on different leaves up to the skew of the tree apart. The
+stitch orders the chains before the tree exists, and in release 2.0 a third of
+the 12,179 links joined two leaves and took most of the hold buffers outside
+the SRAM inputs. The clock tree stage therefore re-orders each chain once the
+tree is built. Within a chain the flops of the first flop's leaf come first
+and those of the last flop's leaf last, the other leaves follow in a loop by
+their centre (north through the west half, back south through the east half),
+and each leaf is walked from flop to nearest flop. In the first layout that
+did so, 526 links joined two leaves where the stitch had left 4,061, and
+``build/cts/scan_order.rpt`` gives the count for each chain.
+
+Hold is repaired to zero slack until the design is routed, and the routed
+repair then keeps 5 ps in hand at both corners. That margin only has to
+cover the difference between the flow's extraction and sign-off's at the
+fast corner, where hold binds, because the uncertainty and the SRAM derate
+are already in the constraints.
 
 In scan shift both clocks run at 100 MHz through the same trees, with
 ``scan_en`` at 1 opening every clock gate. ``scan_en`` gets a buffer tree of

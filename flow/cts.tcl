@@ -133,13 +133,17 @@ report_clock_latency
 report_clock_skew
 detailed_placement
 
+# Scan chains along the tree
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Repair
 # The HB delay cells are barred with the other xp cells, but hold repair needs them.
+# Hold is repaired to zero slack here, and the routed repair adds the margin.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 121
 repair_timing -setup -setup_margin 10
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 0
 set_dont_use $dont_use
 repair_timing -setup -setup_margin 0
 

@@ -25,7 +25,7 @@ report_worst_slack -min
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 121
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 set_dont_use $dont_use
 detailed_placement
 check_placement -verbose
