@@ -2415,12 +2415,26 @@ branch of its own with a different insertion, and the difference turns into
 hold buffers at every SRAM input. The clock tree stage therefore takes the
 gates' clock pins off before it builds the tree. Afterwards it drives each
 gate from the net that drives the leaf buffer of the flops nearest the SRAM
-clock pin, so that the gate stands in for a leaf buffer there. It sizes the
-gate to ``ICGx4_ASAP7_75t_SL``, which drives the 25 fF of the pin within the
-60 ps slew aim and takes about a leaf buffer's delay (26 ps against 24 ps at
-the fast corner), and places it just outside the halo on the side the pins
-face. The ``x2`` gate of a first trial gave the pin 86 ps of slew at the
-typical corner.
+clock pin, so that the gate stands in for a leaf buffer there, and places it
+just outside the halo on the side the pins face. The gate is sized to
+``ICGx8DC_ASAP7_75t_SL``, which drives the 25 fF of the pin in about a leaf
+buffer's delay (26 ps at the slow corner, against 43 ps for the ``x4``).
+Trials with the ``x2`` gave the pin 86 ps of slew at the typical corner, and
+with the ``x4`` the pins came 5 to 20 ps after the flops of their leaf.
+
+Most flops sit behind a gate that synthesis inferred (section "Clock
+gates"), one gate delay below their leaf buffer, so an SRAM gate at the
+leaf's input can still reach its pin early. Once the tree is timed, a gate
+whose pin comes earlier than the mean of the flops within 15 um by more than
+half the leaf buffer's delay is moved to the leaf buffer's output. In the
+release layout this moved the history's gate, whose pin came 27.9 ps before
+its 216 neighbours.
+
+The tree builder aims at 20 ps of skew, and the routed repair evens the
+routed tree out towards 30 ps, because routing added up to 25 ps to the
+30 ps that the builder reached with a 30 ps aim. The project's check of the
+final layout reads the skew over every register and SRAM clock pin, the
+gated branches included.
 
 The three unit gates (``u_gate_transform``, ``u_gate_reference``,
 ``u_gate_filter``) are placed at the centre of the registers they drive, and

@@ -47,15 +47,17 @@ puts "cts: [expr {[llength $sram_gates] / 3}] SRAM clock gates taken off"
 # The tree is built of SLVT buffers. In LVT the routed insertion of clk came out at
 # 304 ps, over the 300 ps of the tree targets.
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-build_clock_trees BUFx12f_ASAP7_75t_SL $clock_cells 30 60
+# The tree builder aims at 20 ps of skew, because routing and the routed repair added
+# up to 25 ps to the 30 ps that it reached with a 30 ps aim, over the 40 ps target.
+build_clock_trees BUFx12f_ASAP7_75t_SL $clock_cells 20 60
 
 # SRAM clock gates at the leaves
 # Each gate stands in for a leaf buffer of the nearest flops: it is driven from the net
 # that drives that leaf buffer, so the SRAM clock pin sees about the insertion of the
-# flops there. The x4 gate in SLVT drives the 25 fF of the pin within the 60 ps clock
-# slew aim and takes about a leaf buffer's delay. The x2 gave 86 ps of slew at the
-# typical corner.
-set sram_gate_cell ICGx4_ASAP7_75t_SL
+# flops there. The gate must drive the 25 fF of the pin in about a leaf buffer's delay.
+# The x2 gave 86 ps of slew at the typical corner, and the x4 came 5 to 20 ps after the
+# flops of its leaf at the slow corner, so the gate is the x8 with its own clock driver.
+set sram_gate_cell ICGx8DC_ASAP7_75t_SL
 proc is_repeater {inst} {
     regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
@@ -87,6 +89,7 @@ proc leaf_drivers {net} {
 }
 
 set leaf_count 0
+set sram_leaves {}
 foreach {gate iterm net} $sram_gates {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -108,6 +111,7 @@ foreach {gate iterm net} $sram_gates {
         continue
     }
     [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    lappend sram_leaves $gate $iterm $nearest
 
     # Placed just outside the halo, on the side the pins face
     set master [$gate getMaster]
@@ -128,6 +132,50 @@ connect_supplies
 # again now that the tree stands.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# SRAM clock gates against the flops around them
+# Most flops sit behind a gate that synthesis inferred, one gate delay below their leaf
+# buffer, so an SRAM gate at the leaf's input can reach its pin well before them. A gate
+# whose pin comes earlier than the mean of the flops within 15 um by more than half the
+# leaf buffer's delay is moved to the leaf buffer's output.
+proc clock_arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+set flop_clocks {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lassign [centre $inst] x y
+        lappend flop_clocks [list $x $y [$inst findITerm CLK]]
+    }
+}
+set moved 0
+foreach {gate iterm leaf} $sram_leaves {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set arrivals {}
+    foreach flop $flop_clocks {
+        lassign $flop x y clock
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= [dbu 15]} {
+            lappend arrivals [clock_arrival $clock]
+        }
+    }
+    if {![llength $arrivals]} {
+        continue
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early [expr {$target - [clock_arrival $iterm]}]
+    set leaf_delay [expr {[clock_arrival [$leaf findITerm Y]] - [clock_arrival [$leaf findITerm A]]}]
+    if {$early > $leaf_delay / 2} {
+        set clock [$gate findITerm CLK]
+        $clock disconnect
+        $clock connect [[$leaf findITerm Y] getNet]
+        incr moved
+        puts [format "cts: %s moved below %s, its pin %.1f ps before %d flops" \
+            [$gate getName] [$leaf getName] $early [llength $arrivals]]
+    }
+}
+puts "cts: $moved SRAM clock gates moved below their leaf buffer"
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew

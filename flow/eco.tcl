@@ -53,11 +53,12 @@ foreach net $leftovers {
 }
 puts "eco: $removed leftover scan-out cells removed"
 
-# Clock slew
+# Clock slew and skew
 # Clock pins may see 60 ps at the typical corner. Leaves that routing slowed past that
-# are mended here, aiming at 45 ps at the slow corner.
+# are mended here, aiming at 45 ps at the slow corner. The routed tree is also evened
+# out towards 30 ps of skew, because routing added up to 25 ps to the tree's own.
 set rules $platform/rcx_patterns.rules
-repair_routed_clock_slew $rules 45
+repair_routed_clock_slew $rules 45 30
 
 # Timing, in two passes of repair, extraction and rerouting
 repair_routed $rules $reports
