@@ -18,10 +18,11 @@ proc check_routed_wires {} {
     check_wiring
 }
 
-# Routed leaves of the clock tree over the slew aim, rerouted and extracted each round
-proc repair_routed_clock_slew {rules max_slew} {
+# Routed leaves of the clock tree over the slew aim, rerouted and extracted each round.
+# With a skew limit the rounds are judged by the routed skew as well.
+proc repair_routed_clock_slew {rules max_slew max_skew} {
     set_extraction_rules_file $rules
-    repair_clock_tree -max_slew $max_slew -rounds 2
+    repair_clock_tree -max_slew $max_slew -max_skew $max_skew -rounds 2
 }
 
 # Routed repair of setup, hold and limits, with extraction and rerouting in each round.
