@@ -1556,7 +1556,7 @@ Units
 =====
 
 One module per file in ``rtl/``. The cell counts are the plan's estimates and
-those of the synthesized netlists of release 1.1 and release 2.0, flat counts
+those of the synthesized netlists of releases 1.1, 2.0 and 2.1, flat counts
 without the macros or the spare cells.
 
 .. list-table::
@@ -1567,6 +1567,7 @@ without the macros or the spare cells.
      - cells, plan
      - release 1.1
      - release 2.0
+     - release 2.1
    * - ``tone_ingress``
      - port register, station A and the tone bus, occasion ownership, the
        count of written beats and the rotation of each half, overrun and
@@ -1574,12 +1575,14 @@ without the macros or the spare cells.
      - 3,000
      - 590
      - 606
+     - 582
    * - ``tone_buffer``
      - load issue window and group slots, read select, write-back pair queues
        and half sort, stall count, and the four channels
      - 3,500
      - 13,583
      - 15,721
+     - 13,334
    * - ``tone_channel``
      - one pair of tone banks with its channel station, bank write register,
        and the access, in-flight and read registers and read-modify-write
@@ -1587,17 +1590,20 @@ without the macros or the spare cells.
      - in ``tone_buffer``
      - about 2,320 each
      - about 2,340 each
+     - not counted apart
    * - ``seq_gen``
      - ``c_init``, Gold sequence at 32 positions a cycle, two reference
        registers
      - 3,500
      - 3,226
      - 3,083
+     - 2,460
    * - ``descrambler``
      - ``y * (a - jb)`` for four tones a cycle
      - 1,500
      - 1,284
      - 1,304
+     - 1,332
    * - ``fft_engine``
      - working buffer and its bank map, load queue, butterflies and tap
        powers, twiddle ROM, load, forward, inverse, threshold pass and
@@ -1605,10 +1611,12 @@ without the macros or the spare cells.
      - 20,000
      - 23,642 with ``threshold_unit``
      - 24,985 with ``threshold_unit``
+     - 21,819 with ``threshold_unit``
    * - ``threshold_unit``
      - noise sum, floor, threshold, survivors and ``rsrp_lin``, inside
        ``fft_engine``
      - 3,000
+     - in ``fft_engine``
      - in ``fft_engine``
      - in ``fft_engine``
    * - ``canceller``
@@ -1617,16 +1625,19 @@ without the macros or the spare cells.
      - 4,000
      - 3,843
      - 3,800
+     - 3,055
    * - ``l3_filter``
      - dB conversion, filter, history SRAM and valid bits
      - 3,500
      - 3,670
      - 3,640
+     - 3,099
    * - ``report_if``
      - report FIFO, valid/ready port register
      - 1,000
      - 1,926
      - 1,989
+     - 1,006
    * - ``sequencer``
      - resource map SRAM, scan and order, resource starts, half release,
        core-side registers and counters, capture arming, clock gate enables,
@@ -1634,14 +1645,17 @@ without the macros or the spare cells.
      - 3,000
      - 4,834
      - 4,627
+     - 3,490
    * - ``reg_if``
      - register file in ``ctrl_clk``, the ``ctrl_clk`` half of the handshake
      - 2,000
      - 310
      - 309
+     - 293
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - ICG, two-flop synchronizer, reset synchronizer followed by two flops
      - 3,000 with the wrappers
+     - 15
      - 15
      - 15
    * - ``sram_256x64``, ``sram_128x64``, ``regfile_64x64``
@@ -1649,16 +1663,19 @@ without the macros or the spare cells.
      - in the row above
      -
      -
+     -
    * - top level
      - cells that synthesis leaves outside the units
      -
      - 1,061
      - 979
+     - 595
    * - total
      -
      - 51,000
      - 57,984
      - 61,058
+     - 51,080
 
 Release 2.0 synthesizes to 61,058 cells and 12,177 registers, 3,074 cells
 or 5.3% more than release 1.1. The write-back's pair queues and half sort add
@@ -1675,6 +1692,15 @@ central part holds the load window, the group slots and the pair queues. The
 split of ``tone_buffer`` into channels comes from a synthesis of an earlier
 2.0 snapshot and is approximate. The cells are 16.6% LVT, 76.9% RVT and 6.5%
 SLVT.
+
+Release 2.1 synthesizes to 51,080 cells with the same 12,177 registers,
+9,978 cells or 16.3% fewer than release 2.0. The clock gates that synthesis
+infers for the enable registers (section "Clock gates") replace the feedback
+multiplexers of 9,186 register bits with 630 gates, which takes the most
+from the units with the most enable registers: the transform, the tone
+buffer, the sequencer and the report FIFO. The 19 SRAM clock gates sit in the
+units that hold their macros. The cells are 21.0% LVT, 70.7% RVT and 8.4%
+SLVT, and the synthesized area is 15,704.4 um2 with the macros.
 
 The locked limits allow at most 100,000 cells. That figure is a ceiling at
 twice the planned size and not the size target.
@@ -3126,6 +3152,15 @@ Levers
        and the scan swap puts on ``scan_en``; the multiplexers that the
        gates replace take the synthesized cells down by 17%
      - taken
+   * - no SRAM access whose data nobody uses
+     - the clock-pin energy of each such access
+     - about 0.4 mW: the threshold and fused passes read all four words of
+       a working-buffer slot and use one at most; the review of release
+       2.1 found no other, and a write enable counts only with its
+       macro's enable
+     - the reads are what the bench's working-buffer checks see, so
+       leaving them out fails the locked bench (review finding R49)
+     - not taken
    * - held operands in idle datapaths, ``u_gate_transform`` closed during
        the scan
      - about 3 mW of transform logic, and the transform's flops for 96
@@ -3138,10 +3173,11 @@ Levers
    * - hold margin from the fast corner's need, scan chains along the clock
        tree
      - 0.3 mW and about 440 um2 of hold buffers
-     - little power, and cell area
-     - a scan order that follows the clock tree, and the hold margin set
-       from the fast corner's need
-     - under trial
+     - little power, and cell area: on release 2.0's RTL the hold buffers
+       fell from 5,057 to 1,606 (run record r22)
+     - a scan order that follows the clock tree, the hold margin set from
+       the fast corner's need, and 9 ps less hold slack at the fast corner
+     - taken
    * - SLVT only where setup needs it
      - 0.1 mW of standard-cell leakage
      - none that shows: leakage is 0.09 mW, and SLVT is 7.6% of the cells
@@ -3195,7 +3231,7 @@ To be measured on the release layout.
 Known limitations
 =================
 
-These behaviours are part of release 2.0 and stay as described here.
+These behaviours are part of releases 2.0 and 2.1 and stay as described here.
 Software must allow for one of them, the end of a pair read at a register
 reset.
 
@@ -3204,6 +3240,10 @@ reset.
   (section "Noise floor, threshold and sums").
 - ``u_gate_transform`` is open during the 96-cycle scan, when the transform
   has nothing to do.
+- The threshold and fused passes read all four working-buffer words of a
+  slot, though each lane uses one word at most, about 0.4 mW of reads on the
+  workload. The testbench checks that every working-buffer word is read
+  before the next load overwrites it, so these reads stay (section "Power").
 - A register reset ends a pair read of ``HISTORY_RSRP`` and
   ``HISTORY_SINR`` or of ``TAP_I`` and ``TAP_Q``, so software starts the
   pair again (*Wildebeest-MEAS interface*, section "Register map"). Keeping
@@ -3222,6 +3262,42 @@ reset.
 - A ``CAPTURE`` write that stops a capture pass leaves the taps that the pass
   wrote before the edge of the write in the tap store (taps 0 to 254 for a
   write at the edge of the result), and the transform still runs the pass.
+
+Changes from release 2.0
+========================
+
+Release 2.1 is a new layout at the same outline and pins, for power and area.
+The function at the ports and every cycle count are those of release 2.0,
+but for the history write of the last row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - SRAM clocks
+     - Every SRAM clock pin ran on every edge, and each pin drew 2.69 mW by
+       the abstract views.
+     - Each SRAM clock pin has a gate of its own, open only in the cycles
+       that access the macro (section "Power").
+   * - enable registers
+     - A feedback multiplexer on a free-running clock.
+     - Clock gates inferred by synthesis for every enable that three or
+       more bits share (section "Clock gates").
+   * - scan chains
+     - Stitched by place before the clock tree, a third of the links
+       between two leaf buffers.
+     - Put in order along the tree once it stands (section "Clock tree").
+   * - hold repair
+     - 15 ps of margin before and after routing, 50 ps of SRAM hold.
+     - Zero before routing, 5 ps in the routed repair, and the SRAM hold
+       figure raised by the 10% derate of a typical-only view.
+   * - history write
+     - A scan or register read of the history that took the port while the
+       filter was in ``F_WRITE`` without a commit wrote the uncommitted
+       result into the entry it read.
+     - The write enable carries the commit (review finding R45).
 
 Changes from release 1.1
 ========================
