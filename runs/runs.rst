@@ -263,3 +263,33 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 10,551
      - ``r19_release20_take_rule.rst``
+   * - r21
+     - eea6eae (release 2.0)
+     - power breakdown of r19's sign-off power run
+     -
+     -
+     -
+     -
+     -
+     - 10,551
+     - ``r21_power_breakdown_20.rst``
+   * - r22
+     - e760219 to 70b9428
+     - routed layouts of the power levers, sign-off timing and power groups
+     - +40.4 to +46.0
+     - 0
+     - +7.1 to +17.7
+     - 0
+     - not run
+     - 9,770 to 10,561
+     - ``r22_power_levers.rst``
+   * - r23
+     - b5b4434 (release 2.1)
+     - clean checkout, GDS, SIGNOFF PASS and every project check
+     - +40.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,435
+     - ``r23_release21.rst``

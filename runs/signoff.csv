@@ -3,19 +3,19 @@ wildebeest_meas,bench_cancel_cycles,493
 wildebeest_meas,bench_cancel_worst_cycles,496
 wildebeest_meas,bench_ingress_stall_cycles,6.67
 wildebeest_meas,bench_resource_cycles,576
-wildebeest_meas,cell_area_um2,10551.2
+wildebeest_meas,cell_area_um2,9434.79
 wildebeest_meas,core_area_um2,31493.2
 wildebeest_meas,die_area_um2,33078.4
 wildebeest_meas,excepted_endpoints,372
 wildebeest_meas,exceptions,14
-wildebeest_meas,hold_slack_ns,0.016741
+wildebeest_meas,hold_slack_ns,0.007375
 wildebeest_meas,max_delays_ns,1
 wildebeest_meas,period_ns,1
-wildebeest_meas,power_mw,111.145
-wildebeest_meas,setup_slack_ns,0.039619
-wildebeest_meas,synth_cells,61058
-wildebeest_meas,timed_endpoints,51200
-wildebeest_meas,wire_length_um,496242
+wildebeest_meas,power_mw,75.2381
+wildebeest_meas,setup_slack_ns,0.040161
+wildebeest_meas,synth_cells,51080
+wildebeest_meas,timed_endpoints,52488
+wildebeest_meas,wire_length_um,446015
 wildebeest_meas_eco1,bench_cancel_cycles,470
 wildebeest_meas_eco1,bench_cancel_worst_cycles,598
 wildebeest_meas_eco1,bench_ingress_stall_cycles,19
