@@ -45,7 +45,7 @@ include tools/checks.mk
 .PHONY: views views-lef views-lib views-spef views-netlist views-sdc views-commit lef-check lef-check-bad
 .PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad cancel-worst-all
 .PHONY: worst-paths worst-paths-bad south-pins south-pins-check south-pins-check-bad
-.PHONY: power-breakdown power-breakdown-bad
+.PHONY: power-breakdown power-breakdown-bad lib-arcs lib-arcs-bad
 .DELETE_ON_ERROR:
 
 all: layout
@@ -538,6 +538,46 @@ power-breakdown-bad:
 	        { echo "power_breakdown.py failed the $$name copy for another reason"; exit 1; }; \
 	done
 	@echo "power_breakdown.py fails on a corrupt line, a missing line and a missing run as it should"
+
+# Port arcs of the committed timing models at 20 ps and 10 fF, the worst bit of each
+# bus. LIB_ARCS_BASE=COMMIT puts the models of an earlier release beside them.
+LIB_ARCS := $(CHECKS)/lib_arcs
+LIB_ARCS_BASE ?=
+lib_arcs = python3 scripts/lib_arcs.py
+
+lib-arcs:
+	@rm -rf $(LIB_ARCS) && mkdir -p $(LIB_ARCS)
+	@files=""; for corner in SS FF; do \
+	    if [ -n "$(LIB_ARCS_BASE)" ]; then \
+	        git show $(LIB_ARCS_BASE):views/$(DESIGN_NAME)_$$corner.lib > $(LIB_ARCS)/base_$$corner.lib || exit 2; \
+	        files="$$files $(LIB_ARCS_BASE)_$$corner=$(LIB_ARCS)/base_$$corner.lib"; fi; \
+	    files="$$files $$corner=views/$(DESIGN_NAME)_$$corner.lib"; \
+	done; $(lib_arcs) $$files
+
+# Copies of the slow model, one with an attribute that lost its semicolon and one with a
+# value missing from its first table, and a file that does not exist. Each must fail
+# with its own status and reason.
+LIB_ARCS_BAD := $(CHECKS)/lib_arcs_bad
+
+lib-arcs-bad:
+	@rm -rf $(LIB_ARCS_BAD) && mkdir -p $(LIB_ARCS_BAD)
+	@for case in unparsed:1:"line not parsed: timing_type : setup_rising" \
+	    short:1:"values for indices of" absent:2:"absent.lib is missing"; do \
+	    name=$${case%%:*}; status=$$(echo $$case | cut -d: -f2); copy=$(LIB_ARCS_BAD)/$$name.lib; \
+	    case $$name in \
+	        unparsed) sed '0,/timing_type : setup_rising;/s//timing_type : setup_rising/' \
+	            views/$(DESIGN_NAME)_SS.lib > $$copy ;; \
+	        short) sed '0,/values("[-0-9.]*,/s//values("/' views/$(DESIGN_NAME)_SS.lib > $$copy ;; \
+	    esac; \
+	    if [ $$name != absent ] && cmp -s views/$(DESIGN_NAME)_SS.lib $$copy; then \
+	        echo "lib-arcs-bad: the $$name copy equals the model"; exit 2; fi; \
+	    $(lib_arcs) $$name=$$copy > $(LIB_ARCS_BAD)/$$name.out 2>&1; result=$$?; \
+	    cat $(LIB_ARCS_BAD)/$$name.out; \
+	    if [ $$result -ne $$status ]; then echo "lib_arcs.py ended $$result on the $$name copy, not $$status"; exit 1; fi; \
+	    grep -q "$$(echo $$case | cut -d: -f3-)" $(LIB_ARCS_BAD)/$$name.out || \
+	        { echo "lib_arcs.py failed the $$name copy for another reason"; exit 1; }; \
+	done
+	@echo "lib_arcs.py fails on an unparsed line, a short table and a missing model as it should"
 
 # The project's own checks (tools/checks.mk) on the finished layout. They never start a
 # flow stage themselves, so they are run only once the layout stands.
