@@ -18,12 +18,10 @@ block.
 What the ports do and how the registers behave is in *Wildebeest-MEAS
 interface*. The floorplan, clock trees, bus plan and power grid are in
 *Wildebeest-MEAS specification*, sections "Floorplan", "Clock tree", "Bus
-plan" and "Power grid". These notes describe release 2.0. Every measured
-figure below comes from its sign-off run r16 (run record r16), unless it is
-marked otherwise. That run passed every check of the sign-off command except
-``record``, which compares a run's figures with those entered in
-``runs/signoff.csv`` and failed because r16's own figures had not been entered
-yet.
+plan" and "Power grid". These notes describe release 2.1, commit b5b4434.
+Every measured figure below comes from its sign-off run r23, made from a
+clean checkout (run record r23), unless it is marked otherwise. What changes
+against release 2.0 is in section "Changes from release 2.0".
 
 Ports
 =====
@@ -31,8 +29,9 @@ Ports
 All 327 signal pins are on M5, on the north and south edges only. Each pin is
 0.024 um wide and reaches 0.084 um in from the die edge. Positions are pin
 centres in um from the west edge. The LEF gives every pin. Its north pins
-agree with the final DEF of r16, and every pin and the outline are those of
-release 1.0 (section "Changes from release 1.1").
+agree with the final DEF of r23, and every pin and the outline are those of
+release 1.0 (sections "Changes from release 2.0" and "Changes from release
+1.1").
 
 The delays in the tables are the maximum input and output delays of the
 functional constraints. Every minimum delay is 0. Every input is timed as
@@ -217,7 +216,7 @@ input and output delay of a clock to that clock's arrival at one register,
 the one whose arrival is nearest the mean over all the clock's registers at
 every corner (``at_mean_arrival``, which gives the delays a reference pin).
 Macros and clock gates are left out of the mean. Before the clock tree is
-built the delays count from the ideal clock. The mean arrivals in r16 were:
+built the delays count from the ideal clock. The mean arrivals in r23 were:
 
 .. list-table::
    :header-rows: 1
@@ -227,21 +226,23 @@ built the delays count from the ideal clock. The mean arrivals in r16 were:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 196.2
-     - 148.9
-     - 123.3
+     - 230.2
+     - 171.2
+     - 139.1
    * - ``ctrl_clk``
-     - 57.7
-     - 43.5
-     - 35.6
+     - 87.0
+     - 65.6
+     - 53.8
 
 A neighbour's budget therefore holds when the chip's clock reaches the
 block's registers at the same time as the neighbour's own, that is when the
 chip's tree treats the ``clk`` pin as a sink with this insertion behind it.
 The Liberty models carry the insertion in their arcs, so a chip-level timer
-sees the whole path. The port registers stay close to the mean. In r16 the
-241 port registers of ``clk`` were within 12.1 ps of it at SS (limit 50 ps)
-and the 81 of ``ctrl_clk`` within 0.4 ps.
+sees the whole path. The port registers stay close to the mean. In r23 the
+241 port registers of ``clk`` were within 14.7 ps of it at SS (limit 50 ps)
+and the 81 of ``ctrl_clk`` within 3.0 ps. The reference pins were
+``u_sequencer.selected[56]`` for ``clk`` and ``u_reg_if.cross_wdata[2]`` for
+``ctrl_clk``.
 
 The reset inputs have an input delay of 0 only to anchor them for the timer.
 Their paths to the reset synchronizers are bounded at 1.0 ns, ignoring clock
@@ -251,33 +252,33 @@ In scan shift both clocks run at 10 ns and ``scan_en`` is held at 1. The tone,
 report and register ports keep their functional delays. The scan pins'
 budgets of both modes are given in section "Scan".
 
-Every endpoint met setup and hold in both modes at SS, TT and FF in r16. The
-figures at the ports were these:
+Every endpoint met setup and hold in both modes at SS, TT and FF in r23. The
+figures at the ports, read from the sign-off run's timing tables, were these:
 
 .. list-table::
    :header-rows: 1
 
-   * - check (r16)
+   * - check (r23)
      - worst slack
      - path
    * - input setup, functional, SS
-     - +238.3 ps
-     - ``tone_tag[5]``
+     - +220.2 ps
+     - ``tone_tag[6]``
    * - input hold, FF
-     - +17.4 ps
-     - ``reg_wdata[9]``
+     - +12.4 ps
+     - ``reg_wdata[10]``
    * - output setup, functional, SS
-     - +191.2 ps
-     - ``rpt_data[15]``
+     - +285.3 ps
+     - ``rpt_data[3]``
    * - output hold, FF
-     - +53.3 ps
-     - ``scan_out[1]``
+     - +49.3 ps
+     - ``scan_out[4]``
    * - reset recovery, functional, SS
-     - +789.8 ps
+     - +751.0 ps
      - ``rst_n`` to ``u_rst_core``
    * - output setup, shift, SS
-     - +7.20 ns
-     - ``scan_out[2]``
+     - +7.24 ns
+     - ``scan_out[7]``
 
 Clocks and resets
 =================
@@ -295,20 +296,49 @@ Clocks and resets
      - 1.0 ns
      - 10 ns
      - 12,098
-     - 221.7 (target 300)
-     - 29.6 (target 40)
+     - 254.3 (target 300)
+     - 36.8 (target 40)
    * - ``ctrl_clk``
      - 4.0 ns
      - 10 ns
      - 122
-     - 60.1 (target 200)
-     - 0.7 (target 30)
+     - 93.2 (target 200)
+     - 4.9 (target 30)
 
-Insertion and skew are the project's own check of r16's final database
+Insertion and skew are the project's own check of r23's final database
 (``build/checks/layout_figures.rpt``), from the late arrivals at the slow
-corner without the OCV derates. The ``clk`` sinks include the 19 SRAM clock
-pins and the 24 spare flops. No clock pin saw a slew above 42.8 ps at the
-typical corner (limit 60 ps).
+corner without the OCV derates, and count every sink behind the clock gates.
+The ``clk`` sinks include the 19 SRAM clock pins and the 24 spare flops. No
+clock pin saw a slew above 36.1 ps at the typical corner (limit 60 ps). The
+sign-off command, which counts the registers alone, measured the ``clk`` skew
+at 39.5 ps at SS.
+
+Both trees run through integrated clock gates, 652 in all:
+
+.. list-table:: Clock gates (r23)
+   :header-rows: 1
+
+   * - gates
+     - cell
+     - enabled by
+   * - 630
+     - ``ICGx4_ASAP7_75t_SL``
+     - the load enable of a group of registers, inferred in synthesis
+   * - 19
+     - ``ICGx8DC_ASAP7_75t_SL``
+     - the access of one SRAM clock pin, in the SRAM wrappers
+   * - 3
+     - ``ICGx1_ASAP7_75t_R``
+     - a unit's activity (``u_gate_transform``, ``u_gate_filter``,
+       ``u_gate_reference``)
+
+Every gate is open while ``scan_en`` is high, on the gate's test enable, and
+the SRAM and unit gates are also open while the core reset is asserted. The
+gates are inside the block, and its timing models carry the insertion through
+them, so the chip's tree still sees one clock pin for each clock. The
+gating checks met with room in r23: setup +70.6 ps at SS
+(``u_sequencer.clockgate$_76``) and hold +40.3 ps at FF over all gates, and
++103.8 ps and +93.5 ps over the SRAM gates alone.
 
 ``clk`` and ``ctrl_clk`` have no phase or frequency relation and may come from
 unrelated sources. Both are used on their rising edge only. Every path between
@@ -348,7 +378,7 @@ group nearest its ``scan_in`` and ends it at the one nearest its
 and back south through the east half. Once the clock tree stands, they are
 put in order of the leaf buffer that clocks them, which spares the hold
 buffers that a link between two leaves needs. Chain 15 holds the 120 scan
-flops of ``ctrl_clk``. In r16 the chain ends lay 2.5 to 13.5 um from their
+flops of ``ctrl_clk``. In r23 the chain ends lay 2.5 to 19.7 um from their
 pins (``build/stitch/scan_ends.rpt``). The stitch stage writes each chain's
 clock, length and end flops into ``build/stitch/scan_chains.rpt``, which the
 pattern generator needs, and the new order keeps all three.
@@ -365,12 +395,12 @@ pin to the budget of its chain in both modes.
 
 The ASAP7 scan flop (``SDFH``) stores the complement of its scan input, so
 the data inverts at every flop. The project's scan-shift check traced every
-chain of the r16 netlist, counting the flops and the inverters between them,
+chain of the r23 netlist, counting the flops and the inverters between them,
 and shifted patterns through all 16 chains (12,195 flops in 1,029 cycles).
 With an even count ``scan_out`` gives the bit that went in, and with an odd
 count its complement.
 
-.. list-table:: Scan chains (r16)
+.. list-table:: Scan chains (r23)
    :header-rows: 1
 
    * - chain
@@ -386,28 +416,28 @@ count its complement.
      - 3
      - 14.556
      - 17.676
-     - 827
+     - 807
    * - 1
      - ``clk``
      - 805
      - 0
      - 26.028
      - 37.212
-     - 821
+     - 809
    * - 2
      - ``clk``
      - 805
      - 3
      - 39.036
      - 51.852
-     - 809
+     - 811
    * - 3
      - ``clk``
      - 805
      - 3
      - 59.340
      - 67.068
-     - 807
+     - 813
    * - 4
      - ``clk``
      - 805
@@ -421,49 +451,49 @@ count its complement.
      - 0
      - 87.516
      - 101.100
-     - 811
+     - 805
    * - 6
      - ``clk``
      - 805
      - 3
      - 106.428
      - 126.108
-     - 823
+     - 809
    * - 7
      - ``clk``
      - 805
      - 3
      - 125.532
      - 142.284
-     - 807
+     - 805
    * - 8
      - ``clk``
      - 805
      - 0
      - 142.860
      - 145.116
-     - 815
+     - 809
    * - 9
      - ``clk``
      - 805
      - 3
      - 155.004
      - 163.452
-     - 817
+     - 809
    * - 10
      - ``clk``
      - 805
      - 0
      - 170.220
      - 171.516
-     - 811
+     - 813
    * - 11
      - ``clk``
      - 805
      - 3
      - 180.828
      - 185.340
-     - 809
+     - 805
    * - 12
      - ``clk``
      - 805
@@ -477,7 +507,7 @@ count its complement.
      - 0
      - 197.052
      - 202.284
-     - 807
+     - 805
    * - 14
      - ``clk``
      - 805
@@ -509,7 +539,7 @@ row, which keeps them out of the tone row's channels and the strip above it.
 Each group takes the free row span nearest its grid point. Where the point
 falls on a macro the group moves aside, for example 14 um west for the one
 beside the tap store. The pitch is about 27 um by 30 um. Taking each group at
-the place that the spares stage logged in r16, no point of the field lies
+the place that the spares stage logged in r23, which are release 2.0's, no point of the field lies
 more than 25 um from a group.
 
 Each group is one row piece of about 8 um, in RVT like most of the design:
@@ -557,7 +587,7 @@ gates, so it takes more gates than a synthesized patch. The 24 groups hold
 360 gates and 24 flops, about eight times the gates and five times the flops
 of that ECO.
 
-.. list-table:: Cost of the spare cells (r16, final layout)
+.. list-table:: Cost of the spare cells (r23, final layout)
    :header-rows: 1
 
    * - figure
@@ -567,7 +597,7 @@ of that ECO.
    * - area
      - 50.4 um2
    * - share of the standard-cell area
-     - 0.48% of 10,551.2 um2 (taps and fillers aside)
+     - 0.53% of 9,434.8 um2 (taps and fillers aside)
    * - ``clk`` scan chains
      - 805 flops each, of which 3 are spare on chains 0, 2, 3, 6, 7, 9, 11
        and 14 and none on the others
@@ -600,7 +630,7 @@ The spares stage writes what it placed into ``build/spares/spare_cells.rpt``.
 netlist to that list (same cell, same place, FIXED), which are the netlists
 that the equivalence check, LVS and the gate-level bench read. ``make
 spare-cells`` runs the same check and writes ``views/spare_cells.csv`` with
-each instance, cell and location of the final layout. In r16 the check found
+each instance, cell and location of the final layout. In r23 the check found
 all 408 cells in place in the DEF and in both netlists.
 
 Power
@@ -627,17 +657,17 @@ The 2% is the block's own limit. In a hierarchy the IR limit is shared between
 the levels, so the chip's drop down to these pins adds to the block's and
 must fit in what the chip's budget leaves.
 
-.. list-table:: Static IR drop (r16, estimate)
+.. list-table:: Static IR drop (r23, estimate)
    :header-rows: 1
 
    * - rail
      - drop
      - worst place
    * - ``VDD``
-     - 1.51% (10.6 mV)
+     - 1.44% (10.1 mV)
      - working buffer, bank 2
    * - ``VSS``
-     - 1.72% (12.1 mV)
+     - 1.65% (11.5 mV)
      - working buffer, bank 0
 
 The load is the cells' power on the workload test's activity at the typical
@@ -645,8 +675,10 @@ corner, and the SRAMs' power. The activity comes from the simulator run
 without cell delays, so glitch power is left out. For the SRAMs the analysis takes
 what their Liberty views state and adds 3 mW for each of the 11 single-port
 macros and 2 mW for each of the four 1R1W register files of the working
-buffer, 41 mW in all. These macro figures are estimates. In r16 the block
-came to 111.1 mW on the workload, 86.2 mW of it in the macros.
+buffer, 41 mW in all. These macro figures are estimates. In r23 the block
+came to 75.2 mW on the workload, 57.5 mW of it in the macros (release 2.0,
+111.1 mW and 86.2 mW). The fixed 41 mW is most of what the macros draw,
+because each SRAM clock pin now runs only in the cycles that access it.
 
 Hand-off views
 ==============
@@ -656,7 +688,7 @@ view a session, and each part can be built alone. The LEF and the two Liberty
 models are committed in ``views/`` (``make views-commit`` copies new ones
 there), while the others are built and not committed. The sign-off run
 compares the committed files with a fresh build and fails if they differ. In
-r16 the committed LEF equalled the fresh one and no entry of either Liberty
+r23 the committed LEF equalled the fresh one and no entry of either Liberty
 model differed.
 
 .. list-table::
@@ -719,7 +751,7 @@ makes a reader that works in other units warn. ``make views-sdc`` times
 the slow corner once with the project's constraints and once with the written
 ones. It fails if the worst slack of any path group, over the whole block or
 on the paths from the inputs or to the outputs, moves by more than 1 ps, or if
-the written file does not read back into itself. On r16's final database no
+the written file does not read back into itself. On r23's final database no
 group moved in either mode, to the 0.001 ps that the comparison prints.
 
 ``make sdc-check`` reads each SDC view in a session of its own with only the
@@ -727,7 +759,7 @@ kit's LEF and Liberty and ``wildebeest_meas.v``. It fails on any warning or
 error of the reader (a name that matches nothing, an unknown command), on a
 line that is not plain SDC (a ``source``, a procedure, a Tcl variable) and on
 any finding of ``check_setup``, such as an unconstrained endpoint or a port
-without a delay. In r16 both files read without a warning and left no
+without a delay. In r23 both files read without a warning and left no
 endpoint unconstrained.
 
 Note these limits of the Liberty models:
@@ -742,6 +774,184 @@ Note these limits of the Liberty models:
 - The models are timed without the inputs' driving cell, because the one on
   each clock port would count into every arc. No model of shift mode is
   built.
+
+Changes from release 2.0
+========================
+
+Release 2.1 replaces release 2.0 in place. It is a new layout for power and
+area, at the same outline, pins and spare cells, and its function at the
+ports and every cycle count are release 2.0's (*Wildebeest-MEAS
+specification*, section "Changes from release 2.0"). The chip's floorplan,
+routing and supply connections stay as they are. The timing models, the
+scan patterns and the power figures change. Release 2.0 builds from commit
+eea6eae.
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - LEF
+     - release 1.0's
+     - Unchanged, and ``make lef-match`` finds its 329 pins and the outline
+       equal to release 1.0's.
+   * - Liberty models
+     - as built from release 2.0's layout
+     - The same pins and arcs with new values (table below).
+   * - clock gates
+     - three unit gates
+     - 652 integrated clock gates (section "Clocks and resets"), each open
+       while ``scan_en`` is high. The pattern generator must model them as
+       clock gates with ``scan_en`` on their test enable.
+   * - scan chains
+     - 805 flops on each ``clk`` chain and 120 on ``ctrl_clk``, the same
+       pins
+     - The same lengths, pins and spare flops, with a new order along the
+       clock tree, new end flops and new inversion counts (section "Scan").
+       Patterns must be generated again from
+       ``build/stitch/scan_chains.rpt``.
+   * - spare cells
+     - 24 groups of 17 cells
+     - Unchanged, at the same places. ``views/spare_cells.csv`` is the same
+       file.
+   * - workload power (estimate)
+     - 111.1 mW, 86.2 mW of it in the macros
+     - 75.2 mW, 57.5 mW of it in the macros (section "Power")
+   * - static IR drop (estimate)
+     - 1.72% on ``VSS``, 1.51% on ``VDD``
+     - 1.65% on ``VSS``, 1.44% on ``VDD``
+
+The table below gives the port arcs that moved most, from the committed
+models of both releases. ``make lib-arcs LIB_ARCS_BASE=eea6eae`` prints
+these and the other arcs. It reads every arc at 20 ps of transition on the
+clock and data pins and a 10 fF load, for the worst bit of a bus. Setup and hold are the requirements
+at the block's pins, and the clock-to-output times include the clock
+insertion.
+
+.. list-table:: Port arcs of the Liberty models (ps)
+   :header-rows: 1
+
+   * - port
+     - arc
+     - 2.0 SS
+     - 2.1 SS
+     - 2.0 FF
+     - 2.1 FF
+   * - ``clk``
+     - clock insertion, late
+     - 206.1
+     - 234.2
+     - 134.4
+     - 150.1
+   * - ``clk``
+     - clock insertion, early
+     - 166.5
+     - 175.5
+     - 105.2
+     - 109.5
+   * - ``ctrl_clk``
+     - clock insertion, late
+     - 48.3
+     - 83.6
+     - 32.7
+     - 52.9
+   * - ``reg_rdata``
+     - clock to output, late
+     - 366.5
+     - 411.1
+     - 182.3
+     - 208.4
+   * - ``reg_ack``
+     - clock to output, late
+     - 359.6
+     - 316.7
+     - 176.7
+     - 162.8
+   * - ``reg_req``
+     - setup
+     - 328.4
+     - 138.4
+     - 158.3
+     - 62.1
+   * - ``reg_wdata``
+     - setup
+     - 138.0
+     - 77.3
+     - 60.7
+     - 28.1
+   * - ``reg_we``
+     - setup
+     - 130.2
+     - 64.0
+     - 56.3
+     - 22.0
+   * - ``reg_wdata``
+     - hold
+     - -28.2
+     - 9.8
+     - -5.5
+     - 17.9
+   * - ``reg_addr``
+     - hold
+     - -50.1
+     - 6.9
+     - -15.8
+     - 16.6
+   * - ``reg_we``
+     - hold
+     - -51.2
+     - -2.7
+     - -16.5
+     - 11.7
+   * - ``rpt_data``
+     - clock to output, late
+     - 505.7
+     - 431.4
+     - 263.0
+     - 233.7
+   * - ``tone_valid``
+     - setup
+     - -24.8
+     - 19.3
+     - -27.8
+     - -9.9
+   * - ``tone_valid``
+     - hold
+     - 104.9
+     - 62.5
+     - 69.0
+     - 57.5
+   * - ``tone_data``
+     - setup
+     - 39.3
+     - 76.1
+     - -10.3
+     - -0.2
+   * - ``tone_data``
+     - hold
+     - 86.3
+     - 65.6
+     - 75.0
+     - 67.4
+   * - ``scan_in``
+     - hold
+     - 66.8
+     - 100.1
+     - 61.5
+     - 75.1
+
+Most of the change comes from the clock insertion. The ``clk`` tree is about
+28 ps longer at SS because a register now sits behind a clock gate, and the
+``ctrl_clk`` tree about 35 ps longer for the same reason. A later clock
+lowers the setup that an input needs and raises its hold, so the register
+port's inputs, which needed no hold at all in release 2.0, now need up to
+17.9 ps of hold at FF (``reg_wdata``), counted from the edge at the block's
+``ctrl_clk`` pin. The chip's register-port launch must hold its data that
+long. The block's own constraints, which count from the mean arrival, met
+hold at the port with +12.4 ps at FF (section "Timing at the ports"). The
+tone inputs need less hold than before, by 7 to 42 ps at SS, and ``reg_ack``
+comes out 43 ps earlier at SS.
 
 Changes from release 1.1
 ========================
@@ -903,11 +1113,10 @@ estimates:
 - every timing figure at an SRAM pin. The constraints derate the SRAM arcs by
   10% each way at every corner, twice the 5% of the cells. This covers the
   slack of every stage that starts or ends at an SRAM and the hold buffers at
-  the SRAM inputs. In r16 the worst setup path at SS runs between two flops
-  of the transform (+39.6 ps), but at TT and FF it starts at a working-buffer
-  output.
-- the SRAM power, and with it the block's power (111.1 mW) and the IR drop
-  (1.72%) of r16.
+  the SRAM inputs. In r23 the worst setup path at SS runs between two flops
+  of the transform (+40.2 ps), but at FF it starts at working-buffer bank 1.
+- the SRAM power, and with it the block's power (75.2 mW) and the IR drop
+  (1.65%) of r23.
 - DRC and LVS at the SRAMs, which were taken as black boxes.
 
 No port path touches an SRAM, so the arcs of the block's Liberty models do not

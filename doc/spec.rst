@@ -3226,7 +3226,90 @@ tree"), so it has a cycle less about 70 ps at the slow corner.
 Results
 -------
 
-To be measured on the release layout.
+Release 2.1 came to 75.2 mW on the workload in its sign-off run r23, 32.3%
+below release 2.0's 111.1 mW, with 9,435 um2 of cells against 10,551 um2.
+Both targets are met. The two clock-gate levers gave what the plan
+expected, and the hold recovery gave back area rather than power.
+
+.. list-table:: Workload power by kind of cell (mW, estimates)
+   :header-rows: 1
+
+   * - kind
+     - release 2.0 (r21)
+     - release 2.1 (r23)
+   * - SRAM views
+     - 45.18
+     - 16.46
+   * - fixed macro power
+     - 41.00
+     - 41.00
+   * - scan flops
+     - 14.03
+     - 7.72
+   * - clock tree buffers
+     - 4.70
+     - 3.63
+   * - clock gates
+     - 0.00
+     - 0.86
+   * - logic, buffers and inverters
+     - 5.88
+     - 5.28
+   * - hold buffers
+     - 0.34
+     - 0.28
+   * - total
+     - 111.15
+     - 75.24
+
+The SRAM clock gates took 28.7 mW out of the SRAM views, against the 29 mW
+planned. What is left is mostly the working buffer's four banks (14.0 mW),
+whose ports the transform uses in 62% of the cycles. The register clock
+gates took the flops from 14.0 to 7.7 mW and cost 0.9 mW in the gates
+themselves. The tree lost 1.1 mW, because the gated flops no longer load
+the leaf nets. Standard-cell leakage stayed at about 0.1 mW, so no SLVT was
+traded back.
+
+.. list-table:: Cost of the levers (r23 against release 2.0's r19)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - synthesized cells
+     - 61,058
+     - 51,080
+   * - cell area
+     - 10,551 um2
+     - 9,435 um2
+   * - hold buffers
+     - 5,057
+     - 3,087
+   * - setup, functional, SS
+     - +39.6 ps
+     - +40.2 ps
+   * - hold, functional, FF
+     - +16.7 ps
+     - +7.4 ps
+   * - ``clk`` insertion and skew (own check)
+     - 221.7 ps, 29.6 ps
+     - 254.3 ps, 36.8 ps
+   * - SLVT share
+     - 9.1%
+     - 10.9%
+
+The gates replace the enable multiplexers, which takes the synthesized cells
+down by 16%. The hold at the fast corner is 9.3 ps lower because the routed
+repair keeps 5 ps of margin instead of 15 ps, which is where most of the
+1,970 hold buffers fewer come from (run record r22). The skew grew because
+most flops now sit one gate below their leaf buffer while the SRAM and unit
+gates do not, and the routed clock repair closes it to within 40 ps.
+
+The clock gating checks met with room. Over all 652 gates the worst setup
+was +70.6 ps at SS (``u_sequencer.clockgate$_76``, enabled from
+``find_pointer``) and the worst hold +40.3 ps at FF. Over the 19 SRAM gates
+they were +103.8 ps (the history's) and +93.5 ps (working-buffer bank 2, read
+port).
 
 Known limitations
 =================

@@ -169,15 +169,22 @@ The fixed 41 mW of the specification is more than half of what is left.
 Worst paths
 -----------
 
-``make worst-paths`` on the run, with the places of both ends::
+``make worst-paths`` on the run, with the places of both ends, for each mode
+at the slow, typical and fast corners::
 
     mode   corner  check  slack (ps)  start point                            start at (um)                                end point                                end at (um)
     func   FF      setup  +332.0      u_fft_engine.g_bank[1].u_bank.u_macro  107.22, 61.52 (main field, working buffer)   u_fft_engine.operand_a[98]$_DFFE_PP_     47.49, 31.19 (main field, under bank 4)
     func   FF      hold   +7.4        u_fft_engine.operand_a[100]$_DFFE_PP_  45.22, 34.97 (main field, under bank 4)      u_fft_engine.operand_a[101]$_DFFE_PP_    44.36, 35.23 (main field, under bank 4)
     func   SS      setup  +40.2       u_fft_engine.operand_b[100]$_DFFE_PP_  17.58, 27.95 (main field, under bank 0)      u_fft_engine.partial_low[171]$_DFFE_PP_  4.18, 13.37 (main field, under bank 0)
     func   SS      hold   +22.4       u_fft_engine.operand_a[100]$_DFFE_PP_  45.22, 34.97 (main field, under bank 4)      u_fft_engine.operand_a[101]$_DFFE_PP_    44.36, 35.23 (main field, under bank 4)
+    func   TT      setup  +234.1      u_fft_engine.g_bank[1].u_bank.u_macro  107.22, 61.52 (main field, working buffer)   u_fft_engine.operand_a[97]$_DFFE_PP_     47.49, 33.08 (main field, under bank 4)
+    func   TT      hold   +12.6       u_fft_engine.operand_a[100]$_DFFE_PP_  45.22, 34.97 (main field, under bank 4)      u_fft_engine.operand_a[101]$_DFFE_PP_    44.36, 35.23 (main field, under bank 4)
+    shift  FF      setup  +848.3      rst_n                                  114.97, 0.04 (south edge pin)                u_rst_core.sync_stage[1]$_DFF_PN0_       123.01, 5.54 (main field, under bank 2)
     shift  FF      hold   +7.4        u_fft_engine.operand_a[100]$_DFFE_PP_  45.22, 34.97 (main field, under bank 4)      u_fft_engine.operand_a[101]$_DFFE_PP_    44.36, 35.23 (main field, under bank 4)
     shift  SS      setup  +684.4      u_reg_if.cfg_kcoef[0]$_DFFE_PP_        135.89, 10.12 (main field, under channel 2)  u_sequencer.filter_k[0]$_DFFE_PP_        156.84, 32.53 (main field, under bank 6)
+    shift  SS      hold   +22.4       u_fft_engine.operand_a[100]$_DFFE_PP_  45.22, 34.97 (main field, under bank 4)      u_fft_engine.operand_a[101]$_DFFE_PP_    44.36, 35.23 (main field, under bank 4)
+    shift  TT      setup  +793.0      u_reg_if.cfg_kcoef[0]$_DFFE_PP_        135.89, 10.12 (main field, under channel 2)  u_sequencer.filter_k[0]$_DFFE_PP_        156.84, 32.53 (main field, under bank 6)
+    shift  TT      hold   +12.6       u_fft_engine.operand_a[100]$_DFFE_PP_  45.22, 34.97 (main field, under bank 4)      u_fft_engine.operand_a[101]$_DFFE_PP_    44.36, 35.23 (main field, under bank 4)
 
 The worst hold is a scan link between two flops of the transform's
 multiplier operands, 0.9 um apart. The clock gating checks, read from the
@@ -234,11 +241,65 @@ Every run of the locked bench passed on the RTL and on both netlists,
 31 were set aside by the command's own rule (they change only a RAM's idle
 pins, unused reads, the order of words or scan mode) and redrawn.
 
-Not checked in r23
-==================
+r24: the same release rebuilt, and its bars
+===========================================
 
-- ``make cancel-worst-all`` was not run on release 2.1.
+r24 ran the same command in a fresh worktree of 3cae385 on another machine,
+with an empty build folder and an empty home, in 25 minutes. 3cae385 holds
+the sources, constraints, scripts and views of b5b4434, and adds only the
+run records, documents and the port-arc report. The run gave SIGNOFF PASS
+with the same 29 groups passed, every project check passed, and
+``runs/signoff.csv`` came out unchanged. Every figure of the run's
+``report.json`` equals r23's to the last digit, among them::
+
+    power_mw 75.23805634827272   cell_area_um2 9434.7909   wire_length_um 446015.173
+    setup_slack_ns 0.040161      hold_slack_ns 0.007375    ir_drop_pct 1.6477142857142857
+    clock_latency_ns 0.2302027   clock_skew_ns 0.039523    port_skew_ns 0.0146677
+
+The release bars then ran on r24's build, ``signoff run
+signoff/wildebeest_meas.toml --release -j 8``, in 32 minutes. They passed,
+and the ``record`` group, which compares the run's figures with
+``runs/signoff.csv``, passed with them::
+
+    PASS  bench        16 of 16 items passed, 1267 s
+    PASS  power        4 of 4 items passed, 1281 s
+    PASS  gatesim      24 of 24 items passed, 1745 s
+    PASS  mutants      2 of 2 items passed, 1946 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS wildebeest_meas: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The survivors of the mutant check were again 13, 28, 91, 99 and 108, each
+with its proof in ``tests/formal``.
+
+``make cancel-worst-all THREADS=4`` ran every ingress probe of the bench on
+release 2.1's RTL in 3 minutes 16 seconds::
+
+    FIGURE resource_cycles 576
+    FIGURE cancel_cycles 499
+
+the same as release 2.0's. ``tests/formal/run.sh`` ran
+every proof and cover on the same RTL in 5 minutes 42 seconds, and all 22
+tasks ended in PASS.
+
+``make lib-arcs-bad`` showed the port-arc report failing on a copy of the
+slow model with an attribute that lost its semicolon, on one with a value
+missing from its first table and on a missing file, each with its own
+status and reason.
+
+Not checked in r23 and r24
+==========================
+
 - The DRC deck ran on 69 of the die's 345 windows, as the command draws
   them.
 - The power, IR and SRAM timing figures rest on the abstract, typical-only
   SRAM views and are estimates.
+- The sign-off command's comparison of the RTL with the final netlist
+  (``rtl``) passed, but 579 of its 38,070 compare points, the transform's
+  multiplier operand registers among them, rest on 20,000 random cycles and
+  not on a proof::
+
+      note: not a full proof: 579 of 38070 compare points rest on 20000 random cycles (u_fft_engine.operand_a[10], ...)
+
+  The comparison runs with ``scan_en`` at 0 and leaves the 16 ``scan_out``
+  ports out. The scan-shift check covers the chains.

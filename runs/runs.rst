@@ -293,3 +293,13 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 9,435
      - ``r23_release21.rst``
+   * - r24
+     - 3cae385 (release 2.1 sources)
+     - clean checkout on another machine, SIGNOFF PASS, release bars
+     - +40.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,435
+     - ``r23_release21.rst``
