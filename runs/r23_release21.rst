@@ -1,6 +1,6 @@
-============================================================
-r23 and r24: release 2.1 from a clean checkout, and its bars
-============================================================
+================================================================================
+r23 to r25: release 2.1 from a clean checkout, its bars, and release 2.0 rebuilt
+================================================================================
 
 Release 2.1 is commit b5b4434. It carries the SRAM clock gates, the clock
 gates that synthesis infers for the enable registers, the scan order along
@@ -287,8 +287,25 @@ slow model with an attribute that lost its semicolon, on one with a value
 missing from its first table and on a missing file, each with its own
 status and reason.
 
-Not checked in r23 and r24
-==========================
+r25: release 2.0 from its commit
+================================
+
+On the same machine, r25 ran release 2.0's own command, ``make signoff
+THREADS=8`` (with ``SIGNOFF_JOBS=6``), in a fresh worktree of eea6eae with an
+empty build folder and home, in 28 minutes. It gave SIGNOFF PASS with 30
+groups passed, ``record`` among them, so every recorded figure equals r19's,
+and every project check of that release passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS wildebeest_meas: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its power figure is 111.145 mW and its cell area 10,551.2 um2. Its timing
+tables give release 2.0's clock gating checks, which no earlier record
+gave: setup +230.8 ps at SS (``u_gate_transform``) and hold +160.5 ps at FF
+(``u_gate_filter``), over the three unit gates.
+
+Not checked in r23 to r25
+=========================
 
 - The DRC deck ran on 69 of the die's 345 windows, as the command draws
   them.

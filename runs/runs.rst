@@ -303,3 +303,13 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 9,435
      - ``r23_release21.rst``
+   * - r25
+     - eea6eae (release 2.0)
+     - clean checkout, release 2.0 rebuilt, SIGNOFF PASS
+     - +39.6
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 10,551
+     - ``r23_release21.rst``
