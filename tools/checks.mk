@@ -2,7 +2,7 @@
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad four-state four-state-rtl four-state-netlist four-state-bad
 .PHONY: layout-figures layout-figures-bad latency-check latency-check-bad bus-plan bus-plan-bad
-.PHONY: sdc-check sdc-check-bad take-rule-bad
+.PHONY: sdc-check sdc-check-bad take-rule-bad filter-codes-bad
 
 CHECKS := $(BUILD)/checks
 MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACROS)))
@@ -253,3 +253,34 @@ take-rule-bad:
 	    grep -q "took its half with beat" $(TAKE_RULE_BAD)/stall_count.log || \
 	    { echo "take-rule-bad: the bench failed the faulty copy for another reason"; exit 1; }; \
 	    echo "take-rule-bad: the take-rule check fails the faulty copy as it should"
+
+# The bench against copies of the RTL, each with one fault of the KCOEF decode of the layer-3 filter
+# (tests/cases/filter_codes_bad, one sed script a fault). The filter_codes test must fail every copy
+# on its own check of F_rsrp. A script that leaves l3_filter.sv unchanged fails the target, because
+# that fault was never planted. FILTER_CODES_SRC is the patched copy of the ECO (eco/eco2.mk).
+FILTER_CODES_SRC ?= .
+FILTER_CODES_BAD ?= $(CHECKS)/filter_codes_bad
+FILTER_CODES_FAULTS = $(sort $(wildcard $(FILTER_CODES_SRC)/tests/cases/filter_codes_bad/*.sed))
+
+filter-codes-bad:
+	@if [ -z "$(FILTER_CODES_FAULTS)" ]; then echo "filter-codes-bad: no fault in $(FILTER_CODES_SRC)/tests/cases/filter_codes_bad"; exit 2; fi
+	@rm -rf $(FILTER_CODES_BAD) && mkdir -p $(FILTER_CODES_BAD)
+	@for script in $(FILTER_CODES_FAULTS); do \
+	    fault=$$(basename $$script .sed); work=$(FILTER_CODES_BAD)/$$fault; \
+	    mkdir -p $$work/rtl $$work/tb && cp $(FILTER_CODES_SRC)/rtl/*.sv $$work/rtl/ && cp -r $(FILTER_CODES_SRC)/tb/. $$work/tb/; \
+	    sed -f $$script $(FILTER_CODES_SRC)/rtl/l3_filter.sv > $$work/rtl/l3_filter.sv; \
+	    if cmp -s $(FILTER_CODES_SRC)/rtl/l3_filter.sv $$work/rtl/l3_filter.sv; then \
+	        echo "filter-codes-bad: $$fault could not be planted in l3_filter.sv"; exit 2; fi; \
+	    sed "s|^|$$work/|" $(FILTER_CODES_SRC)/tb/bench.f > $$work/bench.f; \
+	    $(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $$work/bench.f $(ICG_MODEL) \
+	        -Mdir $$work/obj -j $(THREADS) > $$work/build.log 2>&1 || \
+	        { tail -20 $$work/build.log; echo "filter-codes-bad: $$fault does not build"; exit 2; }; \
+	    binary=$$(realpath $$work/obj/Vwildebeest_meas_tb); (cd $(FILTER_CODES_SRC) && $$binary +test=filter_codes +period_ns=1.0) \
+	        > $$work/filter_codes.log 2>&1; \
+	    echo "$$fault: $$(grep -m1 '^ERROR' $$work/filter_codes.log)"; \
+	    if grep -q "^BENCH PASS" $$work/filter_codes.log || ! grep -q "^BENCH FAIL" $$work/filter_codes.log; then \
+	        echo "filter-codes-bad: the bench did not fail $$fault"; exit 1; fi; \
+	    grep -q "with code [0-9]* (k = [0-9]*) holds F_rsrp" $$work/filter_codes.log || \
+	        { echo "filter-codes-bad: the bench failed $$fault for another reason"; exit 1; }; \
+	done
+	@echo "filter-codes-bad: the filter_codes test fails all $(words $(FILTER_CODES_FAULTS)) faulty copies as it should"
