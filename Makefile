@@ -37,6 +37,7 @@ export NUM_CORES := $(THREADS)
 
 include tools/tools.mk
 include tools/checks.mk
+include eco/eco2.mk
 
 .PHONY: all synth floorplan pdn scan_swap gplace spares stitch place cts route_global route_detail eco fill final
 .PHONY: gds picture routed-picture layout signoff signoff-timing project-checks power-sources power-sources-bad
@@ -46,6 +47,7 @@ include tools/checks.mk
 .PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad cancel-worst-all
 .PHONY: worst-paths worst-paths-bad south-pins south-pins-check south-pins-check-bad
 .PHONY: power-breakdown power-breakdown-bad lib-arcs lib-arcs-bad
+.PHONY: spare-near-units spare-uses-bad mask-diff mask-diff-bad
 .DELETE_ON_ERROR:
 
 all: layout
@@ -297,7 +299,8 @@ lef-match-bad:
 SPARE_LIST := $(BUILD)/spares/spare_cells.rpt
 SPARE_DEF ?= $(FINAL)/$(DESIGN_NAME).def
 SPARE_NETLISTS := $(FINAL)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).v
-spare_check = python3 scripts/spare_cells.py --placed $(SPARE_LIST) --def $(1) $(addprefix --netlist ,$(SPARE_NETLISTS))
+spare_check_alone = python3 scripts/spare_cells.py --placed $(SPARE_LIST) --def $(1) $(addprefix --netlist ,$(SPARE_NETLISTS))
+spare_check = $(call spare_check_alone,$(1)) $(spare_uses)
 
 spare-check:
 	$(call spare_check,$(SPARE_DEF))
@@ -323,6 +326,96 @@ spare-check-bad:
 	@echo "spare_cells.py fails on a DEF without a spare flop and on a missing DEF as it should"
 
 # Layout pictures after placement and after routing, drawn by OpenROAD
+# Spare cells that an ECO wired in, with their uses (columns instance,use). With them the
+# spare checks and the list in views/ take the used spares as in use.
+SPARE_USES ?=
+spare_uses = $(if $(SPARE_USES),--uses $(SPARE_USES))
+
+# Free spare cells by unit, as a list-table for the integration notes
+spare-near-units:
+	@$(call spare_check,$(SPARE_DEF)) --near-units
+
+# A copy of the final DEF with input A of a free spare NAND moved from its tie net onto a
+# logic net. It must fail without uses (exit 1) and pass with a use for that cell, and uses
+# that name a cell that is no spare or list a spare twice must fail (exit 1).
+SPARE_USES_BAD = $(CHECKS)/spare_uses_bad
+SPARE_USES_CELL := spare_0_3_4_nand
+SPARE_USES_NET := u_fft_engine._20000_
+
+spare-uses-bad:
+	$(call need,$(SPARE_DEF) $(SPARE_LIST))
+	@rm -rf $(SPARE_USES_BAD) && mkdir -p $(SPARE_USES_BAD)
+	@sed -e 's/ ( $(SPARE_USES_CELL) A )//' \
+	    -e 's/^\( *- $(SPARE_USES_NET) (\)/\1 $(SPARE_USES_CELL) A ) (/' $(SPARE_DEF) > $(SPARE_USES_BAD)/wired.def
+	@[ $$(grep -c "( $(SPARE_USES_CELL) A )" $(SPARE_USES_BAD)/wired.def) -eq 1 ] && \
+	    grep -q "^ *- $(SPARE_USES_NET) ( $(SPARE_USES_CELL) A )" $(SPARE_USES_BAD)/wired.def || \
+	    { echo "spare-uses-bad: the input could not be moved onto $(SPARE_USES_NET)"; exit 2; }
+	@{ if [ -n "$(SPARE_USES)" ]; then cat $(SPARE_USES); else echo 'instance,use'; fi; \
+	    echo '$(SPARE_USES_CELL),"probe, not a use"'; } > $(SPARE_USES_BAD)/uses.csv
+	@{ cat $(SPARE_USES_BAD)/uses.csv; echo 'spare_3_0_1_inv,select inversion'; } > $(SPARE_USES_BAD)/unknown.csv
+	@{ cat $(SPARE_USES_BAD)/uses.csv; echo '$(SPARE_USES_CELL),coefficient select'; } > $(SPARE_USES_BAD)/twice.csv
+	@{ if [ -n "$(SPARE_USES)" ]; then cat $(SPARE_USES); else echo 'instance,use'; fi; } > $(SPARE_USES_BAD)/none.csv
+	@for case in none:1:"^MISS $(SPARE_USES_CELL): no longer tied off, A is on $(SPARE_USES_NET)" \
+	    uses:0:"^ok: 408 spare cells" \
+	    unknown:1:"^MISS .*unknown.csv line [0-9]*: spare_3_0_1_inv is no spare cell" \
+	    twice:1:"^MISS .*twice.csv line [0-9]*: $(SPARE_USES_CELL) is listed a second time"; do \
+	    name=$${case%%:*}; status=$$(echo "$$case" | cut -d: -f2); \
+	    $(call spare_check_alone,$(SPARE_USES_BAD)/wired.def) --uses $(SPARE_USES_BAD)/$$name.csv \
+	        > $(SPARE_USES_BAD)/$$name.out 2>&1; result=$$?; cat $(SPARE_USES_BAD)/$$name.out; \
+	    if [ $$result -ne $$status ]; then echo "spare_cells.py ended $$result on the $$name case, not $$status"; exit 1; fi; \
+	    grep -q "$$(echo "$$case" | cut -d: -f3-)" $(SPARE_USES_BAD)/$$name.out && \
+	    [ $$(grep -c "^MISS" $(SPARE_USES_BAD)/$$name.out) -eq $$status ] || \
+	        { echo "spare_cells.py answered the $$name case for another reason"; exit 1; }; \
+	done
+	@echo "spare_cells.py fails on a rewired spare without a use and on bad uses, and passes the listed use, as it should"
+
+# Mask change list of a metal ECO
+# Every layer of the ECO's GDS is XORed with the base GDS. M1 to M7 with their pin and
+# label datatypes and V1 to V6 may differ, and any other layer fails.
+MASK_BASE_GDS ?=
+MASK_ECO_GDS ?= $(GDS)
+MASK_LIST ?= $(CHECKS)/mask_changes.txt
+mask_diff = python3 scripts/mask_diff.py $(1) $(2) --out $(3) --threads $(THREADS)
+
+mask-diff:
+	@[ -n "$(MASK_BASE_GDS)" ] || { echo "mask-diff: MASK_BASE_GDS names no base GDS"; exit 2; }
+	$(call need,$(MASK_BASE_GDS) $(MASK_ECO_GDS))
+	@mkdir -p $(dir $(MASK_LIST))
+	$(call mask_diff,$(MASK_BASE_GDS),$(MASK_ECO_GDS),$(MASK_LIST))
+
+# A copy of the ECO's GDS with one NAND2 of the filter moved one site (54 nm) east must
+# fail (exit 1) on base layers, and a missing GDS too (exit 2). A copy with one M3 wire
+# moved the same way must pass with M3 alone changed, which shows that rewriting the GDS
+# changes no layer by itself, so the first failure is the moved cell's own.
+MASK_BAD := $(CHECKS)/mask_diff_bad
+MASK_BAD_CELL := u_l3_filter._3245_
+MASK_DEF ?= $(FINAL)/$(DESIGN_NAME).def
+
+mask-diff-bad:
+	@[ -n "$(MASK_BASE_GDS)" ] || { echo "mask-diff-bad: MASK_BASE_GDS names no base GDS"; exit 2; }
+	$(call need,$(MASK_BASE_GDS) $(MASK_ECO_GDS) $(MASK_DEF))
+	@rm -rf $(MASK_BAD) && mkdir -p $(MASK_BAD)
+	@python3 scripts/gds_move.py $(MASK_ECO_GDS) $(MASK_BAD)/cell_moved.gds --instance $(MASK_BAD_CELL) \
+	    --def $(MASK_DEF) --dx 0.054 || exit 2
+	@$(call mask_diff,$(MASK_BASE_GDS),$(MASK_BAD)/cell_moved.gds,$(MASK_BAD)/cell_moved.txt) \
+	    > $(MASK_BAD)/cell_moved.out 2>&1; status=$$?; grep -E "^(MISS|mask_diff|ok)" $(MASK_BAD)/cell_moved.out; \
+	    if [ $$status -ne 1 ]; then echo "mask_diff.py ended $$status on a moved cell, not 1"; exit 1; fi
+	@for miss in "2/0 (fin drawing)" "7/0 (GATE)" "11/0 (Active drawing)" "18/0 (V0)" "100/0 (BOUNDARY)"; do \
+	    grep -qF "MISS layer $$miss differs" $(MASK_BAD)/cell_moved.out || \
+	    { echo "mask_diff.py missed $$miss under the moved cell"; exit 1; }; done
+	@python3 scripts/gds_move.py $(MASK_ECO_GDS) $(MASK_BAD)/wire_moved.gds --shape 30/0 --dx 0.054 || exit 2
+	@$(call mask_diff,$(MASK_BASE_GDS),$(MASK_BAD)/wire_moved.gds,$(MASK_BAD)/wire_moved.txt) \
+	    > $(MASK_BAD)/wire_moved.out 2>&1; status=$$?; grep -E "^(MISS|mask_diff|ok)" $(MASK_BAD)/wire_moved.out; \
+	    if [ $$status -ne 0 ]; then echo "mask_diff.py ended $$status on a moved M3 wire, not 0"; exit 1; fi
+	@grep -q "^changed: .*30/0 M3" $(MASK_BAD)/wire_moved.txt || \
+	    { echo "mask_diff.py did not list M3 as changed under the moved wire"; exit 1; }
+	@$(call mask_diff,$(MASK_BASE_GDS),$(MASK_BAD)/absent.gds,$(MASK_BAD)/absent.txt) \
+	    > $(MASK_BAD)/absent.out 2>&1; status=$$?; cat $(MASK_BAD)/absent.out; \
+	    if [ $$status -ne 2 ]; then echo "mask_diff.py ended $$status without a GDS, not 2"; exit 1; fi
+	@grep -q "cannot read the GDS .*absent.gds" $(MASK_BAD)/absent.out || \
+	    { echo "mask_diff.py failed without a GDS for another reason"; exit 1; }
+	@echo "mask_diff.py fails on a cell moved by one site and on a missing GDS, and passes a moved M3 wire, as it should"
+
 PICTURE := $(BUILD)/place/$(DESIGN_NAME).png
 ROUTED_PICTURE := $(BUILD)/eco/$(DESIGN_NAME).png
 $(BUILD)/%/$(DESIGN_NAME).png: $(BUILD)/%/$(DESIGN_NAME).odb flow/image.tcl
@@ -447,8 +540,10 @@ sim-four-state:
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_NAME)
 
 # The project's checks run even when sign-off fails, and either failing fails the target.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff: signoff-base
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. make signoff builds
+# release 2.1 as the base and signs off the metal ECO of release 2.2 on it (eco/eco2.mk);
+# signoff-base signs off the base alone, with release 2.1's configuration.
+signoff: signoff-eco2
 
 signoff-base: layout views power-sources equivalence-final
 	@status=0; \
@@ -585,16 +680,17 @@ PROJECT_CHECKS := checks
 project-checks: layout
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
 
-# Sign-off groups that CI runs on the sources alone
+# Sign-off groups that CI runs on the sources alone. Mutants and coverage run on the RTL
+# of release 2.2 (eco2-function).
 SIGNOFF_JOBS ?= 8
 signoff-function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # Everything CI runs, in order of cost
-ci: model-check map-check south-pins-check south-pins-check-bad sim-four-state signoff-function flow-ci equivalence \
-    check-floorplan check-floorplan-bad early
+ci: model-check map-check south-pins-check south-pins-check-bad sim-four-state signoff-function eco2-model-check \
+    eco2-function flow-ci equivalence check-floorplan check-floorplan-bad early
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci equivalence equivalence_final logs stamps)
+	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci equivalence equivalence_final logs stamps) $(ECO2)
 
 FORCE:
