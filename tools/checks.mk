@@ -221,12 +221,16 @@ sdc-check-bad:
 # Every probe of cancel_worst, of which the sign-off run drives a named subset (about two minutes)
 CANCEL_WORST_WORK := $(CHECKS)/cancel_worst
 
+# The ECO's patched copy passes its own bench list and cases (eco/eco2.mk).
+CANCEL_WORST_BENCH ?= tb/bench.f
+CANCEL_WORST_ARGS ?=
+
 cancel-worst-all:
 	@rm -rf $(CANCEL_WORST_WORK) && mkdir -p $(CANCEL_WORST_WORK)
-	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f tb/bench.f $(ICG_MODEL) \
+	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(CANCEL_WORST_BENCH) $(ICG_MODEL) \
 	    -Mdir $(CANCEL_WORST_WORK)/obj -j $(THREADS) > $(CANCEL_WORST_WORK)/build.log 2>&1 || \
 	    { tail -20 $(CANCEL_WORST_WORK)/build.log; exit 2; }
-	$(CANCEL_WORST_WORK)/obj/Vwildebeest_meas_tb +test=cancel_worst +cancel_worst=all +period_ns=1.0 \
+	$(CANCEL_WORST_WORK)/obj/Vwildebeest_meas_tb +test=cancel_worst +cancel_worst=all +period_ns=1.0 $(CANCEL_WORST_ARGS) \
 	    > $(CANCEL_WORST_WORK)/cancel_worst.log 2>&1; \
 	    grep -E "^cancel_worst|FIGURE|ERROR" $(CANCEL_WORST_WORK)/cancel_worst.log; \
 	    grep -q "^BENCH PASS" $(CANCEL_WORST_WORK)/cancel_worst.log
