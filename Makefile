@@ -635,9 +635,11 @@ power-breakdown-bad:
 	@echo "power_breakdown.py fails on a corrupt line, a missing line and a missing run as it should"
 
 # Port arcs of the committed timing models at 20 ps and 10 fF, the worst bit of each
-# bus. LIB_ARCS_BASE=COMMIT puts the models of an earlier release beside them.
+# bus. LIB_ARCS_BASE=COMMIT puts the models of an earlier release beside them, and
+# LIB_ARCS_VIEWS=views/eco2 takes release 2.2's.
 LIB_ARCS := $(CHECKS)/lib_arcs
 LIB_ARCS_BASE ?=
+LIB_ARCS_VIEWS ?= views
 lib_arcs = python3 scripts/lib_arcs.py
 
 lib-arcs:
@@ -646,7 +648,7 @@ lib-arcs:
 	    if [ -n "$(LIB_ARCS_BASE)" ]; then \
 	        git show $(LIB_ARCS_BASE):views/$(DESIGN_NAME)_$$corner.lib > $(LIB_ARCS)/base_$$corner.lib || exit 2; \
 	        files="$$files $(LIB_ARCS_BASE)_$$corner=$(LIB_ARCS)/base_$$corner.lib"; fi; \
-	    files="$$files $$corner=views/$(DESIGN_NAME)_$$corner.lib"; \
+	    files="$$files $$corner=$(LIB_ARCS_VIEWS)/$(DESIGN_NAME)_$$corner.lib"; \
 	done; $(lib_arcs) $$files
 
 # Copies of the slow model, one with an attribute that lost its semicolon and one with a

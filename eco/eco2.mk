@@ -37,6 +37,7 @@ ifneq ($(BUILD),$(ECO2))
 .PHONY: eco2-src eco2-synth eco2-plan eco2 eco2-layout eco2-views eco2-views-commit eco2-checks eco2-checks-bad
 .PHONY: eco2-equivalence eco2-power-sources eco2-function eco2-model-check eco2-mask eco2-mask-bad
 .PHONY: eco2-spare-cells eco2-filter-codes-bad eco2-picture eco2-plan-bad base-check signoff-eco2
+.PHONY: eco2-cancel-worst-all eco2-formal
 
 # Patched sources
 # The copy is made again only when a patch or a source changes its content.
@@ -188,6 +189,14 @@ eco2-power-sources: eco2-layout
 eco2-filter-codes-bad: $(ECO2_SRC)/applied
 	@$(MAKE) --no-print-directory filter-codes-bad FILTER_CODES_SRC=$(ECO2_SRC) FILTER_CODES_BAD=$(ECO2)/checks/filter_codes_bad
 
+# Every ingress probe of the bench, and every proof of tests/formal, on the patched copy
+eco2-cancel-worst-all: $(ECO2_SRC)/applied
+	@$(MAKE) --no-print-directory cancel-worst-all CANCEL_WORST_BENCH=$(ECO2)/bench.f \
+	    CANCEL_WORST_ARGS=+cases=$(ECO2_SRC)/tests/cases CANCEL_WORST_WORK=$(ECO2)/checks/cancel_worst
+
+eco2-formal: $(ECO2_SRC)/applied
+	FORMAL_RTL=$(abspath $(ECO2_SRC))/rtl sh tests/formal/run.sh $(abspath $(ECO2))/formal
+
 # The sign-off groups that CI runs on the patched sources, mutants and coverage included
 eco2-function: $(ECO2_SRC)/applied
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -195,7 +204,7 @@ eco2-function: $(ECO2_SRC)/applied
 
 # Release 2.1 rebuilt as the base, then the ECO: sign-off of the ECO layout and the
 # project's checks on it
-signoff-eco2: base-check eco2 eco2-picture eco2-power-sources eco2-equivalence eco2-plan-bad
+signoff-eco2: base-check eco2 eco2-mask eco2-picture eco2-power-sources eco2-equivalence eco2-plan-bad
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --out $(ECO2_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
