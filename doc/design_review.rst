@@ -621,3 +621,96 @@ and reported R45 to R50.
      - Rewritten, with the enable budget stated once and the working
        buffer's stall and the history's scan compare named.
      - The document, and the worst enable paths in the final run's record.
+
+Review of release 2.2
+=====================
+
+Release 2.2 gives ``KCOEF`` codes 12 and 14 the coefficients fc17 and fc19
+of TS 38.331, as a metal-only ECO of release 2.1 (*Wildebeest-MEAS
+specification*, sections "Layer-3 filter" and "Changes from release 2.1").
+One reviewer, who had only the requirements, the changed sections and the
+patch (the RTL, model and bench patches, the patch netlist, the plan and the
+ECO stage), worked cases through them and reported R51 to R57. The
+arithmetic, the 16 codes and the routed ECO were found correct; the
+reviewer's own equivalence run of the ECO's final netlist against the
+patched RTL passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R51
+     - medium
+     - Software cannot tell release 2.2 from 2.1. ``ID`` is the same, and on
+       release 2.1 code 12 filters with ``k = 12`` (``a = 2^-3``) where the
+       network asked for fc17 (``a = 2^-4.25``). The interface also said
+       that drivers of 2.1 clamped fc17 to 15, which no document of 2.1
+       stated.
+     - Not changed in the block, because a new ``ID`` would need its
+       constant bits rewired as well. The interface says that the chip's own
+       revision tells the release, and that a driver that cannot tell it
+       writes 15 for fc17 and fc19, which gives the same result on both.
+       The clamping sentence is gone.
+     - The document (*Wildebeest-MEAS interface*, section "Changes from
+       release 2.1").
+   * - R52
+     - medium
+     - The plan's simulation drew the patch's inputs at random, so codes 12
+       and 14 in the multiply state came up in 6 of 1,024 states. With one
+       bit of ``COEF_17`` or ``COEF_19`` flipped in the patch, 26 of the 32
+       wrong patches passed it, and the views could be committed from such a
+       layout without the equivalence proof.
+     - The patch's 8 input registers now run through all 256 combinations,
+       and the patch's output must equal a net of the new synthesis in all
+       of them. ``make eco2-views-commit`` needs ``make eco2-equivalence``.
+     - ``make eco2-plan-bad`` (a patch with ``COEF_17`` = 13779 fails), the
+       equivalence check and the sign-off ``equiv`` and ``rtl`` checks.
+   * - R53
+     - low
+     - The text named M1 to M7 as the changed masks. The ECO's GDS differs
+       from the base's on M2 to M7 and V1 to V6 only.
+     - The text gives the layers of the mask change list.
+     - ``views/eco2/mask_changes.txt`` (``make eco2-mask``), held to a fresh
+       build by the sign-off ``rebuilt`` check.
+   * - R54
+     - low
+     - The integration notes still described release 2.1 and said that every
+       spare input is tied. Scan patterns of release 2.1 capture another
+       accumulator value in the multiply state with code 12 or 14.
+     - A section "Changes from release 2.1" in the integration notes, with
+       the new views, the used spares and the scan patterns to generate
+       again.
+     - The document.
+   * - R55
+     - low
+     - The specification and two RTL comments read ``filter_k`` as ``k``
+       itself. For code 12 the shift is 18, not ``15 + (17 >> 2)``.
+     - The text and comments speak of the coefficient code.
+     - The document and the RTL patch.
+   * - R56
+     - low
+     - ``make eco2-spare-cells`` writes the 2.2 list over
+       ``views/spare_cells.csv``, while the 2.2 timing models go to
+       ``views/eco2/``.
+     - Not changed. ``views/spare_cells.csv`` lists the spares of the
+       layout that is handed off, so that the next ECO starts from it, and
+       release 2.1's list stays at its commit.
+     - ``make eco2-spare-cells``, and ``make spare-check`` in the ECO's
+       checks.
+   * - R57
+     - low
+     - CI ran coverage and mutants only on the base RTL.
+     - ``make eco2-function`` runs them on the patched RTL, and the base's
+       CI run keeps lock, design and bench.
+     - CI.
+
+The reviewer also noted, as risks rather than faults, that the ``clk``
+skew has 0.5 ps of room by the sign-off figure, that the slew on the
+``mul_bit`` and ``filter_k`` outputs doubled (to 191 ps at SS, inside the
+limit), and that a later ECO on this layout could take a used spare. The
+plan now takes only spares whose inputs are still on their tie net.

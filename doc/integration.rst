@@ -18,10 +18,13 @@ block.
 What the ports do and how the registers behave is in *Wildebeest-MEAS
 interface*. The floorplan, clock trees, bus plan and power grid are in
 *Wildebeest-MEAS specification*, sections "Floorplan", "Clock tree", "Bus
-plan" and "Power grid". These notes describe release 2.1, commit b5b4434.
-Every measured figure below comes from its sign-off run r23, made from a
-clean checkout (run record r23), unless it is marked otherwise. What changes
-against release 2.0 is in section "Changes from release 2.0".
+plan" and "Power grid". These notes describe release 2.2, a metal-only
+ECO of release 2.1 (commit b5b4434) that changes two ``KCOEF`` codes. Its
+layout keeps every cell, pin and supply of release 2.1, so the figures below
+come from release 2.1's sign-off run r23 (run record r23) unless they are
+marked otherwise. Section "Changes from release 2.1" gives what changes for
+the chip and the figures of release 2.2's sign-off run r27 (run record
+r26).
 
 Ports
 =====
@@ -625,12 +628,133 @@ leaf net, with hold to be closed again around it. On the tree, each spare flop
 has the insertion delay of its leaf, for the cost of 24 more clock pins. There
 are no spare flops on ``ctrl_clk``, whose logic is the small register port.
 
+Release 2.2 uses 18 of the gates, in groups 0_5, 0_6, 1_5 and 1_6 around
+the filter's coefficient select: 5 ``INVx2``, 4 ``NAND2x1``, 5 ``NOR2x1``, 2
+``OAI22x1`` and 2 ``AO22x1``. Their inputs have left the tie nets, and
+``views/spare_cells.csv`` marks each with its use. The free spares left near
+each unit, with each group given to the unit that owns most cells within
+15 um of it (the share in parentheses), are:
+
+.. list-table:: Free spare cells by unit after release 2.2 (``make spare-near-units``)
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - flop
+     - inv
+     - buf
+     - nand
+     - nor
+     - aoi
+     - oai
+     - ao
+     - xor
+     - tie
+     - free
+   * - ``u_fft_engine``
+     - 0_0 (100%), 0_1 (100%), 0_2 (100%), 0_3 (97%), 0_4 (69%), 1_0 (89%), 1_1 (91%), 1_2 (99%), 1_3 (98%), 2_0 (100%), 2_1 (99%), 2_2 (52%)
+     - 12
+     - 24
+     - 12
+     - 36
+     - 36
+     - 24
+     - 24
+     - 12
+     - 12
+     - 12
+     - 204
+   * - ``u_sequencer``
+     - 0_5 (76%), 0_6 (55%), 0_7 (78%)
+     - 3
+     - 4
+     - 3
+     - 7
+     - 6
+     - 6
+     - 5
+     - 2
+     - 3
+     - 3
+     - 42
+   * - ``u_tone_buffer``
+     - 2_3 (55%), 2_4 (65%), 2_5 (81%)
+     - 3
+     - 6
+     - 3
+     - 9
+     - 9
+     - 6
+     - 6
+     - 3
+     - 3
+     - 3
+     - 51
+   * - ``u_canceller``
+     - 1_4 (77%), 1_5 (34%)
+     - 2
+     - 3
+     - 2
+     - 6
+     - 6
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 33
+   * - ``u_seq_gen``
+     - 1_6 (52%), 2_6 (42%)
+     - 2
+     - 2
+     - 2
+     - 4
+     - 4
+     - 4
+     - 3
+     - 1
+     - 2
+     - 2
+     - 26
+   * - ``u_l3_filter``
+     - 1_7 (52%)
+     - 1
+     - 2
+     - 1
+     - 3
+     - 3
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 17
+   * - ``u_report_if``
+     - 2_7 (65%)
+     - 1
+     - 2
+     - 1
+     - 3
+     - 3
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 17
+
+The filter itself is near only group 1_7, and the four groups that release
+2.2 drew from now hold 11 free ``NAND2x1`` and ``NOR2x1`` between them but
+only 3 free ``INVx2``.
+
 The spares stage writes what it placed into ``build/spares/spare_cells.rpt``.
 ``make spare-check`` holds the final DEF, the final netlist and the hand-off
 netlist to that list (same cell, same place, FIXED), which are the netlists
 that the equivalence check, LVS and the gate-level bench read. ``make
 spare-cells`` runs the same check and writes ``views/spare_cells.csv`` with
-each instance, cell and location of the final layout. In r23 the check found
+each instance, cell and location of the final layout. With the ECO's list of
+used spares (``SPARE_USES``) the check takes those as in use and fails on any
+other spare that has left its tie net, and the list gains a ``use`` column. In r23 the check found
 all 408 cells in place in the DEF and in both netlists.
 
 Power
@@ -774,6 +898,70 @@ Note these limits of the Liberty models:
 - The models are timed without the inputs' driving cell, because the one on
   each clock port would count into every arc. No model of shift mode is
   built.
+
+Changes from release 2.1
+========================
+
+Release 2.2 replaces release 2.1 in place. It is a metal-only ECO: every
+cell of release 2.1 keeps its master, place and orientation, fill and taps
+included, and only the wiring on M2 to M7 and the vias V1 to V6 change
+(``views/eco2/mask_changes.txt``, from a layer-by-layer XOR of the two GDS
+files). Its function at the ports and every cycle count are release 2.1's,
+but for ``KCOEF`` codes 12 and 14 (*Wildebeest-MEAS interface*, section
+"Changes from release 2.1").
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 2.2
+   * - LEF
+     - ``views/wildebeest_meas.lef``
+     - The same file, equal to a fresh build of release 2.2.
+   * - Liberty models
+     - ``views/wildebeest_meas_SS.lib`` and ``_FF.lib``
+     - ``views/eco2/wildebeest_meas_SS.lib`` and ``_FF.lib``. The port arcs
+       move by 0.1 ps at most (``make lib-arcs LIB_ARCS_VIEWS=views/eco2
+       LIB_ARCS_BASE=b5b4434``, scan_out and tone_valid).
+   * - masks
+     - release 2.1's
+     - M2 to M7 and V1 to V6. The base layers, M1, V7, M8, M9 and the pins
+       are unchanged.
+   * - scan
+     - 16 chains, 12,195 flops, 1,029 shift cycles
+     - Unchanged. Patterns of release 2.1 that capture the filter's
+       accumulator with code 12 or 14 in ``KCOEF`` expect other values, so
+       the patterns are generated again from release 2.2's netlist.
+   * - spare cells
+     - 408 free
+     - 18 gates in use (section "Spare cells")
+
+.. list-table:: Sign-off figures (r27, estimates where an SRAM view is in the path)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (r23)
+     - release 2.2 (r27)
+   * - setup at SS, func
+     - +40.2 ps
+     - +40.2 ps
+   * - hold at FF, func
+     - +7.4 ps
+     - +7.4 ps
+   * - ``clk`` insertion and skew, sign-off figure
+     - 230.2 ps, 39.5 ps
+     - 230.2 ps, 39.5 ps
+   * - workload power
+     - 75.238 mW
+     - 75.239 mW
+   * - static IR drop
+     - 1.65%
+     - 1.65%
+
+The patch adds delay only on the filter's coefficient path, which keeps
+176 ps of setup at SS and 108 ps of hold at FF, so the block's worst paths
+are release 2.1's.
 
 Changes from release 2.0
 ========================

@@ -232,7 +232,7 @@ acknowledged.
      - ``KCOEF``
      - RW
      - 0
-     - filter coefficient k of layer j in bits ``4j+3:4j``
+     - filter coefficient code of layer j in bits ``4j+3:4j`` (codes below)
    * - ``0x010``
      - ``STATUS``
      - RO
@@ -310,6 +310,30 @@ acknowledged.
      - RO
      - none
      - imaginary part of captured tap t
+
+Each 4-bit field of ``KCOEF`` holds the code of the layer's filter
+coefficient (``FilterCoefficient`` of TS 38.331). Every code has a defined
+coefficient:
+
+.. list-table::
+   :header-rows: 1
+
+   * - network value
+     - code
+   * - fc0 to fc9
+     - 0 to 9
+   * - fc11, fc13, fc15
+     - 11, 13, 15
+   * - fc17
+     - 12
+   * - fc19
+     - 14
+   * - (none)
+     - 10 filters with ``k = 10``
+
+The network configures ``filterCoefficientRSRP`` and
+``filterCoefficientRS-SINR`` separately, and the block has one field per
+layer for both. Software writes the code of ``filterCoefficientRSRP``.
 
 Software changes ``KCOEF`` only while ``CTRL.enable`` is 0. A half can turn
 full at any time, so ``STATUS`` cannot show a moment at which the core will
@@ -487,3 +511,17 @@ Outcomes where requests meet
        ``CTRL.enable`` is set. The core takes a crossing request at R5 at
        the earliest, so a register access waits until then. When ``rst_n``
        rises just before an edge, that edge may or may not count as R1.
+
+Changes from release 2.1
+------------------------
+
+Release 2.2 changes the meaning of two ``KCOEF`` codes and nothing else at
+the ports and registers. Codes 12 and 14 now filter with ``k = 17`` and
+``k = 19`` instead of 12 and 14, which the network never sends. Release 2.1
+could not filter with fc17 or fc19 at all. A driver for release 2.2 writes
+code 12 for fc17 and code 14 for fc19, and keeps every other code.
+
+``ID`` reads the same on both releases, because the change is in the metal
+layers alone. The chip's own revision tells them apart. A driver that cannot
+tell them apart writes code 15 for fc17 and fc19, which filters with
+``k = 15`` on both.

@@ -1386,15 +1386,46 @@ Layer-3 filter
 
 Each resource has a filter state of two signed Q8.16 values (``F_rsrp`` and
 ``F_sinr``, 24 bits each) in the history SRAM and a valid bit in flops. The
-coefficient ``k`` (0 to 15) is the occasion's layer field of ``KCOEF``, taken
-when the sequencer starts the occasion's scan, and
-``a = 2^(-k/4) = 2^(-(k>>2)) * c[k & 3]`` with
+occasion's layer field of ``KCOEF`` (4 bits) is taken when the sequencer
+starts the occasion's scan, and gives the filter coefficient ``k`` of
+TS 38.331 (section 5.5.3.2, "Layer 3 filtering") with
+``a = 2^(-k/4) = 2^(-(k>>2)) * c[k & 3]`` and
 ``c = {32768, 27554, 23170, 19484}`` (Q1.15).
+
+The network sends ``k`` from the enumeration ``FilterCoefficient`` (fc0 to
+fc9, fc11, fc13, fc15, fc17 and fc19). Every value that fits in four bits
+keeps its own code, and fc17 and fc19 take two codes that the network never
+sends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field code
+     - ``k``
+   * - 0 to 11, 13, 15
+     - the code (code 10 is not in the enumeration and gives ``k = 10``)
+   * - 12
+     - 17
+   * - 14
+     - 19
+
+We chose this over the enumeration's index because a driver of release 2.1
+keeps every code it already writes, and only fc17 and fc19, which release
+2.1 could not filter with, are new. It also keeps the arithmetic of release 2.1 for every
+other code, which the metal-only change of release 2.2 needs.
+
+For ``k = 17`` and ``19`` the shift would be 19. Both ``c[1]`` and ``c[3]``
+are even, and ``rnd(x * c, 19) = rnd(x * (c/2), 18)`` exactly, so codes 12 and
+14 use ``c/2`` (13777 and 9742) with the shift of ``k >> 2 = 3`` that codes 12
+to 15 already have. For example, with ``Mx - F = 1000`` code 12 steps by
+``rnd(1000 * 13777, 18) = 53``, where release 2.1 stepped by
+``rnd(1000 * 32768, 18) = 125`` (``k = 12``).
 
 For a measurement ``M`` (Q8.8) and ``Mx = M << 8``:
 
 - valid clear: ``F = Mx``, valid is set and the report has ``first`` set;
-- valid set: ``F = F + rnd((Mx - F) * c[k&3], 15 + (k>>2))``.
+- valid set: ``F = F + rnd((Mx - F) * c[k&3], 15 + (k>>2))``, with ``k``
+  from the table above.
 
 A measurement with ``rsrp_lin = 0`` (no surviving tap) never updates F or the
 valid bit, so a missed detection does not drag the filter down. It is
@@ -1849,8 +1880,9 @@ History (``sequencer`` and ``l3_filter``). During the scan ``scan_read`` and
 ``scan_history_valid`` follow one cycle later. A register read holds
 ``hist_read`` with ``hist_index`` (7) until ``hist_read_done`` pulses with
 ``hist_data`` (64) and ``hist_valid``. ``filter_k`` (4) is the occasion's
-coefficient. ``map_write`` with ``map_write_index`` (7) pulses for every
-register write to a map entry, and ``entry_copy`` with ``entry_copy_index``
+coefficient code, which section "Layer-3 filter" turns into ``k``.
+``map_write`` with ``map_write_index`` (7) pulses for every register write
+to a map entry, and ``entry_copy`` with ``entry_copy_index``
 (7) when an entry is copied for a measurement. ``filter_busy`` is high while
 a result is being filtered.
 
@@ -3314,9 +3346,18 @@ port).
 Known limitations
 =================
 
-These behaviours are part of releases 2.0 and 2.1 and stay as described here.
-Software must allow for one of them, the end of a pair read at a register
-reset.
+These behaviours are part of releases 2.0 to 2.2 and stay as described here.
+Software must allow for two of them, the one coefficient for both fields of
+a layer and the end of a pair read at a register reset.
+
+- ``FilterConfig`` of TS 38.331 carries ``filterCoefficientRSRP`` and
+  ``filterCoefficientRS-SINR``, and the block filters both fields of a
+  layer with the one ``k`` of ``KCOEF``. Software programs
+  ``filterCoefficientRSRP``, because mobility decisions rest on RSRP
+  (*Wildebeest-MEAS interface*, section "Register map"). A second field per
+  layer needs 32 more register bits and their copy in the sequencer, more
+  flops than the 24 spare flops, so it waits for the next base-layer
+  release.
 
 - The noise window is kept clear of a path's leakage by the guard alone. No
   taper is built, so a strong path still raises the floor by several dB
@@ -3345,6 +3386,31 @@ reset.
 - A ``CAPTURE`` write that stops a capture pass leaves the taps that the pass
   wrote before the edge of the write in the tap store (taps 0 to 254 for a
   write at the edge of the result), and the transform still runs the pass.
+
+Changes from release 2.1
+========================
+
+Release 2.2 is a metal-only ECO of release 2.1. Every cell of release 2.1
+keeps its master and place, and 18 spare cells near the filter, rewired on
+M2 to M7, put the new coefficient select in front of the released one
+(section "Layer-3 filter"). The function at the ports and every cycle count
+are those of release 2.1, but for ``KCOEF`` codes 12 and 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 2.2
+   * - ``KCOEF`` code 12
+     - ``k = 12``, ``a = 2^-3``
+     - ``k = 17`` (fc17), ``a = 2^-4.25``
+   * - ``KCOEF`` code 14
+     - ``k = 14``, ``a = 2^-3.5``
+     - ``k = 19`` (fc19), ``a = 2^-4.75``
+   * - masks
+     - release 2.1's
+     - M2 to M7 and the vias V1 to V6 (``views/eco2/mask_changes.txt``)
 
 Changes from release 2.0
 ========================

@@ -313,3 +313,43 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 10,551
      - ``r23_release21.rst``
+   * - r26
+     - e3d4d77 sources (release 2.2)
+     - metal ECO in the working tree, SIGNOFF PASS with ``frozen``
+     - +40.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,435
+     - ``r26_release22.rst``
+   * - r27a
+     - e3d4d77
+     - clean checkout, SIGNOFF FAIL on ``rebuilt`` (mask list made after the run)
+     - +40.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,435
+     - ``r26_release22.rst``
+   * - r27
+     - 2017388 (release 2.2)
+     - clean checkout, GDS, SIGNOFF PASS with ``frozen`` and every project check
+     - +40.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,435
+     - ``r26_release22.rst``
+   * - r28
+     - 2017388 (release 2.2)
+     - release bars on r27's build, SIGNOFF PASS, record 19 of 19
+     - +40.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,435
+     - ``r26_release22.rst``

@@ -33,3 +33,20 @@ wildebeest_meas_eco1,setup_slack_ns,0.035711
 wildebeest_meas_eco1,synth_cells,57984
 wildebeest_meas_eco1,timed_endpoints,46740
 wildebeest_meas_eco1,wire_length_um,492834
+wildebeest_meas_eco2,bench_cancel_cycles,493
+wildebeest_meas_eco2,bench_cancel_worst_cycles,496
+wildebeest_meas_eco2,bench_ingress_stall_cycles,6.67
+wildebeest_meas_eco2,bench_resource_cycles,576
+wildebeest_meas_eco2,cell_area_um2,9434.79
+wildebeest_meas_eco2,core_area_um2,31493.2
+wildebeest_meas_eco2,die_area_um2,33078.4
+wildebeest_meas_eco2,excepted_endpoints,372
+wildebeest_meas_eco2,exceptions,14
+wildebeest_meas_eco2,hold_slack_ns,0.007375
+wildebeest_meas_eco2,max_delays_ns,1
+wildebeest_meas_eco2,period_ns,1
+wildebeest_meas_eco2,power_mw,75.2387
+wildebeest_meas_eco2,setup_slack_ns,0.040161
+wildebeest_meas_eco2,synth_cells,51126
+wildebeest_meas_eco2,timed_endpoints,52488
+wildebeest_meas_eco2,wire_length_um,446602
