@@ -1,6 +1,10 @@
 # Wildebeest-MEAS implementation flow
 
 DESIGN_NAME := wildebeest_meas
+
+# Release 3.0 is the 1.2 GHz speed grade, signed off under its own configuration.
+CONFIG := $(DESIGN_NAME)_1200
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 LANES ?= 2
 THREADS ?= 4
 
@@ -37,17 +41,16 @@ export NUM_CORES := $(THREADS)
 
 include tools/tools.mk
 include tools/checks.mk
-include eco/eco2.mk
 
 .PHONY: all synth floorplan pdn scan_swap gplace spares stitch place cts route_global route_detail eco fill final
 .PHONY: gds picture routed-picture layout signoff signoff-timing project-checks power-sources power-sources-bad
 .PHONY: flow-ci equivalence equivalence-final early check-floorplan check-floorplan-bad north-pins clean FORCE
-.PHONY: model-check map-check sim-four-state signoff-function ci channel-density signoff-base
+.PHONY: model-check map-check sim-four-state signoff-function ci channel-density
 .PHONY: views views-lef views-lib views-spef views-netlist views-sdc views-commit lef-check lef-check-bad
 .PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad cancel-worst-all
 .PHONY: worst-paths worst-paths-bad south-pins south-pins-check south-pins-check-bad
 .PHONY: power-breakdown power-breakdown-bad lib-arcs lib-arcs-bad
-.PHONY: spare-near-units spare-uses-bad mask-diff mask-diff-bad
+.PHONY: spare-near-units spare-uses-bad path-classes
 .DELETE_ON_ERROR:
 
 all: layout
@@ -325,7 +328,6 @@ spare-check-bad:
 	    if [ $$status -ne 2 ]; then echo "spare_cells.py ended $$status without a DEF, not 2"; exit 1; fi
 	@echo "spare_cells.py fails on a DEF without a spare flop and on a missing DEF as it should"
 
-# Layout pictures after placement and after routing, drawn by OpenROAD
 # Spare cells that an ECO wired in, with their uses (columns instance,use). With them the
 # spare checks and the list in views/ take the used spares as in use.
 SPARE_USES ?=
@@ -369,53 +371,7 @@ spare-uses-bad:
 	done
 	@echo "spare_cells.py fails on a rewired spare without a use and on bad uses, and passes the listed use, as it should"
 
-# Mask change list of a metal ECO
-# Every layer of the ECO's GDS is XORed with the base GDS. M1 to M7 with their pin and
-# label datatypes and V1 to V6 may differ, and any other layer fails.
-MASK_BASE_GDS ?=
-MASK_ECO_GDS ?= $(GDS)
-MASK_LIST ?= $(CHECKS)/mask_changes.txt
-mask_diff = python3 scripts/mask_diff.py $(1) $(2) --out $(3) --threads $(THREADS)
-
-mask-diff:
-	@[ -n "$(MASK_BASE_GDS)" ] || { echo "mask-diff: MASK_BASE_GDS names no base GDS"; exit 2; }
-	$(call need,$(MASK_BASE_GDS) $(MASK_ECO_GDS))
-	@mkdir -p $(dir $(MASK_LIST))
-	$(call mask_diff,$(MASK_BASE_GDS),$(MASK_ECO_GDS),$(MASK_LIST))
-
-# A copy of the ECO's GDS with one NAND2 of the filter moved one site (54 nm) east must
-# fail (exit 1) on base layers, and a missing GDS too (exit 2). A copy with one M3 wire
-# moved the same way must pass with M3 alone changed, which shows that rewriting the GDS
-# changes no layer by itself, so the first failure is the moved cell's own.
-MASK_BAD := $(CHECKS)/mask_diff_bad
-MASK_BAD_CELL := u_l3_filter._3245_
-MASK_DEF ?= $(FINAL)/$(DESIGN_NAME).def
-
-mask-diff-bad:
-	@[ -n "$(MASK_BASE_GDS)" ] || { echo "mask-diff-bad: MASK_BASE_GDS names no base GDS"; exit 2; }
-	$(call need,$(MASK_BASE_GDS) $(MASK_ECO_GDS) $(MASK_DEF))
-	@rm -rf $(MASK_BAD) && mkdir -p $(MASK_BAD)
-	@python3 scripts/gds_move.py $(MASK_ECO_GDS) $(MASK_BAD)/cell_moved.gds --instance $(MASK_BAD_CELL) \
-	    --def $(MASK_DEF) --dx 0.054 || exit 2
-	@$(call mask_diff,$(MASK_BASE_GDS),$(MASK_BAD)/cell_moved.gds,$(MASK_BAD)/cell_moved.txt) \
-	    > $(MASK_BAD)/cell_moved.out 2>&1; status=$$?; grep -E "^(MISS|mask_diff|ok)" $(MASK_BAD)/cell_moved.out; \
-	    if [ $$status -ne 1 ]; then echo "mask_diff.py ended $$status on a moved cell, not 1"; exit 1; fi
-	@for miss in "2/0 (fin drawing)" "7/0 (GATE)" "11/0 (Active drawing)" "18/0 (V0)" "100/0 (BOUNDARY)"; do \
-	    grep -qF "MISS layer $$miss differs" $(MASK_BAD)/cell_moved.out || \
-	    { echo "mask_diff.py missed $$miss under the moved cell"; exit 1; }; done
-	@python3 scripts/gds_move.py $(MASK_ECO_GDS) $(MASK_BAD)/wire_moved.gds --shape 30/0 --dx 0.054 || exit 2
-	@$(call mask_diff,$(MASK_BASE_GDS),$(MASK_BAD)/wire_moved.gds,$(MASK_BAD)/wire_moved.txt) \
-	    > $(MASK_BAD)/wire_moved.out 2>&1; status=$$?; grep -E "^(MISS|mask_diff|ok)" $(MASK_BAD)/wire_moved.out; \
-	    if [ $$status -ne 0 ]; then echo "mask_diff.py ended $$status on a moved M3 wire, not 0"; exit 1; fi
-	@grep -q "^changed: .*30/0 M3" $(MASK_BAD)/wire_moved.txt || \
-	    { echo "mask_diff.py did not list M3 as changed under the moved wire"; exit 1; }
-	@$(call mask_diff,$(MASK_BASE_GDS),$(MASK_BAD)/absent.gds,$(MASK_BAD)/absent.txt) \
-	    > $(MASK_BAD)/absent.out 2>&1; status=$$?; cat $(MASK_BAD)/absent.out; \
-	    if [ $$status -ne 2 ]; then echo "mask_diff.py ended $$status without a GDS, not 2"; exit 1; fi
-	@grep -q "cannot read the GDS .*absent.gds" $(MASK_BAD)/absent.out || \
-	    { echo "mask_diff.py failed without a GDS for another reason"; exit 1; }
-	@echo "mask_diff.py fails on a cell moved by one site and on a missing GDS, and passes a moved M3 wire, as it should"
-
+# Layout pictures after placement and after routing, drawn by OpenROAD
 PICTURE := $(BUILD)/place/$(DESIGN_NAME).png
 ROUTED_PICTURE := $(BUILD)/eco/$(DESIGN_NAME).png
 $(BUILD)/%/$(DESIGN_NAME).png: $(BUILD)/%/$(DESIGN_NAME).odb flow/image.tcl
@@ -446,7 +402,7 @@ equivalence-final: $(call stage_db,final)
 	$(subst $(BUILD)/stitch/,$(BUILD)/final/,$(EQUIVALENCE))
 
 early: $(call stage_db,place)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/place/$(DESIGN_NAME).def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets on the placed design
 CHECK_DEF ?= $(BUILD)/place/$(DESIGN_NAME).def
@@ -515,6 +471,7 @@ model-check:
 	python3 model/selftest.py
 	python3 model/make_cases.py --check
 	@if python3 model/selftest.py --break tone > /dev/null 2>&1; then echo "selftest passed a planted fault"; exit 1; fi
+	@if python3 model/selftest.py --break code > /dev/null 2>&1; then echo "selftest passed the KCOEF codes of release 2.1"; exit 1; fi
 
 map-check:
 	python3 scripts/bank_map_check.py
@@ -527,7 +484,7 @@ map-check:
 sim-four-state:
 	@mkdir -p $(LOG_DIR)
 	@for test in $(BENCH_TESTS); do \
-	    $(FOUR_STATE_BENCH) +test=$$test +period_ns=1.0 > $(LOG_DIR)/four_state.$$test.log 2>&1; \
+	    $(FOUR_STATE_BENCH) +test=$$test +period_ns=0.832 > $(LOG_DIR)/four_state.$$test.log 2>&1; \
 	    status=$$?; \
 	    verdict=$$(grep '^BENCH ' $(LOG_DIR)/four_state.$$test.log | tail -1); \
 	    echo "$$test: $${verdict:-no BENCH line}, status $$status"; \
@@ -537,34 +494,30 @@ sim-four-state:
 # Sign-off
 # The whole run judges the final layout in both modes at the slow and fast corners.
 # signoff-timing is the quick look between layouts.
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_NAME)
+SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG)
 
 # The project's checks run even when sign-off fails, and either failing fails the target.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. make signoff builds
-# release 2.1 as the base and signs off the metal ECO of release 2.2 on it (eco/eco2.mk);
-# signoff-base signs off the base alone, with release 2.1's configuration.
-signoff: signoff-eco2
-
-signoff-base: layout views power-sources equivalence-final
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+signoff: layout views power-sources equivalence-final
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
 # The IR-drop feed points in the configuration must be the final DEF's M9 pins, and the
 # check must refuse a configuration with one point moved.
 power-sources: final
-	python3 flow/power_sources.py $(FINAL)/$(DESIGN_NAME).def --check signoff/$(DESIGN_NAME).toml
+	python3 flow/power_sources.py $(FINAL)/$(DESIGN_NAME).def --check $(SIGNOFF_CONFIG)
 
 power-sources-bad: final
 	@mkdir -p $(LOG_DIR)
-	@sed '0,/\["M9", \([0-9.]*\),/s//["M9", 1.0,/' signoff/$(DESIGN_NAME).toml > $(LOG_DIR)/power_sources_bad.toml
+	@sed '0,/\["M9", \([0-9.]*\),/s//["M9", 1.0,/' $(SIGNOFF_CONFIG) > $(LOG_DIR)/power_sources_bad.toml
 	@if python3 flow/power_sources.py $(FINAL)/$(DESIGN_NAME).def --check $(LOG_DIR)/power_sources_bad.toml; then \
 	    echo "power_sources.py passed a moved feed point"; exit 1; fi
 	@echo "power_sources.py refuses a moved feed point as it should"
 
 signoff-timing: final
-	signoff run signoff/$(DESIGN_NAME).toml --only slack,electrical,clocks --out $(BUILD)/signoff/timing
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/timing
 
 # Worst setup and hold path of each mode and corner of a sign-off run, with where both
 # ends sit on the floorplan. WORST_PATHS_FLAGS=--rst prints a table for a run record.
@@ -597,10 +550,26 @@ worst-paths-bad:
 	done
 	@echo "worst_paths.py fails on a cut and on a missing path report as it should"
 
+# Failing setup and gating endpoints of a database at a clk period, by class and by
+# floorplan region. CLASSES_DB defaults to the placed database.
+CLASSES_DB ?= $(call stage_db,place)
+CLASSES_PERIOD ?= 832
+CLASSES_WORK ?= $(CHECKS)/path_classes
+CLASSES_FLAGS ?=
+
+path-classes:
+	$(call need,$(CLASSES_DB))
+	@mkdir -p $(CLASSES_WORK)
+	CLASSES_DB=$(CLASSES_DB) CLASSES_PERIOD=$(CLASSES_PERIOD) CLASSES_OUT=$(CLASSES_WORK)/endpoints.txt \
+	    $(LAYOUT) -log $(CLASSES_WORK)/path_classes.log scripts/path_classes.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(CLASSES_WORK)/path_classes.log; exit 2; }
+	python3 scripts/path_classes.py $(CLASSES_WORK)/endpoints.txt --def $(basename $(CLASSES_DB)).def \
+	    --lef $(GDS_LEFS) $(CLASSES_FLAGS)
+
 # Workload power of a sign-off run by unit and by kind of cell, with the fixed macro
 # power of the limits added. POWER_FLAGS=--rst prints tables for a run record.
 POWER_RUN ?= $(SIGNOFF_OUT)
-POWER_LIMITS ?= signoff/$(DESIGN_NAME).limits.toml
+POWER_LIMITS ?= signoff/$(CONFIG).limits.toml
 power_breakdown = python3 scripts/power_breakdown.py $(1) --limits $(POWER_LIMITS)
 
 power-breakdown:
@@ -635,10 +604,11 @@ power-breakdown-bad:
 	@echo "power_breakdown.py fails on a corrupt line, a missing line and a missing run as it should"
 
 # Port arcs of the committed timing models at 20 ps and 10 fF, the worst bit of each
-# bus. LIB_ARCS_BASE=COMMIT puts the models of an earlier release beside them, and
-# LIB_ARCS_VIEWS=views/eco2 takes release 2.2's.
+# bus. LIB_ARCS_BASE=COMMIT puts the models of an earlier release beside them, from
+# LIB_ARCS_BASE_DIR at that commit. Release 2.2's are in views/eco2 at 2017388.
 LIB_ARCS := $(CHECKS)/lib_arcs
 LIB_ARCS_BASE ?=
+LIB_ARCS_BASE_DIR ?= views
 LIB_ARCS_VIEWS ?= views
 lib_arcs = python3 scripts/lib_arcs.py
 
@@ -646,7 +616,7 @@ lib-arcs:
 	@rm -rf $(LIB_ARCS) && mkdir -p $(LIB_ARCS)
 	@files=""; for corner in SS FF; do \
 	    if [ -n "$(LIB_ARCS_BASE)" ]; then \
-	        git show $(LIB_ARCS_BASE):views/$(DESIGN_NAME)_$$corner.lib > $(LIB_ARCS)/base_$$corner.lib || exit 2; \
+	        git show $(LIB_ARCS_BASE):$(LIB_ARCS_BASE_DIR)/$(DESIGN_NAME)_$$corner.lib > $(LIB_ARCS)/base_$$corner.lib || exit 2; \
 	        files="$$files $(LIB_ARCS_BASE)_$$corner=$(LIB_ARCS)/base_$$corner.lib"; fi; \
 	    files="$$files $$corner=$(LIB_ARCS_VIEWS)/$(DESIGN_NAME)_$$corner.lib"; \
 	done; $(lib_arcs) $$files
@@ -682,17 +652,15 @@ PROJECT_CHECKS := checks
 project-checks: layout
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
 
-# Sign-off groups that CI runs on the sources alone. Mutants and coverage run on the RTL
-# of release 2.2 (eco2-function).
+# Sign-off groups that CI runs on the sources alone
 SIGNOFF_JOBS ?= 8
 signoff-function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # Everything CI runs, in order of cost
-ci: model-check map-check south-pins-check south-pins-check-bad sim-four-state signoff-function eco2-model-check \
-    eco2-function flow-ci equivalence check-floorplan check-floorplan-bad early
+ci: model-check map-check south-pins-check south-pins-check-bad sim-four-state signoff-function flow-ci equivalence check-floorplan check-floorplan-bad early
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci equivalence equivalence_final logs stamps) $(ECO2)
+	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci equivalence equivalence_final logs stamps)
 
 FORCE:

@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 832 [get_ports clk]
 create_clock -name ctrl_clk -period 4000 [get_ports ctrl_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -89,8 +89,8 @@ set_output_delay {*}$ctrl -min 0 [get_ports {scan_out[15]}]
 # address, data and direction are held until the far side acknowledges. One clk period
 # bounds every crossing path, so the held data has settled before the synchronized
 # request can sample it. Hold is meaningless between unrelated clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_max_delay 832 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_max_delay 832 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 
@@ -101,5 +101,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 # hold does not apply to an unclocked input.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ctrl 0 [get_ports ctrl_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+set_max_delay 832 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -18,6 +18,7 @@ class CaseData:
     reports: list
     taps: list = field(default_factory=list)
     history: list = field(default_factory=list)
+    writes: list = field(default_factory=list)
 
 
 def tag(start, layer, slot, symbol):
@@ -68,6 +69,8 @@ def case_texts(data):
     beats = [beat for occasion in data.occasions for beat in occasion_beats(*occasion)]
     meta = [len(data.setup), len(data.occasions), len(data.reports),
             1 if data.taps else 0, len(data.history)]
+    if data.writes:
+        meta.append(len(data.writes))
     texts = {
         "meta.hex": hex_text(meta, 8),
         "setup.hex": hex_text([address << 32 | value for address, value in data.setup], 11),
@@ -78,6 +81,9 @@ def case_texts(data):
         texts["taps.hex"] = hex_text(data.taps, 16)
     if data.history:
         texts["history.hex"] = hex_text(data.history, 16)
+    if data.writes:
+        texts["writes.hex"] = hex_text([occasion << 44 | address << 32 | value
+                                        for occasion, address, value in data.writes], 13)
     return texts
 
 
@@ -94,15 +100,18 @@ def write_case(folder, texts):
 def read_case(folder):
     folder = Path(folder)
     meta = read_hex(folder / "meta.hex")
-    if len(meta) != 5:
-        raise ValueError(f"{folder}: meta.hex holds {len(meta)} numbers, not 5")
-    setup_count, occasion_count, report_count, capture, history_count = meta
+    if len(meta) not in (5, 6):
+        raise ValueError(f"{folder}: meta.hex holds {len(meta)} numbers, not 5 or 6")
+    setup_count, occasion_count, report_count, capture, history_count = meta[:5]
+    write_count = meta[5] if len(meta) == 6 else 0
 
     setup = [(word >> 32, word & 0xFFFFFFFF) for word in read_hex(folder / "setup.hex")]
     beats = read_hex(folder / "occasions.hex")
     reports = read_hex(folder / "reports.hex")
     taps = read_hex(folder / "taps.hex") if capture else []
     history = read_hex(folder / "history.hex") if history_count else []
+    writes = [(word >> 44, (word >> 32) & 0xFFF, word & 0xFFFFFFFF)
+              for word in read_hex(folder / "writes.hex")] if write_count else []
 
     if len(setup) != setup_count or len(beats) != BEATS * occasion_count:
         raise ValueError(f"{folder}: setup or occasion count differs from meta.hex")
@@ -110,6 +119,8 @@ def read_case(folder):
         raise ValueError(f"{folder}: report or tap count differs from meta.hex")
     if len(history) != history_count or history_count not in (0, model.MEASURED_ENTRIES):
         raise ValueError(f"{folder}: history count differs from meta.hex")
+    if len(writes) != write_count or any(occasion >= occasion_count for occasion, _, _ in writes):
+        raise ValueError(f"{folder}: writes.hex differs from meta.hex or names an occasion beyond the last")
 
     occasions = [beats_occasion(beats[BEATS * n:BEATS * (n + 1)]) for n in range(occasion_count)]
-    return CaseData(setup, occasions, reports, taps, history)
+    return CaseData(setup, occasions, reports, taps, history, writes)

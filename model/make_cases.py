@@ -26,6 +26,7 @@ class Case:
     kcoef: int = 0
     capture: int = None
     check_history: bool = False
+    rewrites: dict = field(default_factory=dict)
     verify: object = None
     engine: model.Engine = None
     reports: list = field(default_factory=list)
@@ -49,7 +50,9 @@ class Case:
             self.engine.write(address, data)
         self.reports = []
         self.cleaned = []
-        for occasion in self.occasions:
+        for number, occasion in enumerate(self.occasions):
+            for address, data in self.rewrites.get(number, []):
+                self.engine.write(address, data)
             tone_i, tone_q = occasion.tones()
             self.reports.append(self.engine.occasion(tone_i, tone_q, occasion.layer,
                                                      occasion.slot, occasion.symbol))
@@ -68,7 +71,9 @@ class Case:
         history = []
         if self.check_history:
             history = [self.engine.history_word(index) for index in range(model.MEASURED_ENTRIES)]
-        return case_files.CaseData(self.setup(), occasions, words, taps, history)
+        writes = [(number, address, data) for number in sorted(self.rewrites)
+                  for address, data in self.rewrites[number]]
+        return case_files.CaseData(self.setup(), occasions, words, taps, history, writes)
 
 
 def entry(n_id, start, stride, count, delay, guard, threshold, layer, group=0, cancel=0, enable=1):
@@ -263,6 +268,109 @@ def filter_case():
     return Case("filter", entries, occasions, kcoef=kcoef, check_history=True)
 
 
+# Layer codes of KCOEF before and after the rewrite, every code once. Layer 1 goes from fc17 to
+# code 13 and layer 3 from code 15 to fc19.
+FILTER_CODES = ((0, 12, 2, 15, 4, 10, 6, 8),
+                (1, 13, 3, 14, 5, 11, 7, 9))
+FILTER_CODES_ROUNDS = (3, 2)
+FILTER_CODES_UPDATES = 2
+FILTER_HALVED = {12: 13777, 14: 9742}
+
+
+def kcoef_word(codes):
+    return sum(code << (4 * layer) for layer, code in enumerate(codes))
+
+
+def release21_step(state, measurement, code):
+    target = measurement << 8
+    return state + model.rnd((target - state) * model.FILTER_COEFFICIENTS[code & 3], 15 + (code >> 2))
+
+
+def filter_codes_verify(case):
+    """Replays the reports with the KCOEF in force at each occasion."""
+    kcoef = case.kcoef
+    enable = 1
+    state = {}
+    updates = {}
+    layers = {}
+    flipped = {12: set(), 14: set()}
+    for number, reports in enumerate(case.reports):
+        for address, data in case.rewrites.get(number, []):
+            if address == model.ADDRESS_KCOEF and enable:
+                raise RuntimeError(f"filter_codes: KCOEF is rewritten before occasion {number} with CTRL.enable set")
+            if address == model.ADDRESS_CTRL:
+                enable = data & 1
+            if address == model.ADDRESS_KCOEF:
+                kcoef = data
+        layer = case.occasions[number].layer
+        code = (kcoef >> (4 * layer)) & 0xF
+        layers.setdefault(code, set()).add(layer)
+
+        for report in reports:
+            if report.measurement.rsrp_lin == 0:
+                raise RuntimeError(f"filter_codes: entry {report.index} keeps no tap in occasion {number}")
+            if report.first:
+                state[report.index] = (report.rsrp_now << 8, report.sinr_now << 8)
+                continue
+            old = state[report.index]
+            new = (model.filter_step(old[0], report.rsrp_now, code, True),
+                   model.filter_step(old[1], report.sinr_now, code, True))
+            if code in (12, 14) and (new[0] == release21_step(old[0], report.rsrp_now, code)
+                                     or new[1] == release21_step(old[1], report.sinr_now, code)):
+                raise RuntimeError(f"filter_codes: entry {report.index} in occasion {number} filters to the same F "
+                                   f"with code {code} as release 2.1 does")
+            if code in flipped:
+                half = FILTER_HALVED[code]
+                target = report.rsrp_now << 8
+                flipped[code].update(bit for bit in range(16)
+                                     if old[0] + model.rnd((target - old[0]) * (half ^ (1 << bit)), 18) != new[0])
+            state[report.index] = new
+            updates[code, report.index] = updates.get((code, report.index), 0) + 1
+
+    # Properties of the case as a whole
+    for code in range(16):
+        measured = [index for index, item in case.entries.items() if item.layer in layers.get(code, ())]
+        if not measured or min(updates.get((code, index), 0) for index in measured) < FILTER_CODES_UPDATES:
+            raise RuntimeError(f"filter_codes: code {code} must update every entry of its layer "
+                               f"{FILTER_CODES_UPDATES} times at least")
+    for code, bits in flipped.items():
+        if len(bits) < 16:
+            raise RuntimeError(f"filter_codes: no F_rsrp update with code {code} shows bits "
+                               f"{sorted(set(range(16)) - bits)} of c / 2 flipped")
+    if layers[12] & layers[14]:
+        raise RuntimeError("filter_codes: codes 12 and 14 must be on different layers")
+    if not any(len([code for code in layers if layer in layers[code]]) > 1 for layer in range(8)):
+        raise RuntimeError("filter_codes: no layer changes its code between occasions")
+    for index, (f_rsrp, f_sinr) in state.items():
+        if (case.engine.f_rsrp[index], case.engine.f_sinr[index]) != (f_rsrp, f_sinr):
+            raise RuntimeError(f"filter_codes: entry {index} ends apart from the replay of its reports")
+
+
+def filter_codes():
+    entries = {}
+    for layer in range(8):
+        entries[12 * layer] = entry(210 + 2 * layer, layer % 4, 4, 256, 32, 4, 3, layer=layer)
+        entries[12 * layer + 5] = entry(211 + 2 * layer, 8 + (layer + 2) % 4, 4, 160, 24, 4, 3, layer=layer)
+    rounds = sum(FILTER_CODES_ROUNDS)
+    swing = np.random.RandomState(1200).uniform(-8, 8, size=(rounds, 8, 2))
+    occasions = []
+    for round_number in range(rounds):
+        for layer in range(8):
+            members = [index for index, item in sorted(entries.items()) if item.layer == layer]
+            transmissions = [transmission(entries[index], 56 + 4 * number + swing[round_number, layer, number],
+                                          [(0, 1 + layer % 3), (-5, 9.5)])
+                             for number, index in enumerate(members)]
+            occasions.append(channel.Occasion(layer, 20 * round_number + 2 * layer + 1, 4 + round_number % 3,
+                                              transmissions, NOISE_DB, seed=1200 + 8 * round_number + layer))
+
+    # The second codes are written with CTRL.enable clear, once the first rounds are measured
+    rewrite = 8 * FILTER_CODES_ROUNDS[0]
+    rewrites = {rewrite: [(model.ADDRESS_CTRL, 0), (model.ADDRESS_KCOEF, kcoef_word(FILTER_CODES[1])),
+                          (model.ADDRESS_CTRL, 1)]}
+    return Case("filter_codes", entries, occasions, kcoef=kcoef_word(FILTER_CODES[0]), check_history=True,
+                verify=filter_codes_verify, rewrites=rewrites)
+
+
 LONE_LEADER = 70
 LONE_OCCASIONS = 12
 LONE_SILENT = 10
@@ -384,7 +492,7 @@ def wb_tail():
 
 
 BUILDERS = [basic, cancel, stride12, leak_half_tap, capture, workload, config_errors, filter_case,
-            lone_leader, saturate, wb_tail]
+            filter_codes, lone_leader, saturate, wb_tail]
 
 
 def build(names=None):

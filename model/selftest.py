@@ -12,7 +12,7 @@ import leakage
 import make_cases
 import wildebeest_model as model
 
-FAULTS = ("gold", "lut", "tone", "leak")
+FAULTS = ("gold", "lut", "tone", "leak", "code")
 
 
 # Gold sequence by state vectors and jump-ahead, written apart from model.gold
@@ -161,18 +161,71 @@ def test_db():
 
 
 def test_filter():
-    for k in range(16):
+    for k in list(range(16)) + [17, 19]:
         a = model.FILTER_COEFFICIENTS[k & 3] / 2**15 / 2 ** (k >> 2)
         check(abs(a - 2 ** (-k / 4)) < 1e-4, f"coefficient for k = {k}")
     state = model.filter_step(0, 1000, 4, False)
     check(state == 1000 << 8, "first measurement sets F = M")
     check(model.filter_step(state, -500, 0, True) == -500 << 8, "k = 0 follows M")
-    for k in (4, 8, 15):
-        state = model.filter_step(0, -2000, k, False)
+    for code in (4, 8, 15, 12, 14):
+        k = model.filter_k(code)
+        state = model.filter_step(0, -2000, code, False)
         for _ in range(400):
-            state = model.filter_step(state, 3000, k, True)
+            state = model.filter_step(state, 3000, code, True)
         check(abs(state - (3000 << 8)) < 2 ** (3 + (k >> 2)), f"k = {k} does not settle on M")
     check(model.filter_output((1 << 23) - 1) == 32767, "report saturates")
+
+
+# Release 2.1 took k = code for every KCOEF code
+RELEASE_21_COEFFICIENTS = (32768, 27554, 23170, 19484)
+RELEASE_21_CODES = tuple(code for code in range(16) if code not in (12, 14))
+HALVED = {12: (17, 13777), 14: (19, 9742)}
+
+
+def release21_step(state, measurement, code):
+    return state + model.rnd(((measurement << 8) - state) * RELEASE_21_COEFFICIENTS[code & 3], 15 + (code >> 2))
+
+
+def filter_operands(rng):
+    """(F, M) pairs: the corners of Q8.16 and Q8.8, and random ones."""
+    states = [-(1 << 23), -(1 << 23) + 1, -1, 0, 1, (1 << 23) - 1]
+    measurements = [-32768, -32767, -1, 0, 1, 32767]
+    pairs = [(state, measurement) for state in states for measurement in measurements]
+    pairs += zip(rng.randint(-(1 << 23), 1 << 23, 5000).tolist(), rng.randint(-32768, 32768, 5000).tolist())
+    return pairs
+
+
+def test_filter_codes():
+    check([model.filter_k(code) for code in range(16)] == [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 17, 13, 19, 15],
+          "k of the 16 KCOEF codes")
+
+    # Halved coefficient with the shift of codes 12 to 15 (18) against the formula for k (shift 19),
+    # over every Mx - F that 24-bit F and 16-bit M give
+    for code, (k, half) in HALVED.items():
+        full = model.FILTER_COEFFICIENTS[k & 3]
+        check(15 + (k >> 2) == 19 and full == 2 * half, f"k = {k} is not c / 2 with a shift of 18")
+        for low in range(-(1 << 24), 1 << 24, 1 << 22):
+            difference = np.arange(low, low + (1 << 22) + 1, dtype=np.int64)
+            halved = model.rnd(difference * half, 18)
+            formula = model.rnd(difference * full, 19)
+            wrong = np.flatnonzero(halved != formula)
+            check(wrong.size == 0, f"k = {k}: c / 2 with shift 18 differs from the formula at Mx - F = "
+                                   f"{difference[wrong[0]] if wrong.size else 0}")
+
+    rng = np.random.RandomState(4)
+    pairs = filter_operands(rng)
+    for code, (k, half) in HALVED.items():
+        moved = 0
+        for state, measurement in pairs:
+            new = model.filter_step(state, measurement, code, True)
+            check(new == state + model.rnd(((measurement << 8) - state) * half, 18),
+                  f"code {code} from F = {state} with M = {measurement} is not the halved form of k = {k}")
+            moved += new != release21_step(state, measurement, code)
+        check(moved > len(pairs) // 2, f"code {code} gives release 2.1's F in {len(pairs) - moved} of {len(pairs)} steps")
+    for code in RELEASE_21_CODES:
+        for state, measurement in pairs:
+            check(model.filter_step(state, measurement, code, True) == release21_step(state, measurement, code),
+                  f"code {code} from F = {state} with M = {measurement} differs from release 2.1")
 
 
 def test_map_entry():
@@ -246,7 +299,10 @@ def test_cases(fault):
         for address, value in data.setup:
             engine.write(address, value)
         reports = []
-        for tone_i, tone_q, layer, slot, symbol in data.occasions:
+        for number, (tone_i, tone_q, layer, slot, symbol) in enumerate(data.occasions):
+            for occasion, address, value in data.writes:
+                if occasion == number:
+                    engine.write(address, value)
             reports += [report.word for report in engine.occasion(tone_i, tone_q, layer, slot, symbol)]
         check(reports == data.reports, f"{folder.name}: reports differ")
         if data.taps:
@@ -299,12 +355,14 @@ def main():
         model.gold = wrong_gold
     if args.fault == "lut":
         model.LOG_TABLE[100] += 1
+    if args.fault == "code":
+        model.filter_k = lambda code: code
 
     tests = [test_gold, test_c_init, test_descrambler, test_twiddles, test_forward, test_round_trip,
-             test_db, test_filter, test_map_entry, test_order, test_cancellation,
+             test_db, test_filter, test_filter_codes, test_map_entry, test_order, test_cancellation,
              lambda: test_cases(args.fault), lambda: test_leak(args.fault), test_cancel_case]
     names = ["gold", "c_init", "descrambler", "twiddles", "forward", "round_trip", "db", "filter",
-             "map_entry", "order", "cancellation", "cases", "leak", "cancel_case"]
+             "filter_codes", "map_entry", "order", "cancellation", "cases", "leak", "cancel_case"]
     failed = 0
     for name, test in zip(names, tests):
         try:

@@ -165,10 +165,16 @@ def sinr_db(rsrp_lin, floor):
 
 # Layer-3 filter
 
-def filter_step(state, measurement, k, valid):
+def filter_k(code):
+    """k of a KCOEF field. Codes 12 and 14, which the network never sends, carry fc17 and fc19."""
+    return {12: 17, 14: 19}.get(code, code)
+
+
+def filter_step(state, measurement, code, valid):
     target = measurement << 8
     if not valid:
         return target
+    k = filter_k(code)
     return state + rnd((target - state) * FILTER_COEFFICIENTS[k & 3], 15 + (k >> 2))
 
 
@@ -399,7 +405,7 @@ class Engine:
             return []
         number = self.occasion_count & 0xF
         self.occasion_count = (self.occasion_count + 1) & 0xFFFF
-        k = (self.kcoef >> (4 * layer)) & 0xF
+        code = (self.kcoef >> (4 * layer)) & 0xF
 
         reports = []
         for index, entry, cancel in self.schedule(layer):
@@ -414,8 +420,8 @@ class Engine:
             rsrp_now = rsrp_db(result.rsrp_lin)
             sinr_now = sinr_db(result.rsrp_lin, result.floor)
             first = not self.history_valid[index]
-            f_rsrp = filter_step(self.f_rsrp[index], rsrp_now, k, not first)
-            f_sinr = filter_step(self.f_sinr[index], sinr_now, k, not first)
+            f_rsrp = filter_step(self.f_rsrp[index], rsrp_now, code, not first)
+            f_sinr = filter_step(self.f_sinr[index], sinr_now, code, not first)
 
             # A missed detection is reported but never enters the filter
             if result.rsrp_lin == 0:

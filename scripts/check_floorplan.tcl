@@ -90,7 +90,7 @@ if {abs($die_ratio - $aspect) > 0.005} {
 }
 
 # Die area ceiling from the sign-off limits
-set limits_file signoff/wildebeest_meas.limits.toml
+set limits_file signoff/wildebeest_meas_1200.limits.toml
 set ceiling ""
 if {[file exists $limits_file]} {
     set limits [open $limits_file]

@@ -1,4 +1,4 @@
-include = "signoff/wildebeest_meas.limits.toml"
+include = "signoff/wildebeest_meas_1200.limits.toml"
 design = "design.json"
 
 [files]
@@ -92,17 +92,19 @@ max = 576
 figure = "bench_max_cancel_cycles"
 max = 512
 
-# Power and area of release 2.1
-# The workload power of release 2.0 was 111.1 mW over 10,551 um2 of cells (run r19).
-# Release 2.1 must come in at 95 mW or less and at least 15% lower, which 94.4 mW
-# bounds, without growing the cells.
+# Power and area of release 3.0
+# Release 2.2 drew 75.24 mW on the workload at 1.0 GHz, 41.0 mW of it the fixed macro
+# power of the limits and 34.24 mW in the cells. At 832 ps the cells' part scales to
+# 41.2 mW, and the speed grade allows it 10% more energy a cycle for faster cells and
+# larger drivers: 41.0 + 41.2 x 1.10 = 86.3 mW, held at 86. The cells may grow 5% over
+# release 2.2's 9,434.8 um2.
 [[goal]]
 figure = "power_mw"
-max = 94.4
+max = 86
 
 [[goal]]
 figure = "cell_area_um2"
-max = 10551
+max = 9907
 
 # Hand-off views
 # The LEF and the two timing models in views/ are copies of the ones that make views

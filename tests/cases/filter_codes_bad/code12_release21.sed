@@ -1,0 +1,1 @@
+s/4'd12: coefficient = COEF_17;/4'd12: coefficient = COEF_0;/
