@@ -131,7 +131,7 @@ latency-check:
 	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(BENCH_LIST) $(ICG_MODEL) \
 	    -Mdir $(LATENCY_WORK)/obj -j $(THREADS) > $(LATENCY_WORK)/build.log 2>&1 || \
 	    { tail -20 $(LATENCY_WORK)/build.log; exit 2; }
-	$(LATENCY_WORK)/obj/Vwildebeest_meas_tb +test=workload +period_ns=1.0 > $(LATENCY_WORK)/workload.log 2>&1; \
+	$(LATENCY_WORK)/obj/Vwildebeest_meas_tb +test=workload +period_ns=0.832 > $(LATENCY_WORK)/workload.log 2>&1; \
 	    python3 scripts/latency_check.py --log $(LATENCY_WORK)/workload.log
 
 latency-check-bad:
@@ -220,8 +220,6 @@ sdc-check-bad:
 
 # Every probe of cancel_worst, of which the sign-off run drives a named subset (about two minutes)
 CANCEL_WORST_WORK := $(CHECKS)/cancel_worst
-
-# The ECO's patched copy passes its own bench list and cases (eco/eco2.mk).
 CANCEL_WORST_BENCH ?= tb/bench.f
 CANCEL_WORST_ARGS ?=
 
@@ -230,7 +228,7 @@ cancel-worst-all:
 	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(CANCEL_WORST_BENCH) $(ICG_MODEL) \
 	    -Mdir $(CANCEL_WORST_WORK)/obj -j $(THREADS) > $(CANCEL_WORST_WORK)/build.log 2>&1 || \
 	    { tail -20 $(CANCEL_WORST_WORK)/build.log; exit 2; }
-	$(CANCEL_WORST_WORK)/obj/Vwildebeest_meas_tb +test=cancel_worst +cancel_worst=all +period_ns=1.0 $(CANCEL_WORST_ARGS) \
+	$(CANCEL_WORST_WORK)/obj/Vwildebeest_meas_tb +test=cancel_worst +cancel_worst=all +period_ns=0.832 $(CANCEL_WORST_ARGS) \
 	    > $(CANCEL_WORST_WORK)/cancel_worst.log 2>&1; \
 	    grep -E "^cancel_worst|FIGURE|ERROR" $(CANCEL_WORST_WORK)/cancel_worst.log; \
 	    grep -q "^BENCH PASS" $(CANCEL_WORST_WORK)/cancel_worst.log
@@ -250,7 +248,7 @@ take-rule-bad:
 	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(TAKE_RULE_BAD)/bench.f $(ICG_MODEL) \
 	    -Mdir $(TAKE_RULE_BAD)/obj -j $(THREADS) > $(TAKE_RULE_BAD)/build.log 2>&1 || \
 	    { tail -20 $(TAKE_RULE_BAD)/build.log; exit 2; }
-	@$(TAKE_RULE_BAD)/obj/Vwildebeest_meas_tb +test=backpressure,stall_count +period_ns=1.0 \
+	@$(TAKE_RULE_BAD)/obj/Vwildebeest_meas_tb +test=backpressure,stall_count +period_ns=0.832 \
 	    > $(TAKE_RULE_BAD)/stall_count.log 2>&1; \
 	    grep -E "^ERROR|^BENCH" $(TAKE_RULE_BAD)/stall_count.log | head -4; \
 	    grep -q "^BENCH PASS" $(TAKE_RULE_BAD)/stall_count.log && { echo "take-rule-bad: the bench passed the faulty copy"; exit 1; }; \
@@ -261,7 +259,7 @@ take-rule-bad:
 # The bench against copies of the RTL, each with one fault of the KCOEF decode of the layer-3 filter
 # (tests/cases/filter_codes_bad, one sed script a fault). The filter_codes test must fail every copy
 # on its own check of F_rsrp. A script that leaves l3_filter.sv unchanged fails the target, because
-# that fault was never planted. FILTER_CODES_SRC is the patched copy of the ECO (eco/eco2.mk).
+# that fault was never planted.
 FILTER_CODES_SRC ?= .
 FILTER_CODES_BAD ?= $(CHECKS)/filter_codes_bad
 FILTER_CODES_FAULTS = $(sort $(wildcard $(FILTER_CODES_SRC)/tests/cases/filter_codes_bad/*.sed))
@@ -279,7 +277,7 @@ filter-codes-bad:
 	    $(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $$work/bench.f $(ICG_MODEL) \
 	        -Mdir $$work/obj -j $(THREADS) > $$work/build.log 2>&1 || \
 	        { tail -20 $$work/build.log; echo "filter-codes-bad: $$fault does not build"; exit 2; }; \
-	    binary=$$(realpath $$work/obj/Vwildebeest_meas_tb); (cd $(FILTER_CODES_SRC) && $$binary +test=filter_codes +period_ns=1.0) \
+	    binary=$$(realpath $$work/obj/Vwildebeest_meas_tb); (cd $(FILTER_CODES_SRC) && $$binary +test=filter_codes +period_ns=0.832) \
 	        > $$work/filter_codes.log 2>&1; \
 	    echo "$$fault: $$(grep -m1 '^ERROR' $$work/filter_codes.log)"; \
 	    if grep -q "^BENCH PASS" $$work/filter_codes.log || ! grep -q "^BENCH FAIL" $$work/filter_codes.log; then \

@@ -70,5 +70,3 @@ endef
 comma := ,
 space := $(empty) $(empty)
 
-# Synthesis of the metal ECO's patch onto the spare cells' masters (eco/eco2.mk)
-SYNTHESIZE_PATCH = $(GATESYN) tools/eco2_patch.tcl libdir $(PLATFORM_DIR)/lib/NLDM source $(1) out $(2)
