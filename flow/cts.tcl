@@ -177,6 +177,68 @@ foreach {gate iterm leaf} $sram_leaves {
 }
 puts "cts: $moved SRAM clock gates moved below their leaf buffer"
 estimate_parasitics -placement
+
+# Late branches
+# The builder balances the flops and leaves the gates below it alone, so at 832 ps a few
+# branches came out 25 to 35 ps after the mean: the SRAM pins of two working-buffer banks
+# and six flops behind an inferred gate on a second leaf buffer of their own. Such a
+# branch gets the largest buffer at its leaf, and a late SRAM gate takes the input of its
+# leaf buffer instead, in two rounds, so that the sinks stay within the 40 ps of skew.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set sink_pins {}
+foreach flop $flop_clocks {
+    lappend sink_pins [lindex $flop 2]
+}
+foreach {gate iterm leaf} $sram_leaves {
+    lappend sink_pins $iterm
+}
+set leaf_cell BUFx12f_ASAP7_75t_SL
+for {set round 1} {$round <= 2} {incr round} {
+    set arrivals [lmap pin $sink_pins { clock_arrival $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set resized {}
+    set raised 0
+    foreach pin $sink_pins arrival $arrivals {
+        if {$arrival < $mean + 20} {
+            continue
+        }
+        set driver [net_driver [$pin getNet]]
+        if {$driver eq ""} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICGx8DC* $master]} {
+            # An SRAM gate: one level up the tree
+            set clock [$driver findITerm CLK]
+            set leaf [net_driver [$clock getNet]]
+            if {$leaf ne "" && [is_repeater $leaf]} {
+                $clock disconnect
+                $clock connect [[$leaf findITerm A] getNet]
+                incr raised
+            }
+            continue
+        }
+        if {[string match ICG* $master]} {
+            set driver [net_driver [[$driver findITerm CLK] getNet]]
+        }
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]
+            && [[$driver getMaster] getName] ne $leaf_cell && [$driver getName] ni $resized} {
+            $driver swapMaster [[ord::get_db] findMaster $leaf_cell]
+            lappend resized [$driver getName]
+        }
+    }
+    puts [format "cts: late branches, round %d: mean %.1f ps, %d leaf buffers made %s, %d SRAM gates one level up" \
+        $round $mean [llength $resized] $leaf_cell $raised]
+    estimate_parasitics -placement
+}
 report_clock_latency
 report_clock_skew
 detailed_placement
