@@ -147,7 +147,7 @@ latency-check-bad:
 # The sign-off run's slow-corner extraction is used only when it is newer than the DEF,
 # because an older one belongs to another layout.
 BUS_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/route_detail/$(DESIGN_NAME).def))
-BUS_SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN_NAME)/parasitics/SS.spef
+BUS_SIGNOFF_SPEF := $(BUILD)/signoff/$(CONFIG)/parasitics/SS.spef
 BUS_SPEF = $(firstword $(wildcard $(basename $(BUS_DEF)).spef) \
     $(shell [ -n "$(BUS_DEF)" ] && [ $(BUS_SIGNOFF_SPEF) -nt "$(BUS_DEF)" ] && echo $(BUS_SIGNOFF_SPEF)))
 bus_def_needed = @if [ -z "$(BUS_DEF)" ] || [ ! -f "$(BUS_DEF)" ]; then \

@@ -35,8 +35,9 @@ proc repair_routed {rules reports} {
     # Hold margin
     # The stages before routing repair hold to zero, and only this one keeps a margin.
     # Sign-off's extraction read hold at the fast corner at most 2.4 ps below this
-    # repair's own on every end with less than 20 ps, and 5 ps covers that twice.
-    set hold_margin 5
+    # repair's own on every end with less than 20 ps. At 832 ps a margin of 5 ps left
+    # 5.2 ps at sign-off, under release 2.2's 7.4 ps, so the repair keeps 10 ps.
+    set hold_margin 10
 
     repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin \
         -route_args [list -output_drc $reports/eco_drc.rpt -verbose 0 -droute_time_limit 900]
