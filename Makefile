@@ -50,7 +50,7 @@ include tools/checks.mk
 .PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad cancel-worst-all
 .PHONY: worst-paths worst-paths-bad south-pins south-pins-check south-pins-check-bad
 .PHONY: power-breakdown power-breakdown-bad lib-arcs lib-arcs-bad
-.PHONY: spare-near-units spare-uses-bad path-classes
+.PHONY: spare-near-units spare-uses-bad path-classes path-classes-bad
 .DELETE_ON_ERROR:
 
 all: layout
@@ -565,6 +565,24 @@ path-classes:
 	    { tail -20 $(CLASSES_WORK)/path_classes.log; exit 2; }
 	python3 scripts/path_classes.py $(CLASSES_WORK)/endpoints.txt --def $(basename $(CLASSES_DB)).def \
 	    --lef $(GDS_LEFS) $(CLASSES_FLAGS)
+
+# A copy of the endpoint list with its second line cut short must fail, and so must a
+# missing list.
+CLASSES_BAD = $(CHECKS)/path_classes_bad
+
+path-classes-bad:
+	$(call need,$(CLASSES_WORK)/endpoints.txt)
+	@rm -rf $(CLASSES_BAD) && mkdir -p $(CLASSES_BAD)
+	@sed '2s/ [^ ]*$$//' $(CLASSES_WORK)/endpoints.txt > $(CLASSES_BAD)/cut.txt
+	@if cmp -s $(CLASSES_WORK)/endpoints.txt $(CLASSES_BAD)/cut.txt; then echo "the cut left the list unchanged"; exit 1; fi
+	@for case in cut:"cut.txt:2: line not parsed" absent:"absent.txt is missing"; do \
+	    name=$${case%%:*}; \
+	    if python3 scripts/path_classes.py $(CLASSES_BAD)/$$name.txt --def $(basename $(CLASSES_DB)).def --lef $(GDS_LEFS) \
+	        > $(CLASSES_BAD)/$$name.out 2>&1; then echo "path_classes.py passed the $$name list"; exit 1; fi; \
+	    cat $(CLASSES_BAD)/$$name.out; \
+	    grep -q "$${case#*:}" $(CLASSES_BAD)/$$name.out || { echo "path_classes.py failed the $$name list for another reason"; exit 1; }; \
+	done
+	@echo "path_classes.py fails on a cut line and on a missing list as it should"
 
 # Workload power of a sign-off run by unit and by kind of cell, with the fixed macro
 # power of the limits added. POWER_FLAGS=--rst prints tables for a run record.

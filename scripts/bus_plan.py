@@ -39,7 +39,7 @@ BUFFER_LIBRARY = "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"
 FLOP_LIBRARY = "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
 
 # Timing (ps, fF)
-PERIOD = 1000.0
+PERIOD = 832.0
 SETUP_UNCERTAINTY = 30.0
 DERATE = 0.05
 MACRO_DERATE = 0.10
@@ -336,7 +336,8 @@ def tone_row(platform, pins, die_width, die_height):
         "ready_x": report_x0 + report.index("rpt_ready") * PIN_PITCH,
         "central": (snap((x0 + x1) / 2, SITE), field_top - CENTRAL_DEPTH),
         "slot_y": field_top - SLOT_DEPTH,
-        "report": (x0 + 4 * pair - bank_width / 2, field_top - REPORT_DEPTH),
+        "fifo": (x0 + 4 * pair - bank_width / 2, field_top - REPORT_DEPTH),
+        "report": (report_x0 + (len(report) - 1) * PIN_PITCH / 2, (row_top + HALO + y1) / 2),
     }
 
 
@@ -344,6 +345,7 @@ def stage_lengths(row, die_height):
     channel, row_y, row_top = row["channel"], row["row_y"], row["row_top"]
     central_x, central_y = row["central"]
     report_x, report_y = row["report"]
+    fifo_x, fifo_y = row["fifo"]
 
     # A bank register stands in its bank's half of the channel and spreads along its pins.
     # A wire to it from the channel's middle runs up to half the channel across and to the
@@ -370,7 +372,7 @@ def stage_lengths(row, die_height):
         "write-back acceptance, there and back": 2 * head_to_centre,
         "read register to bank access register": channel / 2 + WRITE_PINS[0] - READ_PINS[0],
         "bank access register to bank": beside + write_span / 2,
-        "FIFO to report port register": FIFO_REACH,
+        "FIFO to report port register": FIFO_REACH + abs(report_x - fifo_x) + report_y - fifo_y,
         "report port register to pin": die_height - report_y
                                        + max(report_x - row["report_pins"][0], row["report_pins"][1] - report_x),
         "rpt_ready to FIFO and port register": die_height - report_y + abs(report_x - row["ready_x"]),
@@ -566,7 +568,7 @@ BUS_PLAN = {
                          "descrambler input register under the middle of the row", ("M3", "M4", "M5", "M6", "M7")),
     "canceller write-back": ("queue head register, bank access registers with the read-modify-write adders in the "
                              "channels", ("M4", "M5", "M6", "M7")),
-    "reports": ("FIFO entries and report port register in the north-east of the main field", ("M4", "M5", "M6", "M7")),
+    "reports": ("FIFO entries under bank 7, report port register in the strip at the report pins", ("M4", "M5", "M6", "M7")),
     "working-buffer loop": ("working buffer banks and the lane registers beside them", ()),
 }
 

@@ -11,6 +11,7 @@ from worst_paths import Floorplan, Unreadable, read_def, read_sizes
 
 # Classes in the order in which they claim a path
 MULTIPLIER = re.compile(r"^u_fft_engine\.(partial_|product|square)")
+THRESHOLD = re.compile(r"^u_fft_engine\.u_threshold\.")
 WORKING_BUFFER = re.compile(r"^u_fft_engine\.")
 TONE_INGRESS = re.compile(r"^u_tone_ingress\.|\.u_channel\.(station|bank_write|write_)")
 WRITE_BACK = re.compile(r"^u_canceller\.|\.u_channel\.")
@@ -26,17 +27,20 @@ def classify(check, start, end, floorplan):
     if start in floorplan.ports or end in floorplan.ports:
         return "port paths"
     start_cell, end_cell = instance(start), instance(end)
-    if floorplan.instances.get(start_cell, (None, None, None, False))[3]:
-        return "SRAM reads"
+    start_entry = floorplan.instances.get(start_cell, (None, None, None, False))
+    if start_entry[3]:
+        return f"SRAM reads, {start_entry[0]}"
     if MULTIPLIER.search(end_cell):
         return "multiplier stages"
+    if THRESHOLD.search(end_cell):
+        return "threshold unit"
     if WORKING_BUFFER.search(end_cell):
         return "working-buffer loop"
     if TONE_INGRESS.search(end_cell) and TONE_INGRESS.search(start_cell):
         return "tone ingress stations"
     if WRITE_BACK.search(end_cell):
         return "write-back stations"
-    return "other, " + (re.match(r"^(u_[a-z_]+)", end_cell) or re.match(r"^(\S+?)[.\[]", end_cell + ".")).group(1)
+    return "other, " + (re.match(r"^(u_[a-z0-9_]+)", end_cell) or re.match(r"^(\S+?)[.\[]", end_cell + ".")).group(1)
 
 
 def main():
