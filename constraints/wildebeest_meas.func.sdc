@@ -14,13 +14,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The layout stages from the clock tree on set ::scan_free to leave scan_en open, so
 # that one session repairs hold on the shift paths as well as on the functional ones.
 if {[info exists ::scan_free] && $::scan_free} {
-    # Shift runs at 100 MHz, so the paths into the scan inputs get ten clk cycles for
-    # setup and keep the hold check of a single cycle. A flop takes SI only while
-    # scan_en is high, and scan_en is high only in shift mode, whose SDC clocks both
-    # clocks at 10 ns. Sign-off never sets scan_free, so it times SI at one cycle in
-    # functional mode and at 10 ns in shift mode, without this exception.
-    set_multicycle_path -setup 10 -to [get_pins */SI]
-    set_multicycle_path -hold 9 -to [get_pins */SI]
+    # Shift runs at 100 MHz, so the paths into the scan inputs get the cycles of each
+    # clock that fit in the 10 ns shift period (12 of clk at 832 ps, two of ctrl_clk) and
+    # keep the hold check of a single cycle. A flop takes SI only while scan_en is high,
+    # and scan_en is high only in shift mode, whose SDC clocks both clocks at 10 ns.
+    # Sign-off never sets scan_free, so it times SI at one cycle in functional mode and
+    # at 10 ns in shift mode, without these exceptions.
+    set_multicycle_path -setup 12 -from [get_clocks clk] -to [get_pins */SI]
+    set_multicycle_path -hold 11 -from [get_clocks clk] -to [get_pins */SI]
+    set_multicycle_path -setup 2 -from [get_clocks ctrl_clk] -to [get_pins */SI]
+    set_multicycle_path -hold 1 -from [get_clocks ctrl_clk] -to [get_pins */SI]
 } else {
     # Scan held off in functional mode
     set_case_analysis 0 [get_ports scan_en]

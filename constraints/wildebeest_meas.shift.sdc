@@ -72,15 +72,16 @@ set_output_delay {*}$ctrl -min 0 $reg_out
 # Crossings between clk and ctrl_clk
 # No chain crosses between the clocks, but the functional crossings stay in the timing
 # graph. They keep the functional bound of one clk period, and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_max_delay 832 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_max_delay 832 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 
 # Asynchronous resets
 # As in functional mode: the input delays only anchor the ports, the bound keeps the
-# assertion within 1 ns at every reset synchronizer, and hold does not apply.
+# assertion within one clk period of 832 ps at every reset synchronizer, and hold does
+# not apply.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ctrl 0 [get_ports ctrl_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+set_max_delay 832 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

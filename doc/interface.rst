@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.2 GHz (832 ps)
    * - ``rst_n``
      - in
      - 1

@@ -151,6 +151,7 @@ foreach inst [$block getInsts] {
     }
 }
 set moved 0
+set moved_gates {}
 foreach {gate iterm leaf} $sram_leaves {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set arrivals {}
@@ -171,6 +172,7 @@ foreach {gate iterm leaf} $sram_leaves {
         $clock disconnect
         $clock connect [[$leaf findITerm Y] getNet]
         incr moved
+        lappend moved_gates [$gate getName]
         puts [format "cts: %s moved below %s, its pin %.1f ps before %d flops" \
             [$gate getName] [$leaf getName] $early [llength $arrivals]]
     }
@@ -183,7 +185,8 @@ estimate_parasitics -placement
 # branches came out 25 to 35 ps after the mean: the SRAM pins of two working-buffer banks
 # and six flops behind an inferred gate on a second leaf buffer of their own. Such a
 # branch gets the largest buffer at its leaf, and a late SRAM gate takes the input of its
-# leaf buffer instead, in two rounds, so that the sinks stay within the 40 ps of skew.
+# leaf buffer's driver instead, one level up, in two rounds, so that the sinks stay within
+# the 40 ps of skew. A gate that the step above moved below its leaf stays there.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -216,6 +219,9 @@ for {set round 1} {$round <= 2} {incr round} {
         }
         set master [[$driver getMaster] getName]
         if {[string match ICGx8DC* $master]} {
+            if {[$driver getName] in $moved_gates} {
+                continue
+            }
             # An SRAM gate: one level up the tree
             set clock [$driver findITerm CLK]
             set leaf [net_driver [$clock getNet]]

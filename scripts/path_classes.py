@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing endpoints of scripts/path_classes.tcl by class and by floorplan region."""
+"""Endpoints of scripts/path_classes.tcl by class and by floorplan region."""
 
 import argparse
 import re
@@ -92,7 +92,7 @@ def main():
     else:
         for row in rows:
             print(" | ".join(row))
-    print(f"path_classes: {total} failing endpoints in {len(rows)} classes")
+    print(f"path_classes: {total} endpoints in {len(rows)} classes")
 
 
 if __name__ == "__main__":

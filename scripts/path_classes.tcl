@@ -1,4 +1,5 @@
-# Endpoints of a layout database that miss setup or gating at a given clk period
+# Endpoints of a layout database that miss setup or gating at a given clk period, or that
+# have less slack than CLASSES_SLACK (ps)
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -55,8 +56,9 @@ if {$has_wires} {
 
 # One line per failing endpoint: slack in ps, the check, start point, end point
 set out [open $::env(CLASSES_OUT) w]
-puts $out "# [file tail $layout] at clk $::env(CLASSES_PERIOD) ps, clocks [expr {$has_tree ? {propagated} : {ideal}}], $parasitics"
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+puts $out "# [file tail $layout] at clk $::env(CLASSES_PERIOD) ps, clocks [expr {$has_tree ? {propagated} : {ideal}}], $parasitics, endpoints under $slack_max ps"
+set slack_max [expr {[info exists ::env(CLASSES_SLACK)] ? $::env(CLASSES_SLACK) : 0}]
+set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max]
 foreach path $paths {
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
@@ -71,4 +73,4 @@ foreach path $paths {
 close $out
 report_worst_slack -max
 report_tns
-puts "path_classes: [llength $paths] failing endpoints written to $::env(CLASSES_OUT)"
+puts "path_classes: [llength $paths] endpoints under $slack_max ps written to $::env(CLASSES_OUT)"
