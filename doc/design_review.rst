@@ -714,3 +714,146 @@ skew has 0.5 ps of room by the sign-off figure, that the slew on the
 ``mul_bit`` and ``filter_k`` outputs doubled (to 191 ps at SS, inside the
 limit), and that a later ECO on this layout could take a used spare. The
 plan now takes only spares whose inputs are still on their tie net.
+
+The ECO targets named in R51 to R57 (``make eco2-*``) and ``views/eco2/``
+belong to release 2.2 and stand at its commit, 2017388.
+
+Review of release 3.0
+=====================
+
+Release 3.0 is the 1.2 GHz speed grade of release 2.2: ``clk`` at 832 ps
+with the same function, cycle counts, outline and pins (*Wildebeest-MEAS
+specification*, section "Speed grade"). The plan of the speed grade was
+reviewed before the work started, with the requirements, the plan, the
+locked limits and the released design, and R58 and R59 came out of it. Once
+the first layout at 832 ps stood, one reviewer who had only the
+requirements, the limits, the new section "Speed grade", the sections
+"Clock tree", "Stage budgets" and "Power grid", both SDC files and the two
+changes of the layout scripts worked cases through them and reported R60 to
+R68. The port budgets, the stage arithmetic (all 18 rows recomputed within
+1 ps), the crossing bounds of the functional SDC, the register port, the
+SRAM read budget and the area arithmetic were found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R58
+     - high
+     - The testbench runs on a 1 ps grid and predicts ``clk`` edges from
+       the time and the period. At 833 ps the half period of 416.5 ps is
+       rounded to 417 ps, so the real edges fall behind the predicted ones
+       by about 1.4 a microsecond, and after the overrun test's occasions
+       (about 3.4 us) ``test_older_half`` drops ``CTRL.enable`` outside its
+       3-edge window.
+     - The design file, the SDC and the testbench use 832 ps, inside the
+       833 ps limit. The half period is exact, and no ``clk`` edge meets a
+       ``ctrl_clk`` edge at the testbench's 1.37 ns phase.
+     - Every testbench run at 832 ps on RTL and netlists in the sign-off
+       run. The ``capture,capture_rearm`` run still fails at 832 ps, for
+       the testbench's own four-to-one plan of the two clocks
+       (``signoff/pending``, run record r29).
+   * - R59
+     - medium
+     - The power target scaled all of release 2.2's 75.24 mW by 1.2 to
+       90.3 mW, but 41.0 mW of it is fixed macro power that does not change
+       with the clock. A layout at 88 mW would have met that goal while its
+       cells spent 27% more energy per cycle, and the extra current could
+       take IR past 2% (11.5 mV x 1.44 = 16.6 mV against 14 mV).
+     - The goal is 86 mW: the fixed 41.0 mW plus the cells' 34.24 mW scaled
+       to 832 ps with 10% more energy per cycle. The mesh was checked on
+       the first layout at 832 ps.
+     - The ``power_mw`` goal and the ``ir`` check of the sign-off run
+       (r30), and the IR of r29b.
+   * - R60
+     - high
+     - The section said that synthesis at 832 ps fixes the clock-gate
+       enables. Synthesis times the gates with ideal clocks, so it cannot
+       see the 190 ps by which a gate is clocked ahead of the enable's
+       register, and it sees the worst enable at about +72 ps.
+     - The section says what closes them: the repair after the clock
+       tree, which times the gates with the tree, and the routed repair. It
+       gives release 3.0's worst gating setup from the sign-off run. Taking
+       an enable from an earlier register stays in reserve.
+     - The gating items of the sign-off ``slack`` check in r30.
+   * - R61
+     - high
+     - The section called the write-back class register-to-register paths
+       with less than 60 um of wire, while the stage table has 131 and
+       261 um stages there, and the classes of r29a did not say whether any
+       bus stage failed.
+     - The classes are named by unit, and the bus stages of release 2.2's
+       layout were measured at 832 ps by the bus plan script: four stations
+       missed by 39 to 118 ps, all on stage logic sized for 1,000 ps. The
+       sentence is corrected.
+     - Run record r29 (r29a) and the bus plan of r30, where every stage
+       has slack.
+   * - R62
+     - medium
+     - "Every stage meets its cycle with at least 162 ps to spare" was
+       false at 832 ps. The ``rpt_ready`` stage has 21 ps by the plan, and
+       4 ps if crosstalk doubles the coupling of its 33 ps of wire.
+     - The text names ``rpt_ready`` as the tightest stage, with its
+       crosstalk cost, and the measured stage (16 um at the pins).
+     - The bus plan measured with the sign-off extraction in r30.
+   * - R63
+     - medium
+     - Within the 86 mW goal the cells may draw 1.32 times release 2.2's
+       current, not a fifth more, and 11.5 mV x 1.32 = 15.2 mV would pass
+       the 14 mV limit if the cells made the whole drop.
+     - The text gives 1.32 and where the drop sits (at the working-buffer
+       macros). The drop was 12.6 mV on the first layout at 832 ps.
+     - The ``ir`` check of r29b and r30.
+   * - R64
+     - medium
+     - The figures of r29 came from two runs and two timers without saying
+       so: -136.8 ps is more than release 2.2's +40.2 ps less 168 ps, the
+       gating miss more than +70.6 ps less 168 ps, and the skew was given
+       as 36.7 and 48 ps for what read as one tree.
+     - The run record and the section name r29a (release 2.2's layout, the
+       router's timer, which keeps the common clock path's pessimism) and
+       r29b (release 2.2's RTL laid out at 832 ps), and give the difference
+       between the timers.
+     - Run record r29.
+   * - R65
+     - medium
+     - The late-branch step moves an SRAM gate to the input of the buffer
+       that drives it, one level above where the section said, and a gate
+       that the step before had moved below its leaf could be raised again.
+       The step was not described in section "Clock tree".
+     - The text gives the level. A gate moved below its leaf is left
+       there. Section "Clock tree" describes the step and what a moved
+       gate's enable loses.
+     - ``make layout-figures`` (skew 30.0 ps on the flow's layout) and the
+       gating items of the sign-off ``slack`` check.
+   * - R66
+     - low
+     - The shift SDC kept its crossing and reset bounds at 1,000 ps while
+       its comments call them one ``clk`` period.
+     - 832 ps, with the comments.
+     - The sign-off ``sdc`` and ``constrained`` checks.
+   * - R67
+     - low
+     - The flow's scan-input multicycle of 10 cycles is 8.3 ns of ``clk``
+       and 40 ns of ``ctrl_clk``, not the 10 ns shift period that its
+       reason gives.
+     - 12 cycles of ``clk`` and two of ``ctrl_clk``, by clock. Sign-off
+       never sets these and times shift mode at 10 ns.
+     - Shift mode of the sign-off ``slack`` check.
+   * - R68
+     - low
+     - Section "Clock tree" still gave the 5 ps hold margin, the power goal
+       of 86 mW lies under the 86.3 mW of its own arithmetic, the fixed
+       macro power was not called the requirements' estimate, and no figure
+       was given for the synchronizers at the shorter period.
+     - The margin is 10 ps with its reason (release 2.2's +7.4 ps as the
+       floor). The goal is held at 86 mW. The macro power is named as the
+       requirements' estimate. The synchronizers' resolution time (about
+       690 ps instead of 860 ps) is given, and no MTBF, because the kit
+       gives no metastability figures.
+     - The documents, and hold at FF in r30.

@@ -14,8 +14,8 @@ Within a group of resources that share tones, the strongest one is measured
 first and its reconstructed signal is subtracted from the tone buffer before
 the weaker ones are estimated.
 
-The block is flat, in ASAP7, with a 1.0 GHz core clock (``clk``) and a 250 MHz
-register clock (``ctrl_clk``) that is asynchronous to it. The parameter
+The block is flat, in ASAP7, with a 1.2 GHz core clock (``clk``, 832 ps,
+section "Speed grade") and a 250 MHz register clock (``ctrl_clk``) that is asynchronous to it. The parameter
 ``LANES`` is the number of butterflies per cycle. It was planned for 1 or 2,
 but only ``LANES = 2`` is built. Elaboration refuses any other value, because
 the threshold pass and the fused inverse stage need four words a cycle. The
@@ -36,7 +36,7 @@ Clocks and resets
      - period
      - clocks
    * - ``clk``
-     - 1.0 ns
+     - 832 ps (1.0 ns up to release 2.2)
      - everything but the register file
    * - ``ctrl_clk``
      - 4.0 ns, asynchronous to ``clk``
@@ -1587,7 +1587,7 @@ Units
 =====
 
 One module per file in ``rtl/``. The cell counts are the plan's estimates and
-those of the synthesized netlists of releases 1.1, 2.0 and 2.1, flat counts
+those of the synthesized netlists of releases 1.1, 2.0, 2.1 and 3.0, flat counts
 without the macros or the spare cells.
 
 .. list-table::
@@ -1599,6 +1599,7 @@ without the macros or the spare cells.
      - release 1.1
      - release 2.0
      - release 2.1
+     - release 3.0
    * - ``tone_ingress``
      - port register, station A and the tone bus, occasion ownership, the
        count of written beats and the rotation of each half, overrun and
@@ -1607,6 +1608,7 @@ without the macros or the spare cells.
      - 590
      - 606
      - 582
+     - 579
    * - ``tone_buffer``
      - load issue window and group slots, read select, write-back pair queues
        and half sort, stall count, and the four channels
@@ -1614,6 +1616,7 @@ without the macros or the spare cells.
      - 13,583
      - 15,721
      - 13,334
+     - 13,370
    * - ``tone_channel``
      - one pair of tone banks with its channel station, bank write register,
        and the access, in-flight and read registers and read-modify-write
@@ -1622,6 +1625,7 @@ without the macros or the spare cells.
      - about 2,320 each
      - about 2,340 each
      - not counted apart
+     - not counted apart
    * - ``seq_gen``
      - ``c_init``, Gold sequence at 32 positions a cycle, two reference
        registers
@@ -1629,12 +1633,14 @@ without the macros or the spare cells.
      - 3,226
      - 3,083
      - 2,460
+     - 2,478
    * - ``descrambler``
      - ``y * (a - jb)`` for four tones a cycle
      - 1,500
      - 1,284
      - 1,304
      - 1,332
+     - 1,416
    * - ``fft_engine``
      - working buffer and its bank map, load queue, butterflies and tap
        powers, twiddle ROM, load, forward, inverse, threshold pass and
@@ -1643,10 +1649,12 @@ without the macros or the spare cells.
      - 23,642 with ``threshold_unit``
      - 24,985 with ``threshold_unit``
      - 21,819 with ``threshold_unit``
+     - 24,060 with ``threshold_unit``
    * - ``threshold_unit``
      - noise sum, floor, threshold, survivors and ``rsrp_lin``, inside
        ``fft_engine``
      - 3,000
+     - in ``fft_engine``
      - in ``fft_engine``
      - in ``fft_engine``
      - in ``fft_engine``
@@ -1657,18 +1665,21 @@ without the macros or the spare cells.
      - 3,843
      - 3,800
      - 3,055
+     - 3,446
    * - ``l3_filter``
      - dB conversion, filter, history SRAM and valid bits
      - 3,500
      - 3,670
      - 3,640
      - 3,099
+     - 3,146
    * - ``report_if``
      - report FIFO, valid/ready port register
      - 1,000
      - 1,926
      - 1,989
      - 1,006
+     - 1,008
    * - ``sequencer``
      - resource map SRAM, scan and order, resource starts, half release,
        core-side registers and counters, capture arming, clock gate enables,
@@ -1677,15 +1688,18 @@ without the macros or the spare cells.
      - 4,834
      - 4,627
      - 3,490
+     - 3,476
    * - ``reg_if``
      - register file in ``ctrl_clk``, the ``ctrl_clk`` half of the handshake
      - 2,000
      - 310
      - 309
      - 293
+     - 292
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - ICG, two-flop synchronizer, reset synchronizer followed by two flops
      - 3,000 with the wrappers
+     - 15
      - 15
      - 15
      - 15
@@ -1695,18 +1709,21 @@ without the macros or the spare cells.
      -
      -
      -
+     -
    * - top level
      - cells that synthesis leaves outside the units
      -
      - 1,061
      - 979
      - 595
+     - 602
    * - total
      -
      - 51,000
      - 57,984
      - 61,058
      - 51,080
+     - 53,888
 
 Release 2.0 synthesizes to 61,058 cells and 12,177 registers, 3,074 cells
 or 5.3% more than release 1.1. The write-back's pair queues and half sort add
@@ -1732,6 +1749,14 @@ from the units with the most enable registers: the transform, the tone
 buffer, the sequencer and the report FIFO. The 19 SRAM clock gates sit in the
 units that hold their macros. The cells are 21.0% LVT, 70.7% RVT and 8.4%
 SLVT, and the synthesized area is 15,704.4 um2 with the macros.
+
+Release 3.0 synthesizes release 2.2's RTL for 832 ps to 53,888 cells with
+the same 12,177 registers, 2,808 cells or 5.5% more than release 2.1 for
+1,000 ps, and 15,943.0 um2 with the macros. Most of the growth is in the
+transform (2,241 cells), whose multipliers and read selects are mapped into
+more and faster cells, and the canceller (391). The filter's coefficient
+select of release 2.2 adds about 50 cells. The cells are 25.6% LVT, 59.4% RVT
+and 15.1% SLVT.
 
 The locked limits allow at most 100,000 cells. That figure is a ceiling at
 twice the planned size and not the size target.
@@ -2323,10 +2348,11 @@ At the insertion measured in run record r09, 203 ps with the port
 registers 8.6 ps from the mean, that is 8.6 + 0.1 x 203 = 29 ps, which the
 70 ps clock allowance of the stage budgets covers. The stage then has
 
-``required = 1000 - 30 - 70 - 450 = 450 ps``
+``required = 832 - 30 - 70 - 450 = 282 ps``
 
-and 242 ps to spare. ``rpt_ready`` runs 87 um the other way and has 162 ps to
-spare (section "Stage budgets").
+With the report port register in the strip at the report pins, that stage
+has 100 ps to spare and ``rpt_ready`` 21 ps, both by the plan (section
+"Stage budgets").
 
 The south edge carries the clocks and resets within 4 um of the middle of the
 core (x = 111.40 um), under the working buffer, and the register port just
@@ -2494,6 +2520,21 @@ routed tree out towards 30 ps, because routing added up to 25 ps to the
 final layout reads the skew over every register and SRAM clock pin, the
 gated branches included.
 
+The builder balances the flops but not the gates below them, and at 832 ps
+a few branches came out late. In the first layout at that period (run
+record r29) the working-buffer bank SRAM pins were 25 to 35 ps after the
+mean of all sinks, as were six flops behind an inferred gate whose leaf
+buffer drove only that gate, and the routed skew was 48 ps. The clock tree
+stage therefore looks for late branches once the SRAM gates are placed, in
+two rounds. A sink more than 20 ps after the mean has its leaf buffer (the
+one that drives it or its gate) resized to ``BUFx12f``, and a late SRAM
+gate is moved one level up, to the input net of the buffer that drives it.
+A gate that the step before moved below its leaf is left there. In the
+release layout this resized nine leaf buffers and moved four SRAM gates,
+and the routed skew came to 30.0 ps. A moved SRAM gate is clocked about
+26 ps earlier, which its enable loses, and the gating checks at sign-off
+cover that.
+
 The three unit gates (``u_gate_transform``, ``u_gate_reference``,
 ``u_gate_filter``) are placed at the centre of the registers they drive, and
 the tree is built through them. The working-buffer banks sit behind
@@ -2536,10 +2577,12 @@ did so, 526 links joined two leaves where the stitch had left 4,061, and
 ``build/cts/scan_order.rpt`` gives the count for each chain.
 
 Hold is repaired to zero slack until the design is routed, and the routed
-repair then keeps 5 ps in hand at both corners. That margin only has to
-cover the difference between the flow's extraction and sign-off's at the
-fast corner, where hold binds, because the uncertainty and the SRAM derate
-are already in the constraints.
+repair then keeps 10 ps in hand at both corners. The margin covers the
+difference between the flow's extraction and sign-off's at the fast corner
+(up to 2.4 ps), because the uncertainty and the SRAM derate are already in
+the constraints. Release 2.1 kept 5 ps, which left 5.2 ps at sign-off in the
+first layout at 832 ps (r29). Release 2.2's +7.4 ps is the floor that the
+speed grade must keep, so the margin was raised to 10 ps.
 
 In scan shift both clocks run at 100 MHz through the same trees, with
 ``scan_en`` at 1 opening every clock gate. ``scan_en`` gets a buffer tree of
@@ -2757,14 +2800,14 @@ write-back bus, ``runs/r17_bus_plan.txt``).
 Stage budgets
 -------------
 
-Every stage has one cycle of 1000 ps less 30 ps of setup uncertainty and a
+Every stage has one cycle of 832 ps less 30 ps of setup uncertainty and a
 clock allowance of 70 ps (40 ps of skew, and 10% of a 300 ps insertion for the
 late launch and early capture derates). The capturing flop's setup is 26 ps
 (SDFHx2), or 55 ps at an SRAM (50 ps with its 10% derate). The launch is
 85 ps from a flop or 218 ps from an SRAM, and every delay on the way is late
 derated by 5% (10% for the SRAM).
 
-- ``required = 1000 - 30 - 70 - setup``, less the port delay for a port
+- ``required = 832 - 30 - 70 - setup``, less the port delay for a port
   stage (400 ps for the tone input, 450 ps for the reports)
 - ``arrival = 1.05 (clock to output + wire + logic)``, with ``1.10 x 218 ps``
   in place of the first term for an SRAM launch, and with the BUFx2 port
@@ -2783,8 +2826,10 @@ stage's two ends at the frozen outline:
   descrambler input register, the load issue window, the write-back
   acceptance and the canceller's queue head under the middle of the row
   (x = 111.40 um, y = 88 um),
-- report FIFO and report port register under bank 7 (x = 212.03 um,
-  y = 91 um).
+- report FIFO under bank 7 (x = 212.03 um, y = 91 um), and the report port
+  register in the strip at the middle of the report pins (y = 142.69 um),
+  where placement puts it. With the port register under bank 7 the
+  ``rpt_ready`` stage came 6 ps short at 832 ps.
 
 The wire column includes its repeaters, the first of which stands beside the
 launching register. No run is longer than 121 um on a bus that M4 can
@@ -2820,8 +2865,8 @@ views and are estimates.
      - 29
      - 0
      - 62
-     - 474
-     - 412
+     - 306
+     - 244
    * - tone input
      - port register to station A
      - M4
@@ -2830,8 +2875,8 @@ views and are estimates.
      - 39
      - 0
      - 130
-     - 874
-     - 744
+     - 706
+     - 576
    * - tone input
      - station A to channel station
      - M6
@@ -2840,8 +2885,8 @@ views and are estimates.
      - 97
      - 0
      - 191
-     - 874
-     - 683
+     - 706
+     - 515
    * - tone input
      - channel station to bank write register
      - M5
@@ -2850,8 +2895,8 @@ views and are estimates.
      - 36
      - 40
      - 168
-     - 874
-     - 705
+     - 706
+     - 537
    * - tone input
      - bank write register to bank
      - M4
@@ -2860,8 +2905,8 @@ views and are estimates.
      - 32
      - 190
      - 322
-     - 845
-     - 523
+     - 677
+     - 355
    * - tone-buffer read
      - load issue, there and back
      - M6
@@ -2870,8 +2915,8 @@ views and are estimates.
      - 156
      - 250
      - 516
-     - 874
-     - 358
+     - 706
+     - 190
    * - tone-buffer read
      - bank to read register
      - M4
@@ -2880,8 +2925,8 @@ views and are estimates.
      - 32
      - 150
      - 431
-     - 874
-     - 443
+     - 706
+     - 275
    * - tone-buffer read
      - read register to group slot
      - M5
@@ -2890,8 +2935,8 @@ views and are estimates.
      - 35
      - 60
      - 189
-     - 874
-     - 685
+     - 706
+     - 517
    * - tone-buffer read
      - group slot to descrambler input register
      - M6
@@ -2900,8 +2945,8 @@ views and are estimates.
      - 52
      - 60
      - 206
-     - 874
-     - 668
+     - 706
+     - 500
    * - canceller write-back
      - queue head to bank access register
      - M6
@@ -2910,8 +2955,8 @@ views and are estimates.
      - 89
      - 250
      - 445
-     - 874
-     - 429
+     - 706
+     - 261
    * - canceller write-back
      - write-back acceptance, there and back
      - M6
@@ -2920,8 +2965,8 @@ views and are estimates.
      - 156
      - 250
      - 516
-     - 874
-     - 358
+     - 706
+     - 190
    * - canceller write-back
      - read register to bank access register
      - M5
@@ -2930,8 +2975,8 @@ views and are estimates.
      - 34
      - 40
      - 167
-     - 874
-     - 707
+     - 706
+     - 539
    * - canceller write-back
      - bank access register to bank
      - M4
@@ -2940,38 +2985,38 @@ views and are estimates.
      - 32
      - 190
      - 322
-     - 845
-     - 523
+     - 677
+     - 355
    * - reports
      - FIFO to report port register
      - M5
-     - 20
+     - 83
      - 1
-     - 32
+     - 57
      - 100
-     - 228
-     - 874
-     - 646
+     - 253
+     - 706
+     - 453
    * - reports
      - report port register to pin
      - M5
-     - 87
+     - 25
      - 1
-     - 59
+     - 34
      - 0
-     - 208
-     - 450
-     - 242
+     - 182
+     - 282
+     - 100
    * - reports
      - rpt_ready to FIFO and port register
      - M5
-     - 87
+     - 24
      - 1
-     - 58
+     - 33
      - 160
-     - 261
-     - 424
-     - 162
+     - 235
+     - 256
+     - 21
    * - working-buffer loop
      - working buffer read
      - M4
@@ -2980,8 +3025,8 @@ views and are estimates.
      - 35
      - 40
      - 319
-     - 874
-     - 555
+     - 706
+     - 387
    * - working-buffer loop
      - working buffer write
      - M4
@@ -2990,12 +3035,15 @@ views and are estimates.
      - 35
      - 190
      - 325
-     - 845
-     - 520
+     - 677
+     - 352
 
-Every stage meets its cycle with at least 162 ps to spare. The tightest are the
-ones at the report port, where the neighbour's 450 ps come off the cycle, and
-the two round trips between the channels and the central part. These two, the
+Every stage meets its cycle at 832 ps. The tightest by far is ``rpt_ready``
+to the report port register and the FIFO, with 21 ps, because the
+neighbour's 450 ps come off the cycle and the plan allows 160 ps for the
+load decision. The report register to pin stage has 100 ps and every other
+stage at least 190 ps, the two round trips between the channels and the
+central part among the tightest. These two, the
 queue head stage and the tone bus to channel 3 are the only stages that need
 a repeater between their registers.
 
@@ -3006,7 +3054,10 @@ voltage and slew, cold temperature, Cmax corner"), and our timing counts the
 coupling as grounded. If both neighbours switch against a wire, its coupling
 doubles and its wire delay grows by up to half. That costs each round trip
 78 ps, the tone bus to channel 3 49 ps, the queue head stage 45 ps and no
-other stage more than 30 ps, all well inside the slack. The broadcasts load
+other stage more than 30 ps, all inside the slack but for ``rpt_ready``,
+whose 33 ps of wire could cost it 17 ps and leave 4 ps. The routed design
+places the report logic at the pins, so that stage is 16 um long there and
+keeps about 110 ps (section "Holding the routed design to the plan"). The broadcasts load
 the repeater beside the central part with both halves of the trunk and four
 branch repeaters, where the table counts one run of 87 um. That adds about
 20 ps to the queue head stage and to the return leg of the write-back
@@ -3096,6 +3147,199 @@ budget with margin:
 
 The record of the bus plan is kept with each sign-off run in ``runs/``, as
 the measuring script printed it.
+
+Speed grade
+===========
+
+Release 3.0 runs ``clk`` at 832 ps (1.2 GHz) with the function, the cycle
+counts, the outline and the pins of release 2.2. The locked limit is 833 ps,
+and we use 832 ps in the design file, the SDC and the testbench, because the
+testbench predicts ``clk`` edges on a 1 ps grid and 416.5 ps is not on it
+(review R58). Every other limit is unchanged, so the port budgets, which are
+absolute, take a larger share of the shorter cycle. ``ctrl_clk`` stays at
+4.0 ns. The RTL is release 2.2's with its ECO folded in, and no RTL change
+was needed for this speed grade.
+
+What failed at 832 ps
+---------------------
+
+Run r29a timed release 2.2's routed database at 832 ps with its clock tree,
+extracted parasitics, OCV and uncertainty (``make path-classes`` on that
+database, run record r29). 1,919 endpoints failed setup or a gating check.
+They are classed by the unit and register of the endpoint, and the
+multiplier, the SRAM reads and the gates by the kind of path.
+
+The timer of this run applies the derates without removing the common
+clock path's pessimism, so it reads every path a little worse than sign-off,
+by about 9 ps on the worst register path (release 2.2 signed off with
++40.2 ps at 1,000 ps, which is -127.8 ps at 832 ps) and by about 20 ps on a
+gating check, whose launch and capture share most of the tree (+70.6 ps at
+1,000 ps by sign-off, so -97.4 ps at 832 ps).
+
+.. list-table:: Release 2.2's layout at 832 ps, slow corner (r29)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst (ps)
+     - where
+   * - multiplier stages (``partial_*`` to ``product_*``)
+     - 372
+     - -136.8
+     - main field under channel 0 and banks 0 and 4
+   * - layer-3 filter multiply (``mul_operand``)
+     - 107
+     - -133.7
+     - main field by the filter history
+   * - working-buffer SRAM reads
+     - 300
+     - -123.4
+     - main field around the working buffer
+   * - tone-bank SRAM reads
+     - 310
+     - -118.8
+     - tone row, channels 0 and 2
+   * - clock-gate enables
+     - 43
+     - -118.1
+     - main field under banks 3 and 7 (sequencer)
+   * - threshold unit
+     - 61
+     - -108.8
+     - main field under bank 4 and channel 0
+   * - descrambler
+     - 42
+     - -108.0
+     - main field under bank 1 and channel 1
+   * - working-buffer loop (operands and twiddles)
+     - 245
+     - -103.2
+     - main field under banks 2 and 5
+   * - tone channels and write-back (``u_channel``, ``u_canceller``)
+     - 420
+     - -101.6
+     - main field under channel 2, tone row
+   * - sequencer, sequence generator, tone buffer control
+     - 19
+     - -28.6
+     - main field
+
+The tone ingress stations and the port paths did not fail. Their budgets
+are absolute, and the stations have room (section "Stage budgets"). The bus
+stages themselves were measured on the same database at 832 ps by the bus
+plan script (run r29a), and the classes above are not bus stages: the
+failing channel endpoints are the access and read registers behind the
+read-modify-write logic, whose delay was that of a netlist sized for
+1,000 ps.
+
+Cause and fix
+-------------
+
+Release 2.2's netlist was mapped and sized for 1,000 ps, mostly in RVT with
+small drives, so almost every class is simply a path that met 1,000 ps with
+its first 40 to 100 ps of slack and none to spare. The fix for each is the
+same, and it is cheaper than any change of the RTL: synthesis against the
+832 ps clock, which maps the long cones into LVT and SLVT with larger drives,
+then the placement and routed repairs at the new period.
+
+- Multiplier stages. The first stage forms the two 25 x 12 partial
+  products of each of the three real multiplications of a lane, and the
+  second shifts and adds them into the real and imaginary products. Mapped
+  for 832 ps, with the partial-product adders in LVT and SLVT, both stages
+  met with +25 ps at placement (run r29), so the split of the multiplier
+  stays as it is.
+- SRAM reads. The abstract views give 218 ps from clock to output, 240 ps
+  with the 10% derate, so the read register has 832 - 30 - 240 - 26 = 536 ps
+  less the clock allowance for the read select. The operand and read
+  registers already stand beside the macro pins, and the select maps into
+  fewer, larger cells.
+- Clock-gate enables. An enable is launched at a register below the tree's
+  leaves and checked at a gate that sits about 190 ps higher in the tree, so
+  it loses that insertion. At 1,000 ps the worst gating setup was +70.6 ps
+  by sign-off, which is -97.4 ps at 832 ps. Synthesis times the gates with
+  ideal clocks and cannot see this. The repair after the clock tree times
+  them with the tree, and it sizes the enable cones, which are short, until
+  they meet. The worst gating setup of release 3.0 is R30_GATING at SS.
+  Taking an enable from an earlier register, which would have changed the
+  RTL, was kept in reserve.
+- Working-buffer loop, threshold unit, descrambler and the tone channels.
+  These are register to register within a unit or a channel, and their
+  logic, not their wire, took the cycle. Synthesis and repair close them,
+  and the bus stages among them keep the slack that the bus plan measures
+  (section "Holding the routed design to the plan").
+- Clock tree. The tree builder balances the flops and leaves the gates below
+  them alone. At 832 ps the working-buffer bank SRAM pins and a group of
+  flops behind an inferred gate came 25 to 35 ps after the mean, and the
+  routed skew of ``clk`` was 48 ps by the project's check (run r29b). A late
+  branch now gets a BUFx12f at its leaf, and a late SRAM gate moves one
+  level up the tree (section "Clock tree").
+- Hold. The faster cells make more short paths. The routed repair keeps
+  10 ps of hold margin instead of 5 ps, so that the fast corner keeps more
+  than release 2.2's +7.4 ps.
+
+No useful skew, multicycle path or false path was added, and the bus
+stations stay where they were.
+
+Cost
+----
+
+The figures are from run r30 against release 2.2's r27.
+
+.. list-table:: Release 3.0 against release 2.2
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 (r27)
+     - release 3.0 (r30)
+   * - ``clk`` period
+     - 1,000 ps
+     - 832 ps
+   * - synthesized cells
+     - 51,080
+     - 53,888
+   * - SLVT share of the placed cells
+     - 10.9%
+     - R30_SLVT
+   * - cell area
+     - 9,434.8 um2
+     - R30_AREA
+   * - workload power
+     - 75.24 mW
+     - R30_POWER
+   * - setup, functional, SS
+     - +40.2 ps
+     - R30_SETUP
+   * - hold, functional, FF
+     - +7.4 ps
+     - R30_HOLD
+   * - static IR drop, worst rail
+     - 11.5 mV (1.65%)
+     - R30_IR
+   * - ``clk`` insertion and skew (own check)
+     - 254.3 ps, 36.7 ps
+     - R30_CLK
+
+The power target is 86 mW. Of release 2.2's 75.24 mW, 41.0 mW is the fixed
+macro power, the requirements' estimate for IR analysis that the limits add
+per instance whatever the clock, and 34.24 mW is the cells'. At 832 ps the
+cells' part scales to 41.2 mW at release 2.2's energy per cycle, and the
+target allows 10% more energy per cycle for the faster cells and larger
+drivers, 41.0 + 41.2 x 1.10 = 86.3 mW (review R59). The goal is held at
+86 mW. The cell area may grow 5%, to 9,907 um2.
+
+The supply mesh is unchanged. Within that power the cells may draw up to a
+third more current than in release 2.2 (1,000 / 832 x 1.10 = 1.32), which on
+release 2.2's 11.5 mV could reach the 14 mV of the 2% limit if the cells
+alone made the drop. The worst rail's drop sits at the working-buffer
+macros, so the mesh was checked on the first layout at 832 ps (run r29b,
+12.6 mV on VSS at working-buffer bank 0) before the release layout, and
+again at sign-off (R30_IR).
+
+The two-flop synchronizers of the register handshake now resolve in one
+832 ps period less the flop's clock to output and setup, about 690 ps
+instead of 860 ps. The kit gives no metastability figures for its flops, so
+no MTBF is computed. The handshake's request and acknowledge change at most
+once every few ``ctrl_clk`` cycles, which keeps the rate of events low.
 
 Power
 =====
@@ -3346,7 +3590,7 @@ port).
 Known limitations
 =================
 
-These behaviours are part of releases 2.0 to 2.2 and stay as described here.
+These behaviours are part of releases 2.0 to 3.0 and stay as described here.
 Software must allow for two of them, the one coefficient for both fields of
 a layer and the end of a pair read at a register reset.
 
@@ -3356,8 +3600,9 @@ a layer and the end of a pair read at a register reset.
   ``filterCoefficientRSRP``, because mobility decisions rest on RSRP
   (*Wildebeest-MEAS interface*, section "Register map"). A second field per
   layer needs 32 more register bits and their copy in the sequencer, more
-  flops than the 24 spare flops, so it waits for the next base-layer
-  release.
+  flops than the 24 spare flops. Release 3.0 is a new base layer, but a
+  speed grade of the same function, so the second field waits for a later
+  functional release.
 
 - The noise window is kept clear of a path's leakage by the guard alone. No
   taper is built, so a strong path still raises the floor by several dB
@@ -3386,6 +3631,41 @@ a layer and the end of a pair read at a register reset.
 - A ``CAPTURE`` write that stops a capture pass leaves the taps that the pass
   wrote before the edge of the write in the tap store (taps 0 to 254 for a
   write at the edge of the result), and the transform still runs the pass.
+
+Changes from release 2.2
+========================
+
+Release 3.0 is a new base-layer layout of release 2.2's function with
+``clk`` at 832 ps (section "Speed grade"). The RTL is release 2.2's, whose
+coefficient select, made in release 2.2 with spare cells, is now synthesized
+with the rest of the filter. Every cycle count, port and register behaves as
+in release 2.2, the outline and the pins are unchanged, and the layout is
+new from synthesis on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.2
+     - release 3.0
+   * - ``clk`` period
+     - 1.0 ns
+     - 832 ps
+   * - a resource, 576 cycles
+     - 576 ns
+     - 479 ns
+   * - coefficient select of ``KCOEF`` codes 12 and 14
+     - 18 spare cells on M2 to M7
+     - synthesized in ``l3_filter``
+   * - clock tree
+     - as release 2.1
+     - late branches resized at the leaf (section "Clock tree")
+   * - routed hold margin
+     - 5 ps
+     - 10 ps
+   * - report port register in the bus plan
+     - under bank 7
+     - in the strip at the report pins
 
 Changes from release 2.1
 ========================
