@@ -50,7 +50,7 @@ include tools/checks.mk
 .PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad cancel-worst-all
 .PHONY: worst-paths worst-paths-bad south-pins south-pins-check south-pins-check-bad
 .PHONY: power-breakdown power-breakdown-bad lib-arcs lib-arcs-bad
-.PHONY: spare-near-units spare-uses-bad path-classes path-classes-bad function-1000
+.PHONY: spare-near-units spare-uses-bad path-classes path-classes-bad function-1000 gating-slack
 .DELETE_ON_ERROR:
 
 all: layout
@@ -585,6 +585,22 @@ path-classes-bad:
 	    grep -q "$${case#*:}" $(CLASSES_BAD)/$$name.out || { echo "path_classes.py failed the $$name list for another reason"; exit 1; }; \
 	done
 	@echo "path_classes.py fails on a cut line and on a missing list as it should"
+
+# Worst clock gating setup at SS and hold at FF of the final layout, over every gate and
+# over the SRAM gates, with a sign-off run's extraction
+GATING_RUN ?= $(SIGNOFF_OUT)
+
+gating-slack:
+	$(call need,$(FINAL)/$(DESIGN_NAME).def $(GATING_RUN)/parasitics/SS.spef $(GATING_RUN)/parasitics/FF.spef)
+	@mkdir -p $(CHECKS)
+	@for corner in SS FF; do \
+	    GATING_DEF=$(FINAL)/$(DESIGN_NAME).def GATING_SPEF=$(GATING_RUN)/parasitics/$$corner.spef GATING_CORNER=$$corner \
+	    GATING_SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/gating_slack.tcl \
+	        > $(CHECKS)/gating_slack.$$corner.log 2>&1; status=$$?; \
+	    grep -E "^(gating|MISS)" $(CHECKS)/gating_slack.$$corner.log; \
+	    if [ $$status -ne 0 ] || [ $$(grep -c "^gating" $(CHECKS)/gating_slack.$$corner.log) -ne 2 ]; then \
+	        tail -5 $(CHECKS)/gating_slack.$$corner.log; exit 2; fi; \
+	done
 
 # Workload power of a sign-off run by unit and by kind of cell, with the fixed macro
 # power of the limits added. POWER_FLAGS=--rst prints tables for a run record.
