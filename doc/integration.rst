@@ -3,8 +3,8 @@ Wildebeest-MEAS integration notes
 =================================
 
 Wildebeest-MEAS is the NR CSI-RS layer-3 measurement engine, a flat hard block
-in ASAP7 with a 1.0 GHz core clock (``clk``), a 250 MHz register clock
-(``ctrl_clk``) and 15 SRAM macros. Its outline is 222.75 x 148.50 um
+in ASAP7 with a 1.2 GHz core clock (``clk``, 832 ps), a 250 MHz register
+clock (``ctrl_clk``) and 15 SRAM macros. Its outline is 222.75 x 148.50 um
 (33,078 um2), fixed at RTL freeze. The eight tone banks stand in a row along
 the north edge. The block abuts the front-end FFT on its north edge, where the
 tone input and the reports are, and takes the register port, clocks, resets
@@ -18,13 +18,13 @@ block.
 What the ports do and how the registers behave is in *Wildebeest-MEAS
 interface*. The floorplan, clock trees, bus plan and power grid are in
 *Wildebeest-MEAS specification*, sections "Floorplan", "Clock tree", "Bus
-plan" and "Power grid". These notes describe release 2.2, a metal-only
-ECO of release 2.1 (commit b5b4434) that changes two ``KCOEF`` codes. Its
-layout keeps every cell, pin and supply of release 2.1, so the figures below
-come from release 2.1's sign-off run r23 (run record r23) unless they are
-marked otherwise. Section "Changes from release 2.1" gives what changes for
-the chip and the figures of release 2.2's sign-off run r27 (run record
-r26).
+plan" and "Power grid". These notes describe release 3.0, the 1.2 GHz speed
+grade of release 2.2 (*Wildebeest-MEAS specification*, section "Speed
+grade"). It has the function, cycle counts, outline, pins and RTL of release
+2.2, with a new layout from synthesis on. The figures below come from release
+3.0's sign-off run r30, made from a clean checkout of commit 3221d16, unless
+they are marked otherwise. Section "Changes from release 2.2" gives what
+changes for the chip.
 
 Ports
 =====
@@ -32,9 +32,9 @@ Ports
 All 327 signal pins are on M5, on the north and south edges only. Each pin is
 0.024 um wide and reaches 0.084 um in from the die edge. Positions are pin
 centres in um from the west edge. The LEF gives every pin. Its north pins
-agree with the final DEF of r23, and every pin and the outline are those of
-release 1.0 (sections "Changes from release 2.0" and "Changes from release
-1.1").
+agree with the final DEF of r30, and every pin and the outline are those of
+release 1.0 (sections "Changes from release 2.2", "Changes from release 2.0"
+and "Changes from release 1.1").
 
 The delays in the tables are the maximum input and output delays of the
 functional constraints. Every minimum delay is 0. Every input is timed as
@@ -147,7 +147,7 @@ chain to its own pair (section "Scan").
      - M5
      - in
      - asynchronous
-     - 1.0 (bound)
+     - 0.832 (bound)
    * - ``ctrl_clk``
      - 115.164
      - M5
@@ -159,7 +159,7 @@ chain to its own pair (section "Scan").
      - M5
      - in
      - asynchronous
-     - 1.0 (bound)
+     - 0.832 (bound)
    * - ``reg_we``
      - 126.684
      - M5
@@ -216,10 +216,11 @@ signal port. No port path passes through an SRAM.
 
 The port delays do not count from the clock pin. The constraints refer every
 input and output delay of a clock to that clock's arrival at one register,
-the one whose arrival is nearest the mean over all the clock's registers at
-every corner (``at_mean_arrival``, which gives the delays a reference pin).
+the one whose arrival is nearest the mean over all the clock's registers
+(``at_mean_arrival``, which gives the delays a reference pin). The register
+is chosen at each corner, so the reference pin can differ between corners.
 Macros and clock gates are left out of the mean. Before the clock tree is
-built the delays count from the ideal clock. The mean arrivals in r23 were:
+built the delays count from the ideal clock. The mean arrivals in r30 were:
 
 .. list-table::
    :header-rows: 1
@@ -229,59 +230,83 @@ built the delays count from the ideal clock. The mean arrivals in r23 were:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 230.2
+     - 226.0
      - 171.2
-     - 139.1
+     - 141.1
    * - ``ctrl_clk``
-     - 87.0
-     - 65.6
-     - 53.8
+     - 87.6
+     - 65.9
+     - 54.0
 
 A neighbour's budget therefore holds when the chip's clock reaches the
 block's registers at the same time as the neighbour's own, that is when the
 chip's tree treats the ``clk`` pin as a sink with this insertion behind it.
 The Liberty models carry the insertion in their arcs, so a chip-level timer
-sees the whole path. The port registers stay close to the mean. In r23 the
-241 port registers of ``clk`` were within 14.7 ps of it at SS (limit 50 ps)
-and the 81 of ``ctrl_clk`` within 3.0 ps. The reference pins were
-``u_sequencer.selected[56]`` for ``clk`` and ``u_reg_if.cross_wdata[2]`` for
-``ctrl_clk``.
+sees the whole path. The port registers stay close to the mean. In r30 the
+241 port registers of ``clk`` were within 10.0 ps of it at SS (limit 41.6 ps,
+5% of the period) and the 81 of ``ctrl_clk`` within 3.0 ps. The reference
+pins, read from the port paths of r30's timing tables, were these:
+
+.. list-table:: Reference pins (r30)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - ``u_fft_engine.partial_low[187]``
+     - ``u_sequencer.leader_rsrp[11][10]``
+     - ``u_tone_buffer.pair_queue[483]``
+   * - ``ctrl_clk``
+     - ``u_reg_if.cross_addr[6]``
+     - ``u_reg_if.cross_addr[10]``
+     - ``u_reg_if.cross_addr[5]``
 
 The reset inputs have an input delay of 0 only to anchor them for the timer.
-Their paths to the reset synchronizers are bounded at 1.0 ns, ignoring clock
-latency, with no hold check.
+Their paths to the reset synchronizers are bounded at 832 ps, one ``clk``
+period, ignoring clock latency, with no hold check.
 
 In scan shift both clocks run at 10 ns and ``scan_en`` is held at 1. The tone,
 report and register ports keep their functional delays. The scan pins'
 budgets of both modes are given in section "Scan".
 
-Every endpoint met setup and hold in both modes at SS, TT and FF in r23. The
-figures at the ports, read from the sign-off run's timing tables, were these:
+Every endpoint met setup and hold in both modes at SS, TT and FF in r30. The
+figures at the ports were these:
 
 .. list-table::
    :header-rows: 1
 
-   * - check (r23)
+   * - check (r30)
      - worst slack
      - path
    * - input setup, functional, SS
-     - +220.2 ps
-     - ``tone_tag[6]``
-   * - input hold, FF
-     - +12.4 ps
-     - ``reg_wdata[10]``
+     - +102 ps (bus plan)
+     - ``rpt_ready``
+   * - input hold, functional, FF
+     - +16.8 ps
+     - ``scan_in[15]``, a ``ctrl_clk`` input
    * - output setup, functional, SS
-     - +285.3 ps
-     - ``rpt_data[3]``
+     - +141.7 ps
+     - ``rpt_data[13]``
    * - output hold, FF
-     - +49.3 ps
-     - ``scan_out[4]``
+     - +55.2 ps
+     - ``scan_out[0]``
    * - reset recovery, functional, SS
-     - +751.0 ps
+     - +588.6 ps
      - ``rst_n`` to ``u_rst_core``
    * - output setup, shift, SS
      - +7.24 ns
-     - ``scan_out[7]``
+     - ``scan_out[11]``
+
+The sign-off run's timing tables list the five worst paths of each clock,
+and two of the figures above lie outside them. No input is among the five
+worst setup paths of ``clk`` at SS (+34.4 to +38.8 ps), so the input setup is
+the bus plan's, measured on the same layout with the sign-off run's
+extraction. It gave the tone pins +137 ps, and the report outputs +144 ps,
+2 ps above the sign-off figure. At FF no input of ``clk`` is among the five
+worst hold paths of ``clk`` (+11.5 to +12.0 ps), so its worst input hold was
+not read, and the table gives that of ``ctrl_clk``.
 
 Clocks and resets
 =================
@@ -296,29 +321,30 @@ Clocks and resets
      - insertion (ps)
      - skew (ps)
    * - ``clk``
-     - 1.0 ns
+     - 832 ps
      - 10 ns
      - 12,098
-     - 254.3 (target 300)
-     - 36.8 (target 40)
+     - 248.8 (target 300)
+     - 30.0 (target 40)
    * - ``ctrl_clk``
      - 4.0 ns
      - 10 ns
      - 122
-     - 93.2 (target 200)
-     - 4.9 (target 30)
+     - 94.2 (target 200)
+     - 5.0 (target 30)
 
-Insertion and skew are the project's own check of r23's final database
+Insertion and skew are the project's own check of r30's final database
 (``build/checks/layout_figures.rpt``), from the late arrivals at the slow
 corner without the OCV derates, and count every sink behind the clock gates.
-The ``clk`` sinks include the 19 SRAM clock pins and the 24 spare flops. No
-clock pin saw a slew above 36.1 ps at the typical corner (limit 60 ps). The
-sign-off command, which counts the registers alone, measured the ``clk`` skew
-at 39.5 ps at SS.
+The ``clk`` sinks include the 19 SRAM clock pins and the 24 spare flops. The
+``clk`` tree has five to seven levels and the ``ctrl_clk`` tree two or three.
+No clock pin saw a slew above 33.8 ps at the typical corner (limit 60 ps).
+The sign-off command, which counts the registers alone, measured the ``clk``
+skew at 32.1 ps at SS.
 
 Both trees run through integrated clock gates, 652 in all:
 
-.. list-table:: Clock gates (r23)
+.. list-table:: Clock gates (r30)
    :header-rows: 1
 
    * - gates
@@ -338,19 +364,32 @@ Both trees run through integrated clock gates, 652 in all:
 Every gate is open while ``scan_en`` is high, on the gate's test enable, and
 the SRAM and unit gates are also open while the core reset is asserted. The
 gates are inside the block, and its timing models carry the insertion through
-them, so the chip's tree still sees one clock pin for each clock. The
-gating checks met with room in r23: setup +70.6 ps at SS
-(``u_sequencer.clockgate$_76``) and hold +40.3 ps at FF over all gates, and
-+103.8 ps and +93.5 ps over the SRAM gates alone.
+them, so the chip's tree still sees one clock pin for each clock.
+
+The gating checks met with room in r30, as ``make gating-slack`` measured them
+on the final layout with the sign-off run's extraction:
+
+.. list-table:: Clock gating checks (r30)
+   :header-rows: 1
+
+   * - gates
+     - setup at SS
+     - hold at FF
+   * - all 652
+     - +93.7 ps (``u_tone_buffer.g_channel[0].u_channel.clockgate$_16``)
+     - +39.0 ps (``u_reg_if.clockgate$_5``)
+   * - the 19 SRAM gates
+     - +153.3 ps (the history's)
+     - +74.9 ps (bank 0 of tone channel 3)
 
 ``clk`` and ``ctrl_clk`` have no phase or frequency relation and may come from
 unrelated sources. Both are used on their rising edge only. Every path between
 them passes a four-phase handshake with two-flop synchronizers, or carries the
 filter coefficient (``KCOEF``), which software changes only while
-``CTRL.enable`` is 0. The constraints bound each such path at 1.0 ns and do
-not check its hold. The block is closed with 30 ps of setup and 10 ps of hold
-uncertainty on both clocks, so jitter beyond that must be covered at chip
-level.
+``CTRL.enable`` is 0. The constraints bound each such path at 832 ps, one
+``clk`` period, and do not check its hold. The block is closed with 30 ps of
+setup and 10 ps of hold uncertainty on both clocks, so jitter beyond that must
+be covered at chip level.
 
 ``rst_n`` and ``ctrl_rst_n`` are active low and may be asserted at any time.
 Each passes a synchronizer in its own clock domain (two flops with
@@ -380,11 +419,13 @@ group nearest its ``scan_in`` and ends it at the one nearest its
 ``scan_out``. The flops between run north through the west half of the group
 and back south through the east half. Once the clock tree stands, they are
 put in order of the leaf buffer that clocks them, which spares the hold
-buffers that a link between two leaves needs. Chain 15 holds the 120 scan
-flops of ``ctrl_clk``. In r23 the chain ends lay 2.5 to 19.7 um from their
-pins (``build/stitch/scan_ends.rpt``). The stitch stage writes each chain's
-clock, length and end flops into ``build/stitch/scan_chains.rpt``, which the
-pattern generator needs, and the new order keeps all three.
+buffers that a link between two leaves needs. In r30 the new order left
+1,452 links between two leaves, where the stitch had left 7,792
+(``build/cts/scan_order.rpt``). Chain 15 holds the 120 scan flops of
+``ctrl_clk``. The stitch stage writes each chain's clock, length and end
+flops into ``build/stitch/scan_chains.rpt``, which the pattern generator
+needs, and the new order keeps all three. How far r30's chain ends lie from
+their pins (``build/stitch/scan_ends.rpt``) was not read for these notes.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` at 1, which selects the
 scan input of every flop and opens every clock gate. Every scan pin then gets
@@ -397,139 +438,139 @@ the register port's 2.0 ns, and is timed with it. Sign-off holds every scan
 pin to the budget of its chain in both modes.
 
 The ASAP7 scan flop (``SDFH``) stores the complement of its scan input, so
-the data inverts at every flop. The project's scan-shift check traced every
-chain of the r23 netlist, counting the flops and the inverters between them,
-and shifted patterns through all 16 chains (12,195 flops in 1,029 cycles).
-With an even count ``scan_out`` gives the bit that went in, and with an odd
-count its complement.
+the data inverts at every flop. With an even number of inversions along a
+chain ``scan_out`` gives the bit that went in, and with an odd number its
+complement. The project's scan-shift check traced every chain of the r30
+netlist, counting the flops and the inverters between them, and shifted
+patterns through all 16 chains (12,195 flops in 1,029 cycles). Every chain
+shifted as the stitch reported it. The inversion count of each chain in r30
+was not read for these notes, so the table leaves it out.
 
-.. list-table:: Scan chains (r23)
+.. list-table:: Scan chains (r30)
    :header-rows: 1
 
    * - chain
      - clock
      - flops
-     - spare flops
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
-     - inversions
+     - first flop
+     - last flop
    * - 0
      - ``clk``
      - 805
-     - 3
      - 14.556
      - 17.676
-     - 807
+     - ``u_fft_engine.partial_low[12]``
+     - ``u_fft_engine.product_im[54]``
    * - 1
      - ``clk``
      - 805
-     - 0
      - 26.028
      - 37.212
-     - 809
+     - ``u_fft_engine.product_im[58]``
+     - ``u_fft_engine.product_im[63]``
    * - 2
      - ``clk``
      - 805
-     - 3
      - 39.036
      - 51.852
-     - 811
+     - ``u_fft_engine.partial_low[51]``
+     - ``u_fft_engine.product_im[11]``
    * - 3
      - ``clk``
      - 805
-     - 3
      - 59.340
      - 67.068
-     - 813
+     - ``u_fft_engine.product_im[15]``
+     - ``u_fft_engine.product_im[19]``
    * - 4
      - ``clk``
      - 805
-     - 0
      - 82.188
      - 83.340
-     - 807
+     - ``u_fft_engine.u_threshold.noise_sum[26]``
+     - ``u_fft_engine.u_threshold.noise_sum[25]``
    * - 5
      - ``clk``
      - 805
-     - 0
      - 87.516
      - 101.100
-     - 805
+     - ``u_fft_engine.u_threshold.noise_sum[20]``
+     - ``u_fft_engine.u_threshold.noise_sum[11]``
    * - 6
      - ``clk``
      - 805
-     - 3
      - 106.428
      - 126.108
-     - 809
+     - ``u_fft_engine.u_threshold.gain_5[53]``
+     - ``u_canceller.tap_data[12]``
    * - 7
      - ``clk``
      - 805
-     - 3
      - 125.532
      - 142.284
-     - 805
+     - ``u_canceller.tap_data[23]``
+     - ``u_sequencer.map_low_stage[20]``
    * - 8
      - ``clk``
      - 805
-     - 0
      - 142.860
      - 145.116
-     - 809
+     - ``u_sequencer.access_addr[5]``
+     - ``u_sequencer.map_low_stage[3]``
    * - 9
      - ``clk``
      - 805
-     - 3
      - 155.004
      - 163.452
-     - 809
+     - ``u_sequencer.access_addr[7]``
+     - ``u_sequencer.cross_rdata[15]``
    * - 10
      - ``clk``
      - 805
-     - 0
      - 170.220
      - 171.516
-     - 813
+     - ``u_sequencer.selected[86]``
+     - ``u_sequencer.selected[47]``
    * - 11
      - ``clk``
      - 805
-     - 3
      - 180.828
      - 185.340
-     - 805
+     - ``u_sequencer.selected[44]``
+     - ``u_sequencer.leader_index[11][3]``
    * - 12
      - ``clk``
      - 805
-     - 0
      - 191.724
      - 193.164
-     - 805
+     - ``u_sequencer.leader_index[9][5]``
+     - ``u_sequencer.leader_index[11][5]``
    * - 13
      - ``clk``
      - 805
-     - 0
      - 197.052
      - 202.284
-     - 805
+     - ``u_sequencer.leader_rsrp[9][3]``
+     - ``u_sequencer.leader_rsrp[5][5]``
    * - 14
      - ``clk``
      - 805
-     - 3
      - 208.716
      - 212.364
-     - 805
+     - ``u_sequencer.leader_rsrp[13][2]``
+     - ``u_sequencer.leader_rsrp[13][6]``
    * - 15
      - ``ctrl_clk``
      - 120
-     - 0
      - 143.436
      - 144.012
-     - 120
+     - ``u_reg_if.cross_addr[3]``
+     - ``u_reg_if.cross_addr[2]``
 
-Chains 0 to 14 have an odd number of inversions and chain 15 an even number.
-The first two flops of each of the three reset
-synchronizers (six flops with asynchronous clear) are the only flops off the
-chains.
+The first two flops of each of the three reset synchronizers (six flops with
+asynchronous clear) are the only flops off the chains.
 
 Spare cells
 ===========
@@ -541,9 +582,10 @@ rows over the field between the south core edge and the halo under the tone
 row, which keeps them out of the tone row's channels and the strip above it.
 Each group takes the free row span nearest its grid point. Where the point
 falls on a macro the group moves aside, for example 14 um west for the one
-beside the tap store. The pitch is about 27 um by 30 um. Taking each group at
-the place that the spares stage logged in r23, which are release 2.0's, no point of the field lies
-more than 25 um from a group.
+beside the tap store. The pitch is about 27 um by 30 um. The spares stage
+placed the groups again for release 3.0, and they came to the places of
+releases 2.0 to 2.2, where no point of the field lies more than 25 um from a
+group.
 
 Each group is one row piece of about 8 um, in RVT like most of the design:
 
@@ -590,7 +632,7 @@ gates, so it takes more gates than a synthesized patch. The 24 groups hold
 360 gates and 24 flops, about eight times the gates and five times the flops
 of that ECO.
 
-.. list-table:: Cost of the spare cells (r23, final layout)
+.. list-table:: Cost of the spare cells (r30, final layout)
    :header-rows: 1
 
    * - figure
@@ -600,10 +642,10 @@ of that ECO.
    * - area
      - 50.4 um2
    * - share of the standard-cell area
-     - 0.53% of 9,434.8 um2 (taps and fillers aside)
+     - 0.51% of 9,811.6 um2 (taps and fillers aside)
    * - ``clk`` scan chains
-     - 805 flops each, of which 3 are spare on chains 0, 2, 3, 6, 7, 9, 11
-       and 14 and none on the others
+     - 805 flops each, 24 of them spare in all. Which chains hold them was
+       not read for r30.
 
 The spare cells are placed by their own stage (``flow/spares.tcl``) after the
 first global placement and before the scan stitch. Every cell is LOCKED there,
@@ -628,14 +670,13 @@ leaf net, with hold to be closed again around it. On the tree, each spare flop
 has the insertion delay of its leaf, for the cost of 24 more clock pins. There
 are no spare flops on ``ctrl_clk``, whose logic is the small register port.
 
-Release 2.2 uses 18 of the gates, in groups 0_5, 0_6, 1_5 and 1_6 around
-the filter's coefficient select: 5 ``INVx2``, 4 ``NAND2x1``, 5 ``NOR2x1``, 2
-``OAI22x1`` and 2 ``AO22x1``. Their inputs have left the tie nets, and
-``views/spare_cells.csv`` marks each with its use. The free spares left near
-each unit, with each group given to the unit that owns most cells within
-15 um of it (the share in parentheses), are:
+Release 3.0 uses none of the spares. The coefficient select that release 2.2
+built from 18 spare gates is synthesized with the rest of the filter, and
+every spare input is on its tie net again. The free spares near each unit,
+with each group given to the unit that owns most cells within 15 um of it
+(the share in parentheses), are:
 
-.. list-table:: Free spare cells by unit after release 2.2 (``make spare-near-units``)
+.. list-table:: Free spare cells by unit in release 3.0 (r30, ``make spare-near-units``)
    :header-rows: 1
 
    * - unit
@@ -652,7 +693,7 @@ each unit, with each group given to the unit that owns most cells within
      - tie
      - free
    * - ``u_fft_engine``
-     - 0_0 (100%), 0_1 (100%), 0_2 (100%), 0_3 (97%), 0_4 (69%), 1_0 (89%), 1_1 (91%), 1_2 (99%), 1_3 (98%), 2_0 (100%), 2_1 (99%), 2_2 (52%)
+     - 0_0 (100%), 0_1 (100%), 0_2 (100%), 0_3 (92%), 1_0 (100%), 1_1 (100%), 1_2 (99%), 1_3 (99%), 1_4 (55%), 2_0 (100%), 2_1 (96%), 2_2 (67%)
      - 12
      - 24
      - 12
@@ -665,20 +706,7 @@ each unit, with each group given to the unit that owns most cells within
      - 12
      - 204
    * - ``u_sequencer``
-     - 0_5 (76%), 0_6 (55%), 0_7 (78%)
-     - 3
-     - 4
-     - 3
-     - 7
-     - 6
-     - 6
-     - 5
-     - 2
-     - 3
-     - 3
-     - 42
-   * - ``u_tone_buffer``
-     - 2_3 (55%), 2_4 (65%), 2_5 (81%)
+     - 0_5 (76%), 0_6 (66%), 0_7 (57%)
      - 3
      - 6
      - 3
@@ -690,34 +718,47 @@ each unit, with each group given to the unit that owns most cells within
      - 3
      - 3
      - 51
-   * - ``u_canceller``
-     - 1_4 (77%), 1_5 (34%)
-     - 2
+   * - ``u_tone_buffer``
+     - 2_3 (48%), 2_4 (49%), 2_5 (77%)
      - 3
-     - 2
+     - 6
+     - 3
+     - 9
+     - 9
      - 6
      - 6
-     - 4
-     - 4
-     - 2
-     - 2
-     - 2
-     - 33
-   * - ``u_seq_gen``
-     - 1_6 (52%), 2_6 (42%)
-     - 2
-     - 2
-     - 2
-     - 4
-     - 4
-     - 4
      - 3
-     - 1
-     - 2
-     - 2
-     - 26
+     - 3
+     - 3
+     - 51
    * - ``u_l3_filter``
-     - 1_7 (52%)
+     - 0_4 (38%), 1_7 (49%)
+     - 2
+     - 4
+     - 2
+     - 6
+     - 6
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 34
+   * - ``u_seq_gen``
+     - 1_6 (56%), 2_6 (37%)
+     - 2
+     - 4
+     - 2
+     - 6
+     - 6
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 34
+   * - ``u_canceller``
+     - 1_5 (51%)
      - 1
      - 2
      - 1
@@ -730,7 +771,7 @@ each unit, with each group given to the unit that owns most cells within
      - 1
      - 17
    * - ``u_report_if``
-     - 2_7 (65%)
+     - 2_7 (59%)
      - 1
      - 2
      - 1
@@ -743,9 +784,10 @@ each unit, with each group given to the unit that owns most cells within
      - 1
      - 17
 
-The filter itself is near only group 1_7, and the four groups that release
-2.2 drew from now hold 11 free ``NAND2x1`` and ``NOR2x1`` between them but
-only 3 free ``INVx2``.
+Every group holds its full set of 17 cells. Because the layout is new, two
+groups now fall to other units than in release 2.2 (0_4 to ``u_l3_filter``
+and 1_4 to ``u_fft_engine``), so the filter is near two groups, 0_4 and
+1_7.
 
 The spares stage writes what it placed into ``build/spares/spare_cells.rpt``.
 ``make spare-check`` holds the final DEF, the final netlist and the hand-off
@@ -754,8 +796,10 @@ that the equivalence check, LVS and the gate-level bench read. ``make
 spare-cells`` runs the same check and writes ``views/spare_cells.csv`` with
 each instance, cell and location of the final layout. With the ECO's list of
 used spares (``SPARE_USES``) the check takes those as in use and fails on any
-other spare that has left its tie net, and the list gains a ``use`` column. In r23 the check found
-all 408 cells in place in the DEF and in both netlists.
+other spare that has left its tie net, and the list gains a ``use`` column.
+Release 3.0 has no such list, so ``views/spare_cells.csv`` has no ``use``
+column. In r30 the check found all 408 cells in place in the DEF and in both
+netlists.
 
 Power
 =====
@@ -781,28 +825,29 @@ The 2% is the block's own limit. In a hierarchy the IR limit is shared between
 the levels, so the chip's drop down to these pins adds to the block's and
 must fit in what the chip's budget leaves.
 
-.. list-table:: Static IR drop (r23, estimate)
+.. list-table:: Static IR drop (r30, estimate)
    :header-rows: 1
 
    * - rail
      - drop
      - worst place
    * - ``VDD``
-     - 1.44% (10.1 mV)
+     - 1.58% (11.1 mV)
      - working buffer, bank 2
    * - ``VSS``
-     - 1.65% (11.5 mV)
+     - 1.80% (12.6 mV)
      - working buffer, bank 0
 
 The load is the cells' power on the workload test's activity at the typical
-corner, and the SRAMs' power. The activity comes from the simulator run
-without cell delays, so glitch power is left out. For the SRAMs the analysis takes
-what their Liberty views state and adds 3 mW for each of the 11 single-port
-macros and 2 mW for each of the four 1R1W register files of the working
-buffer, 41 mW in all. These macro figures are estimates. In r23 the block
-came to 75.2 mW on the workload, 57.5 mW of it in the macros (release 2.0,
-111.1 mW and 86.2 mW). The fixed 41 mW is most of what the macros draw,
-because each SRAM clock pin now runs only in the cycles that access it.
+corner with ``clk`` at 832 ps, and the SRAMs' power. The activity comes from
+the simulator run without cell delays, so glitch power is left out. For the
+SRAMs the analysis takes what their Liberty views state and adds 3 mW for
+each of the 11 single-port macros and 2 mW for each of the four 1R1W register
+files of the working buffer, 41 mW in all. These macro figures are estimates. In r30 the block
+came to 82.1 mW on the workload, 59.7 mW of it in the macros (release 2.2 at
+1.0 ns in r27, 75.2 mW and 57.5 mW). The fixed 41 mW is most of what the
+macros draw, because each SRAM clock pin runs only in the cycles that access
+it.
 
 Hand-off views
 ==============
@@ -812,8 +857,9 @@ view a session, and each part can be built alone. The LEF and the two Liberty
 models are committed in ``views/`` (``make views-commit`` copies new ones
 there), while the others are built and not committed. The sign-off run
 compares the committed files with a fresh build and fails if they differ. In
-r23 the committed LEF equalled the fresh one and no entry of either Liberty
-model differed.
+r30 the committed LEF equalled the fresh one and no entry of either Liberty
+model differed. The LEF is still the same file as release 1.0's, while the
+Liberty models and the spare cell list are release 3.0's.
 
 .. list-table::
    :header-rows: 1
@@ -833,8 +879,9 @@ model differed.
    * - Liberty
      - ``make views-lib``
      - ``views/wildebeest_meas_SS.lib`` and ``_FF.lib``, committed
-     - timing models of functional mode at the slow and fast corners, timed
-       on the routed parasitics, with the clock insertion in their arcs
+     - timing models of functional mode at the slow and fast corners, with
+       ``clk`` at 832 ps, timed on the routed parasitics, with the clock
+       insertion in their arcs
    * - SPEF
      - ``make views-spef``
      - ``build/views/wildebeest_meas_SS.spef`` and ``_FF.spef``
@@ -869,29 +916,36 @@ The SDC views are written by the timer from the project's constraints, read
 on the final database with the clock tree propagated, so they need none of
 the sign-off command's procedures. The reference pin of each clock is the
 register whose arrival is nearest the mean at the slow corner, the one that
-the sign-off run takes, and every delay of that clock counts from it. The driving cells name
-no library, so one file serves every corner, and ``set_units`` at the top
-makes a reader that works in other units warn. ``make views-sdc`` times
-the slow corner once with the project's constraints and once with the written
-ones. It fails if the worst slack of any path group, over the whole block or
+the sign-off run takes at that corner (section "Timing at the ports"), and
+every delay of that clock counts from it. The driving cells name no library,
+so one file serves every corner, and ``set_units`` at the top makes a reader
+that works in other units warn. ``make views-sdc`` times the slow corner once
+with the project's constraints and once with the written ones. It fails if the worst slack of any path group, over the whole block or
 on the paths from the inputs or to the outputs, moves by more than 1 ps, or if
-the written file does not read back into itself. On r23's final database no
-group moved in either mode, to the 0.001 ps that the comparison prints.
+the written file does not read back into itself.
 
 ``make sdc-check`` reads each SDC view in a session of its own with only the
 kit's LEF and Liberty and ``wildebeest_meas.v``. It fails on any warning or
 error of the reader (a name that matches nothing, an unknown command), on a
 line that is not plain SDC (a ``source``, a procedure, a Tcl variable) and on
 any finding of ``check_setup``, such as an unconstrained endpoint or a port
-without a delay. In r23 both files read without a warning and left no
-endpoint unconstrained.
+without a delay. The results of ``make views-sdc`` and ``make sdc-check`` on
+r30's database were not read for these notes. The sign-off run's own checks
+of the constraints passed in r30, with a delay on every input and output and
+no endpoint unconstrained in either mode.
 
 Note these limits of the Liberty models:
 
 - ``write_timing_model`` leaves out path exceptions given with ``-to`` or
-  ``-through``. Here that drops the 1.0 ns bounds between ``clk`` and
+  ``-through``. Here that drops the 832 ps bounds between ``clk`` and
   ``ctrl_clk`` and the hold cuts between them, so a model may be tighter than
   the block.
+- The 832 ps bound on the reset inputs is not in the models either. They
+  give ``rst_n`` and ``ctrl_rst_n`` setup arcs to the clocks of their
+  synchronizers (``rst_n`` at -201.9 ps to ``clk`` at SS), though both
+  resets may change at any time (section "Clocks and resets"). A chip-level
+  timer should treat the resets as asynchronous, as the block's constraints
+  do.
 - The platform has one set of RC rules, which serves both corners. The SS and
   FF SPEF therefore hold the same parasitics, and the two models differ only
   in their cells.
@@ -899,16 +953,278 @@ Note these limits of the Liberty models:
   each clock port would count into every arc. No model of shift mode is
   built.
 
+Changes from release 2.2
+========================
+
+Release 3.0 replaces release 2.2 in place and runs ``clk`` at 832 ps
+(1.2 GHz) instead of 1.0 ns. Its function at the ports, every cycle count,
+the outline and the pins are those of release 2.2, and so is the RTL, in
+which the coefficient select that release 2.2 made from spare cells is now
+synthesized with the rest of the filter. The layout is new from synthesis on,
+the late branches of the clock tree get a larger buffer at the leaf, and the
+routed hold repair keeps 10 ps of margin instead of 5 ps (*Wildebeest-MEAS
+specification*, sections "Speed grade", "Clock tree" and "Changes from
+release 2.2"). ``ctrl_clk`` stays at 4.0 ns. A resource still takes 576
+``clk`` cycles, which is now 479 ns. Release 2.2 builds from commit 2017388,
+which holds its Liberty models as ``views/eco2/wildebeest_meas_SS.lib`` and
+``_FF.lib``.
+
+The chip's floorplan, routing and supply connections stay as they are. The
+chip's ``clk`` must now meet 1.2 GHz at the block's pin, with the block's
+insertion behind the pin as a sink of the chip's tree (section "Timing at
+the ports"). The block is closed with 30 ps of setup and 10 ps of hold
+uncertainty on both clocks, as before, and jitter beyond that must be covered
+at chip level.
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - item
+     - release 2.2
+     - release 3.0
+   * - ``clk`` period
+     - 1.0 ns
+     - 832 ps. The models put the insertion at 242.2 ps late and 190.7 ps
+       early at SS.
+   * - ``ctrl_clk`` period
+     - 4.0 ns
+     - Unchanged.
+   * - LEF
+     - ``views/wildebeest_meas.lef``
+     - Unchanged, and ``make lef-match`` finds its 329 pins and the outline
+       equal to release 1.0's, pin for pin.
+   * - Liberty models
+     - ``views/eco2/wildebeest_meas_SS.lib`` and ``_FF.lib`` at commit
+       2017388
+     - ``views/wildebeest_meas_SS.lib`` and ``_FF.lib``, built from release
+       3.0's layout. The same pins and arcs with new values (table below).
+   * - masks
+     - release 2.1's base layers with the M2 to M7 and V1 to V6 of release
+       2.2
+     - Every layer is new.
+   * - scan
+     - 16 chains, 12,195 flops, 1,029 shift cycles
+     - The same chains, lengths, pins and shift cycles, with a new order
+       along the new clock tree and new end flops (section "Scan").
+       Patterns must be generated again from release 3.0's netlist and
+       ``build/stitch/scan_chains.rpt``.
+   * - spare cells
+     - 18 gates in use
+     - All 408 free, at the places of release 2.2. ``views/spare_cells.csv``
+       is generated again from release 3.0's layout, without the ``use``
+       column (section "Spare cells").
+   * - workload power (estimate)
+     - 75.2 mW at 1.0 ns (r27)
+     - 82.1 mW at 832 ps (r30). The fixed 41 mW of macro power is unchanged.
+   * - static IR drop (estimate)
+     - 1.65% on ``VSS`` (r27)
+     - 1.80% on ``VSS`` and 1.58% on ``VDD`` (r30)
+
+.. list-table:: Sign-off figures (estimates where an SRAM view is in the path)
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 (r27)
+     - release 3.0 (r30)
+   * - setup at SS, functional
+     - +40.2 ps
+     - +34.4 ps, from working-buffer bank 1 (estimate)
+   * - hold at FF, functional
+     - +7.4 ps
+     - +11.5 ps
+   * - ``clk`` insertion and skew, sign-off figure
+     - 230.2 ps, 39.5 ps
+     - 226.0 ps, 32.1 ps
+   * - gating setup at SS and hold at FF
+     - +70.6 ps and +40.3 ps (r23)
+     - +93.7 ps and +39.0 ps
+   * - workload power
+     - 75.24 mW
+     - 82.13 mW
+   * - static IR drop, ``VSS``
+     - 1.65%
+     - 1.80%
+
+The table below gives the port arcs that moved most, from the committed
+models of both releases. ``make lib-arcs LIB_ARCS_BASE=2017388
+LIB_ARCS_BASE_DIR=views/eco2`` prints these and the other arcs, read as
+before at 20 ps of transition on the clock and data pins and a 10 fF load,
+for the worst bit of a bus. Setup and hold are the requirements at the
+block's pins, and the clock-to-output times include the clock insertion.
+
+.. list-table:: Port arcs of the Liberty models (ps)
+   :header-rows: 1
+
+   * - port
+     - arc
+     - 2.2 SS
+     - 3.0 SS
+     - 2.2 FF
+     - 3.0 FF
+   * - ``clk``
+     - clock insertion, late
+     - 234.2
+     - 242.2
+     - 150.1
+     - 158.2
+   * - ``clk``
+     - clock insertion, early
+     - 175.5
+     - 190.7
+     - 109.5
+     - 119.2
+   * - ``tone_data``
+     - setup
+     - 76.1
+     - -7.5
+     - -0.2
+     - -36.6
+   * - ``tone_data``
+     - hold
+     - 65.6
+     - 113.3
+     - 67.4
+     - 93.9
+   * - ``tone_tag``
+     - setup
+     - 63.3
+     - 9.6
+     - 6.5
+     - -19.8
+   * - ``tone_tag``
+     - hold
+     - 116.0
+     - 167.8
+     - 81.9
+     - 103.6
+   * - ``tone_valid``
+     - setup
+     - 19.3
+     - -10.9
+     - -9.9
+     - -17.8
+   * - ``tone_valid``
+     - hold
+     - 62.6
+     - 84.3
+     - 57.5
+     - 61.8
+   * - ``rpt_ready``
+     - setup
+     - 39.5
+     - 18.8
+     - -5.5
+     - -24.1
+   * - ``rpt_ready``
+     - hold
+     - 61.7
+     - 86.9
+     - 64.8
+     - 80.6
+   * - ``reg_ack``
+     - clock to output, late
+     - 316.7
+     - 289.2
+     - 162.8
+     - 148.5
+   * - ``reg_rdata``
+     - clock to output, late
+     - 411.1
+     - 391.0
+     - 208.4
+     - 199.1
+   * - ``reg_addr``
+     - hold
+     - 6.9
+     - -11.9
+     - 16.6
+     - 9.3
+   * - ``reg_wdata``
+     - hold
+     - 9.8
+     - -3.3
+     - 17.9
+     - 11.2
+   * - ``rst_n``
+     - setup
+     - -175.4
+     - -201.9
+     - -109.9
+     - -126.4
+
+The tone inputs moved most. At SS they need 30 to 84 ps less setup and 22 to
+52 ps more hold than before, counted from the edge at the block's ``clk``
+pin, so the front end's launch must hold ``tone_tag`` for 167.8 ps and
+``tone_data`` for 113.3 ps after that edge (103.6 ps and 93.9 ps at FF). The
+block's own constraints, which count from the mean arrival with a minimum
+delay of 0, met hold at every input in r30, so a front end clocked with the
+block's insertion keeps it. ``rpt_ready`` moved the same way, by 21 to
+25 ps.
+The register port needs less hold than before, at most 11.2 ps at FF
+(``reg_wdata``) against 17.9 ps, and ``reg_ack`` and ``reg_rdata`` come out
+20 to 28 ps earlier at SS.
+
+.. list-table:: Workload power by kind of cell (mW, estimates)
+   :header-rows: 1
+
+   * - kind
+     - release 2.2 (r27, 1.0 ns)
+     - release 3.0 (r30, 832 ps)
+   * - SRAM views
+     - 16.46
+     - 18.66
+   * - fixed macro power
+     - 41.00
+     - 41.00
+   * - scan flops
+     - 7.72
+     - 9.30
+   * - clock tree buffers
+     - 3.63
+     - 5.17
+   * - clock gates
+     - 0.86
+     - 0.93
+   * - logic, buffers and inverters
+     - 5.29
+     - 6.75
+   * - hold buffers
+     - 0.28
+     - 0.33
+   * - total
+     - 75.24
+     - 82.13
+
+Without the fixed 41 mW, release 3.0 draws 41.1 mW against 34.2 mW. That is
+the same energy per ``clk`` cycle as release 2.2 (34.2 pJ) at a clock 1.2
+times faster. Per cycle, the clock tree takes more (1,059 buffers against
+825) and the SRAM views less. The total lies within the 86 mW goal of the
+specification (section "Speed grade"). The static drop rose by 1.1 mV on
+``VSS`` to 12.6 mV at working-buffer bank 0, inside the block's 2%, so the
+chip's own drop down to the M9 pins has 0.15% of the supply less room than
+with release 2.2 (section "Power").
+
+Sign-off run r30 passed every check except one run of the testbench, so its
+verdict is open. The capture run (``capture,capture_rearm``) plans each
+``CAPTURE`` write by ``clk`` edge counts modulo 4, a four-to-one ratio of the
+clocks that holds only with ``clk`` at 1.0 ns. At 832 ps the ratio is 4.81,
+and the run fails on the RTL and on both netlists. Coverage and the mutant
+check need every run to pass, so they are open too. The same RTL and
+testbench pass coverage and the mutants at 1.0 ns (``make function-1000``),
+and ``signoff/pending`` lists the open items with these reasons.
+
 Changes from release 2.1
 ========================
 
-Release 2.2 replaces release 2.1 in place. It is a metal-only ECO: every
-cell of release 2.1 keeps its master, place and orientation, fill and taps
-included, and only the wiring on M2 to M7 and the vias V1 to V6 change
-(``views/eco2/mask_changes.txt``, from a layer-by-layer XOR of the two GDS
-files). Its function at the ports and every cycle count are release 2.1's,
-but for ``KCOEF`` codes 12 and 14 (*Wildebeest-MEAS interface*, section
-"Changes from release 2.1").
+Release 2.2 replaced release 2.1 in place as a metal-only ECO. Every cell
+of release 2.1 kept its master, place and orientation, fill and taps
+included, and only the wiring on M2 to M7 and the vias V1 to V6 changed
+(``views/eco2/mask_changes.txt`` at commit 2017388, from a layer-by-layer XOR
+of the two GDS files). Its function at the ports and every cycle count are
+release 2.1's, but for ``KCOEF`` codes 12 and 14 (*Wildebeest-MEAS
+interface*, section "Changes from release 2.1"). Release 2.2 builds from
+commit 2017388 and release 2.1 from commit b5b4434. The figures of release
+2.2 come from its sign-off run r27 (run record r26).
 
 .. list-table:: What changes for the chip
    :header-rows: 1
@@ -920,10 +1236,11 @@ but for ``KCOEF`` codes 12 and 14 (*Wildebeest-MEAS interface*, section
      - ``views/wildebeest_meas.lef``
      - The same file, equal to a fresh build of release 2.2.
    * - Liberty models
-     - ``views/wildebeest_meas_SS.lib`` and ``_FF.lib``
-     - ``views/eco2/wildebeest_meas_SS.lib`` and ``_FF.lib``. The port arcs
-       move by 0.1 ps at most (``make lib-arcs LIB_ARCS_VIEWS=views/eco2
-       LIB_ARCS_BASE=b5b4434``, scan_out and tone_valid).
+     - ``views/wildebeest_meas_SS.lib`` and ``_FF.lib`` at commit b5b4434
+     - ``views/eco2/wildebeest_meas_SS.lib`` and ``_FF.lib`` at commit
+       2017388. The port arcs move by 0.1 ps at most (at that commit,
+       ``make lib-arcs LIB_ARCS_VIEWS=views/eco2 LIB_ARCS_BASE=b5b4434``,
+       ``scan_out`` and ``tone_valid``).
    * - masks
      - release 2.1's
      - M2 to M7 and V1 to V6. The base layers, M1, V7, M8, M9 and the pins
@@ -932,10 +1249,13 @@ but for ``KCOEF`` codes 12 and 14 (*Wildebeest-MEAS interface*, section
      - 16 chains, 12,195 flops, 1,029 shift cycles
      - Unchanged. Patterns of release 2.1 that capture the filter's
        accumulator with code 12 or 14 in ``KCOEF`` expect other values, so
-       the patterns are generated again from release 2.2's netlist.
+       the patterns were generated again from release 2.2's netlist.
    * - spare cells
      - 408 free
-     - 18 gates in use (section "Spare cells")
+     - 18 gates in use, in groups 0_5, 0_6, 1_5 and 1_6 around the filter's
+       coefficient select (5 ``INVx2``, 4 ``NAND2x1``, 5 ``NOR2x1``, 2
+       ``OAI22x1`` and 2 ``AO22x1``), marked with their use in
+       ``views/spare_cells.csv`` at commit 2017388
 
 .. list-table:: Sign-off figures (r27, estimates where an SRAM view is in the path)
    :header-rows: 1
@@ -959,20 +1279,20 @@ but for ``KCOEF`` codes 12 and 14 (*Wildebeest-MEAS interface*, section
      - 1.65%
      - 1.65%
 
-The patch adds delay only on the filter's coefficient path, which keeps
-176 ps of setup at SS and 108 ps of hold at FF, so the block's worst paths
-are release 2.1's.
+The patch added delay only on the filter's coefficient path, which kept
+176 ps of setup at SS and 108 ps of hold at FF, so the worst paths of
+release 2.2 were release 2.1's.
 
 Changes from release 2.0
 ========================
 
-Release 2.1 replaces release 2.0 in place. It is a new layout for power and
+Release 2.1 replaced release 2.0 in place. It is a new layout for power and
 area, at the same outline, pins and spare cells, and its function at the
 ports and every cycle count are release 2.0's (*Wildebeest-MEAS
 specification*, section "Changes from release 2.0"). The chip's floorplan,
-routing and supply connections stay as they are. The timing models, the
-scan patterns and the power figures change. Release 2.0 builds from commit
-eea6eae.
+routing and supply connections stayed as they were. The timing models, the
+scan patterns and the power figures changed. Release 2.0 builds from commit
+eea6eae, and the figures of release 2.1 come from its sign-off run r23.
 
 .. list-table:: What changes for the chip
    :header-rows: 1
@@ -996,7 +1316,7 @@ eea6eae.
      - 805 flops on each ``clk`` chain and 120 on ``ctrl_clk``, the same
        pins
      - The same lengths, pins and spare flops, with a new order along the
-       clock tree, new end flops and new inversion counts (section "Scan").
+       clock tree (section "Scan"), new end flops and new inversion counts.
        Patterns must be generated again from
        ``build/stitch/scan_chains.rpt``.
    * - spare cells
@@ -1005,17 +1325,18 @@ eea6eae.
        file.
    * - workload power (estimate)
      - 111.1 mW, 86.2 mW of it in the macros
-     - 75.2 mW, 57.5 mW of it in the macros (section "Power")
+     - 75.2 mW, 57.5 mW of it in the macros (r23)
    * - static IR drop (estimate)
      - 1.72% on ``VSS``, 1.51% on ``VDD``
-     - 1.65% on ``VSS``, 1.44% on ``VDD``
+     - 1.65% on ``VSS``, 1.44% on ``VDD`` (r23)
 
 The table below gives the port arcs that moved most, from the committed
-models of both releases. ``make lib-arcs LIB_ARCS_BASE=eea6eae`` prints
-these and the other arcs. It reads every arc at 20 ps of transition on the
-clock and data pins and a 10 fF load, for the worst bit of a bus. Setup and hold are the requirements
-at the block's pins, and the clock-to-output times include the clock
-insertion.
+models of both releases. At commit 2017388, where ``views/`` still holds
+release 2.1's models, ``make lib-arcs LIB_ARCS_BASE=eea6eae`` prints these
+and the other arcs. It reads every arc at 20 ps of transition on the clock
+and data pins and a 10 fF load, for the worst bit of a bus. Setup and hold
+are the requirements at the block's pins, and the clock-to-output times
+include the clock insertion.
 
 .. list-table:: Port arcs of the Liberty models (ps)
    :header-rows: 1
@@ -1133,21 +1454,21 @@ Most of the change comes from the clock insertion. The ``clk`` tree is about
 28 ps longer at SS because a register now sits behind a clock gate, and the
 ``ctrl_clk`` tree about 35 ps longer for the same reason. A later clock
 lowers the setup that an input needs and raises its hold, so the register
-port's inputs, which needed no hold at all in release 2.0, now need up to
-17.9 ps of hold at FF (``reg_wdata``), counted from the edge at the block's
-``ctrl_clk`` pin. The chip's register-port launch must hold its data that
-long. The block's own constraints, which count from the mean arrival, met
-hold at the port with +12.4 ps at FF (section "Timing at the ports"). The
-tone inputs need less hold than before, by 7 to 42 ps at SS, and ``reg_ack``
-comes out 43 ps earlier at SS.
+port's inputs, which needed no hold at all in release 2.0, needed up to
+17.9 ps of hold at FF in release 2.1 (``reg_wdata``), counted from the edge
+at the block's ``ctrl_clk`` pin. The block's own constraints, which count
+from the mean arrival, met hold at the port with +12.4 ps at FF in r23
+(``reg_wdata[10]``). The tone inputs needed less hold than before, by 7 to
+42 ps at SS, and ``reg_ack`` came out 43 ps earlier at SS. The arcs of
+release 3.0 are in section "Changes from release 2.2".
 
 Changes from release 1.1
 ========================
 
-Release 2.0 replaces release 1.1 in place. It is a new layout of new RTL at
+Release 2.0 replaced release 1.1 in place. It is a new layout of new RTL at
 the same outline and pins, so the chip's floorplan, routing and supply
-connections stay as they are. The timing models, the scan patterns and the
-software's handling of a register reset change. What changes inside the
+connections stayed as they were. The timing models, the scan patterns and
+the software's handling of a register reset changed. What changes inside the
 engine is in *Wildebeest-MEAS specification*, section "Changes from release
 1.1". Release 1.1 builds from commit 3277f7a, which holds its Liberty models
 as ``views/eco1/wildebeest_meas_SS.lib`` and ``_FF.lib``.
@@ -1170,8 +1491,8 @@ as ``views/eco1/wildebeest_meas_SS.lib`` and ``_FF.lib``.
    * - ``clk`` scan chains
      - 729 to 733 flops, 957 shift cycles (run record r13)
      - 805 flops each, 1,029 shift cycles, new end flops and an odd number
-       of inversions on every chain (section "Scan"). Patterns must be
-       generated again from ``build/stitch/scan_chains.rpt``.
+       of inversions on every chain. Patterns must be generated again from
+       ``build/stitch/scan_chains.rpt``.
    * - ``ctrl_clk`` scan chain
      - 120 flops
      - 120 flops with new end flops
@@ -1301,10 +1622,11 @@ estimates:
 - every timing figure at an SRAM pin. The constraints derate the SRAM arcs by
   10% each way at every corner, twice the 5% of the cells. This covers the
   slack of every stage that starts or ends at an SRAM and the hold buffers at
-  the SRAM inputs. In r23 the worst setup path at SS runs between two flops
-  of the transform (+40.2 ps), but at FF it starts at working-buffer bank 1.
-- the SRAM power, and with it the block's power (75.2 mW) and the IR drop
-  (1.65%) of r23.
+  the SRAM inputs. In r30 the worst setup path at SS starts at
+  working-buffer bank 1 (+34.4 ps), and so the block's worst setup figure is
+  itself an estimate. The worst hold path at FF runs between two flops.
+- the SRAM power, and with it the block's power (82.1 mW) and the IR drop
+  (1.80%) of r30.
 - DRC and LVS at the SRAMs, which were taken as black boxes.
 
 No port path touches an SRAM, so the arcs of the block's Liberty models do not

@@ -3250,16 +3250,21 @@ then the placement and routed repairs at the new period.
   stays as it is.
 - SRAM reads. The abstract views give 218 ps from clock to output, 240 ps
   with the 10% derate, so the read register has 832 - 30 - 240 - 26 = 536 ps
-  less the clock allowance for the read select. The operand and read
-  registers already stand beside the macro pins, and the select maps into
-  fewer, larger cells.
+  less the clock allowance for the wire and the read select. The tone
+  banks' read registers stand beside the read pins in the channels. The
+  working buffer's operand registers belong to the two lanes, which stand
+  on either side of the 2 x 2 group, so lane 0's reads run up to 78 um
+  west. Both selects map into fewer, larger cells at 832 ps, and the
+  working-buffer read to lane 0 is release 3.0's worst path (+34.4 ps at
+  SS).
 - Clock-gate enables. An enable is launched at a register below the tree's
   leaves and checked at a gate that sits about 190 ps higher in the tree, so
   it loses that insertion. At 1,000 ps the worst gating setup was +70.6 ps
   by sign-off, which is -97.4 ps at 832 ps. Synthesis times the gates with
   ideal clocks and cannot see this. The repair after the clock tree times
   them with the tree, and it sizes the enable cones, which are short, until
-  they meet. The worst gating setup of release 3.0 is R30_GATING at SS.
+  they meet. The worst gating setup of release 3.0 is +93.7 ps at SS
+  (``make gating-slack`` on r30).
   Taking an enable from an earlier register, which would have changed the
   RTL, was kept in reserve.
 - Working-buffer loop, threshold unit, descrambler and the tone channels.
@@ -3280,6 +3285,55 @@ then the placement and routed repairs at the new period.
 No useful skew, multicycle path or false path was added, and the bus
 stations stay where they were.
 
+The classes after the fix, with the same timer on release 3.0's layout
+(run r30's database, ``make path-classes CLASSES_SLACK=60``), are these. No
+endpoint fails, and the classes not listed keep more than 60 ps.
+
+.. list-table:: Release 3.0 at 832 ps, slow corner, endpoints under 60 ps
+   :header-rows: 1
+
+   * - class
+     - release 2.2, worst (ps)
+     - release 3.0, worst (ps)
+     - release 3.0, endpoints under 60 ps
+   * - multiplier stages
+     - -136.8
+     - +30.8
+     - 221
+   * - working-buffer SRAM reads
+     - -123.4
+     - +31.5
+     - 94
+   * - threshold unit
+     - -108.8
+     - +32.2
+     - 3
+   * - working-buffer loop
+     - -103.2
+     - +33.8
+     - 57
+   * - tone channels and write-back
+     - -101.6
+     - +39.5
+     - 93
+   * - layer-3 filter
+     - -133.7
+     - +42.4
+     - 8
+   * - descrambler
+     - -108.0
+     - +53.6
+     - 2
+   * - tone-bank SRAM reads, clock-gate enables, others
+     - -118.8 to -21.7
+     - above +60
+     - 0
+
+The bus stages measured by the bus plan script went from four misses of 39
+to 118 ps on release 2.2's layout to a worst of +34 ps (the working-buffer
+read) on release 3.0's, with the longest run 112.3 um against 121 um
+(section "Holding the routed design to the plan").
+
 Cost
 ----
 
@@ -3299,25 +3353,31 @@ The figures are from run r30 against release 2.2's r27.
      - 53,888
    * - SLVT share of the placed cells
      - 10.9%
-     - R30_SLVT
+     - 18.7%
    * - cell area
      - 9,434.8 um2
-     - R30_AREA
+     - 9,811.6 um2
+   * - hold buffers
+     - 3,087
+     - 3,589
    * - workload power
      - 75.24 mW
-     - R30_POWER
+     - 82.13 mW
    * - setup, functional, SS
      - +40.2 ps
-     - R30_SETUP
+     - +34.4 ps
    * - hold, functional, FF
      - +7.4 ps
-     - R30_HOLD
+     - +11.5 ps
+   * - gating setup at SS and hold at FF
+     - +70.6 ps, +40.3 ps
+     - +93.7 ps, +39.0 ps
    * - static IR drop, worst rail
      - 11.5 mV (1.65%)
-     - R30_IR
+     - 12.6 mV (1.80%)
    * - ``clk`` insertion and skew (own check)
      - 254.3 ps, 36.7 ps
-     - R30_CLK
+     - 248.8 ps, 30.0 ps
 
 The power target is 86 mW. Of release 2.2's 75.24 mW, 41.0 mW is the fixed
 macro power, the requirements' estimate for IR analysis that the limits add
@@ -3333,7 +3393,10 @@ release 2.2's 11.5 mV could reach the 14 mV of the 2% limit if the cells
 alone made the drop. The worst rail's drop sits at the working-buffer
 macros, so the mesh was checked on the first layout at 832 ps (run r29b,
 12.6 mV on VSS at working-buffer bank 0) before the release layout, and
-again at sign-off (R30_IR).
+again at sign-off (r30, 12.6 mV on VSS and 11.1 mV on VDD, again at the
+working-buffer banks). The cells spend the same energy per cycle as in
+release 2.2 within 0.1% (41.13 mW at 832 ps against 34.24 mW at 1,000 ps),
+so the drop grew by 1.1 mV and the mesh stays as it is.
 
 The two-flop synchronizers of the register handshake now resolve in one
 832 ps period less the flop's clock to output and setup, about 690 ps
@@ -3344,9 +3407,12 @@ once every few ``ctrl_clk`` cycles, which keeps the rate of events low.
 Power
 =====
 
+This section gives the power work of release 2.1 at 1.0 ns. Release 3.0
+draws 82.1 mW at 832 ps (section "Speed grade").
+
 The workload power is the sign-off command's figure: the bench's ``workload``
 run on the final netlist with extracted parasitics, at the typical corner
-with ``clk`` at 1.0 ns, over the whole run. Each macro also counts a fixed
+with ``clk`` at its period, over the whole run. Each macro also counts a fixed
 power that the specification sets for IR analysis (3 mW for each
 single-port macro, 2 mW for each working-buffer bank, 41 mW for the 15), on
 top of what its Liberty view gives. The fixed part does not depend on the

@@ -39,7 +39,7 @@ def classify(check, start, end, floorplan):
     if TONE_INGRESS.search(end_cell) and TONE_INGRESS.search(start_cell):
         return "tone ingress stations"
     if WRITE_BACK.search(end_cell):
-        return "write-back stations"
+        return "tone channels and write-back"
     return "other, " + (re.match(r"^(u_[a-z0-9_]+)", end_cell) or re.match(r"^(\S+?)[.\[]", end_cell + ".")).group(1)
 
 

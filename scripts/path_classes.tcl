@@ -54,10 +54,10 @@ if {$has_wires} {
     set parasitics "placement estimate"
 }
 
-# One line per failing endpoint: slack in ps, the check, start point, end point
+# One line per endpoint: slack in ps, the check, start point, end point
+set slack_max [expr {[info exists ::env(CLASSES_SLACK)] ? $::env(CLASSES_SLACK) : 0}]
 set out [open $::env(CLASSES_OUT) w]
 puts $out "# [file tail $layout] at clk $::env(CLASSES_PERIOD) ps, clocks [expr {$has_tree ? {propagated} : {ideal}}], $parasitics, endpoints under $slack_max ps"
-set slack_max [expr {[info exists ::env(CLASSES_SLACK)] ? $::env(CLASSES_SLACK) : 0}]
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max]
 foreach path $paths {
     set slack [get_property $path slack]
