@@ -3057,7 +3057,7 @@ doubles and its wire delay grows by up to half. That costs each round trip
 other stage more than 30 ps, all inside the slack but for ``rpt_ready``,
 whose 33 ps of wire could cost it 17 ps and leave 4 ps. The routed design
 places the report logic at the pins, so that stage is 16 um long there and
-keeps about 110 ps (section "Holding the routed design to the plan"). The broadcasts load
+keeps 102 ps in r30 (section "Holding the routed design to the plan"). The broadcasts load
 the repeater beside the central part with both halves of the trunk and four
 branch repeaters, where the table counts one run of 87 um. That adds about
 20 ps to the queue head stage and to the return leg of the write-back
@@ -3125,10 +3125,16 @@ pattern matches nothing fails too, so a pattern that no longer names the
 registers of section "Buses, stations and layers" cannot pass unseen. It also
 prints the routed wire of each bus by layer beside the layers of the plan,
 which fails nothing. The final run's record keeps the slack and the longest
-run for every bus. On the routed tone row of release 2.0 (run record r17,
-``runs/r17_bus_plan.txt``), with the run's slow-corner SPEF, every stage met,
-the worst bus kept 49 ps (the working-buffer loop) and the longest run was
-118.7 um. Release 1.0's record was run r09, with a longest run of 111.6 um.
+run for every bus. On release 3.0 at 832 ps (run record r30,
+``runs/r30_bus_plan.txt``), with the run's slow-corner SPEF, every stage met,
+the worst bus kept 34 ps (the working-buffer loop, its read into lane 0's
+operand registers) and the longest run was 112.3 um. The other buses kept
+77 ps (tone-buffer read), 102 ps (reports), 103 ps (canceller write-back)
+and 135 ps (tone input), and the ``rpt_ready`` stage kept 102 ps over a
+16 um run, because the report port register stands at the pins. On the
+routed tone row of release 2.0 (run record r17, ``runs/r17_bus_plan.txt``)
+the worst bus kept 49 ps at 1.0 ns and the longest run was 118.7 um.
+Release 1.0's record was run r09, with a longest run of 111.6 um.
 
 In release 1.0 (run r09) the placer put four groups of registers away from
 the places that section "Buses, stations and layers" gives them, and the plan

@@ -353,3 +353,43 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 9,435
      - ``r26_release22.rst``
+   * - r29a
+     - 2017388 (release 2.2)
+     - release 2.2's routed database timed at 832 ps, path classes and bus plan
+     - -136.8
+     - -102,787
+     - not timed
+     - 0
+     - 0
+     - 9,435
+     - ``r29_speed_grade.rst``
+   * - r29b
+     - 480c516
+     - release 2.2's RTL laid out at 832 ps, sign-off timing, power and IR; skew 48.0 ps over the target
+     - +30.7
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - 9,811
+     - ``r29_speed_grade.rst``
+   * - r30
+     - 3221d16 (release 3.0)
+     - clean checkout, make signoff, SIGNOFF OPEN (the testbench's capture run), project checks pass
+     - +34.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 9,812
+     - ``r30_release30.rst``
+   * - r31
+     - 3221d16 (release 3.0)
+     - release bars on r30's layout
+     - +34.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 9,812
+     - ``r30_release30.rst``
