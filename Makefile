@@ -481,14 +481,21 @@ map-check:
 
 # The simulator prints its own warnings after the bench's last line, so the verdict is the
 # last BENCH line of the log, and the simulator must also end with status 0.
+# A run that signoff/pending lists as open under the bench check is reported as open and
+# does not fail the target, but it must still fail, or its row must go.
 sim-four-state:
 	@mkdir -p $(LOG_DIR)
 	@for test in $(BENCH_TESTS); do \
 	    $(FOUR_STATE_BENCH) +test=$$test +period_ns=0.832 > $(LOG_DIR)/four_state.$$test.log 2>&1; \
 	    status=$$?; \
 	    verdict=$$(grep '^BENCH ' $(LOG_DIR)/four_state.$$test.log | tail -1); \
-	    echo "$$test: $${verdict:-no BENCH line}, status $$status"; \
-	    if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then exit 1; fi; \
+	    listed=$$(grep -c "^$(CONFIG):bench:run/test=$$test[[:space:]]" signoff/pending 2> /dev/null); \
+	    echo "$$test: $${verdict:-no BENCH line}, status $$status$$([ "$$listed" -gt 0 ] && echo ', open in signoff/pending')"; \
+	    if [ $$status -ne 0 ]; then exit 1; fi; \
+	    if [ "$$listed" -gt 0 ]; then \
+	        if [ "$$verdict" = "BENCH PASS" ]; then echo "$$test passes, so its row in signoff/pending must go"; exit 1; fi; \
+	        case "$$verdict" in "BENCH FAIL"*) ;; *) exit 1 ;; esac; \
+	    elif [ "$$verdict" != "BENCH PASS" ]; then exit 1; fi; \
 	done
 
 # Sign-off

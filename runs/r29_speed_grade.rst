@@ -140,9 +140,16 @@ edge, ``while ((send + offset) % 4 != request_phase) send++``, which holds
 only while ``ctrl_clk`` is four ``clk`` periods. At 832 ps it is 4.81, so 19
 of the sweep's writes rose one to three edges off the plan, the sweep hit
 the error limit, and the readback after it found a partial capture. The
-same bench binary passes the run with ``+period_ns=1.0``. This is a fault of
-the locked bench, listed in ``signoff/pending``. Coverage and mutants need
-every run to pass, so they cannot run at 832 ps either.
+same bench binary passes the run with ``+period_ns=1.0``. At 832 ps, 125
+``clk`` periods are exactly 26 ``ctrl_clk`` periods (104 ns), so a copy of
+the testbench with the two ``% 4`` of that plan set to ``% 125`` puts every
+write at the same phase of both clocks, and it passes the run on the RTL
+(``make capture-probe``)::
+
+    capture-probe: 0 errors, BENCH PASS
+
+This is a fault of the locked bench, listed in ``signoff/pending``. Coverage
+and mutants need every run to pass, so they cannot run at 832 ps either.
 
 Diagnosis and fix
 =================

@@ -50,9 +50,11 @@ same RTL and testbench at 1.0 ns::
 
 The survivors are 13, 28, 91, 99 and 108, as in release 2.2, and the proofs
 of ``tests/formal`` pass on this RTL. The lock check was not applicable in
-the clean checkout, which has no locked files beside it. ``signoff lock`` in
-the working tree at the same commit gave ``LOCK PASS`` (64 locked files
-equal, every pending row covered by the locked list).
+the clean checkout, which has no locked files beside it. A second clean
+checkout of the same commit, placed beside the locked files, passed
+``signoff run --only lock`` (3 of 3 items), and ``signoff lock`` in the
+working tree gave ``LOCK PASS`` (64 locked files equal, every pending row
+covered by the locked list).
 
 Figures
 =======
@@ -254,7 +256,8 @@ Not checked
 
 - The capture run of the testbench at 832 ps, and coverage and mutants at
   832 ps (open, above).
-- The lock check in the clean checkout (run in the working tree instead).
+- The lock check in r30's own checkout (run in a second clean checkout
+  beside the locked files instead).
 - The DRC deck ran on 69 of the die's 345 windows.
 - The comparison with the RTL proved the next state of 11,683 of 12,221
   registers and settled the rest by 64 random runs of 20,000 cycles.
