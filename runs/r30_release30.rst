@@ -249,7 +249,24 @@ equivalent. On r30's build the planted-fault targets failed as they should:
 r31: release bars
 =================
 
-RELEASE31
+Run r31 is ``signoff run signoff/wildebeest_meas_1200.toml --release`` on
+the working tree's build of commit 3221d16, whose final DEF equals r30's,
+with the locked files beside it. Under the release bars nothing may be open,
+so the capture run fails where r30 listed it::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  lock         3 of 3 items passed
+    ERROR coverage     1 of 2 items passed
+    FAIL  bench        15 of 16 items passed
+    ERROR mutants      0 of 1 items passed
+    FAIL  gatesim      22 of 24 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF FAIL wildebeest_meas_1200 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+Every other check passed, the lock and the record of r30's figures among
+them. The release bars of release 3.0 therefore fail, for the capture run
+alone.
 
 Not checked
 ===========

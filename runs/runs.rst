@@ -385,7 +385,7 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - ``r30_release30.rst``
    * - r31
      - 3221d16 (release 3.0)
-     - release bars on r30's layout
+     - release bars on r30's layout, SIGNOFF FAIL for the capture run alone, record 19 of 19
      - +34.4
      - 0
      - +11.5
