@@ -512,6 +512,16 @@ Outcomes where requests meet
        the earliest, so a register access waits until then. When ``rst_n``
        rises just before an edge, that edge may or may not count as R1.
 
+Changes from release 2.2
+------------------------
+
+Release 3.0 runs ``clk`` at 832 ps instead of 1.0 ns and changes nothing
+else at the ports and registers. Every cycle count and outcome above is
+release 2.2's, so a resource now takes 479 ns. A crossing register access
+still takes 4 to 6 ``ctrl_clk`` cycles (5 to 6 for a map read), which the
+testbench's ``ctrl_reset_edges`` run holds at 832 ps. ``ID`` reads the same
+as on release 2.2.
+
 Changes from release 2.1
 ------------------------
 
