@@ -2,7 +2,7 @@
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad four-state four-state-rtl four-state-netlist four-state-bad
 .PHONY: layout-figures layout-figures-bad latency-check latency-check-bad bus-plan bus-plan-bad
-.PHONY: sdc-check sdc-check-bad take-rule-bad filter-codes-bad capture-probe
+.PHONY: sdc-check sdc-check-bad take-rule-bad filter-codes-bad
 
 CHECKS := $(BUILD)/checks
 MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACROS)))
@@ -286,28 +286,3 @@ filter-codes-bad:
 	        { echo "filter-codes-bad: the bench failed $$fault for another reason"; exit 1; }; \
 	done
 	@echo "filter-codes-bad: the filter_codes test fails all $(words $(FILTER_CODES_FAULTS)) faulty copies as it should"
-
-# The testbench's capture run with its CAPTURE plan counted modulo 125 clk edges
-# In a copy of the locked testbench, the two places that plan a CAPTURE write by clk edges
-# modulo 4 (one ctrl_clk period at 1.0 ns) count modulo 125 instead, which is exactly 26
-# ctrl_clk periods at 832 ps, so that every write rises at the same phase of both clocks.
-# The run must pass on the RTL at 832 ps. It shows that the open capture run fails by the
-# testbench's plan and not by the design (about three minutes, most of it the build).
-CAPTURE_PROBE := $(CHECKS)/capture_probe
-
-capture-probe:
-	@rm -rf $(CAPTURE_PROBE) && mkdir -p $(CAPTURE_PROBE)/tb
-	@cp -r tb/. $(CAPTURE_PROBE)/tb/
-	@sed -i -e 's/while ((send + offset) % 4 != request_phase) send++;/while ((send + offset) % 125 != request_phase) send++;/' \
-	    -e "s/request_phase = int'(reg_raised\[reg_raised.size() - 1\] % 4);/request_phase = int'(reg_raised[reg_raised.size() - 1] % 125);/" \
-	    $(CAPTURE_PROBE)/tb/wildebeest_meas_tb.sv
-	@[ $$(grep -c '% 125' $(CAPTURE_PROBE)/tb/wildebeest_meas_tb.sv) -eq 2 ] || \
-	    { echo "capture-probe: the testbench's CAPTURE plan could not be changed"; exit 2; }
-	@sed 's|^tb/|$(CAPTURE_PROBE)/tb/|' tb/bench.f > $(CAPTURE_PROBE)/bench.f
-	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(CAPTURE_PROBE)/bench.f $(ICG_MODEL) \
-	    -Mdir $(CAPTURE_PROBE)/obj -j $(THREADS) > $(CAPTURE_PROBE)/build.log 2>&1 || \
-	    { tail -20 $(CAPTURE_PROBE)/build.log; exit 2; }
-	@$(CAPTURE_PROBE)/obj/Vwildebeest_meas_tb +test=capture,capture_rearm +period_ns=0.832 \
-	    > $(CAPTURE_PROBE)/capture.log 2>&1; \
-	    echo "capture-probe: $$(grep -c '^ERROR' $(CAPTURE_PROBE)/capture.log) errors, $$(grep '^BENCH' $(CAPTURE_PROBE)/capture.log | tail -1)"; \
-	    grep -q "^BENCH PASS" $(CAPTURE_PROBE)/capture.log
