@@ -50,7 +50,7 @@ include tools/checks.mk
 .PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad cancel-worst-all
 .PHONY: worst-paths worst-paths-bad south-pins south-pins-check south-pins-check-bad
 .PHONY: power-breakdown power-breakdown-bad lib-arcs lib-arcs-bad
-.PHONY: spare-near-units spare-uses-bad path-classes path-classes-bad function-1000 gating-slack
+.PHONY: spare-near-units spare-uses-bad path-classes path-classes-bad gating-slack
 .DELETE_ON_ERROR:
 
 all: layout
@@ -481,21 +481,14 @@ map-check:
 
 # The simulator prints its own warnings after the bench's last line, so the verdict is the
 # last BENCH line of the log, and the simulator must also end with status 0.
-# A run that signoff/pending lists as open under the bench check is reported as open and
-# does not fail the target, but it must still fail, or its row must go.
 sim-four-state:
 	@mkdir -p $(LOG_DIR)
 	@for test in $(BENCH_TESTS); do \
 	    $(FOUR_STATE_BENCH) +test=$$test +period_ns=0.832 > $(LOG_DIR)/four_state.$$test.log 2>&1; \
 	    status=$$?; \
 	    verdict=$$(grep '^BENCH ' $(LOG_DIR)/four_state.$$test.log | tail -1); \
-	    listed=$$(grep -c "^$(CONFIG):bench:run/test=$$test[[:space:]]" signoff/pending 2> /dev/null); \
-	    echo "$$test: $${verdict:-no BENCH line}, status $$status$$([ "$$listed" -gt 0 ] && echo ', open in signoff/pending')"; \
-	    if [ $$status -ne 0 ]; then exit 1; fi; \
-	    if [ "$$listed" -gt 0 ]; then \
-	        if [ "$$verdict" = "BENCH PASS" ]; then echo "$$test passes, so its row in signoff/pending must go"; exit 1; fi; \
-	        case "$$verdict" in "BENCH FAIL"*) ;; *) exit 1 ;; esac; \
-	    elif [ "$$verdict" != "BENCH PASS" ]; then exit 1; fi; \
+	    echo "$$test: $${verdict:-no BENCH line}, status $$status"; \
+	    if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then exit 1; fi; \
 	done
 
 # Sign-off
@@ -508,7 +501,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG)
 signoff: layout views power-sources equivalence-final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) function-1000 || status=1; \
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
 # The IR-drop feed points in the configuration must be the final DEF's M9 pins, and the
@@ -695,34 +688,13 @@ PROJECT_CHECKS := checks
 project-checks: layout
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
 
-# Sign-off groups that CI runs on the sources alone. Coverage and mutants run at 1.0 ns
-# (function-1000) while the bench's capture run fails at 832 ps.
+# Sign-off groups that CI runs on the sources alone
 SIGNOFF_JOBS ?= 8
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
-
-# Coverage and mutants at 1.0 ns
-# At 832 ps one run of the locked bench fails by its own four-to-one plan of the two
-# clocks (signoff/pending), and coverage and mutants need every run to pass. This runs
-# both on the same RTL and bench with clk at 1.0 ns, where every run passes, under the
-# 1.0 GHz limits. It stands in for the two checks and signs nothing off.
-FUNCTION_1000 := $(BUILD)/function1000
-
-function-1000:
-	@rm -rf $(FUNCTION_1000) && mkdir -p $(FUNCTION_1000)
-	@sed -e 's/"period_ns": 0.832,/"period_ns": 1.0,/' -e 's/"target_ns": 0.832/"target_ns": 1.0/' \
-	    design.json > $(FUNCTION_1000)/design.json
-	@[ $$(diff design.json $(FUNCTION_1000)/design.json | grep -c '^>') -eq 2 ] || \
-	    { echo "function-1000: the clk period of design.json was not replaced"; exit 2; }
-	@sed -e 's|^include = "signoff/$(CONFIG).limits.toml"$$|include = "signoff/$(DESIGN_NAME).limits.toml"|' \
-	    -e 's|^design = "design.json"$$|design = "$(FUNCTION_1000)/design.json"|' \
-	    $(SIGNOFF_CONFIG) > $(FUNCTION_1000)/$(DESIGN_NAME).toml
-	@[ $$(diff $(SIGNOFF_CONFIG) $(FUNCTION_1000)/$(DESIGN_NAME).toml | grep -c '^>') -eq 2 ] || \
-	    { echo "function-1000: the limits and design of the configuration were not replaced"; exit 2; }
-	signoff run $(FUNCTION_1000)/$(DESIGN_NAME).toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(FUNCTION_1000)/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # Everything CI runs, in order of cost
-ci: model-check map-check south-pins-check south-pins-check-bad sim-four-state signoff-function function-1000 flow-ci equivalence check-floorplan check-floorplan-bad early
+ci: model-check map-check south-pins-check south-pins-check-bad sim-four-state signoff-function flow-ci equivalence check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci equivalence equivalence_final logs stamps)
