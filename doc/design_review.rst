@@ -755,9 +755,8 @@ SRAM read budget and the area arithmetic were found to hold.
        833 ps limit. The half period is exact, and no ``clk`` edge meets a
        ``ctrl_clk`` edge at the testbench's 1.37 ns phase.
      - Every testbench run at 832 ps on RTL and netlists in the sign-off
-       run. The ``capture,capture_rearm`` run still fails at 832 ps, for
-       the testbench's own four-to-one plan of the two clocks
-       (``signoff/pending``, run record r29).
+       run (r33). The ``capture,capture_rearm`` run failed at 832 ps in r30
+       for a second fault of the testbench's timing, R69.
    * - R59
      - medium
      - The power target scaled all of release 2.2's 75.24 mW by 1.2 to
@@ -857,3 +856,36 @@ SRAM read budget and the area arithmetic were found to hold.
        690 ps instead of 860 ps) is given, and no MTBF, because the kit
        gives no metastability figures.
      - The documents, and hold at FF in r30.
+
+A third fault showed only when release 3.0 was first signed off (run r30).
+The review of the speed grade had worked through the testbench's time grid
+but not through the ratio of its two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R69
+     - high
+     - The capture sweep of the testbench picks each send edge so that the
+       ``CAPTURE`` request rises at a ``ctrl_clk`` edge, by counting ``clk``
+       edges modulo 4. That holds only while ``ctrl_clk`` is exactly four
+       ``clk`` periods. At 832 ps it is 4.81, so in r30 19 writes rose one
+       to three edges off their plan, the sweep stopped early and the
+       readback failed, whatever the design. The order test's attempts
+       rested on the same ratio and passed by chance.
+     - The testbench counts ``clk`` edges modulo the phase cycle, the number
+       of ``clk`` periods after which the edges of both clocks repeat their
+       relative timing, taken from both periods (4 at 1.0 ns, 125 at
+       832 ps). The order test starts its attempts at consecutive edges of
+       that cycle (*Wildebeest-MEAS specification*, section "Testbench clock
+       plan"). No other line of the testbench changed.
+     - Every testbench run at 1.0 ns, with logs equal line for line to the
+       old testbench's, and at 832 ps (r32). Every run at 832 ps on RTL and
+       netlists, coverage and the mutant run at 832 ps in the sign-off run
+       (r33).

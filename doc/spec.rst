@@ -3164,7 +3164,9 @@ testbench predicts ``clk`` edges on a 1 ps grid and 416.5 ps is not on it
 (review R58). Every other limit is unchanged, so the port budgets, which are
 absolute, take a larger share of the shorter cycle. ``ctrl_clk`` stays at
 4.0 ns. The RTL is release 2.2's with its ECO folded in, and no RTL change
-was needed for this speed grade.
+was needed for this speed grade. Release 3.0 was signed off in run r33,
+whose layout equals that of run r30, from which the figures of this section
+come.
 
 What failed at 832 ps
 ---------------------
@@ -3409,6 +3411,38 @@ The two-flop synchronizers of the register handshake now resolve in one
 instead of 860 ps. The kit gives no metastability figures for its flops, so
 no MTBF is computed. The handshake's request and acknowledge change at most
 once every few ``ctrl_clk`` cycles, which keeps the rate of events low.
+
+Testbench clock plan
+--------------------
+
+Two tests of the testbench aim a register write at a given ``clk`` edge. The
+capture sweep of ``capture_rearm`` picks each send edge so that the
+``CAPTURE`` request rises at a ``ctrl_clk`` edge and is carried out a planned
+number of edges after the send, and the order test at the end of
+``overrun`` drops ``CTRL.enable`` inside a window of three edges. Both count
+``clk`` edges against ``ctrl_clk``. Up to release 2.2 they counted modulo 4,
+which is one ``ctrl_clk`` period at 1.0 ns. At 832 ps ``ctrl_clk`` is 4.81
+``clk`` periods, so 19 writes of the sweep rose one to three edges off their
+plan, and the sweep stopped early (run r30, review R69).
+
+The testbench now counts modulo the phase cycle, the number of ``clk``
+periods after which the edges of both clocks repeat their relative timing.
+It is the least common multiple of the two periods in ps over the ``clk``
+period, which gives 4 at 1.0 ns and 125 at 832 ps (26 ``ctrl_clk``
+periods). A write planned from the phase of an earlier request then rises at
+the same ``ctrl_clk`` edge phase, whatever the ratio of the clocks.
+
+The order test makes up to four attempts and stops at the first that drops
+``CTRL.enable`` in its window. Attempt a starts at edge a of the phase cycle,
+so each attempt moves the window by one ``clk`` period against ``ctrl_clk``.
+Together the four windows cover six consecutive ``clk`` edges, more than
+the 4 or 5 edges between the targets of consecutive ``ctrl_clk`` edges, so
+at either period one attempt finds a ``ctrl_clk`` edge whose write lands in
+its window. With the old count of 4 at
+832 ps the attempts fell at unrelated phases and the test passed by chance.
+At 1.0 ns the phase cycle is 4 and every run of the testbench gives the same
+log as before, line for line (run r32). At 832 ps the order test succeeds at
+its third attempt.
 
 Power
 =====
@@ -3738,6 +3772,9 @@ new from synthesis on.
    * - report port register in the bus plan
      - under bank 7
      - in the strip at the report pins
+   * - testbench plan of ``clk`` edges against ``ctrl_clk``
+     - modulo 4
+     - modulo the phase cycle, 125 at 832 ps (section "Speed grade")
 
 Changes from release 2.1
 ========================
