@@ -393,3 +393,33 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 9,812
      - ``r30_release30.rst``
+   * - r32
+     - 1539cd1
+     - testbench with the clock-phase plan, every run at 1.0 ns (logs unchanged) and at 832 ps on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r32_bench_phase.rst``
+   * - r33
+     - ec0a1a2 (release 3.0)
+     - clean checkout, make signoff, SIGNOFF PASS with pending empty, project checks pass, layout equal to r30's
+     - +34.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 9,812
+     - ``r33_release30_signoff.rst``
+   * - r34
+     - ec0a1a2 (release 3.0)
+     - release bars on r33's layout, SIGNOFF PASS, record 19 of 19
+     - +34.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 9,812
+     - ``r33_release30_signoff.rst``
