@@ -849,6 +849,91 @@ came to 82.1 mW on the workload, 59.7 mW of it in the macros (release 2.2 at
 macros draw, because each SRAM clock pin runs only in the cycles that access
 it.
 
+The workload power is the sign-off command's figure: the testbench's workload
+run on the routed netlist with its extracted parasitics, at the typical
+corner with ``clk`` at its period. It includes 41 mW of fixed macro power
+that the specification sets for IR analysis. ``make power-breakdown`` splits
+a sign-off run's figure by unit and by kind of cell. The cells' part went
+from 34.24 mW at 1.0 ns to 41.13 mW at 832 ps, which is the same energy per
+cycle within 0.1%.
+
+.. list-table:: Workload power by kind of cell (mW, estimates)
+   :header-rows: 1
+
+   * - kind
+     - release 2.2 (r27)
+     - release 3.0 (r30)
+   * - tone banks and tap store, Liberty views
+     - 2.12
+     - 2.27
+   * - working-buffer banks, Liberty views
+     - 14.01
+     - 16.04
+   * - resource map and history, Liberty views
+     - 0.33
+     - 0.35
+   * - fixed macro power
+     - 41.00
+     - 41.00
+   * - scan flops
+     - 7.72
+     - 9.30
+   * - clock tree buffers
+     - 3.63
+     - 5.17
+   * - clock gates
+     - 0.86
+     - 0.93
+   * - logic, buffers and inverters
+     - 5.29
+     - 6.75
+   * - hold buffers
+     - 0.28
+     - 0.33
+   * - total
+     - 75.24
+     - 82.13
+
+.. list-table:: Workload power by unit, fixed macro power included (mW, estimates)
+   :header-rows: 1
+
+   * - unit
+     - release 2.2 (r27)
+     - release 3.0 (r30)
+   * - transform (``u_fft_engine``), with the working buffer
+     - 29.49
+     - 33.25
+   * - four tone channels with their tone banks
+     - 29.21
+     - 30.01
+   * - sequencer, with the resource map
+     - 3.42
+     - 3.47
+   * - canceller, with the tap store
+     - 3.36
+     - 3.41
+   * - layer-3 filter, with the history
+     - 3.37
+     - 3.40
+   * - top level: clock tree, hold and port buffers, spare cells
+     - 4.94
+     - 6.78
+   * - tone buffer outside the channels
+     - 0.52
+     - 0.64
+   * - tone ingress
+     - 0.63
+     - 0.76
+   * - report interface
+     - 0.04
+     - 0.04
+   * - descrambler, sequence generator, register port and resets
+     - 0.29
+     - 0.35
+   * - total
+     - 75.24
+     - 82.13
+
 Hand-off views
 ==============
 
@@ -1164,54 +1249,23 @@ The register port needs less hold than before, at most 11.2 ps at FF
 (``reg_wdata``) against 17.9 ps, and ``reg_ack`` and ``reg_rdata`` come out
 20 to 28 ps earlier at SS.
 
-.. list-table:: Workload power by kind of cell (mW, estimates)
-   :header-rows: 1
-
-   * - kind
-     - release 2.2 (r27, 1.0 ns)
-     - release 3.0 (r30, 832 ps)
-   * - SRAM views
-     - 16.46
-     - 18.66
-   * - fixed macro power
-     - 41.00
-     - 41.00
-   * - scan flops
-     - 7.72
-     - 9.30
-   * - clock tree buffers
-     - 3.63
-     - 5.17
-   * - clock gates
-     - 0.86
-     - 0.93
-   * - logic, buffers and inverters
-     - 5.29
-     - 6.75
-   * - hold buffers
-     - 0.28
-     - 0.33
-   * - total
-     - 75.24
-     - 82.13
-
-Without the fixed 41 mW, release 3.0 draws 41.1 mW against 34.2 mW. That is
-the same energy per ``clk`` cycle as release 2.2 (34.2 pJ) at a clock 1.2
-times faster. Per cycle, the clock tree takes more (1,059 buffers against
-825) and the SRAM views less. The total lies within the 86 mW goal of the
-specification (section "Speed grade"). The static drop rose by 1.1 mV on
+Section "Power" gives the workload power by kind of cell and by unit beside
+release 2.2's. Without the fixed 41 mW, release 3.0 draws 41.1 mW against 34.2
+mW. That is the same energy per ``clk`` cycle as release 2.2 (34.2 pJ) at a
+clock 1.2 times faster. Per cycle, the clock tree takes more (1,059 buffers
+against 825) and the SRAM views less. The total lies within the 86 mW goal of
+the specification (section "Speed grade"). The static drop rose by 1.1 mV on
 ``VSS`` to 12.6 mV at working-buffer bank 0, inside the block's 2%, so the
 chip's own drop down to the M9 pins has 0.15% of the supply less room than
 with release 2.2 (section "Power").
 
-Sign-off run r30 passed every check except one run of the testbench, so its
-verdict is open. The capture run (``capture,capture_rearm``) plans each
-``CAPTURE`` write by ``clk`` edge counts modulo 4, a four-to-one ratio of the
-clocks that holds only with ``clk`` at 1.0 ns. At 832 ps the ratio is 4.81,
-and the run fails on the RTL and on both netlists. Coverage and the mutant
-check need every run to pass, so they are open too. The same RTL and
-testbench pass coverage and the mutants at 1.0 ns (``make function-1000``),
-and ``signoff/pending`` lists the open items with these reasons.
+Release 3.0 is signed off. Sign-off run r33, from a clean checkout, passed
+every check in both modes at SS and FF, with nothing pending, and the
+release bars passed in r34. The first sign-off run, r30, had left the
+testbench's capture run open, because the testbench planned its ``CAPTURE``
+writes by a four-to-one ratio of the clocks that holds only at 1.0 ns. The
+testbench now takes that ratio from both periods (*Design review*, finding
+R69), with no change to the block.
 
 Changes from release 2.1
 ========================
