@@ -99,7 +99,11 @@ Runs
 
 Each run below is the simulator's compiled testbench on the RTL of release
 3.0, once with the old testbench (b366be3) and once with the new one
-(1539cd1), from a Verilator build of each.
+(1539cd1), from a Verilator build of each. The sweep points and the
+``CAPTURE`` writes were counted in scratch copies of both testbenches with
+one print added at the start of ``capture_measure`` and one at each
+register write to ``CAPTURE``. Those copies are not committed, and at
+1.0 ns their two prints came out in the same order, at the same edges.
 
 .. list-table::
    :header-rows: 1
@@ -114,16 +118,21 @@ Each run below is the simulator's compiled testbench on the RTL of release
      - pass
      - fail, 30 errors
      - pass
-   * - CAPTURE writes of the sweep
+   * - sweep points (measurements of the captured entry)
+     - 34
+     - 34
+     - 32, the sweep stopped early
+     - 35
+   * - ``CAPTURE`` writes, arms included
+     - 46
+     - 46
+     - 46
+     - 50
+   * - sweep writes judged against their edge
      - 25 (2 with the partner)
      - 25 (2 with the partner)
-     - 0 judged, the sweep stopped
+     - 0
      - 26 (2 with the partner)
-   * - measurements of ``capture_rearm``
-     - 37
-     - 37
-     - 33
-     - 38
    * - attempt that timed ``overrun``'s order test
      - second of four
      - second of four
