@@ -3433,16 +3433,15 @@ periods). A write planned from the phase of an earlier request then rises at
 the same ``ctrl_clk`` edge phase, whatever the ratio of the clocks.
 
 The order test makes up to four attempts and stops at the first that drops
-``CTRL.enable`` in its window. Attempt a starts at edge a of the phase cycle,
-so each attempt moves the window by one ``clk`` period against ``ctrl_clk``.
-Together the four windows cover six consecutive ``clk`` edges, more than
-the 4 or 5 edges between the targets of consecutive ``ctrl_clk`` edges, so
-at either period one attempt finds a ``ctrl_clk`` edge whose write lands in
-its window. With the old count of 4 at
-832 ps the attempts fell at unrelated phases and the test passed by chance.
-At 1.0 ns the phase cycle is 4 and every run of the testbench gives the same
-log as before, line for line (run r32). At 832 ps the order test succeeds at
-its third attempt.
+``CTRL.enable`` in its window. Attempt a starts at edge a of the phase
+cycle, so each attempt moves the window by one ``clk`` period against
+``ctrl_clk``. Together the four windows cover six consecutive ``clk`` edges,
+more than the 4 or 5 edges between the targets of consecutive ``ctrl_clk``
+edges, so at either period one attempt finds a ``ctrl_clk`` edge whose write
+lands in its window. With the old count of 4 at 832 ps the attempts fell at
+unrelated phases and the test passed by chance. At 1.0 ns the phase cycle is
+4 and every run of the testbench gives the same log as before, line for line
+(run r32). At 832 ps the order test succeeds at its third attempt.
 
 Power
 =====
