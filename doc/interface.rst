@@ -232,7 +232,18 @@ acknowledged.
      - ``KCOEF``
      - RW
      - 0
-     - filter coefficient code of layer j in bits ``4j+3:4j`` (codes below)
+     - RSRP filter coefficient code of layer j in bits ``4j+3:4j`` (codes
+       below). A write also writes ``KCOEF_SINR``.
+   * - ``0x003``
+     - ``KCOEF_SINR``
+     - RW
+     - 0
+     - RS-SINR filter coefficient code of layer j in bits ``4j+3:4j``
+   * - ``0x004``
+     - ``REVISION``
+     - RO
+     - ``0x00000301``
+     - release of the block (3.1), writes are ignored
    * - ``0x010``
      - ``STATUS``
      - RO
@@ -311,9 +322,11 @@ acknowledged.
      - none
      - imaginary part of captured tap t
 
-Each 4-bit field of ``KCOEF`` holds the code of the layer's filter
-coefficient (``FilterCoefficient`` of TS 38.331). Every code has a defined
-coefficient:
+Each 4-bit field of ``KCOEF`` and ``KCOEF_SINR`` holds the code of a
+layer's filter coefficient (``FilterCoefficient`` of TS 38.331).
+``filterCoefficientRSRP`` goes into ``KCOEF`` and
+``filterCoefficientRS-SINR`` into ``KCOEF_SINR``. Both registers use one code
+table, and every code has a defined coefficient:
 
 .. list-table::
    :header-rows: 1
@@ -331,24 +344,31 @@ coefficient:
    * - (none)
      - 10 filters with ``k = 10``
 
-The network configures ``filterCoefficientRSRP`` and
-``filterCoefficientRS-SINR`` separately, and the block has one field per
-layer for both. Software writes the code of ``filterCoefficientRSRP``.
+A write to ``KCOEF`` also writes the same value into ``KCOEF_SINR``.
+Software written for release 3.0 writes only ``KCOEF`` and so filters both
+fields of a layer with one code, as before. Software that wants separate
+codes writes ``KCOEF`` first and then ``KCOEF_SINR``. For example, a
+``KCOEF`` write of ``0x00000004`` followed by a ``KCOEF_SINR`` write of
+``0x0000000C`` filters layer 0 with ``k = 4`` for RSRP and ``k = 17`` for
+RS-SINR, and every other layer with ``k = 0`` for both.
 
-Software changes ``KCOEF`` only while ``CTRL.enable`` is 0. A half can turn
-full at any time, so ``STATUS`` cannot show a moment at which the core will
-not sample the coefficient. The core samples the coefficient of
-the occasion's layer when it starts measuring that occasion, and it starts
-none while ``CTRL.enable`` is 0. A ``ctrl_clk`` reset clears both registers.
-From the second ``clk`` edge after ``ctrl_rst_n`` falls, the core opens and
-starts no occasion until it has seen ``CTRL.enable`` cleared by the reset and
-software has set it again. One that opens or starts at the first edge still
-finds the coefficient of before the reset, because ``KCOEF`` clears only at
-the third ``ctrl_clk`` edge, so the reset never changes ``KCOEF`` under an
-occasion that is just starting. After the reset software writes ``KCOEF`` before it sets
-``CTRL.enable`` again, whatever ``STATUS`` shows. An occasion whose
-measurement started before the fall finishes with the coefficient that it
-sampled then.
+Software changes ``KCOEF`` and ``KCOEF_SINR`` only while ``CTRL.enable`` is
+0. A half can turn full at any time, so ``STATUS`` cannot show a moment at
+which the core will not sample the codes. The core samples both codes of the
+occasion's layer when it starts measuring that occasion, and it starts none
+while ``CTRL.enable`` is 0. Because a ``CTRL`` write changes neither code, an
+occasion that starts while a write of ``CTRL`` = 0 is on its way to the core
+still takes a consistent pair of codes. A ``ctrl_clk`` reset clears
+``CTRL``, ``KCOEF`` and ``KCOEF_SINR`` at the same edge. From the second
+``clk`` edge after ``ctrl_rst_n`` falls, the core opens and starts no
+occasion until it has seen ``CTRL.enable`` cleared by the reset and software
+has set it again. One that opens or starts at the first edge still finds the
+codes of before the reset, because they clear only at the third ``ctrl_clk``
+edge, so the reset never changes a code under an occasion that is just
+starting. After the reset software writes ``KCOEF`` and ``KCOEF_SINR``
+before it sets ``CTRL.enable`` again, whatever ``STATUS`` shows. An occasion
+whose measurement started before the fall finishes with the codes that it
+sampled then. A core reset keeps both registers.
 
 Outside a capture pass, a write to ``CAPTURE`` with ``arm`` clear changes
 only the resource field. For example, with the capture armed for resource
@@ -435,6 +455,17 @@ Outcomes where requests meet
        of ``CTRL.enable`` three ``clk`` edges late, so a start beat in
        between is handled with the old value (*Wildebeest-MEAS
        specification*, section "Occasions and the tone buffer").
+   * - ``CTRL`` = 0 written while a full half is about to start
+     - The core sees the cleared enable three ``clk`` edges late. An
+       occasion that starts before then is measured whole with both codes of
+       its layer as they were, because the write changes neither code. Later
+       halves wait until ``CTRL.enable`` is set again.
+   * - ``KCOEF`` or ``KCOEF_SINR`` written while ``CTRL.enable`` is set
+     - This breaks the rule of section "Register map". An occasion that
+       starts within one ``clk`` period of the ``ctrl_clk`` edge of the write
+       can take any mix of old and new bits of its layer's codes, and keeps
+       them for its whole measurement. Occasions that start later take the
+       new codes.
    * - the report FIFO is full
      - No resource starts until there is room. No report is lost.
    * - capture armed for a resource that is not measured
@@ -491,7 +522,7 @@ Outcomes where requests meet
        ``FRAME_ERRORS`` without opening an occasion. A full half waits
        until ``CTRL.enable`` is set again. From the second ``clk`` edge
        after the fall no occasion opens or starts until ``CTRL.enable`` is
-       set again after the reset, so none takes a coefficient that the reset
+       set again after the reset, so none takes a code that the reset
        is clearing (section "Register map"). An access in flight is dropped
        on both sides and not acknowledged, unless its acknowledge rose at
        the ``ctrl_clk`` edge before the fall, in which case it completes at
@@ -511,6 +542,39 @@ Outcomes where requests meet
        ``CTRL.enable`` is set. The core takes a crossing request at R5 at
        the earliest, so a register access waits until then. When ``rst_n``
        rises just before an edge, that edge may or may not count as R1.
+
+Changes from release 3.0
+------------------------
+
+Release 3.1 adds two registers and keeps every other port, register, cycle
+count and outcome of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+     - release 3.1
+   * - filter codes of a layer
+     - one, in ``KCOEF``, for RSRP and RS-SINR
+     - RSRP in ``KCOEF``, RS-SINR in ``KCOEF_SINR``
+   * - a ``KCOEF`` write
+     - writes ``KCOEF``
+     - writes ``KCOEF`` and ``KCOEF_SINR``
+   * - address ``0x003``
+     - undefined, reads 0
+     - ``KCOEF_SINR``
+   * - address ``0x004``
+     - undefined, reads 0
+     - ``REVISION``, reads ``0x00000301``
+
+A driver of release 3.0 runs unchanged and gets release 3.0's reports and
+history bit for bit, because its ``KCOEF`` writes set both codes. ``ID``
+still reads ``0x4D454153``. A driver tells the releases apart by
+``REVISION``, which reads 0 on every earlier release and ``0x00000301`` on
+release 3.1. It writes ``KCOEF_SINR`` only when ``REVISION`` is not 0,
+because on release 3.0 the write would go to an undefined address and
+filter RS-SINR with the RSRP code without notice.
 
 Changes from release 2.2
 ------------------------

@@ -90,8 +90,8 @@ out an access and is read by ``reg_if`` only at the edge at which it raises
 ``snapshot_valid``, so a register reset ends a pair read
 (*Wildebeest-MEAS interface*, section "Register map").
 
-A register reset clears ``CTRL`` and ``KCOEF`` at its third ``ctrl_clk``
-edge, and the cleared enable reaches ``clk`` through a ``sync_2ff`` two or
+A register reset clears ``CTRL``, ``KCOEF`` and ``KCOEF_SINR`` at its third
+``ctrl_clk`` edge, and the cleared enable reaches ``clk`` through a ``sync_2ff`` two or
 three ``clk`` edges after that. The sequencer therefore holds the enable
 itself. ``rst_early`` of ``u_rst_handshake`` rises at the first ``clk`` edge
 after ``ctrl_rst_n`` falls (edge f). ``reg_if``'s own ``rst`` also enters
@@ -105,24 +105,23 @@ then ``CTRL`` has been 0 since F3, so the enable stays closed until software
 sets it. While ``rst_early`` or
 ``enable_hold`` is high, ingress opens no occasion and the sequencer starts
 measuring none, so from edge f + 1 on no occasion opens or starts. One that
-opens or starts at edge f does so as before the fall, with ``KCOEF`` still
-unchanged, because ``KCOEF`` clears only at F3, more than 7 ns after edge f.
+opens or starts at edge f does so as before the fall, with both codes still
+unchanged, because they clear only at F3, more than 7 ns after edge f.
 The hold lasts until ``reg_if`` has left reset, after ``CTRL`` has cleared,
 so a short pulse that ``u_rst_handshake`` releases early is covered too, as
 is a ``CTRL`` write that ``reg_if`` carried out at F1 or F2 and that the
 reset then cleared. The testbench's ``ctrl_reset_short`` test drives such a
 write in pulses of 2 ns and 0.5 ns, and a hold that cleared as soon as the
 synchronized enable read 0 let a waiting half start 10 ``clk`` edges after
-edge f. No occasion therefore samples ``KCOEF`` while the reset
-clears it.
+edge f. No occasion therefore samples a code while the reset clears it.
 
 For example, ``ctrl_rst_n`` falls 1 ns before a ``ctrl_clk`` edge with both
 halves of the tone buffer full and ``CTRL.enable`` set. From the second
 ``clk`` edge after the fall the sequencer starts no measurement, ``CTRL``
-and ``KCOEF`` clear 8 ns later, and the full halves wait until software has
-written ``KCOEF`` and set ``CTRL.enable`` again. An occasion whose
-measurement started before the fall, or at the first edge after it, finishes
-with the coefficient that it sampled then.
+and both code registers clear 8 ns later, and the full halves wait until
+software has written the codes and set ``CTRL.enable`` again. An occasion
+whose measurement started before the fall, or at the first edge after it,
+finishes with the codes that it sampled then.
 
 The testbench's ``ctrl_reset_edges`` run puts local and crossing accesses in
 flight at each of the first edges of a register reset and checks that none
@@ -1386,16 +1385,18 @@ Layer-3 filter
 
 Each resource has a filter state of two signed Q8.16 values (``F_rsrp`` and
 ``F_sinr``, 24 bits each) in the history SRAM and a valid bit in flops. The
-occasion's layer field of ``KCOEF`` (4 bits) is taken when the sequencer
-starts the occasion's scan, and gives the filter coefficient ``k`` of
-TS 38.331 (section 5.5.3.2, "Layer 3 filtering") with
+occasion's layer fields of ``KCOEF`` and ``KCOEF_SINR`` (4 bits each) are
+taken when the sequencer starts the occasion's scan. The ``KCOEF`` code
+filters ``F_rsrp`` and the ``KCOEF_SINR`` code ``F_sinr``, each giving the
+filter coefficient ``k`` of TS 38.331 (section 5.5.3.2, "Layer 3
+filtering") with
 ``a = 2^(-k/4) = 2^(-(k>>2)) * c[k & 3]`` and
 ``c = {32768, 27554, 23170, 19484}`` (Q1.15).
 
 The network sends ``k`` from the enumeration ``FilterCoefficient`` (fc0 to
 fc9, fc11, fc13, fc15, fc17 and fc19). Every value that fits in four bits
 keeps its own code, and fc17 and fc19 take two codes that the network never
-sends:
+sends. Both registers use the same table:
 
 .. list-table::
    :header-rows: 1
@@ -1434,6 +1435,14 @@ reported with ``first`` set and with ``rsrp_now`` and both filtered fields at
 -32768.
 
 The history SRAM word is ``{16'b0, F_sinr[23:0], F_rsrp[23:0]}``.
+
+The filter runs the RSRP pass and then the SINR pass through one
+shift-and-add multiply. In each pass's preparation state (``F_PREP``) it
+loads the code of that field into the 4-bit register ``filter_k``, so the
+coefficient table and the rounding select start at a flop, as with the one
+code of release 3.0. For example, with ``KCOEF`` field 4 and ``KCOEF_SINR``
+field 12 on the occasion's layer, ``F_rsrp`` steps with ``k = 4`` and
+``F_sinr`` with ``k = 17``.
 
 The report carries ``rnd(F, 8)`` saturated to 16 bits. A core reset clears
 every valid bit. A register write to either half of a map entry clears that
@@ -1904,8 +1913,9 @@ History (``sequencer`` and ``l3_filter``). During the scan ``scan_read`` and
 ``scan_index`` (7) read one entry a cycle, and ``scan_rsrp`` (24) and
 ``scan_history_valid`` follow one cycle later. A register read holds
 ``hist_read`` with ``hist_index`` (7) until ``hist_read_done`` pulses with
-``hist_data`` (64) and ``hist_valid``. ``filter_k`` (4) is the occasion's
-coefficient code, which section "Layer-3 filter" turns into ``k``.
+``hist_data`` (64) and ``hist_valid``. ``filter_k_rsrp`` and
+``filter_k_sinr`` (4 each) are the occasion's coefficient codes, which
+section "Layer-3 filter" turns into ``k``.
 ``map_write`` with ``map_write_index`` (7) pulses for every register write
 to a map entry, and ``entry_copy`` with ``entry_copy_index``
 (7) when an entry is copied for a measurement. ``filter_busy`` is high while
@@ -1924,8 +1934,9 @@ Register crossing (``reg_if`` and ``sequencer``). ``cross_req``,
 ``cross_we``, ``cross_addr`` (12) and ``cross_wdata`` (32) come from
 ``ctrl_clk``, and ``cross_ack`` and ``cross_rdata`` (32) go back from
 ``clk``, as a four-phase handshake. ``cfg_enable`` passes a ``sync_2ff`` in
-the sequencer. ``cfg_kcoef`` (32) is sampled directly, under the software
-rule of *Wildebeest-MEAS interface*, section "Register map". ``reg_if`` also
+the sequencer. ``cfg_kcoef`` and ``cfg_kcoef_sinr`` (32 each) are sampled
+directly, under the software rule of *Wildebeest-MEAS interface*, section
+"Register map". ``reg_if`` also
 takes ``rst_early`` from ``u_rst_ctrl``, and the sequencer ``rst_early``
 from ``u_rst_handshake`` and ``reg_if``'s ``rst`` through a ``sync_2ff``
 (section "Clocks and resets").
@@ -3695,19 +3706,11 @@ port).
 Known limitations
 =================
 
-These behaviours are part of releases 2.0 to 3.0 and stay as described here.
-Software must allow for two of them, the one coefficient for both fields of
-a layer and the end of a pair read at a register reset.
-
-- ``FilterConfig`` of TS 38.331 carries ``filterCoefficientRSRP`` and
-  ``filterCoefficientRS-SINR``, and the block filters both fields of a
-  layer with the one ``k`` of ``KCOEF``. Software programs
-  ``filterCoefficientRSRP``, because mobility decisions rest on RSRP
-  (*Wildebeest-MEAS interface*, section "Register map"). A second field per
-  layer needs 32 more register bits and their copy in the sequencer, more
-  flops than the 24 spare flops. Release 3.0 is a new base layer, but a
-  speed grade of the same function, so the second field waits for a later
-  functional release.
+These behaviours are part of releases 2.0 to 3.1 and stay as described here.
+Software must allow for one of them, the end of a pair read at a register
+reset. Until release 3.0 the block filtered both fields of a layer with the
+one code of ``KCOEF``, and release 3.1 lifts that limit with ``KCOEF_SINR``
+(section "Changes from release 3.0").
 
 - The noise window is kept clear of a path's leakage by the guard alone. No
   taper is built, so a strong path still raises the floor by several dB
@@ -3736,6 +3739,43 @@ a layer and the end of a pair read at a register reset.
 - A ``CAPTURE`` write that stops a capture pass leaves the taps that the pass
   wrote before the edge of the write in the tap store (taps 0 to 254 for a
   write at the edge of the result), and the transform still runs the pass.
+
+Changes from release 3.0
+========================
+
+Release 3.1 is a base-layer release of release 3.0 with a second filter
+code per layer and a revision register. The layout is new from synthesis on,
+with release 3.0's clocks, outline, pins, floorplan and scripts. Cycle
+counts, ports and every other register behave as in release 3.0, and
+software that writes only ``KCOEF`` gets release 3.0's reports and history
+bit for bit (*Wildebeest-MEAS interface*, section "Changes from release
+3.0").
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+     - release 3.1
+   * - RS-SINR filter code
+     - the ``KCOEF`` field of the layer
+     - the ``KCOEF_SINR`` field of the layer, which a ``KCOEF`` write sets
+       to the same value
+   * - ``REVISION`` (``0x004``)
+     - undefined, reads 0
+     - reads ``0x00000301``
+   * - codes held in the sequencer
+     - ``filter_k``
+     - ``filter_k_rsrp`` and ``filter_k_sinr``
+   * - code of the filter pass
+     - the sequencer's ``filter_k``, read directly
+     - ``filter_k`` in ``l3_filter``, loaded in ``F_PREP``
+   * - flops on ``ctrl_clk`` (scan chain 15)
+     - 120
+     - 152
+   * - scan flops on ``clk`` (chains 0 to 14)
+     - 12,075
+     - 12,083
 
 Changes from release 2.2
 ========================
