@@ -91,7 +91,9 @@ set_output_delay {*}$ctrl -min 0 [get_ports {scan_out[15]}]
 # Requests and responses pass a 4-phase handshake through two-flop synchronizers, and
 # address, data and direction are held until the far side acknowledges. One clk period
 # bounds every crossing path, so the held data has settled before the synchronized
-# request can sample it. Hold is meaningless between unrelated clocks.
+# request can sample it. KCOEF and KCOEF_SINR are sampled without a synchronizer, because
+# software writes them only while no occasion runs, and the same bound covers them. Hold
+# is meaningless between unrelated clocks.
 set_max_delay 832 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
 set_max_delay 832 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]

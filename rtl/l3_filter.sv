@@ -12,7 +12,8 @@ module l3_filter (
   input  logic [55:0] result_rsrp,
   input  logic [49:0] result_floor,
   input  logic [15:0] result_tag,
-  input  logic [3:0]  filter_k,
+  input  logic [3:0]  filter_k_rsrp,
+  input  logic [3:0]  filter_k_sinr,
 
   input  logic        scan_read,
   input  logic [6:0]  scan_index,
@@ -129,6 +130,7 @@ module l3_filter (
   logic signed [15:0] now_sinr;
 
   logic               mul_pass;
+  logic [3:0]         filter_k;
   logic [3:0]         mul_bit;
   logic [15:0]        coefficient;
   logic signed [24:0] mul_operand;
@@ -354,7 +356,9 @@ module l3_filter (
         now_sinr <= missed ? 16'sh8000 : db_result;
       end
 
+      // Code of this pass, so the coefficient and rounding selects start at a flop
       F_PREP: begin
+        filter_k <= mul_pass ? filter_k_sinr : filter_k_rsrp;
         if (mul_pass)
           mul_operand <= 25'(signed'({now_sinr, 8'b0})) - 25'(signed'(old_sinr));
         else

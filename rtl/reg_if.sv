@@ -1,4 +1,4 @@
-// Register port on ctrl_clk: ID, CTRL and KCOEF live here, and every other
+// Register port on ctrl_clk: ID, CTRL, KCOEF, KCOEF_SINR and REVISION live here, and every other
 // address is carried to the core through a four-phase handshake. The request
 // is copied into holding flops one cycle before the crossing request rises,
 // so address, data and direction are stable long before the core samples
@@ -23,10 +23,12 @@ module reg_if (
   input  logic [31:0] cross_rdata,
 
   output logic        cfg_enable,
-  output logic [31:0] cfg_kcoef
+  output logic [31:0] cfg_kcoef,
+  output logic [31:0] cfg_kcoef_sinr
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4D454153;
+  localparam logic [31:0] REVISION = 32'h0000_0301;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -55,6 +57,8 @@ module reg_if (
       12'h000: local_rdata = BLOCK_ID;
       12'h001: local_rdata = {31'b0, cfg_enable};
       12'h002: local_rdata = cfg_kcoef;
+      12'h003: local_rdata = cfg_kcoef_sinr;
+      12'h004: local_rdata = REVISION;
       default: local_rdata = 32'b0;
     endcase
   end
@@ -77,6 +81,7 @@ module reg_if (
       ack_low_seen <= 1'b0;
       cfg_enable   <= 1'b0;
       cfg_kcoef    <= 32'b0;
+      cfg_kcoef_sinr <= 32'b0;
     end else begin
       ack_hold   <= 1'b0;
       rdata_hold <= 32'b0;
@@ -99,8 +104,13 @@ module reg_if (
           rdata_hold <= local_rdata;
           if (cross_we && cross_addr == 12'h001)
             cfg_enable <= cross_wdata[0];
-          if (cross_we && cross_addr == 12'h002)
-            cfg_kcoef <= cross_wdata;
+          // A KCOEF write sets both codes, so software of release 3.0 filters SINR as before
+          if (cross_we && cross_addr == 12'h002) begin
+            cfg_kcoef      <= cross_wdata;
+            cfg_kcoef_sinr <= cross_wdata;
+          end
+          if (cross_we && cross_addr == 12'h003)
+            cfg_kcoef_sinr <= cross_wdata;
           state <= DONE;
         end
 

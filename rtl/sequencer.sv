@@ -21,6 +21,7 @@ module sequencer (
   output logic [31:0] cross_rdata,
   input  logic        cfg_enable,
   input  logic [31:0] cfg_kcoef,
+  input  logic [31:0] cfg_kcoef_sinr,
 
   input  logic [1:0]  half_full,
   input  logic [1:0]  half_filling,
@@ -67,7 +68,8 @@ module sequencer (
   input  logic        tap_read_done,
   input  logic [63:0] tap_data,
 
-  output logic [3:0]  filter_k,
+  output logic [3:0]  filter_k_rsrp,
+  output logic [3:0]  filter_k_sinr,
   output logic        scan_read,
   output logic [6:0]  scan_index,
   input  logic [23:0] scan_rsrp,
@@ -127,12 +129,12 @@ module sequencer (
     .q   (enable_sync)
   );
 
-  // A register reset clears CTRL.enable and KCOEF only at its third ctrl_clk
-  // edge, and reg_if can still write CTRL at the first two. The enable is
-  // therefore held from the first clk edge of the reset until reg_if's own
-  // reset, seen through a synchronizer, has ended, so that no occasion
-  // samples KCOEF while it changes. reg_if's reset always ends well after
-  // u_rst_handshake lets go, even after a short pulse on ctrl_rst_n.
+  // A register reset clears CTRL.enable and both KCOEF registers only at its
+  // third ctrl_clk edge, and reg_if can still write CTRL at the first two. The
+  // enable is therefore held from the first clk edge of the reset until
+  // reg_if's own reset, seen through a synchronizer, has ended, so that no
+  // occasion samples a code while it changes. reg_if's reset always ends well
+  // after u_rst_handshake lets go, even after a short pulse on ctrl_rst_n.
   logic ctrl_reset_sync;
   logic ctrl_reset_seen;
   logic enable_hold;
@@ -446,9 +448,10 @@ module sequencer (
     end
   end
 
-  // Occasion, scan and search data. KCOEF comes from ctrl_clk without a
-  // synchronizer, because software changes it only while the engine is idle,
-  // and a register reset holds the enable before it clears KCOEF.
+  // Occasion, scan and search data. KCOEF and KCOEF_SINR come from ctrl_clk
+  // without a synchronizer, because software changes them only while the
+  // engine is idle, and a register reset holds the enable before it clears
+  // them.
   always_ff @(posedge clk) begin
     if (occasion_start) begin
       occasion_half   <= start_half;
@@ -456,7 +459,8 @@ module sequencer (
       occasion_slot   <= start_half ? half_slot[15:8] : half_slot[7:0];
       occasion_symbol <= start_half ? half_symbol[7:4] : half_symbol[3:0];
       occasion_number <= half_number[start_half];
-      filter_k        <= cfg_kcoef[4*start_layer +: 4];
+      filter_k_rsrp   <= cfg_kcoef[4*start_layer +: 4];
+      filter_k_sinr   <= cfg_kcoef_sinr[4*start_layer +: 4];
       scan_count      <= 7'd0;
       find_leaders    <= 1'b1;
       find_done       <= 1'b0;

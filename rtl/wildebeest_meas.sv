@@ -99,6 +99,7 @@ module wildebeest_meas #(
   logic [31:0] cross_rdata;
   logic        cfg_enable;
   logic [31:0] cfg_kcoef;
+  logic [31:0] cfg_kcoef_sinr;
 
   // Occasions
   logic        ingress_enable;
@@ -181,7 +182,8 @@ module wildebeest_meas #(
   logic [63:0] tap_data;
 
   // Filter and reports
-  logic [3:0]  filter_k;
+  logic [3:0]  filter_k_rsrp;
+  logic [3:0]  filter_k_sinr;
   logic        scan_read;
   logic [6:0]  scan_index;
   logic [23:0] scan_rsrp;
@@ -350,7 +352,8 @@ module wildebeest_meas #(
     .result_rsrp        (result_rsrp),
     .result_floor       (result_floor),
     .result_tag         (result_tag),
-    .filter_k           (filter_k),
+    .filter_k_rsrp      (filter_k_rsrp),
+    .filter_k_sinr      (filter_k_sinr),
     .scan_read          (scan_read),
     .scan_index         (scan_index),
     .scan_rsrp          (scan_rsrp),
@@ -396,6 +399,7 @@ module wildebeest_meas #(
     .cross_rdata           (cross_rdata),
     .cfg_enable            (cfg_enable),
     .cfg_kcoef             (cfg_kcoef),
+    .cfg_kcoef_sinr        (cfg_kcoef_sinr),
     .half_full             (half_full),
     .half_filling          (half_filling),
     .half_older            (half_older),
@@ -437,7 +441,8 @@ module wildebeest_meas #(
     .tap_address           (tap_address),
     .tap_read_done         (tap_read_done),
     .tap_data              (tap_data),
-    .filter_k              (filter_k),
+    .filter_k_rsrp         (filter_k_rsrp),
+    .filter_k_sinr         (filter_k_sinr),
     .scan_read             (scan_read),
     .scan_index            (scan_index),
     .scan_rsrp             (scan_rsrp),
@@ -477,7 +482,8 @@ module wildebeest_meas #(
     .cross_ack   (cross_ack),
     .cross_rdata (cross_rdata),
     .cfg_enable  (cfg_enable),
-    .cfg_kcoef   (cfg_kcoef)
+    .cfg_kcoef   (cfg_kcoef),
+    .cfg_kcoef_sinr (cfg_kcoef_sinr)
   );
 
 endmodule

@@ -174,8 +174,8 @@ reason = "held response word, taken in ctrl_clk only once the synchronized ackno
 
 [[crossing]]
 scheme = "static"
-from = ["u_reg_if.cfg_kcoef"]
-reason = "KCOEF is written only while no occasion runs, under the software rule of the register map"
+from = ["u_reg_if.cfg_kcoef", "u_reg_if.cfg_kcoef_sinr"]
+reason = "KCOEF and KCOEF_SINR are written only while no occasion runs, under the software rule of the register map"
 
 # IR-drop feed points along the M9 supply pins, one every 10.8 um of each strap.
 # Written by flow/power_sources.py from the final DEF, which make signoff checks.
