@@ -472,6 +472,8 @@ model-check:
 	python3 model/make_cases.py --check
 	@if python3 model/selftest.py --break tone > /dev/null 2>&1; then echo "selftest passed a planted fault"; exit 1; fi
 	@if python3 model/selftest.py --break code > /dev/null 2>&1; then echo "selftest passed the KCOEF codes of release 2.1"; exit 1; fi
+	@if python3 model/selftest.py --break sinr > /dev/null 2>&1; then echo "selftest passed the SINR field filtered with the RSRP code"; exit 1; fi
+	@if python3 model/selftest.py --break mirror > /dev/null 2>&1; then echo "selftest passed a KCOEF write that leaves KCOEF_SINR alone"; exit 1; fi
 
 map-check:
 	python3 scripts/bank_map_check.py

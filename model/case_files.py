@@ -81,6 +81,8 @@ def case_texts(data):
         texts["taps.hex"] = hex_text(data.taps, 16)
     if data.history:
         texts["history.hex"] = hex_text(data.history, 16)
+    if any(occasion > 0xFF or address > 0xFFF for occasion, address, _ in data.writes):
+        raise ValueError("a write between occasions does not fit the 8-bit occasion or the 12-bit address")
     if data.writes:
         texts["writes.hex"] = hex_text([occasion << 44 | address << 32 | value
                                         for occasion, address, value in data.writes], 13)

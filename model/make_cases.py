@@ -3,7 +3,7 @@
 
 import argparse
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -24,10 +24,12 @@ class Case:
     entries: dict
     occasions: list
     kcoef: int = 0
+    kcoef_sinr: int = None
     capture: int = None
     check_history: bool = False
     rewrites: dict = field(default_factory=dict)
     verify: object = None
+    engine_type: type = None
     engine: model.Engine = None
     reports: list = field(default_factory=list)
     cleaned: list = field(default_factory=list)
@@ -39,13 +41,15 @@ class Case:
             writes.append((model.ADDRESS_MAP + 2 * index, word & 0xFFFFFFFF))
             writes.append((model.ADDRESS_MAP + 2 * index + 1, word >> 32))
         writes.append((model.ADDRESS_KCOEF, self.kcoef))
+        if self.kcoef_sinr is not None:
+            writes.append((model.ADDRESS_KCOEF_SINR, self.kcoef_sinr))
         if self.capture is not None:
             writes.append((model.ADDRESS_CAPTURE, 1 << 8 | self.capture))
         writes.append((model.ADDRESS_CTRL, 1))
         return writes
 
     def run(self):
-        self.engine = model.Engine()
+        self.engine = (self.engine_type or model.Engine)()
         for address, data in self.setup():
             self.engine.write(address, data)
         self.reports = []
@@ -286,24 +290,44 @@ def release21_step(state, measurement, code):
     return state + model.rnd((target - state) * model.FILTER_COEFFICIENTS[code & 3], 15 + (code >> 2))
 
 
+def layer_code(word, layer):
+    return (word >> (4 * layer)) & 0xF
+
+
+def register_replay(case):
+    """KCOEF and KCOEF_SINR in force at each occasion, and what KCOEF_SINR would hold without the
+    copy that a KCOEF write makes."""
+    enable = 0
+    kcoef = kcoef_sinr = unmirrored = 0
+    registers = []
+    for number in range(len(case.occasions)):
+        writes = (case.setup() if number == 0 else []) + case.rewrites.get(number, [])
+        for address, data in writes:
+            if address in (model.ADDRESS_KCOEF, model.ADDRESS_KCOEF_SINR) and enable:
+                raise RuntimeError(f"{case.name}: a filter code is written before occasion {number} "
+                                   "with CTRL.enable set")
+            if address == model.ADDRESS_CTRL:
+                enable = data & 1
+            elif address == model.ADDRESS_KCOEF:
+                kcoef = kcoef_sinr = data
+            elif address == model.ADDRESS_KCOEF_SINR:
+                kcoef_sinr = unmirrored = data
+        registers.append((kcoef, kcoef_sinr, unmirrored))
+    return registers
+
+
 def filter_codes_verify(case):
-    """Replays the reports with the KCOEF in force at each occasion."""
-    kcoef = case.kcoef
-    enable = 1
+    """Replays the reports with the KCOEF and KCOEF_SINR in force at each occasion."""
+    registers = register_replay(case)
     state = {}
     updates = {}
     layers = {}
     flipped = {12: set(), 14: set()}
     for number, reports in enumerate(case.reports):
-        for address, data in case.rewrites.get(number, []):
-            if address == model.ADDRESS_KCOEF and enable:
-                raise RuntimeError(f"filter_codes: KCOEF is rewritten before occasion {number} with CTRL.enable set")
-            if address == model.ADDRESS_CTRL:
-                enable = data & 1
-            if address == model.ADDRESS_KCOEF:
-                kcoef = data
+        kcoef, kcoef_sinr, _ = registers[number]
         layer = case.occasions[number].layer
-        code = (kcoef >> (4 * layer)) & 0xF
+        code = layer_code(kcoef, layer)
+        sinr_code = layer_code(kcoef_sinr, layer)
         layers.setdefault(code, set()).add(layer)
 
         for report in reports:
@@ -314,9 +338,9 @@ def filter_codes_verify(case):
                 continue
             old = state[report.index]
             new = (model.filter_step(old[0], report.rsrp_now, code, True),
-                   model.filter_step(old[1], report.sinr_now, code, True))
-            if code in (12, 14) and (new[0] == release21_step(old[0], report.rsrp_now, code)
-                                     or new[1] == release21_step(old[1], report.sinr_now, code)):
+                   model.filter_step(old[1], report.sinr_now, sinr_code, True))
+            if (code in (12, 14) and new[0] == release21_step(old[0], report.rsrp_now, code)
+                    or sinr_code in (12, 14) and new[1] == release21_step(old[1], report.sinr_now, sinr_code)):
                 raise RuntimeError(f"filter_codes: entry {report.index} in occasion {number} filters to the same F "
                                    f"with code {code} as release 2.1 does")
             if code in flipped:
@@ -369,6 +393,152 @@ def filter_codes():
                           (model.ADDRESS_CTRL, 1)]}
     return Case("filter_codes", entries, occasions, kcoef=kcoef_word(FILTER_CODES[0]), check_history=True,
                 verify=filter_codes_verify, rewrites=rewrites)
+
+
+# KCOEF and KCOEF_SINR codes of the three phases, one layer per column. In the first phase codes
+# 12 and 14 are on the SINR field alone, and layer 7 has one code for both fields. The second
+# phase writes KCOEF after KCOEF_SINR, so its KCOEF codes hold for both fields and its SINR
+# codes are overridden before any occasion sees them.
+FILTER_SINR_PHASES = (((4, 8, 1, 11, 6, 13, 3, 9), (12, 2, 14, 5, 10, 7, 15, 9)),
+                      ((7, 5, 9, 2, 13, 4, 11, 6), (1, 14, 3, 12, 8, 15, 5, 10)),
+                      ((2, 12, 6, 14, 0, 9, 8, 5), (11, 4, 13, 1, 7, 14, 10, 3)))
+FILTER_SINR_ROUNDS = (2, 1, 1)
+FILTER_SINR_MIRRORED = 1
+FILTER_SINR_SPLIT = 6
+
+
+class SharedCodeEngine(model.Engine):
+    """Filters F_sinr with the KCOEF code, as release 3.0 did."""
+
+    def layer_codes(self, layer):
+        code = super().layer_codes(layer)[0]
+        return code, code
+
+
+class UnmirroredEngine(model.Engine):
+    """Leaves KCOEF_SINR unchanged on a KCOEF write."""
+
+    def write(self, address, data):
+        kcoef_sinr = self.kcoef_sinr
+        super().write(address, data)
+        if address == model.ADDRESS_KCOEF:
+            self.kcoef_sinr = kcoef_sinr
+
+
+FAULTY_ENGINES = {"sinr": SharedCodeEngine, "mirror": UnmirroredEngine}
+
+
+def fault_differences(case):
+    """Per fault, the occasions whose reports change and the history words that change."""
+    history = [case.engine.history_word(index) for index in range(model.MEASURED_ENTRIES)]
+    differences = {}
+    for name, engine_type in FAULTY_ENGINES.items():
+        faulty = replace(case, engine_type=engine_type, verify=None).run()
+        occasions = [number for number, (good, bad) in enumerate(zip(case.reports, faulty.reports))
+                     if [report.word for report in good] != [report.word for report in bad]]
+        words = [index for index in range(model.MEASURED_ENTRIES)
+                 if faulty.engine.history_word(index) != history[index]]
+        differences[name] = (occasions, words)
+    return differences
+
+
+def filter_sinr_verify(case):
+    """Replays the reports with the codes of both registers and checks that both faults show."""
+    registers = register_replay(case)
+    state = {}
+    steps = {}
+    expose = {"sinr": set(), "mirror": set()}
+    for number, reports in enumerate(case.reports):
+        kcoef, kcoef_sinr, unmirrored = registers[number]
+        layer = case.occasions[number].layer
+        code = layer_code(kcoef, layer)
+        sinr_code = layer_code(kcoef_sinr, layer)
+        for report in reports:
+            if report.measurement.rsrp_lin == 0:
+                raise RuntimeError(f"filter_sinr: entry {report.index} keeps no tap in occasion {number}")
+            if report.first:
+                state[report.index] = (report.rsrp_now << 8, report.sinr_now << 8)
+            else:
+                old = state[report.index]
+                state[report.index] = (model.filter_step(old[0], report.rsrp_now, code, True),
+                                       model.filter_step(old[1], report.sinr_now, sinr_code, True))
+                steps.setdefault(report.index, set()).add((kcoef, kcoef_sinr))
+                if sinr_code != code:
+                    expose["sinr"].add(number)
+                if sinr_code != layer_code(unmirrored, layer):
+                    expose["mirror"].add(number)
+            f_rsrp, f_sinr = state[report.index]
+            if (report.rsrp, report.sinr) != (model.filter_output(f_rsrp), model.filter_output(f_sinr)):
+                raise RuntimeError(f"filter_sinr: entry {report.index} in occasion {number} reports apart "
+                                   "from the replay")
+    for index, (f_rsrp, f_sinr) in state.items():
+        if (case.engine.f_rsrp[index], case.engine.f_sinr[index]) != (f_rsrp, f_sinr):
+            raise RuntimeError(f"filter_sinr: entry {index} ends apart from the replay of its reports")
+
+    # Properties of the case as a whole
+    phases = {(kcoef, kcoef_sinr) for kcoef, kcoef_sinr, _ in registers}
+    for layer in range(8):
+        members = [index for index, item in case.entries.items() if item.layer == layer]
+        if len(members) < 2:
+            raise RuntimeError(f"filter_sinr: layer {layer} has {len(members)} entries, not two or more")
+        for index in members:
+            if steps.get(index, set()) != phases:
+                raise RuntimeError(f"filter_sinr: entry {index} is not updated in every phase of the codes")
+    for kcoef, kcoef_sinr in phases:
+        split = sum(layer_code(kcoef, layer) != layer_code(kcoef_sinr, layer) for layer in range(8))
+        if kcoef != kcoef_sinr and split < FILTER_SINR_SPLIT:
+            raise RuntimeError(f"filter_sinr: KCOEF {kcoef:08x} and KCOEF_SINR {kcoef_sinr:08x} differ on "
+                               f"{split} layers, fewer than {FILTER_SINR_SPLIT}")
+    if not any({12, 14} <= {layer_code(kcoef_sinr, layer) for layer in range(8)}
+               and not {12, 14} & {layer_code(kcoef, layer) for layer in range(8)}
+               for kcoef, kcoef_sinr in phases):
+        raise RuntimeError("filter_sinr: no phase has codes 12 and 14 in KCOEF_SINR and neither in KCOEF")
+
+    # Both faults must change the reports of every occasion in which they change a code, and the history
+    for name, (occasions, words) in fault_differences(case).items():
+        if not expose[name]:
+            raise RuntimeError(f"filter_sinr: no updated entry depends on the {name} rule")
+        missed = sorted(expose[name] - set(occasions))
+        if missed:
+            raise RuntimeError(f"filter_sinr: with the {name} fault occasions {missed} still report the same")
+        if not words:
+            raise RuntimeError(f"filter_sinr: with the {name} fault the history ends the same")
+
+
+def filter_sinr():
+    entries = {}
+    for layer in range(8):
+        entries[12 * layer + 2] = entry(230 + 2 * layer, layer % 4, 4, 256, 32, 4, 3, layer=layer)
+        entries[12 * layer + 9] = entry(231 + 2 * layer, 4 + (layer + 2) % 4, 12, 150, 32, 4, 3, layer=layer)
+    rounds = sum(FILTER_SINR_ROUNDS)
+    rng = np.random.RandomState(1300)
+    swing = rng.uniform(-8, 8, size=(rounds, 8, 2))
+    noise = rng.uniform(-3, 3, size=(rounds, 8))
+    occasions = []
+    for round_number in range(rounds):
+        for layer in range(8):
+            members = [index for index, item in sorted(entries.items()) if item.layer == layer]
+            transmissions = [transmission(entries[index], 56 + 4 * number + swing[round_number, layer, number],
+                                          [(0, 1 + layer % 3), (-5, 9.5)])
+                             for number, index in enumerate(members)]
+            occasions.append(channel.Occasion(layer, 24 * round_number + 3 * layer + 2, 7 + round_number % 3,
+                                              transmissions, NOISE_DB + noise[round_number, layer],
+                                              seed=1300 + 8 * round_number + layer))
+
+    # Every phase after the first is written with CTRL.enable clear, KCOEF first as software does,
+    # except in the mirrored phase, where KCOEF comes last and overrides the SINR codes
+    rewrites = {}
+    for phase, (rsrp_codes, sinr_codes) in enumerate(FILTER_SINR_PHASES[1:], 1):
+        codes = [(model.ADDRESS_KCOEF, kcoef_word(rsrp_codes)),
+                 (model.ADDRESS_KCOEF_SINR, kcoef_word(sinr_codes))]
+        if phase == FILTER_SINR_MIRRORED:
+            codes.reverse()
+        first = 8 * sum(FILTER_SINR_ROUNDS[:phase])
+        rewrites[first] = [(model.ADDRESS_CTRL, 0), *codes, (model.ADDRESS_CTRL, 1)]
+    rsrp_codes, sinr_codes = FILTER_SINR_PHASES[0]
+    return Case("filter_sinr", entries, occasions, kcoef=kcoef_word(rsrp_codes),
+                kcoef_sinr=kcoef_word(sinr_codes), check_history=True, verify=filter_sinr_verify,
+                rewrites=rewrites)
 
 
 LONE_LEADER = 70
@@ -492,7 +662,7 @@ def wb_tail():
 
 
 BUILDERS = [basic, cancel, stride12, leak_half_tap, capture, workload, config_errors, filter_case,
-            filter_codes, lone_leader, saturate, wb_tail]
+            filter_codes, filter_sinr, lone_leader, saturate, wb_tail]
 
 
 def build(names=None):
@@ -558,6 +728,14 @@ def leak_numbers(case):
                   f"{noise.floor:11d} {error:11.2f} dB {bound:6.2f} dB")
 
 
+def filter_sinr_numbers(case):
+    print("filter_sinr: the same case with SINR filtered by the KCOEF code, and without the copy of a "
+          "KCOEF write into KCOEF_SINR")
+    for name, (occasions, words) in fault_differences(case).items():
+        print(f"  {name:6s} reports differ in {len(occasions):2d} of {len(case.occasions)} occasions "
+              f"(first {occasions[0]}), history in {len(words)} entries")
+
+
 def summary(case):
     saturated = 0
     for occasion in case.occasions:
@@ -598,6 +776,8 @@ def main():
             cancel_numbers(case)
         if case.name == "leak_half_tap":
             leak_numbers(case)
+        if case.name == "filter_sinr":
+            filter_sinr_numbers(case)
 
     if args.check:
         print(f"make_cases: {len(cases) - failures} passed, {failures} failed")

@@ -12,7 +12,7 @@ import leakage
 import make_cases
 import wildebeest_model as model
 
-FAULTS = ("gold", "lut", "tone", "leak", "code")
+FAULTS = ("gold", "lut", "tone", "leak", "code", "sinr", "mirror")
 
 
 # Gold sequence by state vectors and jump-ahead, written apart from model.gold
@@ -228,6 +228,47 @@ def test_filter_codes():
                   f"code {code} from F = {state} with M = {measurement} differs from release 2.1")
 
 
+def test_filter_registers():
+    engine = model.Engine()
+    check((engine.kcoef, engine.kcoef_sinr) == (0, 0), "KCOEF or KCOEF_SINR does not reset to 0")
+    engine.write(model.ADDRESS_KCOEF_SINR, 0x89ABCDEF)
+    check((engine.kcoef, engine.kcoef_sinr) == (0, 0x89ABCDEF), "a KCOEF_SINR write changes KCOEF")
+    engine.write(model.ADDRESS_KCOEF, 0x01234567)
+    check((engine.kcoef, engine.kcoef_sinr) == (0x01234567, 0x01234567),
+          "a KCOEF write leaves KCOEF_SINR alone")
+    engine.write(model.ADDRESS_KCOEF_SINR, 0xE0C0A000)
+    fields = [(7, 0), (6, 0), (5, 0), (4, 10), (3, 0), (2, 12), (1, 0), (0, 14)]
+    check([engine.layer_codes(layer) for layer in range(8)] == fields, "layer fields of KCOEF and KCOEF_SINR")
+    before = [engine.kcoef, engine.kcoef_sinr, engine.enable]
+    engine.write(model.ADDRESS_REVISION, 0)
+    check([engine.kcoef, engine.kcoef_sinr, engine.enable] == before, "a REVISION write changes a register")
+    check(model.REVISION == 0x301, "REVISION is not release 3.1")
+
+    # Two occasions of one resource on layer 5, which has code 2 for F_rsrp and code 12 for F_sinr
+    item = model.MapEntry(enable=1, n_id=90, start=1, count=256, delay=16, threshold=3, layer=5)
+    for index in range(model.MEASURED_ENTRIES):
+        word = (item if index == 7 else model.MapEntry()).encode()
+        engine.write(model.ADDRESS_MAP + 2 * index, word & 0xFFFFFFFF)
+        engine.write(model.ADDRESS_MAP + 2 * index + 1, word >> 32)
+    engine.write(model.ADDRESS_CTRL, 1)
+    rng = np.random.RandomState(5)
+    reports = []
+    for slot, amplitude in [(2, 3000), (3, 600)]:
+        a, b = model.reference(item.n_id, slot, 0, item.start, item.stride, item.count)
+        tones = item.start + 4 * np.arange(item.count)
+        tone_i = rng.randint(-40, 41, model.TONES)
+        tone_q = rng.randint(-40, 41, model.TONES)
+        tone_i[tones] += amplitude * a
+        tone_q[tones] += amplitude * b
+        reports += engine.occasion(tone_i, tone_q, 5, slot, 0)
+    check([report.first for report in reports] == [True, False], "resource 7 is not measured once an occasion")
+    first, second = reports
+    expected = (model.filter_step(first.rsrp_now << 8, second.rsrp_now, 2, True),
+                model.filter_step(first.sinr_now << 8, second.sinr_now, 12, True))
+    check((engine.f_rsrp[7], engine.f_sinr[7]) == expected,
+          "F_rsrp and F_sinr are not filtered with their own codes (2 and 12)")
+
+
 def test_map_entry():
     item = model.MapEntry(enable=1, cancel=1, n_id=1023, start=2047, stride12=1, count=256, delay=128,
                           guard=63, threshold=7, layer=7, group=15, reserved=0x1FF)
@@ -288,6 +329,7 @@ def test_cases(fault):
     folders = sorted(path for path in make_cases.CASES.iterdir() if (path / "meta.hex").exists()) \
         if make_cases.CASES.is_dir() else []
     check(folders, f"no cases under {make_cases.CASES}")
+    misses = []
     for folder in folders:
         for path in folder.glob("*.hex"):
             check(path.read_text().startswith(case_files.HEADER), f"{path} has no generator line")
@@ -304,12 +346,14 @@ def test_cases(fault):
                 if occasion == number:
                     engine.write(address, value)
             reports += [report.word for report in engine.occasion(tone_i, tone_q, layer, slot, symbol)]
-        check(reports == data.reports, f"{folder.name}: reports differ")
-        if data.taps:
-            check(engine.tap_store == data.taps, f"{folder.name}: taps differ")
-        if data.history:
-            history = [engine.history_word(index) for index in range(model.MEASURED_ENTRIES)]
-            check(history == data.history, f"{folder.name}: history differs")
+        if reports != data.reports:
+            misses.append(f"{folder.name}: reports differ")
+        if data.taps and engine.tap_store != data.taps:
+            misses.append(f"{folder.name}: taps differ")
+        history = [engine.history_word(index) for index in range(model.MEASURED_ENTRIES)]
+        if data.history and history != data.history:
+            misses.append(f"{folder.name}: history differs")
+    check(not misses, ", ".join(misses))
 
 
 def test_leak(fault):
@@ -357,12 +401,15 @@ def main():
         model.LOG_TABLE[100] += 1
     if args.fault == "code":
         model.filter_k = lambda code: code
+    if args.fault in make_cases.FAULTY_ENGINES:
+        model.Engine = make_cases.FAULTY_ENGINES[args.fault]
 
     tests = [test_gold, test_c_init, test_descrambler, test_twiddles, test_forward, test_round_trip,
-             test_db, test_filter, test_filter_codes, test_map_entry, test_order, test_cancellation,
-             lambda: test_cases(args.fault), lambda: test_leak(args.fault), test_cancel_case]
+             test_db, test_filter, test_filter_codes, test_filter_registers, test_map_entry, test_order,
+             test_cancellation, lambda: test_cases(args.fault), lambda: test_leak(args.fault), test_cancel_case]
     names = ["gold", "c_init", "descrambler", "twiddles", "forward", "round_trip", "db", "filter",
-             "filter_codes", "map_entry", "order", "cancellation", "cases", "leak", "cancel_case"]
+             "filter_codes", "filter_registers", "map_entry", "order", "cancellation", "cases", "leak",
+             "cancel_case"]
     failed = 0
     for name, test in zip(names, tests):
         try:

@@ -13,8 +13,12 @@ NC = 1600
 
 ADDRESS_CTRL = 0x001
 ADDRESS_KCOEF = 0x002
+ADDRESS_KCOEF_SINR = 0x003
+ADDRESS_REVISION = 0x004
 ADDRESS_CAPTURE = 0x017
 ADDRESS_MAP = 0x100
+
+REVISION = 0x0000_0301
 
 FILTER_COEFFICIENTS = (32768, 27554, 23170, 19484)
 
@@ -166,7 +170,7 @@ def sinr_db(rsrp_lin, floor):
 # Layer-3 filter
 
 def filter_k(code):
-    """k of a KCOEF field. Codes 12 and 14, which the network never sends, carry fc17 and fc19."""
+    """k of a filter code. Codes 12 and 14, which the network never sends, carry fc17 and fc19."""
     return {12: 17, 14: 19}.get(code, code)
 
 
@@ -341,6 +345,7 @@ class Engine:
         self.held_low = 0
         self.enable = 0
         self.kcoef = 0
+        self.kcoef_sinr = 0
         self.capture_resource = 0
         self.capture_armed = False
         self.capture_full = False
@@ -355,7 +360,12 @@ class Engine:
         if address == ADDRESS_CTRL:
             self.enable = data & 1
         elif address == ADDRESS_KCOEF:
+            # A KCOEF write sets the SINR codes as well, so that software written for release 3.0,
+            # which never writes KCOEF_SINR, filters both fields with one code as before
             self.kcoef = data & 0xFFFFFFFF
+            self.kcoef_sinr = self.kcoef
+        elif address == ADDRESS_KCOEF_SINR:
+            self.kcoef_sinr = data & 0xFFFFFFFF
         elif address == ADDRESS_CAPTURE:
             self.capture_resource = data & 0x7F
             if (data >> 8) & 1:
@@ -374,6 +384,10 @@ class Engine:
         if self.map[index] is None:
             raise ValueError(f"map entry {index} was never written")
         return MapEntry.decode(self.map[index])
+
+    def layer_codes(self, layer):
+        """Filter codes of a layer for F_rsrp and F_sinr, as sampled when an occasion starts."""
+        return (self.kcoef >> (4 * layer)) & 0xF, (self.kcoef_sinr >> (4 * layer)) & 0xF
 
     def schedule(self, layer):
         """Scan the map for one occasion. Returns [(index, entry, cancel)] in measurement order."""
@@ -405,7 +419,7 @@ class Engine:
             return []
         number = self.occasion_count & 0xF
         self.occasion_count = (self.occasion_count + 1) & 0xFFFF
-        code = (self.kcoef >> (4 * layer)) & 0xF
+        rsrp_code, sinr_code = self.layer_codes(layer)
 
         reports = []
         for index, entry, cancel in self.schedule(layer):
@@ -420,8 +434,8 @@ class Engine:
             rsrp_now = rsrp_db(result.rsrp_lin)
             sinr_now = sinr_db(result.rsrp_lin, result.floor)
             first = not self.history_valid[index]
-            f_rsrp = filter_step(self.f_rsrp[index], rsrp_now, code, not first)
-            f_sinr = filter_step(self.f_sinr[index], sinr_now, code, not first)
+            f_rsrp = filter_step(self.f_rsrp[index], rsrp_now, rsrp_code, not first)
+            f_sinr = filter_step(self.f_sinr[index], sinr_now, sinr_code, not first)
 
             # A missed detection is reported but never enters the filter
             if result.rsrp_lin == 0:
