@@ -64,7 +64,7 @@
       "+test=stride12",
       "+test=leak_half_tap",
       "+test=capture,capture_rearm",
-      "+test=filter,first_load,filter_codes",
+      "+test=filter,first_load,filter_codes,filter_sinr",
       "+test=core_reset,ctrl_reset,ctrl_reset_edges,ctrl_reset_kcoef,ctrl_reset_short",
       "+test=backpressure,stall_count",
       "+test=overrun,occasion_half,abandon_enable",
