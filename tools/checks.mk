@@ -2,7 +2,7 @@
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad four-state four-state-rtl four-state-netlist four-state-bad
 .PHONY: layout-figures layout-figures-bad latency-check latency-check-bad bus-plan bus-plan-bad
-.PHONY: sdc-check sdc-check-bad take-rule-bad filter-codes-bad
+.PHONY: sdc-check sdc-check-bad take-rule-bad filter-codes-bad filter-sinr-bad
 
 CHECKS := $(BUILD)/checks
 MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACROS)))
@@ -286,3 +286,39 @@ filter-codes-bad:
 	        { echo "filter-codes-bad: the bench failed $$fault for another reason"; exit 1; }; \
 	done
 	@echo "filter-codes-bad: the filter_codes test fails all $(words $(FILTER_CODES_FAULTS)) faulty copies as it should"
+
+# The bench against copies of the RTL, each with one fault of the separate RSRP and SINR codes
+# (tests/cases/filter_sinr_bad, one sed script a fault). A script names the RTL file that it edits in
+# its first line (# rtl/NAME.sv) and the message that the bench must give in its second
+# (# expect: PATTERN). The filter_sinr test must fail every copy with that message. A script that
+# names no file, or leaves its file unchanged, fails the target, because that fault was never planted.
+FILTER_SINR_SRC ?= .
+FILTER_SINR_BAD ?= $(CHECKS)/filter_sinr_bad
+FILTER_SINR_FAULTS = $(sort $(wildcard $(FILTER_SINR_SRC)/tests/cases/filter_sinr_bad/*.sed))
+
+filter-sinr-bad:
+	@if [ -z "$(FILTER_SINR_FAULTS)" ]; then echo "filter-sinr-bad: no fault in $(FILTER_SINR_SRC)/tests/cases/filter_sinr_bad"; exit 2; fi
+	@rm -rf $(FILTER_SINR_BAD) && mkdir -p $(FILTER_SINR_BAD)
+	@for script in $(FILTER_SINR_FAULTS); do \
+	    fault=$$(basename $$script .sed); work=$(FILTER_SINR_BAD)/$$fault; \
+	    file=$$(sed -n '1s|^# \(rtl/[a-z0-9_]*\.sv\)$$|\1|p' $$script); \
+	    expected=$$(sed -n '2s/^# expect: //p' $$script); \
+	    if [ -z "$$file" ] || [ ! -f $(FILTER_SINR_SRC)/$$file ] || [ -z "$$expected" ]; then \
+	        echo "filter-sinr-bad: $$script does not name an RTL file and an expected message in its first two lines"; exit 2; fi; \
+	    mkdir -p $$work/rtl $$work/tb && cp $(FILTER_SINR_SRC)/rtl/*.sv $$work/rtl/ && cp -r $(FILTER_SINR_SRC)/tb/. $$work/tb/; \
+	    sed -f $$script $(FILTER_SINR_SRC)/$$file > $$work/$$file; \
+	    if cmp -s $(FILTER_SINR_SRC)/$$file $$work/$$file; then \
+	        echo "filter-sinr-bad: $$fault could not be planted in $$file"; exit 2; fi; \
+	    sed "s|^|$$work/|" $(FILTER_SINR_SRC)/tb/bench.f > $$work/bench.f; \
+	    $(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $$work/bench.f $(ICG_MODEL) \
+	        -Mdir $$work/obj -j $(THREADS) > $$work/build.log 2>&1 || \
+	        { tail -20 $$work/build.log; echo "filter-sinr-bad: $$fault does not build"; exit 2; }; \
+	    binary=$$(realpath $$work/obj/Vwildebeest_meas_tb); (cd $(FILTER_SINR_SRC) && $$binary +test=filter_sinr +period_ns=0.832) \
+	        > $$work/filter_sinr.log 2>&1; \
+	    echo "$$fault ($$file): $$(grep '^BENCH' $$work/filter_sinr.log | tail -1)"; \
+	    if grep -q "^BENCH PASS" $$work/filter_sinr.log || ! grep -q "^BENCH FAIL" $$work/filter_sinr.log; then \
+	        echo "filter-sinr-bad: the bench did not fail $$fault"; exit 1; fi; \
+	    grep -m1 -- "$$expected" $$work/filter_sinr.log || \
+	        { grep -m3 '^ERROR' $$work/filter_sinr.log; echo "filter-sinr-bad: the bench failed $$fault for another reason"; exit 1; }; \
+	done
+	@echo "filter-sinr-bad: the filter_sinr test fails all $(words $(FILTER_SINR_FAULTS)) faulty copies as it should"
