@@ -3777,6 +3777,11 @@ bit for bit (*Wildebeest-MEAS interface*, section "Changes from release
      - 12,075
      - 12,083
 
+The new register adds no level to the filter's paths. On the final database
+the path-class timer gives the filter's worst endpoint +41.6 ps at SS, where
+release 3.0 had +42.4 ps (run r35), and the whole block meets setup at SS
+with +29.6 ps (run r37).
+
 Changes from release 2.2
 ========================
 
