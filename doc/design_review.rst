@@ -889,3 +889,76 @@ but not through the ratio of its two clocks.
        old testbench's, and at 832 ps (r32). Every run at 832 ps on RTL and
        netlists, coverage and the mutant run at 832 ps in the sign-off run
        (r33).
+
+Review of release 3.1
+=====================
+
+Release 3.1 adds a second filter code per layer (``KCOEF_SINR``) and a
+``REVISION`` register to release 3.0 (*Wildebeest-MEAS specification*,
+section "Changes from release 3.0"). Before the work started, one reviewer
+with only the requirements, the plan of the change and the released design
+read the register port, the sequencer, the filter, the testbench and the
+constraints. The locked testbench cases write only ``KCOEF`` and ``CTRL``
+values 0 and 1, the rules of both resets carry over, and the area and scan
+arithmetic held. Four faults were found, and the plan was changed before any
+RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R70
+     - high
+     - The first plan chose the RS-SINR code with a ``split`` bit in
+       ``CTRL``. Software stops the engine with ``CTRL`` = 0, which clears
+       ``enable`` and ``split`` at one ``ctrl_clk`` edge. The enable reaches
+       ``clk`` through a synchronizer, so an occasion can still start in the
+       next three ``clk`` edges and take the code through the unsynchronized
+       path while ``split`` settles. The SINR pass then filters a whole
+       occasion with any code from 0 to 15.
+     - No ``split`` bit, and ``CTRL`` is unchanged. A ``KCOEF`` write also
+       writes ``KCOEF_SINR``, which has its own address and changes only
+       under the rule of ``KCOEF``. Software of release 3.0 gets equal
+       codes, and no write that clears the enable changes a code.
+     - The ``filter_sinr`` test, which writes ``CTRL`` = 0 at six points
+       around the engine's pick while the layer's codes differ (r36), and
+       the crossing check with the written reason of ``KCOEF_SINR`` (r37).
+   * - R71
+     - medium
+     - The testbench's register run writes all ones to the undefined
+       address ``0x003`` and expects 0 back. In release 3.1 that address is
+       ``KCOEF_SINR``, so the run fails on the RTL and on both netlists, and
+       coverage and mutants, which need every run to pass, fail with it.
+     - The probe moves to another undefined address, and the same run
+       checks the new registers' reset values, the read-back of
+       ``KCOEF_SINR``, the mirrored write and the read-only ``REVISION``.
+     - The register run at 832 ps on the RTL (r36) and on both netlists
+       (r37).
+   * - R72
+     - medium
+     - The plan justified the filter's new select with 176 ps of slack, a
+       figure of release 2.2 at 1.0 ns. At 832 ps the filter's paths keep
+       42.4 ps, from ``mul_pass`` through the coefficient table and the
+       rounding select. A field select in front of both adds a mux level to
+       paths that start at that flop.
+     - The filter loads the code of the field that it is about to filter
+       into ``filter_k`` in ``F_PREP``, so both selects start at a flop as
+       in release 3.0.
+     - Setup at SS in r37 (+29.6 ps), and the filter's class in the
+       path-class timer on the final database, +41.6 ps against release
+       3.0's +42.4 ps (r35).
+   * - R73
+     - low
+     - The planted decode fault of ``filter-codes-bad`` is applied by a
+       pattern on the expression ``filter_k``. A rename in the filter stops
+       it with "could not be planted".
+     - The register in the filter keeps the name ``filter_k``, and new
+       planted faults cover the SINR field filtered with the RSRP code and
+       a missing mirrored write.
+     - ``make filter-codes-bad`` failing all six copies and ``make
+       filter-sinr-bad`` all four (r36).
