@@ -18,13 +18,18 @@ block.
 What the ports do and how the registers behave is in *Wildebeest-MEAS
 interface*. The floorplan, clock trees, bus plan and power grid are in
 *Wildebeest-MEAS specification*, sections "Floorplan", "Clock tree", "Bus
-plan" and "Power grid". These notes describe release 3.0, the 1.2 GHz speed
-grade of release 2.2 (*Wildebeest-MEAS specification*, section "Speed
-grade"). It has the function, cycle counts, outline, pins and RTL of release
-2.2, with a new layout from synthesis on. The figures below come from release
-3.0's sign-off run r30, made from a clean checkout of commit 3221d16, unless
-they are marked otherwise. Section "Changes from release 2.2" gives what
-changes for the chip.
+plan" and "Power grid". These notes describe release 3.1, which adds a
+second filter coefficient per layer and a revision register to release 3.0,
+the 1.2 GHz speed grade of release 2.2 (*Wildebeest-MEAS specification*,
+sections "Speed grade" and "Changes from release 3.0"). Release 3.1 has
+release 3.0's clocks, cycle counts, outline and pins, with a new layout from
+synthesis on. Section "Changes from release 3.0" gives release 3.1's
+sign-off figures, taken from its run r37, and what changes for software
+and for the chip. The scan chains, the hand-off views and the spare cells
+below are release 3.1's as well. The other figures come from release 3.0's
+sign-off run r30, made from a clean checkout of commit 3221d16, unless they
+are marked otherwise, and section "Changes from release 2.2" gives what
+release 3.0 changed.
 
 Ports
 =====
@@ -419,12 +424,12 @@ group nearest its ``scan_in`` and ends it at the one nearest its
 ``scan_out``. The flops between run north through the west half of the group
 and back south through the east half. Once the clock tree stands, they are
 put in order of the leaf buffer that clocks them, which spares the hold
-buffers that a link between two leaves needs. In r30 the new order left
-1,452 links between two leaves, where the stitch had left 7,792
-(``build/cts/scan_order.rpt``). Chain 15 holds the 120 scan flops of
-``ctrl_clk``. The stitch stage writes each chain's clock, length and end
+buffers that a link between two leaves needs. In r37 the new order left
+1,272 links between two leaves, where the stitch had left 7,598
+(``build/cts/scan_order.rpt``). Chain 15 holds the 152 scan flops of
+``ctrl_clk``, 32 more than in release 3.0 for ``KCOEF_SINR``. The stitch stage writes each chain's clock, length and end
 flops into ``build/stitch/scan_chains.rpt``, which the pattern generator
-needs, and the new order keeps all three. How far r30's chain ends lie from
+needs, and the new order keeps all three. How far r37's chain ends lie from
 their pins (``build/stitch/scan_ends.rpt``) was not read for these notes.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` at 1, which selects the
@@ -440,13 +445,13 @@ pin to the budget of its chain in both modes.
 The ASAP7 scan flop (``SDFH``) stores the complement of its scan input, so
 the data inverts at every flop. With an even number of inversions along a
 chain ``scan_out`` gives the bit that went in, and with an odd number its
-complement. The project's scan-shift check traced every chain of the r30
+complement. The project's scan-shift check traced every chain of the r37
 netlist, counting the flops and the inverters between them, and shifted
-patterns through all 16 chains (12,195 flops in 1,029 cycles). Every chain
-shifted as the stitch reported it. The inversion count of each chain in r30
-was not read for these notes, so the table leaves it out.
+patterns through all 16 chains (12,235 flops in 1,030 cycles). Every chain
+shifted as the stitch reported it. Chains 8 to 14 invert once from
+``scan_in`` to ``scan_out``, and chains 0 to 7 and 15 do not.
 
-.. list-table:: Scan chains (r30)
+.. list-table:: Scan chains (r37)
    :header-rows: 1
 
    * - chain
@@ -458,116 +463,116 @@ was not read for these notes, so the table leaves it out.
      - last flop
    * - 0
      - ``clk``
-     - 805
+     - 806
      - 14.556
      - 17.676
-     - ``u_fft_engine.partial_low[12]``
-     - ``u_fft_engine.product_im[54]``
+     - ``u_fft_engine.partial_low[27]``
+     - ``u_fft_engine.partial_low[28]``
    * - 1
      - ``clk``
-     - 805
+     - 806
      - 26.028
      - 37.212
-     - ``u_fft_engine.product_im[58]``
-     - ``u_fft_engine.product_im[63]``
+     - ``u_fft_engine.partial_high[16]``
+     - ``u_fft_engine.partial_high[23]``
    * - 2
      - ``clk``
-     - 805
+     - 806
      - 39.036
      - 51.852
-     - ``u_fft_engine.partial_low[51]``
-     - ``u_fft_engine.product_im[11]``
+     - ``u_fft_engine.partial_high[24]``
+     - ``u_fft_engine.product_re[27]``
    * - 3
      - ``clk``
-     - 805
+     - 806
      - 59.340
      - 67.068
-     - ``u_fft_engine.product_im[15]``
-     - ``u_fft_engine.product_im[19]``
+     - ``u_fft_engine.out_a[71]``
+     - ``u_fft_engine.out_b[87]``
    * - 4
      - ``clk``
-     - 805
+     - 806
      - 82.188
      - 83.340
-     - ``u_fft_engine.u_threshold.noise_sum[26]``
-     - ``u_fft_engine.u_threshold.noise_sum[25]``
+     - ``u_fft_engine.pass_v_3[2]``
+     - ``u_fft_engine.pass_v_4[2]``
    * - 5
      - ``clk``
-     - 805
+     - 806
      - 87.516
      - 101.100
-     - ``u_fft_engine.u_threshold.noise_sum[20]``
-     - ``u_fft_engine.u_threshold.noise_sum[11]``
+     - ``u_fft_engine.pass_v_4[17]``
+     - ``u_fft_engine.out_b[12]``
    * - 6
      - ``clk``
-     - 805
+     - 806
      - 106.428
      - 126.108
-     - ``u_fft_engine.u_threshold.gain_5[53]``
-     - ``u_canceller.tap_data[12]``
+     - ``u_fft_engine.out_b[17]``
+     - ``u_canceller.tap_data[8]``
    * - 7
      - ``clk``
-     - 805
+     - 806
      - 125.532
      - 142.284
-     - ``u_canceller.tap_data[23]``
-     - ``u_sequencer.map_low_stage[20]``
+     - ``u_fft_engine.write_group[7]``
+     - ``u_sequencer.map_low_stage[10]``
    * - 8
      - ``clk``
      - 805
      - 142.860
      - 145.116
-     - ``u_sequencer.access_addr[5]``
-     - ``u_sequencer.map_low_stage[3]``
+     - ``u_sequencer.access_wdata[0]``
+     - ``u_sequencer.map_low_stage[0]``
    * - 9
      - ``clk``
      - 805
      - 155.004
      - 163.452
-     - ``u_sequencer.access_addr[7]``
-     - ``u_sequencer.cross_rdata[15]``
+     - ``u_canceller.tap_data[9]``
+     - ``u_canceller.tap_data[4]``
    * - 10
      - ``clk``
      - 805
      - 170.220
      - 171.516
-     - ``u_sequencer.selected[86]``
-     - ``u_sequencer.selected[47]``
+     - ``u_sequencer.leader_rsrp[4][22]``
+     - ``u_sequencer.leader_rsrp[13][22]``
    * - 11
      - ``clk``
      - 805
      - 180.828
      - 185.340
-     - ``u_sequencer.selected[44]``
-     - ``u_sequencer.leader_index[11][3]``
+     - ``u_sequencer.leader_rsrp[6][21]``
+     - ``u_sequencer.leader_rsrp[4][17]``
    * - 12
      - ``clk``
      - 805
      - 191.724
      - 193.164
-     - ``u_sequencer.leader_index[9][5]``
-     - ``u_sequencer.leader_index[11][5]``
+     - ``u_sequencer.leader_rsrp[4][8]``
+     - ``u_sequencer.leader_rsrp[6][8]``
    * - 13
      - ``clk``
      - 805
      - 197.052
      - 202.284
-     - ``u_sequencer.leader_rsrp[9][3]``
-     - ``u_sequencer.leader_rsrp[5][5]``
+     - ``u_sequencer.leader_rsrp[4][6]``
+     - ``u_sequencer.leader_rsrp[4][2]``
    * - 14
      - ``clk``
      - 805
      - 208.716
      - 212.364
-     - ``u_sequencer.leader_rsrp[13][2]``
-     - ``u_sequencer.leader_rsrp[13][6]``
+     - ``u_sequencer.leader_index[4][3]``
+     - ``u_sequencer.leader_index[8][5]``
    * - 15
      - ``ctrl_clk``
-     - 120
+     - 152
      - 143.436
      - 144.012
-     - ``u_reg_if.cross_addr[3]``
-     - ``u_reg_if.cross_addr[2]``
+     - ``u_reg_if.cross_addr[7]``
+     - ``u_reg_if.cross_addr[6]``
 
 The first two flops of each of the three reset synchronizers (six flops with
 asynchronous clear) are the only flops off the chains.
@@ -942,9 +947,10 @@ view a session, and each part can be built alone. The LEF and the two Liberty
 models are committed in ``views/`` (``make views-commit`` copies new ones
 there), while the others are built and not committed. The sign-off run
 compares the committed files with a fresh build and fails if they differ. In
-r30 the committed LEF equalled the fresh one and no entry of either Liberty
-model differed. The LEF is still the same file as release 1.0's, while the
-Liberty models and the spare cell list are release 3.0's.
+r37 the committed LEF equalled the fresh one and no entry of either Liberty
+model differed. The LEF is still the same file as release 1.0's, and the
+Liberty models are release 3.1's. The spare cell list, generated again from
+release 3.1's layout, equals release 3.0's.
 
 .. list-table::
    :header-rows: 1
@@ -1037,6 +1043,181 @@ Note these limits of the Liberty models:
 - The models are timed without the inputs' driving cell, because the one on
   each clock port would count into every arc. No model of shift mode is
   built.
+
+Changes from release 3.0
+========================
+
+Release 3.1 replaces release 3.0 in place. It adds a second filter
+coefficient per layer and a revision register, and keeps every port, clock,
+cycle count, the outline and the pins. The layout is new from synthesis on,
+with release 3.0's floorplan, clock tree settings, scripts and constraints.
+Release 3.0 builds from commit ec0a1a2.
+
+For software
+------------
+
+.. list-table:: Registers of release 3.1
+   :header-rows: 1
+
+   * - address
+     - name
+     - release 3.0
+     - release 3.1
+   * - ``0x002``
+     - ``KCOEF``
+     - filter code of layer j for RSRP and RS-SINR
+     - RSRP filter code of layer j. A write also writes the same value into
+       ``KCOEF_SINR``.
+   * - ``0x003``
+     - ``KCOEF_SINR``
+     - undefined, reads 0
+     - RS-SINR filter code of layer j, the code table of ``KCOEF``
+   * - ``0x004``
+     - ``REVISION``
+     - undefined, reads 0
+     - reads ``0x00000301``, writes are ignored
+
+A driver of release 3.0 writes only ``KCOEF`` and runs unchanged, with
+release 3.0's reports and history bit for bit, because each of its
+``KCOEF`` writes sets both codes. The testbench shows this with the twelve
+cases of release 3.0, which pass unchanged on release 3.1. A driver that
+wants separate codes writes ``KCOEF`` with the ``filterCoefficientRSRP``
+codes and then ``KCOEF_SINR`` with the ``filterCoefficientRS-SINR`` codes,
+both while ``CTRL.enable`` is 0. A ``KCOEF`` write after a ``KCOEF_SINR``
+write sets the SINR codes back to the RSRP codes.
+
+``ID`` still reads ``0x4D454153`` on every release since 2.1. Software tells
+release 3.1 from the earlier ones by ``REVISION``, which reads 0 on every
+earlier release, because ``0x004`` was undefined there. A driver that finds
+``REVISION`` at 0 must not rely on ``KCOEF_SINR``. On release 3.0 its write
+is ignored and RS-SINR is filtered with the RSRP code (*Wildebeest-MEAS
+interface*, section "Changes from release 3.0").
+
+For the chip
+------------
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+     - release 3.1
+   * - clocks, outline, pins, LEF
+     - ``clk`` 832 ps, ``ctrl_clk`` 4.0 ns, 222.75 x 148.50 um, 329 pins
+     - Unchanged. ``views/wildebeest_meas.lef`` came out equal to release
+       3.0's, and ``make lef-match`` finds every pin and the outline equal
+       to release 1.0's.
+   * - Liberty models
+     - ``views/wildebeest_meas_SS.lib`` and ``_FF.lib`` at ec0a1a2
+     - The same pins and arcs with new values (table below)
+   * - scan
+     - 16 chains, 12,195 flops, 1,029 shift cycles, chain 15 with 120
+       ``ctrl_clk`` flops
+     - 16 chains, 12,235 flops, 1,030 shift cycles. Chain 15 holds 152
+       ``ctrl_clk`` flops, the 32 of ``KCOEF_SINR`` among them, chains 0
+       to 7 hold 806 flops and chains 8 to 14 805. Every chain has a new
+       order and new end flops (section "Scan"), so patterns must be
+       generated again from release 3.1's netlist and
+       ``build/stitch/scan_chains.rpt``.
+   * - spare cells
+     - 408 in 24 groups, all free
+     - The same 408 cells at the same places, all free.
+       ``views/spare_cells.csv`` was generated again from release 3.1's
+       layout and came out unchanged.
+   * - masks
+     - release 3.0's
+     - Every layer is new.
+   * - workload power (estimate)
+     - 82.13 mW (r33)
+     - 81.24 mW (r37)
+   * - static IR drop (estimate)
+     - 1.80% on ``VSS`` and 1.58% on ``VDD`` (r33)
+     - 1.79% on ``VSS`` and 1.58% on ``VDD`` (r37)
+
+.. list-table:: Sign-off figures (estimates where an SRAM view is in the path)
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (r33)
+     - release 3.1 (r37)
+   * - setup at SS, functional
+     - +34.4 ps
+     - +29.6 ps
+   * - setup at SS, shift
+     - +542.6 ps
+     - +501.8 ps
+   * - hold at FF
+     - +11.5 ps
+     - +12.0 ps
+   * - ``clk`` insertion and skew, sign-off figure
+     - 226.0 ps, 32.1 ps
+     - 246.6 ps, 29.0 ps
+   * - gating setup at SS and hold at FF
+     - +93.7 ps and +39.0 ps
+     - +91.6 ps and +26.8 ps
+   * - workload power, of which the clock tree buffers
+     - 82.13 mW, 5.17 mW
+     - 81.24 mW, 4.05 mW
+   * - cell area
+     - 9,811.6 um2
+     - 9,693.5 um2
+   * - cells synthesized and placed
+     - 53,888 and 62,331
+     - 53,236 and 60,696
+
+Power falls by 0.9 mW, almost all in the clock tree. Its builder made 449
+buffers on ``clk`` where release 3.0 had 1,037, with leaf buffers of up to
+40 sinks instead of 21 and one more level, so the insertion rose by about
+20 ps and the tree's power fell by 1.1 mW. The gating hold at FF of
++26.8 ps is at a clock gate of ``reg_if`` on ``ctrl_clk``, two of which are
+new for ``KCOEF_SINR``.
+
+The port arcs of the new models against release 3.0's
+(``make lib-arcs LIB_ARCS_BASE=ec0a1a2``, 20 ps of transition and 10 fF,
+worst bit of a bus, in ps):
+
+.. csv-table:: Port arcs of the Liberty models (ps)
+   :header: port, arc, 3.0 SS, 3.1 SS, 3.0 FF, 3.1 FF
+
+   ``clk``, "clock insertion, early", 190.7, 188.6, 119.2, 121.0
+   ``clk``, "clock insertion, late", 242.2, 240.3, 158.2, 154.6
+   ``ctrl_clk``, "clock insertion, early", 68.8, 70.4, 44.9, 46.1
+   ``ctrl_clk``, "clock insertion, late", 83.6, 89.9, 52.2, 56.4
+   ``ctrl_rst_n``, "setup", -51.8, -56.0, -33.5, -35.4
+   ``reg_ack``, "clock to output, late", 289.2, 288.0, 148.5, 156.8
+   ``reg_addr``, "hold", -11.9, -7.4, 9.3, 11.6
+   ``reg_addr``, "setup", 206.9, 209.9, 84.4, 84.3
+   ``reg_rdata``, "clock to output, late", 391.0, 401.1, 199.1, 210.7
+   ``reg_req``, "hold", -37.2, -6.1, -10.9, 5.1
+   ``reg_req``, "setup", 134.2, 96.5, 60.1, 42.2
+   ``reg_wdata``, "hold", -3.3, 1.7, 11.2, 14.6
+   ``reg_wdata``, "setup", 81.6, 85.4, 30.6, 28.6
+   ``reg_we``, "hold", -12.7, -5.7, 9.0, 12.6
+   ``reg_we``, "setup", 67.5, 60.8, 22.7, 19.5
+   ``rpt_data``, "clock to output, late", 416.6, 411.1, 231.7, 225.5
+   ``rpt_ready``, "hold", 86.9, 89.9, 80.6, 83.5
+   ``rpt_ready``, "setup", 18.8, 30.4, -24.1, -15.5
+   ``rpt_valid``, "clock to output, late", 412.8, 412.7, 232.4, 230.4
+   ``rst_n``, "setup", -201.9, -198.1, -126.4, -125.9
+   ``scan_in``, "hold", 106.5, 110.5, 85.1, 81.4
+   ``scan_in``, "setup", 61.8, 57.0, 21.0, 18.6
+   ``scan_out``, "clock to output, late", 439.6, 427.5, 238.7, 238.3
+   ``tone_data``, "hold", 113.3, 89.8, 93.9, 83.3
+   ``tone_data``, "setup", -7.5, 37.0, -36.6, -20.4
+   ``tone_tag``, "hold", 167.8, 149.7, 103.6, 93.6
+   ``tone_tag``, "setup", 9.6, 73.3, -19.8, 0.9
+   ``tone_valid``, "hold", 84.3, 150.7, 61.8, 93.7
+   ``tone_valid``, "setup", -10.9, -71.7, -17.8, -53.2
+
+The tone inputs moved most. Their port registers are the same, but the
+placement and the repair gave them other buffers. In release 3.0
+``tone_valid`` passed two inverters on its way to ``u_tone_ingress`` (about
+100 ps at SS), and in release 3.1 one buffer (37 ps), while the register's
+clock came about 20 ps later. Its setup requirement at SS fell by 61 ps and
+its hold requirement rose by 66 ps. Every port still meets the budget of
+the constraints, which the sign-off ``sdc`` and ``slack`` checks hold, and
+a front end that met release 3.0's models must be timed again against
+these.
 
 Changes from release 2.2
 ========================
