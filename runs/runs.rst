@@ -423,3 +423,43 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 9,812
      - ``r33_release30_signoff.rst``
+   * - r35
+     - f78c2fa (release 3.1 RTL)
+     - first layout of release 3.1, partial sign-off groups pass, filter class +41.6 ps
+     - +29.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,693
+     - ``r35_release31_layout.rst``
+   * - r36
+     - fe3089d
+     - model, filter_sinr case, testbench, planted faults, coverage and mutants, proofs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r36_release31_function.rst``
+   * - r37
+     - fe3089d (release 3.1)
+     - clean checkout, make signoff, SIGNOFF PASS with pending empty, project checks pass, layout equal to r35's
+     - +29.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,693
+     - ``r37_release31_signoff.rst``
+   * - r38
+     - fe3089d (release 3.1)
+     - release bars on r37's layout, SIGNOFF PASS, record 19 of 19
+     - +29.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,693
+     - ``r37_release31_signoff.rst``

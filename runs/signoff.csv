@@ -20,19 +20,19 @@ wildebeest_meas_1200,bench_cancel_cycles,493
 wildebeest_meas_1200,bench_cancel_worst_cycles,496
 wildebeest_meas_1200,bench_ingress_stall_cycles,6.67
 wildebeest_meas_1200,bench_resource_cycles,576
-wildebeest_meas_1200,cell_area_um2,9811.63
+wildebeest_meas_1200,cell_area_um2,9693.48
 wildebeest_meas_1200,core_area_um2,31493.2
 wildebeest_meas_1200,die_area_um2,33078.4
-wildebeest_meas_1200,excepted_endpoints,372
+wildebeest_meas_1200,excepted_endpoints,388
 wildebeest_meas_1200,exceptions,14
-wildebeest_meas_1200,hold_slack_ns,0.011459
+wildebeest_meas_1200,hold_slack_ns,0.012044
 wildebeest_meas_1200,max_delays_ns,0.832
 wildebeest_meas_1200,period_ns,0.832
-wildebeest_meas_1200,power_mw,82.1285
-wildebeest_meas_1200,setup_slack_ns,0.034441
-wildebeest_meas_1200,synth_cells,53888
-wildebeest_meas_1200,timed_endpoints,52488
-wildebeest_meas_1200,wire_length_um,467780
+wildebeest_meas_1200,power_mw,81.242
+wildebeest_meas_1200,setup_slack_ns,0.029571
+wildebeest_meas_1200,synth_cells,53236
+wildebeest_meas_1200,timed_endpoints,52652
+wildebeest_meas_1200,wire_length_um,456321
 wildebeest_meas_eco1,bench_cancel_cycles,470
 wildebeest_meas_eco1,bench_cancel_worst_cycles,598
 wildebeest_meas_eco1,bench_ingress_stall_cycles,19
