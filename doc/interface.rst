@@ -242,8 +242,9 @@ acknowledged.
    * - ``0x004``
      - ``REVISION``
      - RO
-     - ``0x00000301``
-     - release of the block (3.1), writes are ignored
+     - ``0x00000301`` or ``0x00010301``
+     - [15:0] function release (``0x0301``, release 3.1), [23:16] variant
+       (0 two lanes, 1 derivative L1), writes are ignored
    * - ``0x010``
      - ``STATUS``
      - RO
@@ -542,6 +543,44 @@ Outcomes where requests meet
        ``CTRL.enable`` is set. The core takes a crossing request at R5 at
        the earliest, so a register access waits until then. When ``rst_n``
        rises just before an edge, that edge may or may not count as R1.
+
+Derivative L1
+-------------
+
+Derivative L1 (top ``wildebeest_meas_l1``) has these ports, registers and
+outcomes with one butterfly lane and ``clk`` at 1.0 ns. Software sees one
+difference in the registers. ``REVISION`` reads ``0x00010301`` on the
+derivative and ``0x00000301`` on release 3.1, and ``ID`` reads
+``0x4D454153`` on both. A driver reads the function release from bits 15:0,
+so the same driver serves both parts, and it takes the variant from bits
+23:16 only to plan its measurement load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.1
+     - derivative L1
+   * - ``REVISION``
+     - ``0x00000301``
+     - ``0x00010301``
+   * - ``clk``
+     - 832 ps
+     - 1.0 ns
+   * - cycles of an uncancelled resource, at most
+     - 576 (479 ns)
+     - 1,152 (1,152 ns)
+   * - extra cycles of a cancelled resource, at most
+     - 512 (426 ns)
+     - 1,024 (1,024 ns)
+
+The reports, the filter history and every outcome of this document are the
+same on both parts for the same tones and register writes. Only their times
+differ, because the derivative's engine takes longer per resource. An
+occasion therefore holds its half of the tone buffer longer, and an occasion
+that arrives while both halves are still held is an overrun, as on release
+3.1 (``OVERRUN_COUNT``). Software that measures many resources per occasion
+on a fast occasion rate must plan for the derivative's lower rate.
 
 Changes from release 3.0
 ------------------------

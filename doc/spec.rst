@@ -3454,6 +3454,371 @@ unrelated phases and the test passed by chance. At 1.0 ns the phase cycle is
 4 and every run of the testbench gives the same log as before, line for line
 (run r32). At 832 ps the order test succeeds at its third attempt.
 
+Derivative L1
+=============
+
+Derivative L1 is the smaller part of the family, for modems that measure
+fewer resources per occasion. It has release 3.1's function, register map,
+ports, macros, modes, layers and IR limit, with one butterfly lane
+(``LANES = 1``) instead of two and ``clk`` at the requirements' 1.0 ns. The
+requirements accept one or two lanes and let the throughput scale with the
+lane count, so a resource may take 1,152 cycles and a cancelled one up to
+1,024 more. Everything in the sections above holds for the derivative unless
+this section says otherwise.
+
+.. list-table:: The two parts
+   :header-rows: 1
+
+   * - item
+     - release 3.1
+     - derivative L1
+   * - top module, sign-off level
+     - ``wildebeest_meas``, ``wildebeest_meas_1200``
+     - ``wildebeest_meas_l1``, ``wildebeest_meas_l1``
+   * - ``LANES``
+     - 2
+     - 1
+   * - ``clk`` period
+     - 832 ps
+     - 1.0 ns
+   * - ``REVISION`` (``0x004``)
+     - ``0x00000301``
+     - ``0x00010301``
+   * - resource, cancelled extra (cycles at most)
+     - 576, 512
+     - 1,152, 1,024
+   * - outline
+     - 222.75 x 148.50 um
+     - from its own netlist (section "Outline at one lane")
+
+The top ``wildebeest_meas_l1`` has the same 329 ports as ``wildebeest_meas``
+and holds one instance of it with ``LANES = 1`` (``u_core``). Bits 15:0 of
+``REVISION`` give the function release (3.1) and bits 23:16 the variant, 0
+for two lanes and 1 for one. Elaboration refuses any lane count other than 1
+and 2.
+
+One code base builds both parts. The one-lane datapath stands in generate
+branches of ``LANES``, so the two-lane elaboration is release 3.1's logic, and
+``make release31-equal`` proves the two-lane netlist of every later commit
+equal to the RTL of release 3.1.
+
+One-lane transform
+------------------
+
+The lane does one butterfly a cycle. Its slot reads the two halves of that
+butterfly and writes two words seven edges later, so a forward or inverse
+stage takes 128 slots instead of 64. The pipeline of section "Pipeline" and
+both fixed latencies (4 and 7 edges) do not change.
+
+.. list-table:: Read orders at one lane
+   :header-rows: 1
+
+   * - phase
+     - slots and spacing
+     - words of slot ``n``
+   * - forward stage ``s`` (0 to 7)
+     - 128, every cycle
+     - ``n`` with the half bit inserted at bit ``7 - s`` (stage 0:
+       ``{h, n}``, stage 7: ``{n, h}``)
+   * - inverse stage ``s`` (2 to 6)
+     - 128, every cycle
+     - ``n`` with the half bit inserted at bit ``s``
+   * - inverse stage 7
+     - 128, every cycle
+     - ``n`` and ``n + 128``
+   * - load, threshold pass, fused inverse stages 0 and 1
+     - 64 four-word slots, every second cycle
+     - ``4n`` to ``4n + 3``, as at two lanes
+   * - capture pass
+     - 256, every cycle
+     - ``bitrev8(t)``, as at two lanes
+
+The two halves of a butterfly differ in one address bit, so the bank map
+``f(a)`` of section "Working buffer" puts them in two banks, and the
+four-word slots are the two-lane slots. The twiddle index still comes from the
+even word, as ``(p << s) mod 128`` forward and ``(q << (7 - s)) mod 128``
+inverse.
+
+Read after write at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule is that of section "Read after write": a word read in the slot
+presented at edge ``c`` is written at edge ``c + 7``, and a read presented at
+edge ``r`` sees it only when ``r >= c + 7``.
+
+In every butterfly order the slot count fills the seven address bits other
+than the half bit, in order. Word ``a`` is read in slot ``n_s(a)`` of stage
+``s``, which is ``a`` with bit ``7 - s`` taken out (forward). In stage
+``s + 1`` bit ``6 - s`` is taken out instead, so the two slot numbers differ
+only by ``(a[7 - s] - a[6 - s]) x 2^(6 - s)``, at most 64. The stages follow
+each other without a gap, so word ``a`` is read again at least
+128 - 64 = 64 edges after the read that wrote it back, 57 edges after the
+write. The inverse stages 2 to 7 have the half bit at bits 2 to 7 and give the
+same bound. A four-word slot ``m`` reads words ``4m`` to ``4m + 3``, which
+forward stage 7 wrote in its slots ``2m`` and ``2m + 1``. The slot is issued
+at cycle ``2m`` of a pass that starts 128 cycles after stage 7, so it reads
+them 119 edges after the later write. Inverse stage 2 reads word
+``4m + j`` in its slot ``4 floor(m/2) + j``, more than 100 edges after the
+fused slot ``m`` wrote it, and the capture pass reads word ``p`` in cycle
+``bitrev8(p)`` of a pass that starts 128 cycles after the last forward slot.
+
+The load and the threshold pass keep the rule of the two-lane design. A load
+group is written in a four-word slot whose number is at least its own group
+number, so its write lands after the threshold read of its words, and forward
+stage 0 starts only once the last group has joined a slot. Forward stage 0
+reads word ``128 + j`` in its slot ``j``, and the load wrote it in group
+``32 + floor(j/4)``, 64 slots before.
+
+``scripts/wb_map_check.py --lanes 1`` replays an uncancelled, a captured and a
+cancelled resource at one lane, with and without load gaps, and finds at
+least 64 slots between the slot that wrote a word and the slot that reads it, and 23 in the capture pass. It fails
+with ``--broken map`` and ``--broken order`` at one lane too.
+
+Threshold pass and the next load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's three multipliers square one tap a cycle. The threshold pass
+therefore reads one tap pair (``t``, ``t + 128``) a cycle on average, as a
+four-word slot every second cycle whose two signal taps are squared in that
+slot, one on the lane's products ``k1`` and ``k2`` and the other on its
+third product and one added multiplier. The pass takes 128 cycles. The next
+load is paced to the same rate. The tone buffer lets load group ``g`` leave
+no earlier than ``2g`` cycles after the load's first group, counted from the
+load's start, so a group that ingress delays does not delay the ones behind it
+beyond their own lag. Each group joins the four-word slot that reads its
+words, as at two lanes, and the uncancelled resource takes
+
+``128 (load, beside the previous threshold pass) + 8 x 128 (forward) = 1,152``
+
+cycles with no slack at any phase boundary.
+
+.. list-table:: Uncancelled resource at one lane, from slot 0 of its forward stage 0 (``F0``)
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - ``F0 - 128`` to ``F0 - 1``
+     - load, one group in every second cycle
+   * - ``F0 + 128s``
+     - forward stage ``s``
+   * - ``F0 + 1,012``
+     - ``fft_load_ready`` rises (forward stage 7, slot 116)
+   * - ``F0 + 1,013``
+     - ``res_start`` of the next resource
+   * - ``F0 + 1,021 + 2g``
+     - group ``g`` of the next load arrives at the load queue
+   * - ``F0 + 1,024 + 2m``
+     - threshold slot ``m`` (``m`` = 0 to 63), which the next load's group
+       ``m`` joins one cycle later
+   * - ``F0 + 1,152``
+     - forward stage 0 of the next resource
+   * - ``F0 + 1,156``
+     - ``result_valid``
+
+The load's lag is counted against the paced schedule, and the transform
+absorbs ``L = 3`` as at two lanes (section "Load under ingress"). The groups
+wait in the load queue of ``L + 1`` entries, and the head is written only in
+a four-word slot whose number is at least its group number, never in the
+empty cycle between two slots. A group that ingress delays by up to three
+cycles still meets its own slot, so forward stage 0 of the next resource
+starts at ``F0 + 1,152`` as without ingress. The tone buffer's own sweep at one lane
+(the patterns of section "Load under ingress", 54,032 loads) found a lag of
+one cycle at most, against the schedule.
+
+Fused inverse stages
+~~~~~~~~~~~~~~~~~~~~
+
+The fused stage writes ``a0 + a1`` and ``a0 - a1`` into words ``4m`` and
+``4m + 2``, and ``b0 - j b1`` and ``b0 + j b1`` into words ``4m + 1`` and
+``4m + 3``, so every output word of group ``m`` depends on all four input
+words. Two-word slots would read words 2 and 3 a cycle after words 0 and 1,
+the survivor bit of tap 64 or 192 would return at edge 5 of that later slot,
+and words 0 and 1 would be written 8 edges after their read. At one lane the
+fused stage therefore issues one four-word slot every second cycle, reading
+and writing the four banks of the group, and squares both signal taps in that
+slot on the same four products as the threshold pass. Every word is written 7
+edges after its read, and the stage still takes 128 cycles. Unfused, the two
+stages would cost another 128 cycles, which the budget of 1,024 does not hold.
+
+Inverse stream and write-back group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inverse stage 7 yields estimates ``k`` and ``k + 128`` in slot ``k``, one beat
+a cycle (``inverse_index`` = ``k``, estimate ``k`` in ``inverse_data[47:0]``
+and ``k + 128`` in bits 95:48). A resource's tones are at least four apart, so
+each estimate is its own read-modify-write word, and the canceller gathers the
+beats ``(k, k + 128)`` and ``(k + 1, k + 129)`` for even ``k`` into the
+release's write-back group ``{k, k + 1, k + 128, k + 129}``. It offers one
+group every second cycle, and the pair queues, the take rule and the channels
+are those of section "Write-back acceptance". The even beat is taken when the canceller's
+input register is free or its group moves on in that cycle, and the odd beat
+is never refused, so ``inverse_ready`` stays a register. Without ingress the
+first tone-bank read comes three cycles after the first beat, and a
+write-back of ``G`` groups spans ``2 (G - 1) + 4`` cycles from its first read
+to its last write, 130 for N > 128.
+
+Resource cycles at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An uncancelled resource takes 128 + 1,024 = 1,152 cycles from the start of
+its load to the start of the next. A cancelled one runs the fused stage from
+``F0 + 1,024`` and inverse stage ``s`` from ``F0 + 1,024 + 128 (s - 1)``.
+Its beats leave six cycles after their slots, and ``fft_load_ready`` rises
+when the last beat is taken. The first group of the next resource arrives
+9 cycles later, or later still if ``cancel_idle`` is not yet high, and waits
+three cycles in the load queue. The transform adds
+
+``896 + 6 + 9 + 3 = 914``
+
+cycles to the uncancelled figure. The write-back of the last groups ends a
+few cycles after the last beat, so ``res_start`` of the next resource waits
+for ``cancel_idle`` by up to 10 cycles more. The testbench measured
+``FIGURE cancel_cycles`` of 921 to 923 in its runs, 924 at worst over the
+whole ``cancel_worst`` set, and no load above 1,152, which leaves 100 cycles
+of the 1,024 budgeted for a cancellation. A captured resource adds the
+256-cycle capture pass plus 8, as at two lanes.
+
+Tone buffer at one lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The load reads one group every second cycle on average, half the bank
+bandwidth of the two-lane load, so a group that meets an ingress write is
+caught up well before its schedule. The pacing holds the window's oldest group
+back until ``load_time`` reaches ``2g``, and lets group ``g`` leave the group
+slots from ``load_time`` ``2g + 4`` on, where group 0 leaves without ingress.
+The window then stays four cycles ahead of the departures, so a group slot is
+empty a cycle before the group after next reads into it.
+
+The write-back offers a group every second cycle, so each pair takes a half in
+every fourth cycle at most and every bank is free in at least half the cycles.
+Most ingress writes then fall into a free cycle. The unit runs of section
+"Cycles lost to ingress", repeated at one lane on 1,204 write-backs with both
+strides, found a loss of 3 cycles at most, against 25 at two lanes, and the
+same final banks as the two-lane path.
+
+Stall count at one lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The definition of section "Stall count" holds at one lane with one change to
+its load term. The load loses a cycle only when its oldest group is due
+(``load_time`` has reached ``2g``) and cannot finish its reads, because a
+read that waits on ingress before its time loses nothing. The write-back term
+is the same: each cycle in which a group with an estimate waits at the head
+of the canceller's queue without entering, and each cycle from the fifth after
+the last entry in which a half or an access is still left.
+
+At one lane the canceller's queue runs dry between groups, because a group
+reaches its head only every second cycle. A group can then wait a cycle at the
+head and the next still enter on time, so a wait need not move the last write.
+The formula ``D - D0 + W`` of the two-lane design, with
+``D0 = 2 (G - 1) + 4``, is therefore only a lower bound of the count at one
+lane, and exact when every wait delays the last entry. The testbench checks
+the count of each write-back against the definition itself. It rebuilds each
+entry from the takes that it reads off the tone-bank pins and fails if a take
+comes before its group could have entered. At two lanes the same rebuild
+equals the formula on every probe.
+
+Size and power at one lane
+--------------------------
+
+.. list-table:: Synthesized cells by unit at 1.0 ns (derivative) and 832 ps (release 3.1)
+   :header-rows: 1
+
+   * - unit
+     - release 3.1
+     - derivative L1
+   * - ``tone_ingress``
+     - 574
+     - 580
+   * - ``tone_buffer``
+     - 13,254
+     - 13,212
+   * - ``seq_gen``
+     - 2,465
+     - 2,442
+   * - ``descrambler``
+     - 1,392
+     - 1,278
+   * - ``fft_engine`` with ``threshold_unit``
+     - 23,605
+     - 16,420
+   * - ``canceller``
+     - 3,342
+     - 3,039
+   * - ``l3_filter``
+     - 3,100
+     - 3,158
+   * - ``report_if``
+     - 1,006
+     - 1,007
+   * - ``sequencer``
+     - 3,499
+     - 3,326
+   * - ``reg_if``
+     - 381
+     - 378
+   * - clock gates, reset synchronizers, top
+     - 618
+     - 518
+   * - total
+     - 53,236
+     - 45,358
+
+The derivative's first synthesis (run r39) has 45,358 cells and 7,143.3 um2
+of them by the floorplan stage's count, before the scan swap. The transform
+engine loses 7,185 cells, a third of its two-lane size, because the second
+lane's complex multiplier, its twiddle path and its product registers go,
+while the pass and write registers of the four-word slots and the added
+multiplier stay. That is more than the plan's estimate of about 5,900 and
+puts the part 2,600 cells below the planned 48,000. The other units change by
+a few per cent, from the clock period and from the one-lane gather and
+pacing. At 0.157 um2 a cell the netlist sits well inside the cell ceiling of
+96,000.
+
+The workload power is estimated from release 2.2, which drew 75.24 mW at
+1.0 GHz with two lanes, 41.0 mW of it the macros' fixed power. The cells'
+34.24 mW scale with the cell count and with the transform's activity per
+cycle, which halves, so the derivative is expected near 69 mW, well under the
+75.2 mW target. The run records give the figure of each layout.
+
+Outline at one lane
+-------------------
+
+The rule of section "Outline" applies to the derivative's own netlist. With
+7,143.3 um2 of cells and 7,978.8 um2 of macros the core must hold
+
+``(7,143.3 + 7,978.8) / 0.52 = 29,080.9 um2``
+
+The root is ``H = 142.84 um``, which rounds up to a die of
+214.65 x 143.10 um = 30,716 um2 (core 210.33 x 138.78 um, 51.8% used), 7%
+under release 3.1's. The core is 4.57 um wider than the tone row needs, so
+each of the four channels keeps 15.14 um of rows, above the 14 um that a
+channel must never go below. The outline holds cells up to
+
+``0.52 x 210.33 x 138.78 - 7,978.8 = 7,199.8 um2``
+
+(rounded down), 56.5 um2 above the netlist. Below about 6,600 um2 of cells
+the tone row, not the area, would set the outline, and the die would be the
+row-limited 210.60 x 140.40 um with a starting utilization below 52%.
+
+The tone pins keep release 1.0's distances from the west edge, so the same
+front end abuts, and the report group ends 1 um inside the east core edge.
+The south pins keep release 1.0's order and spacing, centred on the die as in
+release 3.1. ``make PART=l1 lef-edges`` holds the derivative's pins to release
+1.0's 329 pins on the same edges and in the same order along each edge.
+
+Testbench at one lane
+---------------------
+
+The testbench is the same file for both parts. The design file of each part
+gives it the lane count, the two cycle goals, the write-back group interval
+(one group every cycle at two lanes, every second cycle at one), the
+``REVISION`` value and the top module through its bench defines. Its span rule
+for a write-back of ``G`` groups without ingress is ``i (G - 1) + 4`` cycles
+for the interval ``i``, which is ``G + 3`` at two lanes. The twelve locked
+cases and ``filter_sinr`` give the same reports and history on both parts,
+because the model is untimed.
+
 Power
 =====
 
