@@ -243,6 +243,8 @@ def test_filter_registers():
     engine.write(model.ADDRESS_REVISION, 0)
     check([engine.kcoef, engine.kcoef_sinr, engine.enable] == before, "a REVISION write changes a register")
     check(model.REVISION == 0x301, "REVISION is not release 3.1")
+    check((model.revision(2), model.revision(1)) == (0x0000_0301, 0x0001_0301),
+          "REVISION of the two-lane block or of derivative L1")
 
     # Two occasions of one resource on layer 5, which has code 2 for F_rsrp and code 12 for F_sinr
     item = model.MapEntry(enable=1, n_id=90, start=1, count=256, delay=16, threshold=3, layer=5)

@@ -19,6 +19,13 @@ ADDRESS_CAPTURE = 0x017
 ADDRESS_MAP = 0x100
 
 REVISION = 0x0000_0301
+VARIANTS = {2: 0, 1: 1}
+
+
+def revision(lanes=2):
+    """REVISION of the block with this many butterfly lanes, the variant in bits 23:16."""
+    return VARIANTS[lanes] << 16 | REVISION
+
 
 FILTER_COEFFICIENTS = (32768, 27554, 23170, 19484)
 
