@@ -1,9 +1,11 @@
 // Cancellation of a resource from the tone buffer, and the tap store.
-// Each group of the inverse stream (estimates k, k+1, k+128, k+129) is remodulated with the
-// reference into the correction rnd(z, 5) and queued with its tone numbers for the tone buffer,
-// whose channels read the words, subtract the correction and write them back. The tap store
-// takes the capture stream and serves the sequencer's reads.
-module canceller (
+// Each group of the inverse stream (estimates k, k+1, k+128, k+129, two beats at one lane) is
+// remodulated with the reference into the correction rnd(z, 5) and queued with its tone numbers
+// for the tone buffer, whose channels read the words, subtract the correction and write them
+// back. The tap store takes the capture stream and serves the sequencer's reads.
+module canceller #(
+  parameter int LANES = 2
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -63,13 +65,14 @@ module canceller (
   logic         queue_pop;
   logic [1:0]   queue_count_next;
   logic         in_valid_next;
+  logic         group_in;
 
   always_comb begin
     in_move          = in_valid & (queue_count != 2'd2);
     queue_push       = in_move;
     queue_pop        = wb_valid & wb_ready;
     queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
-    in_valid_next    = (in_valid & ~in_move) | (inverse_valid & inverse_ready);
+    in_valid_next    = (in_valid & ~in_move) | group_in;
   end
 
   // inverse_ready is registered, so it is raised only when the input register is sure to be free
@@ -83,10 +86,32 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (inverse_valid && inverse_ready) begin
-      in_index <= inverse_index;
-      in_data  <= inverse_data;
+  if (LANES == 1) begin : g_gather
+    // Beat 2m holds estimates k and k + 128, beat 2m + 1 holds k + 1 and k + 129 (k = 2m). The
+    // even beat gets the ready rule of a whole group, so the group it writes over has moved on,
+    // and the register then stays invalid up to the odd beat, which is never refused.
+    assign group_in = inverse_valid & inverse_ready & inverse_index[0];
+
+    always_ff @(posedge clk) begin
+      if (inverse_valid && inverse_ready) begin
+        in_index <= {inverse_index[7:1], 1'b0};
+        if (inverse_index[0]) begin
+          in_data[95:48]   <= inverse_data[47:0];
+          in_data[191:144] <= inverse_data[95:48];
+        end else begin
+          in_data[47:0]    <= inverse_data[47:0];
+          in_data[143:96]  <= inverse_data[95:48];
+        end
+      end
+    end
+  end else begin : g_group
+    assign group_in = inverse_valid & inverse_ready;
+
+    always_ff @(posedge clk) begin
+      if (inverse_valid && inverse_ready) begin
+        in_index <= inverse_index;
+        in_data  <= inverse_data;
+      end
     end
   end
 

@@ -1,9 +1,10 @@
 // In-place 256-point transform of one resource in four working-buffer banks: load, forward DIF, then a
 // threshold pass, a capture pass, or the fused inverse stages 0 and 1 followed by inverse stages 2 to 7,
 // whose last stage streams to the canceller. Every cycle issues one slot into a fixed pipeline (address 0,
-// data 1, operands 2, products 3 and 4, sums 5, write register 6, written 7) that runs two butterflies or
-// four taps. A load group rides along in a threshold or empty slot, and a refused inverse beat freezes the
-// pipeline for that cycle.
+// data 1, operands 2, products 3 and 4, sums 5, write register 6, written 7). At two lanes a slot runs two
+// butterflies or four taps. At one lane it runs one butterfly, and the four-tap slots of the threshold and
+// fused passes go out every second cycle. A load group rides along in a threshold or empty slot, and a
+// refused inverse beat freezes the pipeline for that cycle.
 module fft_engine #(
   parameter int LANES = 2
 ) (
@@ -38,9 +39,8 @@ module fft_engine #(
   output logic [47:0]  capture_data
 );
 
-  // The threshold pass reads four taps a cycle to stay ahead of the next load, which needs both lanes.
-  if (LANES != 2) begin : g_lanes_check
-    $error("fft_engine is built for LANES = 2 only");
+  if (LANES != 1 && LANES != 2) begin : g_lanes_check
+    $error("fft_engine is built for LANES = 1 or 2 only");
   end
 
   localparam logic [2:0] PHASE_IDLE      = 3'd0;
@@ -49,6 +49,11 @@ module fft_engine #(
   localparam logic [2:0] PHASE_CAPTURE   = 3'd3;
   localparam logic [2:0] PHASE_FUSED     = 3'd4;
   localparam logic [2:0] PHASE_INVERSE   = 3'd5;
+
+  // Issue cycles of a stage or pass (the capture pass takes 256). At one lane the slot count of a
+  // four-tap pass is twice the slot number, and the odd counts are empty cycles.
+  localparam int SLOTS = LANES == 1 ? 128 : 64;
+  localparam int STAGE_BITS = $clog2(SLOTS);
 
   typedef struct packed {
     logic [2:0] phase;
@@ -69,8 +74,9 @@ module fft_engine #(
   } wide_t;
 
   // Three real products make one complex product (k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)), which
-  // is exact in integers. A square needs two of them.
-  localparam int PRODUCTS = 3;
+  // is exact in integers. A square needs two of them. The one lane has a fourth product, so that a
+  // four-tap slot squares both of its signal taps.
+  localparam int PRODUCTS = LANES == 1 ? 4 : 3;
 
   // Twiddle table
 
@@ -103,6 +109,28 @@ module fft_engine #(
 
   // Address orders and bank map
 
+  function automatic logic four_taps(input logic [2:0] slot_phase);
+    return slot_phase == PHASE_THRESHOLD || slot_phase == PHASE_FUSED;
+  endfunction
+
+  // Slot number of a threshold or fused slot
+  function automatic logic [7:0] pass_slot(input logic [7:0] count);
+    return LANES == 1 ? 8'(count[6:1]) : 8'(count[5:0]);
+  endfunction
+
+  function automatic logic [7:0] insert_half(input logic [6:0] n, input logic [2:0] position, input logic half);
+    case (position)
+      3'd0: return {n, half};
+      3'd1: return {n[6:1], half, n[0]};
+      3'd2: return {n[6:2], half, n[1:0]};
+      3'd3: return {n[6:3], half, n[2:0]};
+      3'd4: return {n[6:4], half, n[3:0]};
+      3'd5: return {n[6:5], half, n[4:0]};
+      3'd6: return {n[6], half, n[5:0]};
+      default: return {half, n};
+    endcase
+  endfunction
+
   function automatic logic [7:0] slot_address(
     input logic [2:0] phase,
     input logic [2:0] stage,
@@ -115,33 +143,41 @@ module fft_engine #(
     slot_address = {n, lane, half};
     case (phase)
       PHASE_FORWARD: begin
-        case (stage)
-          3'd0: slot_address = {half, lane, n};
-          3'd1: slot_address = {n[5], half, lane, n[4:0]};
-          3'd2: slot_address = {n[5:4], half, lane, n[3:0]};
-          3'd3: slot_address = {n[5:3], half, lane, n[2:0]};
-          3'd4: slot_address = {n[5:2], half, lane, n[1:0]};
-          3'd5: slot_address = {n[5:1], half, lane, n[0]};
-          3'd6: slot_address = {n, half, lane};
-          default: slot_address = {n, lane, half};
-        endcase
+        if (LANES == 1) begin
+          slot_address = insert_half(count[6:0], 3'd7 - stage, half);
+        end else begin
+          case (stage)
+            3'd0: slot_address = {half, lane, n};
+            3'd1: slot_address = {n[5], half, lane, n[4:0]};
+            3'd2: slot_address = {n[5:4], half, lane, n[3:0]};
+            3'd3: slot_address = {n[5:3], half, lane, n[2:0]};
+            3'd4: slot_address = {n[5:2], half, lane, n[1:0]};
+            3'd5: slot_address = {n[5:1], half, lane, n[0]};
+            3'd6: slot_address = {n, half, lane};
+            default: slot_address = {n, lane, half};
+          endcase
+        end
       end
       PHASE_INVERSE: begin
-        case (stage)
-          3'd2: slot_address = {n[5:2], lane, half, n[1:0]};
-          3'd3: slot_address = {n[5:3], lane, half, n[2:0]};
-          3'd4: slot_address = {n[5:4], lane, half, n[3:0]};
-          3'd5: slot_address = {n[5], lane, half, n[4:0]};
-          3'd6: slot_address = {lane, half, n};
-          default: slot_address = {half, n, lane};
-        endcase
+        if (LANES == 1) begin
+          slot_address = insert_half(count[6:0], stage, half);
+        end else begin
+          case (stage)
+            3'd2: slot_address = {n[5:2], lane, half, n[1:0]};
+            3'd3: slot_address = {n[5:3], lane, half, n[2:0]};
+            3'd4: slot_address = {n[5:4], lane, half, n[3:0]};
+            3'd5: slot_address = {n[5], lane, half, n[4:0]};
+            3'd6: slot_address = {lane, half, n};
+            default: slot_address = {half, n, lane};
+          endcase
+        end
       end
       PHASE_CAPTURE: begin
         for (int i = 0; i < 8; i++) begin
           slot_address[i] = count[7 - i];
         end
       end
-      default: slot_address = {n, lane, half};
+      default: slot_address = LANES == 1 ? {count[6:1], lane, half} : {n, lane, half};
     endcase
   endfunction
 
@@ -195,11 +231,22 @@ module fft_engine #(
     end
   end
 
-  // Load input. The next load starts LOAD_LEAD cycles before the threshold pass, so that a group that
-  // ingress holds back by up to that many cycles still meets its own threshold slot. Groups wait in a
-  // queue of LOAD_LEAD + 1 entries and are written one a slot, never before the slot that reads their rows.
+  // Load input. The next load starts so that a group that ingress holds back by up to LOAD_LEAD cycles
+  // still meets its own threshold slot, and groups wait in a queue at the load input. They are written
+  // one a slot, never before the slot that reads their rows. At two lanes the load starts LOAD_LEAD
+  // cycles before the threshold pass and the queue holds LOAD_LEAD + 1 groups. At one lane the groups
+  // are due two cycles apart, and a group is due at most LOAD_LEAD + 1 cycles after it can arrive.
   localparam int LOAD_LEAD = 3;
-  localparam int QUEUE_DEPTH = LOAD_LEAD + 1;
+  localparam int QUEUE_DEPTH = LANES == 1 ? (LOAD_LEAD + 2) / 2 : LOAD_LEAD + 1;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int FILL_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  // At two lanes lead_count counts the cycles that the first group of an idle engine has waited. At one
+  // lane it counts the cycles since res_start, and group g is due 12 + 2g cycles after res_start, which
+  // behind a threshold pass is its own threshold slot. Group 0 can arrive 8 cycles after res_start.
+  localparam int LOAD_LATENCY = 8;
+  localparam int LEAD_BITS = LANES == 1 ? 8 : 2;
+  localparam int LEAD_LIMIT = LANES == 1 ? 255 : LOAD_LEAD;
 
   logic [5:0]    load_count;
   logic          load_pending;
@@ -214,11 +261,11 @@ module fft_engine #(
   logic          threshold_slot;
 
   logic [QUEUE_DEPTH-1:0][143:0] queue_data;
-  logic [1:0]    queue_head;
-  logic [1:0]    queue_tail;
-  logic [2:0]    queue_count;
-  logic [1:0]    lead_count;
-  logic          lead_done;
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_BITS-1:0] queue_tail;
+  logic [FILL_BITS-1:0]  queue_count;
+  logic [LEAD_BITS-1:0]  lead_count;
+  logic                  lead_done;
 
   always_ff @(posedge clk) begin
     if (load_valid) begin
@@ -237,20 +284,31 @@ module fft_engine #(
   end
 
   // A group written in this cycle joins the slot in slot[1]. Behind a threshold pass it takes threshold
-  // slots only. On an idle engine the first group waits LOAD_LEAD cycles, so that the later groups reach
-  // the head in time and the 64 writes run without a gap.
+  // slots, and at one lane also an empty cycle once it is due, which lets a late group catch up. On an
+  // idle engine the first group waits out the lead, so that the later groups reach the head in time and
+  // the 64 writes run without a gap (at one lane, without a gap in the schedule).
   assign threshold_slot = valid[1] && slot[1].phase == PHASE_THRESHOLD;
   assign slot_free = !valid[1] || threshold_slot;
-  assign lead_done = lead_count == 2'(LOAD_LEAD);
-  assign hold_valid = queue_count != 3'd0 && slot_free && (threshold_slot || load_count != 6'd0 || lead_done);
+  assign lead_done = lead_count == LEAD_BITS'(LEAD_LIMIT);
 
-  // The forward pass may start one slot before the last group is written, because that group joins the
-  // slot before the first forward slot. load_pending keeps that last write from counting twice.
-  assign load_last = hold_valid && (load_count == 6'd63 || load_count == 6'd62 && queue_count == 3'd2);
+  if (LANES == 1) begin : g_load_schedule
+    assign hold_valid = queue_count != '0 && slot_free &&
+                        (threshold_slot || lead_count >= LEAD_BITS'(LOAD_LATENCY + LOAD_LEAD) + {load_count, 1'b0});
+  end else begin : g_load_lead
+    assign hold_valid = queue_count != '0 && slot_free && (threshold_slot || load_count != 6'd0 || lead_done);
+  end
+
+  // At two lanes the forward pass may start one slot before the last group is written, because that
+  // group joins the slot before the first forward slot. load_pending keeps that last write from counting
+  // twice. At one lane the last group rides in the last threshold slot, before the pass's empty cycle.
+  assign load_last = hold_valid && (load_count == 6'd63 ||
+                                    LANES == 2 && load_count == 6'd62 && queue_count == FILL_BITS'(2));
   assign load_done = load_pending && (loaded || load_last);
 
-  load_meets_free_slot: assert property (@(posedge clk) disable iff (rst) hold_valid |-> !stall && (!valid[1] || threshold_slot && slot[1].count[5:0] >= load_count));
-  load_queue_room: assert property (@(posedge clk) disable iff (rst) load_valid |-> queue_count != 3'(QUEUE_DEPTH) || hold_valid);
+  load_meets_free_slot: assert property (@(posedge clk) disable iff (rst) hold_valid |-> !stall &&
+    (!valid[1] || threshold_slot) && (slot[1].phase != PHASE_THRESHOLD || pass_slot(slot[1].count) >= 8'(load_count)));
+  load_queue_room: assert property (@(posedge clk) disable iff (rst) load_valid |->
+    queue_count != FILL_BITS'(QUEUE_DEPTH) || hold_valid);
 
   // Issue
 
@@ -258,17 +316,19 @@ module fft_engine #(
   logic [2:0] stage;
   logic [7:0] count;
   logic       start_forward;
+  logic       issue_step;
   logic       issue_valid;
   logic       issue_last;
   slot_t      issue;
   logic [3:0][7:0] issue_address;
   logic [3:0][1:0] issue_bank;
-  logic [1:0][6:0] issue_twiddle;
+  logic [LANES-1:0][6:0] issue_twiddle;
   logic [3:0] issue_reads;
   logic [1:0][6:0] issue_tap;
 
   assign start_forward = phase == PHASE_IDLE && load_done;
-  assign issue_valid = phase != PHASE_IDLE || start_forward;
+  assign issue_step = phase != PHASE_IDLE || start_forward;
+  assign issue_valid = issue_step && !(LANES == 1 && four_taps(issue.phase) && issue.count[0]);
 
   always_comb begin
     // While idle the stage and count stay at 0, so the first forward slot is presented without waiting
@@ -277,15 +337,22 @@ module fft_engine #(
     issue.phase = phase == PHASE_IDLE ? PHASE_FORWARD : phase;
     issue.stage = stage;
     issue.count = count;
-    issue_last = issue.phase == PHASE_CAPTURE ? issue.count == 8'd255 : issue.count[5:0] == 6'd63;
+    issue_last = issue.phase == PHASE_CAPTURE ? issue.count == 8'd255 :
+                                                issue.count[STAGE_BITS-1:0] == STAGE_BITS'(SLOTS - 1);
 
     for (int s = 0; s < 4; s++) begin
       issue_address[s] = slot_address(issue.phase, issue.stage, issue.count, s[1], s[0]);
       issue_bank[s] = bank_of(issue_address[s]);
     end
-    issue_reads = issue.phase == PHASE_CAPTURE ? 4'b0001 : 4'b1111;
+    if (issue.phase == PHASE_CAPTURE) begin
+      issue_reads = 4'b0001;
+    end else if (LANES == 2 || four_taps(issue.phase)) begin
+      issue_reads = 4'b1111;
+    end else begin
+      issue_reads = 4'b0011;
+    end
 
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (issue.phase == PHASE_INVERSE) begin
         issue_twiddle[lane] = 7'(issue_address[2 * lane] << (3'd7 - issue.stage));
       end else begin
@@ -293,10 +360,16 @@ module fft_engine #(
       end
     end
 
-    // Tap of the even word of each lane in the last forward stage and the threshold-order passes
+    // Tap of the even word of each lane in the last forward stage and the threshold-order passes. At one
+    // lane the last forward stage counts n (tap bitrev7(n)), and a four-tap slot counts 2m.
     for (int lane = 0; lane < 2; lane++) begin
-      issue_tap[lane] = {lane[0], issue.count[0], issue.count[1], issue.count[2], issue.count[3],
-                         issue.count[4], issue.count[5]};
+      if (LANES == 1) begin
+        issue_tap[lane] = {lane[0] | issue.count[0], issue.count[1], issue.count[2], issue.count[3],
+                           issue.count[4], issue.count[5], issue.count[6]};
+      end else begin
+        issue_tap[lane] = {lane[0], issue.count[0], issue.count[1], issue.count[2], issue.count[3],
+                           issue.count[4], issue.count[5]};
+      end
     end
     for (int lane = 0; lane < 2; lane++) begin
       if (issue.phase == PHASE_FORWARD) begin
@@ -320,7 +393,7 @@ module fft_engine #(
       phase <= PHASE_IDLE;
       stage <= 3'd0;
       count <= 8'd0;
-    end else if (!stall && issue_valid) begin
+    end else if (!stall && issue_step) begin
       if (!issue_last) begin
         phase <= issue.phase;
         stage <= issue.stage;
@@ -379,29 +452,29 @@ module fft_engine #(
       load_count <= 6'd0;
       load_pending <= 1'b0;
       loaded <= 1'b0;
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_count <= 3'd0;
-      lead_count <= 2'd0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      lead_count <= '0;
     end else begin
       if (res_start) begin
         load_count <= 6'd0;
-        lead_count <= 2'd0;
+        lead_count <= '0;
       end else begin
         if (hold_valid) begin
           load_count <= load_count + 6'd1;
         end
-        if (queue_count != 3'd0 && !lead_done) begin
-          lead_count <= lead_count + 2'd1;
+        if ((LANES == 1 || queue_count != '0) && !lead_done) begin
+          lead_count <= lead_count + LEAD_BITS'(1);
         end
       end
       if (load_valid) begin
-        queue_tail <= queue_tail == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_tail + 2'd1;
+        queue_tail <= queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_tail + QUEUE_BITS'(1);
       end
       if (hold_valid) begin
-        queue_head <= queue_head == 2'(QUEUE_DEPTH - 1) ? 2'd0 : queue_head + 2'd1;
+        queue_head <= queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_head + QUEUE_BITS'(1);
       end
-      queue_count <= queue_count + 3'(load_valid) - 3'(hold_valid);
+      queue_count <= queue_count + FILL_BITS'(load_valid) - FILL_BITS'(hold_valid);
       if (res_start) begin
         load_pending <= 1'b1;
       end else if (start_forward && !stall) begin
@@ -421,8 +494,8 @@ module fft_engine #(
   logic [3:0][1:0] read_bank_1;
   logic [3:0]      read_enable;
   logic [3:0][5:0] read_row;
-  logic [1:0][6:0] twiddle_index;
-  sample_t [1:0]   twiddle;
+  logic [LANES-1:0][6:0] twiddle_index;
+  sample_t [LANES-1:0]   twiddle;
   logic [5:2]      write_valid;
   logic [5:2]      write_load;
   logic [4:2][5:0] write_group;
@@ -430,6 +503,8 @@ module fft_engine #(
   logic [3:0][1:0] write_bank;
   logic [3:0][5:0] write_row;
   logic [3:0][5:0] bank_waddr;
+  logic [3:0]      write_word;
+  logic [3:0]      bank_write;
 
   function automatic logic writes_back(input logic [2:0] slot_phase, input logic [2:0] slot_stage);
     return slot_phase == PHASE_FORWARD || slot_phase == PHASE_FUSED ||
@@ -467,7 +542,8 @@ module fft_engine #(
     end
   end
 
-  // Read addresses: every slot of a cycle sits in its own bank
+  // Read addresses: every slot of a cycle sits in its own bank. A one-lane butterfly reads words 0 and 1
+  // of the slot only, and the addresses of words 2 and 3 may share their banks.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_enable <= '0;
@@ -487,7 +563,7 @@ module fft_engine #(
     if (!stall) begin
       for (int b = 0; b < 4; b++) begin
         for (int s = 0; s < 4; s++) begin
-          if (issue_bank[s] == b[1:0]) begin
+          if (issue_bank[s] == b[1:0] && (LANES == 2 || issue_reads[s])) begin
             read_row[b] <= issue_address[s][5:0];
           end
         end
@@ -498,7 +574,7 @@ module fft_engine #(
   // Twiddle lookup, conjugated for the inverse
   always_ff @(posedge clk) begin
     if (!stall) begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         logic [5:0] k;
         logic signed [23:0] cosine_value;
         logic signed [23:0] sine_value;
@@ -528,7 +604,7 @@ module fft_engine #(
       .ren     (read_enable[b] && !stall),
       .raddr   (read_row[b]),
       .rdata   (read_data[b]),
-      .wen     (write_valid_6 && !stall),
+      .wen     (bank_write[b] && !stall),
       .waddr   (bank_waddr[b]),
       .wdata   (memory_word(out_6[b]))
     );
@@ -548,11 +624,12 @@ module fft_engine #(
   // The multiplier registers are packed arrays, so that the RTL reader of sign-off names their bits with
   // one index per dimension, as synthesis does. Their elements read as unsigned, so every product and
   // extension casts them back with signed'().
-  logic [1:0][PRODUCTS-1:0][24:0] operand_a;
-  logic [1:0][PRODUCTS-1:0][23:0] operand_b;
-  sample_t [1:0]                  pass_u_2;
-  sample_t [1:0]                  pass_v_2;
+  logic [LANES-1:0][PRODUCTS-1:0][24:0] operand_a;
+  logic [LANES-1:0][PRODUCTS-1:0][23:0] operand_b;
+  sample_t [1:0]                        pass_u_2;
+  sample_t [1:0]                        pass_v_2;
 
+  // At one lane words 2 and 3 of a slot belong to a four-tap slot or a load group, never to a butterfly
   always_comb begin
     logic last_forward;
     last_forward = slot[1].phase == PHASE_FORWARD && slot[1].stage == 3'd7;
@@ -582,7 +659,7 @@ module fft_engine #(
         factor_sum[lane] = 25'(word_y[lane].re) + 25'(word_y[lane].im);
       end
 
-      if (last_forward) begin
+      if (last_forward && lane < LANES) begin
         power_of[lane] = slot[1].select_b[lane] ? half_difference[lane] : half_sum[lane];
       end else begin
         power_of[lane] = slot[1].select_b[lane] ? word_y[lane] : word_x[lane];
@@ -592,7 +669,7 @@ module fft_engine #(
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         if (butterfly_1) begin
           operand_a[lane][0] <= factor_sum[lane];
           operand_a[lane][1] <= 25'(factor[lane].re);
@@ -600,6 +677,14 @@ module fft_engine #(
           operand_b[lane][0] <= twiddle[lane].re;
           operand_b[lane][1] <= twiddle[lane].im - twiddle[lane].re;
           operand_b[lane][2] <= twiddle[lane].re + twiddle[lane].im;
+        end else if (LANES == 1) begin
+          // second tap of a four-tap slot on products 2 and 3
+          operand_a[lane][0] <= 25'(power_of[0].re);
+          operand_a[lane][1] <= 25'(power_of[0].im);
+          operand_a[lane][2] <= 25'(power_of[1].re);
+          operand_b[lane][0] <= power_of[0].re;
+          operand_b[lane][1] <= power_of[0].im;
+          operand_b[lane][2] <= power_of[1].re;
         end else begin
           operand_a[lane][0] <= 25'(power_of[lane].re);
           operand_a[lane][1] <= 25'(power_of[lane].im);
@@ -608,11 +693,17 @@ module fft_engine #(
           operand_b[lane][1] <= power_of[lane].im;
           operand_b[lane][2] <= power_of[lane].im;
         end
+        for (int i = 3; i < PRODUCTS; i++) begin
+          operand_a[lane][i] <= 25'(power_of[1].im);
+          operand_b[lane][i] <= power_of[1].im;
+        end
+      end
 
+      for (int lane = 0; lane < 2; lane++) begin
         // A load group rides in this slot and takes the pass registers
         if (hold_valid) begin
           pass_u_2[lane] <= hold_sample[2 * lane];
-        end else if (slot[1].phase == PHASE_FORWARD) begin
+        end else if (slot[1].phase == PHASE_FORWARD && lane < LANES) begin
           pass_u_2[lane] <= half_sum[lane];
         end else if (slot[1].phase == PHASE_FUSED) begin
           pass_u_2[lane] <= power_of[lane];
@@ -626,24 +717,24 @@ module fft_engine #(
   // The second word of a lane is only needed by a load or the last forward stage, never beside a stall
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      pass_v_2[lane] <= hold_valid ? hold_sample[2 * lane + 1] : half_difference[lane];
+      pass_v_2[lane] <= hold_valid || lane >= LANES ? hold_sample[2 * lane + 1] : half_difference[lane];
     end
   end
 
   // Products, split over two cycles (edges 3 and 4)
 
-  logic [1:0][PRODUCTS-1:0][36:0] partial_high;
-  logic [1:0][PRODUCTS-1:0][36:0] partial_low;
-  sample_t [1:0]                  pass_u_3;
-  sample_t [1:0]                  pass_v_3;
-  logic [1:0][47:0]               product_re;
-  logic [1:0][47:0]               product_im;
-  sample_t [1:0]                  pass_u_4;
-  sample_t [1:0]                  pass_v_4;
+  logic [LANES-1:0][PRODUCTS-1:0][36:0] partial_high;
+  logic [LANES-1:0][PRODUCTS-1:0][36:0] partial_low;
+  sample_t [1:0]                        pass_u_3;
+  sample_t [1:0]                        pass_v_3;
+  logic [LANES-1:0][47:0]               product_re;
+  logic [1:0][47:0]                     product_im;
+  sample_t [1:0]                        pass_u_4;
+  sample_t [1:0]                        pass_v_4;
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int i = 0; i < PRODUCTS; i++) begin
           partial_high[lane][i] <= 37'(signed'(operand_a[lane][i]) * signed'(operand_b[lane][i][23:12]));
           partial_low[lane][i] <= 37'(signed'(operand_a[lane][i]) *
@@ -659,10 +750,11 @@ module fft_engine #(
     pass_v_4 <= pass_v_3;
   end
 
-  // Real part k1 - k3, imaginary part or power k1 + k2, with the rounding constant of the stage
+  // Real part k1 - k3, imaginary part or power k1 + k2, with the rounding constant of the stage. At one
+  // lane product_im[1] is the power of the second tap, products 2 and 3 with no rounding.
   always_ff @(posedge clk) begin
     if (!stall) begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         logic signed [47:0] product [0:PRODUCTS-1];
         logic signed [47:0] rounding;
         for (int i = 0; i < PRODUCTS; i++) begin
@@ -677,6 +769,9 @@ module fft_engine #(
         end
         product_re[lane] <= product[0] - product[2] + rounding;
         product_im[lane] <= product[0] + product[1] + rounding;
+        for (int i = 3; i < PRODUCTS; i++) begin
+          product_im[1] <= product[2] + product[i];
+        end
       end
       pass_u_4 <= pass_u_3;
     end
@@ -696,14 +791,16 @@ module fft_engine #(
   assign test_valid = valid[4] && (slot[4].phase == PHASE_THRESHOLD || slot[4].phase == PHASE_CAPTURE ||
                                    slot[4].phase == PHASE_FUSED);
 
-  threshold_unit u_threshold (
+  threshold_unit #(
+    .LANES (LANES)
+  ) u_threshold (
     .clk          (clk),
     .rst          (rst),
     .noise_valid  (noise_valid),
     .noise_first  (slot[4].count == 8'd0),
     .test_valid   (test_valid),
     .test_first   (slot[4].count == 8'd0),
-    .test_last    (slot[4].phase == PHASE_CAPTURE ? slot[4].count == 8'd255 : slot[4].count[5:0] == 6'd63),
+    .test_last    (slot[4].phase == PHASE_CAPTURE ? slot[4].count == 8'd255 : pass_slot(slot[4].count) == 8'd63),
     .candidate    (slot[4].candidate),
     .power        (power),
     .shift        (next_threshold),
@@ -722,7 +819,7 @@ module fft_engine #(
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         out_a[lane] <= pass_u_4[lane];
         if (write_load[4] || slot[4].phase == PHASE_FORWARD && slot[4].stage == 3'd7) begin
           out_b[lane].re <= 25'(pass_v_4[lane].re);
@@ -733,6 +830,21 @@ module fft_engine #(
         end else if (slot[4].phase == PHASE_INVERSE) begin
           out_b[lane].re <= product_re[lane][46:22];
           out_b[lane].im <= product_im[lane][46:22];
+        end else if (slot[4].select_b[lane]) begin
+          out_b[lane].re <= -25'(pass_u_4[lane].re);
+          out_b[lane].im <= -25'(pass_u_4[lane].im);
+        end else begin
+          out_b[lane].re <= 25'(pass_u_4[lane].re);
+          out_b[lane].im <= 25'(pass_u_4[lane].im);
+        end
+      end
+
+      // One lane: words 2 and 3 carry a load group or the second tap of a fused slot
+      for (int lane = LANES; lane < 2; lane++) begin
+        out_a[lane] <= pass_u_4[lane];
+        if (write_load[4]) begin
+          out_b[lane].re <= 25'(pass_v_4[lane].re);
+          out_b[lane].im <= 25'(pass_v_4[lane].im);
         end else if (slot[4].select_b[lane]) begin
           out_b[lane].re <= -25'(pass_u_4[lane].re);
           out_b[lane].im <= -25'(pass_u_4[lane].im);
@@ -809,7 +921,7 @@ module fft_engine #(
         out_6[b] <= result[b];
         if (write_valid[5]) begin
           for (int s = 0; s < 4; s++) begin
-            if (write_bank[s] == b[1:0]) begin
+            if (write_bank[s] == b[1:0] && write_word[s]) begin
               out_6[b] <= result[s];
               bank_waddr[b] <= write_row[s];
             end
@@ -835,12 +947,47 @@ module fft_engine #(
     end
   end
 
-  // Streams to the canceller
+  // A one-lane butterfly writes two banks, so each bank has its own enable
+  if (LANES == 1) begin : g_bank_write
+    always_ff @(posedge clk) begin
+      if (!stall) begin
+        for (int s = 0; s < 4; s++) begin
+          write_word[s] <= write_load[4] || slot[4].phase == PHASE_FUSED || s < 2;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bank_write <= '0;
+      end else if (!stall) begin
+        for (int b = 0; b < 4; b++) begin
+          bank_write[b] <= 1'b0;
+          for (int s = 0; s < 4; s++) begin
+            if (write_valid[5] && write_word[s] && write_bank[s] == b[1:0]) begin
+              bank_write[b] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end else begin : g_bank_write_all
+    assign write_word = 4'b1111;
+    assign bank_write = {4{write_valid_6}};
+  end
+
+  // Streams to the canceller. At one lane beat n carries words n and n + 128.
 
   assign inverse_valid = valid[6] && slot[6].phase == PHASE_INVERSE && slot[6].stage == 3'd7;
-  assign inverse_index = {1'b0, slot[6].count[5:0], 1'b0};
-  assign inverse_data = {out_6[3], out_6[1], out_6[2], out_6[0]};
   assign stall = inverse_valid && !inverse_ready;
+
+  if (LANES == 1) begin : g_inverse_beat
+    assign inverse_index = {1'b0, slot[6].count[6:0]};
+    assign inverse_data = {96'd0, out_6[1], out_6[0]};
+  end else begin : g_inverse_group
+    assign inverse_index = {1'b0, slot[6].count[5:0], 1'b0};
+    assign inverse_data = {out_6[3], out_6[1], out_6[2], out_6[0]};
+  end
 
   assign capture_valid = valid[6] && slot[6].phase == PHASE_CAPTURE;
   assign capture_tap = slot[6].count;
@@ -848,17 +995,19 @@ module fft_engine #(
 
   // Ready for the next load: LOAD_LEAD + 9 cycles before the threshold pass, or once the capture pass or
   // the inverse stream is done
+  localparam logic [7:0] READY_COUNT = 8'(SLOTS - 9 - LOAD_LEAD);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fft_load_ready <= 1'b1;
     end else if (res_start) begin
       fft_load_ready <= 1'b0;
     end else if (!stall && issue_valid && issue.phase == PHASE_FORWARD && issue.stage == 3'd7 &&
-                 issue.count == 8'(55 - LOAD_LEAD) && !cancel && !capture) begin
+                 issue.count == READY_COUNT && !cancel && !capture) begin
       fft_load_ready <= 1'b1;
     end else if (!stall && issue_valid && issue.phase == PHASE_CAPTURE && issue_last) begin
       fft_load_ready <= 1'b1;
-    end else if (inverse_valid && inverse_ready && slot[6].count[5:0] == 6'd63) begin
+    end else if (inverse_valid && inverse_ready && slot[6].count[STAGE_BITS-1:0] == STAGE_BITS'(SLOTS - 1)) begin
       fft_load_ready <= 1'b1;
     end
   end

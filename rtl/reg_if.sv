@@ -3,7 +3,9 @@
 // is copied into holding flops one cycle before the crossing request rises,
 // so address, data and direction are stable long before the core samples
 // them. The core's response comes back the same way through a synchronizer.
-module reg_if (
+module reg_if #(
+  parameter int LANES = 2
+) (
   input  logic        ctrl_clk,
   input  logic        rst,
   input  logic        rst_early,
@@ -28,7 +30,8 @@ module reg_if (
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4D454153;
-  localparam logic [31:0] REVISION = 32'h0000_0301;
+  // Bits 23:16 of REVISION name the variant, 1 for the one-lane derivative
+  localparam logic [31:0] REVISION = (LANES == 1) ? 32'h0001_0301 : 32'h0000_0301;
 
   typedef enum logic [2:0] {
     IDLE,

@@ -1,8 +1,11 @@
 // Noise floor, threshold and sums of one resource, on powers formed by the transform's multipliers. During
 // the last forward stage each lane brings the power of the one noise-window tap of its butterfly. During the
-// threshold, capture or fused inverse pass each lane brings its one signal tap, which survives when its power
-// is above the threshold. The survivor bit is ready one cycle after the power, in time for the write-back.
-module threshold_unit (
+// threshold, capture or fused inverse pass each pair of words brings its one signal tap, which survives when
+// its power is above the threshold. The survivor bit is ready one cycle after the power, in time for the
+// write-back. At one lane the last forward stage runs one butterfly a slot, so the noise sum takes power[0].
+module threshold_unit #(
+  parameter int LANES = 2
+) (
   input  logic             clk,
   input  logic             rst,
 
@@ -44,7 +47,7 @@ module threshold_unit (
   // noise window
   always_ff @(posedge clk) begin
     if (noise_valid) begin
-      noise_sum <= (noise_first ? 55'd0 : noise_sum) + 55'(power[0]) + 55'(power[1]);
+      noise_sum <= (noise_first ? 55'd0 : noise_sum) + 55'(power[0]) + (LANES == 2 ? 55'(power[1]) : 55'd0);
     end
     if (noise_valid && noise_first) begin
       shift_held <= shift;

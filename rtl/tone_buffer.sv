@@ -1,9 +1,12 @@
 // Central control of the tone buffer, in front of four channels that each hold a pair of banks.
 // The load reads out of order from a window of two groups and restores the order in three group
-// slots. The write-back splits each group into the halves of its two pairs, and each channel takes
-// its own half when its banks are free, from a two-entry queue per pair or straight from the
-// canceller's queue head while that queue is empty. Only the 32-bit tone of a load read comes back.
-module tone_buffer (
+// slots, and at one lane it is paced to one group every second cycle. The write-back splits each
+// group into the halves of its two pairs, and each channel takes its own half when its banks are
+// free, from a two-entry queue per pair or straight from the canceller's queue head while that
+// queue is empty. Only the 32-bit tone of a load read comes back.
+module tone_buffer #(
+  parameter int LANES = 2
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -101,7 +104,9 @@ module tone_buffer (
   logic [7:0]      load_free;
   logic [3:0]      want0;
   logic [3:0]      want1;
+  logic            w0_read;
   logic            w0_done;
+  logic            window_due;
   group_t          refill;
   group_t          init0;
   group_t          init1;
@@ -136,7 +141,8 @@ module tone_buffer (
       end
     end
 
-    w0_done = w0_valid & ((w0_todo & ~want0) == 4'b0000);
+    w0_read = w0_valid & ((w0_todo & ~want0) == 4'b0000);
+    w0_done = w0_read & window_due;
   end
 
   always_ff @(posedge clk) begin
@@ -356,9 +362,33 @@ module tone_buffer (
   logic [3:0]            out_full;
   logic [3:0][31:0]      out_word;
   logic                  out_ready;
+  logic                  leave_due;
+
+  // Load pacing. At one lane the transform takes a load group every second cycle, so group g
+  // may leave no earlier than load_time 2g + 4, where group 0 leaves without ingress, and may
+  // finish its window no earlier than load_time 2g. The schedule counts from the load start, so
+  // a late group does not delay the ones after it. Holding the window to the schedule as well
+  // keeps a group slot from being read into before its group has left.
+  if (LANES == 1) begin : g_pace
+    logic [7:0] load_time;
+
+    always_ff @(posedge clk) begin
+      if (rst || load_init) begin
+        load_time <= 8'd0;
+      end else if (load_time != 8'hff) begin
+        load_time <= load_time + 8'd1;
+      end
+    end
+
+    assign window_due = w1_group - 7'd1 <= load_time[7:1];
+    assign leave_due  = {1'b0, out_group} + 7'd2 <= load_time[7:1];
+  end else begin : g_free
+    assign window_due = 1'b1;
+    assign leave_due  = 1'b1;
+  end
 
   always_comb begin
-    out_ready = out_active;
+    out_ready = out_active & leave_due;
     for (int j = 0; j < 4; j++) begin
       out_need[j] = {1'b0, out_group, 2'(j)} < count;
       case (out_slot)
@@ -438,7 +468,8 @@ module tone_buffer (
   // cycle with or without ingress, and without ingress a group enters every cycle and the last
   // write lands four cycles after the last entry. So we count the cycles in which such a group
   // waits at the head, and after the last entry every cycle from the fifth on that still has a
-  // half queued or an access in a bank.
+  // half queued or an access in a bank. A load group counts only once it is due, because at one
+  // lane its reads may wait on ingress ahead of its time without losing a cycle.
   logic       wb_words;
   logic [2:0] tail_cycles;
 
@@ -449,7 +480,7 @@ module tone_buffer (
       stall_cycle <= 1'b0;
       tail_cycles <= 3'd0;
     end else begin
-      stall_cycle <= (w0_valid & ~w0_done)
+      stall_cycle <= (w0_valid & ~w0_read & window_due)
                    | (wb_words & ~wb_enter)
                    | (~wb_words & ~wb_idle & (tail_cycles == 3'd4));
       if (wb_words & wb_enter) begin

@@ -27,6 +27,10 @@ module wildebeest_meas #(
   output logic [15:0]  scan_out
 );
 
+  if (LANES != 1 && LANES != 2) begin : g_lanes_check
+    $error("wildebeest_meas is built for LANES = 1 or 2 only");
+  end
+
   // The chains are stitched in the layout flow
   assign scan_out = 16'b0;
 
@@ -230,7 +234,9 @@ module wildebeest_meas #(
     .tone_bus_data        (tone_bus_data)
   );
 
-  tone_buffer u_tone_buffer (
+  tone_buffer #(
+    .LANES (LANES)
+  ) u_tone_buffer (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
@@ -312,7 +318,9 @@ module wildebeest_meas #(
     .capture_data   (capture_data)
   );
 
-  canceller u_canceller (
+  canceller #(
+    .LANES (LANES)
+  ) u_canceller (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -465,7 +473,9 @@ module wildebeest_meas #(
     .gate_filter_enable    (gate_filter_enable)
   );
 
-  reg_if u_reg_if (
+  reg_if #(
+    .LANES (LANES)
+  ) u_reg_if (
     .ctrl_clk    (ctrl_clk),
     .rst         (ctrl_rst),
     .rst_early   (ctrl_rst_early),
