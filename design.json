@@ -52,6 +52,14 @@
       "tb/wildebeest_meas_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "BENCH_LANES": "2",
+      "BENCH_RESOURCE_CYCLES": "576",
+      "BENCH_CANCEL_CYCLES": "512",
+      "BENCH_WB_INTERVAL": "1",
+      "BENCH_REVISION": "00000301",
+      "BENCH_DUT": "wildebeest_meas"
+    },
     "data": [
       "tests/cases"
     ],
