@@ -1,32 +1,72 @@
 # Wildebeest-MEAS implementation flow
 
-DESIGN_NAME := wildebeest_meas
+# Parts
+# PART=base is release 3.1, the two-lane block at 832 ps, in build/. PART=l1 is derivative
+# L1, one lane at 1.0 ns, in build/l1. The lane count follows from the part. Each part
+# sets its own DIE_AREA, because a make of one part that starts the other hands its
+# settings down in the environment. Only DIE_AREA on the command line overrides it.
+PART ?= base
+ifeq ($(origin LANES),command line)
+$(error LANES follows from PART; give PART=base or PART=l1)
+endif
 
+ifeq ($(PART),base)
+DESIGN_NAME := wildebeest_meas
 # Release 3.0 is the 1.2 GHz speed grade, signed off under its own configuration.
 CONFIG := $(DESIGN_NAME)_1200
+LANES := 2
+TOP_PARAMETERS := LANES=$(LANES)
+DESIGN_FILE := design.json
+BUILD := build
+NORTH_PINS := flow/north_pins.csv
+SOUTH_PINS := flow/south_pins.csv
+BENCH_LIST ?= tb/bench.f
+# The outline was fixed at RTL freeze from the 52% utilization of the frozen netlist
+# and never grows. An empty DIE_AREA derives it from the synthesized area again.
+ifneq ($(origin DIE_AREA),command line)
+DIE_AREA := 222.75 148.50
+endif
+else ifeq ($(PART),l1)
+DESIGN_NAME := wildebeest_meas_l1
+CONFIG := $(DESIGN_NAME)
+LANES := 1
+# The top fixes the lane count of the core that it wraps, and the core's instance
+# name prefixes every unit.
+TOP_PARAMETERS :=
+CORE_INSTANCE := u_core
+DESIGN_FILE := designs/$(DESIGN_NAME).json
+BUILD := build/l1
+NORTH_PINS := flow/l1/north_pins.csv
+SOUTH_PINS := flow/l1/south_pins.csv
+BENCH_LIST ?= $(BUILD)/bench.f
+# Until RTL freeze the floorplan derives the outline from the synthesized netlist.
+ifneq ($(origin DIE_AREA),command line)
+DIE_AREA :=
+endif
+else
+$(error PART must be base or l1, not '$(PART)')
+endif
+
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
-LANES ?= 2
 THREADS ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_DIR ?= rtl
-RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# A part reads every RTL file but the top of another part, so that release 3.1's
+# synthesis keeps exactly its inputs.
+PART_TOPS := wildebeest_meas_l1
+RTL_FILES = $(sort $(filter-out $(patsubst %,$(RTL_DIR)/%.sv,$(filter-out $(DESIGN_NAME),$(PART_TOPS))),$(wildcard $(RTL_DIR)/*.sv)))
 MACROS := fakeram_256x64 fakeregfile_64x64 fakeram7_128x64
 
+# The derivative's SDC sets its clk period and sources release 3.1's.
 SDC_FUNC := constraints/$(DESIGN_NAME).func.sdc
-NORTH_PINS := flow/north_pins.csv
-SOUTH_PINS := flow/south_pins.csv
+SDC_BASE := constraints/wildebeest_meas.func.sdc
 
 # Floorplan and placement settings
-# The outline was fixed at RTL freeze from the 52% utilization of the frozen netlist
-# and never grows. An empty DIE_AREA derives it from the synthesized area again.
 CORE_UTILIZATION := 52
 PLACE_DENSITY := 0.45
-DIE_AREA ?= 222.75 148.50
 
-# LANES = 2 builds in build/, other lane counts in build/lanesN/.
-BUILD := build$(if $(filter-out 2,$(LANES)),/lanes$(LANES))
 SYNTH_DIR := $(BUILD)/synth
 RESULTS_DIR := $(BUILD)
 LOG_DIR := $(BUILD)/logs
@@ -34,6 +74,14 @@ STAMPS := $(BUILD)/stamps
 EQ_DIR := $(BUILD)/equivalence
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 stage_db = $(BUILD)/$(1)/$(DESIGN_NAME).odb
+
+# Fields of the design file: the bench's runs, its defines and the clk period
+design_field = $(shell python3 scripts/design_fields.py $(DESIGN_FILE) $(1))
+BENCH_TESTS = $(call design_field,tests)
+BENCH_DEFINES = $(call design_field,defines)
+BENCH_TOP = $(call design_field,bench_top)
+CLK_PERIOD_NS = $(call design_field,period_ns)
+CLK_PERIOD_PS = $(call design_field,period_ps)
 
 export DESIGN_NAME PLATFORM_DIR RESULTS_DIR NETLIST CORE_UTILIZATION PLACE_DENSITY DIE_AREA NORTH_PINS SOUTH_PINS
 export SDC_FILE := $(SDC_FUNC)
@@ -45,9 +93,9 @@ include tools/checks.mk
 .PHONY: all synth floorplan pdn scan_swap gplace spares stitch place cts route_global route_detail eco fill final
 .PHONY: gds picture routed-picture layout signoff signoff-timing project-checks power-sources power-sources-bad
 .PHONY: flow-ci equivalence equivalence-final early check-floorplan check-floorplan-bad north-pins clean FORCE
-.PHONY: model-check map-check sim-four-state signoff-function ci channel-density
+.PHONY: model-check map-check sim-four-state signoff-function signoff-sources ci ci-signoff ci-checks channel-density
 .PHONY: views views-lef views-lib views-spef views-netlist views-sdc views-commit lef-check lef-check-bad
-.PHONY: lef-match lef-match-bad spare-cells spare-check spare-check-bad cancel-worst-all
+.PHONY: lef-match lef-match-bad lef-edges lef-edges-bad spare-cells spare-check spare-check-bad cancel-worst-all
 .PHONY: worst-paths worst-paths-bad south-pins south-pins-check south-pins-check-bad
 .PHONY: power-breakdown power-breakdown-bad lib-arcs lib-arcs-bad
 .PHONY: spare-near-units spare-uses-bad path-classes path-classes-bad gating-slack
@@ -66,11 +114,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) /opt/signoff/sdc.tcl
+FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_BASE) /opt/signoff/sdc.tcl
 
 # Synthesis
 $(STAMPS)/synth.sum: STAMP_SETTINGS = LANES=$(LANES) $(TOOL_VERSIONS)
-$(STAMPS)/synth.sum: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FUNC) FORCE
+$(STAMPS)/synth.sum: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FUNC) $(SDC_BASE) FORCE
 	$(stamp)
 
 # Synthesis and the equivalence check read one copy of the RTL, taken when the stage
@@ -181,10 +229,14 @@ $(VIEWS_NETLISTS) &: $(STAMPS)/views.sum
 	$(call view_session,netlist)
 
 # The models are timed without the inputs' driving cell, because the one on each clock
-# port would count into every arc. The copy in the views drops the line.
-$(MODEL_SDC): $(SDC_FUNC)
+# port would count into every arc. The copy in the views drops the line, with the SDC
+# that a derivative's file sources written out in its place.
+$(MODEL_SDC): $(SDC_FUNC) $(SDC_BASE)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	awk '/^source \[file join \[file dirname \[info script\]\] [a-z0-9_.]*\]$$/ { \
+	        file = "$(dir $(SDC_FUNC))" substr($$NF, 1, length($$NF) - 1); \
+	        while ((getline line < file) > 0) print line; close(file); next } { print }' $< | \
+	    grep -v '^set_driving_cell' > $@
 
 $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(STAMPS)/views.sum $(MODEL_SDC)
 	@mkdir -p $(@D) $(LOG_DIR)
@@ -238,7 +290,7 @@ views: views-lef views-lib views-spef views-netlist views-sdc gds
 
 # views/ holds the LEF and the Liberty models of the two-lane block, as built.
 views-commit: $(VIEWS_LEF) $(VIEWS_LIBS)
-	@[ "$(LANES)" = 2 ] || { echo "views/ holds the block of LANES=2 only"; exit 1; }
+	@[ "$(PART)" = base ] || { echo "views/ holds the views of release 3.1 only"; exit 1; }
 	@mkdir -p views
 	cp $^ views/
 
@@ -267,7 +319,7 @@ lef-check-bad:
 	@echo "lef_pins.py fails on two swapped north pins and on a missing LEF as it should"
 
 # Pins and outline of the LEF against release 1.0's, which release 2.0 replaces in place
-LEF_REFERENCE := views/$(DESIGN_NAME)_1.0.lef
+LEF_REFERENCE := views/wildebeest_meas_1.0.lef
 LEF_MATCH_LEF ?= $(VIEWS_LEF)
 lef-match:
 	python3 scripts/lef_pins.py $(LEF_MATCH_LEF) --match $(LEF_REFERENCE)
@@ -294,6 +346,36 @@ lef-match-bad:
 	@grep -q "cannot read the LEF .*absent.lef" $(LEF_MATCH_BAD)/absent.out || \
 	    { echo "lef_pins.py --match failed without a LEF for another reason"; exit 1; }
 	@echo "lef_pins.py --match fails on a pin moved by one track and on a missing LEF as it should"
+
+# Pins of another outline against release 1.0's: the same pins on the same edges in the
+# same order, the tone group at release 1.0's places from the west edge, the report group
+# as far from the east edge and the south pins at release 1.0's spacing. The derivative's
+# LEF is judged once it is written, its final DEF until then (PIN_LAYOUT names another).
+PIN_LAYOUT ?= $(firstword $(wildcard $(VIEWS_LEF)) $(FINAL)/$(DESIGN_NAME).def)
+lef-edges:
+	python3 scripts/lef_pins.py $(PIN_LAYOUT) --edges $(LEF_REFERENCE)
+
+# A copy with tone_data[0] and tone_data[32], neighbours on the north edge, swapped must
+# fail (exit 1), and a missing file too (exit 2). The copy must differ, so that a failure
+# is the check's own.
+LEF_EDGES_BAD = $(CHECKS)/lef_edges_bad
+LEF_EDGES_COPY = $(LEF_EDGES_BAD)/swapped$(suffix $(PIN_LAYOUT))
+lef-edges-bad:
+	$(call need,$(PIN_LAYOUT))
+	@rm -rf $(LEF_EDGES_BAD) && mkdir -p $(LEF_EDGES_BAD)
+	@sed -E -e 's/(^| )tone_data\[0\]( |$$)/\1tone_data[swap]\2/g' -e 's/(^| )tone_data\[32\]( |$$)/\1tone_data[0]\2/g' \
+	    -e 's/tone_data\[swap\]/tone_data[32]/g' $(PIN_LAYOUT) > $(LEF_EDGES_COPY)
+	@if cmp -s $(PIN_LAYOUT) $(LEF_EDGES_COPY); then echo "the swap left $(PIN_LAYOUT) unchanged"; exit 1; fi
+	@python3 scripts/lef_pins.py $(LEF_EDGES_COPY) --edges $(LEF_REFERENCE) > $(LEF_EDGES_BAD)/swapped.out 2>&1; \
+	    status=$$?; cat $(LEF_EDGES_BAD)/swapped.out; \
+	    if [ $$status -ne 1 ]; then echo "lef_pins.py --edges ended $$status on two swapped north pins, not 1"; exit 1; fi
+	@grep -q "^MISS north pin 17: tone_data\[32\] at [0-9.]* um where the reference has tone_data\[0\]" $(LEF_EDGES_BAD)/swapped.out && \
+	    [ $$(grep -c "^MISS" $(LEF_EDGES_BAD)/swapped.out) -eq 1 ] || \
+	    { echo "lef_pins.py --edges failed the swapped pins for another reason"; exit 1; }
+	@python3 scripts/lef_pins.py $(LEF_EDGES_BAD)/absent$(suffix $(PIN_LAYOUT)) --edges $(LEF_REFERENCE) > $(LEF_EDGES_BAD)/absent.out 2>&1; \
+	    status=$$?; cat $(LEF_EDGES_BAD)/absent.out; \
+	    if [ $$status -ne 2 ]; then echo "lef_pins.py --edges ended $$status without a layout, not 2"; exit 1; fi
+	@echo "lef_pins.py --edges fails on two swapped north pins and on a missing layout as it should"
 
 # Spare cells
 # The spares stage lists the cells it placed. The final DEF and both netlists must hold
@@ -405,10 +487,16 @@ early: $(call stage_db,place)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets on the placed design
+# The derivative's limits set no die area, so its outline is held to the outline rule,
+# from the figures that the floorplan stage reports.
 CHECK_DEF ?= $(BUILD)/place/$(DESIGN_NAME).def
+CHECK_LIMITS := signoff/$(CONFIG).limits.toml
+CHECK_OUTLINE := $(BUILD)/floorplan/outline.rpt
+OUTLINE_MISS := $(if $(filter base,$(PART)),um2 of die_area_um2,the outline of .* is not the)
+
 check-floorplan: $(if $(filter $(BUILD)/place/%,$(CHECK_DEF)),$(call stage_db,place))
 	@mkdir -p $(LOG_DIR)
-	CHECK_DEF=$(CHECK_DEF) FLOW_DIR=flow \
+	CHECK_DEF=$(CHECK_DEF) CHECK_LIMITS=$(CHECK_LIMITS) CHECK_OUTLINE=$(CHECK_OUTLINE) FLOW_DIR=flow \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(ok|OPEN|MISS|      chain|check_floorplan)" $(LOG_DIR)/check_floorplan.log; exit $$status
 
@@ -418,7 +506,7 @@ check-floorplan-bad:
 	@if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=tests/cases/floorplan_bad/bad.def > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "check-floorplan passed a bad floorplan"; exit 1; fi
 	@for miss in "north pin order" "under 14 um" "pins must face" "is on the west edge" \
-	    "is R0, not MY" "off the row" "from its first flop" "um2 of die_area_um2"; do \
+	    "is R0, not MY" "off the row" "from its first flop" "$(OUTLINE_MISS)"; do \
 	    grep -q "$$miss" $(LOG_DIR)/check_floorplan_bad.log || { echo "check-floorplan missed: $$miss"; exit 1; }; done
 	@echo "check-floorplan fails on tests/cases/floorplan_bad as it should"
 
@@ -435,14 +523,19 @@ channel-density: $(call stage_db,place) $(call stage_db,route_detail)
 north-pins:
 	python3 scripts/north_pins.py -o $(NORTH_PINS)
 
-# South pins at release 1.0's places, taken from its LEF
+# South pins at release 1.0's places, taken from its LEF. The derivative's table gives
+# each pin from the middle of release 1.0's die, and the floorplan centres the group so.
 SOUTH_REFERENCE := $(LEF_REFERENCE)
+SOUTH_FLAGS := $(if $(filter l1,$(PART)),--centred)
+# scan_en in a fresh table and in the copy of the table with scan_en moved below
+SOUTH_SCAN_EN := $(if $(filter l1,$(PART)),48.717,160.092)
+SOUTH_SCAN_EN_MOVED := $(if $(filter l1,$(PART)),48.765,160.140)
 
 south-pins:
-	python3 scripts/south_pins.py --lef $(SOUTH_REFERENCE) -o $(SOUTH_PINS)
+	python3 scripts/south_pins.py --lef $(SOUTH_REFERENCE) -o $(SOUTH_PINS) $(SOUTH_FLAGS)
 
 south-pins-check:
-	python3 scripts/south_pins.py --lef $(SOUTH_REFERENCE) -o $(SOUTH_PINS) --check
+	python3 scripts/south_pins.py --lef $(SOUTH_REFERENCE) -o $(SOUTH_PINS) $(SOUTH_FLAGS) --check
 
 # A copy of the table with scan_en one M5 track (48 nm) east must fail (exit 1), and a
 # missing table too (exit 2). The copy must differ, so that a failure is the check's own.
@@ -452,20 +545,23 @@ south-pins-check-bad:
 	@awk -F, -v OFS=, '$$1 == "scan_en" { $$3 = sprintf("%.3f", $$3 + 0.048) } { print }' $(SOUTH_PINS) \
 	    > $(SOUTH_PINS_BAD)/moved.csv
 	@if cmp -s $(SOUTH_PINS) $(SOUTH_PINS_BAD)/moved.csv; then echo "the move left the table unchanged"; exit 1; fi
-	@python3 scripts/south_pins.py --lef $(SOUTH_REFERENCE) -o $(SOUTH_PINS_BAD)/moved.csv --check \
+	@python3 scripts/south_pins.py --lef $(SOUTH_REFERENCE) -o $(SOUTH_PINS_BAD)/moved.csv $(SOUTH_FLAGS) --check \
 	    > $(SOUTH_PINS_BAD)/moved.out 2>&1; status=$$?; cat $(SOUTH_PINS_BAD)/moved.out; \
 	    if [ $$status -ne 1 ]; then echo "south_pins.py --check ended $$status on a moved pin, not 1"; exit 1; fi
-	@grep -q "^MISS line [0-9]*: 'scan_en,M5,160.140,0.000,south' where a fresh table has 'scan_en,M5,160.092," \
+	@grep -q "^MISS line [0-9]*: 'scan_en,M5,$(SOUTH_SCAN_EN_MOVED),0.000,south' where a fresh table has 'scan_en,M5,$(SOUTH_SCAN_EN)," \
 	    $(SOUTH_PINS_BAD)/moved.out || { echo "south_pins.py --check failed the moved pin for another reason"; exit 1; }
-	@python3 scripts/south_pins.py --lef $(SOUTH_REFERENCE) -o $(SOUTH_PINS_BAD)/absent.csv --check \
+	@python3 scripts/south_pins.py --lef $(SOUTH_REFERENCE) -o $(SOUTH_PINS_BAD)/absent.csv $(SOUTH_FLAGS) --check \
 	    > $(SOUTH_PINS_BAD)/absent.out 2>&1; status=$$?; cat $(SOUTH_PINS_BAD)/absent.out; \
 	    if [ $$status -ne 2 ]; then echo "south_pins.py --check ended $$status without a table, not 2"; exit 1; fi
 	@echo "south_pins.py --check fails on a pin moved by one track and on a missing table as it should"
 
 # Model, maps and bench
-# The bench's runs are the plusargs of design.json, so the sign-off command and these
-# targets always run the same list.
-BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+# The bench's runs, defines and clk period come from the part's design file, so the
+# sign-off command and these targets always run the same list. The derivative's bench
+# compiles the sources that its design file names.
+$(BUILD)/bench.f: $(DESIGN_FILE) scripts/design_fields.py
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(MACRO_MODELS); python3 scripts/design_fields.py $(DESIGN_FILE) sources; } > $@.new && mv $@.new $@
 
 model-check:
 	python3 model/selftest.py
@@ -477,16 +573,20 @@ model-check:
 
 map-check:
 	python3 scripts/bank_map_check.py
-	python3 scripts/wb_map_check.py
+	python3 scripts/wb_map_check.py --lanes 2
+	python3 scripts/wb_map_check.py --lanes 1
 	@if python3 scripts/bank_map_check.py --broken > /dev/null 2>&1; then echo "bank_map_check passed a broken map"; exit 1; fi
-	@if python3 scripts/wb_map_check.py --broken map > /dev/null 2>&1; then echo "wb_map_check passed a broken map"; exit 1; fi
+	@for lanes in 2 1; do for broken in map order; do \
+	    if python3 scripts/wb_map_check.py --lanes $$lanes --broken $$broken > /dev/null 2>&1; then \
+	        echo "wb_map_check passed a broken $$broken at $$lanes lanes"; exit 1; fi; done; done
 
 # The simulator prints its own warnings after the bench's last line, so the verdict is the
 # last BENCH line of the log, and the simulator must also end with status 0.
-sim-four-state:
+sim-four-state: $(BENCH_LIST)
 	@mkdir -p $(LOG_DIR)
+	@if [ -z "$(BENCH_TESTS)" ] || [ -z "$(CLK_PERIOD_NS)" ]; then echo "sim-four-state: no bench runs or clk period in $(DESIGN_FILE)"; exit 2; fi
 	@for test in $(BENCH_TESTS); do \
-	    $(FOUR_STATE_BENCH) +test=$$test +period_ns=0.832 > $(LOG_DIR)/four_state.$$test.log 2>&1; \
+	    $(FOUR_STATE_BENCH) +test=$$test +period_ns=$(CLK_PERIOD_NS) > $(LOG_DIR)/four_state.$$test.log 2>&1; \
 	    status=$$?; \
 	    verdict=$$(grep '^BENCH ' $(LOG_DIR)/four_state.$$test.log | tail -1); \
 	    echo "$$test: $${verdict:-no BENCH line}, status $$status"; \
@@ -556,7 +656,7 @@ worst-paths-bad:
 # floorplan region, or those under CLASSES_SLACK ps. CLASSES_DB defaults to the placed
 # database.
 CLASSES_DB ?= $(call stage_db,place)
-CLASSES_PERIOD ?= 832
+CLASSES_PERIOD ?= $(CLK_PERIOD_PS)
 CLASSES_SLACK ?= 0
 CLASSES_WORK ?= $(CHECKS)/path_classes
 CLASSES_FLAGS ?=
@@ -568,7 +668,7 @@ path-classes:
 	    $(LAYOUT) -log $(CLASSES_WORK)/path_classes.log scripts/path_classes.tcl > /dev/null 2>&1 || \
 	    { tail -20 $(CLASSES_WORK)/path_classes.log; exit 2; }
 	python3 scripts/path_classes.py $(CLASSES_WORK)/endpoints.txt --def $(basename $(CLASSES_DB)).def \
-	    --lef $(GDS_LEFS) $(CLASSES_FLAGS)
+	    --lef $(GDS_LEFS) $(if $(CORE_INSTANCE),--core $(CORE_INSTANCE)) $(CLASSES_FLAGS)
 
 # A copy of the endpoint list with its second line cut short must fail, and so must a
 # missing list.
@@ -695,8 +795,31 @@ SIGNOFF_JOBS ?= 8
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
-# Everything CI runs, in order of cost
-ci: model-check map-check south-pins-check south-pins-check-bad sim-four-state signoff-function flow-ci equivalence check-floorplan check-floorplan-bad early
+signoff-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sources
+
+# Everything CI runs, in two streams side by side. One runs the sign-off command's groups
+# on the sources of both parts, with the derivative's coverage and mutants (those of
+# release 3.1 too with CI_BASE_GROUPS=signoff-function). The other runs the model, the
+# tables, the four-state bench, the two-lane netlist against release 3.1, and each
+# part's flow through placement with its checks and its early sign-off.
+CI_BASE_GROUPS ?= signoff-sources
+CI_BASE_CHECKS := model-check map-check south-pins-check south-pins-check-bad sim-four-state release31-equal \
+    flow-ci equivalence check-floorplan check-floorplan-bad early
+CI_L1_CHECKS := south-pins-check south-pins-check-bad sim-four-state flow-ci equivalence \
+    check-floorplan check-floorplan-bad lef-edges lef-edges-bad early
+ci_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+ci:
+	$(ci_make) -j 2 --output-sync=line ci-signoff ci-checks
+
+ci-signoff:
+	$(ci_make) PART=l1 signoff-function
+	$(ci_make) PART=base $(CI_BASE_GROUPS)
+
+ci-checks:
+	$(ci_make) PART=base $(CI_BASE_CHECKS)
+	$(ci_make) PART=l1 $(CI_L1_CHECKS) PIN_LAYOUT=build/l1/place/wildebeest_meas_l1.def
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci equivalence equivalence_final logs stamps)

@@ -3,8 +3,14 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-create_clock -name clk -period 832 [get_ports clk]
-create_clock -name ctrl_clk -period 4000 [get_ports ctrl_clk]
+# Release 3.1 runs clk at 832 ps. A derivative's SDC sets clk_period and then sources
+# this file, and every bound and cycle count below follows from the two periods.
+if {![info exists clk_period]} {
+    set clk_period 832
+}
+set ctrl_period 4000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ctrl_clk -period $ctrl_period [get_ports ctrl_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -14,16 +20,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The layout stages from the clock tree on set ::scan_free to leave scan_en open, so
 # that one session repairs hold on the shift paths as well as on the functional ones.
 if {[info exists ::scan_free] && $::scan_free} {
+    set shift_period 10000
+    set core_shift_cycles [expr {$shift_period / $clk_period}]
+    set ctrl_shift_cycles [expr {$shift_period / $ctrl_period}]
     # Shift runs at 100 MHz, so the paths into the scan inputs get the cycles of each
-    # clock that fit in the 10 ns shift period (12 of clk at 832 ps, two of ctrl_clk) and
-    # keep the hold check of a single cycle. A flop takes SI only while scan_en is high,
-    # and scan_en is high only in shift mode, whose SDC clocks both clocks at 10 ns.
-    # Sign-off never sets scan_free, so it times SI at one cycle in functional mode and
-    # at 10 ns in shift mode, without these exceptions.
-    set_multicycle_path -setup 12 -from [get_clocks clk] -to [get_pins */SI]
-    set_multicycle_path -hold 11 -from [get_clocks clk] -to [get_pins */SI]
-    set_multicycle_path -setup 2 -from [get_clocks ctrl_clk] -to [get_pins */SI]
-    set_multicycle_path -hold 1 -from [get_clocks ctrl_clk] -to [get_pins */SI]
+    # clock that fit in the 10 ns shift period (12 of clk at 832 ps, 10 at 1.0 ns, two
+    # of ctrl_clk) and keep the hold check of a single cycle. A flop takes SI only while
+    # scan_en is high, and scan_en is high only in shift mode, whose SDC clocks both
+    # clocks at 10 ns. Sign-off never sets scan_free, so it times SI at one cycle in
+    # functional mode and at 10 ns in shift mode, without these exceptions.
+    set_multicycle_path -setup $core_shift_cycles -from [get_clocks clk] -to [get_pins */SI]
+    set_multicycle_path -hold [expr {$core_shift_cycles - 1}] -from [get_clocks clk] -to [get_pins */SI]
+    set_multicycle_path -setup $ctrl_shift_cycles -from [get_clocks ctrl_clk] -to [get_pins */SI]
+    set_multicycle_path -hold [expr {$ctrl_shift_cycles - 1}] -from [get_clocks ctrl_clk] -to [get_pins */SI]
 } else {
     # Scan held off in functional mode
     set_case_analysis 0 [get_ports scan_en]
@@ -94,8 +103,8 @@ set_output_delay {*}$ctrl -min 0 [get_ports {scan_out[15]}]
 # request can sample it. KCOEF and KCOEF_SINR are sampled without a synchronizer, because
 # software writes them only while no occasion runs, and the same bound covers them. Hold
 # is meaningless between unrelated clocks.
-set_max_delay 832 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
-set_max_delay 832 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 
@@ -106,5 +115,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 # hold does not apply to an unclocked input.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ctrl 0 [get_ports ctrl_rst_n]
-set_max_delay 832 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

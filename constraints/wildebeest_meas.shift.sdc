@@ -3,8 +3,14 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks: the tester shifts both domains at 100 MHz
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name ctrl_clk -period 10000 [get_ports ctrl_clk]
+# The functional clk period bounds the crossings below. Release 3.1's is 832 ps, and a
+# derivative's SDC sets clk_period before it sources this file.
+if {![info exists clk_period]} {
+    set clk_period 832
+}
+set shift_period 10000
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name ctrl_clk -period $shift_period [get_ports ctrl_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -72,16 +78,16 @@ set_output_delay {*}$ctrl -min 0 $reg_out
 # Crossings between clk and ctrl_clk
 # No chain crosses between the clocks, but the functional crossings stay in the timing
 # graph. They keep the functional bound of one clk period, and no hold check.
-set_max_delay 832 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
-set_max_delay 832 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
 
 # Asynchronous resets
 # As in functional mode: the input delays only anchor the ports, the bound keeps the
-# assertion within one clk period of 832 ps at every reset synchronizer, and hold does
+# assertion within one functional clk period at every reset synchronizer, and hold does
 # not apply.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ctrl 0 [get_ports ctrl_rst_n]
-set_max_delay 832 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

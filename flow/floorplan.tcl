@@ -44,8 +44,12 @@ if {$aspect * $die_height < $row_floor} {
 }
 set die_height [expr {ceil($die_height / 0.54 - 1e-9) * 0.54}]
 set die_width [expr {$aspect * $die_height}]
+set outline_source rule
 if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+    puts [format "floorplan: the area gives a die of %.2f x %.2f um, DIE_AREA sets %s" \
+        $die_width $die_height $::env(DIE_AREA)]
     lassign $::env(DIE_AREA) die_width die_height
+    set outline_source DIE_AREA
 }
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, at %.0f%% a core of %.1f um2" \
@@ -54,6 +58,12 @@ puts [format "floorplan: die %.2f x %.2f um (width:height %.3f), core %.2f x %.2
     $die_width $die_height [expr {$die_width / $die_height}] \
     [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}] \
     [expr {100 * ($cell_area + $macro_area) / (($die_width - 2 * $margin) * ($die_height - 2 * $margin))}]]
+
+# The floorplan check derives the outline again from these figures.
+set report [open [file dirname [stage_file floorplan odb]]/outline.rpt w]
+puts $report [format "cell_area_um2 %.3f\nmacro_area_um2 %.3f\nutilization_pct %s\ndie_um %.2f %.2f\nsource %s" \
+    $cell_area $macro_area $::env(CORE_UTILIZATION) $die_width $die_height $outline_source]
+close $report
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -226,20 +236,48 @@ foreach pin $report {
 # Release 2.0 replaces release 1.0 in place, so every south pin keeps the place that
 # release 1.0's LEF gives it, from flow/south_pins.csv. The scan stitch builds each
 # chain from the flops nearest its pins and leaves the pins where they are.
+# A derivative of another width gives each pin from the middle of release 1.0's die
+# (a from_middle column). The group then stands as far off the middle as there, moved
+# as one onto the M5 tracks, so that it keeps release 1.0's spacing exactly.
 set table [open $::env(SOUTH_PINS)]
-set placed {}
+set rows {}
+set centred 0
 while {[gets $table line] >= 0} {
-    if {[string match #* $line] || [string match pin,* $line] || $line eq ""} {
+    if {[string match #* $line] || $line eq ""} {
+        continue
+    }
+    if {[string match pin,* $line]} {
+        set centred [expr {[lindex [split $line ,] 2] eq "from_middle"}]
         continue
     }
     lassign [split $line ,] pin layer x y edge
     if {$edge ne "south"} {
         error "floorplan: $pin is on the $edge edge in $::env(SOUTH_PINS)"
     }
+    lappend rows [list $pin $layer $x $y]
+}
+close $table
+set shift 0.0
+if {$centred} {
+    set first_x [expr {$die_width / 2.0 + [lindex $rows 0 2]}]
+    set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer [lindex $rows 0 1]]]
+    set nearest ""
+    foreach track [$tracks getGridX] {
+        if {$nearest eq "" || abs([um $track] - $first_x) < abs($nearest - $first_x)} {
+            set nearest [um $track]
+        }
+    }
+    set shift [expr {$die_width / 2.0 + $nearest - $first_x}]
+    puts [format "floorplan: south pins from the die's middle at %.3f um, %.3f um onto the tracks" \
+        [expr {$die_width / 2.0}] [expr {$nearest - $first_x}]]
+}
+set placed {}
+foreach row $rows {
+    lassign $row pin layer x y
+    set x [format %.3f [expr {$x + $shift}]]
     place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
     lappend placed $pin
 }
-close $table
 foreach port [[ord::get_db_block] getBTerms] {
     set name [$port getName]
     if {$name ni $tone && $name ni $report && $name ni $placed} {

@@ -38,7 +38,7 @@ BANK = "fakeram_256x64"
 BUFFER_LIBRARY = "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"
 FLOP_LIBRARY = "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
 
-# Timing (ps, fF)
+# Timing (ps, fF). The clk period is release 3.1's unless --period gives another.
 PERIOD = 832.0
 SETUP_UNCERTAINTY = 30.0
 DERATE = 0.05
@@ -411,7 +411,7 @@ def bus_layers():
     return layers
 
 
-def derive(platform, rc_file, pins, die):
+def derive(platform, rc_file, pins, die, period=PERIOD):
     wires = wire_rc(platform, rc_file)
     buffers = Library(platform / "lib" / "NLDM" / BUFFER_LIBRARY)
     models = {name: repeater(buffers, name) for name in REPEATERS + (PORT_BUFFER,)}
@@ -430,7 +430,7 @@ def derive(platform, rc_file, pins, die):
                                       ("rise_constraint", "fall_constraint"), 20.0, 20.0),
         "clock_allowance": SKEW_TARGET + 2 * DERATE * INSERTION_TARGET,
     }
-    cycle = PERIOD - SETUP_UNCERTAINTY - figures["clock_allowance"]
+    cycle = period - SETUP_UNCERTAINTY - figures["clock_allowance"]
     figures["logic"] = (cycle - figures["setup"]) / (1 + DERATE) - figures["clock_to_q"]
 
     # A run may be no longer than the shortest allowed on any layer of its bus
@@ -480,7 +480,8 @@ def print_table(title, header, rows, rst):
 def plan(args):
     platform = Path(args.platform)
     pins = north_pins(args.pins)
-    wires, models, runs, stages, figures, row = derive(platform, args.rc or platform / "setRC.tcl", pins, args.die)
+    wires, models, runs, stages, figures, row = derive(platform, args.rc or platform / "setRC.tcl", pins, args.die,
+                                                        args.period)
 
     print_table("Wire RC, the kit's one set taken at the slow corner (per um)",
                 ["layer", "direction", "pitch (um)", "r (ohm)", "c (fF)"],
@@ -503,6 +504,7 @@ def plan(args):
                  for s in stages], args.rst)
 
     print()
+    print(f"clk period {args.period:.0f} ps")
     print(f"die {args.die[0]:.2f} x {args.die[1]:.2f} um, tone row at y = {row['row_y']:.2f} um with channels of "
           f"{row['channel']:.2f} um at a pair pitch of {row['pair']:.2f} um and a strip of {row['strip']:.2f} um above")
     print(f"station A at x = {row['station_a_x']:.2f} um, channel middles at x = "
@@ -844,6 +846,12 @@ def measure(args):
                     buses[bus].append(tuple(stage) if len(stage) == 3 else (f"stage {index}", *stage))
         except (ValueError, TypeError, AttributeError):
             raise InputError(f"{args.buses}: give a JSON object of bus names, each a list of [name, from, to] patterns")
+    if args.core:
+        # Every instance pattern is anchored at the two-lane top, which then stands one level down.
+        inside = "^" + re.escape(args.core) + r"\."
+        buses = {bus: [(name, *(pattern if pattern.startswith("port:") else re.sub(r"(?<!\[)\^", lambda _: inside, pattern)
+                                for pattern in (source, sink)))
+                       for name, source, sink in stages] for bus, stages in buses.items()}
     wires = wire_rc(platform, platform / "setRC.tcl")
     model = repeater(Library(platform / "lib" / "NLDM" / BUFFER_LIBRARY), PLAN_REPEATER)
     stage_layers = bus_layers()
@@ -962,6 +970,7 @@ def main():
     plan_parser.add_argument("--rc", help="a set_layer_rc file in place of the platform's setRC.tcl")
     plan_parser.add_argument("--die", type=die_size, default=FROZEN_DIE,
                              help="WIDTHxHEIGHT in um (the frozen outline, {:.2f}x{:.2f})".format(*FROZEN_DIE))
+    plan_parser.add_argument("--period", type=float, default=PERIOD, help=f"clk period in ps ({PERIOD:.0f})")
     plan_parser.add_argument("--pins", default=Path(__file__).resolve().parent.parent / "flow" / "north_pins.csv",
                              help="the north pin order (flow/north_pins.csv)")
     plan_parser.add_argument("--rst", action="store_true", help="print list-tables")
@@ -972,6 +981,7 @@ def main():
     measure_parser.add_argument("--sdc", default="constraints/wildebeest_meas.func.sdc")
     measure_parser.add_argument("--propagated", action="store_true", help="the layout has its clock tree")
     measure_parser.add_argument("--buses", help="a JSON object of bus stages, in place of the built-in patterns")
+    measure_parser.add_argument("--core", help="instance of the two-lane top inside the layout's top, such as u_core")
     measure_parser.add_argument("--work", default="build/busplan")
     measure_parser.add_argument("--openroad", default="openroad")
     measure_parser.add_argument("--threads", type=int, default=2)

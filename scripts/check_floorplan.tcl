@@ -1,5 +1,6 @@
 # Holds a placed DEF and the flow settings to the floorplan and scan targets.
-# openroad -no_init -exit scripts/check_floorplan.tcl  (CHECK_DEF, NORTH_PINS, PLATFORM_DIR, FLOW_DIR)
+# openroad -no_init -exit scripts/check_floorplan.tcl  (CHECK_DEF, NORTH_PINS, PLATFORM_DIR, FLOW_DIR,
+# and optionally CHECK_LIMITS and CHECK_OUTLINE)
 
 set misses 0
 proc miss {text} {
@@ -91,6 +92,9 @@ if {abs($die_ratio - $aspect) > 0.005} {
 
 # Die area ceiling from the sign-off limits
 set limits_file signoff/wildebeest_meas_1200.limits.toml
+if {[info exists ::env(CHECK_LIMITS)] && $::env(CHECK_LIMITS) ne ""} {
+    set limits_file $::env(CHECK_LIMITS)
+}
 set ceiling ""
 if {[file exists $limits_file]} {
     set limits [open $limits_file]
@@ -119,7 +123,78 @@ if {[file exists $limits_file]} {
     }
 }
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-if {$ceiling eq ""} {
+
+# Without a ceiling the outline must be the one that the rule gives for the netlist of the
+# floorplan stage (its outline report), or the one that DIE_AREA fixed, if that still
+# holds the netlist at the starting utilization.
+proc outline_rule {cell_area macro_area utilization margin} {
+    global aspect halo channel_min block
+    set core_need [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
+    set b [expr {-2.0 * $margin * (1 + $aspect)}]
+    set c [expr {4.0 * $margin * $margin - $core_need}]
+    set height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+    set bank [[ord::get_db] findMaster fakeram_256x64]
+    set least_width [expr {4 * (2 * [um [$bank getWidth]] + 2 * $halo + $channel_min) + 2 * $margin}]
+    set height [expr {max($height, $least_width / $aspect)}]
+    set step [expr {2 * [um [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+    set height [expr {ceil($height / $step - 1e-9) * $step}]
+    list [expr {$aspect * $height}] $height
+}
+proc check_outline {report_file} {
+    global die core_x0 core_x1 core_y0 core_y1 utilization_start
+    if {$report_file eq "" || ![file exists $report_file]} {
+        miss "no outline report of the floorplan stage ('$report_file'), so the outline is unchecked"
+        return
+    }
+    set handle [open $report_file]
+    set figures [dict create]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] >= 2} {
+            dict set figures [lindex $line 0] [lrange $line 1 end]
+        }
+    }
+    close $handle
+    foreach key {cell_area_um2 macro_area_um2 utilization_pct die_um source} {
+        if {![dict exists $figures $key]} {
+            miss "$report_file gives no $key, so the outline is unchecked"
+            return
+        }
+    }
+    set cells [dict get $figures cell_area_um2]
+    set macros [dict get $figures macro_area_um2]
+    set used [dict get $figures utilization_pct]
+    set width [um [$die dx]]
+    set height [um [$die dy]]
+    if {$used != $utilization_start} {
+        miss "the floorplan stage derived its outline at $used% utilization, not $utilization_start%"
+    }
+    lassign [outline_rule $cells $macros $utilization_start $core_x0] rule_width rule_height
+    if {[dict get $figures source] eq "DIE_AREA"} {
+        lassign [dict get $figures die_um] fixed_width fixed_height
+        set holds [expr {$utilization_start / 100.0 * ($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macros}]
+        if {abs($width - $fixed_width) > 0.001 || abs($height - $fixed_height) > 0.001} {
+            miss [format "the outline of %.2f x %.2f um is not the %.2f x %.2f um that DIE_AREA sets" \
+                $width $height $fixed_width $fixed_height]
+        } elseif {$cells > $holds} {
+            miss [format "the outline of %.2f x %.2f um that DIE_AREA sets holds %.1f um2 of cells at %d%%, the netlist has %.1f um2 (the rule gives %.2f x %.2f um)" \
+                $width $height $holds $utilization_start $cells $rule_width $rule_height]
+        } else {
+            note [format "outline %.2f x %.2f um set by DIE_AREA, holding %.1f um2 of cells at %d%% against the netlist's %.1f um2" \
+                $width $height $holds $utilization_start $cells]
+        }
+    } elseif {abs($width - $rule_width) > 0.001 || abs($height - $rule_height) > 0.001} {
+        miss [format "the outline of %.2f x %.2f um is not the rule's %.2f x %.2f um for %.1f um2 of cells and %.1f um2 of macros at %d%%" \
+            $width $height $rule_width $rule_height $cells $macros $utilization_start]
+    } else {
+        note [format "outline %.2f x %.2f um by the rule, from %.1f um2 of cells and %.1f um2 of macros at %d%%" \
+            $width $height $cells $macros $utilization_start]
+    }
+}
+
+if {$ceiling eq "" && [info exists ::env(CHECK_OUTLINE)]} {
+    note "no die_area_um2 goal in $limits_file, so the outline is held to the outline rule"
+    check_outline $::env(CHECK_OUTLINE)
+} elseif {$ceiling eq ""} {
     miss "no die_area_um2 goal with a max in $limits_file, so the die area of [format %.1f $die_area] um2 is unchecked"
 } elseif {$die_area > $ceiling} {
     miss [format "die area %.1f um2 is over the %s um2 of die_area_um2 in %s" $die_area $ceiling $limits_file]

@@ -21,13 +21,17 @@ def instance(point):
     return point.rpartition("/")[0] or point
 
 
-def classify(check, start, end, floorplan):
+def classify(check, start, end, floorplan, core=""):
     if check == "gating":
         return "clock-gate enables"
     if start in floorplan.ports or end in floorplan.ports:
         return "port paths"
     start_cell, end_cell = instance(start), instance(end)
     start_entry = floorplan.instances.get(start_cell, (None, None, None, False))
+    # The units of a derivative stand one level down, under the instance of the core.
+    if core:
+        start_cell, end_cell = (cell[len(core) + 1:] if cell.startswith(core + ".") else cell
+                                for cell in (start_cell, end_cell))
     if start_entry[3]:
         return f"SRAM reads, {start_entry[0]}"
     if MULTIPLIER.search(end_cell):
@@ -49,6 +53,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, type=Path, help="the DEF of the timed database")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the sizes of every cell and macro")
     parser.add_argument("--rst", action="store_true", help="print a list-table for a run record")
+    parser.add_argument("--core", default="", help="instance of the two-lane top inside the layout's top, such as u_core")
     arguments = parser.parse_args()
 
     try:
@@ -69,7 +74,7 @@ def main():
             slack, check, start, end = float(fields[0]), fields[1], fields[2], fields[3]
             point = end if end in floorplan.ports else instance(end)
             region = floorplan.place(point)[2]
-            classes[classify(check, start, end, floorplan)].append((slack, start, end, region))
+            classes[classify(check, start, end, floorplan, arguments.core)].append((slack, start, end, region))
     except (Unreadable, OSError, ValueError) as error:
         sys.exit(f"path_classes: {error}")
 

@@ -155,7 +155,7 @@ def read_def(def_path, sizes):
 
 
 MACRO_NAMES = [(r"\.u_tap_store\.", "tap store"), (r"\.u_map\.", "resource map"),
-               (r"\.u_history\.", "filter history"), (r"^u_fft_engine\.", "working buffer")]
+               (r"\.u_history\.", "filter history"), (r"(^|\.)u_fft_engine\.", "working buffer")]
 
 
 class Floorplan:
