@@ -2,7 +2,7 @@
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad four-state four-state-rtl four-state-netlist four-state-bad
 .PHONY: layout-figures layout-figures-bad latency-check latency-check-bad bus-plan bus-plan-bad
-.PHONY: sdc-check sdc-check-bad take-rule-bad filter-codes-bad filter-sinr-bad
+.PHONY: sdc-check sdc-check-bad take-rule-bad bench-lanes-bad filter-codes-bad filter-sinr-bad
 
 CHECKS := $(BUILD)/checks
 MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACROS)))
@@ -12,8 +12,13 @@ MACRO_MODELS := tb/mem_log_pkg.sv $(addprefix tb/models/,$(addsuffix .sv,$(MACRO
 sub_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 need = @for file in $(1); do [ -f "$$file" ] || { echo "$@: $$file is missing"; exit 2; }; done
 
-checks: scan-shift four-state layout-figures latency-check bus-plan lef-check lef-match sdc-check spare-check
-checks-bad: scan-shift-bad four-state-bad layout-figures-bad latency-check-bad bus-plan-bad lef-check-bad lef-match-bad sdc-check-bad spare-check-bad
+# Release 3.1 keeps release 1.0's LEF pin for pin. The derivative has its own outline and
+# keeps release 1.0's pins, edges and order.
+LEF_REFERENCE_CHECK := $(if $(filter base,$(PART)),lef-match,lef-edges)
+
+checks: scan-shift four-state layout-figures latency-check bus-plan lef-check $(LEF_REFERENCE_CHECK) sdc-check spare-check
+checks-bad: scan-shift-bad four-state-bad layout-figures-bad latency-check-bad bus-plan-bad lef-check-bad \
+    $(LEF_REFERENCE_CHECK)-bad sdc-check-bad spare-check-bad
 
 # Scan shift through every chain
 # The netlist comes from the final database once there is one, else from the stitched
@@ -53,11 +58,16 @@ FOUR_STATE_PLUSARGS ?=
 FOUR_STATE_RTL = $(patsubst rtl/%,$(FOUR_STATE_RTL_DIR)/%,$(filter-out tb/wildebeest_meas_tb.sv,$(shell cat tb/bench.f)))
 FOUR_STATE_WORK ?= $(CHECKS)/four_state
 
+# The locked bench instantiates wildebeest_meas. On derivative L1 a configuration binds its
+# dut to the L1 top, which has the same ports.
+FOUR_STATE_TOP := $(if $(filter l1,$(PART)),four_state_l1,four_state_tb)
+FOUR_STATE_BINDING := $(if $(filter l1,$(PART)),$(FOUR_STATE_RTL_DIR)/wildebeest_meas_l1.sv tb/four_state_l1.sv)
+
 four-state: four-state-rtl four-state-netlist
 
 four-state-rtl:
 	@mkdir -p $(FOUR_STATE_WORK)
-	$(SIMULATE) $(FOUR_STATE_RTL) $(ICG_MODEL) tb/four_state_tb.sv --top four_state_tb --seed 1 \
+	$(SIMULATE) $(FOUR_STATE_RTL) $(FOUR_STATE_BINDING) $(ICG_MODEL) tb/four_state_tb.sv --top $(FOUR_STATE_TOP) --seed 1 \
 	    --cache $(CHECKS)/poppy $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/rtl.log 2>&1 || \
 	    { tail -20 $(FOUR_STATE_WORK)/rtl.log; exit 2; }
 	python3 scripts/four_state.py check --log $(FOUR_STATE_WORK)/rtl.log --label rtl
@@ -67,7 +77,7 @@ four-state-netlist:
 	@mkdir -p $(FOUR_STATE_WORK)
 	python3 scripts/four_state.py files --netlist $(NETLIST) --platform $(PLATFORM_DIR) \
 	    $(addprefix --model ,$(MACRO_MODELS)) --work $(FOUR_STATE_WORK)
-	$(SIMULATE) -f $(FOUR_STATE_WORK)/files.f --top four_state_tb -nospecify --seed 1 \
+	$(SIMULATE) -f $(FOUR_STATE_WORK)/files.f $(filter tb/%,$(FOUR_STATE_BINDING)) --top $(FOUR_STATE_TOP) -nospecify --seed 1 \
 	    --cache $(CHECKS)/poppy $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/netlist.log 2>&1 || \
 	    { tail -20 $(FOUR_STATE_WORK)/netlist.log; exit 2; }
 	python3 scripts/four_state.py check --log $(FOUR_STATE_WORK)/netlist.log --label netlist
@@ -126,12 +136,12 @@ layout-figures-bad:
 LATENCY_WORK := $(CHECKS)/latency
 BENCH_LIST ?= tb/bench.f
 
-latency-check:
+latency-check: $(BENCH_LIST)
 	@rm -rf $(LATENCY_WORK) && mkdir -p $(LATENCY_WORK)
-	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(BENCH_LIST) $(ICG_MODEL) \
+	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(BENCH_LIST) $(ICG_MODEL) $(BENCH_DEFINES) \
 	    -Mdir $(LATENCY_WORK)/obj -j $(THREADS) > $(LATENCY_WORK)/build.log 2>&1 || \
 	    { tail -20 $(LATENCY_WORK)/build.log; exit 2; }
-	$(LATENCY_WORK)/obj/Vwildebeest_meas_tb +test=workload +period_ns=0.832 > $(LATENCY_WORK)/workload.log 2>&1; \
+	$(LATENCY_WORK)/obj/Vwildebeest_meas_tb +test=workload +period_ns=$(CLK_PERIOD_NS) > $(LATENCY_WORK)/workload.log 2>&1; \
 	    python3 scripts/latency_check.py --log $(LATENCY_WORK)/workload.log
 
 latency-check-bad:
@@ -150,13 +160,23 @@ BUS_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN_NAME).def $(BUILD)/rou
 BUS_SIGNOFF_SPEF := $(BUILD)/signoff/$(CONFIG)/parasitics/SS.spef
 BUS_SPEF = $(firstword $(wildcard $(basename $(BUS_DEF)).spef) \
     $(shell [ -n "$(BUS_DEF)" ] && [ $(BUS_SIGNOFF_SPEF) -nt "$(BUS_DEF)" ] && echo $(BUS_SIGNOFF_SPEF)))
+BUS_CORE = $(if $(CORE_INSTANCE),--core $(CORE_INSTANCE))
 bus_def_needed = @if [ -z "$(BUS_DEF)" ] || [ ! -f "$(BUS_DEF)" ]; then \
     echo "$@: no routed DEF in $(BUILD)/final or $(BUILD)/route_detail"; exit 2; fi
 
 bus-plan:
 	$(bus_def_needed)
 	python3 scripts/bus_plan.py measure --def $(BUS_DEF) $(if $(BUS_SPEF),--spef $(BUS_SPEF)) --propagated \
-	    --work $(CHECKS)/busplan
+	    --sdc $(SDC_FUNC) $(BUS_CORE) --work $(CHECKS)/busplan
+
+# Stage budgets of the plan at the part's outline, as the floorplan stage reports it, and
+# at its clk period. BUS_PLAN_FLAGS=--rst prints the list-tables.
+.PHONY: bus-plan-budgets
+BUS_PLAN_FLAGS ?=
+bus-plan-budgets:
+	$(call need,$(BUILD)/floorplan/outline.rpt)
+	python3 scripts/bus_plan.py plan --die $$(awk '$$1 == "die_um" { print $$2 "x" $$3 }' $(BUILD)/floorplan/outline.rpt) \
+	    --period $(CLK_PERIOD_PS) --pins $(NORTH_PINS) $(BUS_PLAN_FLAGS)
 
 # An RC that no plan can meet (exit 1), one that the plan must refuse (exit 2), and a
 # stage named after the retired station B, which the routed design must fail as unmatched
@@ -170,7 +190,7 @@ bus-plan-bad:
 	    grep -q "$$(echo $$case | cut -d: -f3)" $(CHECKS)/bus_plan_bad.out || \
 	        { cat $(CHECKS)/bus_plan_bad.out; exit 1; }; done
 	$(bus_def_needed)
-	@python3 scripts/bus_plan.py measure --def $(BUS_DEF) --buses tests/cases/bus_plan_bad/retired_station.json \
+	@python3 scripts/bus_plan.py measure --def $(BUS_DEF) --buses tests/cases/bus_plan_bad/retired_station.json $(BUS_CORE) \
 	    --work $(CHECKS)/busplan_bad > $(CHECKS)/bus_plan_bad_measure.out 2>&1; status=$$?; \
 	    if [ $$status -ne 1 ]; then cat $(CHECKS)/bus_plan_bad_measure.out; \
 	        echo "bus_plan.py measure ended $$status on a retired register, not 1"; exit 1; fi
@@ -220,15 +240,15 @@ sdc-check-bad:
 
 # Every probe of cancel_worst, of which the sign-off run drives a named subset (about two minutes)
 CANCEL_WORST_WORK := $(CHECKS)/cancel_worst
-CANCEL_WORST_BENCH ?= tb/bench.f
+CANCEL_WORST_BENCH ?= $(BENCH_LIST)
 CANCEL_WORST_ARGS ?=
 
-cancel-worst-all:
+cancel-worst-all: $(CANCEL_WORST_BENCH)
 	@rm -rf $(CANCEL_WORST_WORK) && mkdir -p $(CANCEL_WORST_WORK)
-	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(CANCEL_WORST_BENCH) $(ICG_MODEL) \
+	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f $(CANCEL_WORST_BENCH) $(ICG_MODEL) $(BENCH_DEFINES) \
 	    -Mdir $(CANCEL_WORST_WORK)/obj -j $(THREADS) > $(CANCEL_WORST_WORK)/build.log 2>&1 || \
 	    { tail -20 $(CANCEL_WORST_WORK)/build.log; exit 2; }
-	$(CANCEL_WORST_WORK)/obj/Vwildebeest_meas_tb +test=cancel_worst +cancel_worst=all +period_ns=0.832 $(CANCEL_WORST_ARGS) \
+	$(CANCEL_WORST_WORK)/obj/Vwildebeest_meas_tb +test=cancel_worst +cancel_worst=all +period_ns=$(CLK_PERIOD_NS) $(CANCEL_WORST_ARGS) \
 	    > $(CANCEL_WORST_WORK)/cancel_worst.log 2>&1; \
 	    grep -E "^cancel_worst|FIGURE|ERROR" $(CANCEL_WORST_WORK)/cancel_worst.log; \
 	    grep -q "^BENCH PASS" $(CANCEL_WORST_WORK)/cancel_worst.log
@@ -255,6 +275,29 @@ take-rule-bad:
 	    grep -q "took its half with beat" $(TAKE_RULE_BAD)/stall_count.log || \
 	    { echo "take-rule-bad: the bench failed the faulty copy for another reason"; exit 1; }; \
 	    echo "take-rule-bad: the take-rule check fails the faulty copy as it should"
+
+# The bench built with the one-lane defines of designs/wildebeest_meas_l1.json, against the two-lane
+# RTL. The REVISION compare, the stage cadence of the loop passes and the write-back span rule must
+# each fail it, so that a bench whose defines do not match its design cannot pass.
+LANES_BAD := $(CHECKS)/bench_lanes_bad
+LANES_BAD_DEFINES = $(shell python3 -c "import json; d = json.load(open('designs/wildebeest_meas_l1.json'))['bench']['defines']; print(' '.join('-D%s=%s' % item for item in d.items() if item[0] != 'BENCH_DUT'))")
+
+bench-lanes-bad:
+	@rm -rf $(LANES_BAD) && mkdir -p $(LANES_BAD)
+	@[ -n "$(LANES_BAD_DEFINES)" ] || { echo "bench-lanes-bad: designs/wildebeest_meas_l1.json gives no bench defines"; exit 2; }
+	$(VERILATE) --binary --timing -Wno-fatal --top-module wildebeest_meas_tb -f tb/bench.f $(ICG_MODEL) $(LANES_BAD_DEFINES) \
+	    -Mdir $(LANES_BAD)/obj -j $(THREADS) > $(LANES_BAD)/build.log 2>&1 || \
+	    { tail -20 $(LANES_BAD)/build.log; exit 2; }
+	@for test in registers stall_count; do \
+	    $(LANES_BAD)/obj/Vwildebeest_meas_tb +test=$$test +period_ns=0.832 +errors=100000 > $(LANES_BAD)/$$test.log 2>&1; \
+	    grep -q "^BENCH PASS" $(LANES_BAD)/$$test.log && { echo "bench-lanes-bad: $$test passed with the one-lane defines"; exit 1; }; \
+	    grep -q "^BENCH FAIL" $(LANES_BAD)/$$test.log || { tail -5 $(LANES_BAD)/$$test.log; exit 2; }; \
+	done
+	@for miss in "REVISION reset value: read 0x00000301 from 0x004, expected 0x00010301" \
+	    "began 64 cycles after pass [0-9]*, expected a stage of 128 cycles" \
+	    "without ingress spans 67 cycles, expected 2(G - 1) + 4 = 130"; do \
+	    grep -q "$$miss" $(LANES_BAD)/registers.log $(LANES_BAD)/stall_count.log || { echo "bench-lanes-bad: missed: $$miss"; exit 1; }; done
+	@echo "bench-lanes-bad: the one-lane bench fails the two-lane RTL as it should"
 
 # The bench against copies of the RTL, each with one fault of the KCOEF decode of the layer-3 filter
 # (tests/cases/filter_codes_bad, one sed script a fault). The filter_codes test must fail every copy
@@ -322,3 +365,60 @@ filter-sinr-bad:
 	        { grep -m3 '^ERROR' $$work/filter_sinr.log; echo "filter-sinr-bad: the bench failed $$fault for another reason"; exit 1; }; \
 	done
 	@echo "filter-sinr-bad: the filter_sinr test fails all $(words $(FILTER_SINR_FAULTS)) faulty copies as it should"
+
+# Two-lane netlist against release 3.1
+# The current RTL at two lanes must still be release 3.1's logic. Release 3.1's RTL comes
+# from git and goes through the same synthesis, and the two netlists must be equal byte
+# for byte. Where they differ, the current netlist must be proved equal to release 3.1's
+# RTL (RELEASE31_PROVE=1 asks for the proof in any case). Unlike the checks above this
+# starts synthesis of the current RTL.
+.PHONY: release31-equal release31-equal-bad
+RELEASE31 := fe3089d
+RELEASE31_RTL ?=
+RELEASE31_PROVE ?=
+RELEASE31_WORK ?= $(CHECKS)/release31
+
+release31-equal: $(NETLIST)
+	@[ "$(PART)" = base ] || { echo "release31-equal judges the two-lane block: run it with PART=base"; exit 2; }
+	@rm -rf $(RELEASE31_WORK) && mkdir -p $(RELEASE31_WORK)/in $(RELEASE31_WORK)/synth
+	@if [ -n "$(RELEASE31_RTL)" ]; then cp -r $(RELEASE31_RTL) $(RELEASE31_WORK)/rtl; \
+	else git archive $(RELEASE31) rtl | tar -x -C $(RELEASE31_WORK); fi
+	@files=$$(LC_ALL=C ls $(RELEASE31_WORK)/rtl/*.sv 2> /dev/null); \
+	if [ -z "$$files" ]; then echo "release31-equal: no RTL of release 3.1"; exit 2; fi; \
+	$(GATESYN) tools/synth.tcl top $(DESIGN_NAME) parameters "$(TOP_PARAMETERS)" threads $(THREADS) \
+	    sdc $(SDC_FUNC) out $(RELEASE31_WORK)/synth libdir $(PLATFORM_DIR)/lib/NLDM files "$$(echo $$files)" \
+	    > $(RELEASE31_WORK)/synth.log 2>&1 || { tail -20 $(RELEASE31_WORK)/synth.log; exit 2; }; \
+	if cmp -s $(NETLIST) $(RELEASE31_WORK)/synth/$(DESIGN_NAME).v; then \
+	    echo "release31-equal: $(NETLIST) equals the netlist of release 3.1's RTL byte for byte"; \
+	    if [ -z "$(RELEASE31_PROVE)" ]; then touch $(RELEASE31_WORK)/equal; exit 0; fi; \
+	else echo "release31-equal: the netlists differ, so $(NETLIST) must be proved equal to release 3.1's RTL"; fi; \
+	$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix -G ,$(TOP_PARAMETERS)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	    --findings $(RELEASE31_WORK)/in/ref.findings -o $(RELEASE31_WORK)/in/ref.v $$files \
+	    > $(RELEASE31_WORK)/ref.log 2>&1 || { tail -20 $(RELEASE31_WORK)/ref.log; exit 2; }; \
+	cp $(NETLIST) $(RELEASE31_WORK)/in/net.v
+	@if [ ! -f $(RELEASE31_WORK)/equal ]; then $(sub_make) release31-proof RELEASE31_WORK=$(RELEASE31_WORK); fi
+
+# The proof alone, on the inputs that release31-equal left in RELEASE31_WORK/in
+.PHONY: release31-proof
+release31-proof:
+	$(call need,$(RELEASE31_WORK)/in/ref.v $(RELEASE31_WORK)/in/net.v)
+	$(call eq_job,$(RELEASE31_WORK))
+
+# A copy of release 3.1's RTL with REVISION at 0x0000_0300 must fail the proof
+# (exit 1). The copy must differ, so that a failure is the check's own.
+RELEASE31_BAD := $(CHECKS)/release31_bad
+
+release31-equal-bad:
+	@rm -rf $(RELEASE31_BAD) && mkdir -p $(RELEASE31_BAD)
+	@git archive $(RELEASE31) rtl | tar -x -C $(RELEASE31_BAD)
+	@sed -i "s/REVISION = 32'h0000_0301;/REVISION = 32'h0000_0300;/" $(RELEASE31_BAD)/rtl/reg_if.sv
+	@if git show $(RELEASE31):rtl/reg_if.sv | cmp -s - $(RELEASE31_BAD)/rtl/reg_if.sv; then \
+	    echo "release31-equal-bad: the REVISION value could not be changed"; exit 2; fi
+	@$(sub_make) release31-equal RELEASE31_RTL=$(RELEASE31_BAD)/rtl RELEASE31_WORK=$(RELEASE31_BAD)/work \
+	    > $(RELEASE31_BAD)/run.log 2>&1; status=$$?; grep "^release31-equal" $(RELEASE31_BAD)/run.log; \
+	    grep -h "Verdict\|Found difference" $(RELEASE31_BAD)/work/eqcheck.log 2> /dev/null; \
+	    if [ $$status -eq 0 ]; then echo "release31-equal passed an RTL with another REVISION"; exit 1; fi; \
+	    grep -q "the netlists differ" $(RELEASE31_BAD)/run.log && grep -q '"verdict": *"NOT-EQUIVALENT"' $(RELEASE31_BAD)/work/report.json && \
+	    grep -q '"why": *"the designs differ at reg_rdata' $(RELEASE31_BAD)/work/report.json || \
+	    { echo "release31-equal failed the changed RTL for another reason"; exit 1; }
+	@echo "release31-equal fails on release 3.1's RTL with another REVISION as it should"

@@ -1,10 +1,12 @@
 # gatesyn synthesis of wildebeest_meas
-# gatesyn tools/synth.tcl key value ...  (keys: top lanes threads sdc out libdir files)
+# gatesyn tools/synth.tcl key value ...  (keys: top parameters threads sdc out libdir files,
+# and core, the instance of the two-lane top inside a derivative's top)
 
+set arg(core) ""
 foreach {key value} $argv {
     set arg($key) $value
 }
-foreach key {top lanes threads sdc out libdir files} {
+foreach key {top parameters threads sdc out libdir files} {
     if {![info exists arg($key)]} {
         error "synth.tcl: missing argument '$key'"
     }
@@ -42,7 +44,12 @@ set_design_rules -same_polarity
 # Units keep their borders for per-unit counts, and logic still moves across them.
 set_keep_hierarchy -all -across -min_size 200
 
-read_rtl -top $arg(top) -parameter LANES=$arg(lanes) {*}$arg(files)
+# The two-lane top takes LANES, and the derivative's top fixes its own.
+set parameters {}
+foreach parameter $arg(parameters) {
+    lappend parameters -parameter $parameter
+}
+read_rtl -top $arg(top) {*}$parameters {*}$arg(files)
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
 # Instantiated clock gates stay, also those that are always enabled.
@@ -68,6 +75,7 @@ write_netlist -flat -paths $out/$arg(top).v
 write_register_record -flat $out/registers.tsv
 
 # Cell counts by unit and by threshold voltage
+# In a derivative the units stand one level down, under the instance of the core.
 set total 0
 array set unit_cells {}
 array set vt_cells {L 0 R 0 SL 0}
@@ -77,7 +85,11 @@ foreach cell [get_cells *] {
         continue
     }
     incr total
-    regexp {^[^/.]+} [get_full_name $cell] unit
+    set name [get_full_name $cell]
+    if {$arg(core) ne ""} {
+        regsub "^$arg(core)\[/.\]" $name "" name
+    }
+    regexp {^[^/.]+} $name unit
     if {![string match u_* $unit]} {
         set unit top
     }

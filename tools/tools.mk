@@ -9,8 +9,9 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1); $(shell $(LAYPNR) 
                 $(shell $(EQCHECK) --version 2>&1 | head -1)
 
 # Synthesis: tools/synth.tcl takes its settings as key and value words.
-SYNTHESIZE = $(GATESYN) tools/synth.tcl top $(DESIGN_NAME) lanes $(LANES) threads $(THREADS) \
-             sdc $(SDC_FUNC) out $(SYNTH_DIR) libdir $(PLATFORM_DIR)/lib/NLDM files "$(SYNTH_RTL)"
+SYNTHESIZE = $(GATESYN) tools/synth.tcl top $(DESIGN_NAME) parameters "$(TOP_PARAMETERS)" threads $(THREADS) \
+             sdc $(SDC_FUNC) out $(SYNTH_DIR) libdir $(PLATFORM_DIR)/lib/NLDM files "$(SYNTH_RTL)" \
+             $(if $(CORE_INSTANCE),core $(CORE_INSTANCE))
 
 # Layout stages: flow/STAGE.tcl, each in a session of its own, on the threads given
 layout = NUM_CORES=$(1) $(LAYPNR) -exit -no_splash -threads $(1)
@@ -23,9 +24,10 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 SIMULATE = $(POPPY) sim
 VERILATE = $(POPPY) verilate
 
-# The bench in the four-state simulator, with the kit's model of the clock-gate cell
+# The bench in the four-state simulator, with the kit's model of the clock-gate cell and
+# the defines of the part's design file
 ICG_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-FOUR_STATE_BENCH = $(SIMULATE) -f tb/bench.f $(ICG_MODEL) --top wildebeest_meas_tb --seed 1 --cache $(BUILD)/poppy
+FOUR_STATE_BENCH = $(SIMULATE) -f $(BENCH_LIST) $(ICG_MODEL) $(BENCH_DEFINES) --top $(BENCH_TOP) --seed 1 --cache $(BUILD)/poppy
 
 # Equivalence of the last netlist of flow-ci against the RTL
 # The checker refuses paths through symbolic links and inputs in its working folder, so
@@ -41,11 +43,17 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)
 
 define EQUIVALENCE
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix -G ,$(TOP_PARAMETERS)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL)
 	EQ_NETLIST_IN=$(BUILD)/stitch/$(DESIGN_NAME).odb EQ_NETLIST_OUT=$(EQ_DIR)/in/net.v \
 	    $(LAYOUT) -log $(EQ_DIR)/netlist.log tools/eqcheck_netlist.tcl > /dev/null
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(call eq_job,$(EQ_DIR))
+endef
+
+# The job of a proof in folder $(1) of in/net.v against in/ref.v, with the stages of the
+# part's synthesis as hints
+define eq_job
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -63,8 +71,8 @@ define EQUIVALENCE
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: $(EQ_BUDGET_S)" \
 	    "report_json: 'report.json'" \
-	    "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
-	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml
+	    "log_file: 'eqcheck.log'" > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml
 endef
 
 comma := ,
