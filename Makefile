@@ -39,9 +39,10 @@ BUILD := build/l1
 NORTH_PINS := flow/l1/north_pins.csv
 SOUTH_PINS := flow/l1/south_pins.csv
 BENCH_LIST ?= $(BUILD)/bench.f
-# Until RTL freeze the floorplan derives the outline from the synthesized netlist.
+# The outline was fixed at the derivative's RTL freeze from its frozen netlist by the
+# 52% rule, and never grows.
 ifneq ($(origin DIE_AREA),command line)
-DIE_AREA :=
+DIE_AREA := 214.65 143.10
 endif
 else
 $(error PART must be base or l1, not '$(PART)')

@@ -3571,7 +3571,8 @@ reads word ``128 + j`` in its slot ``j``, and the load wrote it in group
 
 ``scripts/wb_map_check.py --lanes 1`` replays an uncancelled, a captured and a
 cancelled resource at one lane, with and without load gaps, and finds at
-least 64 slots between the slot that wrote a word and the slot that reads it, and 23 in the capture pass. It fails
+least 64 edges between the slot that wrote a word and the slot that reads it
+(23 in the capture pass). It fails
 with ``--broken map`` and ``--broken order`` at one lane too.
 
 Threshold pass and the next load
@@ -3617,10 +3618,12 @@ cycles with no slack at any phase boundary.
 
 The load's lag is counted against the paced schedule, and the transform
 absorbs ``L = 3`` as at two lanes (section "Load under ingress"). The groups
-wait in the load queue of ``L + 1`` entries, and the head is written only in
-a four-word slot whose number is at least its group number, never in the
-empty cycle between two slots. A group that ingress delays by up to three
-cycles still meets its own slot, so forward stage 0 of the next resource
+wait in a load queue of two entries, and the head is written only once it is
+due, ``12 + 2g`` cycles after ``res_start``, which behind a threshold pass is
+the cycle in which its own threshold slot takes a load group. It is written in
+that slot, or in a later slot or the empty cycle after one, so its write
+always follows the threshold read of its words. A group that ingress delays by
+up to three cycles still meets its own slot, so forward stage 0 of the next resource
 starts at ``F0 + 1,152`` as without ingress. The tone buffer's own sweep at one lane
 (the patterns of section "Load under ingress", 54,032 loads) found a lag of
 one cycle at most, against the schedule.
@@ -3806,6 +3809,19 @@ front end abuts, and the report group ends 1 um inside the east core edge.
 The south pins keep release 1.0's order and spacing, centred on the die as in
 release 3.1. ``make PART=l1 lef-edges`` holds the derivative's pins to release
 1.0's 329 pins on the same edges and in the same order along each edge.
+
+RTL freeze at one lane
+----------------------
+
+The derivative's RTL is frozen at commit 6394f01. Its first full pass (run
+r40) met setup and hold at both corners in both modes and every other
+check of the sign-off run, with the clock tree's skew the one target missed,
+which is a matter of the layout. It called for no RTL change. The frozen
+netlist is the one of section "Outline at one lane", 45,358 cells and
+7,143.3 um2 before the scan swap, and its outline, 214.65 x 143.10 um
+(30,716 um2), is fixed in the Makefile as the derivative's ``DIE_AREA``. The
+outline never grows. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 Testbench at one lane
 ---------------------
