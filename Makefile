@@ -501,8 +501,9 @@ check-floorplan: $(if $(filter $(BUILD)/place/%,$(CHECK_DEF)),$(call stage_db,pl
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(ok|OPEN|MISS|      chain|check_floorplan)" $(LOG_DIR)/check_floorplan.log; exit $$status
 
-# The check must fail on a floorplan that breaks the targets.
-check-floorplan-bad:
+# The check must fail on a floorplan that breaks the targets. Its outline miss is judged
+# against the floorplan stage's outline report, so that stage must have run.
+check-floorplan-bad: $(call stage_db,floorplan)
 	@mkdir -p $(LOG_DIR)
 	@if $(MAKE) --no-print-directory check-floorplan CHECK_DEF=tests/cases/floorplan_bad/bad.def > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "check-floorplan passed a bad floorplan"; exit 1; fi
