@@ -819,9 +819,11 @@ ci-signoff:
 	$(ci_make) PART=l1 signoff-function
 	$(ci_make) PART=base $(CI_BASE_GROUPS)
 
+# The checks of a part run one after another in the listed order, because several read
+# what an earlier one built (the placed DEF, the floorplan's outline report).
 ci-checks:
-	$(ci_make) PART=base $(CI_BASE_CHECKS)
-	$(ci_make) PART=l1 $(CI_L1_CHECKS) PIN_LAYOUT=build/l1/place/wildebeest_meas_l1.def
+	$(ci_make) -j 1 PART=base $(CI_BASE_CHECKS)
+	$(ci_make) -j 1 PART=l1 $(CI_L1_CHECKS) PIN_LAYOUT=build/l1/place/wildebeest_meas_l1.def
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) ci equivalence equivalence_final logs stamps)
