@@ -962,3 +962,82 @@ RTL was written.
        a missing mirrored write.
      - ``make filter-codes-bad`` failing all six copies and ``make
        filter-sinr-bad`` all four (r36).
+
+Review of derivative L1
+=======================
+
+Derivative L1 is release 3.1 with one butterfly lane at 1.0 ns
+(*Wildebeest-MEAS specification*, section "Derivative L1"). Before the work
+started, one reviewer with only the requirements, the plan of the derivative
+and the released design read the transform engine, the canceller, the
+testbench, the outline rule and the pin plan. The working-buffer banks and the
+read-after-write argument at 128 slots a stage, the threshold pass paced with
+the next load (1,152 = 128 + 1,024), the pins on the narrower die, the stage
+budgets and the testbench's clock-phase plan at 1.0 ns, the resets, capture,
+scan and the equivalence check of the two-lane netlist held. Four faults were
+found, and the plan was changed before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R74
+     - high
+     - The fused inverse stages 0 and 1 write ``a0 + a1``, ``a0 - a1``,
+       ``b0 - j b1`` and ``b0 + j b1``, so every output word of group ``m``
+       depends on all four words ``4m`` to ``4m + 3``. With two-word slots,
+       words 2 and 3 are read a cycle after words 0 and 1, the survivor bit
+       of tap 64 or 192 returns at edge 5 of that later slot, and words 0
+       and 1 are written 8 edges after their read, over the 7-edge loop.
+       Unfused, the two stages cost another 128 cycles, 1,042 against the
+       1,024 allowed.
+     - At one lane the fused stage issues one four-word slot every second
+       cycle and squares both signal taps in it, on the lane's three
+       products and one added multiplier. Every word is written 7 edges
+       after its read, and the stage still takes 128 cycles.
+     - The working-buffer loop check of the testbench (7 edges) on every cancelled resource at one lane, and ``FIGURE cancel_cycles`` of 922, 923 at worst (r39, r41).
+   * - R75
+     - medium
+     - The plan paired the stage-7 estimates ``k`` and ``k + 1`` into one
+       tone-buffer word. A resource's tones are at least four apart (at
+       stride 4, estimates ``k`` and ``k + 1`` are tones 0 and 4, in banks 0
+       and 1), so no two estimates share a word. Built so, tone 1 would take
+       tone 4's correction, or the write-back would run one estimate a cycle
+       and stage 7 would take 256 cycles, 1,042 against 1,024.
+     - The canceller gathers the beats ``(k, k + 128)`` and
+       ``(k + 1, k + 129)`` into the release's write-back group
+       ``{k, k + 1, k + 128, k + 129}`` and offers one group every second
+       cycle. The pair queues, the take rule and the channels are
+       unchanged.
+     - The cancellation checks against the model in every case with cancelled resources, the take-rule check and the span rule ``2 (G - 1) + 4`` at one lane (r39, r41).
+   * - R76
+     - medium
+     - The testbench holds two-lane facts beyond the cycle goals. Each
+       write-back without ingress must span ``G + 3`` cycles (130 against
+       67 for 64 groups at one lane, which fails five runs), the stall-count
+       test assumes a canceller queue that never runs dry, and the register
+       run compares ``REVISION`` with ``0x00000301``. Coverage and mutants
+       need every run to pass.
+     - The design file's bench defines carry the group interval and the
+       ``REVISION`` value beside the lane count and the goals. The span
+       rule becomes ``i (G - 1) + 4`` for the interval ``i``, and the
+       specification restates the stall count for one lane.
+     - Every bench run at one lane (r39) and at two lanes with release 3.1's logs, and ``make bench-lanes-bad``, which fails the one-lane bench on the two-lane RTL.
+   * - R77
+     - low
+     - The plan let the channels narrow below 14 um where the tone row sets
+       the width. At 6,350 um2 of cells the 52% outline is
+       208.98 x 139.32 um and each channel keeps 13.7 um, under the rule of
+       14 um of rows. The plan's cell count was also low: halving half of
+       the transform's 23,605 cells removes about 5,900, so the derivative
+       is near 48,000 cells, not 42,000 to 45,000.
+     - Channels never go below 14 um. Below about 6,600 um2 of cells the die
+       is the row-limited 210.60 x 140.40 um, and the starting utilization
+       is recorded as below 52%. The estimate is about 48,000 cells and
+       7,100 um2, and the cell ceiling is 96,000.
+     - The outline derivation at RTL freeze (214.65 x 143.10 um, 15.14 um of channel rows) and ``make PART=l1 check-floorplan`` (r40, r41).

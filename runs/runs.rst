@@ -463,3 +463,33 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 9,693
      - ``r37_release31_signoff.rst``
+   * - r39
+     - 6394f01, a6e2c31 (derivative L1)
+     - one-lane bench, 12 of 12 runs; two-lane netlist equal to release 3.1's byte for byte; first synthesis
+     - +1 (synthesis estimate)
+     -
+     -
+     -
+     -
+     -
+     - ``r40_l1_first_pass.rst``
+   * - r40
+     - 535cb77 (derivative L1)
+     - first full pass to GDS, SIGNOFF FAIL on record only, clk skew 46.1 ps over 40
+     - +43.8
+     - 0
+     - +11.9
+     - 1
+     - 0
+     - 8,577
+     - ``r40_l1_first_pass.rst``
+   * - r41
+     - aa29050 (derivative L1, RTL freeze)
+     - same layout at the frozen outline, SIGNOFF PASS with --record, clk skew pending
+     - +43.8
+     - 0
+     - +11.9
+     - 1
+     - 0
+     - 8,577
+     - ``r40_l1_first_pass.rst``

@@ -67,3 +67,20 @@ wildebeest_meas_eco2,setup_slack_ns,0.040161
 wildebeest_meas_eco2,synth_cells,51126
 wildebeest_meas_eco2,timed_endpoints,52488
 wildebeest_meas_eco2,wire_length_um,446602
+wildebeest_meas_l1,bench_cancel_cycles,922
+wildebeest_meas_l1,bench_cancel_worst_cycles,923
+wildebeest_meas_l1,bench_ingress_stall_cycles,0.33
+wildebeest_meas_l1,bench_resource_cycles,1152
+wildebeest_meas_l1,cell_area_um2,8576.93
+wildebeest_meas_l1,core_area_um2,29189.6
+wildebeest_meas_l1,die_area_um2,30716.4
+wildebeest_meas_l1,excepted_endpoints,388
+wildebeest_meas_l1,exceptions,14
+wildebeest_meas_l1,hold_slack_ns,0.011938
+wildebeest_meas_l1,max_delays_ns,1
+wildebeest_meas_l1,period_ns,1
+wildebeest_meas_l1,power_mw,68.248
+wildebeest_meas_l1,setup_slack_ns,0.043796
+wildebeest_meas_l1,synth_cells,45358
+wildebeest_meas_l1,timed_endpoints,50182
+wildebeest_meas_l1,wire_length_um,408208
