@@ -200,8 +200,9 @@ buffer's clocks pass two gates.
      - a reference is requested or generated, and at ``res_start``
    * - ``u_gate_filter``
      - ``l3_filter``
-     - an occasion is in progress, a result is filtered, history is read, or
-       a map write or entry copy is recorded
+     - an occasion is in progress, a result is filtered, a history read is
+       requested or still in the filter's two read flops, or a map write or
+       entry copy is recorded
    * - ``u_gate`` of each ``sram_256x64`` and ``sram_128x64``
      - one tone bank, the tap store, the resource map or the history
      - the macro is accessed (``ce_in``)
@@ -1913,7 +1914,9 @@ History (``sequencer`` and ``l3_filter``). During the scan ``scan_read`` and
 ``scan_index`` (7) read one entry a cycle, and ``scan_rsrp`` (24) and
 ``scan_history_valid`` follow one cycle later. A register read holds
 ``hist_read`` with ``hist_index`` (7) until ``hist_read_done`` pulses with
-``hist_data`` (64) and ``hist_valid``. ``filter_k_rsrp`` and
+``hist_data`` (64) and ``hist_valid``. ``hist_busy`` is high while a read
+is in the filter's read flops, which also holds after a register reset has
+dropped ``hist_read``. ``filter_k_rsrp`` and
 ``filter_k_sinr`` (4 each) are the occasion's coefficient codes, which
 section "Layer-3 filter" turns into ``k``.
 ``map_write`` with ``map_write_index`` (7) pulses for every register write

@@ -25,6 +25,7 @@ module l3_filter (
   output logic        hist_read_done,
   output logic [63:0] hist_data,
   output logic        hist_valid,
+  output logic        hist_busy,
 
   input  logic        map_write,
   input  logic [6:0]  map_write_index,
@@ -467,5 +468,10 @@ module l3_filter (
       hist_read_done <= hist_issued;
     end
   end
+
+  // A register reset can drop hist_read with the read still in these flops.
+  // The filter gate stays open until they are clear, so the next read starts
+  // from an empty pipeline.
+  assign hist_busy = hist_issued | hist_read_done;
 
 endmodule

@@ -79,6 +79,7 @@ module sequencer (
   input  logic        hist_read_done,
   input  logic [63:0] hist_data,
   input  logic        hist_valid,
+  input  logic        hist_busy,
   output logic        map_write,
   output logic [6:0]  map_write_index,
   output logic        entry_copy,
@@ -602,11 +603,11 @@ module sequencer (
     end
   end
 
-  // Clock gates. The filter also opens for register reads of the history and
-  // for the map bookkeeping pulses.
+  // Clock gates. The filter also opens for register reads of the history, until
+  // the read has left its pipeline, and for the map bookkeeping pulses.
   assign gate_transform_enable = (state != ST_IDLE);
   assign gate_reference_enable = ref_request || ref_busy || res_start;
-  assign gate_filter_enable    = (state != ST_IDLE) || filter_busy || hist_read || map_write || entry_copy;
+  assign gate_filter_enable    = (state != ST_IDLE) || filter_busy || hist_read || hist_busy || map_write || entry_copy;
 
   // Register requests from ctrl_clk
   sync_2ff u_sync_request (

@@ -197,6 +197,7 @@ module wildebeest_meas #(
   logic        hist_read_done;
   logic [63:0] hist_data;
   logic        hist_valid;
+  logic        hist_busy;
   logic        map_write;
   logic [6:0]  map_write_index;
   logic        entry_copy;
@@ -371,6 +372,7 @@ module wildebeest_meas #(
     .hist_read_done     (hist_read_done),
     .hist_data          (hist_data),
     .hist_valid         (hist_valid),
+    .hist_busy          (hist_busy),
     .map_write          (map_write),
     .map_write_index    (map_write_index),
     .entry_copy         (entry_copy),
@@ -460,6 +462,7 @@ module wildebeest_meas #(
     .hist_read_done        (hist_read_done),
     .hist_data             (hist_data),
     .hist_valid            (hist_valid),
+    .hist_busy             (hist_busy),
     .map_write             (map_write),
     .map_write_index       (map_write_index),
     .entry_copy            (entry_copy),
