@@ -227,7 +227,8 @@ acknowledged.
      - ``CTRL``
      - RW
      - 0
-     - [0] ``enable``: occasions are accepted and measured
+     - [0] ``enable``: occasions are accepted and measured, [31:1] read 0,
+       writes ignored
    * - ``0x002``
      - ``KCOEF``
      - RW
@@ -249,7 +250,10 @@ acknowledged.
      - ``STATUS``
      - RO
      - 0
-     - [1:0] half full, [3:2] half filling, [4] engine busy, [5] capture full
+     - [1:0] half full, [3:2] half filling, [4] engine busy, [5] capture
+       full. Busy is set from the start of an occasion's scan until its half
+       is released, so it reads 0 while a full half waits for
+       ``CTRL.enable``.
    * - ``0x011``
      - ``OCCASION_COUNT``
      - RO
@@ -260,7 +264,8 @@ acknowledged.
      - ``OVERRUN_COUNT``
      - RO
      - 0
-     - occasions dropped because no half was free, 16 bits, saturates
+     - occasions dropped because no half was free, 16 bits, saturates. A
+       start beat while ``CTRL.enable`` is clear is not counted.
    * - ``0x013``
      - ``FRAME_ERRORS``
      - RO
@@ -311,7 +316,7 @@ acknowledged.
      - ``HISTORY_SINR[e]``
      - RO
      - none
-     - [31] valid, [23:0] ``F_sinr``, Q8.16
+     - [31] valid, [30:24] 0, [23:0] ``F_sinr``, Q8.16
    * - ``0x400 + 2t``
      - ``TAP_I[t]``
      - RO
@@ -378,19 +383,22 @@ resource 5, and ``CAPTURE`` reads ``0x105``. A write during a pass also stops
 the pass (section "Outcomes where requests meet").
 
 Counters are cleared by a core reset, and the registers below ``0x010`` by a
-``ctrl_clk`` reset. The SRAM contents (map, history, tap store) survive both
+``ctrl_clk`` reset. A core reset also clears ``CAPTURE`` (resource, ``arm``
+and ``full``), and a ``ctrl_clk`` reset keeps it. The SRAM contents (map, history, tap store) survive both
 resets and are unknown after power-up.
 
 Map entries are written in two halves. A write to ``MAP_LO[e]`` is held in
 the core and a write to ``MAP_HI[e]`` writes the whole 64-bit entry, with the
-held low half, into the SRAM. The core holds one low half for all entries, so
-software must write the low half of an entry just before its high half. A
+held low half, into the SRAM. The core holds one low half for all entries,
+and neither reset clears it, so software must write the low half of an entry just before its high half. A
 read of either half reads the SRAM.
 
 A read of ``HISTORY_RSRP[e]`` or ``TAP_I[t]`` captures the whole 64-bit word.
-A read of ``HISTORY_SINR[e]`` or ``TAP_Q[t]`` that directly follows the read
-of its partner returns the captured half, so the two halves always belong to
-one update. Any other read of the high half reads the SRAM.
+A read of ``HISTORY_SINR[e]`` or ``TAP_Q[t]`` that follows the read of its
+partner with no other access at ``0x010`` or above in between returns the
+captured half, so the two halves always belong to one update. The captured
+half of a history entry carries the valid bit as it was when the low half
+was read. Any other read of the high half reads the SRAM.
 
 A ``ctrl_clk`` reset ends a pair read. The captured word stays in the core,
 but the reset clears the mark that lets the next read return it, so a

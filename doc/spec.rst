@@ -16,9 +16,9 @@ the weaker ones are estimated.
 
 The block is flat, in ASAP7, with a 1.2 GHz core clock (``clk``, 832 ps,
 section "Speed grade") and a 250 MHz register clock (``ctrl_clk``) that is asynchronous to it. The parameter
-``LANES`` is the number of butterflies per cycle. It was planned for 1 or 2,
-but only ``LANES = 2`` is built. Elaboration refuses any other value, because
-the threshold pass and the fused inverse stage need four words a cycle. The
+``LANES`` is the number of butterflies per cycle. Release 3.1 is built with
+``LANES = 2`` and derivative L1 with ``LANES = 1`` (section "Derivative L1"),
+and elaboration refuses any other value. The
 reference model in ``model/`` implements this document bit for bit, and every
 expected value in the testbench comes from it.
 
@@ -993,7 +993,7 @@ and the filter history (one entry per cycle, 96 cycles, which is occasion
 overhead and not part of a resource's cycles). For each group 1 to 15 it picks
 a *leader*: among the valid, enabled entries of the occasion's layer in that
 group that have ``cancel`` set and a valid history, the one with the largest
-filtered RSRP, the lower index on a tie. A group with no such entry has no
+filtered RSRP (all 24 bits of ``F_rsrp``), the lower index on a tie. A group with no such entry has no
 leader this occasion, so the first occasion after a map change measures
 without cancellation.
 
@@ -1307,7 +1307,10 @@ which leaves 46 for the canceller's
 read-modify-write within the 512 cycles budgeted for a cancellation. Each
 refused inverse beat adds one cycle.
 
-A captured resource adds the 256-cycle capture pass plus 8, that is 264.
+A captured resource adds the 256-cycle capture pass plus 8, and the next
+load's first group then waits ``L = 3`` cycles behind an idle engine, which
+section "Load under ingress" charges to the resource before it. That is
+256 + 8 + 3 = 267.
 Captures are for inspection and are left out of the throughput figures.
 Ingress collisions add stall cycles, which are counted apart in
 ``STALL_CYCLES``.
@@ -3681,8 +3684,8 @@ few cycles after the last beat, so ``res_start`` of the next resource waits
 for ``cancel_idle`` by up to 10 cycles more. The testbench measured
 ``FIGURE cancel_cycles`` of 921 to 923 in its runs, 924 at worst over the
 whole ``cancel_worst`` set, and no load above 1,152, which leaves 100 cycles
-of the 1,024 budgeted for a cancellation. A captured resource adds the
-256-cycle capture pass plus 8, as at two lanes.
+of the 1,024 budgeted for a cancellation. A captured resource adds
+256 + 8 + 3 = 267 cycles, as at two lanes.
 
 Tone buffer at one lane
 ~~~~~~~~~~~~~~~~~~~~~~~
