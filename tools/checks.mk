@@ -366,59 +366,59 @@ filter-sinr-bad:
 	done
 	@echo "filter-sinr-bad: the filter_sinr test fails all $(words $(FILTER_SINR_FAULTS)) faulty copies as it should"
 
-# Two-lane netlist against release 3.1
-# The current RTL at two lanes must still be release 3.1's logic. Release 3.1's RTL comes
-# from git and goes through the same synthesis, and the two netlists must be equal byte
-# for byte. Where they differ, the current netlist must be proved equal to release 3.1's
-# RTL (RELEASE31_PROVE=1 asks for the proof in any case). Unlike the checks above this
+# Two-lane netlist against release 3.1.1
+# The current RTL at two lanes must still be release 3.1.1's logic. Release 3.1.1's RTL
+# comes from git and goes through the same synthesis, and the two netlists must be equal
+# byte for byte. Where they differ, the current netlist must be proved equal to release
+# 3.1.1's RTL (RELEASE_PROVE=1 asks for the proof in any case). Unlike the checks above this
 # starts synthesis of the current RTL.
-.PHONY: release31-equal release31-equal-bad
-RELEASE31 := fe3089d
-RELEASE31_RTL ?=
-RELEASE31_PROVE ?=
-RELEASE31_WORK ?= $(CHECKS)/release31
+.PHONY: release-equal release-equal-bad
+RELEASE_COMMIT := cccaadb
+RELEASE_RTL ?=
+RELEASE_PROVE ?=
+RELEASE_WORK ?= $(CHECKS)/release_equal
 
-release31-equal: $(NETLIST)
-	@[ "$(PART)" = base ] || { echo "release31-equal judges the two-lane block: run it with PART=base"; exit 2; }
-	@rm -rf $(RELEASE31_WORK) && mkdir -p $(RELEASE31_WORK)/in $(RELEASE31_WORK)/synth
-	@if [ -n "$(RELEASE31_RTL)" ]; then cp -r $(RELEASE31_RTL) $(RELEASE31_WORK)/rtl; \
-	else git archive $(RELEASE31) rtl | tar -x -C $(RELEASE31_WORK); fi
-	@files=$$(LC_ALL=C ls $(RELEASE31_WORK)/rtl/*.sv 2> /dev/null); \
-	if [ -z "$$files" ]; then echo "release31-equal: no RTL of release 3.1"; exit 2; fi; \
+release-equal: $(NETLIST)
+	@[ "$(PART)" = base ] || { echo "release-equal judges the two-lane block: run it with PART=base"; exit 2; }
+	@rm -rf $(RELEASE_WORK) && mkdir -p $(RELEASE_WORK)/in $(RELEASE_WORK)/synth
+	@if [ -n "$(RELEASE_RTL)" ]; then cp -r $(RELEASE_RTL) $(RELEASE_WORK)/rtl; \
+	else git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_WORK); fi
+	@files=$$(LC_ALL=C ls $(RELEASE_WORK)/rtl/*.sv 2> /dev/null); \
+	if [ -z "$$files" ]; then echo "release-equal: no RTL of release 3.1.1"; exit 2; fi; \
 	$(GATESYN) tools/synth.tcl top $(DESIGN_NAME) parameters "$(TOP_PARAMETERS)" threads $(THREADS) \
-	    sdc $(SDC_FUNC) out $(RELEASE31_WORK)/synth libdir $(PLATFORM_DIR)/lib/NLDM files "$$(echo $$files)" \
-	    > $(RELEASE31_WORK)/synth.log 2>&1 || { tail -20 $(RELEASE31_WORK)/synth.log; exit 2; }; \
-	if cmp -s $(NETLIST) $(RELEASE31_WORK)/synth/$(DESIGN_NAME).v; then \
-	    echo "release31-equal: $(NETLIST) equals the netlist of release 3.1's RTL byte for byte"; \
-	    if [ -z "$(RELEASE31_PROVE)" ]; then touch $(RELEASE31_WORK)/equal; exit 0; fi; \
-	else echo "release31-equal: the netlists differ, so $(NETLIST) must be proved equal to release 3.1's RTL"; fi; \
+	    sdc $(SDC_FUNC) out $(RELEASE_WORK)/synth libdir $(PLATFORM_DIR)/lib/NLDM files "$$(echo $$files)" \
+	    > $(RELEASE_WORK)/synth.log 2>&1 || { tail -20 $(RELEASE_WORK)/synth.log; exit 2; }; \
+	if cmp -s $(NETLIST) $(RELEASE_WORK)/synth/$(DESIGN_NAME).v; then \
+	    echo "release-equal: $(NETLIST) equals the netlist of release 3.1.1's RTL byte for byte"; \
+	    if [ -z "$(RELEASE_PROVE)" ]; then touch $(RELEASE_WORK)/equal; exit 0; fi; \
+	else echo "release-equal: the netlists differ, so $(NETLIST) must be proved equal to release 3.1.1's RTL"; fi; \
 	$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix -G ,$(TOP_PARAMETERS)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	    --findings $(RELEASE31_WORK)/in/ref.findings -o $(RELEASE31_WORK)/in/ref.v $$files \
-	    > $(RELEASE31_WORK)/ref.log 2>&1 || { tail -20 $(RELEASE31_WORK)/ref.log; exit 2; }; \
-	cp $(NETLIST) $(RELEASE31_WORK)/in/net.v
-	@if [ ! -f $(RELEASE31_WORK)/equal ]; then $(sub_make) release31-proof RELEASE31_WORK=$(RELEASE31_WORK); fi
+	    --findings $(RELEASE_WORK)/in/ref.findings -o $(RELEASE_WORK)/in/ref.v $$files \
+	    > $(RELEASE_WORK)/ref.log 2>&1 || { tail -20 $(RELEASE_WORK)/ref.log; exit 2; }; \
+	cp $(NETLIST) $(RELEASE_WORK)/in/net.v
+	@if [ ! -f $(RELEASE_WORK)/equal ]; then $(sub_make) release-proof RELEASE_WORK=$(RELEASE_WORK); fi
 
-# The proof alone, on the inputs that release31-equal left in RELEASE31_WORK/in
-.PHONY: release31-proof
-release31-proof:
-	$(call need,$(RELEASE31_WORK)/in/ref.v $(RELEASE31_WORK)/in/net.v)
-	$(call eq_job,$(RELEASE31_WORK))
+# The proof alone, on the inputs that release-equal left in RELEASE_WORK/in
+.PHONY: release-proof
+release-proof:
+	$(call need,$(RELEASE_WORK)/in/ref.v $(RELEASE_WORK)/in/net.v)
+	$(call eq_job,$(RELEASE_WORK))
 
-# A copy of release 3.1's RTL with REVISION at 0x0000_0300 must fail the proof
+# A copy of release 3.1.1's RTL with REVISION at 0x0000_0300 must fail the proof
 # (exit 1). The copy must differ, so that a failure is the check's own.
-RELEASE31_BAD := $(CHECKS)/release31_bad
+RELEASE_BAD := $(CHECKS)/release_equal_bad
 
-release31-equal-bad:
-	@rm -rf $(RELEASE31_BAD) && mkdir -p $(RELEASE31_BAD)
-	@git archive $(RELEASE31) rtl | tar -x -C $(RELEASE31_BAD)
-	@sed -i "s/REVISION = 32'h0000_0301;/REVISION = 32'h0000_0300;/" $(RELEASE31_BAD)/rtl/reg_if.sv
-	@if git show $(RELEASE31):rtl/reg_if.sv | cmp -s - $(RELEASE31_BAD)/rtl/reg_if.sv; then \
-	    echo "release31-equal-bad: the REVISION value could not be changed"; exit 2; fi
-	@$(sub_make) release31-equal RELEASE31_RTL=$(RELEASE31_BAD)/rtl RELEASE31_WORK=$(RELEASE31_BAD)/work \
-	    > $(RELEASE31_BAD)/run.log 2>&1; status=$$?; grep "^release31-equal" $(RELEASE31_BAD)/run.log; \
-	    grep -h "Verdict\|Found difference" $(RELEASE31_BAD)/work/eqcheck.log 2> /dev/null; \
-	    if [ $$status -eq 0 ]; then echo "release31-equal passed an RTL with another REVISION"; exit 1; fi; \
-	    grep -q "the netlists differ" $(RELEASE31_BAD)/run.log && grep -q '"verdict": *"NOT-EQUIVALENT"' $(RELEASE31_BAD)/work/report.json && \
-	    grep -q '"why": *"the designs differ at reg_rdata' $(RELEASE31_BAD)/work/report.json || \
-	    { echo "release31-equal failed the changed RTL for another reason"; exit 1; }
-	@echo "release31-equal fails on release 3.1's RTL with another REVISION as it should"
+release-equal-bad:
+	@rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)
+	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_BAD)
+	@sed -i "s/REVISION = 32'h0000_0301;/REVISION = 32'h0000_0300;/" $(RELEASE_BAD)/rtl/reg_if.sv
+	@if git show $(RELEASE_COMMIT):rtl/reg_if.sv | cmp -s - $(RELEASE_BAD)/rtl/reg_if.sv; then \
+	    echo "release-equal-bad: the REVISION value could not be changed"; exit 2; fi
+	@$(sub_make) release-equal RELEASE_RTL=$(RELEASE_BAD)/rtl RELEASE_WORK=$(RELEASE_BAD)/work \
+	    > $(RELEASE_BAD)/run.log 2>&1; status=$$?; grep "^release-equal" $(RELEASE_BAD)/run.log; \
+	    grep -h "Verdict\|Found difference" $(RELEASE_BAD)/work/eqcheck.log 2> /dev/null; \
+	    if [ $$status -eq 0 ]; then echo "release-equal passed an RTL with another REVISION"; exit 1; fi; \
+	    grep -q "the netlists differ" $(RELEASE_BAD)/run.log && grep -q '"verdict": *"NOT-EQUIVALENT"' $(RELEASE_BAD)/work/report.json && \
+	    grep -q '"why": *"the designs differ at reg_rdata' $(RELEASE_BAD)/work/report.json || \
+	    { echo "release-equal failed the changed RTL for another reason"; exit 1; }
+	@echo "release-equal fails on release 3.1.1's RTL with another REVISION as it should"
