@@ -1,7 +1,7 @@
 # Wildebeest-MEAS implementation flow
 
 # Parts
-# PART=base is release 3.1, the two-lane block at 832 ps, in build/. PART=l1 is derivative
+# PART=base is release 3.1.1, the two-lane block at 832 ps, in build/. PART=l1 is derivative
 # L1, one lane at 1.0 ns, in build/l1. The lane count follows from the part. Each part
 # sets its own DIE_AREA, because a make of one part that starts the other hands its
 # settings down in the environment. Only DIE_AREA on the command line overrides it.
@@ -291,7 +291,7 @@ views: views-lef views-lib views-spef views-netlist views-sdc gds
 
 # views/ holds the LEF and the Liberty models of the two-lane block, as built.
 views-commit: $(VIEWS_LEF) $(VIEWS_LIBS)
-	@[ "$(PART)" = base ] || { echo "views/ holds the views of release 3.1 only"; exit 1; }
+	@[ "$(PART)" = base ] || { echo "views/ holds the views of release 3.1.1 only"; exit 1; }
 	@mkdir -p views
 	cp $^ views/
 
@@ -802,11 +802,11 @@ signoff-sources:
 
 # Everything CI runs, in two streams side by side. One runs the sign-off command's groups
 # on the sources of both parts, with the derivative's coverage and mutants (those of
-# release 3.1 too with CI_BASE_GROUPS=signoff-function). The other runs the model, the
-# tables, the four-state bench, the two-lane netlist against release 3.1, and each
+# release 3.1.1 too with CI_BASE_GROUPS=signoff-function). The other runs the model, the
+# tables, the four-state bench, the two-lane netlist against release 3.1.1, and each
 # part's flow through placement with its checks and its early sign-off.
 CI_BASE_GROUPS ?= signoff-sources
-CI_BASE_CHECKS := model-check map-check south-pins-check south-pins-check-bad sim-four-state release31-equal \
+CI_BASE_CHECKS := model-check map-check south-pins-check south-pins-check-bad sim-four-state release-equal \
     flow-ci equivalence check-floorplan check-floorplan-bad early
 CI_L1_CHECKS := south-pins-check south-pins-check-bad sim-four-state flow-ci equivalence \
     check-floorplan check-floorplan-bad lef-edges lef-edges-bad early
