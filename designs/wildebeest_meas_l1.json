@@ -74,7 +74,7 @@
       "+test=leak_half_tap",
       "+test=capture,capture_rearm",
       "+test=filter,first_load,filter_codes,filter_sinr",
-      "+test=core_reset,ctrl_reset,ctrl_reset_edges,ctrl_reset_kcoef,ctrl_reset_short",
+      "+test=core_reset,ctrl_reset,ctrl_reset_edges,ctrl_reset_kcoef,ctrl_reset_short,ctrl_reset_history",
       "+test=backpressure,stall_count",
       "+test=overrun,occasion_half,abandon_enable",
       "+test=registers",
