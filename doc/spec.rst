@@ -2552,6 +2552,13 @@ and the routed skew came to 30.0 ps. A moved SRAM gate is clocked about
 26 ps earlier, which its enable loses, and the gating checks at sign-off
 cover that.
 
+Every sink of a clock lies behind the buffers from its pin down to the
+tree's first branch, so their delay adds to the insertion and none to the
+skew. The clock tree stage therefore gives these trunk buffers the largest
+tree cell, ``BUFx12f``. In the first layout of release 3.1.1 (run r42) the
+builder had left a ``BUFx4`` there, which took 51 ps to drive two branches
+60 um away, and the insertion came out at 305.9 ps.
+
 The three unit gates (``u_gate_transform``, ``u_gate_reference``,
 ``u_gate_filter``) are placed at the centre of the registers they drive, and
 the tree is built through them. The working-buffer banks sit behind

@@ -245,6 +245,36 @@ for {set round 1} {$round <= 2} {incr round} {
         $round $mean [llength $resized] $leaf_cell $raised]
     estimate_parasitics -placement
 }
+# Common trunk
+# Every sink of a clock lies behind the buffers from its pin down to the first branch,
+# so their delay adds to the insertion and serves no skew. In release 3.1.1's first
+# layout the builder left a BUFx4 there that took 51 ps to drive two branches 60 um
+# away, and the insertion came out at 306 ps. These buffers get the largest tree cell.
+foreach clock_port {clk ctrl_clk} {
+    set net [[$block findBTerm $clock_port] getNet]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![is_repeater $inst] || [$inst findITerm Y] eq "NULL"} {
+            break
+        }
+        if {[[$inst getMaster] getName] ne $leaf_cell} {
+            puts "cts: [$inst getName] on the trunk of $clock_port made $leaf_cell"
+            $inst swapMaster [[ord::get_db] findMaster $leaf_cell]
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+estimate_parasitics -placement
+
 report_clock_latency
 report_clock_skew
 detailed_placement
