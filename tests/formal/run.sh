@@ -11,8 +11,13 @@ rtl=${FORMAL_RTL:-$root/rtl}
 cp "$rtl"/*.sv "$work/rtl/"
 cp "$here"/*.sv "$here"/*.sby "$work/"
 
-# read_slang cannot parse the concurrent assertions in fft_engine, which no proof here depends on
-sed -i '/: assert property/d' "$work/rtl/fft_engine.sv"
+# read_slang cannot parse the concurrent assertions in fft_engine, which no proof here depends on.
+# Each one is cut from its label to the semicolon that ends it, over as many lines as it takes.
+awk '/: assert property/ { cut = 1 } cut { if (/;/) cut = 0; next } { print }' "$rtl/fft_engine.sv" > "$work/rtl/fft_engine.sv"
+if grep -q "assert property" "$work/rtl/fft_engine.sv"; then
+  echo "run.sh: an assertion of fft_engine was left in the copy"
+  exit 1
+fi
 
 cd "$work"
 status=0
