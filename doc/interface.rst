@@ -590,6 +590,20 @@ that arrives while both halves are still held is an overrun, as on release
 3.1 (``OVERRUN_COUNT``). Software that measures many resources per occasion
 on a fast occasion rate must plan for the derivative's lower rate.
 
+Changes from release 3.1
+------------------------
+
+Release 3.1.1 keeps every port, register, cycle count and outcome of release
+3.1 and mends one fault of release 3.1. There, a ``ctrl_clk`` reset that
+falls while a ``HISTORY_RSRP`` or ``HISTORY_SINR`` read is in flight, with
+the engine idle, can leave that read half done in the core. The next history
+read is then acknowledged with the dropped read's entry instead of its own,
+and a ``HISTORY_RSRP`` read keeps that entry's high half for its pair. The
+fault lasts until an occasion runs or a core reset comes. Release 3.1.1 and
+derivative L1 return the addressed entry in every case. ``REVISION`` reads
+``0x00000301`` on both releases, because the function is that of release
+3.1.
+
 Changes from release 3.0
 ------------------------
 
