@@ -384,14 +384,14 @@ the pass (section "Outcomes where requests meet").
 
 Counters are cleared by a core reset, and the registers below ``0x010`` by a
 ``ctrl_clk`` reset. A core reset also clears ``CAPTURE`` (resource, ``arm``
-and ``full``), and a ``ctrl_clk`` reset keeps it. The SRAM contents (map, history, tap store) survive both
-resets and are unknown after power-up.
+and ``full``), and a ``ctrl_clk`` reset keeps it. The SRAM contents (map,
+history, tap store) survive both resets and are unknown after power-up.
 
 Map entries are written in two halves. A write to ``MAP_LO[e]`` is held in
 the core and a write to ``MAP_HI[e]`` writes the whole 64-bit entry, with the
 held low half, into the SRAM. The core holds one low half for all entries,
-and neither reset clears it, so software must write the low half of an entry just before its high half. A
-read of either half reads the SRAM.
+and neither reset clears it, so software must write the low half of an entry
+just before its high half. A read of either half reads the SRAM.
 
 A read of ``HISTORY_RSRP[e]`` or ``TAP_I[t]`` captures the whole 64-bit word.
 A read of ``HISTORY_SINR[e]`` or ``TAP_Q[t]`` that follows the read of its

@@ -18,9 +18,9 @@ The block is flat, in ASAP7, with a 1.2 GHz core clock (``clk``, 832 ps,
 section "Speed grade") and a 250 MHz register clock (``ctrl_clk``) that is asynchronous to it. The parameter
 ``LANES`` is the number of butterflies per cycle. Release 3.1 is built with
 ``LANES = 2`` and derivative L1 with ``LANES = 1`` (section "Derivative L1"),
-and elaboration refuses any other value. The
-reference model in ``model/`` implements this document bit for bit, and every
-expected value in the testbench comes from it.
+and elaboration refuses any other value. The reference model in ``model/``
+implements this document bit for bit, and every expected value in the
+testbench comes from it.
 
 What software and the neighbours see at the ports and registers is in
 *Wildebeest-MEAS interface*. This document covers the inside, down to the
@@ -993,9 +993,9 @@ and the filter history (one entry per cycle, 96 cycles, which is occasion
 overhead and not part of a resource's cycles). For each group 1 to 15 it picks
 a *leader*: among the valid, enabled entries of the occasion's layer in that
 group that have ``cancel`` set and a valid history, the one with the largest
-filtered RSRP (all 24 bits of ``F_rsrp``), the lower index on a tie. A group with no such entry has no
-leader this occasion, so the first occasion after a map change measures
-without cancellation.
+filtered RSRP (all 24 bits of ``F_rsrp``), the lower index on a tie. A group
+with no such entry has no leader this occasion, so the first occasion after a
+map change measures without cancellation.
 
 The resources are then measured in this order:
 
