@@ -53,3 +53,15 @@ proc repair_routed {rules reports} {
 proc check_route_rules {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# Small edits of the routed design (placed cells and wires of changed nets only): the
+# session opens before the edits, and the edits are then placed, routed and extracted.
+proc open_routed_edits {} {
+    follow_edits
+}
+
+proc route_routed_edits {reports} {
+    set result [follow_edits -detailed -route_args [list -output_drc $reports/eco_edits_drc.rpt -verbose 0]]
+    global_route -end_incremental
+    return $result
+}
