@@ -3175,6 +3175,13 @@ budget with margin:
 - The report port register sits about 25 um south-west of the east end of
   the row. The port register to pin stage keeps 172 ps.
 
+The placement and clock tree stages repair every net to 121 um from its
+driver, but the routed repair places its new buffers for timing alone. In the
+first sign-off run of release 3.1.1 (r43) one of them drove a clock gate
+enable of the tone buffer 121.9 um away. The routed repair stage therefore
+ends by giving every load past 121 um a repeater (``BUFx6f``) half way, and
+routes that edit on its own.
+
 The record of the bus plan is kept with each sign-off run in ``runs/``, as
 the measuring script printed it.
 
@@ -3511,9 +3518,9 @@ for two lanes and 1 for one. Elaboration refuses any lane count other than 1
 and 2.
 
 One code base builds both parts. The one-lane datapath stands in generate
-branches of ``LANES``, so the two-lane elaboration is release 3.1's logic, and
-``make release31-equal`` proves the two-lane netlist of every later commit
-equal to the RTL of release 3.1.
+branches of ``LANES``, so the two-lane elaboration is release 3.1.1's logic,
+and ``make release-equal`` proves the two-lane netlist of every later commit
+equal to the RTL of release 3.1.1.
 
 One-lane transform
 ------------------
@@ -3826,7 +3833,10 @@ release 3.1. ``make PART=l1 lef-edges`` holds the derivative's pins to release
 RTL freeze at one lane
 ----------------------
 
-The derivative's RTL is frozen at commit 6394f01. Its first full pass (run
+The derivative's RTL was frozen at commit 6394f01 and has changed once
+since, by the mend of the filter gate in release 3.1.1 (cccaadb, section
+"Changes from release 3.1"), which a failing testbench run called for. Its
+first full pass (run
 r40) met setup and hold at both corners in both modes and every other
 check of the sign-off run, with the clock tree's skew the one target missed,
 which is a matter of the layout. It called for no RTL change. The frozen
@@ -4100,7 +4110,7 @@ port).
 Known limitations
 =================
 
-These behaviours are part of releases 2.0 to 3.1 and stay as described here.
+These behaviours are part of releases 2.0 to 3.1.1 and stay as described here.
 Software must allow for one of them, the end of a pair read at a register
 reset. Until release 3.0 the block filtered both fields of a layer with the
 one code of ``KCOEF``, and release 3.1 lifts that limit with ``KCOEF_SINR``
