@@ -411,7 +411,7 @@ RELEASE_BAD := $(CHECKS)/release_equal_bad
 release-equal-bad:
 	@rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_BAD)
-	@sed -i "s/REVISION = 32'h0000_0301;/REVISION = 32'h0000_0300;/" $(RELEASE_BAD)/rtl/reg_if.sv
+	@sed -i "s/32'h0000_0301;/32'h0000_0300;/" $(RELEASE_BAD)/rtl/reg_if.sv
 	@if git show $(RELEASE_COMMIT):rtl/reg_if.sv | cmp -s - $(RELEASE_BAD)/rtl/reg_if.sv; then \
 	    echo "release-equal-bad: the REVISION value could not be changed"; exit 2; fi
 	@$(sub_make) release-equal RELEASE_RTL=$(RELEASE_BAD)/rtl RELEASE_WORK=$(RELEASE_BAD)/work \
