@@ -21,7 +21,7 @@ fi
 
 cd "$work"
 status=0
-for proof in filter_operand history_write load_in_reset hold_registers start_rules ingress_pairs guard_timing guard_and_count rsrp_sum rsrp_timing wb_read_register threshold_slot; do
+for proof in filter_operand filter_hold filter_gate history_write load_in_reset hold_registers start_rules ingress_pairs guard_timing guard_and_count rsrp_sum rsrp_timing wb_read_register threshold_slot; do
   sby -j 2 -f "$proof.sby" || status=1
 done
 exit $status
