@@ -20,19 +20,19 @@ wildebeest_meas_1200,bench_cancel_cycles,493
 wildebeest_meas_1200,bench_cancel_worst_cycles,496
 wildebeest_meas_1200,bench_ingress_stall_cycles,6.67
 wildebeest_meas_1200,bench_resource_cycles,576
-wildebeest_meas_1200,cell_area_um2,9693.48
+wildebeest_meas_1200,cell_area_um2,9729.16
 wildebeest_meas_1200,core_area_um2,31493.2
 wildebeest_meas_1200,die_area_um2,33078.4
 wildebeest_meas_1200,excepted_endpoints,388
 wildebeest_meas_1200,exceptions,14
-wildebeest_meas_1200,hold_slack_ns,0.012044
+wildebeest_meas_1200,hold_slack_ns,0.011871
 wildebeest_meas_1200,max_delays_ns,0.832
 wildebeest_meas_1200,period_ns,0.832
-wildebeest_meas_1200,power_mw,81.242
-wildebeest_meas_1200,setup_slack_ns,0.029571
-wildebeest_meas_1200,synth_cells,53236
+wildebeest_meas_1200,power_mw,81.4156
+wildebeest_meas_1200,setup_slack_ns,0.030571
+wildebeest_meas_1200,synth_cells,54059
 wildebeest_meas_1200,timed_endpoints,52652
-wildebeest_meas_1200,wire_length_um,456321
+wildebeest_meas_1200,wire_length_um,469745
 wildebeest_meas_eco1,bench_cancel_cycles,470
 wildebeest_meas_eco1,bench_cancel_worst_cycles,598
 wildebeest_meas_eco1,bench_ingress_stall_cycles,19
@@ -71,16 +71,16 @@ wildebeest_meas_l1,bench_cancel_cycles,922
 wildebeest_meas_l1,bench_cancel_worst_cycles,923
 wildebeest_meas_l1,bench_ingress_stall_cycles,0.33
 wildebeest_meas_l1,bench_resource_cycles,1152
-wildebeest_meas_l1,cell_area_um2,8576.93
+wildebeest_meas_l1,cell_area_um2,8649.58
 wildebeest_meas_l1,core_area_um2,29189.6
 wildebeest_meas_l1,die_area_um2,30716.4
 wildebeest_meas_l1,excepted_endpoints,388
 wildebeest_meas_l1,exceptions,14
-wildebeest_meas_l1,hold_slack_ns,0.011938
+wildebeest_meas_l1,hold_slack_ns,0.012189
 wildebeest_meas_l1,max_delays_ns,1
 wildebeest_meas_l1,period_ns,1
-wildebeest_meas_l1,power_mw,68.248
-wildebeest_meas_l1,setup_slack_ns,0.043796
-wildebeest_meas_l1,synth_cells,45358
+wildebeest_meas_l1,power_mw,68.609
+wildebeest_meas_l1,setup_slack_ns,0.044308
+wildebeest_meas_l1,synth_cells,45456
 wildebeest_meas_l1,timed_endpoints,50182
-wildebeest_meas_l1,wire_length_um,408208
+wildebeest_meas_l1,wire_length_um,411347
