@@ -493,3 +493,43 @@ SDC's uncertainty. Each run has a record of its own in this folder.
      - 0
      - 8,577
      - ``r40_l1_first_pass.rst``
+   * - r42
+     - cccaadb (mended RTL, both parts)
+     - layout, release 3.1.1 clk insertion 305.9 ps over 300; derivative within every figure
+     - not timed at sign-off
+     -
+     -
+     -
+     -
+     -
+     - ``r42_release311.rst``
+   * - r43
+     - e820c36 (release 3.1.1)
+     - clean checkout, make signoff, SIGNOFF PASS, bus plan run 121.9 um over 121
+     - +30.6
+     - 0
+     - +11.9
+     - 1
+     - 0
+     - 9,729
+     - ``r42_release311.rst``
+   * - r44
+     - e820c36 (derivative L1)
+     - clean checkout, make PART=l1 signoff THREADS=4, SIGNOFF PASS, every project check passes
+     - +44.3
+     - 0
+     - +12.2
+     - 3
+     - 0
+     - 8,650
+     - ``r42_release311.rst``
+   * - r45
+     - 5000eed (release 3.1.1)
+     - clean checkout, make signoff, SIGNOFF PASS with pending empty, every project check passes
+     - +30.6
+     - 0
+     - +11.9
+     - 1
+     - 0
+     - 9,729
+     - ``r42_release311.rst``
