@@ -18,15 +18,17 @@ block.
 What the ports do and how the registers behave is in *Wildebeest-MEAS
 interface*. The floorplan, clock trees, bus plan and power grid are in
 *Wildebeest-MEAS specification*, sections "Floorplan", "Clock tree", "Bus
-plan" and "Power grid". These notes describe release 3.1, which adds a
+plan" and "Power grid". These notes describe release 3.1.1, which mends a
+history read after a register reset in release 3.1. Release 3.1 added a
 second filter coefficient per layer and a revision register to release 3.0,
 the 1.2 GHz speed grade of release 2.2 (*Wildebeest-MEAS specification*,
-sections "Speed grade" and "Changes from release 3.0"). Release 3.1 has
-release 3.0's clocks, cycle counts, outline and pins, with a new layout from
-synthesis on. Section "Changes from release 3.0" gives release 3.1's
-sign-off figures, taken from its run r37, and what changes for software
-and for the chip. The scan chains, the hand-off views and the spare cells
-below are release 3.1's as well. The other figures come from release 3.0's
+sections "Speed grade", "Changes from release 3.0" and "Changes from release
+3.1"). Release 3.1.1 has release 3.0's clocks, cycle counts, outline and
+pins, with a new layout from synthesis on. Section "Changes from release
+3.1" gives release 3.1.1's sign-off figures, taken from its run r45, and
+what changes for software and for the chip, and section "Changes from
+release 3.0" gives release 3.1's. The scan chains, the hand-off views and
+the spare cells below are release 3.1.1's as well. The other figures come from release 3.0's
 sign-off run r30, made from a clean checkout of commit 3221d16, unless they
 are marked otherwise, and section "Changes from release 2.2" gives what
 release 3.0 changed.
@@ -424,12 +426,12 @@ group nearest its ``scan_in`` and ends it at the one nearest its
 ``scan_out``. The flops between run north through the west half of the group
 and back south through the east half. Once the clock tree stands, they are
 put in order of the leaf buffer that clocks them, which spares the hold
-buffers that a link between two leaves needs. In r37 the new order left
-1,272 links between two leaves, where the stitch had left 7,598
+buffers that a link between two leaves needs. In r45 the new order left
+1,280 links between two leaves, where the stitch had left 8,033
 (``build/cts/scan_order.rpt``). Chain 15 holds the 152 scan flops of
 ``ctrl_clk``, 32 more than in release 3.0 for ``KCOEF_SINR``. The stitch stage writes each chain's clock, length and end
 flops into ``build/stitch/scan_chains.rpt``, which the pattern generator
-needs, and the new order keeps all three. How far r37's chain ends lie from
+needs, and the new order keeps all three. How far r45's chain ends lie from
 their pins (``build/stitch/scan_ends.rpt``) was not read for these notes.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` at 1, which selects the
@@ -445,13 +447,13 @@ pin to the budget of its chain in both modes.
 The ASAP7 scan flop (``SDFH``) stores the complement of its scan input, so
 the data inverts at every flop. With an even number of inversions along a
 chain ``scan_out`` gives the bit that went in, and with an odd number its
-complement. The project's scan-shift check traced every chain of the r37
+complement. The project's scan-shift check traced every chain of the r45
 netlist, counting the flops and the inverters between them, and shifted
 patterns through all 16 chains (12,235 flops in 1,030 cycles). Every chain
 shifted as the stitch reported it. Chains 8 to 14 invert once from
 ``scan_in`` to ``scan_out``, and chains 0 to 7 and 15 do not.
 
-.. list-table:: Scan chains (r37)
+.. list-table:: Scan chains (r45)
    :header-rows: 1
 
    * - chain
@@ -466,113 +468,113 @@ shifted as the stitch reported it. Chains 8 to 14 invert once from
      - 806
      - 14.556
      - 17.676
-     - ``u_fft_engine.partial_low[27]``
-     - ``u_fft_engine.partial_low[28]``
+     - ``u_fft_engine.partial_low[125]``
+     - ``u_fft_engine.partial_low[123]``
    * - 1
      - ``clk``
      - 806
      - 26.028
      - 37.212
-     - ``u_fft_engine.partial_high[16]``
-     - ``u_fft_engine.partial_high[23]``
+     - ``u_fft_engine.product_im[9]``
+     - ``u_fft_engine.product_im[14]``
    * - 2
      - ``clk``
      - 806
      - 39.036
      - 51.852
-     - ``u_fft_engine.partial_high[24]``
-     - ``u_fft_engine.product_re[27]``
+     - ``u_fft_engine.product_im[52]``
+     - ``u_fft_engine.product_im[65]``
    * - 3
      - ``clk``
      - 806
      - 59.340
      - 67.068
-     - ``u_fft_engine.out_a[71]``
-     - ``u_fft_engine.out_b[87]``
+     - ``u_fft_engine.product_im[69]``
+     - ``u_fft_engine.product_im[70]``
    * - 4
      - ``clk``
      - 806
      - 82.188
      - 83.340
-     - ``u_fft_engine.pass_v_3[2]``
-     - ``u_fft_engine.pass_v_4[2]``
+     - ``u_fft_engine.pass_v_3[93]``
+     - ``u_fft_engine.pass_v_3[95]``
    * - 5
      - ``clk``
      - 806
      - 87.516
      - 101.100
-     - ``u_fft_engine.pass_v_4[17]``
-     - ``u_fft_engine.out_b[12]``
+     - ``u_fft_engine.u_threshold.noise_sum[18]``
+     - ``u_fft_engine.u_threshold.noise_sum[11]``
    * - 6
      - ``clk``
      - 806
      - 106.428
      - 126.108
-     - ``u_fft_engine.out_b[17]``
-     - ``u_canceller.tap_data[8]``
+     - ``u_fft_engine.u_threshold.gain_5[52]``
+     - ``u_fft_engine.twiddle_index[7]``
    * - 7
      - ``clk``
      - 806
      - 125.532
      - 142.284
-     - ``u_fft_engine.write_group[7]``
-     - ``u_sequencer.map_low_stage[10]``
+     - ``u_sequencer.access_wdata[19]``
+     - ``u_sequencer.map_low_stage[1]``
    * - 8
      - ``clk``
      - 805
      - 142.860
      - 145.116
-     - ``u_sequencer.access_wdata[0]``
-     - ``u_sequencer.map_low_stage[0]``
+     - ``u_sequencer.access_wdata[5]``
+     - ``u_sequencer.map_low_stage[5]``
    * - 9
      - ``clk``
      - 805
      - 155.004
      - 163.452
-     - ``u_canceller.tap_data[9]``
-     - ``u_canceller.tap_data[4]``
+     - ``u_canceller.tap_data[3]``
+     - ``u_canceller.tap_data[1]``
    * - 10
      - ``clk``
      - 805
      - 170.220
      - 171.516
-     - ``u_sequencer.leader_rsrp[4][22]``
-     - ``u_sequencer.leader_rsrp[13][22]``
+     - ``u_sequencer.cross_rdata[20]``
+     - ``u_sequencer.cross_rdata[21]``
    * - 11
      - ``clk``
      - 805
      - 180.828
      - 185.340
-     - ``u_sequencer.leader_rsrp[6][21]``
-     - ``u_sequencer.leader_rsrp[4][17]``
+     - ``u_sequencer.leader_rsrp[6][15]``
+     - ``u_sequencer.leader_rsrp[4][21]``
    * - 12
      - ``clk``
      - 805
      - 191.724
      - 193.164
-     - ``u_sequencer.leader_rsrp[4][8]``
-     - ``u_sequencer.leader_rsrp[6][8]``
+     - ``u_sequencer.leader_rsrp[4][12]``
+     - ``u_sequencer.leader_rsrp[4][9]``
    * - 13
      - ``clk``
      - 805
      - 197.052
      - 202.284
-     - ``u_sequencer.leader_rsrp[4][6]``
-     - ``u_sequencer.leader_rsrp[4][2]``
+     - ``u_sequencer.leader_rsrp[6][6]``
+     - ``u_sequencer.leader_rsrp[6][3]``
    * - 14
      - ``clk``
      - 805
      - 208.716
      - 212.364
-     - ``u_sequencer.leader_index[4][3]``
-     - ``u_sequencer.leader_index[8][5]``
+     - ``u_sequencer.leader_rsrp[4][4]``
+     - ``u_sequencer.leader_index[3][6]``
    * - 15
      - ``ctrl_clk``
      - 152
      - 143.436
      - 144.012
-     - ``u_reg_if.cross_addr[7]``
-     - ``u_reg_if.cross_addr[6]``
+     - ``u_reg_if.rdata_hold[4]``
+     - ``u_reg_if.rdata_hold[1]``
 
 The first two flops of each of the three reset synchronizers (six flops with
 asynchronous clear) are the only flops off the chains.
@@ -947,10 +949,10 @@ view a session, and each part can be built alone. The LEF and the two Liberty
 models are committed in ``views/`` (``make views-commit`` copies new ones
 there), while the others are built and not committed. The sign-off run
 compares the committed files with a fresh build and fails if they differ. In
-r37 the committed LEF equalled the fresh one and no entry of either Liberty
+r45 the committed LEF equalled the fresh one and no entry of either Liberty
 model differed. The LEF is still the same file as release 1.0's, and the
-Liberty models are release 3.1's. The spare cell list, generated again from
-release 3.1's layout, equals release 3.0's.
+Liberty models are release 3.1.1's. The spare cell list, generated again from
+release 3.1.1's layout, equals release 3.0's.
 
 .. list-table::
    :header-rows: 1
@@ -1043,6 +1045,136 @@ Note these limits of the Liberty models:
 - The models are timed without the inputs' driving cell, because the one on
   each clock port would count into every arc. No model of shift mode is
   built.
+
+Changes from release 3.1
+========================
+
+Release 3.1.1 replaces release 3.1 in place. It keeps every port, clock,
+register, cycle count, the outline and the pins, and mends one fault. The
+layout is new from synthesis on, with release 3.1's floorplan, constraints
+and scripts and two new flow steps (*Wildebeest-MEAS specification*, section
+"Changes from release 3.1"). Release 3.1 builds from commit fe3089d.
+
+For software
+------------
+
+On release 3.1, a ``ctrl_clk`` reset that falls while a ``HISTORY_RSRP`` or
+``HISTORY_SINR`` read is in flight, with the engine idle, can make the next
+history read return the dropped read's entry, until an occasion runs or a
+core reset comes. Release 3.1.1 returns the addressed entry in every case
+(*Wildebeest-MEAS interface*, section "Changes from release 3.1"). Nothing
+else changes for software, and ``REVISION`` reads ``0x00000301`` on both.
+
+For the chip
+------------
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - item
+     - release 3.1
+     - release 3.1.1
+   * - clocks, outline, pins, LEF
+     - ``clk`` 832 ps, ``ctrl_clk`` 4.0 ns, 222.75 x 148.50 um, 329 pins
+     - Unchanged. ``views/wildebeest_meas.lef`` came out equal, and ``make
+       lef-match`` finds every pin and the outline equal to release 1.0's.
+   * - Liberty models
+     - ``views/wildebeest_meas_SS.lib`` and ``_FF.lib`` at fe3089d
+     - The same pins and arcs with new values (table below)
+   * - scan
+     - 16 chains, 12,235 flops, 1,030 shift cycles
+     - The same counts, with a new order and new end flops in chains 0 to
+       14 (section "Scan"), so patterns must be generated again from
+       release 3.1.1's netlist and ``build/stitch/scan_chains.rpt``.
+   * - spare cells
+     - 408 in 24 groups, all free
+     - The same 408 cells at the same places, all free
+       (``views/spare_cells.csv`` came out unchanged).
+   * - masks
+     - release 3.1's
+     - Every layer is new.
+   * - workload power (estimate)
+     - 81.24 mW (r37)
+     - 81.42 mW (r45)
+   * - static IR drop (estimate)
+     - 1.79% on ``VSS`` and 1.58% on ``VDD`` (r37)
+     - 1.80% on ``VSS`` and 1.58% on ``VDD`` (r45)
+
+.. list-table:: Sign-off figures (estimates where an SRAM view is in the path)
+   :header-rows: 1
+
+   * - figure
+     - release 3.1 (r37)
+     - release 3.1.1 (r45)
+   * - setup at SS, functional
+     - +29.6 ps
+     - +30.6 ps
+   * - setup at SS, shift
+     - +501.8 ps
+     - +536.0 ps
+   * - hold at FF
+     - +12.0 ps
+     - +11.9 ps
+   * - ``clk`` insertion and skew, sign-off figure
+     - 246.6 ps, 29.0 ps
+     - 261.4 ps, 31.2 ps
+   * - gating setup at SS and hold at FF
+     - +91.6 ps and +26.8 ps
+     - +104.8 ps and +27.1 ps
+   * - workload power, of which the clock tree
+     - 81.24 mW, 4.05 mW
+     - 81.42 mW, 5.43 mW
+   * - cell area
+     - 9,693.5 um2
+     - 9,729.2 um2
+   * - cells synthesized and placed
+     - 53,236 and 60,696
+     - 54,059 and 61,158
+
+The clock tree has one level more than release 3.1's, so the clock arrives
+about 45 ps later at the registers at SS and 27 ps later at FF, and every
+output leaves later by about as much. The port arcs of the new models against
+release 3.1's (``make lib-arcs LIB_ARCS_BASE=fe3089d``, 20 ps of transition
+and 10 fF, worst bit of a bus, in ps):
+
+.. csv-table:: Port arcs of the Liberty models (ps)
+   :header: port, arc, 3.1 SS, 3.1.1 SS, 3.1 FF, 3.1.1 FF
+
+   ``clk``, "clock insertion, early", 188.6, 228.2, 121.0, 145.5
+   ``clk``, "clock insertion, late", 240.3, 285.2, 154.6, 181.6
+   ``ctrl_clk``, "clock insertion, early", 70.4, 67.8, 46.1, 44.0
+   ``ctrl_clk``, "clock insertion, late", 89.9, 84.5, 56.4, 52.8
+   ``ctrl_rst_n``, "setup", -56.0, -53.8, -35.4, -33.5
+   ``reg_ack``, "clock to output, late", 288.0, 325.4, 156.8, 165.9
+   ``reg_addr``, "hold", -7.4, 7.2, 11.6, 15.0
+   ``reg_addr``, "setup", 209.9, 209.6, 84.3, 85.4
+   ``reg_rdata``, "clock to output, late", 401.1, 423.3, 210.7, 213.4
+   ``reg_req``, "hold", -6.1, -11.4, 5.1, 2.0
+   ``reg_req``, "setup", 96.5, 102.1, 42.2, 47.0
+   ``reg_wdata``, "hold", 1.7, 3.0, 14.6, 12.9
+   ``reg_wdata``, "setup", 85.4, 85.5, 28.6, 30.5
+   ``reg_we``, "hold", -5.7, 3.7, 12.6, 13.2
+   ``reg_we``, "setup", 60.8, 47.2, 19.5, 14.3
+   ``rpt_data``, "clock to output, late", 411.1, 445.7, 225.5, 255.2
+   ``rpt_ready``, "hold", 89.9, 123.6, 83.5, 106.9
+   ``rpt_ready``, "setup", 30.4, -8.7, -15.5, -44.6
+   ``rpt_valid``, "clock to output, late", 412.7, 449.0, 230.4, 258.7
+   ``rst_n``, "setup", -198.1, -220.6, -125.9, -142.0
+   ``scan_in``, "hold", 110.5, 141.2, 81.4, 107.4
+   ``scan_in``, "setup", 57.0, 83.7, 18.6, 30.8
+   ``scan_out``, "clock to output, late", 427.5, 479.7, 238.3, 264.4
+   ``tone_data``, "hold", 89.8, 115.2, 83.3, 99.2
+   ``tone_data``, "setup", 37.0, 9.5, -20.4, -36.5
+   ``tone_tag``, "hold", 149.7, 172.0, 93.6, 118.5
+   ``tone_tag``, "setup", 73.3, 33.4, 0.9, -28.0
+   ``tone_valid``, "hold", 150.7, 119.5, 93.7, 86.5
+   ``tone_valid``, "setup", -71.7, -24.4, -53.2, -39.8
+
+The ``rpt_ready`` setup requirement went from +30.4 to -8.7 ps at SS and the
+report outputs leave about 35 ps later, because the report port registers are
+clocked later. Every port still meets the budget of the constraints, which
+the sign-off ``sdc`` and ``slack`` checks hold, and a chip that met release
+3.1's models must be timed again against these.
 
 Changes from release 3.0
 ========================
