@@ -1058,12 +1058,8 @@ and scripts and two new flow steps (*Wildebeest-MEAS specification*, section
 For software
 ------------
 
-On release 3.1, a ``ctrl_clk`` reset that falls while a ``HISTORY_RSRP`` or
-``HISTORY_SINR`` read is in flight, with the engine idle, can make the next
-history read return the dropped read's entry, until an occasion runs or a
-core reset comes. Release 3.1.1 returns the addressed entry in every case
-(*Wildebeest-MEAS interface*, section "Changes from release 3.1"). Nothing
-else changes for software, and ``REVISION`` reads ``0x00000301`` on both.
+Software sees one change, the mend of a history read after a register reset
+(*Wildebeest-MEAS interface*, section "Changes from release 3.1").
 
 For the chip
 ------------
